@@ -165,14 +165,18 @@ effect together. A rising edge while ``spot_done`` is low (early, or a second ac
 held and takes effect right after the add, so that the frame is charged to the spot in which it ended. An ack of
 the last spot of the plan completes the plan and disarms the monitor, and ``spot_index`` keeps the last spot.
 
-Each fit is checked against the entry of its own frame's spot, even if the spot has been acked since. While
-armed, a fit with beam_on set raises:
+Each fit is checked against the entry of its own frame's spot, even if the spot has been acked since. Every
+frame that ended while armed is checked, even if the monitor has disarmed since (after the ack of the last spot
+or another trip). A fit of such a frame with beam_on set raises:
 
 - the position interlock when bad is set, or when ``|mean - target| > POSITION_TOLERANCE`` (target_x for
   planes X1 and X2, target_y for Y1 and Y2)
 - the width interlock when sat is set, or when width > width_limit
 
-A fit with beam_on clear is not checked.
+A fit with beam_on clear is not checked. ``spot_done`` stays high until the spot is acked, even if later
+negative frame doses lower Dh again. Dh is at most 2^31 - 1, so a plan must keep dose + ``OVERDOSE_MARGIN`` below
+2^31. The floor of the correction lowers each sample by half a count on average whenever the gain is not a power
+of two, which errs towards a lower dose.
 
 Latency
 ~~~~~~~
@@ -212,8 +216,10 @@ Arming
 
 An ARM packet arms the monitor when all of these hold: its key is right, all six calibration tables and the
 plan are valid, all six streams are ``ok``, no sticky cause is set, and no BIST run or test mode is active.
-Arming sets the spot index to ``START_SPOT`` (which must be below ``SPOT_COUNT``), D to 0 and ``spot_done`` to 0.
-Dose accumulates only while armed. Frames that ended before arming are not charged.
+``START_SPOT`` must be below ``SPOT_COUNT``. Arming sets the spot index to ``START_SPOT``, D to 0 and
+``spot_done`` to 0. An ARM while armed is refused with status ARMED and changes nothing. Dose accumulates only
+while armed, and frames that ended before arming are not charged. Test mode and the start of a BIST run disarm
+the monitor.
 
 Packets
 -------
@@ -240,16 +246,17 @@ bits       field     meaning
 opcode        value   items                                            payload
 ============  ======  ===============================================  ==============================
 WRITE_REG     0       one register (count 0)                           1 word
-READ_REG      1       registers from address, address + count <= 16    none
+READ_REG      1       registers from address, address + count < 16     none
 WRITE_CAL     2       target stream 0 to 5, address 0, 256 channels    256 words
 WRITE_PLAN    3       address 0, 1 to 512 spots                        2 words a spot, low word first
 READ_HIST     4       target 0 fit history, 1 dose history, entries    none
-                      from address, address + count <= 512
+                      from address, address + count < 512
 ARM           5       address 0, count 0                               1 word, ``ARM_KEY``
 CLEAR         6       address 0, count 0                               1 word, ``CLEAR_KEY``
 ============  ======  ===============================================  ==============================
 
-``ARM_KEY`` is 32'h9E3A71C5 and ``CLEAR_KEY`` is 32'h61D42B8F. The payload length follows from the header. A
+Fields that an opcode does not use must be 0, and WRITE_CAL must have count 255; otherwise the status is
+BAD_ADDRESS. ``ARM_KEY`` is 32'h9E3A71C5 and ``CLEAR_KEY`` is 32'h61D42B8F. The payload length follows from the header. A
 header whose marker or check is wrong, and a packet whose tlast comes before or after the length that its header
 gives, are discarded up to and including tlast. A word after a reset therefore starts a packet only if it is a
 well-formed header, and a stray payload word fails the check and the length in all but rare cases. Arming and
@@ -271,7 +278,7 @@ value   status          meaning
 2       BAD_OPCODE      opcode 7
 3       BAD_ADDRESS     target, address or count out of range, or a write to a read-only register
 4       LENGTH          tlast early or late
-5       ARMED           a write of a register, calibration table or plan while armed
+5       ARMED           a write of a register, calibration table or plan, or an ARM, while armed
 6       BIST            a packet that touches a memory, or ARM, during a BIST run
 7       BAD_KEY         ARM or CLEAR with a wrong key
 8       NOT_READY       ARM refused: a table invalid, a stream not ok, a sticky cause, or test mode
@@ -279,7 +286,8 @@ value   status          meaning
 
 Every reply with a status other than OK counts one in ``ERROR_COUNT``. A packet with status 1 to 6 changes no
 register and no valid bit, apart from what section Table valid bits gives. A packet found to be bad at its
-header (status 1, 2, 3, 5, 6) writes nothing. A LENGTH error can come after some table words have been written.
+header (status 1, 2, 3, 5, 6, judged in that order) writes nothing and is discarded up to tlast with that status.
+A LENGTH error can come after some table words have been written, the word with an early tlast included.
 
 Table valid bits
 ~~~~~~~~~~~~~~~~
