@@ -415,8 +415,9 @@ reset      minimum assertion                          clears
 ``trst_n`` 10 ns; ``tck`` may be stopped               the TAP controller, the IR and the start bit
 =========  =========================================  ==============================================
 
-``rst_n`` is synchronised inside. While it is low, and for up to 3 cycles after it rises, no port accepts a
-transfer: ``pkt_in_tready`` is 0, stream samples and ``spot_ack`` are ignored, ``pkt_out_tvalid`` and
+``rst_n`` is synchronised inside, so the reset takes hold at the second rising edge of ``clk`` after ``rst_n``
+falls and lets go at the second edge after it rises. From then until up to 3 cycles after ``rst_n`` rises, no port
+accepts a transfer: ``pkt_in_tready`` is 0, stream samples and ``spot_ack`` are ignored, ``pkt_out_tvalid`` and
 ``res_tvalid`` are 0, ``spot_done`` and ``spot_index`` are 0 and ``ilk_active`` is 1 with cause not_armed. Reset
 disarms, clears the valid bits, the counters, the FIFO and the stream checkers, returns the packet engine to
 waiting for a header, stops a BIST run and clears done, and sets all fail bits. A packet cut by the reset gets no
