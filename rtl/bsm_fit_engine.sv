@@ -1,0 +1,718 @@
+// Fit engine of one strip plane: pass sequence, moment sums and the arithmetic between passes.
+module bsm_fit_engine #(
+  parameter int FIT_LANES = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  // FRAME BUFFER
+  input  logic                    frame_ready,
+  input  logic                    frame_bank,
+  output logic                    read_request,
+  output logic                    read_bank,
+  output logic [6:0]              read_group,
+  input  logic                    read_stall,
+  input  logic [24*FIT_LANES-1:0] lane_data,
+
+  // CONFIGURATION
+  input  logic [31:0]             beam_on_threshold,
+  input  logic [15:0]             start_width,        // Q8.8
+
+  // FIT RESULT
+  output logic                    fit_valid,
+  output logic [15:0]             fit_mean,           // Q8.8
+  output logic [15:0]             fit_width,          // Q8.8
+  output logic [2:0]              fit_flags           // {bad, sat, beam_on}
+);
+
+  localparam int FRAME_GROUPS = (256 + FIT_LANES - 1) / FIT_LANES;
+  localparam int WINDOW_GROUPS = (48 + FIT_LANES - 1) / FIT_LANES;
+  localparam int LAST_GROUP = 208 / FIT_LANES;
+  localparam logic signed [39:0] CUT_LIMIT = 40'sd38 <<< 18;
+  localparam logic signed [33:0] SHEPPARD = 34'sd5461;      // 1/12 in Q16.16
+  localparam logic signed [26:0] OPERAND_MAX = 27'sh3FFFFFF;
+  localparam logic signed [26:0] OPERAND_MIN = -27'sh3FFFFFF;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    DRAIN,
+    SEED_DIVIDE,
+    SEED_SQUARE,
+    SEED_WAIT,
+    SEED_VARIANCE,
+    SEED_SELECT,
+    ROOT_WAIT,
+    RECIPROCAL,
+    WEIGHT_DIVIDE,
+    WEIGHT_SQUARE_WAIT,
+    WEIGHT_MEASURE,
+    WEIGHT_CHECK,
+    WEIGHT_STEP_WAIT,
+    WEIGHT_GAIN,
+    WEIGHT_OFFSET,
+    WEIGHT_CORRECT_WAIT,
+    WEIGHT_CORRECT,
+    WEIGHT_SPREAD,
+    WEIGHT_RATIO,
+    WEIGHT_MEAN,
+    WEIGHT_VARIANCE_WAIT,
+    WEIGHT_VARIANCE,
+    WEIGHT_NEW_MEAN
+  } state_t;
+
+  state_t state;
+  logic   wait_second;      // second cycle of a two-cycle wait
+
+  // FRAME QUEUE
+  // A frame that ends while the engine is busy waits in one slot. Only a broken
+  // stream can end a second one before the slot is free, and the newer one is kept.
+  logic frame_pending;
+  logic pending_bank;
+  logic begin_frame;
+  logic begin_bank;
+
+  assign begin_frame = (state == IDLE) & (frame_pending | frame_ready);
+  assign begin_bank = frame_pending ? pending_bank : frame_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_pending <= 1'b0;
+      pending_bank <= 1'b0;
+    end else begin
+      if (frame_ready && !(begin_frame && !frame_pending)) begin
+        frame_pending <= 1'b1;
+        pending_bank <= frame_bank;
+      end else if (begin_frame) begin
+        frame_pending <= 1'b0;
+      end
+    end
+  end
+
+  // PASS SETTINGS
+  logic        pass_weighted;
+  logic        pass_final;
+  logic [7:0]  centre;
+  logic [15:0] mean_q8;         // weight centre, Q8.8
+  logic [15:0] reciprocal;      // inverse weight width, Q2.14
+  logic        start_read;
+  logic [6:0]  start_group;
+  logic [7:0]  start_count;
+
+  // WINDOW POSITION
+  logic signed [17:0] window_start;
+  logic [8:0]         window_strip;
+  logic [8:0]         window_group;
+  logic [6:0]         first_group;
+
+  assign window_start = $signed({2'b00, mean_q8}) + 18'sd128 * 18'(FIT_LANES) - 18'sd6144;
+  assign window_strip = window_start[17] ? 9'd0 : window_start[16:8];
+  assign window_group = window_strip / 9'(FIT_LANES);
+  assign first_group = (window_group > 9'(LAST_GROUP)) ? 7'(LAST_GROUP) : window_group[6:0];
+
+  // READ SEQUENCE
+  logic       read_active;
+  logic [7:0] read_remaining;
+  logic       read_take;
+  logic       read_final;
+  logic [7:0] read_strip;
+
+  assign read_request = read_active;
+  assign read_take = read_active & ~read_stall;
+  assign read_final = read_take & (read_remaining == 8'd1);
+  assign read_strip = 8'(read_group) * 8'(FIT_LANES);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active <= 1'b0;
+      read_remaining <= '0;
+      read_group <= '0;
+    end else if (start_read) begin
+      read_active <= 1'b1;
+      read_remaining <= start_count;
+      read_group <= start_group;
+    end else if (read_take) begin
+      read_group <= read_group + 7'd1;
+      read_remaining <= read_remaining - 8'd1;
+      if (read_remaining == 8'd1) begin
+        read_active <= 1'b0;
+      end
+    end
+  end
+
+  // LANES
+  logic [FIT_LANES-1:0] term_last;
+  logic signed [39:0]   term0 [FIT_LANES];
+  logic signed [47:0]   term1 [FIT_LANES];
+  logic signed [55:0]   term2 [FIT_LANES];
+
+  for (genvar lane = 0; lane < FIT_LANES; lane++) begin : g_lane
+    bsm_fit_lane #(
+      .LANE(lane)
+    ) u_lane (
+      .clk(clk),
+      .rst(rst),
+      .request(read_take),
+      .request_last(read_final),
+      .request_strip(read_strip),
+      .weighted(pass_weighted),
+      .centre(centre),
+      .mean(mean_q8),
+      .reciprocal(reciprocal),
+      .strip_data(lane_data[24*lane+:24]),
+      .term_last(term_last[lane]),
+      .term0(term0[lane]),
+      .term1(term1[lane]),
+      .term2(term2[lane])
+    );
+  end
+
+  // ADDER TREE
+  logic signed [47:0] lane_sum0;
+  logic signed [55:0] lane_sum1;
+  logic signed [63:0] lane_sum2;
+
+  always_comb begin
+    lane_sum0 = '0;
+    lane_sum1 = '0;
+    lane_sum2 = '0;
+    for (int lane = 0; lane < FIT_LANES; lane++) begin
+      lane_sum0 = lane_sum0 + 48'(term0[lane]);
+      lane_sum1 = lane_sum1 + 56'(term1[lane]);
+      lane_sum2 = lane_sum2 + 64'(term2[lane]);
+    end
+  end
+
+  logic signed [47:0] sum0_q;
+  logic signed [55:0] sum1_q;
+  logic signed [63:0] sum2_q;
+  logic               sum_last;
+  logic signed [47:0] moment0;
+  logic signed [55:0] moment1;
+  logic signed [63:0] moment2;
+  logic               moments_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum0_q <= '0;
+      sum1_q <= '0;
+      sum2_q <= '0;
+      sum_last <= 1'b0;
+      moment0 <= '0;
+      moment1 <= '0;
+      moment2 <= '0;
+      moments_ready <= 1'b0;
+    end else begin
+      sum0_q <= lane_sum0;
+      sum1_q <= lane_sum1;
+      sum2_q <= lane_sum2;
+      sum_last <= term_last[0];
+      moments_ready <= sum_last;
+      if (start_read) begin
+        moment0 <= '0;
+        moment1 <= '0;
+        moment2 <= '0;
+      end else begin
+        moment0 <= moment0 + sum0_q;
+        moment1 <= moment1 + sum1_q;
+        moment2 <= moment2 + sum2_q;
+      end
+    end
+  end
+
+  // MOMENT CHECKS
+  logic        beam_on;
+  logic        charge_low;
+  logic [55:0] magnitude1;
+  logic [63:0] magnitude2;
+
+  assign beam_on = 49'(moment0) >= $signed({17'h00000, beam_on_threshold});
+  assign charge_low = (moment0 <= 48'sd0) | (49'(moment0) < $signed({1'b0, beam_on_threshold, 16'h0000}));
+  assign magnitude1 = moment1[55] ? 56'(-moment1) : 56'(moment1);
+  assign magnitude2 = moment2[63] ? 64'(-moment2) : 64'(moment2);
+
+  // ARITHMETIC UNITS
+  logic               divide_start;
+  logic [3:0]         divide_digits;
+  logic [63:0]        divide_high_a;
+  logic [31:0]        divide_low_a;
+  logic [63:0]        divide_high_b;
+  logic [31:0]        divide_low_b;
+  logic [47:0]        divide_divisor;
+  logic               divide_done;
+  logic [25:0]        quotient_a;
+  logic [25:0]        quotient_b;
+  logic               saturated_a;
+  logic               saturated_b;
+
+  bsm_fit_divider u_divider (
+    .clk(clk),
+    .rst(rst),
+    .start(divide_start),
+    .digits(divide_digits),
+    .high_a(divide_high_a),
+    .low_a(divide_low_a),
+    .high_b(divide_high_b),
+    .low_b(divide_low_b),
+    .divisor(divide_divisor),
+    .done(divide_done),
+    .quotient_a(quotient_a),
+    .quotient_b(quotient_b),
+    .saturated_a(saturated_a),
+    .saturated_b(saturated_b)
+  );
+
+  logic        root_start;
+  logic [39:0] root_radicand;
+  logic        root_done;
+  logic [19:0] root_value;
+
+  bsm_fit_root u_root (
+    .clk(clk),
+    .rst(rst),
+    .start(root_start),
+    .radicand(root_radicand),
+    .done(root_done),
+    .root(root_value)
+  );
+
+  logic               multiply_issue;
+  logic signed [26:0] multiply_a;
+  logic signed [26:0] multiply_b;
+  logic signed [53:0] product;
+
+  bsm_fit_multiplier u_multiplier (
+    .clk(clk),
+    .rst(rst),
+    .issue(multiply_issue),
+    .a(multiply_a),
+    .b(multiply_b),
+    .product(product)
+  );
+
+  logic [15:0] cut_gain;
+  logic [15:0] cut_step;
+  logic signed [39:0] measured;
+
+  bsm_fit_cut_rom u_cut_rom (
+    .index(measured[23:18]),
+    .gain(cut_gain),
+    .step(cut_step)
+  );
+
+  // FIT REGISTERS
+  logic               sign_a;
+  logic               sign_b;
+  logic signed [26:0] signed_a;
+  logic signed [26:0] signed_b;
+  logic signed [26:0] mean_w;          // Q7.11 after pass 1, Q10.16 after a weighted pass
+  logic signed [26:0] second_w;
+  logic signed [27:0] offset_w;        // weighted mean from the window centre, Q.16
+  logic [31:0]        variance;        // weight width squared, Q16.16
+  logic [15:0]        gain_base;
+  logic [15:0]        gain;            // cut correction, Q2.14
+  logic [25:0]        corrected;       // weighted variance after the cut correction, Q.16
+  logic signed [28:0] weighted_mean;   // Q8.16
+  logic signed [26:0] offset;
+  logic [21:0]        ratio;           // true over weight variance, Q6.16
+
+  assign signed_a = sign_a ? -$signed({1'b0, quotient_a}) : $signed({1'b0, quotient_a});
+  assign signed_b = sign_b ? -$signed({1'b0, quotient_b}) : $signed({1'b0, quotient_b});
+
+  // DERIVED VALUES
+  logic signed [39:0] seed_measured;
+  logic signed [39:0] weight_measured;
+  logic [31:0]        seed_variance;
+  logic signed [28:0] seed_mean;
+  logic [15:0]        seed_mean_q8;
+  logic [15:0]        gain_now;
+  logic signed [33:0] spread;
+  logic [31:0]        new_variance;
+  logic signed [33:0] output_variance;
+  logic signed [29:0] new_mean;
+  logic [15:0]        new_mean_q8;
+  logic signed [29:0] cut_mean;
+  logic [15:0]        cut_mean_q8;
+  logic signed [26:0] offset_operand;
+  logic signed [29:0] offset_full;
+  logic [16:0]        rounded_width;
+
+  assign seed_measured = 40'(second_w) - 40'(product >>> 18);
+  assign weight_measured = 40'(second_w) - 40'(product >>> 16);
+  assign seed_variance = (measured > 40'sd0) ? 32'(measured <<< 12) : product[31:0];
+  assign seed_mean = (29'sd128 <<< 11) + 29'sd1024 + 29'(mean_w) + 29'sd4;
+  assign seed_mean_q8 = seed_mean[28] ? 16'h0000 : ((seed_mean[28:3] > 26'd65535) ? 16'hFFFF : seed_mean[18:3]);
+  assign gain_now = gain_base + product[31:16];
+  assign spread = $signed({2'b00, variance}) - $signed({8'h00, corrected});
+  assign new_variance = product[47:16];
+  assign output_variance = $signed({2'b00, new_variance}) - SHEPPARD;
+  assign new_mean = 30'(weighted_mean) + 30'(product >>> 16) + 30'sd128;
+  assign new_mean_q8 = new_mean[29] ? 16'h0000 : ((new_mean[29:8] > 22'd65535) ? 16'hFFFF : new_mean[23:8]);
+  assign cut_mean = $signed({6'h00, centre, 16'h0000}) + 30'(offset_w) + 30'sd128;
+  assign cut_mean_q8 = cut_mean[29] ? 16'h0000 : ((cut_mean[29:8] > 22'd65535) ? 16'hFFFF : cut_mean[23:8]);
+  assign offset_operand = (offset_w > 28'(OPERAND_MAX)) ? OPERAND_MAX : ((offset_w < 28'(OPERAND_MIN)) ? OPERAND_MIN : offset_w[26:0]);
+  assign offset_full = 30'(weighted_mean) - $signed({6'h00, mean_q8, 8'h00});
+  assign rounded_width = ({1'b0, root_value[19:4]} + {16'h0000, root_value[3]});
+
+  // OPERAND SELECTION
+  always_comb begin
+    divide_start = 1'b0;
+    divide_digits = 4'd13;
+    divide_high_a = 64'(magnitude1 >> 10);
+    divide_low_a = {magnitude1[9:0], 22'h000000};
+    divide_high_b = magnitude2 >> 10;
+    divide_low_b = {magnitude2[9:0], 22'h000000};
+    divide_divisor = moment0;
+    root_start = 1'b0;
+    root_radicand = {new_variance, 8'h00};
+    multiply_issue = 1'b0;
+    multiply_a = signed_a;
+    multiply_b = signed_a;
+    start_read = 1'b0;
+    start_group = first_group;
+    start_count = 8'(WINDOW_GROUPS);
+    case (state)
+      IDLE: begin
+        start_read = begin_frame;
+        start_group = 7'd0;
+        start_count = 8'(FRAME_GROUPS);
+      end
+      DRAIN: begin
+        if (moments_ready) begin
+          if (!pass_weighted) begin
+            divide_start = beam_on & (moment0 > 48'sd0);
+            divide_digits = 4'd9;
+            divide_high_a = 64'(magnitude1 >> 7);
+            divide_low_a = {magnitude1[6:0], 25'h0000000};
+            divide_high_b = magnitude2 >> 14;
+            divide_low_b = {magnitude2[13:0], 18'h00000};
+          end else begin
+            divide_start = ~charge_low;
+          end
+        end
+      end
+      SEED_DIVIDE: begin
+        multiply_issue = divide_done;
+      end
+      SEED_SQUARE: begin
+        multiply_issue = 1'b1;
+        multiply_a = $signed({11'h000, start_width});
+        multiply_b = $signed({11'h000, start_width});
+      end
+      SEED_SELECT: begin
+        root_start = 1'b1;
+        root_radicand = {seed_variance, 8'h00};
+      end
+      ROOT_WAIT: begin
+        divide_start = root_done & ~pass_final;
+        divide_digits = 4'd8;
+        divide_high_a = 64'd1024;
+        divide_low_a = '0;
+        divide_high_b = '0;
+        divide_low_b = '0;
+        divide_divisor = {28'h0000000, root_value};
+      end
+      RECIPROCAL: begin
+        start_read = divide_done;
+      end
+      WEIGHT_DIVIDE: begin
+        multiply_issue = divide_done;
+      end
+      WEIGHT_CHECK: begin
+        multiply_issue = 1'b1;
+        multiply_a = $signed({11'h000, cut_step});
+        multiply_b = $signed({11'h000, measured[17:2]});
+      end
+      WEIGHT_GAIN: begin
+        multiply_issue = 1'b1;
+        multiply_a = 27'(measured);
+        multiply_b = $signed({11'h000, gain_now});
+      end
+      WEIGHT_OFFSET: begin
+        multiply_issue = 1'b1;
+        multiply_a = offset_operand;
+        multiply_b = $signed({11'h000, gain});
+      end
+      WEIGHT_SPREAD: begin
+        divide_start = spread > 34'sd0;
+        divide_digits = 4'd11;
+        divide_high_a = 64'(corrected >> 6);
+        divide_low_a = {corrected[5:0], 26'h0000000};
+        divide_high_b = '0;
+        divide_low_b = '0;
+        divide_divisor = {16'h0000, spread[31:0]};
+      end
+      WEIGHT_RATIO: begin
+        multiply_issue = divide_done & ~saturated_a;
+        multiply_a = $signed({1'b0, corrected});
+        multiply_b = $signed({5'h00, quotient_a[21:0]}) + 27'sd65536;
+      end
+      WEIGHT_MEAN: begin
+        multiply_issue = 1'b1;
+        multiply_a = offset;
+        multiply_b = $signed({5'h00, ratio});
+      end
+      WEIGHT_VARIANCE: begin
+        root_start = 1'b1;
+        if (pass_final) begin
+          root_radicand = output_variance[33] ? 40'h0000000000 : {output_variance[31:0], 8'h00};
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      wait_second <= 1'b0;
+      read_bank <= 1'b0;
+      pass_weighted <= 1'b0;
+      pass_final <= 1'b0;
+      centre <= '0;
+      mean_q8 <= '0;
+      reciprocal <= '0;
+      sign_a <= 1'b0;
+      sign_b <= 1'b0;
+      mean_w <= '0;
+      second_w <= '0;
+      offset_w <= '0;
+      measured <= '0;
+      variance <= '0;
+      gain_base <= '0;
+      gain <= '0;
+      corrected <= '0;
+      weighted_mean <= '0;
+      offset <= '0;
+      ratio <= '0;
+      fit_valid <= 1'b0;
+      fit_mean <= '0;
+      fit_width <= '0;
+      fit_flags <= '0;
+    end else begin
+      fit_valid <= 1'b0;
+      case (state)
+
+        // PASS 1
+        IDLE: begin
+          if (begin_frame) begin
+            state <= DRAIN;
+            read_bank <= begin_bank;
+            pass_weighted <= 1'b0;
+            pass_final <= 1'b0;
+            centre <= 8'd128;
+          end
+        end
+
+        DRAIN: begin
+          if (moments_ready) begin
+            sign_a <= moment1[55];
+            sign_b <= moment2[63];
+            if (!pass_weighted) begin
+              if (!beam_on) begin
+                state <= IDLE;
+                fit_valid <= 1'b1;
+                fit_mean <= '0;
+                fit_width <= '0;
+                fit_flags <= 3'b000;
+              end else if (moment0 <= 48'sd0) begin
+                state <= IDLE;
+                fit_valid <= 1'b1;
+                fit_mean <= '0;
+                fit_width <= '0;
+                fit_flags <= 3'b101;
+              end else begin
+                state <= SEED_DIVIDE;
+              end
+            end else begin
+              if (charge_low) begin
+                state <= IDLE;
+                fit_valid <= 1'b1;
+                fit_mean <= '0;
+                fit_width <= '0;
+                fit_flags <= 3'b101;
+              end else begin
+                state <= WEIGHT_DIVIDE;
+              end
+            end
+          end
+        end
+
+        // SEED FROM PASS 1
+        SEED_DIVIDE: begin
+          if (divide_done) begin
+            state <= SEED_SQUARE;
+            mean_w <= signed_a;
+            second_w <= signed_b;
+          end
+        end
+
+        SEED_SQUARE: begin
+          state <= SEED_WAIT;
+        end
+
+        SEED_WAIT: begin
+          state <= SEED_VARIANCE;
+        end
+
+        SEED_VARIANCE: begin
+          state <= SEED_SELECT;
+          measured <= seed_measured;
+        end
+
+        SEED_SELECT: begin
+          state <= ROOT_WAIT;
+          variance <= seed_variance;
+          mean_q8 <= seed_mean_q8;
+        end
+
+        // WEIGHT WIDTH AND ITS RECIPROCAL
+        ROOT_WAIT: begin
+          if (root_done) begin
+            if (pass_final) begin
+              state <= IDLE;
+              fit_valid <= 1'b1;
+              fit_mean <= mean_q8;
+              fit_width <= rounded_width[16] ? 16'hFFFF : rounded_width[15:0];
+              fit_flags <= 3'b001;
+            end else begin
+              state <= RECIPROCAL;
+            end
+          end
+        end
+
+        RECIPROCAL: begin
+          if (divide_done) begin
+            state <= DRAIN;
+            reciprocal <= quotient_a[15:0];
+            pass_final <= pass_weighted;
+            pass_weighted <= 1'b1;
+            centre <= 8'(first_group) * 8'(FIT_LANES) + 8'd24;
+          end
+        end
+
+        // WEIGHTED PASS
+        WEIGHT_DIVIDE: begin
+          if (divide_done) begin
+            state <= WEIGHT_SQUARE_WAIT;
+            wait_second <= 1'b0;
+            mean_w <= signed_a;
+            second_w <= signed_b;
+            offset_w <= 28'(signed_a) + 28'sd32768;
+          end
+        end
+
+        WEIGHT_SQUARE_WAIT: begin
+          wait_second <= 1'b1;
+          if (wait_second) begin
+            state <= WEIGHT_MEASURE;
+          end
+        end
+
+        WEIGHT_MEASURE: begin
+          state <= WEIGHT_CHECK;
+          measured <= weight_measured;
+        end
+
+        WEIGHT_CHECK: begin
+          gain_base <= cut_gain;
+          wait_second <= 1'b0;
+          if (measured <= 40'sd0) begin
+            state <= IDLE;
+            fit_valid <= 1'b1;
+            fit_mean <= '0;
+            fit_width <= '0;
+            fit_flags <= 3'b101;
+          end else if (measured >= CUT_LIMIT) begin
+            state <= IDLE;
+            fit_valid <= 1'b1;
+            fit_mean <= cut_mean_q8;
+            fit_width <= 16'hFFFF;
+            fit_flags <= 3'b011;
+          end else begin
+            state <= WEIGHT_STEP_WAIT;
+          end
+        end
+
+        WEIGHT_STEP_WAIT: begin
+          wait_second <= 1'b1;
+          if (wait_second) begin
+            state <= WEIGHT_GAIN;
+          end
+        end
+
+        WEIGHT_GAIN: begin
+          state <= WEIGHT_OFFSET;
+          gain <= gain_now;
+        end
+
+        WEIGHT_OFFSET: begin
+          state <= WEIGHT_CORRECT_WAIT;
+        end
+
+        WEIGHT_CORRECT_WAIT: begin
+          state <= WEIGHT_CORRECT;
+        end
+
+        WEIGHT_CORRECT: begin
+          state <= WEIGHT_SPREAD;
+          corrected <= product[39:14];
+        end
+
+        WEIGHT_SPREAD: begin
+          weighted_mean <= $signed({5'h00, centre, 16'h0000}) + 29'(product >>> 14);
+          if (spread <= 34'sd0) begin
+            state <= IDLE;
+            fit_valid <= 1'b1;
+            fit_mean <= cut_mean_q8;
+            fit_width <= 16'hFFFF;
+            fit_flags <= 3'b011;
+          end else begin
+            state <= WEIGHT_RATIO;
+          end
+        end
+
+        // WEIGHT REMOVAL
+        WEIGHT_RATIO: begin
+          offset <= (offset_full > 30'(OPERAND_MAX)) ? OPERAND_MAX : ((offset_full < 30'(OPERAND_MIN)) ? OPERAND_MIN : offset_full[26:0]);
+          if (divide_done) begin
+            if (saturated_a) begin
+              state <= IDLE;
+              fit_valid <= 1'b1;
+              fit_mean <= cut_mean_q8;
+              fit_width <= 16'hFFFF;
+              fit_flags <= 3'b011;
+            end else begin
+              state <= WEIGHT_MEAN;
+              ratio <= quotient_a[21:0];
+            end
+          end
+        end
+
+        WEIGHT_MEAN: begin
+          state <= WEIGHT_VARIANCE_WAIT;
+        end
+
+        WEIGHT_VARIANCE_WAIT: begin
+          state <= WEIGHT_VARIANCE;
+        end
+
+        WEIGHT_VARIANCE: begin
+          state <= WEIGHT_NEW_MEAN;
+          variance <= new_variance;
+        end
+
+        WEIGHT_NEW_MEAN: begin
+          state <= ROOT_WAIT;
+          mean_q8 <= new_mean_q8;
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
