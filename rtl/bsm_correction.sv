@@ -1,0 +1,272 @@
+// Chamber stream correction with its calibration table and stream checker.
+module bsm_correction (
+  input  logic               clk,
+  input  logic               rst,
+
+  // CHAMBER STREAM PORT
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic [19:0]        in_data,
+  input  logic               ignore,            // BIST running
+  input  logic               stream_ref_valid,  // stream 0 port register
+  input  logic               stream_ref_first,
+  output logic               port_valid,
+  output logic               port_first,
+  output logic               frame_end,         // last sample of a frame in the port register
+  output logic               stream_ok,
+
+  // CORRECTED SAMPLES
+  output logic               out_valid,
+  output logic               out_first,
+  output logic               out_last,
+  output logic [7:0]         out_channel,
+  output logic signed [23:0] out_data,
+
+  // CALIBRATION WRITE
+  input  logic               cal_we,
+  input  logic [7:0]         cal_addr,
+  input  logic [31:0]        cal_wdata,
+
+  // BIST BROADCAST
+  input  logic               bist_run,
+  input  logic               bist_men,
+  input  logic               bist_wen,
+  input  logic               bist_ren,
+  input  logic [8:0]         bist_addr,
+  input  logic               bist_data,
+  input  logic               bist_expect,
+  input  logic               bist_clear,
+  output logic               bist_fail
+);
+
+  // PORT REGISTER
+  logic [19:0] port_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      port_first <= 1'b0;
+      port_data <= '0;
+    end else begin
+      port_valid <= in_valid;
+      port_first <= in_first;
+      port_data <= in_data;
+    end
+  end
+
+  // CHANNEL COUNTER
+  logic [7:0] channel;        // channel of the last valid sample
+  logic [7:0] sample_channel;
+  logic       previous_valid;
+
+  assign sample_channel = port_first ? 8'd0 : channel + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      channel <= '0;
+      previous_valid <= 1'b0;
+    end else begin
+      previous_valid <= port_valid;
+      if (port_valid) begin
+        channel <= sample_channel;
+      end
+    end
+  end
+
+  // STREAM CHECKER
+  logic running;
+  logic stream_error;
+  logic pattern_error;
+  logic first_error;
+  logic lockstep_error;
+
+  assign pattern_error = (port_valid == previous_valid) || (port_first && !port_valid);
+  assign first_error = port_valid && (port_first != (channel == 8'd255));
+  assign lockstep_error = (port_valid != stream_ref_valid) || (port_first != stream_ref_first);
+  assign stream_error = running && (pattern_error || first_error || lockstep_error);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+      stream_ok <= 1'b0;
+    end else if (stream_error) begin
+      running <= 1'b0;
+      stream_ok <= 1'b0;
+    end else if (port_valid && port_first) begin
+      running <= 1'b1;
+      stream_ok <= running;
+    end
+  end
+
+  // FRAME ADMISSION
+  // Samples enter the pipeline only from a first onwards, so every frame seen
+  // downstream starts at channel 0 and ends at channel 255.
+  logic in_frame;
+  logic accept;
+  logic sample_last;
+
+  assign accept = port_valid && !ignore && (port_first || in_frame);
+  assign sample_last = accept && (sample_channel == 8'd255);
+  assign frame_end = sample_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_frame <= 1'b0;
+    end else if (ignore) begin
+      in_frame <= 1'b0;
+    end else if (accept) begin
+      in_frame <= !sample_last;
+    end
+  end
+
+  // CALIBRATION TABLE
+  // The word is read while the sample sits in the port register and arrives
+  // during the transport stages. A table write takes the cycle instead.
+  logic [7:0]  memory_addr;
+  logic [31:0] memory_dout;
+  logic [31:0] calibration;    // output register at the macro pins
+
+  assign memory_addr = cal_we ? cal_addr : sample_channel;
+
+  bsm_bist_collar #(
+    .WIDTH(32),
+    .ADDR_BITS(8)
+  ) u_calibration (
+    .clk(clk),
+    .rst(rst),
+    .men(cal_we || accept),
+    .wen(cal_we),
+    .ren(accept && !cal_we),
+    .addr(memory_addr),
+    .din(cal_wdata),
+    .dout(memory_dout),
+    .bist_run(bist_run),
+    .bist_men(bist_men),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_expect(bist_expect),
+    .bist_clear(bist_clear),
+    .fail(bist_fail)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      calibration <= '0;
+    end else begin
+      calibration <= memory_dout;
+    end
+  end
+
+  // TRANSPORT STAGES
+  logic        transport1_valid;
+  logic        transport1_first;
+  logic        transport1_last;
+  logic [7:0]  transport1_channel;
+  logic [19:0] transport1_data;
+  logic        transport2_valid;
+  logic        transport2_first;
+  logic        transport2_last;
+  logic [7:0]  transport2_channel;
+  logic [19:0] transport2_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transport1_valid <= 1'b0;
+      transport1_first <= 1'b0;
+      transport1_last <= 1'b0;
+      transport1_channel <= '0;
+      transport1_data <= '0;
+      transport2_valid <= 1'b0;
+      transport2_first <= 1'b0;
+      transport2_last <= 1'b0;
+      transport2_channel <= '0;
+      transport2_data <= '0;
+    end else begin
+      transport1_valid <= accept;
+      transport1_first <= accept && port_first;
+      transport1_last <= sample_last;
+      transport1_channel <= sample_channel;
+      transport1_data <= port_data;
+      transport2_valid <= transport1_valid;
+      transport2_first <= transport1_first;
+      transport2_last <= transport1_last;
+      transport2_channel <= transport1_channel;
+      transport2_data <= transport1_data;
+    end
+  end
+
+  // PEDESTAL SUBTRACT
+  logic               subtract_valid;
+  logic               subtract_first;
+  logic               subtract_last;
+  logic [7:0]         subtract_channel;
+  logic signed [20:0] difference;
+  logic [15:0]        gain;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      subtract_valid <= 1'b0;
+      subtract_first <= 1'b0;
+      subtract_last <= 1'b0;
+      subtract_channel <= '0;
+      difference <= '0;
+      gain <= '0;
+    end else begin
+      subtract_valid <= transport2_valid;
+      subtract_first <= transport2_first;
+      subtract_last <= transport2_last;
+      subtract_channel <= transport2_channel;
+      difference <= $signed({1'b0, transport2_data}) - $signed({5'b0, calibration[15:0]});
+      gain <= calibration[31:16];
+    end
+  end
+
+  // GAIN MULTIPLY, PARTIAL PRODUCTS
+  logic               product_valid;
+  logic               product_first;
+  logic               product_last;
+  logic [7:0]         product_channel;
+  logic signed [20:0] product_low;   // low partial product over 2^8
+  logic signed [28:0] product_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last <= 1'b0;
+      product_channel <= '0;
+      product_low <= '0;
+      product_high <= '0;
+    end else begin
+      product_valid <= subtract_valid;
+      product_first <= subtract_first;
+      product_last <= subtract_last;
+      product_channel <= subtract_channel;
+      product_low <= 21'((29'(difference) * 29'($signed({1'b0, gain[7:0]}))) >>> 8);
+      product_high <= 29'(difference) * 29'($signed({1'b0, gain[15:8]}));
+    end
+  end
+
+  // GAIN MULTIPLY, SUM AND SCALE
+  // The low byte of the low partial product cannot carry past 2^14, so it is
+  // dropped in the first stage and the floor stays exact.
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+      out_channel <= '0;
+      out_data <= '0;
+    end else begin
+      out_valid <= product_valid;
+      out_first <= product_first;
+      out_last <= product_last;
+      out_channel <= product_channel;
+      out_data <= 24'((product_high + 29'(product_low)) >>> 6);
+    end
+  end
+
+endmodule

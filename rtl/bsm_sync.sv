@@ -1,0 +1,24 @@
+// Two-flop synchroniser for a level that crosses into the clk or tck domain.
+module bsm_sync #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;  // first stage, never a scan chain end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
+  end
+
+endmodule

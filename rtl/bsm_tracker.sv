@@ -1,0 +1,763 @@
+// Spot tracker with the interlock, the plan and the two history rings.
+module bsm_tracker (
+  input  logic               clk,
+  input  logic               rst,
+
+  // FRAMES AND DOSE
+  input  logic               frame_end,
+  input  logic               dose_valid,
+  input  logic signed [32:0] dose_value,
+
+  // FITS, PLANES 3 TO 0
+  input  logic [3:0]         fit_valid,
+  input  logic [63:0]        fit_mean,
+  input  logic [63:0]        fit_width,
+  input  logic [11:0]        fit_flags,         // {bad, sat, beam_on} per plane
+
+  // BEAM SEQUENCER
+  input  logic               spot_ack,
+  output logic               ilk_active,
+  output logic [5:0]         ilk_cause,
+  output logic               spot_done,
+  output logic [8:0]         spot_index,
+
+  // CONFIGURATION AND TABLE STATE
+  input  logic [11:0]        position_tolerance,
+  input  logic [31:0]        overdose_margin,
+  input  logic [8:0]         start_spot,
+  input  logic [9:0]         spot_count,
+  input  logic [5:0]         cal_valid,
+  input  logic               plan_valid,
+  input  logic [5:0]         stream_ok,
+  input  logic               test_mode,
+  input  logic               bist_busy,
+  input  logic               bist_started,
+
+  // COMMANDS
+  input  logic               arm_request,
+  input  logic               clear_request,
+  output logic               arm_ok,
+  output logic               arm_refused,
+  output logic               armed,
+
+  // PLAN WRITE
+  input  logic               plan_we,
+  input  logic [8:0]         plan_addr,
+  input  logic [63:0]        plan_wdata,
+
+  // HISTORY READ
+  input  logic               hist_re,
+  input  logic               hist_sel,          // 0 fit history, 1 dose history
+  input  logic [8:0]         hist_addr,
+  output logic [63:0]        hist_rdata,
+  output logic               hist_rvalid,
+
+  // COUNTERS
+  output logic [31:0]        frame_count,
+  output logic [15:0]        ack_error_count,
+  output logic [8:0]         fit_history_pointer,
+  output logic [8:0]         dose_history_pointer,
+
+  // RECORD
+  output logic               rec_valid,
+  output logic [59:0]        rec_word0,
+  output logic [63:0]        rec_word1,
+  output logic [63:0]        rec_word2,
+  output logic [32:0]        rec_frame_dose,
+  output logic [47:0]        rec_spot_dose,
+
+  // BIST BROADCAST
+  input  logic               bist_run,
+  input  logic               bist_men,
+  input  logic               bist_wen,
+  input  logic               bist_ren,
+  input  logic [8:0]         bist_addr,
+  input  logic               bist_data,
+  input  logic               bist_expect,
+  input  logic               bist_clear,
+  output logic [2:0]         bist_fail          // dose history, fit history, plan
+);
+
+  localparam int OVERDOSE = 0;
+  localparam int POSITION = 1;
+  localparam int WIDTH = 2;
+  localparam int NOT_ARMED = 3;
+  localparam int TEST = 4;
+  localparam int FAULT = 5;
+
+  // ARMING STATE
+  logic       loading;
+  logic [1:0] load_step;
+  logic       arm_accept;
+  logic       arm_abort;
+  logic       arm_ready;
+  logic       disarm;
+  logic       plan_complete;
+  logic [3:0] sticky;
+  logic [3:0] sticky_next;
+  logic       next_entry_load;
+
+  // SPOT ENTRIES
+  logic [11:0] current_target_x;
+  logic [11:0] current_target_y;
+  logic [7:0]  current_width_limit;
+  logic [31:0] current_dose;
+  logic [32:0] current_limit;      // dose plus overdose margin
+  logic [11:0] next_target_x;
+  logic [11:0] next_target_y;
+  logic [7:0]  next_width_limit;
+  logic [31:0] next_dose;
+  logic [32:0] next_limit;
+
+  // ACK STATE
+  logic ack_port;
+  logic ack_previous;
+  logic ack_edge;
+  logic ack_taken;
+  logic ack_held;
+  logic ack_hold;
+  logic ack_apply;
+
+  // SPOT DOSE
+  logic signed [47:0] spot_dose;
+  logic               dose_wait;
+  logic [3:0]         dose_timer;
+  logic               dose_slot;
+  logic               dose_frame_armed;
+  logic               charge;
+  logic signed [48:0] dose_sum;
+  logic signed [32:0] dose_high;
+  logic signed [47:0] dose_saturated;
+  logic               done_compare;
+  logic               over_compare;
+  logic               charged;
+  logic               done_reached;
+  logic               over_reached;
+  logic               log_stage1;
+  logic               log_stage2;
+  logic               log_slot;
+  logic               log_armed;
+  logic signed [32:0] log_dose;
+
+  // PLAN READ
+  logic        plan_read_current;
+  logic        plan_read_next;
+  logic        plan_men;
+  logic [8:0]  plan_memory_addr;
+  logic [63:0] plan_dout;
+  logic [63:0] plan_word;          // output register at the macro pins
+  logic [1:0]  current_pipe;
+  logic [1:0]  next_pipe;
+  logic        prefetch_issue;
+  logic [32:0] plan_limit;
+
+  // FRAME SLOTS
+  logic        newest;
+  logic [5:0]  slot_age;
+  logic        fit_slot;
+  logic        slot_used [2];
+  logic        slot_armed [2];
+  logic [31:0] slot_frame [2];
+  logic [8:0]  slot_spot [2];
+  logic [11:0] slot_target_x [2];
+  logic [11:0] slot_target_y [2];
+  logic [7:0]  slot_width_limit [2];
+  logic [3:0]  slot_fits [2];
+  logic [63:0] slot_mean [2];
+  logic [63:0] slot_width [2];
+  logic [11:0] slot_flags [2];
+  logic [32:0] slot_frame_dose [2];
+  logic [47:0] slot_spot_dose [2];
+  logic        slot_done [2];
+
+  // FIT CHECK
+  logic [3:0]         fit_accept;
+  logic [3:0]         check_valid;
+  logic [3:0]         check_bad;
+  logic [3:0]         check_sat;
+  logic [3:0]         check_wide;
+  logic signed [16:0] check_offset [4];
+  logic [3:0]         position_hit;
+  logic [3:0]         width_hit;
+  logic signed [16:0] tolerance;
+  logic               record_complete;
+  logic [2:0]         record_pipe;
+  logic               record_slot;
+  logic               fault_hit;
+  logic               overdose_hit;
+  logic               armed_next;
+  logic [5:0]         cause_next;
+  logic [5:0]         cause;
+  logic               active;
+
+  // HISTORY
+  logic        fit_log_first;
+  logic        fit_log_second;
+  logic        read_pending;
+  logic        read_sel;
+  logic [8:0]  read_addr;
+  logic        read_fit;
+  logic        read_dose;
+  logic [1:0]  read_pipe;
+  logic        read_pipe_sel;
+  logic        fit_men;
+  logic [8:0]  fit_memory_addr;
+  logic [63:0] fit_din;
+  logic [63:0] fit_dout;
+  logic [63:0] fit_word;
+  logic        dose_men;
+  logic [8:0]  dose_memory_addr;
+  logic [63:0] dose_din;
+  logic [63:0] dose_dout;
+  logic [63:0] dose_word;
+
+  // ---------------------------------------------------------------------------
+  // SPOT ACK EDGE
+  // Both registers reset to 1, so an ack held high through reset is no edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_port <= 1'b1;
+      ack_previous <= 1'b1;
+    end else begin
+      ack_port <= spot_ack;
+      ack_previous <= ack_port;
+    end
+  end
+
+  assign ack_edge = ack_port && !ack_previous;
+  assign ack_taken = ack_edge && armed && spot_done && !ack_held;
+
+  // An ack waits while a frame that ended is still on its way to the dose add
+  // and log, and while the next entry is being fetched.
+  assign ack_hold = frame_end || dose_wait || log_stage1 || log_stage2 || prefetch_issue || (|next_pipe);
+  assign ack_apply = armed && (ack_taken || ack_held) && !ack_hold;
+  assign plan_complete = ack_apply && ({1'b0, spot_index} + 10'd1 == spot_count);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_held <= 1'b0;
+      ack_error_count <= '0;
+    end else begin
+      if (!armed || ack_apply) begin
+        ack_held <= 1'b0;
+      end else if (ack_taken) begin
+        ack_held <= 1'b1;
+      end
+      if (ack_edge && !ack_taken) begin
+        ack_error_count <= ack_error_count + 16'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // ARMING
+  assign arm_ready = (&cal_valid) && plan_valid && (&stream_ok) && (sticky == 4'b0) && !bist_busy && !test_mode && ({1'b0, start_spot} < spot_count);
+  assign arm_accept = arm_request && arm_ready && !armed && !loading;
+  assign arm_abort = loading && !(&stream_ok && !bist_busy && !bist_started && !test_mode);
+  assign next_entry_load = next_pipe[1];
+  assign disarm = bist_started || plan_complete || (sticky_next != 4'b0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loading <= 1'b0;
+      load_step <= '0;
+      armed <= 1'b0;
+      arm_ok <= 1'b0;
+      arm_refused <= 1'b0;
+    end else begin
+      arm_ok <= loading && !arm_abort && next_entry_load;
+      arm_refused <= (arm_request && !arm_accept) || arm_abort;
+      load_step <= {load_step[0], arm_accept};
+      if (arm_abort) begin
+        loading <= 1'b0;
+      end else if (arm_accept) begin
+        loading <= 1'b1;
+      end else if (next_entry_load) begin
+        loading <= 1'b0;
+      end
+      armed <= armed_next;
+    end
+  end
+
+  assign armed_next = (armed && !disarm) || (loading && !arm_abort && next_entry_load);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spot_index <= '0;
+    end else if (arm_accept) begin
+      spot_index <= start_spot;
+    end else if (ack_apply && !plan_complete) begin
+      spot_index <= spot_index + 9'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // PLAN MEMORY
+  // Arming reads the start entry and the one after it. Each ack moves the
+  // prefetched entry up and fetches the following one in the next cycle.
+  assign plan_read_current = load_step[0];
+  assign plan_read_next = load_step[1] || prefetch_issue;
+  assign plan_men = plan_we || plan_read_current || plan_read_next;
+  assign plan_memory_addr = plan_we ? plan_addr : (plan_read_current ? spot_index : spot_index + 9'd1);
+
+  bsm_bist_collar #(
+    .WIDTH(64),
+    .ADDR_BITS(9)
+  ) u_plan (
+    .clk(clk),
+    .rst(rst),
+    .men(plan_men),
+    .wen(plan_we),
+    .ren(!plan_we),
+    .addr(plan_memory_addr),
+    .din(plan_wdata),
+    .dout(plan_dout),
+    .bist_run(bist_run),
+    .bist_men(bist_men),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_expect(bist_expect),
+    .bist_clear(bist_clear),
+    .fail(bist_fail[0])
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_word <= '0;
+      current_pipe <= '0;
+      next_pipe <= '0;
+      prefetch_issue <= 1'b0;
+    end else begin
+      plan_word <= plan_dout;
+      current_pipe <= {current_pipe[0], plan_read_current && !plan_we};
+      next_pipe <= {next_pipe[0], plan_read_next && !plan_we};
+      prefetch_issue <= ack_apply && !plan_complete;
+    end
+  end
+
+  assign plan_limit = {1'b0, plan_word[63:32]} + {1'b0, overdose_margin};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_target_x <= '0;
+      current_target_y <= '0;
+      current_width_limit <= '0;
+      current_dose <= '0;
+      current_limit <= '0;
+      next_target_x <= '0;
+      next_target_y <= '0;
+      next_width_limit <= '0;
+      next_dose <= '0;
+      next_limit <= '0;
+    end else begin
+      if (current_pipe[1]) begin
+        current_target_x <= plan_word[11:0];
+        current_target_y <= plan_word[23:12];
+        current_width_limit <= plan_word[31:24];
+        current_dose <= plan_word[63:32];
+        current_limit <= plan_limit;
+      end else if (ack_apply) begin
+        current_target_x <= next_target_x;
+        current_target_y <= next_target_y;
+        current_width_limit <= next_width_limit;
+        current_dose <= next_dose;
+        current_limit <= next_limit;
+      end
+      if (next_pipe[1]) begin
+        next_target_x <= plan_word[11:0];
+        next_target_y <= plan_word[23:12];
+        next_width_limit <= plan_word[31:24];
+        next_dose <= plan_word[63:32];
+        next_limit <= plan_limit;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // FRAME END
+  // Each frame takes the older slot and latches the spot that is current now.
+  // Fits go to the newest slot once it is 63 cycles old, and to the older one
+  // before that, so a late fit of the previous frame still finds its own entry.
+  assign fit_slot = (slot_age == 6'd63) ? newest : !newest;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      newest <= 1'b0;
+      slot_age <= '0;
+      frame_count <= '0;
+    end else if (frame_end) begin
+      newest <= !newest;
+      slot_age <= '0;
+      frame_count <= frame_count + 32'd1;
+    end else if (slot_age != 6'd63) begin
+      slot_age <= slot_age + 6'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // DOSE ADD
+  // The 48-bit add and both compares share one cycle. Nothing else may be
+  // placed in front of the compare registers, since this is the overdose path.
+  assign charge = dose_valid && dose_wait && dose_frame_armed && armed;
+  assign dose_sum = 49'(spot_dose) + 49'(dose_value);
+  assign dose_high = dose_sum[48:16];
+  assign done_compare = 34'(dose_high) >= $signed({2'b0, current_dose});
+  assign over_compare = 34'(dose_high) > $signed({1'b0, current_limit});
+  assign dose_saturated = (dose_sum[48] == dose_sum[47]) ? dose_sum[47:0] : {dose_sum[48], {47{!dose_sum[48]}}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dose_wait <= 1'b0;
+      dose_timer <= '0;
+      dose_slot <= 1'b0;
+      dose_frame_armed <= 1'b0;
+    end else begin
+      if (frame_end) begin
+        dose_wait <= 1'b1;
+        dose_timer <= '0;
+        dose_slot <= !newest;
+        dose_frame_armed <= armed;
+      end else if (dose_wait) begin
+        dose_timer <= dose_timer + 4'd1;
+        if (dose_valid || dose_timer == 4'd15) begin
+          dose_wait <= 1'b0;
+        end
+      end
+
+      // frames of an earlier arming are never charged
+      if (!armed_next) begin
+        dose_frame_armed <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spot_dose <= '0;
+      charged <= 1'b0;
+      done_reached <= 1'b0;
+      over_reached <= 1'b0;
+    end else begin
+      if (arm_accept || ack_apply) begin
+        spot_dose <= '0;
+      end else if (charge) begin
+        spot_dose <= dose_saturated;
+      end
+      charged <= charge;
+      done_reached <= done_compare;
+      over_reached <= over_compare;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spot_done <= 1'b0;
+    end else if (arm_accept || ack_apply) begin
+      spot_done <= 1'b0;
+    end else if (charged && done_reached) begin
+      spot_done <= 1'b1;
+    end
+  end
+
+  // DOSE LOG
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_stage1 <= 1'b0;
+      log_stage2 <= 1'b0;
+      log_slot <= 1'b0;
+      log_armed <= 1'b0;
+      log_dose <= '0;
+    end else begin
+      log_stage1 <= dose_valid && dose_wait;
+      log_stage2 <= log_stage1;
+      log_armed <= charged;
+      if (dose_valid && dose_wait) begin
+        log_slot <= dose_slot;
+        log_dose <= dose_value;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // FIT CHECK, STAGE 1
+  assign record_complete = slot_used[fit_slot] && ((slot_fits[fit_slot] | fit_accept) == 4'b1111) && (fit_accept != 4'b0);
+
+  for (genvar plane = 0; plane < 4; plane++) begin : g_plane
+    logic [15:0] mean;
+    logic [15:0] width;
+    logic [11:0] target;
+
+    assign mean = fit_mean[16*plane +: 16];
+    assign width = fit_width[16*plane +: 16];
+    assign target = (plane % 2 == 0) ? slot_target_x[fit_slot] : slot_target_y[fit_slot];
+    assign fit_accept[plane] = fit_valid[plane] && slot_used[fit_slot] && !slot_fits[fit_slot][plane];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        check_valid[plane] <= 1'b0;
+        check_bad[plane] <= 1'b0;
+        check_sat[plane] <= 1'b0;
+        check_wide[plane] <= 1'b0;
+        check_offset[plane] <= '0;
+      end else begin
+        check_valid[plane] <= fit_accept[plane] && slot_armed[fit_slot] && fit_flags[3*plane];
+        check_bad[plane] <= fit_flags[3*plane+2];
+        check_sat[plane] <= fit_flags[3*plane+1];
+        check_wide[plane] <= width > {3'b0, slot_width_limit[fit_slot], 5'b0};
+        check_offset[plane] <= $signed({1'b0, mean}) - $signed({1'b0, target, 4'b0});
+      end
+    end
+
+    // FIT CHECK, STAGE 2
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        position_hit[plane] <= 1'b0;
+        width_hit[plane] <= 1'b0;
+      end else begin
+        position_hit[plane] <= check_valid[plane] && (check_bad[plane] || check_offset[plane] > tolerance || check_offset[plane] < -tolerance);
+        width_hit[plane] <= check_valid[plane] && (check_sat[plane] || check_wide[plane]);
+      end
+    end
+  end
+
+  assign tolerance = $signed({1'b0, position_tolerance, 4'b0});
+
+  // ---------------------------------------------------------------------------
+  // FRAME SLOT STORAGE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        slot_used[slot] <= 1'b0;
+        slot_armed[slot] <= 1'b0;
+        slot_frame[slot] <= '0;
+        slot_spot[slot] <= '0;
+        slot_target_x[slot] <= '0;
+        slot_target_y[slot] <= '0;
+        slot_width_limit[slot] <= '0;
+        slot_fits[slot] <= '0;
+        slot_mean[slot] <= '0;
+        slot_width[slot] <= '0;
+        slot_flags[slot] <= '0;
+        slot_frame_dose[slot] <= '0;
+        slot_spot_dose[slot] <= '0;
+        slot_done[slot] <= 1'b0;
+      end
+    end else begin
+      // fits
+      for (int plane = 0; plane < 4; plane++) begin
+        if (fit_accept[plane]) begin
+          slot_fits[fit_slot][plane] <= 1'b1;
+          slot_mean[fit_slot][16*plane +: 16] <= fit_mean[16*plane +: 16];
+          slot_width[fit_slot][16*plane +: 16] <= fit_width[16*plane +: 16];
+          slot_flags[fit_slot][3*plane +: 3] <= fit_flags[3*plane +: 3];
+        end
+      end
+
+      // dose log
+      if (log_stage2) begin
+        slot_frame_dose[log_slot] <= log_dose;
+        slot_spot_dose[log_slot] <= log_armed ? spot_dose : 48'sd0;
+        slot_done[log_slot] <= spot_done;
+      end
+
+      // record formed
+      if (record_pipe[2]) begin
+        slot_used[record_slot] <= 1'b0;
+      end
+
+      // new frame, which also drops a stale record left in the slot
+      if (frame_end) begin
+        slot_used[!newest] <= 1'b1;
+        slot_armed[!newest] <= armed;
+        slot_frame[!newest] <= frame_count;
+        slot_spot[!newest] <= spot_index;
+        slot_target_x[!newest] <= current_target_x;
+        slot_target_y[!newest] <= current_target_y;
+        slot_width_limit[!newest] <= current_width_limit;
+        slot_fits[!newest] <= '0;
+        slot_frame_dose[!newest] <= '0;
+        slot_spot_dose[!newest] <= '0;
+        slot_done[!newest] <= 1'b0;
+      end
+
+      // fits of frames from an earlier arming are never checked
+      if (!armed_next) begin
+        slot_armed[0] <= 1'b0;
+        slot_armed[1] <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // INTERLOCK
+  assign overdose_hit = charged && over_reached;
+  assign fault_hit = armed && !(&stream_ok);
+
+  always_comb begin
+    sticky_next = sticky & ~{4{clear_request}};
+    sticky_next[0] = sticky_next[0] || overdose_hit;
+    sticky_next[1] = sticky_next[1] || (armed && (|position_hit));
+    sticky_next[2] = sticky_next[2] || (armed && (|width_hit));
+    sticky_next[3] = sticky_next[3] || fault_hit;
+  end
+
+  assign cause_next = {sticky_next[3], bist_busy, !armed_next, sticky_next[2:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sticky <= '0;
+      cause <= 6'b001000;
+      active <= 1'b1;
+    end else begin
+      sticky <= sticky_next;
+      cause <= cause_next;
+      active <= |cause_next;
+    end
+  end
+
+  // test_mode bypasses the registers, which carry chain data while it is set.
+  assign ilk_cause = {cause[FAULT], cause[TEST] || test_mode, cause[NOT_ARMED], cause[WIDTH], cause[POSITION], cause[OVERDOSE]};
+  assign ilk_active = active || test_mode;
+
+  // ---------------------------------------------------------------------------
+  // RECORD
+  // The record leaves three cycles after the last fit, when ilk_cause holds
+  // that fit's check.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_pipe <= '0;
+      record_slot <= 1'b0;
+    end else begin
+      record_pipe <= {record_pipe[1:0], record_complete};
+      if (record_complete) begin
+        record_slot <= fit_slot;
+      end
+    end
+  end
+
+  assign rec_valid = record_pipe[2];
+  assign rec_word0 = {slot_flags[record_slot], slot_done[record_slot], ilk_cause, slot_spot[record_slot], slot_frame[record_slot]};
+  assign rec_word1 = {slot_width[record_slot][31:16], slot_mean[record_slot][31:16], slot_width[record_slot][15:0], slot_mean[record_slot][15:0]};
+  assign rec_word2 = {slot_width[record_slot][63:48], slot_mean[record_slot][63:48], slot_width[record_slot][47:32], slot_mean[record_slot][47:32]};
+  assign rec_frame_dose = slot_frame_dose[record_slot];
+  assign rec_spot_dose = slot_spot_dose[record_slot];
+
+  // ---------------------------------------------------------------------------
+  // HISTORY LOGGING
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fit_log_first <= 1'b0;
+      fit_log_second <= 1'b0;
+      fit_history_pointer <= '0;
+      dose_history_pointer <= '0;
+    end else begin
+      fit_log_first <= record_pipe[2];
+      fit_log_second <= fit_log_first;
+      if (fit_log_second) begin
+        fit_history_pointer <= {slot_frame[record_slot][7:0] + 8'd1, 1'b0};
+      end
+      if (log_stage2) begin
+        dose_history_pointer <= slot_frame[log_slot][8:0] + 9'd1;
+      end
+    end
+  end
+
+  // HISTORY READ
+  // A log write takes its memory first and the read waits for a free cycle.
+  assign read_fit = read_pending && !read_sel && !fit_log_first && !fit_log_second;
+  assign read_dose = read_pending && read_sel && !log_stage2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+      read_sel <= 1'b0;
+      read_addr <= '0;
+      read_pipe <= '0;
+      read_pipe_sel <= 1'b0;
+    end else begin
+      if (hist_re) begin
+        read_pending <= 1'b1;
+        read_sel <= hist_sel;
+        read_addr <= hist_addr;
+      end else if (read_fit || read_dose) begin
+        read_pending <= 1'b0;
+      end
+      read_pipe <= {read_pipe[0], read_fit || read_dose};
+      if (read_fit || read_dose) begin
+        read_pipe_sel <= read_sel;
+      end
+    end
+  end
+
+  assign hist_rvalid = read_pipe[1];
+  assign hist_rdata = read_pipe_sel ? dose_word : fit_word;
+
+  // FIT HISTORY MEMORY
+  assign fit_men = fit_log_first || fit_log_second || read_fit;
+  assign fit_memory_addr = fit_log_first ? {slot_frame[record_slot][7:0], 1'b0} : fit_log_second ? {slot_frame[record_slot][7:0], 1'b1} : read_addr;
+  assign fit_din = fit_log_first ? rec_word1 : rec_word2;
+
+  bsm_bist_collar #(
+    .WIDTH(64),
+    .ADDR_BITS(9)
+  ) u_fit_history (
+    .clk(clk),
+    .rst(rst),
+    .men(fit_men),
+    .wen(fit_log_first || fit_log_second),
+    .ren(read_fit),
+    .addr(fit_memory_addr),
+    .din(fit_din),
+    .dout(fit_dout),
+    .bist_run(bist_run),
+    .bist_men(bist_men),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_expect(bist_expect),
+    .bist_clear(bist_clear),
+    .fail(bist_fail[1])
+  );
+
+  // DOSE HISTORY MEMORY
+  assign dose_men = log_stage2 || read_dose;
+  assign dose_memory_addr = log_stage2 ? slot_frame[log_slot][8:0] : read_addr;
+  assign dose_din = {slot_frame[log_slot][15:0], ilk_cause, slot_spot[log_slot], log_dose};
+
+  bsm_bist_collar #(
+    .WIDTH(64),
+    .ADDR_BITS(9)
+  ) u_dose_history (
+    .clk(clk),
+    .rst(rst),
+    .men(dose_men),
+    .wen(log_stage2),
+    .ren(read_dose),
+    .addr(dose_memory_addr),
+    .din(dose_din),
+    .dout(dose_dout),
+    .bist_run(bist_run),
+    .bist_men(bist_men),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_expect(bist_expect),
+    .bist_clear(bist_clear),
+    .fail(bist_fail[2])
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fit_word <= '0;
+      dose_word <= '0;
+    end else begin
+      fit_word <= fit_dout;
+      dose_word <= dose_dout;
+    end
+  end
+
+endmodule

@@ -1,0 +1,29 @@
+#!/bin/bash
+# Builds and runs the stream path bench: corrections, dose, tracker and result on the kit's SRAM model.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit}/bsm_tracker
+models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$build"
+
+sources=(
+  "$root/rtl/bsm_correction.sv"
+  "$root/rtl/bsm_dose.sv"
+  "$root/rtl/bsm_tracker.sv"
+  "$root/rtl/bsm_result.sv"
+  "$root/rtl/bsm_bist_collar.sv"
+  "$root/rtl/bsm_sram_256x32.sv"
+  "$root/rtl/bsm_sram_256x48.sv"
+  "$root/rtl/bsm_sram_512x64.sv"
+  "$models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+  "$models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  "$models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$root/tests/unit/bsm_tracker_tb.sv"
+)
+
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
+  --top-module bsm_tracker_tb -Mdir "$build/obj" -o sim "${sources[@]}" > "$build/build.log" 2>&1
+"$build/obj/sim" | tee "$build/run.log"
+grep -q "^PASS" "$build/run.log"
