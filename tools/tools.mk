@@ -1,0 +1,122 @@
+# SYNTHESIS AND LAYOUT
+# Included by the top Makefile, or run alone from the repository root: make -f tools/tools.mk place
+# Each stage leaves a stamp named by a hash of its inputs and of the stage before it, so a stage
+# runs again exactly when something it reads has changed in content.
+
+FIT_LANES ?= 2
+BUILD ?= build
+SYNTH_EFFORT ?= medium
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_TOOL ?= /usr/local/bin/laypnr
+
+BSM_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+BSM_SDC ?= $(firstword $(wildcard constraints/bsm_flow.sdc) $(BUILD)/standin/bsm_flow.sdc)
+SYNTH_KEEP ?= bsm_*
+SYNTH_OUT = $(BUILD)/synth/L$(FIT_LANES)
+FLOW_WORK = $(BUILD)/flow/L$(FIT_LANES)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bsm/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bsm/base
+STAMPS = $(FLOW_WORK)/stamps
+
+content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
+
+SYNTH_HASH := $(call content_hash,$(BSM_SOURCES) $(BSM_SDC) tools/synth.tcl,$(FIT_LANES) $(SYNTH_EFFORT) $(SYNTH_KEEP))
+FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+  flow/scan.tcl flow/pdn.tcl flow/taps.tcl flow/tracks.tcl flow/fastroute.tcl,$(SYNTH_HASH))
+PLACE_HASH := $(call content_hash,flow/scan_chains.tcl,$(FLOORPLAN_HASH))
+CTS_HASH := $(call content_hash,$(wildcard flow/cts.tcl),$(PLACE_HASH))
+ROUTE_HASH := $(call content_hash,$(wildcard flow/route.tcl),$(CTS_HASH))
+FINAL_HASH := $(call content_hash,,$(ROUTE_HASH))
+
+# The stock flow runs with the layout tool in place of OpenROAD. Its own dependency checks are
+# bypassed by calling the do- targets, since the stamps here decide what runs.
+ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
+  FIT_LANES=$(FIT_LANES) SDC_FILE=$(abspath $(BSM_SDC)) SYNTH_NETLIST=$(abspath $(SYNTH_OUT)/bsm.v) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS)
+write_def = DATABASE=$(1) DEF=$(2) $(LAYOUT_TOOL) -exit tools/write_def.tcl > /dev/null
+
+.PHONY: synth floorplan place cts route final gds flow-clean
+
+# SYNTHESIS
+synth: $(SYNTH_OUT)/stamp-$(SYNTH_HASH)
+
+$(SYNTH_OUT)/stamp-$(SYNTH_HASH):
+	rm -rf $(SYNTH_OUT) && mkdir -p $(SYNTH_OUT)
+	SYNTH_TOP=bsm SYNTH_DIR=$(SYNTH_OUT) FIT_LANES=$(FIT_LANES) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_SDC=$(BSM_SDC) \
+	  SYNTH_SOURCES="$(BSM_SOURCES)" gatesyn tools/synth.tcl > $(SYNTH_OUT)/synth.log 2>&1 \
+	  || (tail -20 $(SYNTH_OUT)/synth.log; false)
+	grep -h "FLOW-040\|cells without macros" $(SYNTH_OUT)/synth.log
+	touch $@
+
+# LAYOUT STAGES
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+place: $(STAMPS)/place-$(PLACE_HASH)
+cts: $(STAMPS)/cts-$(CTS_HASH)
+route: $(STAMPS)/route-$(ROUTE_HASH)
+final: $(STAMPS)/final-$(FINAL_HASH)
+gds: $(STAMPS)/gds-$(FINAL_HASH)
+
+$(STAMPS)/floorplan-$(FLOORPLAN_HASH): $(SYNTH_OUT)/stamp-$(SYNTH_HASH)
+	rm -rf $(FLOW_WORK) && mkdir -p $(FLOW_RESULTS) $(STAMPS)
+	cp $(SYNTH_OUT)/bsm.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(BSM_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call write_def,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_RESULTS)/2_floorplan.def)
+	touch $@
+
+$(STAMPS)/place-$(PLACE_HASH): $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+	rm -f $(STAMPS)/place-* $(STAMPS)/cts-* $(STAMPS)/route-* $(STAMPS)/final-*
+	$(ORFS) do-place
+	$(call write_def,$(FLOW_RESULTS)/3_3_place_gp.odb,$(FLOW_RESULTS)/3_3_place_gp.def)
+	$(call write_def,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/3_place.def)
+	touch $@
+
+$(STAMPS)/cts-$(CTS_HASH): $(STAMPS)/place-$(PLACE_HASH)
+	rm -f $(STAMPS)/cts-* $(STAMPS)/route-* $(STAMPS)/final-*
+	$(ORFS) do-cts
+	$(call write_def,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_RESULTS)/4_cts.def)
+	touch $@
+
+$(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/cts-$(CTS_HASH)
+	rm -f $(STAMPS)/route-* $(STAMPS)/final-*
+	$(ORFS) do-route
+	$(call write_def,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_route.def)
+	touch $@
+
+$(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/route-$(ROUTE_HASH)
+	rm -f $(STAMPS)/final-*
+	$(ORFS) do-finish
+	$(call write_def,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.def)
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/final.def
+	touch $@
+
+$(STAMPS)/gds-$(FINAL_HASH): $(STAMPS)/final-$(FINAL_HASH)
+	rm -f $(STAMPS)/gds-*
+	$(ORFS) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
+	touch $@
+
+flow-clean:
+	rm -rf $(FLOW_WORK) $(SYNTH_OUT)
+
+# HAND-OFF NAMES
+# The checks and sign-off read the placed and final layouts under fixed names.
+$(BUILD)/flow/placed.def: $(STAMPS)/place-$(PLACE_HASH)
+	cp $(FLOW_RESULTS)/3_place.def $@
+	cp $(FLOW_REPORTS)/scan_chains.tsv $(BUILD)/flow/scan_chains.tsv
+
+# LAYOUT CHECKS
+# check-layout-fault runs the layout check on a copy of the placed DEF with known faults and
+# passes only if the check reports them.
+.PHONY: check-layout-fault region-density
+
+check-layout-fault: $(BUILD)/flow/placed.def
+	sed -f tests/cases/check_layout_bad.sed $(BUILD)/flow/placed.def > $(BUILD)/flow/check_layout_bad.def
+	! python3 scripts/check_layout.py --def $(BUILD)/flow/check_layout_bad.def --config flow/config.mk \
+	  --chains $(BUILD)/flow/scan_chains.tsv
+
+region-density: $(STAMPS)/place-$(PLACE_HASH)
+	python3 scripts/region_density.py $(FLOW_RESULTS)/3_3_place_gp.def --report $(FLOW_REPORTS)/region_density.txt
