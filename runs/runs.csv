@@ -1,0 +1,9 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+synth-L4,d97a9ef+tree,synthesis,,,,,,2810004
+synth-L3,d97a9ef+tree,synthesis,,,,,,2429623
+synth-L2,d97a9ef+tree,synthesis,,,,,,2064302
+place-L2-1,d97a9ef+tree,detailed placement,-4.21,-2190.6,,,,
+place-L2-2,d97a9ef+tree,detailed placement,-5.62,-4187.5,,,,2378120
+cts-L2-2,d97a9ef+tree,clock tree and repair,-3.45,-118.1,0.10,,,2457609
+route-L2-2,d97a9ef+tree,detailed route,-3.18,-108.6,0.10,0,0,2476284
+final-L2-2,d97a9ef+tree,fill and GDS,-3.15,-111.0,0.10,0,0,2476284

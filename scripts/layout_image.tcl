@@ -1,0 +1,19 @@
+# Run as: openroad -exit scripts/layout_image.tcl, with LAYOUT_DEF and LAYOUT_IMAGE in the environment
+# The flow's platform has the via rules that the grid uses; the kit's own technology LEF lacks them.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# Cells, macros and the top supply straps; the lower supply layers would hide the placement.
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/TopMetal1" visible true
+gui::set_display_controls "Layers/TopMetal2" visible true
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Instances/*" visible true
+save_image -resolution 4 $::env(LAYOUT_IMAGE)

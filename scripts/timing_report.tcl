@@ -1,0 +1,62 @@
+# Setup timing of a saved stage at the slow corner, with the worst paths grouped by unit.
+# Environment: DATABASE, SDC, REPORT, and PARASITICS (placement, global_routing or a SPEF file).
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  read_liberty $sram/${macro}_slow_1p08V_125C.lib
+}
+read_db $::env(DATABASE)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+if {[file exists $::env(PARASITICS)]} {
+  read_spef $::env(PARASITICS)
+} else {
+  estimate_parasitics -$::env(PARASITICS)
+}
+
+# A unit is the instance path of a pin's cell, with generate indices folded so that the lanes,
+# planes and streams count together; a port is its own unit.
+proc unit_of {pin} {
+  set parts [split [get_full_name $pin] /]
+  if {[llength $parts] < 3} {
+    return [lindex $parts 0]
+  }
+  return [regsub -all {\[[0-9]+\]} [join [lrange $parts 0 end-2] /] {[*]}]
+}
+
+set report [open $::env(REPORT) w]
+puts $report "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
+puts $report "total negative slack [format %.1f [sta::total_negative_slack -max]] ns"
+
+# WORST ENDPOINTS BY UNIT PAIR
+set paths [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]
+set worst [dict create]
+set count [dict create]
+set example [dict create]
+foreach path $paths {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set slack [get_property $path slack]
+  set key "[unit_of $start] -> [unit_of $end]"
+  dict incr count $key
+  if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+    dict set worst $key $slack
+    dict set example $key "[get_full_name $start] -> [get_full_name $end]"
+  }
+}
+puts $report "\nfailing endpoints [llength $paths]"
+puts $report [format "%8s %6s  %s" slack ends "start unit -> end unit, worst path"]
+set rows {}
+dict for {key slack} $worst {
+  lappend rows [list $slack $key]
+}
+foreach row [lsort -real -index 0 $rows] {
+  lassign $row slack key
+  puts $report [format "%8.3f %6d  %s" $slack [dict get $count $key] $key]
+  puts $report [format "%16s%s" "" [dict get $example $key]]
+}
+close $report
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $::env(REPORT).paths
