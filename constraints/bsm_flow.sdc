@@ -1,0 +1,16 @@
+set clk_period 7.8125
+set tck_period 50.0
+set tester_clocks 0
+
+# The flow reads a copy of this file from its results folder. The shared files are then found
+# beside the file that SDC_FILE names.
+set constraints_dir [file dirname [info script]]
+if {![file exists [file join $constraints_dir bsm_common.sdc]] && [info exists ::env(SDC_FILE)]} {
+  set constraints_dir [file dirname $::env(SDC_FILE)]
+}
+source [file join $constraints_dir bsm_common.sdc]
+
+# scan_en and the instruction register are left free, so that placement and repair see the
+# shift paths and the test_mode paths beside the functional ones.
+
+source [file join $constraints_dir bsm_ports.sdc]
