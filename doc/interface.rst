@@ -128,7 +128,7 @@ method, its fixed-point formats and its accuracy are given in the plan, section 
 of width 1 to 8 strips whose mean lies at least four widths inside the plane, the mean and the width are within
 1/16 strip of the true values, with no noise. If pass 1 gives a variance that is not positive while beam_on is
 set, the weighted passes start from ``START_WIDTH``. A fit with beam_on clear, or with bad set, reports mean and
-width as 0.
+width as 0. A fit with sat set reports the mean of its window and the width 0xFFFF.
 
 Dose
 ----

@@ -1,0 +1,45 @@
+# Ebetsu-BSM build and checks. Tool calls live in tools/tools.mk.
+
+SHELL := /bin/bash
+FIT_LANES ?= 2
+THREADS ?= 8
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/bsm.toml
+EARLY_DEF ?= build/flow/placed.def
+
+.PHONY: all test model bench mutants coverage early signoff check-layout check-layout-fault clean
+
+all: place
+
+include tools/tools.mk
+
+# REFERENCE MODEL
+model:
+	$(PYTHON) -m unittest discover -s model -v
+
+# SIGN-OFF GROUPS
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff_mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff_coverage
+
+early: $(EARLY_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(EARLY_DEF) --out build/signoff_early
+
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+
+# PROJECT CHECKS
+check-layout: $(EARLY_DEF)
+	$(PYTHON) scripts/check_layout.py --def $(EARLY_DEF) --config flow/config.mk
+
+# CI ENTRY
+test: model bench mutants place early check-layout check-layout-fault eqcheck
+
+clean:
+	rm -rf build/*

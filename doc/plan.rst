@@ -1,0 +1,384 @@
+Ebetsu-BSM plan
+===============
+
+Ebetsu-BSM is the beam safety monitor of one nozzle of a particle-therapy system. It corrects six chamber
+streams, fits the beam position and width on the four strip planes in every frame, sums the two pad planes into
+frame dose, follows the treatment plan spot by spot and raises the interlock when dose, position or width leave
+the plan, or when it can no longer measure. It is one flat block, ``bsm``, on IHP SG13G2 with 17 single-port
+SRAMs, clocked at 128 MHz, with full scan on 16 chains, memory BIST and an IEEE 1149.1 TAP. This plan is the
+specification of the architecture. What is seen at the ports and registers is in the interface specification.
+
+Data flow
+---------
+
+Each stream brings one 20-bit sample every other cycle, so a frame of 256 channels takes 512 cycles and all six
+streams run in lockstep.
+
+- ``bsm_correction`` (one per stream) registers the port, carries the sample over two transport stages,
+  subtracts the pedestal and multiplies by the gain in two stages. Its 256x32 calibration SRAM is read one
+  channel ahead, so the read adds no latency. The output is a 24-bit signed sample that is never clamped, since
+  clamping turns pedestal noise into a positive offset in every sum (R4). The unit also holds the stream
+  checker.
+- ``bsm_frame_buffer`` (one per strip plane) packs two strips into a 48-bit word and writes it into its
+  RM_IHPSG13_1P_256x48 macros, where the fit lanes read it back.
+- ``bsm_fit_engine`` with ``bsm_fit_lane`` (L lanes per plane) runs the three weighted-moment passes and gives
+  mean, width and flags for each frame. Section Fit engine gives the method and the arithmetic.
+- ``bsm_dose`` sums each pad plane into a 32-bit frame sum and adds the two into the 33-bit frame dose.
+- ``bsm_tracker`` holds the spot state, reads the plan SRAM, adds the frame dose into the 48-bit spot dose,
+  compares it against the plan dose and the overdose limit in the same cycle, checks each fit against its own
+  frame's spot entry, drives the interlock and the spot handshake and logs fits and dose into the two history
+  SRAMs.
+- ``bsm_packet`` decodes the command stream, keeps the registers and the table valid bits, writes calibration
+  and plan, reads registers and history and sends one reply per packet.
+- ``bsm_result`` forms a five-word record a frame into a FIFO of four records on the 64-bit result stream.
+- ``bsm_bist`` with one ``bsm_bist_collar`` per macro runs March C- on every macro at once.
+- ``bsm_tap`` is the 1149.1 controller with the IDCODE, BYPASS, SCAN_MODE and BIST instructions.
+- The wrappers ``bsm_sram_256x32``, ``bsm_sram_256x48`` and ``bsm_sram_512x64`` tie A_DLY, A_BM and A_BIST_BM
+  high and put A_CLK and A_BIST_CLK on one clock. ``bsm_clock_gate`` is sg13g2_slgcp_1 with its test enable on
+  ``test_mode``. ``bsm_sync`` is a two-flop synchroniser and ``bsm_reset_sync`` synchronises ``rst_n``.
+
+Memories
+~~~~~~~~
+
+=============================  =====  =========================================  ===========
+macro                          count  use                                        area (mm2)
+=============================  =====  =========================================  ===========
+RM_IHPSG13_1P_256x32_c2_bm_bist  6    calibration, one per stream                0.297
+RM_IHPSG13_1P_256x48_c2_bm_bist  4M   frame buffers, M per strip plane           0.567 (M=2)
+RM_IHPSG13_1P_512x64_c2_bm_bist  3    plan, fit history, dose history            0.450
+=============================  =====  =========================================  ===========
+
+M is max(2, ceil(L/2)), so L from 2 to 4 gives 17 macros and 1.314 mm2, and L of 5 or 6 gives 21 (R14). The BIST
+register, the collars and the fail bits are sized from the same parameter.
+
+Latency and throughput
+----------------------
+
+A fit must end within 512 cycles of its frame's last sample, so that the ping-pong buffer is free when the next
+frame but one begins, and the interlock must follow within 400 cycles. The overdose path has 12 cycles.
+
+========================================  =======================================================  ======  =====
+path                                      stages (cycles)                                          total   limit
+========================================  =======================================================  ======  =====
+last pad sample to ``ilk_active``         port 1, transport 2, subtract 1, multiply 2, frame sum   10      12
+                                          1, pad add 1, spot dose and compare 1, output 1
+last strip sample to ``ilk_active``       see section Fit engine                                   376     400
+========================================  =======================================================  ======  =====
+
+The bench measures both and the frame interval of the sustained workload (section Verification).
+
+Fit engine
+----------
+
+Each strip plane has one ``bsm_frame_buffer`` and one ``bsm_fit_engine`` with L ``bsm_fit_lane`` instances. The
+engine fits a frame in three moment passes while the next frame is written into the other half of the buffer.
+Pass 1 reads all 256 strips without a weight. Passes 2 and 3 read a 48-strip window around the previous mean and
+weight each strip with a Gaussian of the previous width. After each weighted pass we remove the weight and the
+window cut analytically, so that the result is the width and mean of the beam itself. The reference model
+ is bit-exact to the RTL at every L from 2 to 6, and the unit testbench of the fit checks
+every fit against it.
+
+Method
+~~~~~~
+
+Strip x has its centre at x + 0.5. The lanes sum relative to a centre strip c, which is 128 in pass 1 and the
+window centre in passes 2 and 3, with r = x - c:
+
+- S0 = sum(w q), S1 = sum(w q r), S2 = sum(w q r^2)
+- mean = c + 0.5 + S1/S0, measured variance v = S2/S0 - (S1/S0)^2
+
+Summing about the centre keeps S1/S0 small, so the square that is subtracted loses no precision.
+
+Pass 1 uses w = 1. It gives beam_on (S0 >= ``BEAM_ON_THRESHOLD``), the first mean and a variance that only seeds
+pass 2. If that variance is not positive, pass 2 starts from ``START_WIDTH`` squared instead. A frame with S0 = 0
+and a threshold of 0 is bad, so that nothing is divided by zero.
+
+The weighted passes use w = exp(-t^2/2) with t = (x + 0.5 - mg)/g, where mg and g^2 are the previous mean and
+variance. A beam of variance s^2 seen through this weight has the variance sw^2 = s^2 g^2/(s^2 + g^2) and the mean
+mw = m - (mw - mg) s^2/g^2. With k = sw^2/(g^2 - sw^2) = s^2/g^2 we get:
+
+- s^2 = sw^2 (1 + k)
+- m = mw + (mw - mg) k
+
+The window holds 48 strips, so a wide weighted profile loses its tails. For a Gaussian of deviation sigma cut
+symmetrically at +-24 strips the measured variance is sigma^2 (1 - 2 a phi(a)/erf(a/sqrt 2)) with a = 24/sigma, and
+a mean offset from the window centre is reduced by the same factor. We store the inverse of that factor as a gain G
+on the measured variance v, in 39 entries G[i] = round(16384 sigma^2/v) at v = 4i strips^2 (i = 0 to 38), with
+linear interpolation between entries. The gain multiplies the measured variance and the mean offset from the window centre before the
+weight is removed. Above 152 strips^2 (a weighted deviation of about 18 strips, a beam of about 26 strips) the
+correction is no longer reliable and the fit sets ``sat``. A beam of 30 strips and a flat plane both give sat.
+
+The strips integrate the beam, which adds 1/12 strip^2 to every variance (Sheppard's correction). We subtract it
+once, from the final variance only, because the weight of the next pass sees the integrated profile.
+
+Result rules, in the order the engine meets them:
+
+- pass 1 S0 below the threshold: beam_on 0, mean and width 0, no weighted pass
+- pass 1 S0 not positive: bad
+- weighted S0 not positive or below the threshold times 2^16: bad
+- weighted measured variance not positive: bad
+- measured variance 152 strips^2 or more, g^2 - sw^2 not positive, or k of 64 or more: sat
+- otherwise mean and width of pass 3
+
+A bad fit reports mean and width 0. A sat fit reports the weighted window mean of that pass
+(c + 0.5 + S1/S0, rounded) and width 0xFFFF, and stops there.
+
+Frame buffer
+~~~~~~~~~~~~
+
+Strip x belongs to lane j = x mod L and group k = x div L. Macro m holds the strips of lanes 2m and 2m+1 of each
+group in one 48-bit word, lane 2m in bits 23:0. A word is written with its upper strip, or alone when lane 2m+1 does
+not exist (odd L) or x = 255, so with even L one word is written every four cycles. The even strip waits in one
+24-bit register.
+
+======  ===========================================  ==============================================
+L       macro and address                            a write meets a lane read
+======  ===========================================  ==============================================
+2       even frames macro 0, odd frames macro 1,     never in normal operation, the write wins if a
+        address k (0 to 127)                         fit overruns its frame
+3 to 6  macro j/2, address {frame parity, k}         the write wins and every lane waits a cycle
+======  ===========================================  ==============================================
+
+Every macro input comes from a command register, and the output register takes A_DOUT with nothing in front of it.
+A read requested in cycle n reaches the lanes in cycle n + 3. The buffer accepts a frame from its channel 0 on, so
+after a reset nothing is collected until the next ``first``, and the frame is handed to the engine one cycle after
+its channel 255. A frame that ends while the engine is busy waits in one slot. Only a broken stream can end two
+frames in one fit, and the older waiting frame is then dropped.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+=====  ===============================================================================
+stage  work
+=====  ===============================================================================
+1      x = L k + j, r = x - c, in-window test, d = 256 x + 128 - mg, abs(d) limited to 15 bits
+2      t partial products abs(d) x reciprocal (two 15 x 8)
+3      t = abs(d) 1/g in Q9.22, weight index floor(32 t), zero beyond index 151
+4      weight from the 152-entry table (w = 1 in pass 1, 0 outside the window), strip data
+5      w q partial products (two 24 x 8)
+6      w q (40 bits)
+7      w q r (48 bits)
+8      w q r^2 (56 bits)
+=====  ===============================================================================
+
+The weight table holds round(65536 exp(-t^2/2)) at t = (i + 0.5)/32, limited to 65535. The engine adds the L lanes in
+one registered stage and accumulates in the next, so the sums of a pass are complete 10 cycles after its last read.
+
+Number formats
+~~~~~~~~~~~~~~
+
+The engine has one radix-4 divider that divides two numerators by one divisor together, one radix-4 square root
+(10 digits, floor) and one signed 27 x 27 multiplier with a latency of 3 cycles. A divide gives
+sign(N) min(floor(abs(N) 2^f / D), 4^n - 1) for n digits and sets saturation when the quotient does not fit or D is 0.
+Shifts right are arithmetic (floor).
+
+===================  ========================================================  =======  ======
+quantity             computed as                                               format   digits
+===================  ========================================================  =======  ======
+S0, S1, S2           lane sums of 48, 56 and 64 bits                           integer
+pass 1 mean a1       S1/S0, f = 11                                             Q7.11    9
+pass 1 second b1     S2/S0, f = 4                                              Q14.4    9
+pass 1 variance      b1 - (a1^2 >> 18)                                         Q14.4
+g^2 after pass 1     variance << 12, or START_WIDTH^2                          Q16.16
+weight centre mg     (2^18 + 2^10 + a1 + 4) >> 3, limited to 0..65535          Q8.8
+g                    floor(sqrt(g^2 << 8))                                     Q8.12    10
+1/g                  2^26/g                                                    Q2.14    8
+window mean a        S1/S0, f = 16                                             Q10.16   13
+window second b      S2/S0, f = 16                                             Q10.16   13
+measured variance v  b - (a^2 >> 16)                                           Q.16
+cut gain             G[i] + ((G[i+1] - G[i]) ((v >> 2) mod 2^16) >> 16),       Q2.14
+                     i = v >> 18
+sw^2                 (v gain) >> 14                                            Q.16
+window offset        a + 2^15, limited to +-(2^26 - 1)                         Q.16
+mw                   (c << 16) + ((offset gain) >> 14)                         Q8.16
+k                    sw^2/(g^2 - sw^2), f = 16                                 Q6.16    11
+s^2                  (sw^2 (k + 2^16)) >> 16                                   Q16.16
+m                    mw + ((mw - (mg << 8)) k >> 16), difference limited       Q8.16
+                     to +-(2^26 - 1)
+next mg, fit_mean    (m + 128) >> 8, limited to 0..65535                       Q8.8
+fit_width            (sqrt((s^2 - 5461) << 8) + 8) >> 4, 0 if s^2 <= 5461,     Q8.8     10
+                     limited to 0xFFFF
+===================  ========================================================  =======  ======
+
+The window starts at strip L q with q = floor((mg + 128 L - 6144)/(256 L)), limited to 0..floor(208/L), so it is
+aligned to L, lies inside the plane and its centre c = L q + 24 is within L/2 strip of the mean. With L = 5 the
+window reads 10 groups and the lanes drop the two strips beyond it.
+
+Cycle counts
+~~~~~~~~~~~~
+
+A divide takes n + 2 cycles and the root 11. The phases between passes take:
+
+- after pass 1: divide 11, squares 4, root 11, reciprocal 10, 36 cycles in all
+- after pass 2: divide 15, square 3, cut correction 8, weight removal divide 13, products 3, root 11, reciprocal 10,
+  63 cycles in all
+- after pass 3: the same without the reciprocal and with the output register, 54 cycles
+
+These counts were measured in the unit testbench, from the cycle in which the last corrected sample reaches the
+buffer. The correction adds 6 cycles before it and the tracker 3 after it.
+
+==========================================  ========  ========
+step                                        L = 2     L = 4
+==========================================  ========  ========
+hand-over to the engine                     1         1
+pass 1 (reads, stalls, pipeline)            138       95
+between passes 1 and 2                      36        36
+pass 2                                      34        25
+between passes 2 and 3                      63        63
+pass 3                                      34        25
+between pass 3 and fit_valid                54        54
+last strip at the buffer to fit_valid       360       299
+last strip at the port to fit_valid         366       305
+last strip at the port to ``ilk_active``    369       308
+==========================================  ========  ========
+
+With L = 2 the lanes never stall, and a fit ends about 150 cycles before the frame after next starts to overwrite
+its macro.
+
+Accuracy
+~~~~~~~~
+
+For Gaussian beams of width 1 to 8 strips at least four widths inside the plane, the model gives mean and width within
+0.035 strip of the true values (300 random beams and widths 1, 4 and 8 at fractional means, at every L). Most of the
+error comes from the 1/32 step of the weight table. Beams of 10 to 25 strips come within 1% in width and 0.1 strip in
+mean, and from about 26 strips the fit gives sat.
+
+Size
+~~~~
+
+A trial synthesis of one plane (buffer control, engine and lanes, macros excluded) at the slow corner gave:
+
+=========  =======  ==========  =======================
+L          cells    registers   per plane of the block
+=========  =======  ==========  =======================
+2          29,558   2,543       4 planes 118,000
+4          43,236   3,408       4 planes 173,000
+=========  =======  ==========  =======================
+
+That is about 6,800 cells a lane and about 15,900 for the engine with the buffer control. The engine is well above
+the first estimate of 5,000. In separate trials of the units the divider with two numerators took about 4,400
+cells and the multiplier about 3,800. Both are needed to keep L = 2 within 400 cycles, since one numerator at a time would add about 45 cycles.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (7.8125 ns) runs everything but the TAP. ``tck`` (50 ns) is asynchronous to it. Every flop of the
+``clk`` domain has a synchronous reset from ``bsm_reset_sync``, which samples ``rst_n`` in two flops, so the
+reset is applied within two edges of ``rst_n`` falling and released two edges after it rises. Clock gate enables
+are forced on while reset is asserted, or gated flops would miss it. The memories are not cleared by reset, so
+reset and BIST clear a valid bit for each table. ``ilk_active`` comes out of reset asserted with the cause
+not_armed, and no dose accumulates until an ARM packet finds every valid bit set and every stream ok.
+
+The TAP controller, its IR and the BIST start bit are reset asynchronously by ``trst_n``, and the controller
+also by five TMS-high cycles. They are kept off the scan chains, so that shifting cannot change ``test_mode``.
+The other ``tck`` flops are scanned.
+
+Crossings
+~~~~~~~~~
+
+=========================  ============  ===================================================================
+signal                     direction     scheme
+=========================  ============  ===================================================================
+BIST start                 tck to clk    ``bsm_sync`` with both flops resetting to 1, then an edge register
+                                         that also resets to 1, so a start bit left set never starts a run
+                                         after ``rst_n``
+BIST done                  clk to tck    ``bsm_sync`` in the TAP
+BIST fail bits             clk to tck    stable once done is set, captured only while the synchronised done
+                                         is 1
+``test_mode``              tck to clk    quasi-static, straight from the unscanned IR bit to the clock gates'
+                                         test enable and to the interlock hold
+``rst_n``, ``trst_n``      port          reset synchroniser, asynchronous reset of the TAP
+=========================  ============  ===================================================================
+
+``test_mode`` never passes a scanned flop, because shifting would overwrite a synchroniser and drop it (R7). It is
+listed as quasi-static, since the chip holds ``rst_n`` asserted while the IR leaves SCAN_MODE (R9). Each crossing
+is bounded by ``set_max_delay -ignore_clock_latency`` of one destination period with ``set_false_path -hold``.
+
+Modes
+~~~~~
+
+=========  ==========  ==============================  ===========================================
+mode       clk (ns)    tck (ns)                        case analysis
+=========  ==========  ==============================  ===========================================
+func       7.8125      50                              scan_en 0, test_mode 0, BIST enable 0
+bist       7.8125      50                              scan_en 0, test_mode 0, BIST enable 1
+jtag       7.8125      50                              scan_en 0, TAP outputs free
+shift      40          40, in phase with clk           scan_en 1, test_mode 1, tms 0
+capture    40          40, in phase with clk           scan_en 0, test_mode 1, tms 0
+=========  ==========  ==============================  ===========================================
+
+Uncertainty is 235 ps for setup and 50 ps for hold on both clocks in every mode. TMS is held at 0 in shift and
+capture by the test procedure, or five ``tck`` pulses would reset the TAP and drop ``test_mode``. While
+``test_mode`` or BIST is active the interlock output is held asserted, because the logic behind it is not
+monitoring.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+``rst_n`` must stay low for 32 ``clk`` cycles (250 ns). Two cycles reach the synchroniser's output and one applies
+the reset to every flop. The rest covers the TAP, which sees BIST done fall through its own two-flop synchroniser
+within three ``tck`` cycles (150 ns), so that no Capture-DR after the reset can read a done from before it.
+``trst_n`` acts asynchronously and needs only 10 ns, with or without ``tck``.
+
+Test
+----
+
+- Full scan on 16 chains with their inputs and outputs on the south edge, balanced within one flop. Flops are
+  swapped to their scan twins after the floorplan and stitched by location after global placement.
+- Lockup latches (sg13g2_dllrq_1 with RESET_B high) go where a chain passes between ``clk`` and ``tck`` or
+  between distant branches of the ``clk`` tree. The TAP's scanned flops ride at the end of one chain behind a
+  lockup latch. No chain ends on a synchroniser's first stage.
+- Memory BIST runs March C- at 128 MHz through each macro's BIST port. The sequencer broadcasts operation,
+  address and data polarity, and each collar registers them onto its own macro's pins, compares A_DOUT and keeps
+  a sticky fail bit that resets to fail (R8). The datasheet allows no access in the cycle before or after a
+  change of A_BIST_EN, so the collar holds A_MEN and A_BIST_MEN low for one cycle on each side of every A_BIST_EN
+  edge (R6). An assertion of this rule sits on every macro's pins in the wrappers.
+- BIST is started from the TAP and reports done and one fail bit per macro in the BIST register. Starting BIST
+  raises the interlock and invalidates the calibration and plan, which must be loaded again after it.
+
+Floorplan
+---------
+
+The die is a 4:3 rectangle, wider than tall, and the core is sized so that the scan-inserted netlist's cells
+plus the macros fill 66% of it. The SRAM signal pins lie on one long edge on Metal2, and the macros block Metal1
+to Metal4, so only Metal5 crosses them east to west and nothing crosses them north to south. The macros stay R0 or
+MX, face their pins to their logic and keep 40 um halos on their pin edges.
+
+::
+
+   north: packet and result streams
+   +---------------------------------------------+----------------------+
+   | [cal0][ FB0a ][ FB0b ]   pins down          | packet, result       |
+   |  plane 0 correction, buffer, lanes          | [plan]   pins down   |
+   |  plane 1                                    | tracker              |
+   | [cal1][ FB1a ][ FB1b ]   pins up            | [hist fit] pins up   |
+   | [cal2][ FB2a ][ FB2b ]   pins down          | [hist dose] pins dn  |
+   |  plane 2                                    | dose, pad correction |
+   |  plane 3                                    | [cal4] [cal5]        |
+   | [cal3][ FB3a ][ FB3b ]   pins up            | BIST, TAP            |
+   +---------------------------------------------+----------------------+
+   west: cs0 to cs5 beside their planes    south: scan, TAP, clk, rst_n    east: interlock, spot
+
+- A plane row holds 416.64 + 2 x 596.48 um of macros and two 40 um gaps, 1690 um, and the east column is set by
+  the 784.48 um width of the 512x64 macros plus its halos, about 870 um. The core must be 2600 um wide or more.
+- Each SRAM's output register sits at its pins with no logic before it. The 512x64 gives A_DOUT 6.42 ns after the
+  clock at the slow corner, which leaves about 0.6 ns with derates.
+- The slow Liberty asks for 0.76 to 1.11 ns of hold on the macros' address and data pins. Their setup is negative,
+  so the tree clocks all 17 macros about 0.8 ns ahead of the flops that drive them (R13). That also helps the
+  512x64 read path.
+- The pad streams cross the die eastwards on their two transport stages to the east column.
+- ``clk`` enters on the south edge in the gap nearest the centre. The scan and TAP pins sit in the east part of
+  the south edge.
+
+Power
+-----
+
+The grid has Metal1 rails, Metal5 straps east to west over the cells and macros (they pick up the macros'
+Metal4 VDD, VDDARRAY and VSS pins), TopMetal1 straps north to south and TopMetal2 straps east to west. Five taps
+per rail are the block's only supply pins, on TopMetal2. VDD has three on the north edge (1/6, 1/2 and 5/6 of the
+width) and two on the south (1/3 and 2/3), and VSS is mirrored, so each edge carries five taps. Parallel
+TopMetal2 lines wider than 5 um stand at least 5 um apart (the kit's TM2.bR).
+
+The limit is 2% of the supply at 1.25 times the heavier of two loads, the sustained treatment with all six
+streams and BIST on all 17 macros at once. Sign-off measures drop at the workload's own power, so the limit
+there is 2% / 1.25 = 1.6%.
