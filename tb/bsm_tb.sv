@@ -1,0 +1,3733 @@
+`timescale 1ns/1ps
+
+module bsm_tb;
+
+  import bsm_tb_pkg::*;
+
+  localparam int RING = 256;          // frames kept for record checks
+  localparam int NO_CYCLE = -1000000;
+
+  // RUN SETTINGS
+  string test_name;
+  int    seed;
+  real   period_ns;
+  int    watchdog_cycles;
+
+  // CLOCKS
+  logic clk;
+  logic tck;
+  bit   tck_running;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.8125;
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    tck = 1'b0;
+    tck_running = 1'b1;
+    #13.7;
+    forever begin
+      #25.0;
+      if (tck_running)
+        tck = 1'b1;
+      #25.0;
+      tck = 1'b0;
+    end
+  end
+
+  // DESIGN PORTS
+  logic        rst_n;
+  logic [5:0]  cs_valid;
+  logic [5:0]  cs_first;
+  logic [19:0] cs_data [6];
+  logic        pkt_in_tvalid;
+  logic        pkt_in_tready;
+  logic [31:0] pkt_in_tdata;
+  logic        pkt_in_tlast;
+  logic        pkt_out_tvalid;
+  logic        pkt_out_tready;
+  logic [31:0] pkt_out_tdata;
+  logic        pkt_out_tlast;
+  logic        res_tvalid;
+  logic        res_tready;
+  logic [63:0] res_tdata;
+  logic        res_tlast;
+  logic        ilk_active;
+  logic [5:0]  ilk_cause;
+  logic        spot_done;
+  logic [8:0]  spot_index;
+  logic        spot_ack;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic        scan_en;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        trst_n;
+
+  bsm dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cs0_valid      (cs_valid[0]),
+    .cs0_first      (cs_first[0]),
+    .cs0_data       (cs_data[0]),
+    .cs1_valid      (cs_valid[1]),
+    .cs1_first      (cs_first[1]),
+    .cs1_data       (cs_data[1]),
+    .cs2_valid      (cs_valid[2]),
+    .cs2_first      (cs_first[2]),
+    .cs2_data       (cs_data[2]),
+    .cs3_valid      (cs_valid[3]),
+    .cs3_first      (cs_first[3]),
+    .cs3_data       (cs_data[3]),
+    .cs4_valid      (cs_valid[4]),
+    .cs4_first      (cs_first[4]),
+    .cs4_data       (cs_data[4]),
+    .cs5_valid      (cs_valid[5]),
+    .cs5_first      (cs_first[5]),
+    .cs5_data       (cs_data[5]),
+    .pkt_in_tvalid  (pkt_in_tvalid),
+    .pkt_in_tready  (pkt_in_tready),
+    .pkt_in_tdata   (pkt_in_tdata),
+    .pkt_in_tlast   (pkt_in_tlast),
+    .pkt_out_tvalid (pkt_out_tvalid),
+    .pkt_out_tready (pkt_out_tready),
+    .pkt_out_tdata  (pkt_out_tdata),
+    .pkt_out_tlast  (pkt_out_tlast),
+    .res_tvalid     (res_tvalid),
+    .res_tready     (res_tready),
+    .res_tdata      (res_tdata),
+    .res_tlast      (res_tlast),
+    .ilk_active     (ilk_active),
+    .ilk_cause      (ilk_cause),
+    .spot_done      (spot_done),
+    .spot_index     (spot_index),
+    .spot_ack       (spot_ack),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_en        (scan_en),
+    .tck            (tck),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .trst_n         (trst_n)
+  );
+
+  // CYCLE COUNT AND SAMPLE POINT
+  // Inputs change on the falling edge of clk. Outputs are sampled a quarter period later, when
+  // they hold what the design sees at the next rising edge.
+  int   cycle;
+  event sample_point;
+
+  initial cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    monitor_cycle();
+    -> sample_point;
+  end
+
+  // REPORTING
+  int    failures;
+  int    checks;
+  string group_name;
+  int    group_failures;
+  int    group_checks;
+  int    group_first_cycle;
+
+  function automatic void fail(string message);
+    failures++;
+    group_failures++;
+    $display("BENCH FAIL [%s] %s (cycle %0d)", group_name, message, cycle);
+    if (failures >= 40) begin
+      $display("BENCH FAIL stopped after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    checks++;
+    group_checks++;
+    if (!condition)
+      fail(message);
+  endfunction
+
+  function automatic void close_group();
+    if (group_name != "" && group_name != "setup")
+      $display("group %-28s %s, %0d checks, cycles %0d to %0d", group_name,
+               group_failures == 0 ? "ok" : "FAILED", group_checks, group_first_cycle, cycle);
+  endfunction
+
+  function automatic void group(string name);
+    close_group();
+    group_name = name;
+    group_failures = 0;
+    group_checks = 0;
+    group_first_cycle = cycle;
+  endfunction
+
+  // RANDOM NUMBERS
+  bit [31:0] random_state;
+
+  function automatic bit [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    bit [31:0] span;
+    span = 32'(high - low + 1);
+    return low + int'(random_word() % span);
+  endfunction
+
+  function automatic int noise_value(int spread);
+    if (spread <= 0)
+      return 0;
+    return random_range(-spread, spread) + random_range(-spread, spread) + random_range(-spread, spread);
+  endfunction
+
+  // TABLES SENT AND HELD
+  bit [15:0] cal_pedestal [6][256];   // next table to load
+  bit [15:0] cal_gain     [6][256];
+  bit [15:0] held_pedestal [6][256];  // contents of the design's table
+  bit [15:0] held_gain     [6][256];
+  bit        held_cal_known [6];
+  int        cal_write_start [6];
+  int        cal_write_end [6];
+  bit [63:0] plan_entry [512];        // next plan to load
+  int        plan_length;
+  bit [63:0] held_plan [512];
+  bit        held_plan_known;
+
+  // MODEL STATE
+  int        epoch;
+  bit        model_armed;
+  int        model_spot;
+  longint    model_dose;
+  bit        model_done;
+  bit [5:0]  model_sticky;
+  bit        model_cal_valid [6];
+  bit        model_plan_valid;
+  int        model_spot_count;
+  bit        model_spot_count_known;
+  int        model_error_count;
+  int        model_ack_errors;
+  bit        model_ack_known;
+  int        model_frames_ended;
+  int        model_records_formed;
+  int        model_drops;
+  bit        model_drops_known;
+  bit        model_uncertain;         // spot and dose state no longer predictable until arm or reset
+  bit        epoch_clean;             // no stream error injected since reset
+  bit [31:0] reg_threshold;
+  bit [31:0] reg_tolerance;
+  bit [31:0] reg_margin;
+  bit [31:0] reg_start_width;
+  bit [31:0] reg_start_spot;
+  bit        bist_active;
+  bit        bist_start_uncertain;    // a BIST run may be starting or ending
+  bit        test_mode_model;
+  int        last_end_cycle;
+  bit        last_add_raised_done;
+  int        fit_trip_window_end;
+  int        dose_trip_end_cycle;
+  int        fit_trip_end_cycle;
+  int        fault_error_cycle;
+  int        worst_dose_latency;
+  int        worst_fit_latency;
+  int        worst_fault_latency;
+  int        trips_measured_dose;
+  int        trips_measured_fit;
+
+  // FRAME EXPECTATIONS
+  int        frame_number_of [RING];
+  int        frame_epoch_of [RING];
+  int        frame_start_cycle [RING];
+  int        frame_end_cycle [RING];
+  longint    frame_dose [RING];
+  bit        frame_dose_known [RING];
+  longint    frame_s0 [RING][4];
+  longint    frame_threshold [RING];
+  real       frame_mean [RING][4];
+  real       frame_width [RING][4];
+  int        frame_fit_mode [RING][4];   // 0 normal, 1 free
+  bit [1:0]  frame_trip_must [RING][4];  // {width, position}
+  bit [1:0]  frame_trip_may [RING][4];
+  bit        frame_plane_known [RING][4];
+  int        frame_spot [RING];
+  bit        frame_spot_known [RING];
+  bit        frame_charged [RING];
+  bit        frame_dose_after_either [RING];
+  longint    frame_dose_after [RING];
+  bit        frame_done_after [RING];
+  bit        frame_done_known [RING];
+  bit [5:0]  frame_cause [RING];
+  bit [5:0]  frame_cause_mask [RING];
+  bit        frame_checked [RING];
+
+  // HISTORY EXPECTATIONS
+  bit [63:0] dose_history [512];
+  bit [63:0] dose_history_mask [512];
+  int        fit_history_frame [512];   // frame whose fit words the entry holds, -1 unknown
+  int        fit_history_epoch [512];
+  bit [63:0] fit_history_word [512];
+  bit        fit_history_word_known [512];
+  int        fit_history_pending_frame;
+  event      frame_ended;
+
+  // SCENE
+  bit        beam_present [4];
+  real       beam_mean [4];
+  real       beam_width [4];
+  real       beam_peak [4];
+  bit        second_present [4];
+  real       second_mean [4];
+  real       second_width [4];
+  real       second_peak [4];
+  int        outlier_strip [4];
+  int        outlier_value [4];
+  int        negative_edges [4];        // corrected value put on strips 0 and 255, 0 for none
+  int        fit_mode [4];
+  bit [1:0]  trip_must [4];
+  bit [1:0]  trip_may [4];
+  int        strip_noise;
+  int        pad_noise;
+  real       pad_level [2];             // mean corrected value of a pad channel
+  int        pad_flat [2];              // every pad channel reads this corrected value, -1 for none
+  real       pad_center;
+  real       pad_width;
+  int        force_code [6];            // every channel gets this code, -1 for none
+  bit        follow_plan;
+  real       follow_offset [4];
+  real       follow_width;
+  real       follow_peak;
+
+  // SAMPLES OF THE CURRENT FRAME
+  int        sample_code [6][256];
+  int        sample_value [6][256];
+
+  // STREAM DRIVER
+  bit        stream_run;
+  bit        stream_active;
+  bit        stream_phase;
+  int        stream_channel;
+  int        stream_frame;
+  int        stream_frames_counted;
+  int        pending_end_cycle;
+  int        pending_end_frame;
+  int        pending_end_epoch;
+  int        stream_start_cycle;
+  bit        inject_stop5;
+  int        inject_drop_stream;
+  int        inject_drop_channel;
+  bit        inject_slip;
+  bit        slip_first_pending;
+  int        inject_first_stream;
+  int        injected_error_cycle;
+  bit        injected_error_handled;
+  int        injected_error_stream;
+
+  // RESET BOOKKEEPING
+  int        rst_fall_cycle;
+  int        rst_rise_cycle;          // falling edge at which rst_n went high
+  bit        bench_started;
+
+  // FIT CHECK HELPERS
+  function automatic real plane_target(bit [63:0] entry, int plane);
+    if (plane == 0 || plane == 2)
+      return real'(entry[11:0]) / 16.0;
+    return real'(entry[23:12]) / 16.0;
+  endfunction
+
+  function automatic real plane_width_limit(bit [63:0] entry);
+    return real'(entry[31:24]) / 8.0;
+  endfunction
+
+  // SPOT OF THE NEXT FRAME
+  int        ack_delay;               // cycles from spot_done to spot_ack, 0 for no automatic ack
+  int        ack_second_gap;          // a second ack this many cycles after the first, 0 for none
+  int        ack_plan [$];            // port cycles of planned rising edges
+
+  function automatic int predict_spot(int next_end_cycle);
+    int  spot;
+    bit  done;
+    bit  armed;
+    spot = model_spot;
+    done = model_done;
+    armed = model_armed;
+    foreach (ack_plan[i]) begin
+      if (ack_plan[i] < next_end_cycle - 1 && armed && done) begin
+        if (spot + 1 >= model_spot_count)
+          armed = 1'b0;
+        else
+          spot++;
+        done = 1'b0;
+      end
+    end
+    if (ack_delay > 0 && armed && done && spot + 1 < model_spot_count)
+      spot++;
+    return spot;
+  endfunction
+
+  // FRAME GENERATION
+  function automatic int strip_code(int p, int c, real mean, real width, real peak, bit known);
+    real       x;
+    real       desired;
+    bit [15:0] pedestal;
+    bit [15:0] gain;
+    x = real'(c) + 0.5;
+    desired = 0.0;
+    if ((beam_present[p] || follow_plan) && (x - mean) < 14.0 * width && (mean - x) < 14.0 * width)
+      desired += peak * $exp(-(x - mean) * (x - mean) / (2.0 * width * width));
+    if (second_present[p] && (x - second_mean[p]) < 14.0 * second_width[p] && (second_mean[p] - x) < 14.0 * second_width[p])
+      desired += second_peak[p] * $exp(-(x - second_mean[p]) * (x - second_mean[p]) /
+                                      (2.0 * second_width[p] * second_width[p]));
+    if (outlier_strip[p] == c)
+      desired = real'(outlier_value[p]);
+    if (negative_edges[p] != 0 && (c == 0 || c == 255))
+      desired = real'(negative_edges[p]);
+    pedestal = known ? held_pedestal[p][c] : 16'd1000;
+    gain = known ? held_gain[p][c] : 16'h4000;
+    if (gain == 0)
+      gain = 16'h4000;
+    return int'(pedestal) + int'($floor(desired * 16384.0 / real'(gain) + 0.5));
+  endfunction
+
+  // Sum of the corrected strips of a plane for the present scene without noise
+  function automatic longint scene_plane_sum(int p);
+    longint sum;
+    int     code;
+    sum = 0;
+    for (int c = 0; c < 256; c++) begin
+      code = strip_code(p, c, beam_mean[p], beam_width[p], beam_peak[p], 1'b1);
+      if (code < 0)
+        code = 0;
+      if (code > 1048575)
+        code = 1048575;
+      sum += corrected(code, held_pedestal[p][c], held_gain[p][c]);
+    end
+    return sum;
+  endfunction
+
+  function automatic void generate_frame(int number, int start_port_cycle);
+    int     slot;
+    int     code;
+    int     value;
+    real    desired;
+    real    x;
+    real    mean [4];
+    real    width [4];
+    real    peak [4];
+    real    pad_weight [256];
+    real    pad_sum;
+    longint plane_sum;
+    longint pad_total [2];
+    bit     known;
+    int     spot;
+    bit [15:0] pedestal;
+    bit [15:0] gain;
+
+    slot = (number >= 0) ? number % RING : 0;
+    spot = 0;
+    if (follow_plan) begin
+      spot = predict_spot(start_port_cycle + 510);
+      if (spot < 0 || spot > 511)
+        spot = 0;
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      mean[p] = beam_mean[p];
+      width[p] = beam_width[p];
+      peak[p] = beam_peak[p];
+      if (follow_plan) begin
+        mean[p] = plane_target(held_plan[spot], p) + follow_offset[p];
+        width[p] = follow_width;
+        peak[p] = follow_peak;
+      end
+    end
+
+    // STRIP PLANES
+    for (int p = 0; p < 4; p++) begin
+      plane_sum = 0;
+      known = held_cal_known[p];
+      for (int c = 0; c < 256; c++) begin
+        code = strip_code(p, c, mean[p], width[p], peak[p], known) + noise_value(strip_noise);
+        if (force_code[p] >= 0)
+          code = force_code[p];
+        if (code < 0)
+          code = 0;
+        if (code > 1048575)
+          code = 1048575;
+        pedestal = known ? held_pedestal[p][c] : 16'd1000;
+        gain = known ? held_gain[p][c] : 16'h4000;
+        value = corrected(code, pedestal, gain);
+        sample_code[p][c] = code;
+        sample_value[p][c] = value;
+        plane_sum += value;
+      end
+      if (number >= 0) begin
+        frame_s0[slot][p] = plane_sum;
+        frame_mean[slot][p] = mean[p];
+        frame_width[slot][p] = width[p];
+        frame_fit_mode[slot][p] = follow_plan ? 0 : fit_mode[p];
+        frame_trip_must[slot][p] = trip_must[p];
+        frame_trip_may[slot][p] = trip_may[p];
+        frame_plane_known[slot][p] = known;
+        if (!beam_present[p] && !follow_plan && !second_present[p])
+          frame_fit_mode[slot][p] = 2;
+      end
+    end
+
+    // PAD PLANES
+    pad_sum = 0.0;
+    for (int c = 0; c < 256; c++) begin
+      x = real'(c) + 0.5;
+      pad_weight[c] = $exp(-(x - pad_center) * (x - pad_center) / (2.0 * pad_width * pad_width)) + 0.02;
+      pad_sum += pad_weight[c];
+    end
+    for (int j = 0; j < 2; j++) begin
+      int k;
+      k = 4 + j;
+      pad_total[j] = 0;
+      known = held_cal_known[k];
+      for (int c = 0; c < 256; c++) begin
+        desired = pad_level[j] * 256.0 * pad_weight[c] / pad_sum;
+        if (pad_flat[j] >= 0)
+          desired = real'(pad_flat[j]);
+        pedestal = known ? held_pedestal[k][c] : 16'd1000;
+        gain = known ? held_gain[k][c] : 16'h4000;
+        if (gain == 0)
+          gain = 16'h4000;
+        code = int'(pedestal) + int'($floor(desired * 16384.0 / real'(gain) + 0.5)) + noise_value(pad_noise);
+        if (force_code[k] >= 0)
+          code = force_code[k];
+        if (code < 0)
+          code = 0;
+        if (code > 1048575)
+          code = 1048575;
+        value = corrected(code, pedestal, gain);
+        sample_code[k][c] = code;
+        sample_value[k][c] = value;
+        pad_total[j] += value;
+      end
+    end
+
+    if (number >= 0) begin
+      frame_number_of[slot] = number;
+      frame_epoch_of[slot] = epoch;
+      frame_start_cycle[slot] = start_port_cycle;
+      frame_end_cycle[slot] = start_port_cycle + 510;
+      frame_dose[slot] = pad_total[0] + pad_total[1];
+      frame_dose_known[slot] = held_cal_known[4] && held_cal_known[5];
+      frame_checked[slot] = 1'b0;
+      frame_charged[slot] = 1'b0;
+      frame_spot_known[slot] = 1'b0;
+      frame_done_known[slot] = 1'b0;
+      frame_dose_after_either[slot] = 1'b0;
+      frame_cause_mask[slot] = 6'b0;
+    end
+  endfunction
+
+  // STREAM DRIVER
+  function automatic void drive_streams();
+    bit [5:0] valid;
+    bit [5:0] first;
+    int       last_channel;
+
+    valid = 6'b0;
+    first = 6'b0;
+    for (int k = 0; k < 6; k++)
+      cs_data[k] = 20'(random_word());
+
+    if (stream_active && stream_phase && stream_channel == 0 && !stream_run)
+      stream_active = 1'b0;
+    if (!stream_active && stream_run) begin
+      stream_active = 1'b1;
+      stream_phase = 1'b1;
+      stream_channel = 0;
+      stream_start_cycle = cycle + 1;
+    end
+
+    if (stream_active) begin
+      if (stream_phase) begin
+        if (stream_channel == 0 && slip_first_pending) begin
+          slip_first_pending = 1'b0;
+          note_error(0);
+        end
+        if (stream_channel == 0) begin
+          if (rst_n === 1'b1 && cycle + 1 >= rst_rise_cycle + 4) begin
+            stream_frame = stream_frames_counted;
+            stream_frames_counted++;
+          end else
+            stream_frame = -1;
+          generate_frame(stream_frame, cycle + 1);
+        end
+        valid = 6'b111111;
+        if (stream_channel == 0)
+          first = 6'b111111;
+        for (int k = 0; k < 6; k++)
+          cs_data[k] = 20'(sample_code[k][stream_channel]);
+
+        if (inject_drop_stream >= 0 && stream_channel == inject_drop_channel && stream_channel != 0) begin
+          valid[inject_drop_stream] = 1'b0;
+          note_error(inject_drop_stream);
+          inject_drop_stream = -1;
+        end
+        if (inject_stop5) begin
+          valid[5] = 1'b0;
+          first[5] = 1'b0;
+          note_error(5);
+        end
+
+        last_channel = inject_slip ? 254 : 255;
+        if (stream_channel == last_channel) begin
+          if (inject_slip) begin
+            inject_slip = 1'b0;
+            slip_first_pending = 1'b1;
+          end else begin
+            pending_end_cycle = cycle + 1;
+            pending_end_frame = stream_frame;
+            pending_end_epoch = epoch;
+          end
+          stream_channel = 0;
+        end else
+          stream_channel++;
+      end else begin
+        if (inject_first_stream >= 0) begin
+          first[inject_first_stream] = 1'b1;
+          note_error(inject_first_stream);
+          inject_first_stream = -1;
+        end
+        if (inject_stop5)
+          cs_data[5] = 20'd0;
+      end
+      stream_phase = !stream_phase;
+    end
+
+    cs_valid = valid;
+    cs_first = first;
+  endfunction
+
+  function automatic void note_error(int stream);
+    if (injected_error_cycle == NO_CYCLE) begin
+      injected_error_cycle = cycle + 1;
+      injected_error_stream = stream;
+    end
+  endfunction
+
+  always @(negedge clk)
+    if (bench_started)
+      drive_streams();
+
+  // PORT EXPECTATIONS
+  // Items 0 to 5 are the interlock causes, 6 is spot_done and 7 is spot_index. Until its settle
+  // cycle an item may still show the value it had before the change (any value for old = -1).
+  localparam int ITEM_DONE  = 6;
+  localparam int ITEM_INDEX = 7;
+
+  int expect_value [8];
+  int expect_old [8];
+  int expect_settle [8];
+  bit expect_free [8];
+  bit expect_reported [8];
+  bit monitoring_suspended;
+
+  function automatic void expect_item(int item, int value, int latency);
+    if (expect_free[item]) begin
+      expect_old[item] = -1;
+      expect_value[item] = value;
+      expect_settle[item] = cycle + latency;
+      expect_free[item] = 1'b0;
+      expect_reported[item] = 1'b0;
+    end else if (expect_value[item] != value) begin
+      expect_old[item] = (cycle < expect_settle[item]) ? -1 : expect_value[item];
+      expect_value[item] = value;
+      expect_settle[item] = cycle + latency;
+      expect_reported[item] = 1'b0;
+    end
+  endfunction
+
+  function automatic void free_item(int item);
+    expect_free[item] = 1'b1;
+  endfunction
+
+  function automatic bit item_known(int item);
+    return !expect_free[item] && cycle >= expect_settle[item];
+  endfunction
+
+  function automatic void expect_causes(int latency);
+    for (int b = 0; b < 6; b++) begin
+      if (b == CAUSE_NOT_ARMED)
+        expect_item(b, !model_armed, latency);
+      else if (b != CAUSE_TEST)
+        expect_item(b, model_sticky[b], latency);
+    end
+  endfunction
+
+  function automatic bit [5:0] model_cause();
+    bit [5:0] cause;
+    cause = model_sticky & STICKY_MASK;
+    cause[CAUSE_NOT_ARMED] = !model_armed;
+    cause[CAUSE_TEST] = test_mode_model || bist_active;
+    return cause;
+  endfunction
+
+  function automatic bit [5:0] known_cause_mask();
+    bit [5:0] mask;
+    for (int b = 0; b < 6; b++)
+      mask[b] = item_known(b) && expect_value[b] == int'(model_cause_bit(b));
+    if (model_uncertain)
+      mask = 6'b0;
+    return mask;
+  endfunction
+
+  function automatic bit model_cause_bit(int b);
+    bit [5:0] cause;
+    cause = model_cause();
+    return cause[b];
+  endfunction
+
+  // RESET WINDOW
+  function automatic bit reset_window(int at_cycle);
+    if (rst_fall_cycle == NO_CYCLE || at_cycle < rst_fall_cycle + 1)
+      return 1'b0;
+    if (rst_n !== 1'b1)
+      return 1'b1;
+    return at_cycle <= rst_rise_cycle + 2;
+  endfunction
+
+  // PREVIOUS SAMPLE
+  bit        previous_ack;
+  int        ack_edge_cycle;
+  bit        previous_out_valid;
+  bit        previous_out_ready;
+  bit [31:0] previous_out_data;
+  bit        previous_out_last;
+  bit        previous_res_valid;
+  bit        previous_res_ready;
+  bit [63:0] previous_res_data;
+  bit        previous_res_last;
+  bit [5:0]  previous_cause;
+  bit        previous_active;
+  bit        previous_done;
+
+  // REPLY COLLECTION
+  bit [31:0] reply_words [$];
+  int        reply_lengths [$];
+  int        reply_end_cycles [$];
+  bit [31:0] reply_partial [$];
+  bit        reply_owed;
+  bit [31:0] reply_data [$];
+
+  // RECORD COLLECTION
+  int        record_log [$];
+  bit [63:0] record_partial [$];
+  int        record_cycles [$];
+  int        records_received;
+  int        next_record_frame;
+  bit        drops_allowed;
+  bit        record_timing_on;
+
+  function automatic void observe_replies();
+    if (previous_out_valid && !previous_out_ready && !reset_window(cycle)) begin
+      if (pkt_out_tvalid !== 1'b1 || pkt_out_tdata !== previous_out_data || pkt_out_tlast !== previous_out_last)
+        fail("reply word changed or was withdrawn before it was taken");
+    end
+    if (pkt_out_tvalid === 1'b1 && pkt_out_tready === 1'b1) begin
+      if (reply_partial.size() == 0 && !reply_owed)
+        fail($sformatf("reply %08h without a packet that owes one", pkt_out_tdata));
+      if ($isunknown(pkt_out_tdata) || $isunknown(pkt_out_tlast))
+        fail("reply word unknown");
+      reply_partial.push_back(pkt_out_tdata);
+      if (pkt_out_tlast === 1'b1) begin
+        reply_lengths.push_back(reply_partial.size());
+        reply_end_cycles.push_back(cycle + 1);
+        if (reply_partial[0][3:0] != 4'd0)
+          model_error_count++;
+        foreach (reply_partial[i])
+          reply_words.push_back(reply_partial[i]);
+        reply_partial.delete();
+        reply_owed = 1'b0;
+      end else if (reply_partial.size() > 1100) begin
+        fail("reply longer than any read");
+        reply_partial.delete();
+      end
+    end
+    previous_out_valid = (pkt_out_tvalid === 1'b1);
+    previous_out_ready = (pkt_out_tready === 1'b1);
+    previous_out_data = pkt_out_tdata;
+    previous_out_last = (pkt_out_tlast === 1'b1);
+  endfunction
+
+  function automatic void observe_records();
+    if (previous_res_valid && !previous_res_ready && !reset_window(cycle)) begin
+      if (res_tvalid !== 1'b1 || res_tdata !== previous_res_data || res_tlast !== previous_res_last)
+        fail("result word changed or was withdrawn before it was taken");
+    end
+    if (res_tvalid === 1'b1 && res_tready === 1'b1) begin
+      record_partial.push_back(res_tdata);
+      if ($isunknown(res_tlast))
+        fail("res_tlast unknown");
+      if (res_tlast === 1'b1) begin
+        if (record_partial.size() != 5)
+          fail($sformatf("record of %0d words", record_partial.size()));
+        else
+          check_record();
+        if (record_timing_on)
+          record_cycles.push_back(cycle + 1);
+        record_partial.delete();
+      end else if (record_partial.size() >= 5) begin
+        fail("fifth record word without tlast");
+        record_partial.delete();
+      end
+    end
+    previous_res_valid = (res_tvalid === 1'b1);
+    previous_res_ready = (res_tready === 1'b1);
+    previous_res_data = res_tdata;
+    previous_res_last = (res_tlast === 1'b1);
+  endfunction
+
+  // RECORD CHECK
+  function automatic void check_record();
+    bit [63:0] word [5];
+    int        number;
+    int        slot;
+    bit [2:0]  flags;
+    bit [15:0] mean_code;
+    bit [15:0] width_code;
+    bit [63:0] fit_word;
+    bit        beam_on;
+    real       mean;
+    real       width;
+    bit [5:0]  cause;
+    bit [5:0]  mask;
+
+    for (int i = 0; i < 5; i++)
+      word[i] = record_partial[i];
+    records_received++;
+    number = int'(word[0][31:0]);
+    record_log.push_back(number);
+    if (!epoch_clean)
+      return;
+    if (number < next_record_frame) begin
+      fail($sformatf("record of frame %0d after frame %0d", number, next_record_frame - 1));
+      return;
+    end
+    if (number > next_record_frame) begin
+      if (!drops_allowed)
+        fail($sformatf("records of frames %0d to %0d missing", next_record_frame, number - 1));
+      model_drops += number - next_record_frame;
+    end
+    next_record_frame = number + 1;
+    if (number >= model_frames_ended) begin
+      fail($sformatf("record of frame %0d, which has not ended", number));
+      return;
+    end
+    slot = number % RING;
+    if (frame_number_of[slot] != number || frame_epoch_of[slot] != epoch)
+      return;
+    frame_checked[slot] = 1'b1;
+    checks++;
+    group_checks++;
+
+    fit_history_frame[(2 * number) % 512] = number;
+    fit_history_frame[(2 * number + 1) % 512] = number;
+    fit_history_epoch[(2 * number) % 512] = epoch;
+    fit_history_epoch[(2 * number + 1) % 512] = epoch;
+    fit_history_word[(2 * number) % 512] = word[1];
+    fit_history_word[(2 * number + 1) % 512] = word[2];
+    fit_history_word_known[(2 * number) % 512] = 1'b1;
+    fit_history_word_known[(2 * number + 1) % 512] = 1'b1;
+
+    // WORD 0
+    if (word[0][63:60] !== 4'd0)
+      fail($sformatf("frame %0d record word 0 bits 63:60 = %h", number, word[0][63:60]));
+    if (frame_spot_known[slot] && word[0][40:32] !== 9'(frame_spot[slot]))
+      fail($sformatf("frame %0d record spot %0d, expected %0d", number, word[0][40:32], frame_spot[slot]));
+    cause = word[0][46:41];
+    mask = frame_cause_mask[slot];
+    if ((cause & mask) !== (frame_cause[slot] & mask))
+      fail($sformatf("frame %0d record cause %b, expected %b (mask %b)", number, cause, frame_cause[slot], mask));
+    if (frame_done_known[slot] && word[0][47] !== frame_done_after[slot])
+      fail($sformatf("frame %0d record spot_done %b, expected %b", number, word[0][47], frame_done_after[slot]));
+
+    // FITS
+    for (int p = 0; p < 4; p++) begin
+      flags = word[0][48 + 3 * p +: 3];
+      fit_word = (p < 2) ? word[1] : word[2];
+      mean_code = fit_word[32 * (p % 2) +: 16];
+      width_code = fit_word[32 * (p % 2) + 16 +: 16];
+      check_fit(number, p, flags, mean_code, width_code, 1'b1);
+    end
+
+    // DOSE
+    if (frame_dose_known[slot] && word[3] !== 64'(frame_dose[slot]))
+      fail($sformatf("frame %0d frame dose %0d, expected %0d", number, $signed(word[3]), frame_dose[slot]));
+    if (frame_done_known[slot] || !frame_charged[slot]) begin
+      if (frame_charged[slot]) begin
+        if (word[4] !== 64'(frame_dose_after[slot]) && !(frame_dose_after_either[slot] && word[4] === 64'd0))
+          fail($sformatf("frame %0d spot dose %0d, expected %0d", number, $signed(word[4]), frame_dose_after[slot]));
+      end else if (frame_spot_known[slot] && word[4] !== 64'd0)
+        fail($sformatf("frame %0d spot dose %0d while disarmed", number, $signed(word[4])));
+    end
+  endfunction
+
+  // One fit against the frame's beam. Flags are checked only from records.
+  function automatic void check_fit(int number, int plane, bit [2:0] flags, bit [15:0] mean_code,
+                                    bit [15:0] width_code, bit with_flags);
+    int  slot;
+    bit  beam_on;
+    real mean;
+    real width;
+    slot = number % RING;
+    if (!frame_plane_known[slot][plane])
+      return;
+    beam_on = frame_s0[slot][plane] >= frame_threshold[slot];
+    mean = real'(mean_code) / 256.0;
+    width = real'(width_code) / 256.0;
+    if (with_flags && flags[0] !== beam_on)
+      fail($sformatf("frame %0d plane %0d beam_on %b, expected %b (S0 %0d)", number, plane, flags[0], beam_on,
+                     frame_s0[slot][plane]));
+    if (!beam_on || (with_flags && flags[2] === 1'b1)) begin
+      if (mean_code !== 16'd0 || width_code !== 16'd0)
+        fail($sformatf("frame %0d plane %0d reports mean %0.3f width %0.3f with beam_on clear or bad set", number,
+                       plane, mean, width));
+      if (!beam_on)
+        return;
+    end
+    if (frame_fit_mode[slot][plane] != 0)
+      return;
+    if (with_flags && flags[2:1] !== 2'b00)
+      fail($sformatf("frame %0d plane %0d flags bad %b sat %b for a normal beam", number, plane, flags[2], flags[1]));
+    if (mean - frame_mean[slot][plane] > 0.0625 || frame_mean[slot][plane] - mean > 0.0625)
+      fail($sformatf("frame %0d plane %0d mean %0.4f, beam at %0.4f", number, plane, mean, frame_mean[slot][plane]));
+    if (width - frame_width[slot][plane] > 0.0625 || frame_width[slot][plane] - width > 0.0625)
+      fail($sformatf("frame %0d plane %0d width %0.4f, beam width %0.4f", number, plane, width,
+                     frame_width[slot][plane]));
+  endfunction
+
+  // TRACKER MODEL
+  function automatic void model_frame_end(int number);
+    int        slot;
+    longint    high;
+    longint    limit;
+    bit [63:0] entry;
+    bit [5:0]  cause;
+    bit [5:0]  mask;
+
+    slot = number % RING;
+    if (frame_number_of[slot] != number || frame_epoch_of[slot] != epoch) begin
+      fail($sformatf("bench lost the expectations of frame %0d", number));
+      return;
+    end
+    model_frames_ended++;
+    last_end_cycle = cycle;
+    last_add_raised_done = 1'b0;
+    frame_end_cycle[slot] = cycle;
+    frame_threshold[slot] = longint'(reg_threshold);
+    frame_spot[slot] = model_spot;
+    frame_spot_known[slot] = !model_uncertain && item_known(ITEM_INDEX);
+    frame_charged[slot] = 1'b0;
+    frame_dose_after[slot] = 0;
+
+    if (model_armed && !model_uncertain) begin
+      if (!frame_dose_known[slot] || !held_plan_known) begin
+        model_uncertain = 1'b1;
+        fail("bench cannot predict the dose of an armed frame");
+      end else begin
+        frame_charged[slot] = 1'b1;
+        entry = held_plan[model_spot];
+        limit = longint'(entry[63:32]);
+        model_dose += frame_dose[slot];
+        high = dose_high(model_dose);
+        if (!model_done && high >= limit) begin
+          model_done = 1'b1;
+          last_add_raised_done = 1'b1;
+          expect_item(ITEM_DONE, 1, DOSE_LATENCY_LIMIT);
+        end
+        frame_dose_after[slot] = model_dose;
+        frame_done_after[slot] = model_done;
+        frame_done_known[slot] = 1'b1;
+        if (high > limit + longint'(reg_margin)) begin
+          model_sticky[CAUSE_OVERDOSE] = 1'b1;
+          model_armed = 1'b0;
+          expect_causes(DOSE_LATENCY_LIMIT);
+          dose_trip_end_cycle = cycle;
+          frame_dose_after_either[slot] = 1'b1;
+          free_item(ITEM_DONE);
+        end
+        if (model_armed)
+          model_fit_checks(slot);
+      end
+    end else begin
+      frame_done_after[slot] = (expect_value[ITEM_DONE] != 0);
+      frame_done_known[slot] = item_known(ITEM_DONE) && !model_uncertain;
+    end
+
+    cause = model_cause();
+    mask = known_cause_mask();
+    frame_cause[slot] = cause;
+    frame_cause_mask[slot] = mask;
+    if (frame_trip_may_any(slot))
+      frame_cause_mask[slot] &= ~6'b000110;
+
+    dose_history[number % 512] = {16'(number), cause, 9'(model_spot), 33'(frame_dose[slot])};
+    dose_history_mask[number % 512] = {16'hFFFF, mask, frame_spot_known[slot] ? 9'h1FF : 9'h0,
+                                       frame_dose_known[slot] ? {33{1'b1}} : 33'h0};
+    fit_history_pending_frame = number;
+  endfunction
+
+  function automatic bit frame_trip_may_any(int slot);
+    for (int p = 0; p < 4; p++)
+      if (frame_trip_may[slot][p] != 2'b00 && frame_fit_mode[slot][p] == 1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void model_fit_checks(int slot);
+    bit [63:0] entry;
+    bit [1:0]  must;
+    bit [1:0]  may;
+    real       target;
+    real       error;
+    real       tolerance;
+    real       limit;
+    entry = held_plan[model_spot];
+    must = 2'b00;
+    may = 2'b00;
+    tolerance = real'(reg_tolerance[11:0]) / 16.0;
+    limit = plane_width_limit(entry);
+    for (int p = 0; p < 4; p++) begin
+      if (!frame_plane_known[slot][p]) begin
+        may = 2'b11;
+        continue;
+      end
+      if (frame_s0[slot][p] < frame_threshold[slot])
+        continue;
+      case (frame_fit_mode[slot][p])
+        0: begin
+          target = plane_target(entry, p);
+          error = frame_mean[slot][p] - target;
+          if (error < 0.0)
+            error = -error;
+          if (error > tolerance + 0.125)
+            must[0] = 1'b1;
+          else if (error > tolerance - 0.125)
+            fail($sformatf("bench scene: plane %0d mean %0.3f within the guard band of the position check", p,
+                           frame_mean[slot][p]));
+          if (frame_width[slot][p] > limit + 0.125)
+            must[1] = 1'b1;
+          else if (frame_width[slot][p] > limit - 0.125)
+            fail($sformatf("bench scene: plane %0d width %0.3f within the guard band of the width check", p,
+                           frame_width[slot][p]));
+        end
+        1: begin
+          must |= frame_trip_must[slot][p];
+          may |= frame_trip_may[slot][p];
+        end
+        default: may = 2'b11;
+      endcase
+    end
+    may &= ~must;
+    if (must != 2'b00) begin
+      model_sticky[CAUSE_POSITION] |= must[0];
+      model_sticky[CAUSE_WIDTH] |= must[1];
+      model_armed = 1'b0;
+      expect_causes(FIT_LATENCY_LIMIT);
+      fit_trip_end_cycle = cycle;
+      fit_trip_window_end = cycle + FIT_LATENCY_LIMIT;
+      if (may[0])
+        free_item(CAUSE_POSITION);
+      if (may[1])
+        free_item(CAUSE_WIDTH);
+    end else if (may != 2'b00) begin
+      model_uncertain = 1'b1;
+      free_item(CAUSE_POSITION);
+      free_item(CAUSE_WIDTH);
+      free_item(CAUSE_NOT_ARMED);
+    end
+  endfunction
+
+  function automatic void model_ack(int at_cycle);
+    bit held;
+    while (ack_plan.size() > 0 && ack_plan[0] <= at_cycle)
+      void'(ack_plan.pop_front());
+    if (reset_window(at_cycle))
+      return;
+    if (pending_end_cycle == at_cycle || pending_end_cycle == at_cycle + 1)
+      fail("bench placed a spot_ack edge on a frame end");
+    if (model_uncertain || at_cycle <= fit_trip_window_end) begin
+      model_uncertain = 1'b1;
+      model_ack_known = 1'b0;
+      free_item(ITEM_DONE);
+      free_item(ITEM_INDEX);
+      return;
+    end
+    if (!model_armed) begin
+      if (item_known(ITEM_DONE) && expect_value[ITEM_DONE] == 0)
+        model_ack_errors++;
+      else
+        model_ack_known = 1'b0;
+      return;
+    end
+    held = last_end_cycle != NO_CYCLE && at_cycle <= last_end_cycle + DOSE_LATENCY_LIMIT;
+    if (held && last_add_raised_done)
+      fail("bench placed an ack between a frame end and the add that raises spot_done");
+    if (model_done) begin
+      model_dose = 0;
+      model_done = 1'b0;
+      expect_item(ITEM_DONE, 0, 2 * DOSE_LATENCY_LIMIT);
+      if (model_spot + 1 >= model_spot_count) begin
+        model_armed = 1'b0;
+        expect_causes(2 * DOSE_LATENCY_LIMIT);
+      end else begin
+        model_spot++;
+        expect_item(ITEM_INDEX, model_spot, 2 * DOSE_LATENCY_LIMIT);
+      end
+    end else
+      model_ack_errors++;
+  endfunction
+
+  // STREAM ERRORS
+  // An injected error leaves the frame numbering and doses open until the next reset.
+  function automatic void model_stream_error();
+    injected_error_handled = 1'b1;
+    epoch_clean = 1'b0;
+    stream_ok_from = NO_CYCLE;
+    if (model_armed && !reset_window(cycle)) begin
+      model_sticky[CAUSE_FAULT] = 1'b1;
+      model_armed = 1'b0;
+      expect_causes(FAULT_LATENCY_LIMIT - (cycle - injected_error_cycle));
+      fault_error_cycle = injected_error_cycle;
+      free_item(ITEM_DONE);
+      cause_event(6'b101000);
+    end
+  endfunction
+
+  // FIT HISTORY BOOKKEEPING
+  function automatic void settle_fit_history();
+    int slot;
+    int number;
+    number = fit_history_pending_frame;
+    if (number < 0)
+      return;
+    slot = number % RING;
+    if (frame_number_of[slot] != number || frame_epoch_of[slot] != epoch) begin
+      fit_history_pending_frame = -1;
+      return;
+    end
+    if (cycle < frame_end_cycle[slot] + FIT_LATENCY_LIMIT + 20)
+      return;
+    for (int half = 0; half < 2; half++) begin
+      int entry;
+      entry = (2 * number + half) % 512;
+      if (fit_history_frame[entry] != number || fit_history_epoch[entry] != epoch) begin
+        fit_history_frame[entry] = number;
+        fit_history_epoch[entry] = epoch;
+        fit_history_word_known[entry] = 1'b0;
+      end
+    end
+    model_records_formed++;
+    fit_history_pending_frame = -1;
+  endfunction
+
+  // CYCLE MONITOR
+  function automatic void monitor_cycle();
+    bit in_reset;
+    int actual;
+
+    if (!bench_started)
+      return;
+    in_reset = reset_window(cycle);
+
+    if ($isunknown({pkt_in_tready, pkt_out_tvalid, res_tvalid, ilk_active, ilk_cause, spot_done, spot_index}))
+      fail($sformatf("control output unknown: tready %b out_valid %b res_valid %b ilk %b cause %b done %b index %b",
+                     pkt_in_tready, pkt_out_tvalid, res_tvalid, ilk_active, ilk_cause, spot_done, spot_index));
+
+    if (in_reset) begin
+      if (pkt_in_tready !== 1'b0 || pkt_out_tvalid !== 1'b0 || res_tvalid !== 1'b0)
+        fail($sformatf("a port is open during reset: pkt_in_tready %b pkt_out_tvalid %b res_tvalid %b",
+                       pkt_in_tready, pkt_out_tvalid, res_tvalid));
+      if (spot_done !== 1'b0 || spot_index !== 9'd0 || ilk_active !== 1'b1 || ilk_cause[3] !== 1'b1 ||
+          ilk_cause[2:0] !== 3'b000 || ilk_cause[5] !== 1'b0)
+        fail($sformatf("reset state wrong: spot_done %b spot_index %0d ilk_active %b ilk_cause %b", spot_done,
+                       spot_index, ilk_active, ilk_cause));
+    end else begin
+      if (ilk_active !== |ilk_cause)
+        fail($sformatf("ilk_active %b with ilk_cause %b", ilk_active, ilk_cause));
+      for (int item = 0; item < 8; item++) begin
+        if (expect_free[item] || expect_reported[item])
+          continue;
+        if (monitoring_suspended && item != CAUSE_TEST)
+          continue;
+        actual = (item < 6) ? int'(ilk_cause[item]) : (item == ITEM_DONE) ? int'(spot_done) : int'(spot_index);
+        if (actual != expect_value[item] &&
+            (cycle >= expect_settle[item] || (expect_old[item] >= 0 && actual != expect_old[item]))) begin
+          expect_reported[item] = 1'b1;
+          case (item)
+            ITEM_DONE:  fail($sformatf("spot_done %0d, expected %0d", actual, expect_value[item]));
+            ITEM_INDEX: fail($sformatf("spot_index %0d, expected %0d", actual, expect_value[item]));
+            default:    fail($sformatf("ilk_cause[%0d] %0d, expected %0d (ilk_cause %b)", item, actual,
+                                       expect_value[item], ilk_cause));
+          endcase
+        end
+      end
+    end
+
+    observe_replies();
+    observe_records();
+
+    // INPUT EVENTS
+    if (ack_edge_cycle == cycle) begin
+      model_ack(cycle);
+      ack_edge_cycle = NO_CYCLE;
+    end
+    if (pending_end_cycle == cycle) begin
+      if (pending_end_frame >= 0 && pending_end_epoch == epoch && !reset_window(cycle) && epoch_clean)
+        model_frame_end(pending_end_frame);
+      else if (pending_end_frame >= 0 && pending_end_epoch == epoch && !reset_window(cycle)) begin
+        model_frames_ended++;
+        last_end_cycle = cycle;
+      end
+      -> frame_ended;
+    end
+    settle_fit_history();
+    if (injected_error_cycle != NO_CYCLE && !injected_error_handled)
+      model_stream_error();
+    if (spot_ack === 1'b1 && !previous_ack)
+      ack_edge_cycle = cycle + 1;
+    previous_ack = (spot_ack === 1'b1);
+
+    // PROMPT ACKS
+    if (!in_reset && spot_done === 1'b1 && !previous_done && ack_delay > 0) begin
+      ack_plan.push_back(cycle + ack_delay);
+      if (ack_second_gap > 0)
+        ack_plan.push_back(cycle + ack_delay + ack_second_gap);
+    end
+
+    // INTERLOCK LATENCY
+    if (!in_reset) begin
+      if (ilk_cause[CAUSE_OVERDOSE] === 1'b1 && !previous_cause[CAUSE_OVERDOSE] && dose_trip_end_cycle != NO_CYCLE) begin
+        if (ilk_active === 1'b1 && !previous_active) begin
+          worst_dose_latency = (cycle - dose_trip_end_cycle > worst_dose_latency) ? cycle - dose_trip_end_cycle :
+                               worst_dose_latency;
+          trips_measured_dose++;
+        end
+        if (cycle - dose_trip_end_cycle > DOSE_LATENCY_LIMIT)
+          fail($sformatf("overdose interlock %0d cycles after the last pad sample", cycle - dose_trip_end_cycle));
+        dose_trip_end_cycle = NO_CYCLE;
+      end
+      if ((ilk_cause[CAUSE_POSITION] === 1'b1 && !previous_cause[CAUSE_POSITION] ||
+           ilk_cause[CAUSE_WIDTH] === 1'b1 && !previous_cause[CAUSE_WIDTH]) && fit_trip_end_cycle != NO_CYCLE) begin
+        if (ilk_active === 1'b1 && !previous_active) begin
+          worst_fit_latency = (cycle - fit_trip_end_cycle > worst_fit_latency) ? cycle - fit_trip_end_cycle :
+                              worst_fit_latency;
+          trips_measured_fit++;
+        end
+        if (cycle - fit_trip_end_cycle > FIT_LATENCY_LIMIT)
+          fail($sformatf("fit interlock %0d cycles after the last strip sample", cycle - fit_trip_end_cycle));
+        fit_trip_end_cycle = NO_CYCLE;
+      end
+      if (ilk_cause[CAUSE_FAULT] === 1'b1 && !previous_cause[CAUSE_FAULT] && fault_error_cycle != NO_CYCLE) begin
+        worst_fault_latency = (cycle - fault_error_cycle > worst_fault_latency) ? cycle - fault_error_cycle :
+                              worst_fault_latency;
+        if (cycle - fault_error_cycle > FAULT_LATENCY_LIMIT)
+          fail($sformatf("fault interlock %0d cycles after the stream error", cycle - fault_error_cycle));
+        fault_error_cycle = NO_CYCLE;
+      end
+    end
+    previous_cause = ilk_cause;
+    previous_active = (ilk_active === 1'b1);
+    previous_done = (spot_done === 1'b1);
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog: the run took too long");
+      $finish;
+    end
+  endfunction
+
+  // ACK DRIVER
+  // Planned edges stay in ack_plan until the model has taken them, so that the beam of the next
+  // frame can be placed on the spot that the frame will belong to.
+  int ack_hold;
+
+  always @(negedge clk) begin
+    if (bench_started) begin
+      if (ack_hold > 0)
+        ack_hold--;
+      spot_ack = (ack_hold > 0);
+      foreach (ack_plan[i])
+        if (ack_plan[i] == cycle + 1) begin
+          if (spot_ack)
+            fail("bench planned a spot_ack edge while spot_ack was high");
+          spot_ack = 1'b1;
+          ack_hold = 3;
+        end
+    end
+  end
+
+  // EVENTS THAT CHANGE THE CAUSE AFTER A FRAME END
+  // A record carries the causes after its own frame's checks, so a later change that lands before
+  // the fits are done leaves those bits open for the last frame.
+  function automatic void cause_event(bit [5:0] changed);
+    int slot;
+    if (last_end_cycle == NO_CYCLE || pending_end_frame < 0)
+      return;
+    if (cycle - last_end_cycle > FIT_LATENCY_LIMIT + 30)
+      return;
+    slot = pending_end_frame % RING;
+    frame_cause_mask[slot] &= ~changed;
+  endfunction
+
+  // READY SIGNALS
+  bit [31:0] ready_state;
+  int        reply_ready_percent;
+  int        result_ready_percent;
+
+  function automatic bit random_ready(int percent);
+    ready_state ^= ready_state << 13;
+    ready_state ^= ready_state >> 17;
+    ready_state ^= ready_state << 5;
+    if (percent >= 100)
+      return 1'b1;
+    if (percent <= 0)
+      return 1'b0;
+    return (ready_state % 100) < 32'(percent);
+  endfunction
+
+  always @(negedge clk) begin
+    if (bench_started) begin
+      pkt_out_tready = random_ready(reply_ready_percent);
+      res_tready = random_ready(result_ready_percent);
+    end
+  end
+
+  // PACKET DRIVER
+  bit [31:0] packet_words [$];
+  int        packet_last;
+  int        packet_gap_percent;
+  bit        packet_abort;
+  int        packet_accept_cycles [$];
+  int        last_status;
+  int        transmit_stop;           // last word index to send, -1 for the word with tlast
+  int        header_accept_cycle;
+  int        reply_timeout;
+
+  function automatic void word_taken(int index);
+    packet_accept_cycles.push_back(cycle + 1);
+    if (index == 0) begin
+      if (reply_owed)
+        fail("a header was taken before the previous reply had left");
+      header_accept_cycle = cycle + 1;
+    end
+    if (index == packet_last)
+      reply_owed = 1'b1;
+  endfunction
+
+  task automatic transmit(input bit at_negedge);
+    int stop;
+    stop = (transmit_stop >= 0) ? transmit_stop : packet_last;
+    for (int index = 0; index <= stop && index < packet_words.size(); index++) begin
+      if (!(at_negedge && index == 0))
+        @(negedge clk);
+      if (packet_abort)
+        break;
+      while (packet_gap_percent > 0 && random_range(0, 99) < packet_gap_percent) begin
+        pkt_in_tvalid = 1'b0;
+        pkt_in_tdata = random_word();
+        pkt_in_tlast = random_word() % 2;
+        @(negedge clk);
+      end
+      pkt_in_tvalid = 1'b1;
+      pkt_in_tdata = packet_words[index];
+      pkt_in_tlast = (index == packet_last);
+      @(sample_point);
+      while (pkt_in_tready !== 1'b1 && !packet_abort)
+        @(sample_point);
+      if (packet_abort)
+        break;
+      word_taken(index);
+    end
+    @(negedge clk);
+    pkt_in_tvalid = 1'b0;
+    pkt_in_tlast = 1'b0;
+    pkt_in_tdata = 32'h0;
+  endtask
+
+  task automatic take_reply(output bit [31:0] header, output int length);
+    int waited;
+    waited = 0;
+    while (reply_lengths.size() == 0) begin
+      @(sample_point);
+      waited++;
+      if (waited > reply_timeout) begin
+        fail($sformatf("no reply to packet %08h", packet_words[0]));
+        header = 32'h0;
+        length = -1;
+        return;
+      end
+    end
+    length = reply_lengths.pop_front();
+    void'(reply_end_cycles.pop_front());
+    header = reply_words.pop_front();
+    reply_data.delete();
+    for (int i = 1; i < length; i++)
+      reply_data.push_back(reply_words.pop_front());
+  endtask
+
+  task automatic transact(input int expect_status, input int data_words, input bit at_negedge);
+    bit [31:0] header;
+    bit [31:0] expected;
+    int        length;
+    transmit(at_negedge);
+    last_status = ST_NONE;
+    if (expect_status == ST_NONE || packet_abort)
+      return;
+    take_reply(header, length);
+    if (length < 0)
+      return;
+    last_status = int'(header[3:0]);
+    expected = {4'h5, packet_words[0][27:4], 4'(expect_status)};
+    if (header !== expected)
+      fail($sformatf("reply %08h to packet %08h, expected %08h", header, packet_words[0], expected));
+    if (length != 1 + ((last_status == ST_OK) ? data_words : 0))
+      fail($sformatf("reply of %0d words to packet %08h", length, packet_words[0]));
+    checks++;
+    group_checks++;
+  endtask
+
+  task automatic send_header_only(input bit [31:0] header, input int expect_status);
+    packet_words.delete();
+    packet_words.push_back(header);
+    packet_last = 0;
+    transact(expect_status, 0, 1'b0);
+  endtask
+
+  // REGISTERS
+  bit [31:0] register_value [16];
+
+  function automatic void apply_register_write(int address, bit [31:0] value);
+    case (address)
+      REG_BEAM_ON_THRESHOLD:  reg_threshold = value;
+      REG_POSITION_TOLERANCE: reg_tolerance = {20'd0, value[11:0]};
+      REG_OVERDOSE_MARGIN:    reg_margin = value;
+      REG_START_WIDTH:        reg_start_width = {16'd0, value[15:0]};
+      REG_START_SPOT:         reg_start_spot = {23'd0, value[8:0]};
+      default: ;
+    endcase
+  endfunction
+
+  task automatic write_register(input int address, input bit [31:0] value, input int expect_status);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_REG, 3'd0, 9'(address), 9'd0));
+    packet_words.push_back(value);
+    packet_last = 1;
+    transact(expect_status, 0, 1'b0);
+    if (last_status == ST_OK)
+      apply_register_write(address, value);
+  endtask
+
+  task automatic read_registers(input int address, input int count);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_READ_REG, 3'd0, 9'(address), 9'(count - 1)));
+    packet_last = 0;
+    transact(ST_OK, count, 1'b0);
+    for (int i = 0; i < count && i < reply_data.size(); i++)
+      register_value[address + i] = reply_data[i];
+  endtask
+
+  // STREAM SUPERVISION MODEL
+  bit stream_checker_waiting;
+  int stream_ok_from;
+  int stream_stop_cycle;
+
+  function automatic bit streams_ok_now();
+    return epoch_clean && stream_active && stream_ok_from != NO_CYCLE && cycle >= stream_ok_from + 4;
+  endfunction
+
+  function automatic int expected_stream_ok_bits();
+    if (!epoch_clean)
+      return -1;
+    if (stream_active && stream_ok_from != NO_CYCLE && cycle >= stream_ok_from + 8)
+      return 6'h3F;
+    if (stream_active && stream_ok_from != NO_CYCLE && cycle < stream_ok_from - 8)
+      return 0;
+    if (!stream_active && cycle > stream_stop_cycle + 8)
+      return 0;
+    return -1;
+  endfunction
+
+  function automatic void check_status_word(bit [31:0] status);
+    int ok_bits;
+    for (int b = 0; b < 6; b++)
+      if (item_known(b) && !(monitoring_suspended && b != CAUSE_TEST) && status[b] !== expect_value[b][0])
+        fail($sformatf("STATUS cause bit %0d = %b, expected %0d", b, status[b], expect_value[b]));
+    if (!model_uncertain && !monitoring_suspended && item_known(CAUSE_NOT_ARMED) && status[6] !== model_armed)
+      fail($sformatf("STATUS armed %b, expected %b", status[6], model_armed));
+    for (int k = 0; k < 6; k++)
+      if (status[7 + k] !== model_cal_valid[k])
+        fail($sformatf("STATUS calibration %0d valid %b, expected %b", k, status[7 + k], model_cal_valid[k]));
+    if (status[13] !== model_plan_valid)
+      fail($sformatf("STATUS plan valid %b, expected %b", status[13], model_plan_valid));
+    ok_bits = expected_stream_ok_bits();
+    if (ok_bits >= 0 && status[19:14] !== 6'(ok_bits))
+      fail($sformatf("STATUS stream ok %b, expected %b", status[19:14], 6'(ok_bits)));
+    if (!bist_start_uncertain && status[20] !== bist_active)
+      fail($sformatf("STATUS BIST running %b, expected %b", status[20], bist_active));
+    if (item_known(ITEM_DONE) && !monitoring_suspended && status[21] !== expect_value[ITEM_DONE][0])
+      fail($sformatf("STATUS spot_done %b, expected %0d", status[21], expect_value[ITEM_DONE]));
+    if (item_known(ITEM_INDEX) && !monitoring_suspended && status[30:22] !== 9'(expect_value[ITEM_INDEX]))
+      fail($sformatf("STATUS spot_index %0d, expected %0d", status[30:22], expect_value[ITEM_INDEX]));
+    if (status[31] !== 1'b0)
+      fail("STATUS bit 31 set");
+  endfunction
+
+  // QUIET POINTS
+  // Counters and pointers are compared between the last fit of one frame and the end of the next.
+  task automatic wait_quiet();
+    int waited;
+    waited = 0;
+    forever begin
+      if (!stream_active && (last_end_cycle == NO_CYCLE || cycle > last_end_cycle + FIT_LATENCY_LIMIT + 60))
+        break;
+      if (stream_active && last_end_cycle != NO_CYCLE && cycle - last_end_cycle >= FIT_LATENCY_LIMIT + 30 &&
+          cycle - last_end_cycle <= FIT_LATENCY_LIMIT + 50)
+        break;
+      @(sample_point);
+      waited++;
+      if (waited > 4000) begin
+        fail("bench found no quiet point");
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_registers();
+    wait_quiet();
+    read_registers(0, 16);
+    if (last_status != ST_OK)
+      return;
+    check(register_value[REG_ID] == ID_VALUE, $sformatf("ID %08h", register_value[REG_ID]));
+    check_status_word(register_value[REG_STATUS]);
+    check(register_value[REG_BEAM_ON_THRESHOLD] == reg_threshold,
+          $sformatf("BEAM_ON_THRESHOLD %0d, expected %0d", register_value[REG_BEAM_ON_THRESHOLD], reg_threshold));
+    check(register_value[REG_POSITION_TOLERANCE] == reg_tolerance,
+          $sformatf("POSITION_TOLERANCE %h, expected %h", register_value[REG_POSITION_TOLERANCE], reg_tolerance));
+    check(register_value[REG_OVERDOSE_MARGIN] == reg_margin,
+          $sformatf("OVERDOSE_MARGIN %0d, expected %0d", register_value[REG_OVERDOSE_MARGIN], reg_margin));
+    check(register_value[REG_START_WIDTH] == reg_start_width,
+          $sformatf("START_WIDTH %h, expected %h", register_value[REG_START_WIDTH], reg_start_width));
+    check(register_value[REG_START_SPOT] == reg_start_spot,
+          $sformatf("START_SPOT %0d, expected %0d", register_value[REG_START_SPOT], reg_start_spot));
+    if (model_spot_count_known)
+      check(register_value[REG_SPOT_COUNT] == 32'(model_spot_count),
+            $sformatf("SPOT_COUNT %0d, expected %0d", register_value[REG_SPOT_COUNT], model_spot_count));
+    check(register_value[REG_FRAME_COUNT] == 32'(model_frames_ended),
+          $sformatf("FRAME_COUNT %0d, expected %0d", register_value[REG_FRAME_COUNT], model_frames_ended));
+    if (epoch_clean && model_drops_known)
+      check(register_value[REG_DROP_COUNT] == 32'(model_drops % 65536),
+            $sformatf("DROP_COUNT %0d, expected %0d", register_value[REG_DROP_COUNT], model_drops));
+    check(register_value[REG_ERROR_COUNT] == 32'(model_error_count % 65536),
+          $sformatf("ERROR_COUNT %0d, expected %0d", register_value[REG_ERROR_COUNT], model_error_count));
+    if (model_ack_known)
+      check(register_value[REG_ACK_ERROR_COUNT] == 32'(model_ack_errors % 65536),
+            $sformatf("ACK_ERROR_COUNT %0d, expected %0d", register_value[REG_ACK_ERROR_COUNT], model_ack_errors));
+    if (epoch_clean)
+      check(register_value[REG_HISTORY_POINTER] ==
+            {7'd0, 9'(model_frames_ended % 512), 7'd0, 9'((2 * model_records_formed) % 512)},
+            $sformatf("HISTORY_POINTER %08h after %0d frames and %0d records", register_value[REG_HISTORY_POINTER],
+                      model_frames_ended, model_records_formed));
+    for (int address = 13; address < 16; address++)
+      check(register_value[address] == 32'd0, $sformatf("reserved register %0d reads %08h", address,
+                                                         register_value[address]));
+  endtask
+
+  // TABLE LOADING
+  function automatic void invalidate_stream_frames(int stream);
+    int slots [2];
+    slots[0] = (stream_frame >= 0) ? stream_frame % RING : -1;
+    slots[1] = (pending_end_frame >= 0 && last_end_cycle != NO_CYCLE && cycle - last_end_cycle < 40) ?
+               pending_end_frame % RING : -1;
+    for (int i = 0; i < 2; i++) begin
+      if (slots[i] < 0)
+        continue;
+      if (stream < 4)
+        frame_plane_known[slots[i]][stream] = 1'b0;
+      else
+        frame_dose_known[slots[i]] = 1'b0;
+    end
+  endfunction
+
+  task automatic load_calibration(input int stream, input int expect_status);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_CAL, 3'(stream), 9'd0, 9'd255));
+    for (int c = 0; c < 256; c++)
+      packet_words.push_back({cal_gain[stream][c], cal_pedestal[stream][c]});
+    packet_last = 256;
+    if (expect_status == ST_OK || expect_status == ST_LENGTH) begin
+      held_cal_known[stream] = 1'b0;
+      invalidate_stream_frames(stream);
+    end
+    transact(expect_status, 0, 1'b0);
+    finish_calibration(stream);
+  endtask
+
+  function automatic void finish_calibration(int stream);
+    if (last_status == ST_OK) begin
+      for (int c = 0; c < 256; c++) begin
+        held_pedestal[stream][c] = cal_pedestal[stream][c];
+        held_gain[stream][c] = cal_gain[stream][c];
+      end
+      held_cal_known[stream] = 1'b1;
+      model_cal_valid[stream] = 1'b1;
+      invalidate_stream_frames(stream);
+    end else if (last_status == ST_LENGTH) begin
+      model_cal_valid[stream] = 1'b0;
+      held_cal_known[stream] = 1'b0;
+    end
+  endfunction
+
+  task automatic load_all_calibration();
+    for (int k = 0; k < 6; k++)
+      load_calibration(k, ST_OK);
+  endtask
+
+  task automatic load_plan(input int spots, input int expect_status);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_PLAN, 3'd0, 9'd0, 9'(spots - 1)));
+    for (int i = 0; i < spots; i++) begin
+      packet_words.push_back(plan_entry[i][31:0]);
+      packet_words.push_back(plan_entry[i][63:32]);
+    end
+    packet_last = 2 * spots;
+    transact(expect_status, 0, 1'b0);
+    finish_plan(spots);
+  endtask
+
+  function automatic void finish_plan(int spots);
+    if (last_status == ST_OK) begin
+      for (int i = 0; i < spots; i++)
+        held_plan[i] = plan_entry[i];
+      held_plan_known = 1'b1;
+      model_plan_valid = 1'b1;
+      model_spot_count = spots;
+      model_spot_count_known = 1'b1;
+    end else if (last_status == ST_LENGTH) begin
+      model_plan_valid = 1'b0;
+      model_spot_count_known = 1'b0;
+    end
+  endfunction
+
+  // ARM AND CLEAR
+  function automatic int expected_arm_status();
+    bit ready;
+    if (bist_active)
+      return ST_BIST;
+    ready = model_plan_valid && streams_ok_now() && (model_sticky & STICKY_MASK) == 6'b0 && !test_mode_model;
+    for (int k = 0; k < 6; k++)
+      ready &= model_cal_valid[k];
+    return ready ? ST_OK : ST_NOT_READY;
+  endfunction
+
+  task automatic wait_arm_window();
+    int waited;
+    waited = 0;
+    if (!stream_active)
+      return;
+    forever begin
+      if (last_end_cycle != NO_CYCLE && cycle - last_end_cycle >= FIT_LATENCY_LIMIT + 20 &&
+          cycle - last_end_cycle <= FIT_LATENCY_LIMIT + 70)
+        break;
+      @(sample_point);
+      waited++;
+      if (waited > 3000) begin
+        fail("bench found no window to arm in");
+        break;
+      end
+    end
+  endtask
+
+  task automatic arm_monitor(input int expect_status, input bit [31:0] key);
+    if (expect_status == -2)
+      expect_status = expected_arm_status();
+    if (expect_status == ST_OK)
+      wait_arm_window();
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_ARM, 3'd0, 9'd0, 9'd0));
+    packet_words.push_back(key);
+    packet_last = 1;
+    free_item(CAUSE_NOT_ARMED);
+    free_item(ITEM_DONE);
+    free_item(ITEM_INDEX);
+    transact(expect_status, 0, 1'b0);
+    if (last_status == ST_OK) begin
+      model_armed = 1'b1;
+      model_spot = int'(reg_start_spot);
+      model_dose = 0;
+      model_done = 1'b0;
+      model_uncertain = 1'b0;
+      last_add_raised_done = 1'b0;
+      fit_trip_window_end = NO_CYCLE;
+      cause_event(6'b001000);
+    end
+    expect_causes(4);
+    expect_item(ITEM_DONE, model_uncertain ? 0 : model_done, 4);
+    expect_item(ITEM_INDEX, model_spot, 4);
+    if (model_uncertain && last_status != ST_OK) begin
+      free_item(ITEM_DONE);
+      free_item(ITEM_INDEX);
+    end
+  endtask
+
+  task automatic clear_interlock(input int expect_status, input bit [31:0] key);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_CLEAR, 3'd0, 9'd0, 9'd0));
+    packet_words.push_back(key);
+    packet_last = 1;
+    for (int b = 0; b < 6; b++)
+      if (STICKY_MASK[b])
+        free_item(b);
+    transact(expect_status, 0, 1'b0);
+    if (last_status == ST_OK) begin
+      model_sticky = 6'b0;
+      cause_event(STICKY_MASK);
+    end
+    expect_causes(4);
+  endtask
+
+  // STREAM CONTROL
+  task automatic start_streams();
+    stream_run = 1'b1;
+    @(sample_point);
+    while (!stream_active)
+      @(sample_point);
+  endtask
+
+  task automatic stop_streams();
+    if (model_armed)
+      fail("bench stopped the streams while armed");
+    stream_run = 1'b0;
+    while (stream_active)
+      @(sample_point);
+  endtask
+
+  task automatic wait_frames(input int count);
+    repeat (count)
+      @(frame_ended);
+  endtask
+
+  // HISTORY READS
+  task automatic read_history(input int target, input int address, input int count);
+    bit [63:0] entry;
+    int        number;
+    int        slot;
+    bit [15:0] mean_code;
+    bit [15:0] width_code;
+    if (count < 1)
+      count = 1;
+    if (address + count > 512)
+      count = 512 - address;
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_READ_HIST, 3'(target), 9'(address), 9'(count - 1)));
+    packet_last = 0;
+    transact(ST_OK, 2 * count, 1'b0);
+    if (last_status != ST_OK)
+      return;
+    for (int i = 0; i < count; i++) begin
+      int e;
+      e = address + i;
+      entry = {reply_data[2 * i + 1], reply_data[2 * i]};
+      if (target == 1) begin
+        if ((entry & dose_history_mask[e]) !== (dose_history[e] & dose_history_mask[e]))
+          fail($sformatf("dose history %0d = %016h, expected %016h under mask %016h", e, entry, dose_history[e],
+                         dose_history_mask[e]));
+      end else begin
+        number = fit_history_frame[e];
+        if (number < 0)
+          continue;
+        if (fit_history_word_known[e]) begin
+          if (entry !== fit_history_word[e])
+            fail($sformatf("fit history %0d = %016h, record of frame %0d had %016h", e, entry, number,
+                           fit_history_word[e]));
+        end else begin
+          slot = number % RING;
+          if (frame_number_of[slot] != number || frame_epoch_of[slot] != fit_history_epoch[e])
+            continue;
+          for (int half = 0; half < 2; half++) begin
+            mean_code = entry[32 * half +: 16];
+            width_code = entry[32 * half + 16 +: 16];
+            check_fit(number, 2 * (e % 2) + half, 3'b000, mean_code, width_code, 1'b0);
+          end
+        end
+      end
+    end
+  endtask
+
+  // TAP MODEL
+  // The controller is followed edge by edge, so tdo can be checked in every state and the
+  // instruction register is known without trusting the tasks below.
+  int       tap_state_model;
+  bit       tap_known;
+  bit [3:0] ir_model;
+  bit [3:0] ir_shift_model;
+
+  function automatic void set_test_mode(bit value);
+    if (value != test_mode_model) begin
+      test_mode_model = value;
+      expect_item(CAUSE_TEST, value || bist_active, 24);
+      monitoring_suspended = value || bist_active;
+      if (!value && !bist_active)
+        expect_causes(24);
+    end
+  endfunction
+
+  always @(negedge trst_n)
+    if (trst_n === 1'b0) begin
+      tap_state_model = TAP_RESET;
+      ir_model = IR_IDCODE;
+      tap_known = 1'b1;
+      set_test_mode(1'b0);
+    end
+
+  always @(posedge tck) begin
+    if (trst_n === 1'b0) begin
+      tap_state_model = TAP_RESET;
+      ir_model = IR_IDCODE;
+    end else if (tap_known) begin
+      if (bench_started && tap_state_model != TAP_SHIFT_DR && tap_state_model != TAP_SHIFT_IR && tdo !== 1'b0)
+        fail($sformatf("tdo %b in TAP state %0d", tdo, tap_state_model));
+      if (bench_started && $isunknown(tdo))
+        fail("tdo unknown in a shift state");
+      if (tap_state_model == TAP_CAPTURE_IR)
+        ir_shift_model = 4'b0001;
+      if (tap_state_model == TAP_SHIFT_IR)
+        ir_shift_model = {tdi, ir_shift_model[3:1]};
+      tap_state_model = tap_next(tap_state_model, tms);
+      if (tap_state_model == TAP_UPDATE_IR)
+        ir_model = ir_shift_model;
+      if (tap_state_model == TAP_RESET)
+        ir_model = IR_IDCODE;
+      set_test_mode(ir_model == IR_SCAN_MODE);
+    end
+  end
+
+  // TAP ACCESS
+  bit shift_in [1024];
+  bit shift_out [1024];
+
+  task automatic tap_cycle(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle(input int count);
+    bit out;
+    repeat (count)
+      tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit out;
+    repeat (5)
+      tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_load_ir(input bit [3:0] instruction, output bit [3:0] captured);
+    bit out;
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    for (int i = 0; i < 4; i++) begin
+      tap_cycle(i == 3, instruction[i], out);
+      captured[i] = out;
+    end
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  // Enter Shift-DR from Run-Test/Idle. The capture happens on the last edge.
+  task automatic tap_enter_shift_dr();
+    bit out;
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_shift_bits(input int length);
+    bit out;
+    for (int i = 0; i < length; i++) begin
+      tap_cycle(i == length - 1, shift_in[i], out);
+      shift_out[i] = out;
+    end
+  endtask
+
+  task automatic tap_leave_dr();
+    bit out;
+    tap_cycle(1'b1, 1'b0, out);
+    tap_cycle(1'b0, 1'b0, out);
+  endtask
+
+  task automatic tap_shift_dr(input int length);
+    tap_enter_shift_dr();
+    tap_shift_bits(length);
+    tap_leave_dr();
+  endtask
+
+  task automatic tap_check_idcode(input string where);
+    bit [31:0] value;
+    bit [3:0]  captured;
+    for (int i = 0; i < 40; i++)
+      shift_in[i] = (i >= 32) ? (i % 3 == 0) : 1'b0;
+    tap_shift_dr(40);
+    for (int i = 0; i < 32; i++)
+      value[i] = shift_out[i];
+    check(value == IDCODE_VALUE, $sformatf("IDCODE %08h %s", value, where));
+    for (int i = 32; i < 40; i++)
+      check(shift_out[i] == shift_in[i - 32], $sformatf("IDCODE register not 32 bits long %s", where));
+  endtask
+
+  // BIST REGISTER
+  int bist_length;      // found by shifting, N + 2
+  int bist_macros;
+
+  // A pattern is shifted through with zeros at its end, so that Update-DR loads start = 0.
+  task automatic find_bist_length();
+    bit [3:0] captured;
+    int       found;
+    tap_load_ir(IR_BIST, captured);
+    for (int i = 0; i < 160; i++)
+      shift_in[i] = (i < 48) ? random_word() % 2 : 1'b0;
+    shift_in[0] = 1'b1;
+    tap_shift_dr(160);
+    found = -1;
+    for (int length = 3; length <= 100 && found < 0; length++) begin
+      bit match;
+      match = 1'b1;
+      for (int i = 0; i < 48; i++)
+        if (shift_out[length + i] != shift_in[i])
+          match = 1'b0;
+      if (match)
+        found = length;
+    end
+    bist_length = found;
+    bist_macros = found - 2;
+    check(found >= 0, "BIST register length not found");
+    check(bist_macros == 17 || bist_macros == 21,
+          $sformatf("BIST register of %0d bits gives %0d macros, not 9 + 4M", found, bist_macros));
+  endtask
+
+  // Capture and shift the BIST register, leaving start as given.
+  bit       bist_start_read;
+  bit       bist_done_read;
+  bit [31:0] bist_fail_read;
+
+  task automatic read_bist_register(input bit start_value);
+    for (int i = 0; i < bist_length; i++)
+      shift_in[i] = (i == 0) ? start_value : 1'b0;
+    tap_shift_dr(bist_length);
+    bist_start_read = shift_out[0];
+    bist_done_read = shift_out[1];
+    bist_fail_read = 32'd0;
+    for (int j = 0; j < bist_macros; j++)
+      bist_fail_read[j] = shift_out[2 + j];
+  endtask
+
+  function automatic bit [31:0] all_macros();
+    return (bist_macros >= 32) ? 32'hFFFFFFFF : (32'd1 << bist_macros) - 1;
+  endfunction
+
+  // BIST MODEL
+  function automatic void bist_begin();
+    bist_active = 1'b1;
+    bist_start_uncertain = 1'b1;
+    monitoring_suspended = 1'b1;
+    for (int item = 0; item < 8; item++)
+      free_item(item);
+    for (int k = 0; k < 6; k++) begin
+      model_cal_valid[k] = 1'b0;
+      held_cal_known[k] = 1'b0;
+    end
+    model_plan_valid = 1'b0;
+    held_plan_known = 1'b0;
+    model_armed = 1'b0;
+    model_uncertain = 1'b1;
+    for (int e = 0; e < 512; e++) begin
+      dose_history_mask[e] = 64'h0;
+      fit_history_frame[e] = -1;
+    end
+    epoch_clean = 1'b0;
+  endfunction
+
+  function automatic void bist_end();
+    bist_active = 1'b0;
+    bist_start_uncertain = 1'b0;
+    monitoring_suspended = test_mode_model;
+    expect_item(CAUSE_TEST, test_mode_model, 4);
+    expect_causes(4);
+  endfunction
+
+  // RESETS
+  function automatic void model_reset();
+    epoch++;
+    epoch_clean = 1'b1;
+    model_armed = 1'b0;
+    model_spot = 0;
+    model_dose = 0;
+    model_done = 1'b0;
+    model_sticky = 6'b0;
+    for (int k = 0; k < 6; k++)
+      model_cal_valid[k] = 1'b0;
+    model_plan_valid = 1'b0;
+    model_spot_count = 0;
+    model_spot_count_known = 1'b1;
+    model_error_count = 0;
+    model_ack_errors = 0;
+    model_ack_known = 1'b1;
+    model_frames_ended = 0;
+    model_records_formed = 0;
+    model_drops = 0;
+    model_drops_known = 1'b1;
+    model_uncertain = 1'b0;
+    reg_threshold = 32'd65536;
+    reg_tolerance = 32'h0A0;
+    reg_margin = 32'd0;
+    reg_start_width = 32'h0400;
+    reg_start_spot = 32'd0;
+    if (bist_active)
+      bist_active = 1'b0;
+    bist_start_uncertain = 1'b0;
+    monitoring_suspended = test_mode_model;
+    stream_frames_counted = 0;
+    stream_frame = -1;
+    pending_end_frame = -1;
+    stream_checker_waiting = 1'b1;
+    stream_ok_from = NO_CYCLE;
+    next_record_frame = 0;
+    reply_owed = 1'b0;
+    reply_partial.delete();
+    record_partial.delete();
+    last_end_cycle = NO_CYCLE;
+    last_add_raised_done = 1'b0;
+    fit_trip_window_end = NO_CYCLE;
+    dose_trip_end_cycle = NO_CYCLE;
+    fit_trip_end_cycle = NO_CYCLE;
+    fault_error_cycle = NO_CYCLE;
+    fit_history_pending_frame = -1;
+    ack_plan.delete();
+    injected_error_cycle = NO_CYCLE;
+    injected_error_handled = 1'b0;
+    inject_stop5 = 1'b0;
+    inject_drop_stream = -1;
+    inject_first_stream = -1;
+    inject_slip = 1'b0;
+    slip_first_pending = 1'b0;
+    for (int b = 0; b < 6; b++)
+      if (b != CAUSE_TEST)
+        expect_item(b, b == CAUSE_NOT_ARMED, 1);
+    expect_item(ITEM_DONE, 0, 1);
+    expect_item(ITEM_INDEX, 0, 1);
+    expect_item(CAUSE_TEST, test_mode_model, 1);
+  endfunction
+
+  // Assert rst_n on a falling clock edge for the given number of rising edges.
+  task automatic pulse_rst_n(input int cycles);
+    @(negedge clk);
+    assert_rst_n();
+    repeat (cycles)
+      @(negedge clk);
+    release_rst_n();
+  endtask
+
+  function automatic void assert_rst_n();
+    rst_n = 1'b0;
+    rst_fall_cycle = cycle;
+    rst_rise_cycle = 2000000000;
+    model_reset();
+  endfunction
+
+  function automatic void release_rst_n();
+    rst_n = 1'b1;
+    rst_rise_cycle = cycle;
+  endfunction
+
+  task automatic wait_reset_over();
+    while (reset_window(cycle) || cycle <= rst_rise_cycle + 3)
+      @(sample_point);
+  endtask
+
+  task automatic pulse_trst_n(input real length_ns);
+    trst_n = 1'b0;
+    #(length_ns);
+    trst_n = 1'b1;
+  endtask
+
+  // SPOT ACK PLANNING
+  function automatic void plan_ack(int port_cycle);
+    int position;
+    position = ack_plan.size();
+    for (int i = 0; i < ack_plan.size(); i++)
+      if (ack_plan[i] > port_cycle) begin
+        position = i;
+        break;
+      end
+    ack_plan.insert(position, port_cycle);
+  endfunction
+
+  function automatic int next_end_cycle();
+    return stream_start_cycle_of_frame() + 510;
+  endfunction
+
+  function automatic int stream_start_cycle_of_frame();
+    int slot;
+    if (stream_frame < 0)
+      return NO_CYCLE;
+    slot = stream_frame % RING;
+    return frame_start_cycle[slot];
+  endfunction
+
+  // SETUP
+  task automatic default_scene();
+    for (int p = 0; p < 4; p++) begin
+      beam_present[p] = 1'b0;
+      beam_mean[p] = 128.0;
+      beam_width[p] = 3.0;
+      beam_peak[p] = 40000.0;
+      second_present[p] = 1'b0;
+      outlier_strip[p] = -1;
+      outlier_value[p] = 0;
+      negative_edges[p] = 0;
+      fit_mode[p] = 0;
+      trip_must[p] = 2'b00;
+      trip_may[p] = 2'b00;
+      follow_offset[p] = 0.0;
+    end
+    for (int k = 0; k < 6; k++)
+      force_code[k] = -1;
+    strip_noise = 0;
+    pad_noise = 0;
+    pad_level[0] = 8000.0;
+    pad_level[1] = 7000.0;
+    pad_flat[0] = -1;
+    pad_flat[1] = -1;
+    pad_center = 128.0;
+    pad_width = 40.0;
+    follow_plan = 1'b0;
+    follow_width = 3.0;
+    follow_peak = 40000.0;
+  endtask
+
+  task automatic random_calibration(input int stream, input bit unity_gain);
+    for (int c = 0; c < 256; c++) begin
+      cal_pedestal[stream][c] = 16'(random_range(500, 4000));
+      cal_gain[stream][c] = unity_gain ? 16'h4000 : 16'(random_range(16'h3000, 16'h6000));
+    end
+  endtask
+
+  function automatic bit [63:0] spot_entry(real x, real y, real width_limit, int unsigned dose);
+    bit [11:0] target_x;
+    bit [11:0] target_y;
+    bit [7:0]  limit;
+    target_x = 12'($rtoi(x * 16.0 + 0.5));
+    target_y = 12'($rtoi(y * 16.0 + 0.5));
+    limit = 8'($rtoi(width_limit * 8.0 + 0.5));
+    return {32'(dose), limit, target_y, target_x};
+  endfunction
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b0;
+    tdi = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+    spot_ack = 1'b0;
+    pkt_in_tvalid = 1'b0;
+    pkt_in_tdata = 32'h0;
+    pkt_in_tlast = 1'b0;
+    pkt_out_tready = 1'b1;
+    res_tready = 1'b1;
+    cs_valid = 6'b0;
+    cs_first = 6'b0;
+    for (int k = 0; k < 6; k++)
+      cs_data[k] = 20'h0;
+    rst_fall_cycle = 0;
+    rst_rise_cycle = 2000000000;
+    model_reset();
+    #12.0;
+    trst_n = 1'b1;
+    repeat (3)
+      @(negedge clk);
+    bench_started = 1'b1;
+    repeat (37)
+      @(negedge clk);
+    release_rst_n();
+    wait_reset_over();
+  endtask
+
+  task automatic initialise_bench();
+    random_state = 32'(seed) * 32'h9E3779B1 + 32'h1234567;
+    if (random_state == 0)
+      random_state = 32'h1;
+    ready_state = random_state ^ 32'h5A5A5A5A;
+    epoch = 0;
+    group_name = "setup";
+    failures = 0;
+    checks = 0;
+    watchdog_cycles = 400000;
+    bench_started = 1'b0;
+    tap_known = 1'b0;
+    test_mode_model = 1'b0;
+    bist_active = 1'b0;
+    bist_length = -1;
+    bist_macros = 17;
+    stream_run = 1'b0;
+    stream_active = 1'b0;
+    stream_phase = 1'b0;
+    pending_end_cycle = NO_CYCLE;
+    stream_stop_cycle = 0;
+    inject_stop5 = 1'b0;
+    inject_drop_stream = -1;
+    inject_slip = 1'b0;
+    slip_first_pending = 1'b0;
+    inject_first_stream = -1;
+    ack_delay = 0;
+    ack_second_gap = 0;
+    ack_hold = 0;
+    ack_edge_cycle = NO_CYCLE;
+    reply_ready_percent = 100;
+    result_ready_percent = 100;
+    packet_gap_percent = 0;
+    packet_abort = 1'b0;
+    transmit_stop = -1;
+    reply_timeout = 6000;
+    drops_allowed = 1'b0;
+    record_timing_on = 1'b0;
+    records_received = 0;
+    worst_dose_latency = -1;
+    worst_fit_latency = -1;
+    worst_fault_latency = -1;
+    for (int item = 0; item < 8; item++) begin
+      expect_free[item] = 1'b1;
+      expect_value[item] = 0;
+    end
+    for (int e = 0; e < 512; e++) begin
+      dose_history_mask[e] = 64'h0;
+      fit_history_frame[e] = -1;
+      fit_history_epoch[e] = -1;
+      fit_history_word_known[e] = 1'b0;
+    end
+    for (int k = 0; k < 6; k++) begin
+      held_cal_known[k] = 1'b0;
+      random_calibration(k, 1'b0);
+    end
+    for (int i = 0; i < RING; i++) begin
+      frame_number_of[i] = -1;
+      frame_epoch_of[i] = -1;
+    end
+    held_plan_known = 1'b0;
+    default_scene();
+  endtask
+
+  task automatic print_figures();
+    if (worst_fit_latency >= 0)
+      $display("FIGURE fit_interlock_cycles %0d", worst_fit_latency);
+    if (worst_dose_latency >= 0)
+      $display("FIGURE dose_interlock_cycles %0d", worst_dose_latency);
+    check(worst_fit_latency <= FIT_LATENCY_LIMIT, "fit interlock beyond its limit");
+    check(worst_dose_latency <= DOSE_LATENCY_LIMIT, "overdose interlock beyond its limit");
+  endtask
+
+  // Trip the position check of plane 0 on the next frame and wait for it.
+  task automatic position_trip_next_frame(input real offset);
+    int waited;
+    @(frame_ended);
+    follow_offset[0] = offset;
+    @(frame_ended);
+    follow_offset[0] = 0.0;
+    waited = 0;
+    while (ilk_cause[CAUSE_POSITION] !== 1'b1 && waited < FIT_LATENCY_LIMIT + 40) begin
+      @(sample_point);
+      waited++;
+    end
+    check(ilk_cause[CAUSE_POSITION] === 1'b1, "position interlock did not trip");
+    repeat (20)
+      @(sample_point);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int   frames_armed;
+    real  interval;
+    int   first;
+    int   last;
+
+    group("workload.load");
+    for (int i = 0; i < 8; i++)
+      plan_entry[i] = spot_entry(64.0 + 16.0 * i, 190.0 - 16.0 * i, 6.0, 150);
+    load_all_calibration();
+    load_plan(8, ST_OK);
+    write_register(REG_OVERDOSE_MARGIN, 32'd100, ST_OK);
+    follow_plan = 1'b1;
+    follow_width = 3.0;
+    follow_peak = 60000.0;
+    strip_noise = 2;
+    pad_noise = 3;
+    ack_delay = 4;
+    start_streams();
+    wait_frames(2);
+    check_registers();
+    arm_monitor(ST_OK, ARM_KEY);
+
+    group("workload.frames");
+    wait_frames(1);
+    record_timing_on = 1'b1;
+    frames_armed = 0;
+    while (model_spot < 7 && frames_armed < 40) begin
+      wait_frames(1);
+      frames_armed++;
+    end
+    record_timing_on = 1'b0;
+    check(model_spot == 7 && model_armed, "workload did not reach the last spot armed");
+    check(record_cycles.size() >= 9, $sformatf("only %0d records timed", record_cycles.size()));
+    if (record_cycles.size() >= 2) begin
+      first = record_cycles[0];
+      last = record_cycles[record_cycles.size() - 1];
+      interval = real'(last - first) / real'(record_cycles.size() - 1);
+      if (interval == $floor(interval))
+        $display("FIGURE frame_cycles %0d", $rtoi(interval));
+      else
+        $display("FIGURE frame_cycles %0.2f", interval);
+      check(interval <= real'(FRAME_CYCLES_LIMIT), $sformatf("mean record interval %0.2f cycles", interval));
+      check(interval >= real'(FRAME_CYCLES_LIMIT) - 0.01, $sformatf("mean record interval %0.2f below the frame rate", interval));
+    end
+    check_registers();
+
+    group("workload.trip");
+    position_trip_next_frame(15.0);
+    wait_frames(1);
+    check_registers();
+    read_history(1, 0, model_frames_ended < 64 ? model_frames_ended : 64);
+    read_history(0, 0, 2 * model_records_formed < 128 ? 2 * model_records_formed : 128);
+    print_figures();
+  endtask
+
+  // OVERDOSE
+  task automatic test_overdose();
+    group("overdose.load");
+    for (int k = 4; k < 6; k++)
+      random_calibration(k, 1'b1);
+    load_all_calibration();
+    plan_entry[0] = spot_entry(128.0, 128.0, 6.0, 80);
+    plan_entry[1] = spot_entry(128.0, 128.0, 6.0, 32'hFFFFFFF0);
+    plan_entry[2] = spot_entry(128.0, 128.0, 6.0, 5 * 32767);
+    load_plan(3, ST_OK);
+    follow_plan = 1'b1;
+    pad_flat[0] = 5120;
+    pad_flat[1] = 5120;
+    write_register(REG_OVERDOSE_MARGIN, 32'd40, ST_OK);
+    start_streams();
+    wait_frames(2);
+    arm_monitor(ST_OK, ARM_KEY);
+
+    group("overdose.boundary");
+    // Each frame adds exactly 40 units: 40, 80 (equal to the dose), 120 (equal to dose + margin), 160
+    wait_frames(4);
+    repeat (DOSE_LATENCY_LIMIT + 2)
+      @(sample_point);
+    check(ilk_cause[CAUSE_OVERDOSE] === 1'b1, "no overdose at Dh = dose + margin + 40");
+    check_registers();
+    clear_interlock(ST_OK, CLEAR_KEY);
+
+    group("overdose.full_scale");
+    // Full-scale pads give 32767.47 units a frame. Spot 2 is done on its fifth frame and trips on its seventh.
+    for (int k = 4; k < 6; k++)
+      for (int c = 0; c < 256; c++) begin
+        cal_pedestal[k][c] = 16'd0;
+        cal_gain[k][c] = 16'hFFFF;
+      end
+    load_calibration(4, ST_OK);
+    load_calibration(5, ST_OK);
+    force_code[4] = 1048575;
+    force_code[5] = 1048575;
+    write_register(REG_OVERDOSE_MARGIN, 32'd65534, ST_OK);
+    write_register(REG_START_SPOT, 32'd2, ST_OK);
+    wait_frames(1);
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(7);
+    repeat (DOSE_LATENCY_LIMIT + 2)
+      @(sample_point);
+    check(ilk_cause[CAUSE_OVERDOSE] === 1'b1, "no overdose on the seventh full-scale frame");
+    check_registers();
+    clear_interlock(ST_OK, CLEAR_KEY);
+
+    group("overdose.wide_compare");
+    // The dose plus margin of spot 1 passes 2^32, and the spot dose passes 2^33 counts
+    write_register(REG_OVERDOSE_MARGIN, 32'h20, ST_OK);
+    write_register(REG_START_SPOT, 32'd1, ST_OK);
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(8);
+    repeat (DOSE_LATENCY_LIMIT + 2)
+      @(sample_point);
+    check(model_armed && model_sticky == 6'b0 && ilk_active === 1'b0, "spot 1 tripped");
+    check(model_dose > 64'sd8589934592, "spot dose did not pass 2^33 counts");
+    check_registers();
+    read_history(1, 0, model_frames_ended < 64 ? model_frames_ended : 64);
+    print_figures();
+  endtask
+
+  // SPOT SEQUENCE
+  task automatic test_spots();
+    int offsets [12];
+    int spot;
+    int spot_before;
+    int frames_before;
+    int end_cycle;
+
+    group("spots.load");
+    for (int k = 4; k < 6; k++)
+      random_calibration(k, 1'b1);
+    load_all_calibration();
+    for (int i = 0; i < 32; i++)
+      plan_entry[i] = spot_entry(30.0 + 20.0 * (i % 10), 220.0 - 20.0 * (i % 10), 5.0, 30);
+    load_plan(32, ST_OK);
+    write_register(REG_OVERDOSE_MARGIN, 32'd60, ST_OK);
+    follow_plan = 1'b1;
+    follow_width = 3.0;
+    follow_peak = 40000.0;
+    pad_flat[0] = 5120;
+    pad_flat[1] = 5120;
+    start_streams();
+    wait_frames(2);
+
+    group("spots.prompt_ack");
+    // One frame of 40 units completes a spot of 30 and the ack follows 4 cycles after spot_done
+    ack_delay = 4;
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(6);
+    check(model_spot >= 4 && model_armed && model_sticky == 6'b0, $sformatf("prompt acks reached spot %0d", model_spot));
+    check_registers();
+
+    group("spots.ack_offsets");
+    // Each spot gets a second frame while spot_done is high, acked at an offset from its last pad sample
+    ack_delay = 0;
+    offsets = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 14};
+    foreach (offsets[i]) begin
+      spot_before = model_spot;
+      while (!model_done)
+        @(frame_ended);
+      end_cycle = last_end_cycle + 512;
+      plan_ack(end_cycle + offsets[i]);
+      @(frame_ended);
+      check(frame_spot[(model_frames_ended - 1) % RING] == spot_before,
+            $sformatf("frame acked %0d cycles after its end not charged to spot %0d", offsets[i], spot_before));
+      @(frame_ended);
+    end
+    check_registers();
+
+    group("spots.ack_before_end");
+    while (!model_done)
+      @(frame_ended);
+    spot_before = model_spot;
+    plan_ack(last_end_cycle + 512 - 4);
+    @(frame_ended);
+    check(frame_spot[(model_frames_ended - 1) % RING] == spot_before + 1, "ack before the frame end did not move the frame");
+
+    group("spots.early_and_second_ack");
+    // An ack of the done spot, an early one while spot_done is low, then prompt acks each followed by a second
+    plan_ack(cycle + 20);
+    plan_ack(cycle + 200);
+    @(frame_ended);
+    ack_delay = 4;
+    ack_second_gap = 9;
+    wait_frames(3);
+    ack_second_gap = 0;
+    ack_delay = 0;
+    check(model_ack_errors >= 3, $sformatf("only %0d ignored acks counted by the model", model_ack_errors));
+    check_registers();
+
+    group("spots.late_ack");
+    // No ack: 40 (done), 80, 120 > 30 + 60 trips on the third frame at the spot
+    frames_before = model_frames_ended;
+    while (model_armed && model_frames_ended < frames_before + 6)
+      @(frame_ended);
+    repeat (DOSE_LATENCY_LIMIT + 2)
+      @(sample_point);
+    check(ilk_cause[CAUSE_OVERDOSE] === 1'b1, "late ack did not end in an overdose");
+    check_registers();
+    clear_interlock(ST_OK, CLEAR_KEY);
+
+    group("spots.last_spot");
+    write_register(REG_START_SPOT, 32'd31, ST_OK);
+    ack_delay = 4;
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(3);
+    check(!model_armed && model_spot == 31, "ack of the last spot did not complete the plan");
+    check(ilk_cause === 6'b001000 && spot_index === 9'd31, $sformatf("after the plan: ilk_cause %b spot_index %0d",
+                                                                   ilk_cause, spot_index));
+    check_registers();
+    print_figures();
+  endtask
+
+  // NOISE
+  task automatic test_noise();
+    longint bound;
+    longint most;
+    int     frames;
+
+    group("noise.load");
+    for (int k = 4; k < 6; k++)
+      random_calibration(k, 1'b1);
+    load_all_calibration();
+    plan_entry[0] = spot_entry(40.0, 128.0, 5.0, 1);
+    load_plan(1, ST_OK);
+    strip_noise = 6;
+    pad_noise = 9;
+    pad_level[0] = 0.0;
+    pad_level[1] = 0.0;
+    start_streams();
+    wait_frames(2);
+    arm_monitor(ST_OK, ARM_KEY);
+
+    group("noise.beam_off");
+    // Spread 9 gives a sample deviation of 9.49 counts, so the walk over N pad samples has 9.49 sqrt(N)
+    most = 0;
+    frames = 0;
+    repeat (36) begin
+      @(frame_ended);
+      frames++;
+      if (model_dose > most)
+        most = model_dose;
+      if (-model_dose > most)
+        most = -model_dose;
+    end
+    bound = longint'(6.0 * 9.49 * $sqrt(real'(frames * 512)));
+    check(most <= bound, $sformatf("spot dose reached %0d counts against a walk bound of %0d", most, bound));
+    check(!model_done && spot_done === 1'b0 && ilk_active === 1'b0, "noise completed the spot or tripped");
+    $display("note: largest spot dose %0d counts over %0d frames (bound %0d)", most, frames, bound);
+    check_registers();
+
+    group("noise.beam_at_40");
+    for (int p = 0; p < 4; p++) begin
+      beam_present[p] = 1'b1;
+      beam_mean[p] = (p == 0 || p == 2) ? 40.0 : 128.0;
+      beam_width[p] = 3.0;
+      beam_peak[p] = 20000.0;
+    end
+    wait_frames(4);
+    check(ilk_active === 1'b0 && !model_done, "beam at 40 with noise tripped");
+    check_registers();
+    read_history(1, 0, model_frames_ended < 64 ? model_frames_ended : 64);
+  endtask
+
+  // FITS
+  task automatic set_beam(input int p, input real mean, input real width, input real peak);
+    beam_present[p] = 1'b1;
+    beam_mean[p] = mean;
+    beam_width[p] = width;
+    beam_peak[p] = peak;
+    second_present[p] = 1'b0;
+    outlier_strip[p] = -1;
+    negative_edges[p] = 0;
+    fit_mode[p] = 0;
+    trip_must[p] = 2'b00;
+    trip_may[p] = 2'b00;
+  endtask
+
+  task automatic beams_on_spot(input int spot);
+    follow_plan = 1'b0;
+    for (int p = 0; p < 4; p++)
+      set_beam(p, plane_target(plan_entry[spot], p), 3.0, 40000.0);
+  endtask
+
+  // Arm on a spot, send one frame of the present scene armed, then go back to beams on the spot.
+  task automatic armed_case(input int spot, input bit expect_trip);
+    int waited;
+    if (model_sticky != 6'b0)
+      clear_interlock(ST_OK, CLEAR_KEY);
+    write_register(REG_START_SPOT, 32'(spot), ST_OK);
+    @(frame_ended);
+    arm_monitor(ST_OK, ARM_KEY);
+    @(frame_ended);
+    beams_on_spot(spot);
+    waited = 0;
+    while (ilk_active !== 1'b1 && waited < FIT_LATENCY_LIMIT + 40) begin
+      @(sample_point);
+      waited++;
+    end
+    if (expect_trip)
+      check(ilk_active === 1'b1, "fit check did not trip");
+    else
+      check(ilk_active === 1'b0, $sformatf("fit check tripped with ilk_cause %b", ilk_cause));
+    repeat (20)
+      @(sample_point);
+  endtask
+
+  task automatic test_fit();
+    real    widths [3];
+    real    width;
+    longint sum;
+
+    group("fit.load");
+    load_all_calibration();
+    plan_entry[0] = spot_entry(100.0, 128.0, 5.0, 32'h7FFFFFFF);
+    plan_entry[1] = spot_entry(128.0, 128.0, 5.0, 32'h7FFFFFFF);
+    plan_entry[2] = spot_entry(128.0, 128.0, 20.0, 32'h7FFFFFFF);
+    plan_entry[3] = spot_entry(60.0, 128.0, 5.0, 32'h7FFFFFFF);
+    load_plan(4, ST_OK);
+    beams_on_spot(1);
+    start_streams();
+    wait_frames(1);
+
+    group("fit.accuracy");
+    // Widths of 1, 4 and 8 strips on every plane, fractional means at least four widths inside
+    widths = '{1.0, 4.0, 8.0};
+    for (int f = 0; f < 9; f++) begin
+      for (int p = 0; p < 4; p++) begin
+        width = widths[(f + p) % 3];
+        set_beam(p, 4.0 * width + 1.0 + real'(random_range(0, 100000)) / 100000.0 * (254.0 - 8.0 * width - 2.0),
+                 width, 30000.0 + real'(random_range(0, 40000)));
+      end
+      @(frame_ended);
+    end
+    beams_on_spot(1);
+    wait_frames(2);
+
+    group("fit.threshold");
+    // S0 exactly at BEAM_ON_THRESHOLD gives beam_on, one count more does not
+    for (int p = 0; p < 4; p++)
+      beam_present[p] = 1'b0;
+    set_beam(0, 77.3, 2.0, 30000.0);
+    sum = scene_plane_sum(0);
+    @(frame_ended);
+    wait_quiet();
+    write_register(REG_BEAM_ON_THRESHOLD, 32'(sum), ST_OK);
+    @(frame_ended);
+    wait_quiet();
+    write_register(REG_BEAM_ON_THRESHOLD, 32'(sum + 1), ST_OK);
+    @(frame_ended);
+    wait_quiet();
+    write_register(REG_BEAM_ON_THRESHOLD, 32'd65536, ST_OK);
+    @(frame_ended);
+
+    group("fit.start_width");
+    // A narrow beam with negative edge strips gives a pass 1 variance below zero
+    beams_on_spot(1);
+    set_beam(0, 128.5, 1.0, 100000.0);
+    negative_edges[0] = -10;
+    wait_frames(2);
+    negative_edges[0] = 0;
+    wait_frames(2);
+
+    group("fit.far_negative_strip");
+    // Mean 100, width 3, peak 10,000 counts, strip 250 reads -5
+    beams_on_spot(0);
+    set_beam(0, 100.0, 3.0, 10000.0);
+    outlier_strip[0] = 250;
+    outlier_value[0] = -5;
+    armed_case(0, 1'b0);
+
+    group("fit.near_limits");
+    // Mean 9.5 strips off with a tolerance of 10, width 4.7 against a limit of 5
+    beams_on_spot(1);
+    beam_mean[0] = 128.0 + 9.5;
+    beam_mean[3] = 128.0 - 9.5;
+    beam_width[2] = 4.7;
+    armed_case(1, 1'b0);
+
+    group("fit.position");
+    beams_on_spot(1);
+    beam_mean[1] = 128.0 + 13.0;
+    armed_case(1, 1'b1);
+    check(model_sticky[CAUSE_POSITION], "model expected no position trip");
+
+    group("fit.width");
+    beams_on_spot(1);
+    beam_width[2] = 6.0;
+    armed_case(1, 1'b1);
+    check(model_sticky[CAUSE_WIDTH], "model expected no width trip");
+
+    group("fit.too_wide");
+    // Width 30 at strip 128 against a width limit of 20
+    beams_on_spot(2);
+    set_beam(0, 128.0, 30.0, 20000.0);
+    fit_mode[0] = 1;
+    trip_must[0] = 2'b10;
+    trip_may[0] = 2'b01;
+    armed_case(2, 1'b1);
+    check(ilk_cause[CAUSE_WIDTH] === 1'b1, "too wide beam did not trip the width interlock");
+
+    group("fit.two_spots");
+    // Equal spots at 60 and 180 against a target at 60
+    beams_on_spot(3);
+    set_beam(0, 60.0, 3.0, 40000.0);
+    second_present[0] = 1'b1;
+    second_mean[0] = 180.0;
+    second_width[0] = 3.0;
+    second_peak[0] = 40000.0;
+    fit_mode[0] = 1;
+    trip_must[0] = 2'b01;
+    trip_may[0] = 2'b10;
+    armed_case(3, 1'b1);
+    check(ilk_cause[CAUSE_POSITION] === 1'b1, "two spots did not trip the position interlock");
+    second_present[0] = 1'b0;
+    clear_interlock(ST_OK, CLEAR_KEY);
+    check_registers();
+    read_history(0, 0, 2 * model_records_formed < 128 ? 2 * model_records_formed : 128);
+    print_figures();
+  endtask
+
+  // PACKETS
+  task automatic send_words(input int last_index, input int expect_status, input int data_words);
+    packet_last = last_index;
+    transact(expect_status, data_words, 1'b0);
+  endtask
+
+  task automatic test_packets_basic();
+    bit [31:0] header;
+    int        length;
+
+    group("packets.registers");
+    check_registers();
+    write_register(REG_BEAM_ON_THRESHOLD, 32'hFFFFFFFF, ST_OK);
+    write_register(REG_POSITION_TOLERANCE, 32'hFFFFFFFF, ST_OK);
+    write_register(REG_START_WIDTH, 32'hFFFFFFFF, ST_OK);
+    write_register(REG_START_SPOT, 32'hFFFFFFFF, ST_OK);
+    write_register(REG_OVERDOSE_MARGIN, 32'h00012345, ST_OK);
+    check_registers();
+    write_register(REG_BEAM_ON_THRESHOLD, 32'd65536, ST_OK);
+    write_register(REG_POSITION_TOLERANCE, 32'h0A0, ST_OK);
+    write_register(REG_START_WIDTH, 32'h0400, ST_OK);
+    write_register(REG_START_SPOT, 32'd0, ST_OK);
+    for (int address = 0; address < 16; address++)
+      if (address < 2 || address > 6)
+        write_register(address, 32'hFFFFFFFF, ST_BAD_ADDRESS);
+    read_registers(5, 3);
+    read_registers(15, 1);
+    check_registers();
+
+    group("packets.headers");
+    // Payloads of refused headers carry well-formed commands, which must not run
+    packet_words.delete();
+    header = make_header(OP_WRITE_REG, 3'd0, 9'(REG_OVERDOSE_MARGIN), 9'd0);
+    header[31:28] = 4'hB;
+    header[3:0] = header_check(header);
+    packet_words.push_back(header);
+    packet_words.push_back(make_header(OP_WRITE_REG, 3'd0, 9'(REG_OVERDOSE_MARGIN), 9'd0));
+    packet_words.push_back(32'h77);
+    packet_words.push_back(make_header(OP_CLEAR, 3'd0, 9'd0, 9'd0));
+    packet_words.push_back(CLEAR_KEY);
+    send_words(4, ST_BAD_HEADER, 0);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_REG, 3'd0, 9'(REG_OVERDOSE_MARGIN), 9'd0) ^ 32'h1);
+    packet_words.push_back(32'h55);
+    send_words(1, ST_BAD_HEADER, 0);
+    send_header_only(make_header(OP_READ_REG, 3'd0, 9'd0, 9'd0) ^ 32'h3, ST_BAD_HEADER);
+    send_header_only(make_header(OP_READ_REG, 3'd0, 9'd0, 9'd0) ^ 32'h10000010, ST_BAD_HEADER);
+    send_header_only(make_header(OP_BAD, 3'd0, 9'd0, 9'd0), ST_BAD_OPCODE);
+    send_header_only(make_header(OP_BAD, 3'd5, 9'd17, 9'd3), ST_BAD_OPCODE);
+    check_registers();
+
+    group("packets.addresses");
+    send_header_only(make_header(OP_READ_REG, 3'd0, 9'd12, 9'd8), ST_BAD_ADDRESS);
+    send_header_only(make_header(OP_READ_REG, 3'd0, 9'd20, 9'd0), ST_BAD_ADDRESS);
+    send_header_only(make_header(OP_READ_HIST, 3'd2, 9'd0, 9'd0), ST_BAD_ADDRESS);
+    send_header_only(make_header(OP_READ_HIST, 3'd7, 9'd0, 9'd0), ST_BAD_ADDRESS);
+    send_header_only(make_header(OP_READ_HIST, 3'd1, 9'd500, 9'd20), ST_BAD_ADDRESS);
+    write_register(16, 32'h1, ST_BAD_ADDRESS);
+    write_register(300, 32'h1, ST_BAD_ADDRESS);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_CAL, 3'd6, 9'd0, 9'd255));
+    for (int c = 0; c < 256; c++)
+      packet_words.push_back(32'h40000000 | c);
+    send_words(256, ST_BAD_ADDRESS, 0);
+    packet_words[0] = make_header(OP_WRITE_CAL, 3'd0, 9'd5, 9'd255);
+    send_words(256, ST_BAD_ADDRESS, 0);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_PLAN, 3'd0, 9'd3, 9'd0));
+    packet_words.push_back(32'h0);
+    packet_words.push_back(32'h0);
+    send_words(2, ST_BAD_ADDRESS, 0);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_ARM, 3'd0, 9'd1, 9'd0));
+    packet_words.push_back(ARM_KEY);
+    send_words(1, ST_BAD_ADDRESS, 0);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_CLEAR, 3'd0, 9'd4, 9'd0));
+    packet_words.push_back(CLEAR_KEY);
+    send_words(1, ST_BAD_ADDRESS, 0);
+    check_registers();
+
+    group("packets.lengths");
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_REG, 3'd0, 9'(REG_OVERDOSE_MARGIN), 9'd0));
+    send_words(0, ST_LENGTH, 0);
+    packet_words.push_back(32'h99);
+    packet_words.push_back(32'h98);
+    send_words(2, ST_LENGTH, 0);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_READ_REG, 3'd0, 9'd0, 9'd1));
+    packet_words.push_back(32'h0);
+    send_words(1, ST_LENGTH, 2);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_ARM, 3'd0, 9'd0, 9'd0));
+    send_words(0, ST_LENGTH, 0);
+    packet_words.push_back(ARM_KEY);
+    packet_words.push_back(ARM_KEY);
+    send_words(2, ST_LENGTH, 0);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_CLEAR, 3'd0, 9'd0, 9'd0));
+    packet_words.push_back(CLEAR_KEY);
+    packet_words.push_back(CLEAR_KEY);
+    send_words(2, ST_LENGTH, 0);
+    check_registers();
+  endtask
+
+  task automatic test_packets_tables();
+    group("packets.tables");
+    load_all_calibration();
+    for (int i = 0; i < 6; i++)
+      plan_entry[i] = spot_entry(60.0 + 24.0 * i, 70.0 + 20.0 * i, 5.0, 32'h7FFFFFFF);
+    load_plan(6, ST_OK);
+    check_registers();
+
+    // Plan cut short, then one word too many
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_PLAN, 3'd0, 9'd0, 9'd2));
+    for (int i = 0; i < 3; i++) begin
+      packet_words.push_back(plan_entry[i][31:0]);
+      packet_words.push_back(plan_entry[i][63:32]);
+    end
+    send_words(3, ST_LENGTH, 0);
+    finish_plan(3);
+    packet_words.push_back(32'h0);
+    send_words(7, ST_LENGTH, 0);
+    finish_plan(3);
+    check_registers();
+    load_plan(6, ST_OK);
+
+    // A calibration packet cut at word 100 by tlast leaves the table invalid
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_CAL, 3'd2, 9'd0, 9'd255));
+    for (int c = 0; c < 256; c++)
+      packet_words.push_back({cal_gain[2][c], cal_pedestal[2][c]});
+    held_cal_known[2] = 1'b0;
+    invalidate_stream_frames(2);
+    send_words(100, ST_LENGTH, 0);
+    finish_calibration(2);
+    packet_words.push_back(32'h40000000);
+    held_cal_known[3] = 1'b0;
+    packet_words[0] = make_header(OP_WRITE_CAL, 3'd3, 9'd0, 9'd255);
+    send_words(257, ST_LENGTH, 0);
+    finish_calibration(3);
+    start_streams();
+    wait_frames(2);
+    check_registers();
+    arm_monitor(ST_NOT_READY, ARM_KEY);
+    load_calibration(2, ST_OK);
+    arm_monitor(ST_NOT_READY, ARM_KEY);
+    load_calibration(3, ST_OK);
+
+    group("packets.keys");
+    arm_monitor(ST_BAD_KEY, ARM_KEY ^ 32'h00000100);
+    clear_interlock(ST_BAD_KEY, CLEAR_KEY ^ 32'h80000000);
+    clear_interlock(ST_OK, CLEAR_KEY);
+    follow_plan = 1'b1;
+    wait_frames(1);
+    arm_monitor(ST_OK, ARM_KEY);
+    check_registers();
+
+    group("packets.armed");
+    write_register(REG_OVERDOSE_MARGIN, 32'h5, ST_ARMED);
+    write_register(REG_START_SPOT, 32'h1, ST_ARMED);
+    load_calibration(1, ST_ARMED);
+    load_plan(2, ST_ARMED);
+    check_registers();
+    read_history(1, 0, 4);
+    wait_frames(2);
+    check_registers();
+
+    group("packets.history");
+    read_history(1, 0, model_frames_ended);
+    read_history(0, 0, 2 * model_records_formed);
+    read_history(1, 511, 1);
+    reply_ready_percent = 30;
+    read_history(0, 0, 2 * model_records_formed);
+    reply_ready_percent = 100;
+
+    // The next header waits until a held reply has left
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_READ_HIST, 3'd1, 9'd0, 9'd3));
+    packet_last = 0;
+    reply_ready_percent = 0;
+    fork
+      begin
+        transmit(1'b0);
+        packet_words[0] = make_header(OP_READ_REG, 3'd0, 9'd0, 9'd1);
+        transmit(1'b0);
+      end
+      begin
+        repeat (200)
+          @(sample_point);
+        reply_ready_percent = 100;
+      end
+    join
+    begin
+      bit [31:0] header;
+      int        length;
+      take_reply(header, length);
+      check(header == reply_header(make_header(OP_READ_HIST, 3'd1, 9'd0, 9'd3), ST_OK) && length == 9,
+            "held history reply");
+      take_reply(header, length);
+      check(header == reply_header(make_header(OP_READ_REG, 3'd0, 9'd0, 9'd1), ST_OK) && length == 3,
+            "register reply after a held reply");
+    end
+    check_registers();
+  endtask
+
+  // RESETS IN PACKETS
+  function automatic int build_packet(int kind);
+    packet_words.delete();
+    case (kind)
+      0: begin
+        packet_words.push_back(make_header(OP_WRITE_REG, 3'd0, 9'(REG_START_WIDTH), 9'd0));
+        packet_words.push_back(32'h0300);
+      end
+      1: packet_words.push_back(make_header(OP_READ_REG, 3'd0, 9'd2, 9'd3));
+      2: begin
+        packet_words.push_back(make_header(OP_WRITE_CAL, 3'd1, 9'd0, 9'd255));
+        for (int c = 0; c < 256; c++)
+          packet_words.push_back({cal_gain[1][c], cal_pedestal[1][c]});
+      end
+      3: begin
+        packet_words.push_back(make_header(OP_WRITE_PLAN, 3'd0, 9'd0, 9'd2));
+        for (int i = 0; i < 3; i++) begin
+          packet_words.push_back(plan_entry[i][31:0]);
+          packet_words.push_back(plan_entry[i][63:32]);
+        end
+      end
+      4: packet_words.push_back(make_header(OP_READ_HIST, 3'd1, 9'd0, 9'd3));
+      5: begin
+        packet_words.push_back(make_header(OP_ARM, 3'd0, 9'd0, 9'd0));
+        packet_words.push_back(ARM_KEY);
+      end
+      default: begin
+        packet_words.push_back(make_header(OP_CLEAR, 3'd0, 9'd0, 9'd0));
+        packet_words.push_back(CLEAR_KEY);
+      end
+    endcase
+    packet_last = packet_words.size() - 1;
+    case (kind)
+      1: return 5;
+      4: return 9;
+      default: return 1;
+    endcase
+  endfunction
+
+  // Packet right after a reset, presented in the first cycle with rst_n high
+  task automatic access_after_reset(input string where);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_READ_REG, 3'd0, 9'd0, 9'd1));
+    packet_last = 0;
+    transact(ST_OK, 2, 1'b1);
+    if (last_status != ST_OK)
+      return;
+    check(header_accept_cycle <= rst_rise_cycle + 4,
+          $sformatf("first packet after reset taken %0d cycles after rst_n rose %s", header_accept_cycle - rst_rise_cycle,
+                    where));
+    check(reply_data[0] == ID_VALUE, $sformatf("ID %08h after reset %s", reply_data[0], where));
+    check_status_word(reply_data[1]);
+  endtask
+
+  task automatic cut_packet(input int kind, input int cut_word, input int cut_reply_word);
+    int replies;
+    replies = build_packet(kind);
+    transmit_stop = cut_word;
+    transmit(1'b0);
+    transmit_stop = -1;
+    if (cut_reply_word >= 0)
+      while (reply_partial.size() <= cut_reply_word)
+        @(sample_point);
+    @(negedge clk);
+    assert_rst_n();
+    repeat (32)
+      @(negedge clk);
+    release_rst_n();
+    access_after_reset($sformatf("(packet kind %0d cut after word %0d, reply word %0d)", kind, cut_word, cut_reply_word));
+  endtask
+
+  task automatic test_packets_reset_sweep();
+    int replies;
+    group("packets.reset_in_packet");
+    for (int kind = 0; kind < 7; kind++) begin
+      replies = build_packet(kind);
+      for (int w = 0; w < packet_words.size(); w++)
+        cut_packet(kind, w, -1);
+      replies = build_packet(kind);
+      for (int r = 0; r < replies - 1; r++)
+        cut_packet(kind, packet_words.size() - 1, r);
+    end
+
+    // The rest of a cut calibration packet arrives after the reset and is refused once
+    replies = build_packet(2);
+    transmit_stop = 100;
+    transmit(1'b0);
+    transmit_stop = -1;
+    pulse_rst_n(32);
+    for (int i = 0; i < 101; i++)
+      void'(packet_words.pop_front());
+    packet_last = packet_words.size() - 1;
+    transact(ST_BAD_HEADER, 0, 1'b0);
+    check_registers();
+  endtask
+
+  // BACK-PRESSURE
+  task automatic test_backpressure();
+    int first;
+    int low_cycles;
+
+    group("backpressure.load");
+    load_all_calibration();
+    plan_entry[0] = spot_entry(120.0, 136.0, 5.0, 32'h7FFFFFFF);
+    load_plan(1, ST_OK);
+    follow_plan = 1'b1;
+    pad_noise = 3;
+    start_streams();
+    wait_frames(2);
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(2);
+
+    group("backpressure.hold");
+    // Ten records meet a stalled result stream: four wait in the FIFO and six are dropped
+    drops_allowed = 1'b1;
+    wait_quiet();
+    first = model_frames_ended;
+    result_ready_percent = 0;
+    wait_frames(10);
+    wait_quiet();
+    read_registers(REG_DROP_COUNT, 1);
+    check(register_value[REG_DROP_COUNT] == 32'd6, $sformatf("DROP_COUNT %0d after ten stalled frames",
+                                                           register_value[REG_DROP_COUNT]));
+    record_log.delete();
+    result_ready_percent = 100;
+    wait_frames(1);
+    wait_quiet();
+    check(record_log.size() == 5 && record_log[0] == first && record_log[3] == first + 3 && record_log[4] == first + 10,
+          $sformatf("records after the stall: %p", record_log));
+    check_registers();
+
+    group("backpressure.bursts");
+    // Short open windows cut records between words, long closed ones fill the FIFO
+    for (int i = 0; i < 24; i++) begin
+      result_ready_percent = 0;
+      low_cycles = random_range(100, 700);
+      repeat (low_cycles)
+        @(sample_point);
+      result_ready_percent = 100;
+      repeat (random_range(1, 7))
+        @(sample_point);
+    end
+    result_ready_percent = 100;
+    wait_frames(1);
+    wait_quiet();
+    check_registers();
+
+    group("backpressure.trip");
+    result_ready_percent = 0;
+    position_trip_next_frame(-14.0);
+    wait_frames(1);
+    result_ready_percent = 100;
+    wait_frames(1);
+    wait_quiet();
+    check_registers();
+    read_history(0, 0, 2 * model_records_formed);
+    print_figures();
+  endtask
+
+  // RESETS
+  task automatic random_start();
+    int count;
+    bench_started = 1'b0;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+    count = 100 + random_range(0, 300);
+    repeat (count) begin
+      @(negedge clk);
+      cs_valid = 6'(random_word());
+      cs_first = 6'(random_word());
+      for (int k = 0; k < 6; k++)
+        cs_data[k] = 20'(random_word());
+      pkt_in_tvalid = random_word() % 2;
+      pkt_in_tdata = random_word();
+      pkt_in_tlast = random_word() % 2;
+      pkt_out_tready = random_word() % 2;
+      res_tready = random_word() % 2;
+      spot_ack = random_word() % 2;
+      tms = random_word() % 2;
+      tdi = random_word() % 2;
+    end
+    @(negedge clk);
+    cs_valid = 6'b0;
+    cs_first = 6'b0;
+    pkt_in_tvalid = 1'b0;
+    pkt_in_tlast = 1'b0;
+    spot_ack = 1'b0;
+    tms = 1'b0;
+    assert_rst_n();
+    trst_n = 1'b0;
+    #10.0;
+    trst_n = 1'b1;
+    @(negedge clk);
+    bench_started = 1'b1;
+    repeat (31)
+      @(negedge clk);
+    release_rst_n();
+    access_after_reset("(random start)");
+    tap_check_idcode("after the random start");
+  endtask
+
+  task automatic start_bist_run();
+    for (int i = 0; i < bist_length; i++)
+      shift_in[i] = 1'b0;
+    tap_shift_dr(bist_length);
+    shift_in[0] = 1'b1;
+    tap_enter_shift_dr();
+    tap_shift_bits(bist_length);
+  endtask
+
+  task automatic test_resets();
+    bit        out;
+    bit [3:0]  captured;
+    int        duration;
+    int        start_cycle;
+    int        offsets [8];
+
+    group("resets.random_start");
+    random_start();
+
+    group("resets.rst_n_alone");
+    load_all_calibration();
+    for (int i = 0; i < 8; i++)
+      plan_entry[i] = spot_entry(64.0 + 16.0 * i, 190.0 - 16.0 * i, 6.0, 150);
+    load_plan(8, ST_OK);
+    follow_plan = 1'b1;
+    ack_delay = 4;
+    start_streams();
+    wait_frames(2);
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(2);
+    reply_ready_percent = 40;
+    result_ready_percent = 50;
+    fork
+      tap_check_idcode("across rst_n");
+      begin
+        packet_words.delete();
+        packet_words.push_back(make_header(OP_READ_HIST, 3'd1, 9'd0, 9'd63));
+        packet_last = 0;
+        transmit(1'b0);
+        repeat (random_range(20, 120))
+          @(sample_point);
+        @(negedge clk);
+        assert_rst_n();
+        repeat (32)
+          @(negedge clk);
+        release_rst_n();
+        access_after_reset("(rst_n in mid-traffic)");
+      end
+    join
+    reply_ready_percent = 100;
+    result_ready_percent = 100;
+    wait_frames(2);
+    check_registers();
+    load_all_calibration();
+    load_plan(8, ST_OK);
+    wait_frames(1);
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(2);
+    check_registers();
+
+    group("resets.trst_n_alone");
+    // tck stops around the first pulse and runs through the second, both in the middle of a DR scan
+    for (int variant = 0; variant < 2; variant++) begin
+      tap_load_ir(IR_BYPASS, captured);
+      tap_enter_shift_dr();
+      for (int i = 0; i < 12; i++)
+        tap_cycle(1'b0, 1'b1, out);
+      @(negedge tck);
+      #3.0;
+      if (variant == 0)
+        tck_running = 1'b0;
+      pulse_trst_n(10.0);
+      tck_running = 1'b1;
+      tap_check_idcode($sformatf("in the first tck cycle after trst_n, variant %0d", variant));
+    end
+    check(model_armed && ilk_active === 1'b0, "trst_n disturbed the clk domain");
+    check_registers();
+
+    group("resets.both");
+    for (int order = 0; order < 2; order++) begin
+      @(negedge clk);
+      assert_rst_n();
+      trst_n = 1'b0;
+      if (order == 0) begin
+        #10.0;
+        trst_n = 1'b1;
+        repeat (32)
+          @(negedge clk);
+        release_rst_n();
+        access_after_reset("(trst_n released first)");
+        tap_check_idcode("after both resets, trst_n first");
+      end else begin
+        repeat (32)
+          @(negedge clk);
+        release_rst_n();
+        #3.0;
+        trst_n = 1'b1;
+        access_after_reset("(rst_n released first)");
+        tap_check_idcode("after both resets, rst_n first");
+      end
+    end
+    check_registers();
+
+    group("resets.bist_start_crossing");
+    // rst_n in each clk cycle while the start request crosses from tck, never leaving a run behind
+    stop_streams();
+    find_bist_length();
+    for (int k = 0; k < 14; k++) begin
+      for (int i = 0; i < bist_length; i++)
+        shift_in[i] = 1'b0;
+      tap_shift_dr(bist_length);
+      shift_in[0] = 1'b1;
+      tap_enter_shift_dr();
+      tap_shift_bits(bist_length);
+      tap_cycle(1'b1, 1'b0, out);
+      bist_begin();
+      fork
+        tap_cycle(1'b0, 1'b0, out);
+        begin
+          repeat (k)
+            @(negedge clk);
+          assert_rst_n();
+          repeat (32)
+            @(negedge clk);
+          release_rst_n();
+          access_after_reset($sformatf("(rst_n %0d cycles after Update-DR)", k));
+        end
+      join
+      repeat (150)
+        @(sample_point);
+    end
+    tap_idle(3);
+    read_bist_register(1'b1);
+    check(bist_done_read == 1'b0 && bist_fail_read == all_macros(),
+          $sformatf("BIST register after the start sweep: done %b fail %h", bist_done_read, bist_fail_read));
+
+    group("resets.bist_done_crossing");
+    // One full run to time it, then rst_n in each cycle around its end
+    read_bist_register(1'b0);
+    start_bist_run();
+    tap_cycle(1'b1, 1'b0, out);
+    start_cycle = cycle;
+    bist_begin();
+    tap_cycle(1'b0, 1'b0, out);
+    while (ilk_cause[CAUSE_TEST] !== 1'b1 && cycle < start_cycle + 200)
+      @(sample_point);
+    while (ilk_cause[CAUSE_TEST] === 1'b1 && cycle < start_cycle + 20000)
+      @(sample_point);
+    duration = cycle - start_cycle;
+    bist_end();
+    $display("note: BIST took %0d cycles from Update-DR to the end of cause test", duration);
+    tap_idle(3);
+    read_bist_register(1'b1);
+    check(bist_done_read == 1'b1 && bist_fail_read == 32'd0,
+          $sformatf("BIST result done %b fail %h", bist_done_read, bist_fail_read));
+    offsets = '{-3, 0, 2, 4, 7, 10, 14, 19};
+    foreach (offsets[i]) begin
+      read_bist_register(1'b0);
+      start_bist_run();
+      tap_cycle(1'b1, 1'b0, out);
+      start_cycle = cycle;
+      bist_begin();
+      tap_cycle(1'b0, 1'b0, out);
+      while (cycle < start_cycle + duration + offsets[i] - 1)
+        @(sample_point);
+      @(negedge clk);
+      assert_rst_n();
+      repeat (32)
+        @(negedge clk);
+      release_rst_n();
+      access_after_reset($sformatf("(rst_n %0d cycles from the end of BIST)", offsets[i]));
+      tap_idle(3);
+      read_bist_register(1'b1);
+      check(bist_done_read == 1'b0 && bist_fail_read == all_macros(),
+            $sformatf("rst_n %0d cycles from the end of BIST leaves done %b fail %h", offsets[i], bist_done_read,
+                      bist_fail_read));
+    end
+    repeat (300)
+      @(sample_point);
+    check_registers();
+  endtask
+
+  // ARMING
+  task automatic reload_and_arm();
+    load_all_calibration();
+    load_plan(4, ST_OK);
+    if (!stream_active)
+      start_streams();
+    wait_frames(2);
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(1);
+  endtask
+
+  task automatic expect_fault(input string what);
+    repeat (FAULT_LATENCY_LIMIT + 4)
+      @(sample_point);
+    check(ilk_cause[CAUSE_FAULT] === 1'b1, $sformatf("%s raised no fault interlock", what));
+    check(injected_error_cycle != NO_CYCLE, $sformatf("bench injected no error for %s", what));
+  endtask
+
+  task automatic arm_with_error_in_key_cycle();
+    bit [31:0] header;
+    int        length;
+    int        key_cycle;
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_ARM, 3'd0, 9'd0, 9'd0));
+    packet_words.push_back(ARM_KEY);
+    packet_last = 1;
+    transmit_stop = 0;
+    wait_arm_window();
+    transmit(1'b0);
+    transmit_stop = -1;
+    @(sample_point);
+    while (pkt_in_tready !== 1'b1 || (stream_phase && stream_channel == 0))
+      @(sample_point);
+    if (stream_phase) begin
+      inject_drop_stream = 5;
+      inject_drop_channel = stream_channel;
+    end else
+      inject_first_stream = 5;
+    @(negedge clk);
+    pkt_in_tvalid = 1'b1;
+    pkt_in_tdata = ARM_KEY;
+    pkt_in_tlast = 1'b1;
+    @(sample_point);
+    while (pkt_in_tready !== 1'b1)
+      @(sample_point);
+    word_taken(1);
+    key_cycle = cycle + 1;
+    @(negedge clk);
+    pkt_in_tvalid = 1'b0;
+    pkt_in_tlast = 1'b0;
+    take_reply(header, length);
+    check(injected_error_cycle == key_cycle,
+          $sformatf("stream error at cycle %0d, key taken at %0d", injected_error_cycle, key_cycle));
+    check(header == reply_header(packet_words[0], ST_NOT_READY),
+          $sformatf("ARM meeting a stream error replied %08h", header));
+    if (header[3:0] == 4'd0) begin
+      model_armed = 1'b1;
+      expect_causes(4);
+    end
+  endtask
+
+  task automatic test_arming();
+    bit [3:0] captured;
+
+    group("arming.idle_after_reset");
+    // With the streams running and no packets, the interlock stays on with cause not_armed
+    start_streams();
+    repeat (3000)
+      @(sample_point);
+    check(ilk_active === 1'b1 && ilk_cause === 6'b001000 && spot_done === 1'b0,
+          $sformatf("after 3000 cycles ilk_active %b ilk_cause %b spot_done %b", ilk_active, ilk_cause, spot_done));
+
+    group("arming.refusals");
+    for (int i = 0; i < 4; i++)
+      plan_entry[i] = spot_entry(80.0 + 30.0 * i, 150.0 - 20.0 * i, 5.0, 32'h7FFFFFFF);
+    follow_plan = 1'b1;
+    arm_monitor(ST_NOT_READY, ARM_KEY);
+    arm_monitor(ST_BAD_KEY, ~ARM_KEY);
+    for (int k = 0; k < 6; k++) begin
+      load_calibration(k, ST_OK);
+      arm_monitor(ST_NOT_READY, ARM_KEY);
+    end
+    check_registers();
+    load_plan(4, ST_OK);
+    stop_streams();
+    arm_monitor(ST_NOT_READY, ARM_KEY);
+    check_registers();
+    start_streams();
+    repeat (200)
+      @(sample_point);
+    arm_monitor(ST_NOT_READY, ARM_KEY);
+    check_registers();
+    wait_frames(2);
+    check_registers();
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(1);
+    check_registers();
+
+    group("arming.stream_stops");
+    // cs5_valid stops while cs4 runs
+    repeat (random_range(50, 400))
+      @(sample_point);
+    inject_stop5 = 1'b1;
+    expect_fault("a stopped stream 5");
+    read_registers(REG_STATUS, 1);
+    check(register_value[REG_STATUS][19] === 1'b0, "stream 5 still ok after it stopped");
+    arm_monitor(ST_NOT_READY, ARM_KEY);
+    inject_stop5 = 1'b0;
+    wait_frames(3);
+    read_registers(REG_STATUS, 1);
+    check(register_value[REG_STATUS][19:14] === 6'h3F, $sformatf("streams ok %b after stream 5 resumed",
+                                                                register_value[REG_STATUS][19:14]));
+    arm_monitor(ST_NOT_READY, ARM_KEY);
+    clear_interlock(ST_OK, CLEAR_KEY);
+    wait_arm_window();
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(1);
+    check(ilk_active === 1'b0, "rearming after the stream recovered left the interlock on");
+    pulse_rst_n(32);
+
+    group("arming.dropped_sample");
+    reload_and_arm();
+    inject_drop_channel = random_range(1, 255);
+    inject_drop_stream = 3;
+    wait_frames(1);
+    expect_fault("a dropped sample on stream 3");
+    pulse_rst_n(32);
+
+    group("arming.slipped_frame");
+    reload_and_arm();
+    inject_slip = 1'b1;
+    wait_frames(1);
+    expect_fault("a frame of 255 samples");
+    pulse_rst_n(32);
+
+    group("arming.first_without_valid");
+    reload_and_arm();
+    repeat (random_range(10, 300))
+      @(sample_point);
+    inject_first_stream = 2;
+    expect_fault("first without valid on stream 2");
+    pulse_rst_n(32);
+
+    group("arming.error_meets_arm");
+    load_all_calibration();
+    load_plan(4, ST_OK);
+    wait_frames(2);
+    arm_with_error_in_key_cycle();
+    repeat (40)
+      @(sample_point);
+    check(ilk_cause === 6'b001000, $sformatf("after an ARM that met a stream error ilk_cause %b", ilk_cause));
+    pulse_rst_n(32);
+
+    group("arming.error_disarmed");
+    // A stream error while disarmed clears ok but raises no fault
+    load_all_calibration();
+    load_plan(4, ST_OK);
+    wait_frames(2);
+    inject_first_stream = 0;
+    repeat (40)
+      @(sample_point);
+    check(ilk_cause === 6'b001000, $sformatf("stream error while disarmed gave ilk_cause %b", ilk_cause));
+    read_registers(REG_STATUS, 1);
+    check(register_value[REG_STATUS][14] === 1'b0, "stream 0 still ok after an error");
+    arm_monitor(ST_NOT_READY, ARM_KEY);
+  endtask
+
+  // BIST
+  task automatic test_bist();
+    bit out;
+    int start_cycle;
+    int rise_cycle;
+    int duration;
+
+    group("bist.load");
+    load_all_calibration();
+    for (int i = 0; i < 4; i++)
+      plan_entry[i] = spot_entry(80.0 + 30.0 * i, 150.0 - 20.0 * i, 5.0, 32'h7FFFFFFF);
+    load_plan(4, ST_OK);
+    follow_plan = 1'b1;
+    start_streams();
+    wait_frames(2);
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(1);
+
+    group("bist.register");
+    find_bist_length();
+    check(shift_out[0] == 1'b0 && shift_out[1] == 1'b0, "start or done set before any BIST run");
+    for (int j = 0; j < bist_macros; j++)
+      check(shift_out[2 + j] == 1'b1, $sformatf("fail bit %0d clear before any BIST run", j));
+    $display("note: BIST register of %0d bits, %0d macros", bist_length, bist_macros);
+
+    group("bist.run");
+    // Start with the streams running, then refuse memory packets while a reply is held
+    start_bist_run();
+    tap_cycle(1'b1, 1'b0, out);
+    start_cycle = cycle;
+    bist_begin();
+    tap_cycle(1'b0, 1'b0, out);
+    while (ilk_cause[CAUSE_TEST] !== 1'b1 && cycle < start_cycle + 100)
+      @(sample_point);
+    rise_cycle = cycle;
+    check(ilk_cause[CAUSE_TEST] === 1'b1 && ilk_active === 1'b1, "BIST did not raise cause test");
+    bist_start_uncertain = 1'b0;
+    read_registers(REG_STATUS, 1);
+    check_status_word(register_value[REG_STATUS]);
+    check(register_value[REG_STATUS][20] === 1'b1 && register_value[REG_STATUS][6] === 1'b0,
+          "STATUS does not show BIST running and disarmed");
+    load_calibration(0, ST_BIST);
+    load_plan(2, ST_BIST);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_READ_HIST, 3'd0, 9'd0, 9'd1));
+    packet_last = 0;
+    transact(ST_BIST, 0, 1'b0);
+    arm_monitor(ST_BIST, ARM_KEY);
+    write_register(REG_START_SPOT, 32'd1, ST_OK);
+    reply_ready_percent = 0;
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_READ_REG, 3'd0, 9'd0, 9'd15));
+    packet_last = 0;
+    fork
+      transact(ST_OK, 16, 1'b0);
+      begin
+        repeat (400)
+          @(sample_point);
+        reply_ready_percent = 100;
+      end
+    join
+    while (ilk_cause[CAUSE_TEST] === 1'b1 && cycle < start_cycle + 20000)
+      @(sample_point);
+    duration = cycle - start_cycle;
+    bist_end();
+    $display("note: BIST took %0d cycles from Update-DR to the end of cause test", duration);
+    check(duration >= 4000 && duration <= 7000, $sformatf("BIST took %0d cycles", duration));
+    tap_idle(3);
+    read_bist_register(1'b1);
+    check(bist_start_read == 1'b1 && bist_done_read == 1'b1 && bist_fail_read == 32'd0,
+          $sformatf("BIST result start %b done %b fail %h", bist_start_read, bist_done_read, bist_fail_read));
+
+    group("bist.after");
+    read_registers(REG_STATUS, 1);
+    check(register_value[REG_STATUS][13:7] == 7'd0, "tables still valid after BIST");
+    arm_monitor(ST_NOT_READY, ARM_KEY);
+
+    group("bist.rst_n_with_start_set");
+    // The IR still holds BIST and start stays 1
+    pulse_rst_n(32);
+    access_after_reset("(after BIST with start left set)");
+    repeat (300)
+      @(sample_point);
+    tap_idle(2);
+    read_bist_register(1'b1);
+    check(bist_start_read == 1'b1 && bist_done_read == 1'b0 && bist_fail_read == all_macros(),
+          $sformatf("after rst_n: start %b done %b fail %h", bist_start_read, bist_done_read, bist_fail_read));
+    reload_and_arm();
+    wait_frames(2);
+    check_registers();
+
+    group("bist.rst_n_in_capture");
+    // rst_n during Capture-DR while a run is under way, and again after a finished run
+    for (int variant = 0; variant < 2; variant++) begin
+      read_bist_register(1'b0);
+      start_bist_run();
+      tap_cycle(1'b1, 1'b0, out);
+      start_cycle = cycle;
+      bist_begin();
+      tap_cycle(1'b0, 1'b0, out);
+      repeat ((variant == 0) ? 1500 : duration + 200)
+        @(sample_point);
+      tap_cycle(1'b1, 1'b0, out);
+      tap_cycle(1'b0, 1'b0, out);
+      for (int i = 0; i < bist_length; i++)
+        shift_in[i] = 1'b0;
+      fork
+        begin
+          @(negedge clk);
+          assert_rst_n();
+          repeat (60)
+            @(negedge clk);
+          release_rst_n();
+        end
+        begin
+          if (variant == 1)
+            tap_idle(0);
+          #((variant == 1) ? 160.0 : 20.0);
+          tap_cycle(1'b0, 1'b0, out);
+          tap_shift_bits(bist_length);
+          tap_leave_dr();
+        end
+      join
+      bist_done_read = shift_out[1];
+      bist_fail_read = 32'd0;
+      for (int j = 0; j < bist_macros; j++)
+        bist_fail_read[j] = shift_out[2 + j];
+      check(!(bist_done_read == 1'b1 && bist_fail_read == 32'd0),
+            $sformatf("rst_n during Capture-DR reported a pass (variant %0d)", variant));
+      access_after_reset("(after rst_n during Capture-DR)");
+      repeat (100)
+        @(sample_point);
+    end
+    check_registers();
+  endtask
+
+  // JTAG
+  task automatic test_jtag();
+    bit [3:0] captured;
+    bit [3:0] codes [12];
+
+    group("jtag.idcode");
+    tap_check_idcode("after trst_n");
+
+    group("jtag.instruction_capture");
+    tap_load_ir(IR_BYPASS, captured);
+    check(captured == 4'b0001, $sformatf("IR captured %b", captured));
+
+    group("jtag.bypass");
+    codes = '{4'b1111, 4'b0000, 4'b0010, 4'b0011, 4'b0100, 4'b0101, 4'b0110, 4'b0111, 4'b1010, 4'b1011, 4'b1100, 4'b1110};
+    foreach (codes[i]) begin
+      tap_load_ir(codes[i], captured);
+      check(captured == 4'b0001, $sformatf("IR captured %b", captured));
+      for (int b = 0; b < 24; b++)
+        shift_in[b] = random_word() % 2;
+      tap_shift_dr(24);
+      check(shift_out[0] == 1'b0, $sformatf("bypass of %b did not capture 0", codes[i]));
+      for (int b = 1; b < 24; b++)
+        check(shift_out[b] == shift_in[b - 1], $sformatf("instruction %b is not a one-bit bypass", codes[i]));
+    end
+
+    group("jtag.tms_reset");
+    tap_reset_by_tms();
+    tap_check_idcode("after five TMS-high cycles");
+
+    group("jtag.scan_mode");
+    load_all_calibration();
+    for (int i = 0; i < 4; i++)
+      plan_entry[i] = spot_entry(80.0 + 30.0 * i, 150.0 - 20.0 * i, 5.0, 32'h7FFFFFFF);
+    load_plan(4, ST_OK);
+    follow_plan = 1'b1;
+    start_streams();
+    wait_frames(2);
+    tap_load_ir(IR_SCAN_MODE, captured);
+    repeat (30)
+      @(sample_point);
+    check(ilk_active === 1'b1 && ilk_cause[CAUSE_TEST] === 1'b1,
+          $sformatf("SCAN_MODE gave ilk_active %b ilk_cause %b", ilk_active, ilk_cause));
+    arm_monitor(ST_NOT_READY, ARM_KEY);
+    for (int b = 0; b < 16; b++)
+      shift_in[b] = b % 2;
+    tap_shift_dr(16);
+    check(shift_out[0] == 1'b0 && shift_out[1] == shift_in[0] && shift_out[15] == shift_in[14],
+          "SCAN_MODE does not select the bypass register");
+    // The chip holds rst_n while the IR leaves SCAN_MODE
+    @(negedge clk);
+    assert_rst_n();
+    tap_load_ir(IR_BYPASS, captured);
+    repeat (40)
+      @(negedge clk);
+    release_rst_n();
+    access_after_reset("(after leaving SCAN_MODE)");
+    check(ilk_cause === 6'b001000, $sformatf("after SCAN_MODE ilk_cause %b", ilk_cause));
+
+    group("jtag.scan_mode_exit_by_reset");
+    load_all_calibration();
+    load_plan(4, ST_OK);
+    wait_frames(1);
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(1);
+    check(ilk_active === 1'b0, "armed monitor holds the interlock");
+    tap_load_ir(IR_SCAN_MODE, captured);
+    repeat (30)
+      @(sample_point);
+    check(ilk_cause[CAUSE_TEST] === 1'b1 && ilk_active === 1'b1, "SCAN_MODE while armed did not raise cause test");
+    @(negedge clk);
+    assert_rst_n();
+    tap_reset_by_tms();
+    repeat (40)
+      @(negedge clk);
+    release_rst_n();
+    access_after_reset("(TMS reset out of SCAN_MODE)");
+    tap_load_ir(IR_SCAN_MODE, captured);
+    repeat (30)
+      @(sample_point);
+    @(negedge clk);
+    assert_rst_n();
+    pulse_trst_n(10.0);
+    repeat (40)
+      @(negedge clk);
+    release_rst_n();
+    access_after_reset("(trst_n out of SCAN_MODE)");
+    tap_check_idcode("after trst_n out of SCAN_MODE");
+    check_registers();
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    initialise_bench();
+    $display("bench: test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+    if (test_name == "resets") begin
+      rst_fall_cycle = NO_CYCLE;
+      rst_rise_cycle = NO_CYCLE;
+      rst_n = 1'b1;
+      trst_n = 1'b1;
+      spot_ack = 1'b0;
+      pkt_out_tready = 1'b1;
+      res_tready = 1'b1;
+      model_reset();
+    end else
+      power_up();
+
+    case (test_name)
+      "workload":     test_workload();
+      "overdose":     test_overdose();
+      "fit":          test_fit();
+      "spots":        test_spots();
+      "noise":        test_noise();
+      "packets": begin
+        test_packets_basic();
+        test_packets_tables();
+        test_packets_reset_sweep();
+      end
+      "backpressure": test_backpressure();
+      "resets":       test_resets();
+      "arming":       test_arming();
+      "bist":         test_bist();
+      "jtag":         test_jtag();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20)
+      @(sample_point);
+    close_group();
+    $display("bench: %0d checks, %0d records, %0d failures, %0d cycles", checks, records_received, failures, cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule
