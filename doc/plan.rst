@@ -81,7 +81,7 @@ every fit against it.
 Method
 ~~~~~~
 
-Strip x has its centre at x + 0.5. The lanes sum relative to a centre strip c, which is 128 in pass 1 and the
+Strip x has its centre at x + 0.5. The moments are taken about a centre strip c, which is 128 in pass 1 and the
 window centre in passes 2 and 3, with r = x - c:
 
 - S0 = sum(w q), S1 = sum(w q r), S2 = sum(w q r^2)
@@ -104,9 +104,10 @@ The window holds 48 strips, so a wide weighted profile loses its tails. For a Ga
 symmetrically at +-24 strips the measured variance is sigma^2 (1 - 2 a phi(a)/erf(a/sqrt 2)) with a = 24/sigma, and
 a mean offset from the window centre is reduced by the same factor. We store the inverse of that factor as a gain G
 on the measured variance v, in 39 entries G[i] = round(16384 sigma^2/v) at v = 4i strips^2 (i = 0 to 38), with
-linear interpolation between entries. The gain multiplies the measured variance and the mean offset from the window centre before the
-weight is removed. Above 152 strips^2 (a weighted deviation of about 18 strips, a beam of about 26 strips) the
-correction is no longer reliable and the fit sets ``sat``. A beam of 30 strips and a flat plane both give sat.
+linear interpolation between entries. The gain multiplies the measured variance and the mean offset from the window
+centre before the weight is removed. Above 152 strips^2 (a weighted deviation of about 18 strips, a beam of about
+26 strips) the correction is no longer reliable and the fit sets ``sat``. A beam of 30 strips and a flat plane both
+give sat.
 
 The strips integrate the beam, which adds 1/12 strip^2 to every variance (Sheppard's correction). We subtract it
 once, from the final variance only, because the weight of the next pass sees the integrated profile.
@@ -115,13 +116,37 @@ Result rules, in the order the engine meets them:
 
 - pass 1 S0 below the threshold: beam_on 0, mean and width 0, no weighted pass
 - pass 1 S0 not positive: bad
-- weighted S0 not positive or below the threshold times 2^16: bad
+- weighted S0 not positive or below the threshold times 2^12: bad
 - weighted measured variance not positive: bad
 - measured variance 152 strips^2 or more, g^2 - sw^2 not positive, or k of 64 or more: sat
 - otherwise mean and width of pass 3
 
 A bad fit reports mean and width 0. A sat fit reports the weighted window mean of that pass
 (c + 0.5 + S1/S0, rounded) and width 0xFFFF, and stops there.
+
+Moment accumulation
+~~~~~~~~~~~~~~~~~~~
+
+The lanes form only the weighted charge p = w q. The engine reads the groups of a pass from the top down and
+keeps three accumulators A, B and C, which hold the sums of p, p o and p o^2 with o the distance of each strip
+above lane 0 of the group read last. A new group moves every strip read before it L strips further away, so each
+group updates them with its lane sums P = sum(p), Q = sum(j p) and R = sum(j^2 p) over the lanes j:
+
+- A = A + P
+- B = B + L A + Q
+- C = C + 2L B + L^2 A + R
+
+using the values of A and B before the update. With two lanes Q and R are the same sum. When the pass ends, the
+reference is moved from lane 0 of the lowest group onto the centre, a shift by d = -128 strips in pass 1 and d = -24
+in the window: B = B + d A and C = C + 2d B + d^2 A. We do this through the same adders in steps of a power of two,
+one step of -128 in pass 1 and steps of -16 and -8 in the window. This replaces the r and r^2 multipliers of every
+lane by three adders in the engine.
+
+The accumulators are 42, 46 and 50 bits wide and wrap modulo 2^42, 2^46 and 2^50. Wrapping is exact for sums,
+differences and constant factors, so the centred sums come out exact whenever they fit. They do: with |q| <= 2^23
+and w <= 4095, |p| < 2^35, and a window has 48 strips with sum(|r|) = 576 and sum(r^2) = 9224. That bounds
+|S0| < 2^41, |S1| < 2^45 and |S2| < 2^49, and pass 1 stays far below (|S2| < 2^44). The model checks these bounds
+in every pass.
 
 Frame buffer
 ~~~~~~~~~~~~
@@ -148,34 +173,43 @@ frames in one fit, and the older waiting frame is then dropped.
 Lane pipeline
 ~~~~~~~~~~~~~
 
+The weight argument e = (256 x + 128 - mg) times the reciprocal width falls by 256 L times the reciprocal from one
+group to the next. The engine forms e for lane 0 of the top group digit by digit while it divides out the
+reciprocal, one cycle behind the divider, and then lowers it by that step for each group read. Lane j adds
+256 j times the reciprocal. Within the window |x + 0.5 - mg| stays below 64 strips, so e is the same product that
+the model forms.
+
 =====  ===============================================================================
 stage  work
 =====  ===============================================================================
-1      x = L k + j, r = x - c, in-window test, d = 256 x + 128 - mg, abs(d) limited to 15 bits
-2      t partial products abs(d) x reciprocal (two 15 x 8)
-3      t = abs(d) 1/g in Q9.22, weight index floor(32 t), zero beyond index 151
-4      weight from the 152-entry table (w = 1 in pass 1, 0 outside the window), strip data
-5      w q partial products (two 24 x 8)
-6      w q (40 bits)
-7      w q r (48 bits)
-8      w q r^2 (56 bits)
+1      lane argument e, in-window test
+2      weight index floor(abs(e) / 2^17), zero from index 136 on
+3      weight from the 136-entry table (w = 1 in pass 1, 0 outside the window)
+4      strip data, forced to 0 outside the window
+5      p = w q (36 bits)
 =====  ===============================================================================
 
-The weight table holds round(65536 exp(-t^2/2)) at t = (i + 0.5)/32, limited to 65535. The engine adds the L lanes in
-one registered stage and accumulates in the next, so the sums of a pass are complete 10 cycles after its last read.
+The weight table holds round(4096 exp(-t^2/2)) at t = (i + 0.5)/32, limited to 4095, and ends where the weight
+rounds to 0 (t of 4.25). ``tests/fit/make_roms.py`` writes the weight and cut tables from the model, and a model
+test compares them with the RTL. The engine registers the lane sums in the next stage and accumulates in the one
+after, so the sums of a pass are complete 8 cycles after its last read in pass 1 and 9 in the window, the
+reference shifts included.
 
 Number formats
 ~~~~~~~~~~~~~~
 
 The engine has one radix-4 divider that divides two numerators by one divisor together, one radix-4 square root
-(10 digits, floor) and one signed 27 x 27 multiplier with a latency of 3 cycles. A divide gives
+(10 digits, floor) and one signed 27 x 19 multiplier with a latency of 3 cycles. A divide gives
 sign(N) min(floor(abs(N) 2^f / D), 4^n - 1) for n digits and sets saturation when the quotient does not fit or D is 0.
-Shifts right are arithmetic (floor).
+Three products have a second operand wider than 19 bits. They are issued as a times (b >> 16) and then a times
+the low 16 bits of b, which the multiplier adds to the first product moved up 16 bits, so they take one cycle
+more. Shifts right are arithmetic (floor).
 
 ===================  ========================================================  =======  ======
 quantity             computed as                                               format   digits
 ===================  ========================================================  =======  ======
-S0, S1, S2           lane sums of 48, 56 and 64 bits                           integer
+w                    weight table                                              Q0.12
+S0, S1, S2           accumulators of 42, 46 and 50 bits                        integer
 pass 1 mean a1       S1/S0, f = 11                                             Q7.11    9
 pass 1 second b1     S2/S0, f = 4                                              Q14.4    9
 pass 1 variance      b1 - (a1^2 >> 18)                                         Q14.4
@@ -207,11 +241,11 @@ window reads 10 groups and the lanes drop the two strips beyond it.
 Cycle counts
 ~~~~~~~~~~~~
 
-A divide takes n + 2 cycles and the root 11. The phases between passes take:
+A divide takes n + 1 cycles and the root 11. The phases between passes take:
 
-- after pass 1: divide 11, squares 4, root 11, reciprocal 10, 36 cycles in all
-- after pass 2: divide 15, square 3, cut correction 8, weight removal divide 13, products 3, root 11, reciprocal 10,
-  63 cycles in all
+- after pass 1: divide 10, squares 4, root 11, reciprocal 9, 34 cycles in all
+- after pass 2: divide 14, square 5, cut correction 7, weight removal divide 12, products 4, root 11, reciprocal 9,
+  62 cycles in all
 - after pass 3: the same without the reciprocal and with the output register, 54 cycles
 
 These counts were measured in the unit testbench, from the cycle in which the last corrected sample reaches the
@@ -221,43 +255,58 @@ buffer. The correction adds 6 cycles before it and the tracker 3 after it.
 step                                        L = 2     L = 4
 ==========================================  ========  ========
 hand-over to the engine                     1         1
-pass 1 (reads, stalls, pipeline)            138       95
-between passes 1 and 2                      36        36
-pass 2                                      34        25
-between passes 2 and 3                      63        63
-pass 3                                      34        25
+pass 1 (reads, stalls, pipeline)            136       93
+between passes 1 and 2                      34        34
+pass 2                                      33        24
+between passes 2 and 3                      62        62
+pass 3                                      33        25
 between pass 3 and fit_valid                54        54
-last strip at the buffer to fit_valid       360       299
-last strip at the port to fit_valid         366       305
-last strip at the port to ``ilk_active``    369       308
+last strip at the buffer to fit_valid       353       293
+last strip at the port to fit_valid         359       299
+last strip at the port to ``ilk_active``    362       302
 ==========================================  ========  ========
 
-With L = 2 the lanes never stall, and a fit ends about 150 cycles before the frame after next starts to overwrite
+With L = 2 the lanes never stall, and a fit ends about 160 cycles before the frame after next starts to overwrite
 its macro.
 
 Accuracy
 ~~~~~~~~
 
 For Gaussian beams of width 1 to 8 strips at least four widths inside the plane, the model gives mean and width within
-0.035 strip of the true values (300 random beams and widths 1, 4 and 8 at fractional means, at every L). Most of the
-error comes from the 1/32 step of the weight table. Beams of 10 to 25 strips come within 1% in width and 0.1 strip in
-mean, and from about 26 strips the fit gives sat.
+0.045 strip of the true values (widths 1, 4 and 8 at five fractional means and 300 random beams, at every L). Most of
+the error comes from the 1/32 step of the weight table. Beams of 10 to 25 strips come within 1% in width and 0.1
+strip in mean, and from about 26 strips the fit gives sat.
 
 Size
 ~~~~
 
-A trial synthesis of one plane (buffer control, engine and lanes, macros excluded) at the slow corner gave:
+We synthesized one plane (buffer control, engine and lanes, macros as black boxes) at the slow corner with the
+kit's standard cells and the 7.8125 ns clock, once flat and once with the settings of the project's synthesis
+script (registers kept, their polarity kept, units kept as modules, no scan flops). Both meet the clock by the
+synthesis estimate.
 
-=========  =======  ==========  =======================
-L          cells    registers   per plane of the block
-=========  =======  ==========  =======================
-2          29,558   2,543       4 planes 118,000
-4          43,236   3,408       4 planes 173,000
-=========  =======  ==========  =======================
+=========  ===================  ===================  =====================
+L          cells, flat          cells, project       4 planes, project
+=========  ===================  ===================  =====================
+2          19,009               19,458               77,800
+4          24,053               24,566               98,300
+=========  ===================  ===================  =====================
 
-That is about 6,800 cells a lane and about 15,900 for the engine with the buffer control. The engine is well above
-the first estimate of 5,000. In separate trials of the units the divider with two numerators took about 4,400
-cells and the multiplier about 3,800. Both are needed to keep L = 2 within 400 cycles, since one numerator at a time would add about 45 cycles.
+With the project settings at L = 2 the units take:
+
+=====================================  =======
+unit                                   cells
+=====================================  =======
+fit lane with its weight table         1,900
+moment accumulators and pass control   7,755
+divider                                3,196
+multiplier                             3,005
+square root                            675
+cut table                              180
+frame buffer control                   835
+=====================================  =======
+
+The whole block at L = 2 synthesizes to about 109,500 cells with the project's script.
 
 Clocks, resets and modes
 ------------------------

@@ -9,11 +9,13 @@ WINDOW = 48
 HALF_WINDOW = 24
 WINDOW_START_MAX = STRIPS - WINDOW
 
-WEIGHT_ENTRIES = 152            # |t| below 4.75
+WEIGHT_BITS = 12                # weight in Q0.12
+WEIGHT_ENTRIES = 136            # |t| below 4.25, where the weight rounds to 0
 WEIGHT_INDEX_SHIFT = 17         # t is Q9.22, index counts 1/32
 CUT_ENTRIES = 39                # measured variance 0, 4, ... 152
 CUT_LIMIT = 38 << 18            # Q.16 variance where the cut table ends
 SHEPPARD = 5461                 # 1/12 strip squared in Q16.16
+SUM_LIMITS = (1 << 41, 1 << 45, 1 << 49)   # magnitude bounds of S0, S1, S2
 RECIPROCAL_ONE = 1 << 26        # 1.0 in Q2.14 times 1.0 in Q8.12
 MULTIPLY_LIMIT = (1 << 26) - 1  # operand range of the engine multiplier
 
@@ -23,10 +25,11 @@ FLAG_BAD = 4
 
 
 def weight_table():
+    one = 1 << WEIGHT_BITS
     table = []
     for index in range(WEIGHT_ENTRIES):
         t = (index + 0.5) / 32.0
-        table.append(min(65535, int(math.floor(65536.0 * math.exp(-t * t / 2.0) + 0.5))))
+        table.append(min(one - 1, int(math.floor(one * math.exp(-t * t / 2.0) + 0.5))))
     return table
 
 
@@ -130,6 +133,7 @@ def moment_pass(strips, lanes, weighted, first_group=0, mean_q8=0, reciprocal=0)
             s0 += term
             s1 += term * r
             s2 += term * r * r
+    assert all(abs(value) < limit for value, limit in zip((s0, s1, s2), SUM_LIMITS))
     return s0, s1, s2, centre
 
 
@@ -178,7 +182,7 @@ def fit_frame(strips, lanes, threshold, start_width):
         first_group = window_group(mean_q8, lanes)
         s0, s1, s2, centre = moment_pass(strips, lanes, True, first_group, mean_q8, reciprocal)
         trace["pass%d" % number] = (first_group, s0, s1, s2)
-        if s0 <= 0 or s0 < (threshold << 16):
+        if s0 <= 0 or s0 < (threshold << WEIGHT_BITS):
             return Fit(0, 0, FLAG_BEAM_ON | FLAG_BAD, trace)
         mean_w, _ = divide(s1, 16, s0, 13)
         second_w, _ = divide(s2, 16, s0, 13)

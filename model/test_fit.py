@@ -126,6 +126,24 @@ class Units(unittest.TestCase):
         self.assertEqual(fit.divide(-7, 0, 2, 4), (-3, False))
         self.assertEqual(fit.divide(1 << 40, 0, 3, 4), (255, True))
 
+    def test_sums_stay_within_their_bounds(self):
+        # Full-scale strips of opposite signs on either side of the centre, and with a
+        # reciprocal of 0 every strip of the window takes the largest weight.
+        for lanes in (2, 3, 4, 5, 6):
+            for sign in (1, -1):
+                uniform = [sign * (1 << 23)] * fit.STRIPS
+                first_group = fit.window_group(128 << 8, lanes)
+                centre = lanes * first_group + fit.HALF_WINDOW
+                split = [sign * ((1 << 23) if x >= centre else -(1 << 23)) for x in range(fit.STRIPS)]
+                for strips in (uniform, split):
+                    fit.moment_pass(strips, lanes, False)
+                    s0, s1, s2, _ = fit.moment_pass(strips, lanes, True, first_group, 128 << 8, 0)
+                    if strips is uniform:
+                        self.assertEqual(abs(s0), 48 * fit.WEIGHT[0] << 23)
+                        self.assertEqual(abs(s2), 9224 * fit.WEIGHT[0] << 23)
+                    else:
+                        self.assertEqual(abs(s1), 576 * fit.WEIGHT[0] << 23)
+
     def test_window_is_aligned_and_inside_the_plane(self):
         for lanes in (2, 3, 4, 5, 6):
             for mean in range(0, 65536, 97):
@@ -137,7 +155,7 @@ class Units(unittest.TestCase):
 
     def test_tables_match_the_rtl(self):
         with open(os.path.join(RTL, "bsm_fit_weight_rom.sv")) as handle:
-            weights = [int(value) for value in re.findall(r"8'd\d+: weight = 16'd(\d+);", handle.read())]
+            weights = [int(value) for value in re.findall(r"8'd\d+: weight = 12'd(\d+);", handle.read())]
         self.assertEqual(weights, fit.WEIGHT)
         with open(os.path.join(RTL, "bsm_fit_cut_rom.sv")) as handle:
             entries = re.findall(r"6'd\d+: \{gain, step\} = \{16'd(\d+), 16'd(\d+)\};", handle.read())

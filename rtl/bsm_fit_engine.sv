@@ -54,14 +54,17 @@ module bsm_fit_engine #(
     WEIGHT_CORRECT,
     WEIGHT_SPREAD,
     WEIGHT_RATIO,
+    WEIGHT_SCALE,
     WEIGHT_MEAN,
-    WEIGHT_VARIANCE_WAIT,
+    WEIGHT_MEAN_LOW,
     WEIGHT_VARIANCE,
+    WEIGHT_MEAN_WAIT,
     WEIGHT_NEW_MEAN
   } state_t;
 
   state_t state;
-  logic   wait_second;      // second cycle of a two-cycle wait
+  logic   wait_second;      // second cycle of a wait
+  logic   wait_third;       // third cycle of a wait
 
   // FRAME QUEUE
   // A frame that ends while the engine is busy waits in one slot. Only a broken
@@ -110,6 +113,8 @@ module bsm_fit_engine #(
   assign first_group = (window_group > 9'(LAST_GROUP)) ? 7'(LAST_GROUP) : window_group[6:0];
 
   // READ SEQUENCE
+  // Groups are read from the top of the pass down, so that the moment reference of the
+  // accumulators ends at the lowest group of the pass.
   logic       read_active;
   logic [7:0] read_remaining;
   logic       read_take;
@@ -131,7 +136,7 @@ module bsm_fit_engine #(
       read_remaining <= start_count;
       read_group <= start_group;
     end else if (read_take) begin
-      read_group <= read_group + 7'd1;
+      read_group <= read_group - 7'd1;
       read_remaining <= read_remaining - 8'd1;
       if (read_remaining == 8'd1) begin
         read_active <= 1'b0;
@@ -139,11 +144,54 @@ module bsm_fit_engine #(
     end
   end
 
+  // WEIGHT ARGUMENT
+  // The argument (256 x + 128 - mean) times the reciprocal width of lane 0 is formed
+  // digit by digit while the reciprocal is divided out, one cycle behind the divider,
+  // and then falls by a constant from group to group.
+  logic               divide_step;
+  logic [1:0]         divide_step_digit;
+  logic               argument_clear;
+  logic               argument_build;
+  logic               argument_step_valid;
+  logic [1:0]         argument_step_digit;
+  logic signed [31:0] argument;
+  logic        [8:0]  top_strip;
+  logic signed [17:0] top_distance;
+  logic signed [17:0] top_offset;     // taken while the root runs
+  logic signed [31:0] argument_step;
+  logic signed [31:0] argument_digit;
+
+  assign top_strip = 9'(first_group) * 9'(FIT_LANES) + 9'((WINDOW_GROUPS - 1) * FIT_LANES);
+  assign top_distance = $signed({1'b0, top_strip, 8'h80}) - $signed({2'b00, mean_q8});
+  assign argument_step = $signed(32'(FIT_LANES) * {8'h00, reciprocal, 8'h00});
+  assign argument_digit = (argument_step_digit[1] ? 32'(top_offset) <<< 1 : 32'sd0) + (argument_step_digit[0] ? 32'(top_offset) : 32'sd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      argument_step_valid <= 1'b0;
+      argument_step_digit <= '0;
+      top_offset <= '0;
+    end else begin
+      argument_step_valid <= divide_step;
+      argument_step_digit <= divide_step_digit;
+      top_offset <= top_distance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      argument <= '0;
+    end else if (argument_clear) begin
+      argument <= '0;
+    end else if (argument_build && argument_step_valid) begin
+      argument <= (argument <<< 2) + argument_digit;
+    end else if (read_take && pass_weighted) begin
+      argument <= argument - argument_step;
+    end
+  end
+
   // LANES
-  logic [FIT_LANES-1:0] term_last;
-  logic signed [39:0]   term0 [FIT_LANES];
-  logic signed [47:0]   term1 [FIT_LANES];
-  logic signed [55:0]   term2 [FIT_LANES];
+  logic signed [35:0] charge [FIT_LANES];
 
   for (genvar lane = 0; lane < FIT_LANES; lane++) begin : g_lane
     bsm_fit_lane #(
@@ -152,69 +200,148 @@ module bsm_fit_engine #(
       .clk(clk),
       .rst(rst),
       .request(read_take),
-      .request_last(read_final),
       .request_strip(read_strip),
       .weighted(pass_weighted),
       .centre(centre),
-      .mean(mean_q8),
       .reciprocal(reciprocal),
+      .argument(argument),
       .strip_data(lane_data[24*lane+:24]),
-      .term_last(term_last[lane]),
-      .term0(term0[lane]),
-      .term1(term1[lane]),
-      .term2(term2[lane])
+      .charge(charge[lane])
     );
   end
 
-  // ADDER TREE
-  logic signed [47:0] lane_sum0;
-  logic signed [55:0] lane_sum1;
-  logic signed [63:0] lane_sum2;
+  // LANE SUMS
+  // Each group gives the sums of its charges with the lane offsets j and j^2 as factors.
+  localparam int OFFSET_SUM = FIT_LANES * (FIT_LANES - 1) / 2;
+  localparam int SQUARE_SUM = (FIT_LANES - 1) * FIT_LANES * (2 * FIT_LANES - 1) / 6;
+  localparam int GROUP_BITS = 36 + $clog2(FIT_LANES);
+  localparam int FIRST_BITS = 36 + $clog2(OFFSET_SUM);
+  localparam int SECOND_BITS = 36 + $clog2(SQUARE_SUM);
+
+  logic signed [GROUP_BITS-1:0]  lane_charge_sum;
+  logic signed [FIRST_BITS-1:0]  lane_first_sum;
+  logic signed [SECOND_BITS-1:0] lane_second_sum;
+  logic signed [GROUP_BITS-1:0]  group_charge;
+  logic signed [FIRST_BITS-1:0]  group_first;
+  logic signed [SECOND_BITS-1:0] group_second;
 
   always_comb begin
-    lane_sum0 = '0;
-    lane_sum1 = '0;
-    lane_sum2 = '0;
+    lane_charge_sum = '0;
+    lane_first_sum = '0;
+    lane_second_sum = '0;
     for (int lane = 0; lane < FIT_LANES; lane++) begin
-      lane_sum0 = lane_sum0 + 48'(term0[lane]);
-      lane_sum1 = lane_sum1 + 56'(term1[lane]);
-      lane_sum2 = lane_sum2 + 64'(term2[lane]);
+      lane_charge_sum = lane_charge_sum + GROUP_BITS'(charge[lane]);
+      lane_first_sum = lane_first_sum + FIRST_BITS'(charge[lane]) * FIRST_BITS'(lane);
+      lane_second_sum = lane_second_sum + SECOND_BITS'(charge[lane]) * SECOND_BITS'(lane * lane);
     end
   end
 
-  logic signed [47:0] sum0_q;
-  logic signed [55:0] sum1_q;
-  logic signed [63:0] sum2_q;
-  logic               sum_last;
-  logic signed [47:0] moment0;
-  logic signed [55:0] moment1;
-  logic signed [63:0] moment2;
-  logic               moments_ready;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_charge <= '0;
+      group_first <= '0;
+    end else begin
+      group_charge <= lane_charge_sum;
+      group_first <= lane_first_sum;
+    end
+  end
+
+  // With two lanes the offsets are 0 and 1, so both sums are the same.
+  if (FIT_LANES > 2) begin : g_second
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_second <= '0;
+      end else begin
+        group_second <= lane_second_sum;
+      end
+    end
+  end else begin : g_no_second
+    assign group_second = SECOND_BITS'(group_first);
+  end
+
+  // MOMENT ACCUMULATORS
+  // moment0 to moment2 hold the sums of w q, w q o and w q o^2, with o the offset of
+  // each strip from lane 0 of the group read last. Each new group moves the earlier
+  // strips L further away. At the end of a pass the reference is moved onto the
+  // centre in one step of -128 strips (pass 1) or two of -16 and -8 (window). The
+  // sums are kept modulo 2^42, 2^46 and 2^50, and the centred sums are below 2^41,
+  // 2^45 and 2^49 in magnitude, so they come out exact.
+  logic [5:0] take_delay;
+  logic [5:0] final_delay;
+  logic       group_valid;
+  logic       group_final;
+  logic [1:0] shift_left;     // reference shifts still to run
+  logic       shifting;
+  logic [2:0] shift_bits;     // a shift moves the reference by -2^shift_bits
+
+  assign group_valid = take_delay[5];
+  assign group_final = final_delay[5];
+  assign shifting = shift_left != 2'd0;
+  assign shift_bits = (shift_left == 2'd2) ? 3'd4 : (pass_weighted ? 3'd3 : 3'd7);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum0_q <= '0;
-      sum1_q <= '0;
-      sum2_q <= '0;
-      sum_last <= 1'b0;
+      take_delay <= '0;
+      final_delay <= '0;
+    end else begin
+      take_delay <= {take_delay[4:0], read_take};
+      final_delay <= {final_delay[4:0], read_final};
+    end
+  end
+
+  logic signed [41:0] moment0;
+  logic signed [45:0] moment1;
+  logic signed [49:0] moment2;
+  logic               moments_ready;
+
+  logic signed [45:0] first_spread;
+  logic signed [45:0] first_input;
+  logic signed [49:0] second_spread;
+  logic signed [49:0] second_square;
+  logic signed [49:0] second_input;
+
+  // A shift adds the complement of its negative terms and the one that completes them.
+  always_comb begin
+    if (shifting) begin
+      first_spread = ~(46'(moment0) <<< shift_bits);
+      first_input = 46'sd1;
+      second_spread = ~(50'(moment1) <<< ({1'b0, shift_bits} + 4'd1));
+      second_square = 50'(moment0) <<< {shift_bits, 1'b0};
+      second_input = 50'sd1;
+    end else begin
+      first_spread = 46'(moment0) * 46'(FIT_LANES);
+      first_input = 46'(group_first);
+      second_spread = 50'(moment1) * 50'(2 * FIT_LANES);
+      second_square = 50'(moment0) * 50'(FIT_LANES * FIT_LANES);
+      second_input = 50'(group_second);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       moment0 <= '0;
       moment1 <= '0;
       moment2 <= '0;
+      shift_left <= '0;
       moments_ready <= 1'b0;
     end else begin
-      sum0_q <= lane_sum0;
-      sum1_q <= lane_sum1;
-      sum2_q <= lane_sum2;
-      sum_last <= term_last[0];
-      moments_ready <= sum_last;
+      moments_ready <= 1'b0;
       if (start_read) begin
         moment0 <= '0;
         moment1 <= '0;
         moment2 <= '0;
-      end else begin
-        moment0 <= moment0 + sum0_q;
-        moment1 <= moment1 + sum1_q;
-        moment2 <= moment2 + sum2_q;
+      end else if (group_valid || shifting) begin
+        if (!shifting) begin
+          moment0 <= moment0 + 42'(group_charge);
+        end
+        moment1 <= moment1 + first_spread + first_input;
+        moment2 <= moment2 + second_spread + second_square + second_input;
+      end
+      if (group_final) begin
+        shift_left <= pass_weighted ? 2'd2 : 2'd1;
+      end else if (shifting) begin
+        shift_left <= shift_left - 2'd1;
+        moments_ready <= shift_left == 2'd1;
       end
     end
   end
@@ -222,22 +349,22 @@ module bsm_fit_engine #(
   // MOMENT CHECKS
   logic        beam_on;
   logic        charge_low;
-  logic [55:0] magnitude1;
-  logic [63:0] magnitude2;
+  logic [45:0] magnitude1;
+  logic [49:0] magnitude2;
 
-  assign beam_on = 49'(moment0) >= $signed({17'h00000, beam_on_threshold});
-  assign charge_low = (moment0 <= 48'sd0) | (49'(moment0) < $signed({1'b0, beam_on_threshold, 16'h0000}));
-  assign magnitude1 = moment1[55] ? 56'(-moment1) : 56'(moment1);
-  assign magnitude2 = moment2[63] ? 64'(-moment2) : 64'(moment2);
+  assign beam_on = 43'(moment0) >= $signed({11'h000, beam_on_threshold});
+  assign charge_low = (moment0 <= 42'sd0) | (45'(moment0) < $signed({1'b0, beam_on_threshold, 12'h000}));
+  assign magnitude1 = moment1[45] ? 46'(-moment1) : 46'(moment1);
+  assign magnitude2 = moment2[49] ? 50'(-moment2) : 50'(moment2);
 
   // ARITHMETIC UNITS
   logic               divide_start;
   logic [3:0]         divide_digits;
-  logic [63:0]        divide_high_a;
-  logic [31:0]        divide_low_a;
-  logic [63:0]        divide_high_b;
-  logic [31:0]        divide_low_b;
-  logic [47:0]        divide_divisor;
+  logic [41:0]        divide_high_a;
+  logic [25:0]        divide_low_a;
+  logic [41:0]        divide_high_b;
+  logic [25:0]        divide_low_b;
+  logic [41:0]        divide_divisor;
   logic               divide_done;
   logic [25:0]        quotient_a;
   logic [25:0]        quotient_b;
@@ -254,6 +381,8 @@ module bsm_fit_engine #(
     .high_b(divide_high_b),
     .low_b(divide_low_b),
     .divisor(divide_divisor),
+    .step(divide_step),
+    .step_digit(divide_step_digit),
     .done(divide_done),
     .quotient_a(quotient_a),
     .quotient_b(quotient_b),
@@ -276,14 +405,16 @@ module bsm_fit_engine #(
   );
 
   logic               multiply_issue;
+  logic               multiply_combine;
   logic signed [26:0] multiply_a;
-  logic signed [26:0] multiply_b;
+  logic signed [18:0] multiply_b;
   logic signed [53:0] product;
 
   bsm_fit_multiplier u_multiplier (
     .clk(clk),
     .rst(rst),
     .issue(multiply_issue),
+    .combine(multiply_combine),
     .a(multiply_a),
     .b(multiply_b),
     .product(product)
@@ -357,34 +488,37 @@ module bsm_fit_engine #(
   always_comb begin
     divide_start = 1'b0;
     divide_digits = 4'd13;
-    divide_high_a = 64'(magnitude1 >> 10);
-    divide_low_a = {magnitude1[9:0], 22'h000000};
-    divide_high_b = magnitude2 >> 10;
-    divide_low_b = {magnitude2[9:0], 22'h000000};
+    divide_high_a = 42'(magnitude1 >> 10);
+    divide_low_a = {magnitude1[9:0], 16'h0000};
+    divide_high_b = 42'(magnitude2 >> 10);
+    divide_low_b = {magnitude2[9:0], 16'h0000};
     divide_divisor = moment0;
     root_start = 1'b0;
     root_radicand = {new_variance, 8'h00};
     multiply_issue = 1'b0;
+    multiply_combine = 1'b0;
     multiply_a = signed_a;
-    multiply_b = signed_a;
+    multiply_b = 19'(signed_a);
     start_read = 1'b0;
-    start_group = first_group;
+    start_group = first_group + 7'(WINDOW_GROUPS - 1);
     start_count = 8'(WINDOW_GROUPS);
+    argument_clear = 1'b0;
+    argument_build = 1'b0;
     case (state)
       IDLE: begin
         start_read = begin_frame;
-        start_group = 7'd0;
+        start_group = 7'(FRAME_GROUPS - 1);
         start_count = 8'(FRAME_GROUPS);
       end
       DRAIN: begin
         if (moments_ready) begin
           if (!pass_weighted) begin
-            divide_start = beam_on & (moment0 > 48'sd0);
+            divide_start = beam_on & (moment0 > 42'sd0);
             divide_digits = 4'd9;
-            divide_high_a = 64'(magnitude1 >> 7);
-            divide_low_a = {magnitude1[6:0], 25'h0000000};
-            divide_high_b = magnitude2 >> 14;
-            divide_low_b = {magnitude2[13:0], 18'h00000};
+            divide_high_a = 42'(magnitude1 >> 7);
+            divide_low_a = {magnitude1[6:0], 19'h00000};
+            divide_high_b = 42'(magnitude2 >> 14);
+            divide_low_b = {magnitude2[13:0], 12'h000};
           end else begin
             divide_start = ~charge_low;
           end
@@ -396,7 +530,7 @@ module bsm_fit_engine #(
       SEED_SQUARE: begin
         multiply_issue = 1'b1;
         multiply_a = $signed({11'h000, start_width});
-        multiply_b = $signed({11'h000, start_width});
+        multiply_b = $signed({3'b000, start_width});
       end
       SEED_SELECT: begin
         root_start = 1'b1;
@@ -405,51 +539,72 @@ module bsm_fit_engine #(
       ROOT_WAIT: begin
         divide_start = root_done & ~pass_final;
         divide_digits = 4'd8;
-        divide_high_a = 64'd1024;
+        divide_high_a = 42'd1024;
         divide_low_a = '0;
         divide_high_b = '0;
         divide_low_b = '0;
-        divide_divisor = {28'h0000000, root_value};
+        divide_divisor = 42'(root_value);
+        argument_clear = 1'b1;
       end
       RECIPROCAL: begin
         start_read = divide_done;
+        argument_build = 1'b1;
       end
       WEIGHT_DIVIDE: begin
         multiply_issue = divide_done;
+        multiply_b = 19'(signed_a >>> 16);
+      end
+      WEIGHT_SQUARE_WAIT: begin
+        multiply_issue = ~wait_second;
+        multiply_combine = 1'b1;
+        multiply_a = mean_w;
+        multiply_b = $signed({3'b000, mean_w[15:0]});
       end
       WEIGHT_CHECK: begin
         multiply_issue = 1'b1;
         multiply_a = $signed({11'h000, cut_step});
-        multiply_b = $signed({11'h000, measured[17:2]});
+        multiply_b = $signed({3'b000, measured[17:2]});
       end
       WEIGHT_GAIN: begin
         multiply_issue = 1'b1;
         multiply_a = 27'(measured);
-        multiply_b = $signed({11'h000, gain_now});
+        multiply_b = $signed({3'b000, gain_now});
       end
       WEIGHT_OFFSET: begin
         multiply_issue = 1'b1;
         multiply_a = offset_operand;
-        multiply_b = $signed({11'h000, gain});
+        multiply_b = $signed({3'b000, gain});
       end
       WEIGHT_SPREAD: begin
         divide_start = spread > 34'sd0;
         divide_digits = 4'd11;
-        divide_high_a = 64'(corrected >> 6);
-        divide_low_a = {corrected[5:0], 26'h0000000};
+        divide_high_a = 42'(corrected >> 6);
+        divide_low_a = {corrected[5:0], 20'h00000};
         divide_high_b = '0;
         divide_low_b = '0;
-        divide_divisor = {16'h0000, spread[31:0]};
+        divide_divisor = 42'(spread[31:0]);
       end
       WEIGHT_RATIO: begin
         multiply_issue = divide_done & ~saturated_a;
         multiply_a = $signed({1'b0, corrected});
-        multiply_b = $signed({5'h00, quotient_a[21:0]}) + 27'sd65536;
+        multiply_b = $signed({13'h0000, quotient_a[21:16]}) + 19'sd1;
+      end
+      WEIGHT_SCALE: begin
+        multiply_issue = 1'b1;
+        multiply_combine = 1'b1;
+        multiply_a = $signed({1'b0, corrected});
+        multiply_b = $signed({3'b000, ratio[15:0]});
       end
       WEIGHT_MEAN: begin
         multiply_issue = 1'b1;
         multiply_a = offset;
-        multiply_b = $signed({5'h00, ratio});
+        multiply_b = $signed({13'h0000, ratio[21:16]});
+      end
+      WEIGHT_MEAN_LOW: begin
+        multiply_issue = 1'b1;
+        multiply_combine = 1'b1;
+        multiply_a = offset;
+        multiply_b = $signed({3'b000, ratio[15:0]});
       end
       WEIGHT_VARIANCE: begin
         root_start = 1'b1;
@@ -467,6 +622,7 @@ module bsm_fit_engine #(
     if (rst) begin
       state <= IDLE;
       wait_second <= 1'b0;
+      wait_third <= 1'b0;
       read_bank <= 1'b0;
       pass_weighted <= 1'b0;
       pass_final <= 1'b0;
@@ -507,8 +663,8 @@ module bsm_fit_engine #(
 
         DRAIN: begin
           if (moments_ready) begin
-            sign_a <= moment1[55];
-            sign_b <= moment2[63];
+            sign_a <= moment1[45];
+            sign_b <= moment2[49];
             if (!pass_weighted) begin
               if (!beam_on) begin
                 state <= IDLE;
@@ -516,7 +672,7 @@ module bsm_fit_engine #(
                 fit_mean <= '0;
                 fit_width <= '0;
                 fit_flags <= 3'b000;
-              end else if (moment0 <= 48'sd0) begin
+              end else if (moment0 <= 42'sd0) begin
                 state <= IDLE;
                 fit_valid <= 1'b1;
                 fit_mean <= '0;
@@ -597,6 +753,7 @@ module bsm_fit_engine #(
           if (divide_done) begin
             state <= WEIGHT_SQUARE_WAIT;
             wait_second <= 1'b0;
+            wait_third <= 1'b0;
             mean_w <= signed_a;
             second_w <= signed_b;
             offset_w <= 28'(signed_a) + 28'sd32768;
@@ -605,7 +762,8 @@ module bsm_fit_engine #(
 
         WEIGHT_SQUARE_WAIT: begin
           wait_second <= 1'b1;
-          if (wait_second) begin
+          wait_third <= wait_second;
+          if (wait_third) begin
             state <= WEIGHT_MEASURE;
           end
         end
@@ -684,23 +842,32 @@ module bsm_fit_engine #(
               fit_width <= 16'hFFFF;
               fit_flags <= 3'b011;
             end else begin
-              state <= WEIGHT_MEAN;
+              state <= WEIGHT_SCALE;
               ratio <= quotient_a[21:0];
             end
           end
         end
 
-        WEIGHT_MEAN: begin
-          state <= WEIGHT_VARIANCE_WAIT;
+        WEIGHT_SCALE: begin
+          state <= WEIGHT_MEAN;
         end
 
-        WEIGHT_VARIANCE_WAIT: begin
+        WEIGHT_MEAN: begin
+          state <= WEIGHT_MEAN_LOW;
+        end
+
+        WEIGHT_MEAN_LOW: begin
           state <= WEIGHT_VARIANCE;
         end
 
+        // The root starts here and the mean follows two cycles later, while it runs.
         WEIGHT_VARIANCE: begin
-          state <= WEIGHT_NEW_MEAN;
+          state <= WEIGHT_MEAN_WAIT;
           variance <= new_variance;
+        end
+
+        WEIGHT_MEAN_WAIT: begin
+          state <= WEIGHT_NEW_MEAN;
         end
 
         WEIGHT_NEW_MEAN: begin
