@@ -190,7 +190,7 @@ stage  work
 =====  ===============================================================================
 
 The weight table holds round(4096 exp(-t^2/2)) at t = (i + 0.5)/32, limited to 4095, and ends where the weight
-rounds to 0 (t of 4.25). ``tests/fit/make_roms.py`` writes the weight and cut tables from the model, and a model
+rounds to 0 (t of 4.25). A generator writes the weight and cut tables from the model, and a model
 test compares them with the RTL. The engine registers the lane sums in the next stage and accumulates in the one
 after, so the sums of a pass are complete 8 cycles after its last read in pass 1 and 9 in the window, the
 reference shifts included.

@@ -1,4 +1,4 @@
-// Ratio of true to measured variance of a Gaussian cut by the 48-strip window, Q2.14, on measured variance in steps of 4.
+// Ratio of true to measured variance of a Gaussian cut by the 48-strip window, Q2.14, on measured variance in steps of 4, generated from the model by tests/fit/make_roms.py.
 module bsm_fit_cut_rom (
   input  logic [5:0]  index,
   output logic [15:0] gain,      // ratio at the entry

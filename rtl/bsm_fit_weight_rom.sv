@@ -1,4 +1,4 @@
-// Gaussian weight exp(-t^2/2) in Q0.12 on |t| in steps of 1/32, taken at the middle of each step.
+// Gaussian weight exp(-t^2/2) in Q0.12 on |t| in steps of 1/32, taken at the middle of each step, generated from the model by tests/fit/make_roms.py.
 module bsm_fit_weight_rom (
   input  logic [7:0]  index,
   output logic [11:0] weight

@@ -12,7 +12,7 @@ import fit  # noqa: E402
 def weight_rom():
     bits = fit.WEIGHT_BITS
     lines = [
-        "// Gaussian weight exp(-t^2/2) in Q0.%d on |t| in steps of 1/32, taken at the middle of each step." % bits,
+        "// Gaussian weight exp(-t^2/2) in Q0.%d on |t| in steps of 1/32, taken at the middle of each step, generated from the model by tests/fit/make_roms.py." % bits,
         "module bsm_fit_weight_rom (",
         "  input  logic [7:0]  index,",
         "  output logic [%d:0] weight" % (bits - 1),
@@ -36,7 +36,7 @@ def weight_rom():
 def cut_rom():
     lines = [
         "// Ratio of true to measured variance of a Gaussian cut by the 48-strip window, Q2.14, "
-        "on measured variance in steps of 4.",
+        "on measured variance in steps of 4, generated from the model by tests/fit/make_roms.py.",
         "module bsm_fit_cut_rom (",
         "  input  logic [5:0]  index,",
         "  output logic [15:0] gain,      // ratio at the entry",
