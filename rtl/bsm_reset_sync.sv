@@ -5,19 +5,14 @@ module bsm_reset_sync (
   output logic rst
 );
 
-  logic first_stage;
+  logic first_stage;   // samples the asynchronous port
   logic second_stage;
 
-  // Both stages clear on rst_n low at the next edge, so rst asserts within two
-  // edges and releases two edges after rst_n rises.
+  // These two flops are the reset itself and have none of their own. Only the
+  // first stage sees rst_n, so rst asserts and releases two edges after it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+    first_stage <= rst_n;
+    second_stage <= first_stage;
   end
 
   assign rst = ~second_stage;

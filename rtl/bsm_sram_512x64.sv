@@ -39,8 +39,9 @@ module bsm_sram_512x64 (
   // ACCESS RULE AROUND BIST ENABLE
   // The macro model does not check it, so it is asserted here on the pins: no
   // access on either side of the clock edge at which A_BIST_EN takes a new value.
+  // The first value after power-up is no edge, so an unknown past is skipped.
   property no_access_beside_enable_change;
-    @(posedge clk) $changed(bist_en) |-> !(men || bist_men) && !$past(men || bist_men);
+    @(posedge clk) (!$isunknown($past(bist_en)) && $changed(bist_en)) |-> !(men || bist_men) && !$past(men || bist_men);
   endproperty
 
   assert_enable_change: assert property (no_access_beside_enable_change);

@@ -211,7 +211,6 @@ module bsm_tracker (
   logic [63:0] dose_dout;
   logic [63:0] dose_word;
 
-  // ---------------------------------------------------------------------------
   // SPOT ACK EDGE
   // Both registers reset to 1, so an ack held high through reset is no edge.
   always_ff @(posedge clk) begin
@@ -249,7 +248,6 @@ module bsm_tracker (
     end
   end
 
-  // ---------------------------------------------------------------------------
   // ARMING
   assign arm_ready = (&cal_valid) && plan_valid && (&stream_ok) && (sticky == 4'b0) && !bist_busy && !test_mode && ({1'b0, start_spot} < spot_count);
   assign arm_accept = arm_request && arm_ready && !armed && !loading;
@@ -291,7 +289,6 @@ module bsm_tracker (
     end
   end
 
-  // ---------------------------------------------------------------------------
   // PLAN MEMORY
   // Arming reads the start entry and the one after it. Each ack moves the
   // prefetched entry up and fetches the following one in the next cycle.
@@ -375,7 +372,6 @@ module bsm_tracker (
     end
   end
 
-  // ---------------------------------------------------------------------------
   // FRAME END
   // Each frame takes the older slot and latches the spot that is current now.
   // Fits go to the newest slot once it is 63 cycles old, and to the older one
@@ -396,7 +392,6 @@ module bsm_tracker (
     end
   end
 
-  // ---------------------------------------------------------------------------
   // DOSE ADD
   // The 48-bit add and both compares share one cycle. Nothing else may be
   // placed in front of the compare registers, since this is the overdose path.
@@ -480,7 +475,6 @@ module bsm_tracker (
     end
   end
 
-  // ---------------------------------------------------------------------------
   // FIT CHECK, STAGE 1
   assign record_complete = slot_used[fit_slot] && ((slot_fits[fit_slot] | fit_accept) == 4'b1111) && (fit_accept != 4'b0);
 
@@ -524,7 +518,6 @@ module bsm_tracker (
 
   assign tolerance = $signed({1'b0, position_tolerance, 4'b0});
 
-  // ---------------------------------------------------------------------------
   // FRAME SLOT STORAGE
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -590,7 +583,6 @@ module bsm_tracker (
     end
   end
 
-  // ---------------------------------------------------------------------------
   // INTERLOCK
   assign overdose_hit = charged && over_reached;
   assign fault_hit = armed && !(&stream_ok);
@@ -621,7 +613,6 @@ module bsm_tracker (
   assign ilk_cause = {cause[FAULT], cause[TEST] || test_mode, cause[NOT_ARMED], cause[WIDTH], cause[POSITION], cause[OVERDOSE]};
   assign ilk_active = active || test_mode;
 
-  // ---------------------------------------------------------------------------
   // RECORD
   // The record leaves three cycles after the last fit, when ilk_cause holds
   // that fit's check.
@@ -644,7 +635,6 @@ module bsm_tracker (
   assign rec_frame_dose = slot_frame_dose[record_slot];
   assign rec_spot_dose = slot_spot_dose[record_slot];
 
-  // ---------------------------------------------------------------------------
   // HISTORY LOGGING
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -232,6 +232,9 @@ module bsm_tracker_tb;
   int last_sample_cycle [int];        // frame number to cycle of its last sample at the port
   int channel = 0;
   bit phase = 1'b0;
+  bit glitch = 1'b0;                  // one extra valid on the streams of glitch_mask
+  logic [5:0] glitch_mask = 6'b000100;
+  int glitch_cycle = -1;
 
   initial begin
     for (int stream = 0; stream < 6; stream++) begin
@@ -262,8 +265,12 @@ module bsm_tracker_tb;
           channel <= channel + 1;
         end
       end else begin
-        in_valid <= '0;
+        in_valid <= glitch ? glitch_mask : 6'b0;
         in_first <= '0;
+        if (glitch) begin
+          glitch_cycle = cycle;
+          glitch <= 1'b0;
+        end
       end
     end else begin
       in_valid <= '0;
@@ -282,19 +289,24 @@ module bsm_tracker_tb;
   int      corrected = 0;
   int      sent_channel = -1;
 
+  // A frame runs from a first to the 256th sample, and samples outside a frame
+  // are not passed on.
   always @(posedge clk) begin
     if (!rst && in_valid[0]) begin
       sample_t sample;
       if (in_first[0]) begin
         sent_channel = 0;
       end else if (sent_channel >= 0) begin
-        sent_channel = (sent_channel + 1) % 256;
+        sent_channel = sent_channel + 1;
       end
       sample.port_cycle = cycle;
       sample.channel = sent_channel;
       sample.data = int'(in_data[0]);
       if (sample.channel >= 0) begin
         sent.push_back(sample);
+      end
+      if (sent_channel == 255) begin
+        sent_channel = -1;
       end
     end
     if (out_valid[0]) begin
@@ -455,6 +467,20 @@ module bsm_tracker_tb;
   int          frame_p;
   logic [63:0] entry;
   int          frame_log;
+  int          formed;
+  logic [31:0] held_from;
+
+  int fault_latency = -1;
+
+  always @(posedge clk) begin
+    if (glitch_cycle >= 0 && fault_latency < 0 && ilk_active) begin
+      fault_latency = cycle - glitch_cycle;
+    end
+  end
+
+  function automatic int ilk_latency_fault();
+    return fault_latency;
+  endfunction
 
   initial begin
     for (int stream = 0; stream < 6; stream++) begin
@@ -646,10 +672,61 @@ module bsm_tracker_tb;
     wait_cycles(20);
     check(records.exists(frame_p) && records[frame_p][0][46:41] == 6'b001010, "record shows its own position trip");
 
+    // FAULT
+    // An extra valid on stream 2 while armed raises the fault interlock.
+    clear_request <= 1'b1;
+    @(negedge clk);
+    clear_request <= 1'b0;
+    after_last_sample(frame_sent, 50);
+    arm(2, 1'b1, "ARM before the stream fault");
+    fit_x <= 16'(50 * 256);
+    wait_cycles(100);
+    glitch <= 1'b1;
+    wait_cycles(20);
+    check(ilk_active && ilk_cause == 6'b101000 && !armed && !stream_ok[2], "fault trips and disarms");
+    check(ilk_latency_fault() <= 12, $sformatf("fault within 12 cycles, took %0d", ilk_latency_fault()));
+    $display("FIGURE fault_interlock_cycles %0d", ilk_latency_fault());
+    after_last_sample(frame_sent, 4);
+    after_last_sample(frame_sent, 4);
+    check(stream_ok == 6'b111111, "stream 2 ok again after two firsts");
+
+    // The same extra valid on all six streams keeps them in lockstep, so only
+    // the pattern rule can catch it.
+    glitch_mask <= 6'b111111;
+    glitch <= 1'b1;
+    wait_cycles(6);
+    check(stream_ok == 6'b000000, "a valid after a valid is a stream error");
+    after_last_sample(frame_sent, 4);
+    after_last_sample(frame_sent, 4);
+    check(stream_ok == 6'b111111, "streams ok again after two firsts");
+
+    // RESULT FIFO FULL
+    // The sink stops in the middle of a record. That record must finish whole,
+    // three more fit behind it and every further record is dropped and counted.
+    while (!(res_tvalid && word_count == 2)) begin
+      @(negedge clk);
+    end
+    res_tready <= 1'b0;
+    held_from = frame_count;
+    formed = 0;
+    repeat (6 * 512) begin
+      @(negedge clk);
+      if (rec_valid) begin
+        formed++;
+      end
+    end
+    res_tready <= 1'b1;
+    wait_cycles(40);
+    check(formed >= 5 && drop_count == 16'(formed - 3), $sformatf("drops %0d of %0d records formed while held", drop_count, formed));
+    check(word_count == 0, "records leave whole after the hold");
+    for (int frame = int'(held_from) - 1; frame < int'(held_from) + 3; frame++) begin
+      check(records.exists(frame), $sformatf("record %0d kept", frame));
+    end
+    check(!records.exists(int'(held_from) + 3), "record after the full FIFO dropped");
+
     // SUMMARY
     wait_cycles(20);
     check(corrected > 2000, $sformatf("corrected samples checked: %0d", corrected));
-    check(drop_count == 0, "no record dropped");
     if (errors == 0) begin
       $display("PASS bsm_tracker_tb, %0d corrected samples, %0d records", corrected, records.num());
     end else begin
