@@ -75,7 +75,8 @@ and first signals are equal in every cycle. A sample is an unsigned 20-bit code.
 
 The frame of a sample is counted from its channel 0. The last sample of a frame is its channel 255, and the frame
 ends in the cycle in which that sample is presented at the port. Frame numbers count from 0 for the first frame
-that ends after reset.
+whose channel 0 comes after reset (or after a BIST run). A partial frame after reset gives no record and no
+history entry.
 
 Stream supervision
 ~~~~~~~~~~~~~~~~~~
@@ -281,7 +282,7 @@ value   status          meaning
 5       ARMED           a write of a register, calibration table or plan, or an ARM, while armed
 6       BIST            a packet that touches a memory, or ARM, during a BIST run
 7       BAD_KEY         ARM or CLEAR with a wrong key
-8       NOT_READY       ARM refused: a table invalid, a stream not ok, a sticky cause, or test mode
+8       NOT_READY       ARM refused: a table invalid, a stream not ok, a sticky cause, test mode, or START_SPOT not below SPOT_COUNT
 ======  ==============  ===============================================================================
 
 Every reply with a status other than OK counts one in ``ERROR_COUNT``. A packet with status 1 to 6 changes no
