@@ -46,7 +46,7 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # BUILD
-synthesize -effort $env(SYNTH_EFFORT)
+synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt

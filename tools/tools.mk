@@ -23,9 +23,9 @@ content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 
 SYNTH_HASH := $(call content_hash,$(BSM_SOURCES) $(BSM_SDC) tools/synth.tcl,$(FIT_LANES) $(SYNTH_EFFORT) $(SYNTH_KEEP))
 FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-  flow/scan.tcl flow/pdn.tcl flow/taps.tcl flow/tracks.tcl flow/fastroute.tcl,$(SYNTH_HASH))
+  flow/scan.tcl flow/unscanned.tcl flow/pdn.tcl flow/taps.tcl flow/tracks.tcl flow/fastroute.tcl,$(SYNTH_HASH))
 PLACE_HASH := $(call content_hash,flow/scan_chains.tcl,$(FLOORPLAN_HASH))
-CTS_HASH := $(call content_hash,$(wildcard flow/cts.tcl),$(PLACE_HASH))
+CTS_HASH := $(call content_hash,flow/cts_split.tcl flow/cts.tcl,$(PLACE_HASH))
 ROUTE_HASH := $(call content_hash,$(wildcard flow/route.tcl),$(CTS_HASH))
 FINAL_HASH := $(call content_hash,,$(ROUTE_HASH))
 
@@ -35,7 +35,7 @@ ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
   FIT_LANES=$(FIT_LANES) SDC_FILE=$(abspath $(BSM_SDC)) SYNTH_NETLIST=$(abspath $(SYNTH_OUT)/bsm.v) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS)
-write_def = DATABASE=$(1) DEF=$(2) $(LAYOUT_TOOL) -exit tools/write_def.tcl > /dev/null
+write_def = DATABASE=$(1) DEF=$(2) $(3) $(LAYOUT_TOOL) -exit tools/write_def.tcl > /dev/null
 
 .PHONY: synth floorplan place cts route final gds flow-clean
 
@@ -83,7 +83,7 @@ $(STAMPS)/cts-$(CTS_HASH): $(STAMPS)/place-$(PLACE_HASH)
 $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/cts-$(CTS_HASH)
 	rm -f $(STAMPS)/route-* $(STAMPS)/final-*
 	$(ORFS) do-route
-	$(call write_def,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_route.def)
+	$(call write_def,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_route.def,NETLIST=$(FLOW_RESULTS)/5_route.v)
 	touch $@
 
 $(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/route-$(ROUTE_HASH)
@@ -120,3 +120,64 @@ check-layout-fault: $(BUILD)/flow/placed.def
 
 region-density: $(STAMPS)/place-$(PLACE_HASH)
 	python3 scripts/region_density.py $(FLOW_RESULTS)/3_3_place_gp.def --report $(FLOW_REPORTS)/region_density.txt
+
+# CLOCK TREE FIGURES
+# Skew, insertion delay and the macros' advance with the hold slack at their inputs, in every mode
+# at both corners: on the tree before repair (placement estimates) and on the routed layout
+# (extracted). One report per mode and corner under the level's reports.
+CLOCK_MODES ?= func bist jtag shift capture
+.PHONY: clock-report
+
+clock-report: $(STAMPS)/route-$(ROUTE_HASH)
+	for mode in $(CLOCK_MODES); do for corner in slow fast; do \
+	  DATABASE=$(FLOW_RESULTS)/4_1_tree.odb MODE=$$mode CORNER=$$corner PARASITICS=placement \
+	    REPORT=$(FLOW_REPORTS)/clock_tree_$${mode}_$$corner.txt \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit scripts/clock_report.tcl > /dev/null || exit 1; \
+	  DATABASE=$(FLOW_RESULTS)/5_route.odb MODE=$$mode CORNER=$$corner PARASITICS=extraction \
+	    REPORT=$(FLOW_REPORTS)/clock_routed_$${mode}_$$corner.txt \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit scripts/clock_report.tcl > /dev/null || exit 1; \
+	done; done
+	grep -h "^mode\|^clk \|^tck \|^macro advance" $(FLOW_REPORTS)/clock_tree_func_slow.txt \
+	  $(FLOW_REPORTS)/clock_routed_func_slow.txt
+
+# EQUIVALENCE
+# The last netlist of the flow in CI, the routed one, against the RTL, with scan_en held at 0.
+# Only an exit code of 0 passes.
+EQCHECK_STAGE ?= route
+EQCHECK_BUDGET ?= 600
+.PHONY: eqcheck
+
+eqcheck: $(STAMPS)/route-$(ROUTE_HASH)
+	mkdir -p $(BUILD)/eqcheck
+	bash tools/eqcheck.sh $(BUILD)/eqcheck/L$(FIT_LANES) $(FLOW_RESULTS)/5_route.v $(SYNTH_OUT)/stages \
+	  $(FIT_LANES) $(THREADS) $(EQCHECK_BUDGET) $(BSM_SOURCES)
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty per corner, netlist, SPEF, the constraints of every mode and the chain
+# description, all under build/handoff/. The timing models read a copy of the constraints without
+# set_driving_cell, since the chip's own drivers replace the assumed ones.
+HANDOFF = $(BUILD)/handoff
+VIEW_CORNERS ?= slow typ fast
+.PHONY: handoff chains
+
+chains: $(STAMPS)/route-$(ROUTE_HASH)
+	mkdir -p $(HANDOFF)
+	DATABASE=$(FLOW_RESULTS)/5_route.odb DESCRIPTION=$(HANDOFF)/bsm_scan_chains.txt \
+	  $(LAYOUT_TOOL) -exit scripts/chain_description.tcl | tail -1
+
+handoff: $(STAMPS)/gds-$(FINAL_HASH) chains
+	rm -rf $(HANDOFF)/constraints $(HANDOFF)/view_constraints
+	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/view_constraints
+	cp constraints/*.sdc $(HANDOFF)/constraints/
+	cp constraints/*.sdc $(HANDOFF)/view_constraints/
+	sed -i '/^set_driving_cell/d' $(HANDOFF)/view_constraints/*.sdc
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/bsm.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/bsm.spef
+	for corner in $(VIEW_CORNERS); do \
+	  extra=$$([ $$corner = slow ] && echo LEF=$(HANDOFF)/bsm.lef NETLIST=$(HANDOFF)/bsm.v); \
+	  env $$extra DATABASE=$(FLOW_RESULTS)/6_final.odb CORNER=$$corner \
+	    SDC=$(HANDOFF)/view_constraints/bsm_func.sdc SPEF=$(HANDOFF)/bsm.spef LIBERTY=$(HANDOFF)/bsm_$$corner.lib \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit scripts/write_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF)
