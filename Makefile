@@ -39,7 +39,7 @@ check-layout: $(EARLY_DEF)
 	$(PYTHON) scripts/check_layout.py --def $(EARLY_DEF) --config flow/config.mk
 
 # CI ENTRY
-test: model bench mutants place early check-layout check-layout-fault eqcheck
+test: model bench mutants place early check-layout check-layout-fault route eqcheck
 
 clean:
 	rm -rf build/*

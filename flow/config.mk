@@ -43,8 +43,10 @@ export FASTROUTE_TCL = $(BSM_FLOW)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # SCAN
-# Cells that stay off the chains: the TAP controller and its instruction register.
-export BSM_UNSCANNED ?= u_tap/state* u_tap/instruction*
+# Flops of the TAP unit that its reset port clears asynchronously stay off the chains
+# (flow/unscanned.tcl).
+export BSM_UNSCANNED_UNIT = u_tap
+export BSM_UNSCANNED_RESET = trst_n
 export BSM_SCAN_CHAINS = 16
 export BSM_SDC_SOURCE = $(SDC_FILE)
 export BSM_SYNC_FIRST_STAGE = */meta* */first_stage*
@@ -56,13 +58,33 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BSM_FLOW)/scan_chains.tcl
 
 # CLOCK TREE
+# Leaves drive 8 sinks at most, the kit's fanout limit. The tree builder spends skew on timing
+# unless a limit bounds it, and CTS_ARGS replaces the cluster settings, so they are repeated there.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+export BSM_CLOCK_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -max_skew $(BSM_CLOCK_SKEW)
+
+# The macros are clocked ahead of the flops that drive them, which covers most of their hold time
+# on address and data and shortens their read paths (flow/cts_split.tcl, flow/cts.tcl).
+export BSM_MACRO_CLOCK_NET = clk_macro
+export BSM_MACRO_CLOCK_ADVANCE = 0.8
+export PRE_CTS_TCL = $(BSM_FLOW)/cts_split.tcl
+export POST_CTS_TCL = $(BSM_FLOW)/cts.tcl
+
+# Timing is repaired in the hook, once the constraints are read against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
+# Signal wires run on Metal2 to Metal5 above the cells' Metal1 pins, and TopMetal1 and TopMetal2
+# carry the grid alone. Global routing runs without -allow_congestion, so it stops the flow where
+# an edge is short of real tracks. Antennas are repaired after global and after detailed routing.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -3,10 +3,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
-set unscanned $::env(BSM_UNSCANNED)
+source $::env(BSM_FLOW)/unscanned.tcl
 
 # AREA OF CELLS AND MACROS
-# Every flop but those of the TAP controller and IR is swapped to its scan twin after this step,
+# Every flop but the TAP's asynchronously reset ones is swapped to its scan twin after this step,
 # so the outline counts the twin's area.
 set cell_area 0.0
 set scan_growth 0.0
@@ -24,14 +24,7 @@ foreach inst [$block getInsts] {
   if {$twin eq "NULL" || [$twin getName] eq [$master getName]} {
     continue
   }
-  set name [$inst getName]
-  set kept 0
-  foreach pattern $unscanned {
-    if {[string match $pattern $name]} {
-      set kept 1
-    }
-  }
-  if {!$kept} {
+  if {![unscanned_flop $inst]} {
     incr flops
     set twin_area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
     set scan_growth [expr {$scan_growth + $twin_area - $area}]

@@ -1,27 +1,21 @@
-# Sourced after the floorplan and before the grid: every flop but the TAP controller's and IR's
-# becomes its scan twin. The grid must come after this, since the swap fails once it exists.
+# Sourced after the floorplan and before the grid: every flop but the TAP's asynchronously reset
+# ones becomes its scan twin. The grid must come after this, since the swap fails once it exists.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set unscanned $::env(BSM_UNSCANNED)
+source $::env(BSM_FLOW)/unscanned.tcl
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 set swapped 0
-set kept 0
+set unscanned {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {![string match sg13g2_df* $name]} {
     continue
   }
-  set skip 0
-  foreach pattern $unscanned {
-    if {[string match $pattern [$inst getName]]} {
-      set skip 1
-    }
-  }
-  if {$skip} {
-    incr kept
+  if {[unscanned_flop $inst]} {
+    lappend unscanned [$inst getName]
     continue
   }
 
@@ -51,4 +45,10 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan: $swapped flops swapped to scan twins, $kept left unscanned"
+if {![llength $unscanned]} {
+  utl::error FLW 902 "no flop of $::env(BSM_UNSCANNED_UNIT) is reset from $::env(BSM_UNSCANNED_RESET); test_mode would be scanned"
+}
+puts "scan: $swapped flops swapped to scan twins, [llength $unscanned] left unscanned"
+set report [open $::env(REPORTS_DIR)/unscanned.txt w]
+puts $report [join [lsort -dictionary $unscanned] \n]
+close $report

@@ -7,3 +7,8 @@ place-L2-2,d97a9ef+tree,detailed placement,-5.62,-4187.5,,,,2378120
 cts-L2-2,d97a9ef+tree,clock tree and repair,-3.45,-118.1,0.10,,,2457609
 route-L2-2,d97a9ef+tree,detailed route,-3.18,-108.6,0.10,0,0,2476284
 final-L2-2,d97a9ef+tree,fill and GDS,-3.15,-111.0,0.10,0,0,2476284
+synth-L2-3,20eee85+tree,synthesis,,,,,,1479388
+place-L2-3,20eee85+tree,detailed placement,-6.32,-3643.5,,,,1692955
+cts-L2-3,20eee85+tree,clock tree and repair,-4.41,-144.1,0.09,,,1747873
+route-L2-3,20eee85+tree,detailed route,,,,0,0,1749660
+final-L2-3,20eee85+tree,fill and GDS,-3.83,-132.4,0.06,0,0,1749660

@@ -82,9 +82,35 @@ def read_def(path):
             pins.append({"name": name.group(1).replace("\\", ""), "layer": layer,
                          "x": int(x) / units, "y": int(y) / units})
     wired_layers = set()
+    nets = {}
     for statement in section(text, "NETS").split(";"):
         wired_layers.update(re.findall(r"(?:ROUTED|NEW) (\w+)", statement))
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "wired_layers": wired_layers}
+        name = re.match(r"\s*- (\S+)", statement)
+        if name:
+            nets[name.group(1)] = [(comp.replace("\\", ""), pin) for comp, pin in
+                                   re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])]
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "wired_layers": wired_layers,
+            "nets": nets}
+
+
+def reset_flops(layout, port):
+    """Instances whose RESET_B or SET_B hangs on the port's net, through buffers and inverters."""
+    masters = {component["name"]: component["master"] for component in layout["components"]}
+    driven_by = {}
+    for name, terminals in layout["nets"].items():
+        for comp, pin in terminals:
+            if pin in ("X", "Y"):
+                driven_by[comp] = name
+    reached = [name for name, terminals in layout["nets"].items() if ("PIN", port) in terminals]
+    flops = set()
+    while reached:
+        for comp, pin in layout["nets"][reached.pop()]:
+            master = masters.get(comp, "")
+            if pin in ("RESET_B", "SET_B"):
+                flops.add(comp)
+            elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", master) and comp in driven_by:
+                reached.append(driven_by[comp])
+    return flops
 
 
 def main():
@@ -184,26 +210,39 @@ def main():
         misses.append(f"signal wires on {', '.join(sorted(stray))}")
 
     # SCAN
-    unscanned = settings.get("BSM_UNSCANNED", "").split()
+    # Plain flops are allowed only in the TAP unit and only where its reset port clears them.
+    unit = settings.get("BSM_UNSCANNED_UNIT", "u_tap")
+    unscanned = {name for name in reset_flops(layout, settings.get("BSM_UNSCANNED_RESET", "trst_n"))
+                 if name.startswith(unit + "/")}
     scan_flops = 0
     for component in layout["components"]:
         master = component["master"]
         if master.startswith("sg13g2_sdf"):
             scan_flops += 1
-        elif master.startswith("sg13g2_df") and not any(fnmatch.fnmatchcase(component["name"], p) for p in unscanned):
+            if component["name"] in unscanned:
+                misses.append(f"flop {component['name']} is reset from the TAP's port but scanned")
+        elif master.startswith("sg13g2_df") and component["name"] not in unscanned:
             misses.append(f"flop {component['name']} is not a scan flop")
     if scan_flops == 0:
         misses.append("no scan flops")
+    if not unscanned:
+        misses.append(f"no flop of {unit} is kept off the chains")
     if args.chains:
         lengths = {}
+        last = {}
         with open(args.chains) as table:
             next(table)
             for line in table:
-                chain, _, _, clock, _ = line.rstrip("\n").split("\t")
+                chain, _, instance, clock, _ = line.rstrip("\n").split("\t")
                 if clock != "lockup":
                     lengths[chain] = lengths.get(chain, 0) + 1
+                    last[chain] = instance.replace("\\", "")
         if len(lengths) != CHAIN_COUNT or max(lengths.values()) - min(lengths.values()) > 1:
             misses.append(f"chains {sorted(lengths.values())} are not {CHAIN_COUNT} within one flop")
+        first_stages = settings.get("BSM_SYNC_FIRST_STAGE", "").split()
+        for chain, instance in sorted(last.items()):
+            if any(fnmatch.fnmatchcase(instance, pattern) for pattern in first_stages):
+                misses.append(f"chain {chain} ends on the synchroniser stage {instance}")
 
     print(f"die {die_width:.2f} x {die_height:.2f} um, utilization {utilization:.1f}%, {len(macros)} macros, "
           f"{scan_flops} scan flops")

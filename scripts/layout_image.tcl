@@ -1,4 +1,5 @@
-# Run as: openroad -exit scripts/layout_image.tcl, with LAYOUT_DEF and LAYOUT_IMAGE in the environment
+# Run as: openroad -exit scripts/layout_image.tcl, with LAYOUT_DEF and LAYOUT_IMAGE in the environment,
+# and LAYOUT_RESOLUTION (microns a pixel, 4 by default) where a routed picture must stay small
 # The flow's platform has the via rules that the grid uses; the kit's own technology LEF lacks them.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -16,4 +17,5 @@ gui::set_display_controls "Layers/TopMetal2" visible true
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Instances/*" visible true
-save_image -resolution 4 $::env(LAYOUT_IMAGE)
+set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 4}]
+save_image -resolution $resolution $::env(LAYOUT_IMAGE)

@@ -1,14 +1,26 @@
-# Setup timing of a saved stage at the slow corner, with the worst paths grouped by unit.
-# Environment: DATABASE, SDC, REPORT, and PARASITICS (placement, global_routing or a SPEF file).
+# Setup and hold of a saved stage at one corner, with the worst setup paths grouped by unit.
+# Environment: DATABASE, SDC, REPORT, PARASITICS (placement, global_routing or a SPEF file), and
+# CORNER (slow by default, or fast). Behind a built tree, TREE=1 propagates the clocks and lets the
+# port delays count from their mean arrival.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set cell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
+set macro_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $platform/lib/$cell_lib.lib
 foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $sram/${macro}_slow_1p08V_125C.lib
+  read_liberty $sram/${macro}_$macro_lib.lib
 }
 read_db $::env(DATABASE)
+set tree [expr {[info exists ::env(TREE)] && $::env(TREE)}]
+if {$tree} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 if {[file exists $::env(PARASITICS)]} {
   read_spef $::env(PARASITICS)
@@ -27,8 +39,11 @@ proc unit_of {pin} {
 }
 
 set report [open $::env(REPORT) w]
+puts $report "corner $corner"
 puts $report "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
 puts $report "total negative slack [format %.1f [sta::total_negative_slack -max]] ns"
+puts $report "worst hold slack [format %.3f [sta::worst_slack -min]] ns"
+puts $report "total negative hold slack [format %.1f [sta::total_negative_slack -min]] ns"
 
 # WORST ENDPOINTS BY UNIT PAIR
 set paths [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0]

@@ -41,7 +41,7 @@ for lanes in ${LANES}; do
   grep -q "^PASS" "${work}/verilated.log" || status=1
 
   # four-state run
-  if ! poppy sim --top tb_fit -G FIT_LANES="${lanes}" -G VECTORS="\"${work}/vectors\"" \
+  if ! "${ROOT}/tools/sim4.sh" --top tb_fit -G FIT_LANES="${lanes}" -G VECTORS="\"${work}/vectors\"" \
       "${SOURCES[@]}" > "${work}/four_state.log" 2>&1; then
     status=1
   fi

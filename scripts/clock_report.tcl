@@ -1,0 +1,113 @@
+# Clock tree figures of a saved stage in one mode at one corner: insertion delay and skew per
+# clock, and the clock arrival at every macro against the flops that drive it, with the hold slack
+# at the macro's inputs.
+# Environment: DATABASE, MODE (an SDC of constraints/), CORNER (slow or fast), PARASITICS
+# (placement or global_routing estimates, extraction of a routed layout, or a SPEF file) and REPORT.
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner $::env(CORNER)
+set cell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
+set macro_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $platform/lib/$cell_lib.lib
+foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  read_liberty $sram/${macro}_$macro_lib.lib
+}
+read_db $::env(DATABASE)
+
+# The port delays of the SDC count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc constraints/bsm_$::env(MODE).sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+if {[file exists $::env(PARASITICS)]} {
+  read_spef $::env(PARASITICS)
+} elseif {$::env(PARASITICS) eq "extraction"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(REPORT).spef
+  read_spef $::env(REPORT).spef
+  file delete $::env(REPORT).spef
+} else {
+  estimate_parasitics -$::env(PARASITICS)
+}
+
+# A pin's latency is the earlier of its two edges, so that rising and falling clock pins are
+# measured alike.
+proc clock_latency {pin} {
+  return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc is_macro {inst} {
+  return [string match RM_IHPSG13_* [get_property $inst ref_name]]
+}
+
+set report [open $::env(REPORT) w]
+puts $report "mode $::env(MODE), corner $corner, [file tail $::env(DATABASE)], parasitics [file tail $::env(PARASITICS)]"
+
+# INSERTION DELAY AND SKEW
+# Late arrivals at register clock pins, macros apart. The skew is their spread; the timer's own
+# figure, with uncertainty and reconvergence, follows in report_clock_skew below.
+puts $report "\n[format {%-6s %6s %8s %8s %8s %8s} clock sinks min mean max skew]"
+foreach clock [all_clocks] {
+  set latencies {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {![is_macro [get_property $pin instance]]} {
+      lappend latencies [clock_latency $pin]
+    }
+  }
+  if {![llength $latencies]} {
+    puts $report [format "%-6s %6d" [get_name $clock] 0]
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  puts $report [format "%-6s %6d %8.3f %8.3f %8.3f %8.3f" [get_name $clock] [llength $latencies] $low \
+    [mean_of $latencies] $high [expr {$high - $low}]]
+}
+
+# MACROS AGAINST THEIR DRIVERS
+# The advance is the mean latency of the flops that drive a macro's inputs less the latency at
+# its clock pins. Hold slack is the worst over its inputs, and the count is of inputs that miss.
+puts $report "\n[format {%-66s %7s %7s %7s %7s %7s %5s} macro clock drivers driver advance hold miss]"
+set advances {}
+set worst_hold 1e9
+foreach inst [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  set own {}
+  set drivers {}
+  set hold 1e9
+  set misses 0
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      lappend own [clock_latency $pin]
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack > 1e6} {
+      continue
+    }
+    set hold [expr {min($hold, $slack)}]
+    if {$slack < 0} {
+      incr misses
+    }
+    foreach start [get_fanin -to $pin -flat -startpoints_only] {
+      if {[get_property $start is_register_clock]} {
+        lappend drivers [clock_latency $start]
+      }
+    }
+  }
+  set clock_at [mean_of $own]
+  set driver_at [expr {[llength $drivers] ? [mean_of $drivers] : $clock_at}]
+  lappend advances [expr {$driver_at - $clock_at}]
+  set worst_hold [expr {min($worst_hold, $hold)}]
+  puts $report [format "%-66s %7.3f %7d %7.3f %7.3f %7.3f %5d" [get_full_name $inst] $clock_at \
+    [llength $drivers] $driver_at [expr {$driver_at - $clock_at}] $hold $misses]
+}
+puts $report [format "\nmacro advance min %.3f mean %.3f max %.3f ns, worst hold at macro inputs %.3f ns" \
+  [tcl::mathfunc::min {*}$advances] [mean_of $advances] [tcl::mathfunc::max {*}$advances] $worst_hold]
+close $report
+
+report_clock_skew -digits 3 >> $::env(REPORT)
