@@ -14,3 +14,11 @@ source [file join $constraints_dir bsm_common.sdc]
 # shift paths and the test_mode paths beside the functional ones.
 
 source [file join $constraints_dir bsm_ports.sdc]
+
+# SCAN ENABLE INTO TCK FLOPS
+# scan_en also steers the TAP's scanned tck flops, so it gets a tck delay beside its clk one.
+# The clk-based delay is cut where it meets tck flops, because clk and tck are unrelated here
+# while in shift the tester runs both in phase, and the shift mode times those paths.
+set_input_delay {*}$tck_outside -max $south_ns [get_ports scan_en] -add_delay
+set_input_delay {*}$tck_outside -min 0.0 [get_ports scan_en] -add_delay
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks tck]
