@@ -120,8 +120,8 @@ flag      meaning
 ========  ==========================================================================================
 beam_on   the unweighted sum S0 of the frame's corrected samples is at least ``BEAM_ON_THRESHOLD``
 sat       the width could not be measured within the fit's range (too wide for the window)
-bad       a weighted pass found no charge in its window (S0 below ``BEAM_ON_THRESHOLD``) or a
-          variance that is not positive
+bad       a weighted pass found no charge in its window (its weighted S0 below a quarter of
+          ``BEAM_ON_THRESHOLD``) or a variance that is not positive
 ========  ==========================================================================================
 
 Strip x of a plane has its centre at x + 0.5 strips, so the mean of a plane lies between 0 and 256. The fit
@@ -182,13 +182,13 @@ of two, which errs towards a lower dose.
 Latency
 ~~~~~~~
 
-========================================================  ==================
-event                                                     ilk_active within
-========================================================  ==================
-overdose, from the last pad sample of the frame            12 cycles
-position or width, from the last strip sample of the frame 400 cycles
-fault, from the first cycle of the stream error            12 cycles
-========================================================  ==================
+===========================================================  ==================
+event                                                        ilk_active within
+===========================================================  ==================
+overdose, from the last pad sample of the frame              12 cycles
+position or width, from the last strip sample of the frame   400 cycles
+fault, from the first cycle of the stream error              12 cycles
+===========================================================  ==================
 
 ``spot_done`` follows the same 12 cycles as the overdose interlock.
 
@@ -409,12 +409,12 @@ touch a memory are refused and the interlock is held with cause test. The memori
 Resets
 ------
 
-=========  =========================================  ==============================================
-reset      minimum assertion                          clears
-=========  =========================================  ==============================================
-``rst_n``  32 ``clk`` cycles with ``clk`` running      the whole ``clk`` domain
-``trst_n`` 10 ns; ``tck`` may be stopped               the TAP controller, the IR and the start bit
-=========  =========================================  ==============================================
+===========  =========================================  ==============================================
+reset        minimum assertion                          clears
+===========  =========================================  ==============================================
+``rst_n``    32 ``clk`` cycles with ``clk`` running     the whole ``clk`` domain
+``trst_n``   10 ns, ``tck`` may be stopped              the TAP controller, the IR and the start bit
+===========  =========================================  ==============================================
 
 ``rst_n`` is synchronised inside, so the reset takes hold at the second rising edge of ``clk`` after ``rst_n``
 falls and lets go at the second edge after it rises. From then until up to 3 cycles after ``rst_n`` rises, no port

@@ -40,13 +40,13 @@ streams run in lockstep.
 Memories
 ~~~~~~~~
 
-=============================  =====  =========================================  ===========
-macro                          count  use                                        area (mm2)
-=============================  =====  =========================================  ===========
-RM_IHPSG13_1P_256x32_c2_bm_bist  6    calibration, one per stream                0.297
-RM_IHPSG13_1P_256x48_c2_bm_bist  4M   frame buffers, M per strip plane           0.567 (M=2)
-RM_IHPSG13_1P_512x64_c2_bm_bist  3    plan, fit history, dose history            0.450
-=============================  =====  =========================================  ===========
+=================================  =====  =========================================  ===========
+macro                              count  use                                        area (mm2)
+=================================  =====  =========================================  ===========
+RM_IHPSG13_1P_256x32_c2_bm_bist    6      calibration, one per stream                0.297
+RM_IHPSG13_1P_256x48_c2_bm_bist    4M     frame buffers, M per strip plane           0.567 (M=2)
+RM_IHPSG13_1P_512x64_c2_bm_bist    3      plan, fit history, dose history            0.450
+=================================  =====  =========================================  ===========
 
 M is max(2, ceil(L/2)), so L from 2 to 4 gives 17 macros and 1.314 mm2, and L of 5 or 6 gives 21 (R14). The BIST
 register, the collars and the fail bits are sized from the same parameter.
@@ -74,8 +74,8 @@ Each strip plane has one ``bsm_frame_buffer`` and one ``bsm_fit_engine`` with L 
 engine fits a frame in three moment passes while the next frame is written into the other half of the buffer.
 Pass 1 reads all 256 strips without a weight. Passes 2 and 3 read a 48-strip window around the previous mean and
 weight each strip with a Gaussian of the previous width. After each weighted pass we remove the weight and the
-window cut analytically, so that the result is the width and mean of the beam itself. The reference model
- is bit-exact to the RTL at every L from 2 to 6, and the unit testbench of the fit checks
+window cut analytically, so that the result is the width and mean of the beam itself. The reference model is
+bit-exact to the RTL at every L from 2 to 6, and the unit testbench of the fit checks
 every fit against it.
 
 Method
@@ -116,7 +116,8 @@ Result rules, in the order the engine meets them:
 
 - pass 1 S0 below the threshold: beam_on 0, mean and width 0, no weighted pass
 - pass 1 S0 not positive: bad
-- weighted S0 not positive or below the threshold times 2^12: bad
+- weighted S0 not positive or below a quarter of the threshold times 2^12 (a weighted pass keeps
+  about 0.7 of a narrow beam's charge, and a split beam leaves its window nearly empty): bad
 - weighted measured variance not positive: bad
 - measured variance 152 strips^2 or more, g^2 - sw^2 not positive, or k of 64 or more: sat
 - otherwise mean and width of pass 3
@@ -143,9 +144,9 @@ one step of -128 in pass 1 and steps of -16 and -8 in the window. This replaces 
 lane by three adders in the engine.
 
 The accumulators are 42, 46 and 50 bits wide and wrap modulo 2^42, 2^46 and 2^50. Wrapping is exact for sums,
-differences and constant factors, so the centred sums come out exact whenever they fit. They do: with |q| <= 2^23
-and w <= 4095, |p| < 2^35, and a window has 48 strips with sum(|r|) = 576 and sum(r^2) = 9224. That bounds
-|S0| < 2^41, |S1| < 2^45 and |S2| < 2^49, and pass 1 stays far below (|S2| < 2^44). The model checks these bounds
+differences and constant factors, so the centred sums come out exact whenever they fit. They do: with abs(q) <= 2^23
+and w <= 4095, abs(p) < 2^35, and a window has 48 strips with sum(abs(r)) = 576 and sum(r^2) = 9224. That bounds
+abs(S0) < 2^41, abs(S1) < 2^45 and abs(S2) < 2^49, and pass 1 stays far below (abs(S2) < 2^44). The model checks these bounds
 in every pass.
 
 Frame buffer
@@ -176,7 +177,7 @@ Lane pipeline
 The weight argument e = (256 x + 128 - mg) times the reciprocal width falls by 256 L times the reciprocal from one
 group to the next. The engine forms e for lane 0 of the top group digit by digit while it divides out the
 reciprocal, one cycle behind the divider, and then lowers it by that step for each group read. Lane j adds
-256 j times the reciprocal. Within the window |x + 0.5 - mg| stays below 64 strips, so e is the same product that
+256 j times the reciprocal. Within the window abs(x + 0.5 - mg) stays below 64 strips, so e is the same product that
 the model forms.
 
 =====  ===============================================================================
@@ -204,6 +205,16 @@ sign(N) min(floor(abs(N) 2^f / D), 4^n - 1) for n digits and sets saturation whe
 Three products have a second operand wider than 19 bits. They are issued as a times (b >> 16) and then a times
 the low 16 bits of b, which the multiplier adds to the first product moved up 16 bits, so they take one cycle
 more. Shifts right are arithmetic (floor).
+
+The divider takes its operands in the cycle of the start and forms three times the divisor and the overflow
+check from registers in the next cycle, so no sum stands between the engine's operand selection and a digit.
+Each numerator keeps its quotient twice, as Q and Q - 1, and gives -Q as the complement of Q - 1, so the signed
+quotient follows the last digit without a carry chain. The three candidate remainders of a digit are each cut in
+three parts of 15 bits, the upper two formed for both borrows. The multiplier recodes b in ten radix-4 digits and
+registers the partial products as two carry-save rows; its second stage adds them with the wide-mode term.
+
+Each engine takes BEAM_ON_THRESHOLD into a register of its own, and compares S0 with it in parts while the
+reference shifts run, into registers that are joined by a few gates where the pass decides.
 
 ===================  ========================================================  =======  ======
 quantity             computed as                                               format   digits
@@ -241,12 +252,12 @@ window reads 10 groups and the lanes drop the two strips beyond it.
 Cycle counts
 ~~~~~~~~~~~~
 
-A divide takes n + 1 cycles and the root 11. The phases between passes take:
+A divide takes n + 2 cycles and the root 11. The phases between passes take:
 
-- after pass 1: divide 10, squares 4, root 11, reciprocal 9, 34 cycles in all
-- after pass 2: divide 14, square 5, cut correction 7, weight removal divide 12, products 4, root 11, reciprocal 9,
-  62 cycles in all
-- after pass 3: the same without the reciprocal and with the output register, 54 cycles
+- after pass 1: divide 11, squares 4, root 11, reciprocal 10, 36 cycles in all
+- after pass 2: divide 15, square 5, cut correction 7, weight removal divide 13, products 4, root 11, reciprocal 10,
+  65 cycles in all
+- after pass 3: the same without the reciprocal and with the output register, 56 cycles
 
 These counts were measured in the unit testbench, from the cycle in which the last corrected sample reaches the
 buffer. The correction adds 6 cycles before it and the tracker 3 after it.
@@ -256,17 +267,17 @@ step                                        L = 2     L = 4
 ==========================================  ========  ========
 hand-over to the engine                     1         1
 pass 1 (reads, stalls, pipeline)            136       93
-between passes 1 and 2                      34        34
+between passes 1 and 2                      36        36
 pass 2                                      33        24
-between passes 2 and 3                      62        62
+between passes 2 and 3                      65        65
 pass 3                                      33        25
-between pass 3 and fit_valid                54        54
-last strip at the buffer to fit_valid       353       293
-last strip at the port to fit_valid         359       299
-last strip at the port to ``ilk_active``    362       302
+between pass 3 and fit_valid                56        56
+last strip at the buffer to fit_valid       360       300
+last strip at the port to fit_valid         366       306
+last strip at the port to ``ilk_active``    369       309
 ==========================================  ========  ========
 
-With L = 2 the lanes never stall, and a fit ends about 160 cycles before the frame after next starts to overwrite
+With L = 2 the lanes never stall, and a fit ends about 150 cycles before the frame after next starts to overwrite
 its macro.
 
 Accuracy
@@ -281,32 +292,30 @@ Size
 ~~~~
 
 We synthesized one plane (buffer control, engine and lanes, macros as black boxes) at the slow corner with the
-kit's standard cells and the 7.8125 ns clock, once flat and once with the settings of the project's synthesis
-script (registers kept, their polarity kept, units kept as modules, no scan flops). Both meet the clock by the
-synthesis estimate.
+kit's standard cells and the 7.8125 ns clock, with the settings of the project's synthesis script (registers kept,
+their polarity kept, units kept as modules, no scan flops). It meets the clock by the synthesis estimate.
 
-=========  ===================  ===================  =====================
-L          cells, flat          cells, project       4 planes, project
-=========  ===================  ===================  =====================
-2          19,009               19,458               77,800
-4          24,053               24,566               98,300
-=========  ===================  ===================  =====================
+=========  ===================  =====================
+L          cells, project       4 planes, project
+=========  ===================  =====================
+2          20,384               81,500
+4          25,523               102,100
+=========  ===================  =====================
 
 With the project settings at L = 2 the units take:
 
 =====================================  =======
 unit                                   cells
 =====================================  =======
-fit lane with its weight table         1,900
-moment accumulators and pass control   7,755
-divider                                3,196
-multiplier                             3,005
-square root                            675
-cut table                              180
-frame buffer control                   835
+fit lane with its weight table         1,600
+moment accumulators and pass control   7,671
+divider                                3,890
+multiplier                             3,307
+square root                            703
+cut table                              178
+frame buffer control                   833
 =====================================  =======
 
-The whole block at L = 2 synthesizes to about 109,500 cells with the project's script.
 
 Clocks, resets and modes
 ------------------------

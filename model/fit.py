@@ -182,7 +182,7 @@ def fit_frame(strips, lanes, threshold, start_width):
         first_group = window_group(mean_q8, lanes)
         s0, s1, s2, centre = moment_pass(strips, lanes, True, first_group, mean_q8, reciprocal)
         trace["pass%d" % number] = (first_group, s0, s1, s2)
-        if s0 <= 0 or s0 < (threshold << WEIGHT_BITS):
+        if s0 <= 0 or s0 < (threshold << (WEIGHT_BITS - 2)):
             return Fit(0, 0, FLAG_BEAM_ON | FLAG_BAD, trace)
         mean_w, _ = divide(s1, 16, s0, 13)
         second_w, _ = divide(s2, 16, s0, 13)

@@ -28,8 +28,8 @@ module bsm_fit_engine #(
   localparam int FRAME_GROUPS = (256 + FIT_LANES - 1) / FIT_LANES;
   localparam int WINDOW_GROUPS = (48 + FIT_LANES - 1) / FIT_LANES;
   localparam int LAST_GROUP = 208 / FIT_LANES;
-  localparam logic signed [39:0] CUT_LIMIT = 40'sd38 <<< 18;
   localparam logic signed [33:0] SHEPPARD = 34'sd5461;      // 1/12 in Q16.16
+  localparam logic [5:0] CUT_LAST = 6'd38;                   // cut table ends at 152 strips^2
   localparam logic signed [26:0] OPERAND_MAX = 27'sh3FFFFFF;
   localparam logic signed [26:0] OPERAND_MIN = -27'sh3FFFFFF;
 
@@ -91,6 +91,19 @@ module bsm_fit_engine #(
     end
   end
 
+  // THRESHOLD
+  // The threshold is written only while the monitor is disarmed, so each engine takes
+  // it into a register of its own and its far source times to that register alone.
+  logic [31:0] threshold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      threshold <= '0;
+    end else begin
+      threshold <= beam_on_threshold;
+    end
+  end
+
   // PASS SETTINGS
   logic        pass_weighted;
   logic        pass_final;
@@ -102,6 +115,8 @@ module bsm_fit_engine #(
   logic [7:0]  start_count;
 
   // WINDOW POSITION
+  // The window follows the weight centre through a register, which settles while the
+  // root runs.
   logic signed [17:0] window_start;
   logic [8:0]         window_strip;
   logic [8:0]         window_group;
@@ -110,7 +125,14 @@ module bsm_fit_engine #(
   assign window_start = $signed({2'b00, mean_q8}) + 18'sd128 * 18'(FIT_LANES) - 18'sd6144;
   assign window_strip = window_start[17] ? 9'd0 : window_start[16:8];
   assign window_group = window_strip / 9'(FIT_LANES);
-  assign first_group = (window_group > 9'(LAST_GROUP)) ? 7'(LAST_GROUP) : window_group[6:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_group <= '0;
+    end else begin
+      first_group <= (window_group > 9'(LAST_GROUP)) ? 7'(LAST_GROUP) : window_group[6:0];
+    end
+  end
 
   // READ SEQUENCE
   // Groups are read from the top of the pass down, so that the moment reference of the
@@ -158,23 +180,33 @@ module bsm_fit_engine #(
   logic        [8:0]  top_strip;
   logic signed [17:0] top_distance;
   logic signed [17:0] top_offset;     // taken while the root runs
+  logic signed [19:0] top_triple;     // three times the offset
   logic signed [31:0] argument_step;
   logic signed [31:0] argument_digit;
 
   assign top_strip = 9'(first_group) * 9'(FIT_LANES) + 9'((WINDOW_GROUPS - 1) * FIT_LANES);
   assign top_distance = $signed({1'b0, top_strip, 8'h80}) - $signed({2'b00, mean_q8});
   assign argument_step = $signed(32'(FIT_LANES) * {8'h00, reciprocal, 8'h00});
-  assign argument_digit = (argument_step_digit[1] ? 32'(top_offset) <<< 1 : 32'sd0) + (argument_step_digit[0] ? 32'(top_offset) : 32'sd0);
+  always_comb begin
+    case (argument_step_digit)
+      2'd0: argument_digit = 32'sd0;
+      2'd1: argument_digit = 32'(top_offset);
+      2'd2: argument_digit = 32'(top_offset) <<< 1;
+      default: argument_digit = 32'(top_triple);
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       argument_step_valid <= 1'b0;
       argument_step_digit <= '0;
       top_offset <= '0;
+      top_triple <= '0;
     end else begin
       argument_step_valid <= divide_step;
       argument_step_digit <= divide_step_digit;
       top_offset <= top_distance;
+      top_triple <= 20'(top_offset) + (20'(top_offset) <<< 1);
     end
   end
 
@@ -270,14 +302,14 @@ module bsm_fit_engine #(
   logic [5:0] final_delay;
   logic       group_valid;
   logic       group_final;
-  logic [1:0] shift_left;     // reference shifts still to run
+  logic       shift_seven;    // the reference moves by -128 strips in this cycle
+  logic       shift_four;     // by -16 strips
+  logic       shift_three;    // by -8 strips
   logic       shifting;
-  logic [2:0] shift_bits;     // a shift moves the reference by -2^shift_bits
 
   assign group_valid = take_delay[5];
   assign group_final = final_delay[5];
-  assign shifting = shift_left != 2'd0;
-  assign shift_bits = (shift_left == 2'd2) ? 3'd4 : (pass_weighted ? 3'd3 : 3'd7);
+  assign shifting = shift_seven | shift_four | shift_three;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -302,11 +334,23 @@ module bsm_fit_engine #(
 
   // A shift adds the complement of its negative terms and the one that completes them.
   always_comb begin
-    if (shifting) begin
-      first_spread = ~(46'(moment0) <<< shift_bits);
+    if (shift_seven) begin
+      first_spread = ~(46'(moment0) <<< 7);
       first_input = 46'sd1;
-      second_spread = ~(50'(moment1) <<< ({1'b0, shift_bits} + 4'd1));
-      second_square = 50'(moment0) <<< {shift_bits, 1'b0};
+      second_spread = ~(50'(moment1) <<< 8);
+      second_square = 50'(moment0) <<< 14;
+      second_input = 50'sd1;
+    end else if (shift_four) begin
+      first_spread = ~(46'(moment0) <<< 4);
+      first_input = 46'sd1;
+      second_spread = ~(50'(moment1) <<< 5);
+      second_square = 50'(moment0) <<< 8;
+      second_input = 50'sd1;
+    end else if (shift_three) begin
+      first_spread = ~(46'(moment0) <<< 3);
+      first_input = 46'sd1;
+      second_spread = ~(50'(moment1) <<< 4);
+      second_square = 50'(moment0) <<< 6;
       second_input = 50'sd1;
     end else begin
       first_spread = 46'(moment0) * 46'(FIT_LANES);
@@ -322,7 +366,9 @@ module bsm_fit_engine #(
       moment0 <= '0;
       moment1 <= '0;
       moment2 <= '0;
-      shift_left <= '0;
+      shift_seven <= 1'b0;
+      shift_four <= 1'b0;
+      shift_three <= 1'b0;
       moments_ready <= 1'b0;
     end else begin
       moments_ready <= 1'b0;
@@ -337,37 +383,88 @@ module bsm_fit_engine #(
         moment1 <= moment1 + first_spread + first_input;
         moment2 <= moment2 + second_spread + second_square + second_input;
       end
-      if (group_final) begin
-        shift_left <= pass_weighted ? 2'd2 : 2'd1;
-      end else if (shifting) begin
-        shift_left <= shift_left - 2'd1;
-        moments_ready <= shift_left == 2'd1;
-      end
+      shift_seven <= group_final & ~pass_weighted;
+      shift_four <= group_final & pass_weighted;
+      shift_three <= shift_four;
+      moments_ready <= shift_seven | shift_three;
     end
   end
 
   // MOMENT CHECKS
-  logic        beam_on;
-  logic        charge_low;
-  logic [45:0] magnitude1;
-  logic [49:0] magnitude2;
+  // S0 is complete a cycle or more before the moments are, so its compares with the
+  // threshold are taken in parts into registers and joined by a few gates where used.
+  logic s0_negative;
+  logic s0_nonzero;
+  logic s0_above_32;
+  logic on_upper_greater;
+  logic on_upper_equal;
+  logic on_lower_at_least;
+  logic threshold_top;
+  logic low_upper_less;
+  logic low_upper_equal;
+  logic low_lower_less;
+  logic beam_on;
+  logic charge_positive;
+  logic charge_low;
 
-  assign beam_on = 43'(moment0) >= $signed({11'h000, beam_on_threshold});
-  assign charge_low = (moment0 <= 42'sd0) | (45'(moment0) < $signed({1'b0, beam_on_threshold, 12'h000}));
-  assign magnitude1 = moment1[45] ? 46'(-moment1) : 46'(moment1);
-  assign magnitude2 = moment2[49] ? 50'(-moment2) : 50'(moment2);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0_negative <= 1'b0;
+      s0_nonzero <= 1'b0;
+      s0_above_32 <= 1'b0;
+      on_upper_greater <= 1'b0;
+      on_upper_equal <= 1'b0;
+      on_lower_at_least <= 1'b0;
+      threshold_top <= 1'b0;
+      low_upper_less <= 1'b0;
+      low_upper_equal <= 1'b0;
+      low_lower_less <= 1'b0;
+    end else begin
+      s0_negative <= moment0[41];
+      s0_nonzero <= moment0[40:0] != 41'd0;
+      s0_above_32 <= moment0[40:32] != 9'd0;
+      on_upper_greater <= moment0[31:16] > threshold[31:16];
+      on_upper_equal <= moment0[31:16] == threshold[31:16];
+      on_lower_at_least <= moment0[15:0] >= threshold[15:0];
+      threshold_top <= threshold[31];
+      low_upper_less <= moment0[40:26] < threshold[30:16];
+      low_upper_equal <= moment0[40:26] == threshold[30:16];
+      low_lower_less <= moment0[25:10] < threshold[15:0];
+    end
+  end
+
+  // beam_on is S0 >= threshold, charge_low is S0 <= 0 or S0 < threshold 2^10.
+  // A weighted pass keeps about 0.7 of a beam's charge, so a window is empty below a quarter
+  // of the threshold in weight units, which a split beam reaches and a normal one never does.
+  assign beam_on = ~s0_negative & (s0_above_32 | on_upper_greater | (on_upper_equal & on_lower_at_least));
+  assign charge_positive = ~s0_negative & s0_nonzero;
+  assign charge_low = ~charge_positive | threshold_top | low_upper_less | (low_upper_equal & low_lower_less);
+
+  // NUMERATORS
+  // The divider takes magnitudes and gives its quotients the signs of the moments.
+  logic        first_negative;
+  logic        second_negative;
+  logic [45:0] first_bits;
+  logic [49:0] second_bits;
+
+  assign first_negative = moment1[45];
+  assign second_negative = moment2[49];
+  assign first_bits = first_negative ? 46'(-moment1) : 46'(moment1);
+  assign second_bits = second_negative ? 50'(-moment2) : 50'(moment2);
 
   // ARITHMETIC UNITS
   logic               divide_start;
   logic [3:0]         divide_digits;
+  logic               divide_negative_a;
   logic [41:0]        divide_high_a;
   logic [25:0]        divide_low_a;
+  logic               divide_negative_b;
   logic [41:0]        divide_high_b;
   logic [25:0]        divide_low_b;
   logic [41:0]        divide_divisor;
   logic               divide_done;
-  logic [25:0]        quotient_a;
-  logic [25:0]        quotient_b;
+  logic signed [26:0] quotient_a;
+  logic signed [26:0] quotient_b;
   logic               saturated_a;
   logic               saturated_b;
 
@@ -376,8 +473,10 @@ module bsm_fit_engine #(
     .rst(rst),
     .start(divide_start),
     .digits(divide_digits),
+    .negative_a(divide_negative_a),
     .high_a(divide_high_a),
     .low_a(divide_low_a),
+    .negative_b(divide_negative_b),
     .high_b(divide_high_b),
     .low_b(divide_low_b),
     .divisor(divide_divisor),
@@ -422,7 +521,8 @@ module bsm_fit_engine #(
 
   logic [15:0] cut_gain;
   logic [15:0] cut_step;
-  logic signed [39:0] measured;
+  logic signed [29:0] measured;        // measured variance, Q.16
+  logic               measured_big;    // the square alone exceeds any second moment
 
   bsm_fit_cut_rom u_cut_rom (
     .index(measured[23:18]),
@@ -431,10 +531,6 @@ module bsm_fit_engine #(
   );
 
   // FIT REGISTERS
-  logic               sign_a;
-  logic               sign_b;
-  logic signed [26:0] signed_a;
-  logic signed [26:0] signed_b;
   logic signed [26:0] mean_w;          // Q7.11 after pass 1, Q10.16 after a weighted pass
   logic signed [26:0] second_w;
   logic signed [27:0] offset_w;        // weighted mean from the window centre, Q.16
@@ -446,40 +542,61 @@ module bsm_fit_engine #(
   logic signed [26:0] offset;
   logic [21:0]        ratio;           // true over weight variance, Q6.16
 
-  assign signed_a = sign_a ? -$signed({1'b0, quotient_a}) : $signed({1'b0, quotient_a});
-  assign signed_b = sign_b ? -$signed({1'b0, quotient_b}) : $signed({1'b0, quotient_b});
+  logic [5:0]         variance_less;   // upper bits of the weight variance less one
+  logic [31:0]        spread;          // weight variance less the corrected variance
+  logic               spread_ready;    // spread above zero
+  logic signed [29:0] window_sum;      // rounded window mean before the limit, Q8.16
+  logic [15:0]        cut_mean_q8;     // rounded window mean, Q8.8
+
+  // The weighted mean from the window centre and the rounded window mean follow the
+  // quotient through registers, which settle while the square of the mean is formed.
+  assign window_sum = $signed({6'h00, centre, 16'h0000}) + 30'(offset_w) + 30'sd128;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offset_w <= '0;
+      cut_mean_q8 <= '0;
+      variance_less <= '0;
+    end else begin
+      offset_w <= 28'(mean_w) + 28'sd32768;
+      cut_mean_q8 <= window_sum[29] ? 16'h0000 : ((window_sum[29:8] > 22'd65535) ? 16'hFFFF : window_sum[23:8]);
+      variance_less <= variance[31:26] - 6'd1;
+    end
+  end
 
   // DERIVED VALUES
-  logic signed [39:0] seed_measured;
-  logic signed [39:0] weight_measured;
+  logic [27:0]        square;
+  logic               square_big;
+  logic               measured_positive;
   logic [31:0]        seed_variance;
   logic signed [28:0] seed_mean;
   logic [15:0]        seed_mean_q8;
   logic [15:0]        gain_now;
-  logic signed [33:0] spread;
+  logic [26:0]        spread_lower;
+  logic [5:0]         spread_upper;
   logic [31:0]        new_variance;
   logic signed [33:0] output_variance;
   logic signed [29:0] new_mean;
   logic [15:0]        new_mean_q8;
-  logic signed [29:0] cut_mean;
-  logic [15:0]        cut_mean_q8;
   logic signed [26:0] offset_operand;
   logic signed [29:0] offset_full;
   logic [16:0]        rounded_width;
 
-  assign seed_measured = 40'(second_w) - 40'(product >>> 18);
-  assign weight_measured = 40'(second_w) - 40'(product >>> 16);
-  assign seed_variance = (measured > 40'sd0) ? 32'(measured <<< 12) : product[31:0];
+  // The second moment is below 2^26, so a square of 2^28 or more can only give a
+  // variance that is not positive, and the difference is kept in 30 bits.
+  assign square = pass_weighted ? product[43:16] : product[45:18];
+  assign square_big = pass_weighted ? (product[53:44] != 10'd0) : (product[53:46] != 8'd0);
+  assign measured_positive = ~measured_big & ~measured[29] & (measured[28:0] != 29'd0);
+  assign seed_variance = measured_positive ? {measured[19:0], 12'h000} : product[31:0];
   assign seed_mean = (29'sd128 <<< 11) + 29'sd1024 + 29'(mean_w) + 29'sd4;
   assign seed_mean_q8 = seed_mean[28] ? 16'h0000 : ((seed_mean[28:3] > 26'd65535) ? 16'hFFFF : seed_mean[18:3]);
   assign gain_now = gain_base + product[31:16];
-  assign spread = $signed({2'b00, variance}) - $signed({8'h00, corrected});
+  assign spread_lower = {1'b0, variance[25:0]} - {1'b0, product[39:14]};
+  assign spread_upper = spread_lower[26] ? variance_less : variance[31:26];
   assign new_variance = product[47:16];
   assign output_variance = $signed({2'b00, new_variance}) - SHEPPARD;
   assign new_mean = 30'(weighted_mean) + 30'(product >>> 16) + 30'sd128;
   assign new_mean_q8 = new_mean[29] ? 16'h0000 : ((new_mean[29:8] > 22'd65535) ? 16'hFFFF : new_mean[23:8]);
-  assign cut_mean = $signed({6'h00, centre, 16'h0000}) + 30'(offset_w) + 30'sd128;
-  assign cut_mean_q8 = cut_mean[29] ? 16'h0000 : ((cut_mean[29:8] > 22'd65535) ? 16'hFFFF : cut_mean[23:8]);
   assign offset_operand = (offset_w > 28'(OPERAND_MAX)) ? OPERAND_MAX : ((offset_w < 28'(OPERAND_MIN)) ? OPERAND_MIN : offset_w[26:0]);
   assign offset_full = 30'(weighted_mean) - $signed({6'h00, mean_q8, 8'h00});
   assign rounded_width = ({1'b0, root_value[19:4]} + {16'h0000, root_value[3]});
@@ -488,17 +605,19 @@ module bsm_fit_engine #(
   always_comb begin
     divide_start = 1'b0;
     divide_digits = 4'd13;
-    divide_high_a = 42'(magnitude1 >> 10);
-    divide_low_a = {magnitude1[9:0], 16'h0000};
-    divide_high_b = 42'(magnitude2 >> 10);
-    divide_low_b = {magnitude2[9:0], 16'h0000};
+    divide_negative_a = first_negative;
+    divide_high_a = 42'(first_bits >> 10);
+    divide_low_a = {first_bits[9:0], 16'h0000};
+    divide_negative_b = second_negative;
+    divide_high_b = 42'(second_bits >> 10);
+    divide_low_b = {second_bits[9:0], 16'h0000};
     divide_divisor = moment0;
     root_start = 1'b0;
     root_radicand = {new_variance, 8'h00};
     multiply_issue = 1'b0;
     multiply_combine = 1'b0;
-    multiply_a = signed_a;
-    multiply_b = 19'(signed_a);
+    multiply_a = quotient_a;
+    multiply_b = 19'(quotient_a);
     start_read = 1'b0;
     start_group = first_group + 7'(WINDOW_GROUPS - 1);
     start_count = 8'(WINDOW_GROUPS);
@@ -513,12 +632,12 @@ module bsm_fit_engine #(
       DRAIN: begin
         if (moments_ready) begin
           if (!pass_weighted) begin
-            divide_start = beam_on & (moment0 > 42'sd0);
+            divide_start = beam_on & charge_positive;
             divide_digits = 4'd9;
-            divide_high_a = 42'(magnitude1 >> 7);
-            divide_low_a = {magnitude1[6:0], 19'h00000};
-            divide_high_b = 42'(magnitude2 >> 14);
-            divide_low_b = {magnitude2[13:0], 12'h000};
+            divide_high_a = 42'(first_bits >> 7);
+            divide_low_a = {first_bits[6:0], 19'h00000};
+            divide_high_b = 42'(second_bits >> 14);
+            divide_low_b = {second_bits[13:0], 12'h000};
           end else begin
             divide_start = ~charge_low;
           end
@@ -539,8 +658,10 @@ module bsm_fit_engine #(
       ROOT_WAIT: begin
         divide_start = root_done & ~pass_final;
         divide_digits = 4'd8;
+        divide_negative_a = 1'b0;
         divide_high_a = 42'd1024;
         divide_low_a = '0;
+        divide_negative_b = 1'b0;
         divide_high_b = '0;
         divide_low_b = '0;
         divide_divisor = 42'(root_value);
@@ -552,7 +673,7 @@ module bsm_fit_engine #(
       end
       WEIGHT_DIVIDE: begin
         multiply_issue = divide_done;
-        multiply_b = 19'(signed_a >>> 16);
+        multiply_b = 19'(quotient_a >>> 16);
       end
       WEIGHT_SQUARE_WAIT: begin
         multiply_issue = ~wait_second;
@@ -576,13 +697,15 @@ module bsm_fit_engine #(
         multiply_b = $signed({3'b000, gain});
       end
       WEIGHT_SPREAD: begin
-        divide_start = spread > 34'sd0;
+        divide_start = spread_ready;
         divide_digits = 4'd11;
+        divide_negative_a = 1'b0;
         divide_high_a = 42'(corrected >> 6);
         divide_low_a = {corrected[5:0], 20'h00000};
+        divide_negative_b = 1'b0;
         divide_high_b = '0;
         divide_low_b = '0;
-        divide_divisor = 42'(spread[31:0]);
+        divide_divisor = 42'(spread);
       end
       WEIGHT_RATIO: begin
         multiply_issue = divide_done & ~saturated_a;
@@ -629,16 +752,16 @@ module bsm_fit_engine #(
       centre <= '0;
       mean_q8 <= '0;
       reciprocal <= '0;
-      sign_a <= 1'b0;
-      sign_b <= 1'b0;
       mean_w <= '0;
       second_w <= '0;
-      offset_w <= '0;
       measured <= '0;
+      measured_big <= 1'b0;
       variance <= '0;
       gain_base <= '0;
       gain <= '0;
       corrected <= '0;
+      spread <= '0;
+      spread_ready <= 1'b0;
       weighted_mean <= '0;
       offset <= '0;
       ratio <= '0;
@@ -663,8 +786,6 @@ module bsm_fit_engine #(
 
         DRAIN: begin
           if (moments_ready) begin
-            sign_a <= moment1[45];
-            sign_b <= moment2[49];
             if (!pass_weighted) begin
               if (!beam_on) begin
                 state <= IDLE;
@@ -672,7 +793,7 @@ module bsm_fit_engine #(
                 fit_mean <= '0;
                 fit_width <= '0;
                 fit_flags <= 3'b000;
-              end else if (moment0 <= 42'sd0) begin
+              end else if (!charge_positive) begin
                 state <= IDLE;
                 fit_valid <= 1'b1;
                 fit_mean <= '0;
@@ -699,8 +820,8 @@ module bsm_fit_engine #(
         SEED_DIVIDE: begin
           if (divide_done) begin
             state <= SEED_SQUARE;
-            mean_w <= signed_a;
-            second_w <= signed_b;
+            mean_w <= quotient_a;
+            second_w <= quotient_b;
           end
         end
 
@@ -714,7 +835,8 @@ module bsm_fit_engine #(
 
         SEED_VARIANCE: begin
           state <= SEED_SELECT;
-          measured <= seed_measured;
+          measured <= 30'(second_w) - $signed({2'b00, square});
+          measured_big <= square_big;
         end
 
         SEED_SELECT: begin
@@ -754,9 +876,8 @@ module bsm_fit_engine #(
             state <= WEIGHT_SQUARE_WAIT;
             wait_second <= 1'b0;
             wait_third <= 1'b0;
-            mean_w <= signed_a;
-            second_w <= signed_b;
-            offset_w <= 28'(signed_a) + 28'sd32768;
+            mean_w <= quotient_a;
+            second_w <= quotient_b;
           end
         end
 
@@ -770,19 +891,20 @@ module bsm_fit_engine #(
 
         WEIGHT_MEASURE: begin
           state <= WEIGHT_CHECK;
-          measured <= weight_measured;
+          measured <= 30'(second_w) - $signed({2'b00, square});
+          measured_big <= square_big;
         end
 
         WEIGHT_CHECK: begin
           gain_base <= cut_gain;
           wait_second <= 1'b0;
-          if (measured <= 40'sd0) begin
+          if (!measured_positive) begin
             state <= IDLE;
             fit_valid <= 1'b1;
             fit_mean <= '0;
             fit_width <= '0;
             fit_flags <= 3'b101;
-          end else if (measured >= CUT_LIMIT) begin
+          end else if ((measured[28:24] != 5'd0) || (measured[23:18] >= CUT_LAST)) begin
             state <= IDLE;
             fit_valid <= 1'b1;
             fit_mean <= cut_mean_q8;
@@ -813,14 +935,17 @@ module bsm_fit_engine #(
           state <= WEIGHT_CORRECT;
         end
 
+        // The spread is cut after bit 25, and the upper bits less one wait in a register.
         WEIGHT_CORRECT: begin
           state <= WEIGHT_SPREAD;
           corrected <= product[39:14];
+          spread <= {spread_upper, spread_lower[25:0]};
+          spread_ready <= ~(spread_lower[26] & (variance[31:26] == 6'd0)) & ({spread_upper, spread_lower[25:0]} != 32'd0);
         end
 
         WEIGHT_SPREAD: begin
           weighted_mean <= $signed({5'h00, centre, 16'h0000}) + 29'(product >>> 14);
-          if (spread <= 34'sd0) begin
+          if (!spread_ready) begin
             state <= IDLE;
             fit_valid <= 1'b1;
             fit_mean <= cut_mean_q8;

@@ -26,37 +26,60 @@ module bsm_fit_lane #(
 
   // STAGE 1: WEIGHT ARGUMENT
   // The argument (256 x + 128 - mean) / width steps by a constant from group to group,
-  // so the engine keeps it for lane 0 and each lane adds its own offset.
+  // so the engine keeps it for lane 0 and each lane adds its own offset. The offset has
+  // eight zero bits, and its sum is cut after bit 16: the lower part is added here and
+  // the upper part with the carry in the next stage.
   logic        [8:0]  strip;
   logic signed [9:0]  offset_strip;
   logic               in_window;
+  logic        [18:0] lane_offset;
+  logic        [9:0]  lower_sum;
 
   assign strip = {1'b0, request_strip} + 9'(LANE);
   assign offset_strip = $signed({1'b0, strip}) - $signed({2'b00, centre});
   assign in_window = request & ~strip[8] & (~weighted | (offset_strip >= -10'sd24 && offset_strip < 10'sd24));
+  assign lane_offset = 19'(LANE) * {3'b000, reciprocal};
+  assign lower_sum = {1'b0, argument[16:8]} + {1'b0, lane_offset[8:0]};
 
-  logic signed [31:0] argument_1;
+  logic        [14:0] upper_1;
+  logic        [9:0]  upper_offset_1;
+  logic               carry_1;
+  logic               lower_zero_1;
   logic               in_window_1;
   logic               unit_1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      argument_1 <= '0;
+      upper_1 <= '0;
+      upper_offset_1 <= '0;
+      carry_1 <= 1'b0;
+      lower_zero_1 <= 1'b0;
       in_window_1 <= 1'b0;
       unit_1 <= 1'b0;
     end else begin
-      argument_1 <= argument + $signed(32'(LANE) * {8'h00, reciprocal, 8'h00});
+      upper_1 <= argument[31:17];
+      upper_offset_1 <= lane_offset[18:9];
+      carry_1 <= lower_sum[9];
+      lower_zero_1 <= (lower_sum[8:0] == 9'd0) & (argument[7:0] == 8'd0);
       in_window_1 <= in_window;
       unit_1 <= ~weighted;
     end
   end
 
   // STAGE 2: WEIGHT INDEX
-  logic [31:0] argument_magnitude;
-  logic [14:0] argument_index;
+  // The index is the magnitude of the argument over 2^17. A negative argument gives
+  // the complement of its upper bits, plus one when its lower 17 bits are zero.
+  logic [14:0] upper;
+  logic        negative;
+  logic [14:0] upper_magnitude;
+  logic [8:0]  index_low;
+  logic        too_far;
 
-  assign argument_magnitude = argument_1[31] ? 32'(-argument_1) : 32'(argument_1);
-  assign argument_index = argument_magnitude[31:17];
+  assign upper = upper_1 + 15'(upper_offset_1) + 15'(carry_1);
+  assign negative = upper[14];
+  assign upper_magnitude = negative ? ~upper : upper;
+  assign index_low = {1'b0, upper_magnitude[7:0]} + 9'(negative & lower_zero_1);
+  assign too_far = (upper_magnitude[14:8] != 7'd0) | (index_low >= 9'(WEIGHT_ENTRIES));
 
   logic       zero_2;
   logic       unit_2;
@@ -68,9 +91,9 @@ module bsm_fit_lane #(
       unit_2 <= 1'b0;
       index_2 <= '0;
     end else begin
-      zero_2 <= ~in_window_1 | (~unit_1 & (argument_index >= 15'(WEIGHT_ENTRIES)));
+      zero_2 <= ~in_window_1 | (~unit_1 & too_far);
       unit_2 <= unit_1;
-      index_2 <= argument_index[7:0];
+      index_2 <= index_low[7:0];
     end
   end
 
