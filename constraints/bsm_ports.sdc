@@ -40,9 +40,18 @@ set_output_delay {*}$clk_outside -min 0.0 $east_outputs
 
 # SOUTH: SCAN AND RESET
 set scan_inputs [get_ports {scan_in* scan_en rst_n}]
-set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$clk_outside -max $south_ns $scan_inputs
 set_input_delay {*}$clk_outside -min 0.0 $scan_inputs
+
+# The last chain ends on the TAP's tck flops, so in shift and capture the tester takes its
+# output against tck, which it runs in phase with clk.
+if {$tester_clocks} {
+  set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+  set_output_delay {*}$tck_outside -max $south_ns [get_ports {scan_out[15]}]
+  set_output_delay {*}$tck_outside -min 0.0 [get_ports {scan_out[15]}]
+} else {
+  set scan_outputs [get_ports scan_out*]
+}
 set_output_delay {*}$clk_outside -max $south_ns $scan_outputs
 set_output_delay {*}$clk_outside -min 0.0 $scan_outputs
 
