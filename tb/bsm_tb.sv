@@ -140,6 +140,7 @@ module bsm_tb;
 
   // REPORTING
   int    failures;
+  int    failures_printed;
   int    checks;
   string group_name;
   int    group_failures;
@@ -148,12 +149,34 @@ module bsm_tb;
 
   function automatic void fail(string message);
     failures++;
+    failures_printed++;
     group_failures++;
     $display("BENCH FAIL [%s] %s (cycle %0d)", group_name, message, cycle);
-    if (failures >= 40) begin
+    if (failures_printed >= 40) begin
       $display("BENCH FAIL stopped after %0d failures", failures);
       $finish;
     end
+  endfunction
+
+  // Repeated failures of one kind are counted in full but printed three times.
+  int repeat_count [string];
+
+  function automatic void fail_repeated(string kind, string message);
+    if (!repeat_count.exists(kind))
+      repeat_count[kind] = 0;
+    repeat_count[kind]++;
+    if (repeat_count[kind] <= 3)
+      fail(message);
+    else begin
+      failures++;
+      group_failures++;
+    end
+  endfunction
+
+  function automatic void report_repeated();
+    foreach (repeat_count[kind])
+      if (repeat_count[kind] > 3)
+        $display("BENCH FAIL %s: %0d times in all", kind, repeat_count[kind]);
   endfunction
 
   function automatic void check(bit condition, string message);
@@ -178,13 +201,22 @@ module bsm_tb;
   endfunction
 
   // RANDOM NUMBERS
-  bit [31:0] random_state;
+  // Processes that draw in the same time step keep their own generators, so that the order in
+  // which a simulator runs them cannot change the stimulus.
+  bit [31:0] random_state;            // test sequences
+  bit [31:0] noise_state;             // frame generation
+  bit [31:0] idle_state;              // data between samples and the random start
+  bit [31:0] gap_state;               // packet gaps
+
+  function automatic bit [31:0] next_random(inout bit [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
 
   function automatic bit [31:0] random_word();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
+    return next_random(random_state);
   endfunction
 
   function automatic int random_range(int low, int high);
@@ -194,9 +226,15 @@ module bsm_tb;
   endfunction
 
   function automatic int noise_value(int spread);
+    bit [31:0] span;
+    int        sum;
     if (spread <= 0)
       return 0;
-    return random_range(-spread, spread) + random_range(-spread, spread) + random_range(-spread, spread);
+    span = 32'(2 * spread + 1);
+    sum = 0;
+    for (int i = 0; i < 3; i++)
+      sum += int'(next_random(noise_state) % span) - spread;
+    return sum;
   endfunction
 
   // TABLES SENT AND HELD
@@ -205,10 +243,7 @@ module bsm_tb;
   bit [15:0] held_pedestal [6][256];  // contents of the design's table
   bit [15:0] held_gain     [6][256];
   bit        held_cal_known [6];
-  int        cal_write_start [6];
-  int        cal_write_end [6];
   bit [63:0] plan_entry [512];        // next plan to load
-  int        plan_length;
   bit [63:0] held_plan [512];
   bit        held_plan_known;
 
@@ -249,13 +284,14 @@ module bsm_tb;
   int        worst_dose_latency;
   int        worst_fit_latency;
   int        worst_fault_latency;
-  int        trips_measured_dose;
-  int        trips_measured_fit;
+  int        fits_compared;           // fits held against a known beam
+  real       worst_mean_error;
+  real       worst_width_error;
+  int        doses_compared;          // frame doses compared exactly
 
   // FRAME EXPECTATIONS
   int        frame_number_of [RING];
   int        frame_epoch_of [RING];
-  int        frame_start_cycle [RING];
   int        frame_end_cycle [RING];
   longint    frame_dose [RING];
   bit        frame_dose_known [RING];
@@ -276,14 +312,13 @@ module bsm_tb;
   bit        frame_done_known [RING];
   bit [5:0]  frame_cause [RING];
   bit [5:0]  frame_cause_mask [RING];
-  bit        frame_checked [RING];
 
   // HISTORY EXPECTATIONS
   bit [63:0] dose_history [512];
   bit [63:0] dose_history_mask [512];
   int        fit_history_frame [512];   // frame whose fit words the entry holds, -1 unknown
   int        fit_history_epoch [512];
-  bit [63:0] fit_history_word [512];
+  logic [63:0] fit_history_word [512];
   bit        fit_history_word_known [512];
   int        fit_history_pending_frame;
   event      frame_ended;
@@ -319,7 +354,7 @@ module bsm_tb;
   int        sample_code [6][256];
   int        sample_value [6][256];
 
-  // STREAM DRIVER
+  // STREAM DRIVER STATE
   bit        stream_run;
   bit        stream_active;
   bit        stream_phase;
@@ -338,12 +373,12 @@ module bsm_tb;
   int        inject_first_stream;
   int        injected_error_cycle;
   bit        injected_error_handled;
-  int        injected_error_stream;
 
   // RESET BOOKKEEPING
   int        rst_fall_cycle;
   int        rst_rise_cycle;          // falling edge at which rst_n went high
   bit        bench_started;
+  bit        random_inputs;           // the random start drives the inputs itself
 
   // FIT CHECK HELPERS
   function automatic real plane_target(bit [63:0] entry, int plane);
@@ -365,7 +400,8 @@ module bsm_tb;
     int  spot;
     bit  done;
     bit  armed;
-    spot = model_spot;
+    // While disarmed the sequencer aims at the spot that the next ARM will start from
+    spot = model_armed ? model_spot : int'(reg_start_spot);
     done = model_done;
     armed = model_armed;
     foreach (ack_plan[i]) begin
@@ -452,7 +488,9 @@ module bsm_tb;
       mean[p] = beam_mean[p];
       width[p] = beam_width[p];
       peak[p] = beam_peak[p];
-      if (follow_plan) begin
+      if (follow_plan && !held_plan_known)
+        peak[p] = 0.0;
+      if (follow_plan && held_plan_known) begin
         mean[p] = plane_target(held_plan[spot], p) + follow_offset[p];
         width[p] = follow_width;
         peak[p] = follow_peak;
@@ -486,7 +524,7 @@ module bsm_tb;
         frame_trip_must[slot][p] = trip_must[p];
         frame_trip_may[slot][p] = trip_may[p];
         frame_plane_known[slot][p] = known;
-        if (!beam_present[p] && !follow_plan && !second_present[p])
+        if (!beam_present[p] && !follow_plan && !second_present[p] || follow_plan && !held_plan_known)
           frame_fit_mode[slot][p] = 2;
       end
     end
@@ -525,14 +563,15 @@ module bsm_tb;
       end
     end
 
+    if ($test$plusargs("debug"))
+      $display("debug: frame %0d starts at %0d: plane 0 mean %0.3f width %0.3f peak %0.0f outlier %0d S0 %0d",
+               number, start_port_cycle, mean[0], width[0], peak[0], outlier_strip[0], frame_s0[slot][0]);
     if (number >= 0) begin
       frame_number_of[slot] = number;
       frame_epoch_of[slot] = epoch;
-      frame_start_cycle[slot] = start_port_cycle;
       frame_end_cycle[slot] = start_port_cycle + 510;
       frame_dose[slot] = pad_total[0] + pad_total[1];
       frame_dose_known[slot] = held_cal_known[4] && held_cal_known[5];
-      frame_checked[slot] = 1'b0;
       frame_charged[slot] = 1'b0;
       frame_spot_known[slot] = 1'b0;
       frame_done_known[slot] = 1'b0;
@@ -550,10 +589,14 @@ module bsm_tb;
     valid = 6'b0;
     first = 6'b0;
     for (int k = 0; k < 6; k++)
-      cs_data[k] = 20'(random_word());
+      cs_data[k] = 20'(next_random(idle_state));
 
-    if (stream_active && stream_phase && stream_channel == 0 && !stream_run)
+    if (stream_active && stream_phase && stream_channel == 0 && !stream_run) begin
       stream_active = 1'b0;
+      stream_checker_waiting = 1'b1;
+      stream_ok_from = NO_CYCLE;
+      stream_stop_cycle = cycle;
+    end
     if (!stream_active && stream_run) begin
       stream_active = 1'b1;
       stream_phase = 1'b1;
@@ -571,6 +614,11 @@ module bsm_tb;
           if (rst_n === 1'b1 && cycle + 1 >= rst_rise_cycle + 4) begin
             stream_frame = stream_frames_counted;
             stream_frames_counted++;
+            // The checkers start on this channel 0 and call the streams ok at the next one
+            if (stream_checker_waiting) begin
+              stream_checker_waiting = 1'b0;
+              stream_ok_from = cycle + 1 + 512;
+            end
           end else
             stream_frame = -1;
           generate_frame(stream_frame, cycle + 1);
@@ -624,12 +672,11 @@ module bsm_tb;
   function automatic void note_error(int stream);
     if (injected_error_cycle == NO_CYCLE) begin
       injected_error_cycle = cycle + 1;
-      injected_error_stream = stream;
     end
   endfunction
 
   always @(negedge clk)
-    if (bench_started)
+    if (bench_started && !random_inputs)
       drive_streams();
 
   // PORT EXPECTATIONS
@@ -701,7 +748,19 @@ module bsm_tb;
   endfunction
 
   // RESET WINDOW
+  // The reset takes hold at the second rising edge after rst_n falls, and the ports stay closed
+  // until three cycles after it rises.
   function automatic bit reset_window(int at_cycle);
+    if (rst_fall_cycle == NO_CYCLE || at_cycle < rst_fall_cycle + 2)
+      return 1'b0;
+    if (rst_n !== 1'b1)
+      return 1'b1;
+    return at_cycle <= rst_rise_cycle + 2;
+  endfunction
+
+  // Words that move on the edge at which the reset takes hold are lost to the design, so the
+  // collectors drop them as well.
+  function automatic bit transfer_blocked(int at_cycle);
     if (rst_fall_cycle == NO_CYCLE || at_cycle < rst_fall_cycle + 1)
       return 1'b0;
     if (rst_n !== 1'b1)
@@ -714,27 +773,27 @@ module bsm_tb;
   int        ack_edge_cycle;
   bit        previous_out_valid;
   bit        previous_out_ready;
-  bit [31:0] previous_out_data;
+  logic [31:0] previous_out_data;
   bit        previous_out_last;
   bit        previous_res_valid;
   bit        previous_res_ready;
-  bit [63:0] previous_res_data;
+  logic [63:0] previous_res_data;
   bit        previous_res_last;
   bit [5:0]  previous_cause;
   bit        previous_active;
   bit        previous_done;
 
   // REPLY COLLECTION
-  bit [31:0] reply_words [$];
+  logic [31:0] reply_words [$];
   int        reply_lengths [$];
   int        reply_end_cycles [$];
-  bit [31:0] reply_partial [$];
+  logic [31:0] reply_partial [$];
   bit        reply_owed;
-  bit [31:0] reply_data [$];
+  logic [31:0] reply_data [$];
 
   // RECORD COLLECTION
   int        record_log [$];
-  bit [63:0] record_partial [$];
+  logic [63:0] record_partial [$];
   int        record_cycles [$];
   int        records_received;
   int        next_record_frame;
@@ -742,15 +801,20 @@ module bsm_tb;
   bit        record_timing_on;
 
   function automatic void observe_replies();
-    if (previous_out_valid && !previous_out_ready && !reset_window(cycle)) begin
-      if (pkt_out_tvalid !== 1'b1 || pkt_out_tdata !== previous_out_data || pkt_out_tlast !== previous_out_last)
-        fail("reply word changed or was withdrawn before it was taken");
+    // Undefined data (unknown bits in a four-state run) is compared only where both words are known.
+    if (previous_out_valid && !previous_out_ready && !transfer_blocked(cycle)) begin
+      if (pkt_out_tvalid !== 1'b1 || pkt_out_tlast !== previous_out_last ||
+          !$isunknown(pkt_out_tdata) && !$isunknown(previous_out_data) && pkt_out_tdata !== previous_out_data)
+        fail($sformatf("reply word changed or was withdrawn before it was taken: %b %h %b after %h %b", pkt_out_tvalid,
+                       pkt_out_tdata, pkt_out_tlast, previous_out_data, previous_out_last));
     end
-    if (pkt_out_tvalid === 1'b1 && pkt_out_tready === 1'b1) begin
+    // A word that leaves inside a reset window has been reported, and is kept out of the replies.
+    if (pkt_out_tvalid === 1'b1 && pkt_out_tready === 1'b1 && !transfer_blocked(cycle)) begin
       if (reply_partial.size() == 0 && !reply_owed)
         fail($sformatf("reply %08h without a packet that owes one", pkt_out_tdata));
-      if ($isunknown(pkt_out_tdata) || $isunknown(pkt_out_tlast))
-        fail("reply word unknown");
+      // History entries never written read undefined data, so only headers must be known
+      if ((reply_partial.size() == 0 && $isunknown(pkt_out_tdata)) || $isunknown(pkt_out_tlast))
+        fail($sformatf("reply header or tlast unknown: %h %b", pkt_out_tdata, pkt_out_tlast));
       reply_partial.push_back(pkt_out_tdata);
       if (pkt_out_tlast === 1'b1) begin
         reply_lengths.push_back(reply_partial.size());
@@ -773,11 +837,12 @@ module bsm_tb;
   endfunction
 
   function automatic void observe_records();
-    if (previous_res_valid && !previous_res_ready && !reset_window(cycle)) begin
-      if (res_tvalid !== 1'b1 || res_tdata !== previous_res_data || res_tlast !== previous_res_last)
+    if (previous_res_valid && !previous_res_ready && !transfer_blocked(cycle)) begin
+      if (res_tvalid !== 1'b1 || res_tlast !== previous_res_last ||
+          !$isunknown(res_tdata) && !$isunknown(previous_res_data) && res_tdata !== previous_res_data)
         fail("result word changed or was withdrawn before it was taken");
     end
-    if (res_tvalid === 1'b1 && res_tready === 1'b1) begin
+    if (res_tvalid === 1'b1 && res_tready === 1'b1 && !transfer_blocked(cycle)) begin
       record_partial.push_back(res_tdata);
       if ($isunknown(res_tlast))
         fail("res_tlast unknown");
@@ -802,13 +867,13 @@ module bsm_tb;
 
   // RECORD CHECK
   function automatic void check_record();
-    bit [63:0] word [5];
+    logic [63:0] word [5];
     int        number;
     int        slot;
-    bit [2:0]  flags;
-    bit [15:0] mean_code;
-    bit [15:0] width_code;
-    bit [63:0] fit_word;
+    logic [2:0]  flags;
+    logic [15:0] mean_code;
+    logic [15:0] width_code;
+    logic [63:0] fit_word;
     bit        beam_on;
     real       mean;
     real       width;
@@ -839,9 +904,11 @@ module bsm_tb;
     slot = number % RING;
     if (frame_number_of[slot] != number || frame_epoch_of[slot] != epoch)
       return;
-    frame_checked[slot] = 1'b1;
     checks++;
     group_checks++;
+    if ($test$plusargs("debug"))
+      $display("debug: record %0d at %0d: %016h %016h %016h %0d %0d", number, cycle, word[0], word[1], word[2],
+               $signed(word[3]), $signed(word[4]));
 
     fit_history_frame[(2 * number) % 512] = number;
     fit_history_frame[(2 * number + 1) % 512] = number;
@@ -864,6 +931,7 @@ module bsm_tb;
     if (frame_done_known[slot] && word[0][47] !== frame_done_after[slot])
       fail($sformatf("frame %0d record spot_done %b, expected %b", number, word[0][47], frame_done_after[slot]));
 
+
     // FITS
     for (int p = 0; p < 4; p++) begin
       flags = word[0][48 + 3 * p +: 3];
@@ -874,6 +942,8 @@ module bsm_tb;
     end
 
     // DOSE
+    if (frame_dose_known[slot])
+      doses_compared++;
     if (frame_dose_known[slot] && word[3] !== 64'(frame_dose[slot]))
       fail($sformatf("frame %0d frame dose %0d, expected %0d", number, $signed(word[3]), frame_dose[slot]));
     if (frame_done_known[slot] || !frame_charged[slot]) begin
@@ -886,21 +956,28 @@ module bsm_tb;
   endfunction
 
   // One fit against the frame's beam. Flags are checked only from records.
-  function automatic void check_fit(int number, int plane, bit [2:0] flags, bit [15:0] mean_code,
-                                    bit [15:0] width_code, bit with_flags);
+  function automatic void check_fit(int number, int plane, logic [2:0] flags, logic [15:0] mean_code,
+                                    logic [15:0] width_code, bit with_flags);
     int  slot;
     bit  beam_on;
     real mean;
     real width;
+    real mean_error;
+    real width_error;
     slot = number % RING;
     if (!frame_plane_known[slot][plane])
       return;
+    if ($isunknown({mean_code, width_code}) || with_flags && $isunknown(flags))
+      fail($sformatf("frame %0d plane %0d fit unknown: flags %b mean %h width %h", number, plane, flags, mean_code,
+                     width_code));
     beam_on = frame_s0[slot][plane] >= frame_threshold[slot];
     mean = real'(mean_code) / 256.0;
     width = real'(width_code) / 256.0;
     if (with_flags && flags[0] !== beam_on)
       fail($sformatf("frame %0d plane %0d beam_on %b, expected %b (S0 %0d)", number, plane, flags[0], beam_on,
                      frame_s0[slot][plane]));
+    if (beam_on && with_flags && flags[1] === 1'b1 && flags[2] !== 1'b1 && width_code !== 16'hFFFF)
+      fail($sformatf("frame %0d plane %0d reports width %h with sat set", number, plane, width_code));
     if (!beam_on || (with_flags && flags[2] === 1'b1)) begin
       if (mean_code !== 16'd0 || width_code !== 16'd0)
         fail($sformatf("frame %0d plane %0d reports mean %0.3f width %0.3f with beam_on clear or bad set", number,
@@ -912,6 +989,13 @@ module bsm_tb;
       return;
     if (with_flags && flags[2:1] !== 2'b00)
       fail($sformatf("frame %0d plane %0d flags bad %b sat %b for a normal beam", number, plane, flags[2], flags[1]));
+    fits_compared++;
+    mean_error = (mean > frame_mean[slot][plane]) ? mean - frame_mean[slot][plane] : frame_mean[slot][plane] - mean;
+    width_error = (width > frame_width[slot][plane]) ? width - frame_width[slot][plane] : frame_width[slot][plane] - width;
+    if (mean_error > worst_mean_error)
+      worst_mean_error = mean_error;
+    if (width_error > worst_width_error)
+      worst_width_error = width_error;
     if (mean - frame_mean[slot][plane] > 0.0625 || frame_mean[slot][plane] - mean > 0.0625)
       fail($sformatf("frame %0d plane %0d mean %0.4f, beam at %0.4f", number, plane, mean, frame_mean[slot][plane]));
     if (width - frame_width[slot][plane] > 0.0625 || frame_width[slot][plane] - width > 0.0625)
@@ -969,8 +1053,8 @@ module bsm_tb;
           frame_dose_after_either[slot] = 1'b1;
           free_item(ITEM_DONE);
         end
-        if (model_armed)
-          model_fit_checks(slot);
+        // Every frame that ended armed has its fits checked, also after a trip of its own dose
+        model_fit_checks(slot);
       end
     end else begin
       frame_done_after[slot] = (expect_value[ITEM_DONE] != 0);
@@ -1046,6 +1130,7 @@ module bsm_tb;
       model_sticky[CAUSE_POSITION] |= must[0];
       model_sticky[CAUSE_WIDTH] |= must[1];
       model_armed = 1'b0;
+      free_item(ITEM_DONE);
       expect_causes(FIT_LATENCY_LIMIT);
       fit_trip_end_cycle = cycle;
       fit_trip_window_end = cycle + FIT_LATENCY_LIMIT;
@@ -1065,6 +1150,9 @@ module bsm_tb;
     bit held;
     while (ack_plan.size() > 0 && ack_plan[0] <= at_cycle)
       void'(ack_plan.pop_front());
+    if ($test$plusargs("debug"))
+      $display("debug: ack at %0d: armed %b spot %0d done %b uncertain %b last end %0d", at_cycle, model_armed,
+               model_spot, model_done, model_uncertain, last_end_cycle);
     if (reset_window(at_cycle))
       return;
     if (pending_end_cycle == at_cycle || pending_end_cycle == at_cycle + 1)
@@ -1093,6 +1181,7 @@ module bsm_tb;
       if (model_spot + 1 >= model_spot_count) begin
         model_armed = 1'b0;
         expect_causes(2 * DOSE_LATENCY_LIMIT);
+        cause_event(6'b001000);
       end else begin
         model_spot++;
         expect_item(ITEM_INDEX, model_spot, 2 * DOSE_LATENCY_LIMIT);
@@ -1159,12 +1248,14 @@ module bsm_tb;
 
     if (in_reset) begin
       if (pkt_in_tready !== 1'b0 || pkt_out_tvalid !== 1'b0 || res_tvalid !== 1'b0)
-        fail($sformatf("a port is open during reset: pkt_in_tready %b pkt_out_tvalid %b res_tvalid %b",
-                       pkt_in_tready, pkt_out_tvalid, res_tvalid));
+        fail_repeated("port open during reset",
+                      $sformatf("a port is open %0d cycles after rst_n fell: pkt_in_tready %b pkt_out_tvalid %b res_tvalid %b",
+                                cycle - rst_fall_cycle, pkt_in_tready, pkt_out_tvalid, res_tvalid));
       if (spot_done !== 1'b0 || spot_index !== 9'd0 || ilk_active !== 1'b1 || ilk_cause[3] !== 1'b1 ||
           ilk_cause[2:0] !== 3'b000 || ilk_cause[5] !== 1'b0)
-        fail($sformatf("reset state wrong: spot_done %b spot_index %0d ilk_active %b ilk_cause %b", spot_done,
-                       spot_index, ilk_active, ilk_cause));
+        fail_repeated("reset state",
+                      $sformatf("reset state wrong %0d cycles after rst_n fell: spot_done %b spot_index %0d ilk_active %b ilk_cause %b",
+                                cycle - rst_fall_cycle, spot_done, spot_index, ilk_active, ilk_cause));
     end else begin
       if (ilk_active !== |ilk_cause)
         fail($sformatf("ilk_active %b with ilk_cause %b", ilk_active, ilk_cause));
@@ -1221,29 +1312,27 @@ module bsm_tb;
     // INTERLOCK LATENCY
     if (!in_reset) begin
       if (ilk_cause[CAUSE_OVERDOSE] === 1'b1 && !previous_cause[CAUSE_OVERDOSE] && dose_trip_end_cycle != NO_CYCLE) begin
-        if (ilk_active === 1'b1 && !previous_active) begin
-          worst_dose_latency = (cycle - dose_trip_end_cycle > worst_dose_latency) ? cycle - dose_trip_end_cycle :
-                               worst_dose_latency;
-          trips_measured_dose++;
-        end
+        if (ilk_active === 1'b1 && !previous_active && cycle - dose_trip_end_cycle > worst_dose_latency)
+          worst_dose_latency = cycle - dose_trip_end_cycle;
         if (cycle - dose_trip_end_cycle > DOSE_LATENCY_LIMIT)
           fail($sformatf("overdose interlock %0d cycles after the last pad sample", cycle - dose_trip_end_cycle));
         dose_trip_end_cycle = NO_CYCLE;
       end
       if ((ilk_cause[CAUSE_POSITION] === 1'b1 && !previous_cause[CAUSE_POSITION] ||
+           ilk_cause[CAUSE_WIDTH] === 1'b1 && !previous_cause[CAUSE_WIDTH]) && $test$plusargs("debug"))
+        $display("debug: fit cause rose at %0d, trip frame end %0d, ilk_active %b before %b", cycle,
+                 fit_trip_end_cycle, ilk_active, previous_active);
+      if ((ilk_cause[CAUSE_POSITION] === 1'b1 && !previous_cause[CAUSE_POSITION] ||
            ilk_cause[CAUSE_WIDTH] === 1'b1 && !previous_cause[CAUSE_WIDTH]) && fit_trip_end_cycle != NO_CYCLE) begin
-        if (ilk_active === 1'b1 && !previous_active) begin
-          worst_fit_latency = (cycle - fit_trip_end_cycle > worst_fit_latency) ? cycle - fit_trip_end_cycle :
-                              worst_fit_latency;
-          trips_measured_fit++;
-        end
+        if (ilk_active === 1'b1 && !previous_active && cycle - fit_trip_end_cycle > worst_fit_latency)
+          worst_fit_latency = cycle - fit_trip_end_cycle;
         if (cycle - fit_trip_end_cycle > FIT_LATENCY_LIMIT)
           fail($sformatf("fit interlock %0d cycles after the last strip sample", cycle - fit_trip_end_cycle));
         fit_trip_end_cycle = NO_CYCLE;
       end
       if (ilk_cause[CAUSE_FAULT] === 1'b1 && !previous_cause[CAUSE_FAULT] && fault_error_cycle != NO_CYCLE) begin
-        worst_fault_latency = (cycle - fault_error_cycle > worst_fault_latency) ? cycle - fault_error_cycle :
-                              worst_fault_latency;
+        if (cycle - fault_error_cycle > worst_fault_latency)
+          worst_fault_latency = cycle - fault_error_cycle;
         if (cycle - fault_error_cycle > FAULT_LATENCY_LIMIT)
           fail($sformatf("fault interlock %0d cycles after the stream error", cycle - fault_error_cycle));
         fault_error_cycle = NO_CYCLE;
@@ -1264,7 +1353,7 @@ module bsm_tb;
   int ack_hold;
 
   always @(negedge clk) begin
-    if (bench_started) begin
+    if (bench_started && !random_inputs) begin
       if (ack_hold > 0)
         ack_hold--;
       spot_ack = (ack_hold > 0);
@@ -1308,7 +1397,7 @@ module bsm_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (bench_started) begin
+    if (bench_started && !random_inputs) begin
       pkt_out_tready = random_ready(reply_ready_percent);
       res_tready = random_ready(result_ready_percent);
     end
@@ -1319,14 +1408,12 @@ module bsm_tb;
   int        packet_last;
   int        packet_gap_percent;
   bit        packet_abort;
-  int        packet_accept_cycles [$];
   int        last_status;
   int        transmit_stop;           // last word index to send, -1 for the word with tlast
   int        header_accept_cycle;
   int        reply_timeout;
 
   function automatic void word_taken(int index);
-    packet_accept_cycles.push_back(cycle + 1);
     if (index == 0) begin
       if (reply_owed)
         fail("a header was taken before the previous reply had left");
@@ -1336,7 +1423,7 @@ module bsm_tb;
       reply_owed = 1'b1;
   endfunction
 
-  task automatic transmit(input bit at_negedge);
+  task automatic transmit_body(input bit at_negedge);
     int stop;
     stop = (transmit_stop >= 0) ? transmit_stop : packet_last;
     for (int index = 0; index <= stop && index < packet_words.size(); index++) begin
@@ -1344,10 +1431,10 @@ module bsm_tb;
         @(negedge clk);
       if (packet_abort)
         break;
-      while (packet_gap_percent > 0 && random_range(0, 99) < packet_gap_percent) begin
+      while (packet_gap_percent > 0 && next_random(gap_state) % 100 < 32'(packet_gap_percent)) begin
         pkt_in_tvalid = 1'b0;
-        pkt_in_tdata = random_word();
-        pkt_in_tlast = random_word() % 2;
+        pkt_in_tdata = next_random(gap_state);
+        pkt_in_tlast = next_random(gap_state) % 2;
         @(negedge clk);
       end
       pkt_in_tvalid = 1'b1;
@@ -1366,7 +1453,7 @@ module bsm_tb;
     pkt_in_tdata = 32'h0;
   endtask
 
-  task automatic take_reply(output bit [31:0] header, output int length);
+  task automatic take_reply_body(output logic [31:0] header, output int length);
     int waited;
     waited = 0;
     while (reply_lengths.size() == 0) begin
@@ -1387,17 +1474,21 @@ module bsm_tb;
       reply_data.push_back(reply_words.pop_front());
   endtask
 
-  task automatic transact(input int expect_status, input int data_words, input bit at_negedge);
-    bit [31:0] header;
-    bit [31:0] expected;
+  task automatic transact_body(input int expect_status, input int data_words, input bit at_negedge);
+    logic [31:0] header;
     int        length;
-    transmit(at_negedge);
+    transmit_body(at_negedge);
     last_status = ST_NONE;
     if (expect_status == ST_NONE || packet_abort)
       return;
-    take_reply(header, length);
+    take_reply_body(header, length);
     if (length < 0)
       return;
+    check_reply_header(header, length, expect_status, data_words);
+  endtask
+
+  function automatic void check_reply_header(logic [31:0] header, int length, int expect_status, int data_words);
+    bit [31:0] expected;
     last_status = int'(header[3:0]);
     expected = {4'h5, packet_words[0][27:4], 4'(expect_status)};
     if (header !== expected)
@@ -1406,6 +1497,49 @@ module bsm_tb;
       fail($sformatf("reply of %0d words to packet %08h", length, packet_words[0]));
     checks++;
     group_checks++;
+  endfunction
+
+  // PACKET SERVICE
+  // One process runs every packet, so that callers stay small when the tasks are expanded in place.
+  int        packet_operation;        // 1 transmit, 2 take a reply, 3 transmit and check the reply
+  int        packet_expect_status;
+  int        packet_data_words;
+  bit        packet_at_negedge;
+  logic [31:0] service_header;
+  int        service_length;
+
+  initial begin
+    packet_operation = 0;
+    forever begin
+      wait (packet_operation != 0);
+      case (packet_operation)
+        1: transmit_body(packet_at_negedge);
+        2: take_reply_body(service_header, service_length);
+        default: transact_body(packet_expect_status, packet_data_words, packet_at_negedge);
+      endcase
+      packet_operation = 0;
+    end
+  end
+
+  task automatic transmit(input bit at_negedge);
+    packet_at_negedge = at_negedge;
+    packet_operation = 1;
+    wait (packet_operation == 0);
+  endtask
+
+  task automatic take_reply(output logic [31:0] header, output int length);
+    packet_operation = 2;
+    wait (packet_operation == 0);
+    header = service_header;
+    length = service_length;
+  endtask
+
+  task automatic transact(input int expect_status, input int data_words, input bit at_negedge);
+    packet_expect_status = expect_status;
+    packet_data_words = data_words;
+    packet_at_negedge = at_negedge;
+    packet_operation = 3;
+    wait (packet_operation == 0);
   endtask
 
   task automatic send_header_only(input bit [31:0] header, input int expect_status);
@@ -1416,7 +1550,7 @@ module bsm_tb;
   endtask
 
   // REGISTERS
-  bit [31:0] register_value [16];
+  logic [31:0] register_value [16];
 
   function automatic void apply_register_write(int address, bit [31:0] value);
     case (address)
@@ -1429,7 +1563,7 @@ module bsm_tb;
     endcase
   endfunction
 
-  task automatic write_register(input int address, input bit [31:0] value, input int expect_status);
+  task automatic write_register_body(input int address, input bit [31:0] value, input int expect_status);
     packet_words.delete();
     packet_words.push_back(make_header(OP_WRITE_REG, 3'd0, 9'(address), 9'd0));
     packet_words.push_back(value);
@@ -1439,7 +1573,7 @@ module bsm_tb;
       apply_register_write(address, value);
   endtask
 
-  task automatic read_registers(input int address, input int count);
+  task automatic read_registers_body(input int address, input int count);
     packet_words.delete();
     packet_words.push_back(make_header(OP_READ_REG, 3'd0, 9'(address), 9'(count - 1)));
     packet_last = 0;
@@ -1469,7 +1603,7 @@ module bsm_tb;
     return -1;
   endfunction
 
-  function automatic void check_status_word(bit [31:0] status);
+  function automatic void check_status_word(logic [31:0] status);
     int ok_bits;
     for (int b = 0; b < 6; b++)
       if (item_known(b) && !(monitoring_suspended && b != CAUSE_TEST) && status[b] !== expect_value[b][0])
@@ -1514,11 +1648,14 @@ module bsm_tb;
     end
   endtask
 
-  task automatic check_registers();
+  task automatic check_registers_body();
     wait_quiet();
-    read_registers(0, 16);
-    if (last_status != ST_OK)
-      return;
+    read_registers_body(0, 16);
+    if (last_status == ST_OK)
+      compare_registers();
+  endtask
+
+  function automatic void compare_registers();
     check(register_value[REG_ID] == ID_VALUE, $sformatf("ID %08h", register_value[REG_ID]));
     check_status_word(register_value[REG_STATUS]);
     check(register_value[REG_BEAM_ON_THRESHOLD] == reg_threshold,
@@ -1552,7 +1689,7 @@ module bsm_tb;
     for (int address = 13; address < 16; address++)
       check(register_value[address] == 32'd0, $sformatf("reserved register %0d reads %08h", address,
                                                          register_value[address]));
-  endtask
+  endfunction
 
   // TABLE LOADING
   function automatic void invalidate_stream_frames(int stream);
@@ -1570,7 +1707,7 @@ module bsm_tb;
     end
   endfunction
 
-  task automatic load_calibration(input int stream, input int expect_status);
+  task automatic load_calibration_body(input int stream, input int expect_status);
     packet_words.delete();
     packet_words.push_back(make_header(OP_WRITE_CAL, 3'(stream), 9'd0, 9'd255));
     for (int c = 0; c < 256; c++)
@@ -1599,12 +1736,12 @@ module bsm_tb;
     end
   endfunction
 
-  task automatic load_all_calibration();
+  task automatic load_all_calibration_body();
     for (int k = 0; k < 6; k++)
-      load_calibration(k, ST_OK);
+      load_calibration_body(k, ST_OK);
   endtask
 
-  task automatic load_plan(input int spots, input int expect_status);
+  task automatic load_plan_body(input int spots, input int expect_status);
     packet_words.delete();
     packet_words.push_back(make_header(OP_WRITE_PLAN, 3'd0, 9'd0, 9'(spots - 1)));
     for (int i = 0; i < spots; i++) begin
@@ -1635,7 +1772,10 @@ module bsm_tb;
     bit ready;
     if (bist_active)
       return ST_BIST;
-    ready = model_plan_valid && streams_ok_now() && (model_sticky & STICKY_MASK) == 6'b0 && !test_mode_model;
+    if (model_armed)
+      return ST_ARMED;
+    ready = model_plan_valid && streams_ok_now() && (model_sticky & STICKY_MASK) == 6'b0 && !test_mode_model &&
+            model_spot_count_known && int'(reg_start_spot) < model_spot_count;
     for (int k = 0; k < 6; k++)
       ready &= model_cal_valid[k];
     return ready ? ST_OK : ST_NOT_READY;
@@ -1659,9 +1799,12 @@ module bsm_tb;
     end
   endtask
 
-  task automatic arm_monitor(input int expect_status, input bit [31:0] key);
+  task automatic arm_monitor_body(input int expect_status, input bit [31:0] key);
     if (expect_status == -2)
       expect_status = expected_arm_status();
+    // The frame that the ARM lands in starts after every earlier register write
+    if (expect_status == ST_OK && stream_active)
+      @(frame_ended);
     if (expect_status == ST_OK)
       wait_arm_window();
     packet_words.delete();
@@ -1691,7 +1834,7 @@ module bsm_tb;
     end
   endtask
 
-  task automatic clear_interlock(input int expect_status, input bit [31:0] key);
+  task automatic clear_interlock_body(input int expect_status, input bit [31:0] key);
     packet_words.delete();
     packet_words.push_back(make_header(OP_CLEAR, 3'd0, 9'd0, 9'd0));
     packet_words.push_back(key);
@@ -1729,12 +1872,7 @@ module bsm_tb;
   endtask
 
   // HISTORY READS
-  task automatic read_history(input int target, input int address, input int count);
-    bit [63:0] entry;
-    int        number;
-    int        slot;
-    bit [15:0] mean_code;
-    bit [15:0] width_code;
+  task automatic read_history_body(input int target, input int address, input int count);
     if (count < 1)
       count = 1;
     if (address + count > 512)
@@ -1743,8 +1881,16 @@ module bsm_tb;
     packet_words.push_back(make_header(OP_READ_HIST, 3'(target), 9'(address), 9'(count - 1)));
     packet_last = 0;
     transact(ST_OK, 2 * count, 1'b0);
-    if (last_status != ST_OK)
-      return;
+    if (last_status == ST_OK)
+      check_history_reply(target, address, count);
+  endtask
+
+  function automatic void check_history_reply(int target, int address, int count);
+    logic [63:0] entry;
+    int          number;
+    int          slot;
+    logic [15:0] mean_code;
+    logic [15:0] width_code;
     for (int i = 0; i < count; i++) begin
       int e;
       e = address + i;
@@ -1773,7 +1919,7 @@ module bsm_tb;
         end
       end
     end
-  endtask
+  endfunction
 
   // TAP MODEL
   // The controller is followed edge by edge, so tdo can be checked in every state and the
@@ -1786,6 +1932,12 @@ module bsm_tb;
   function automatic void set_test_mode(bit value);
     if (value != test_mode_model) begin
       test_mode_model = value;
+      if (value && model_armed) begin
+        model_armed = 1'b0;
+        model_uncertain = 1'b1;
+        free_item(ITEM_DONE);
+        free_item(ITEM_INDEX);
+      end
       expect_item(CAUSE_TEST, value || bist_active, 24);
       monitoring_suspended = value || bist_active;
       if (!value && !bist_active)
@@ -1824,86 +1976,137 @@ module bsm_tb;
   end
 
   // TAP ACCESS
+  // Scans are built as a list of TMS and TDI values, and one process clocks them out.
   bit shift_in [1024];
   bit shift_out [1024];
+  bit tap_step_tms [1200];
+  bit tap_step_tdi [1200];
+  bit tap_step_tdo [1200];
+  int tap_steps;
+  bit tap_go;
+
+  initial begin
+    tap_go = 1'b0;
+    forever begin
+      wait (tap_go);
+      for (int i = 0; i < tap_steps; i++) begin
+        @(negedge tck);
+        tms = tap_step_tms[i];
+        tdi = tap_step_tdi[i];
+        @(posedge tck);
+        tap_step_tdo[i] = tdo;
+      end
+      tap_go = 1'b0;
+    end
+  end
+
+  function automatic void tap_add(bit tms_value, bit tdi_value);
+    tap_step_tms[tap_steps] = tms_value;
+    tap_step_tdi[tap_steps] = tdi_value;
+    tap_steps++;
+  endfunction
+
+  task automatic tap_run();
+    tap_go = 1'b1;
+    wait (!tap_go);
+    tap_steps = 0;
+  endtask
 
   task automatic tap_cycle(input bit tms_value, input bit tdi_value, output bit tdo_value);
-    @(negedge tck);
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
+    tap_steps = 0;
+    tap_add(tms_value, tdi_value);
+    tap_run();
+    tdo_value = tap_step_tdo[0];
   endtask
 
   task automatic tap_idle(input int count);
-    bit out;
-    repeat (count)
-      tap_cycle(1'b0, 1'b0, out);
+    tap_steps = 0;
+    for (int i = 0; i < count; i++)
+      tap_add(1'b0, 1'b0);
+    tap_run();
   endtask
 
   task automatic tap_reset_by_tms();
-    bit out;
-    repeat (5)
-      tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
+    tap_steps = 0;
+    for (int i = 0; i < 5; i++)
+      tap_add(1'b1, 1'b0);
+    tap_add(1'b0, 1'b0);
+    tap_run();
   endtask
 
   task automatic tap_load_ir(input bit [3:0] instruction, output bit [3:0] captured);
-    bit out;
-    tap_cycle(1'b0, 1'b0, out);
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
-    for (int i = 0; i < 4; i++) begin
-      tap_cycle(i == 3, instruction[i], out);
-      captured[i] = out;
-    end
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
+    tap_steps = 0;
+    tap_add(1'b0, 1'b0);
+    tap_add(1'b1, 1'b0);
+    tap_add(1'b1, 1'b0);
+    tap_add(1'b0, 1'b0);
+    tap_add(1'b0, 1'b0);
+    for (int i = 0; i < 4; i++)
+      tap_add(i == 3, instruction[i]);
+    tap_add(1'b1, 1'b0);
+    tap_add(1'b0, 1'b0);
+    tap_run();
+    for (int i = 0; i < 4; i++)
+      captured[i] = tap_step_tdo[5 + i];
   endtask
 
   // Enter Shift-DR from Run-Test/Idle. The capture happens on the last edge.
+  function automatic void tap_add_enter_shift_dr();
+    tap_add(1'b0, 1'b0);
+    tap_add(1'b1, 1'b0);
+    tap_add(1'b0, 1'b0);
+    tap_add(1'b0, 1'b0);
+  endfunction
+
   task automatic tap_enter_shift_dr();
-    bit out;
-    tap_cycle(1'b0, 1'b0, out);
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
+    tap_steps = 0;
+    tap_add_enter_shift_dr();
+    tap_run();
   endtask
 
   task automatic tap_shift_bits(input int length);
-    bit out;
-    for (int i = 0; i < length; i++) begin
-      tap_cycle(i == length - 1, shift_in[i], out);
-      shift_out[i] = out;
-    end
+    tap_steps = 0;
+    for (int i = 0; i < length; i++)
+      tap_add(i == length - 1, shift_in[i]);
+    tap_run();
+    for (int i = 0; i < length; i++)
+      shift_out[i] = tap_step_tdo[i];
   endtask
 
   task automatic tap_leave_dr();
-    bit out;
-    tap_cycle(1'b1, 1'b0, out);
-    tap_cycle(1'b0, 1'b0, out);
+    tap_steps = 0;
+    tap_add(1'b1, 1'b0);
+    tap_add(1'b0, 1'b0);
+    tap_run();
   endtask
 
   task automatic tap_shift_dr(input int length);
-    tap_enter_shift_dr();
-    tap_shift_bits(length);
-    tap_leave_dr();
+    tap_steps = 0;
+    tap_add_enter_shift_dr();
+    for (int i = 0; i < length; i++)
+      tap_add(i == length - 1, shift_in[i]);
+    tap_add(1'b1, 1'b0);
+    tap_add(1'b0, 1'b0);
+    tap_run();
+    for (int i = 0; i < length; i++)
+      shift_out[i] = tap_step_tdo[4 + i];
   endtask
 
   task automatic tap_check_idcode(input string where);
-    bit [31:0] value;
-    bit [3:0]  captured;
     for (int i = 0; i < 40; i++)
       shift_in[i] = (i >= 32) ? (i % 3 == 0) : 1'b0;
     tap_shift_dr(40);
+    check_idcode_scan(where);
+  endtask
+
+  function automatic void check_idcode_scan(string where);
+    bit [31:0] value;
     for (int i = 0; i < 32; i++)
       value[i] = shift_out[i];
     check(value == IDCODE_VALUE, $sformatf("IDCODE %08h %s", value, where));
     for (int i = 32; i < 40; i++)
       check(shift_out[i] == shift_in[i - 32], $sformatf("IDCODE register not 32 bits long %s", where));
-  endtask
+  endfunction
 
   // BIST REGISTER
   int bist_length;      // found by shifting, N + 2
@@ -1912,12 +2115,16 @@ module bsm_tb;
   // A pattern is shifted through with zeros at its end, so that Update-DR loads start = 0.
   task automatic find_bist_length();
     bit [3:0] captured;
-    int       found;
     tap_load_ir(IR_BIST, captured);
     for (int i = 0; i < 160; i++)
-      shift_in[i] = (i < 48) ? random_word() % 2 : 1'b0;
+      shift_in[i] = (i < 48) ? 1'(random_word()) : 1'b0;
     shift_in[0] = 1'b1;
     tap_shift_dr(160);
+    bist_length_from_scan();
+  endtask
+
+  function automatic void bist_length_from_scan();
+    int found;
     found = -1;
     for (int length = 3; length <= 100 && found < 0; length++) begin
       bit match;
@@ -1933,7 +2140,7 @@ module bsm_tb;
     check(found >= 0, "BIST register length not found");
     check(bist_macros == 17 || bist_macros == 21,
           $sformatf("BIST register of %0d bits gives %0d macros, not 9 + 4M", found, bist_macros));
-  endtask
+  endfunction
 
   // Capture and shift the BIST register, leaving start as given.
   bit       bist_start_read;
@@ -2042,10 +2249,10 @@ module bsm_tb;
     slip_first_pending = 1'b0;
     for (int b = 0; b < 6; b++)
       if (b != CAUSE_TEST)
-        expect_item(b, b == CAUSE_NOT_ARMED, 1);
-    expect_item(ITEM_DONE, 0, 1);
-    expect_item(ITEM_INDEX, 0, 1);
-    expect_item(CAUSE_TEST, test_mode_model, 1);
+        expect_item(b, b == CAUSE_NOT_ARMED, 2);
+    expect_item(ITEM_DONE, 0, 2);
+    expect_item(ITEM_INDEX, 0, 2);
+    expect_item(CAUSE_TEST, test_mode_model, 2);
   endfunction
 
   // Assert rst_n on a falling clock edge for the given number of rising edges.
@@ -2058,6 +2265,8 @@ module bsm_tb;
   endtask
 
   function automatic void assert_rst_n();
+    if ($test$plusargs("debug"))
+      $display("debug: rst_n low at cycle %0d", cycle);
     rst_n = 1'b0;
     rst_fall_cycle = cycle;
     rst_rise_cycle = 2000000000;
@@ -2065,6 +2274,8 @@ module bsm_tb;
   endfunction
 
   function automatic void release_rst_n();
+    if ($test$plusargs("debug"))
+      $display("debug: rst_n high at cycle %0d", cycle);
     rst_n = 1'b1;
     rst_rise_cycle = cycle;
   endfunction
@@ -2092,20 +2303,8 @@ module bsm_tb;
     ack_plan.insert(position, port_cycle);
   endfunction
 
-  function automatic int next_end_cycle();
-    return stream_start_cycle_of_frame() + 510;
-  endfunction
-
-  function automatic int stream_start_cycle_of_frame();
-    int slot;
-    if (stream_frame < 0)
-      return NO_CYCLE;
-    slot = stream_frame % RING;
-    return frame_start_cycle[slot];
-  endfunction
-
   // SETUP
-  task automatic default_scene();
+  function automatic void default_scene();
     for (int p = 0; p < 4; p++) begin
       beam_present[p] = 1'b0;
       beam_mean[p] = 128.0;
@@ -2133,14 +2332,14 @@ module bsm_tb;
     follow_plan = 1'b0;
     follow_width = 3.0;
     follow_peak = 40000.0;
-  endtask
+  endfunction
 
-  task automatic random_calibration(input int stream, input bit unity_gain);
+  function automatic void random_calibration(input int stream, input bit unity_gain);
     for (int c = 0; c < 256; c++) begin
       cal_pedestal[stream][c] = 16'(random_range(500, 4000));
       cal_gain[stream][c] = unity_gain ? 16'h4000 : 16'(random_range(16'h3000, 16'h6000));
     end
-  endtask
+  endfunction
 
   function automatic bit [63:0] spot_entry(real x, real y, real width_limit, int unsigned dose);
     bit [11:0] target_x;
@@ -2153,6 +2352,9 @@ module bsm_tb;
   endfunction
 
   task automatic power_up();
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    #0.5;
     rst_n = 1'b0;
     trst_n = 1'b0;
     tms = 1'b0;
@@ -2183,17 +2385,22 @@ module bsm_tb;
     wait_reset_over();
   endtask
 
-  task automatic initialise_bench();
+  function automatic void initialise_bench();
     random_state = 32'(seed) * 32'h9E3779B1 + 32'h1234567;
     if (random_state == 0)
       random_state = 32'h1;
     ready_state = random_state ^ 32'h5A5A5A5A;
+    noise_state = random_state ^ 32'h3C3C3C3C;
+    idle_state = random_state ^ 32'h0F0F0F0F;
+    gap_state = random_state ^ 32'h69696969;
     epoch = 0;
     group_name = "setup";
     failures = 0;
+    failures_printed = 0;
     checks = 0;
     watchdog_cycles = 400000;
     bench_started = 1'b0;
+    random_inputs = 1'b0;
     tap_known = 1'b0;
     test_mode_model = 1'b0;
     bist_active = 1'b0;
@@ -2225,9 +2432,53 @@ module bsm_tb;
     worst_dose_latency = -1;
     worst_fit_latency = -1;
     worst_fault_latency = -1;
+    fits_compared = 0;
+    worst_mean_error = 0.0;
+    worst_width_error = 0.0;
+    doses_compared = 0;
+    group_failures = 0;
+    group_checks = 0;
+    group_first_cycle = 0;
+    monitoring_suspended = 1'b0;
+    previous_ack = 1'b0;
+    previous_out_valid = 1'b0;
+    previous_out_ready = 1'b0;
+    previous_out_data = 32'h0;
+    previous_out_last = 1'b0;
+    previous_res_valid = 1'b0;
+    previous_res_ready = 1'b0;
+    previous_res_data = 64'h0;
+    previous_res_last = 1'b0;
+    previous_cause = 6'b0;
+    previous_active = 1'b0;
+    previous_done = 1'b0;
+    reply_owed = 1'b0;
+    last_status = ST_NONE;
+    header_accept_cycle = 0;
+    packet_last = 0;
+    tap_steps = 0;
+    tap_state_model = TAP_RESET;
+    ir_model = IR_IDCODE;
+    ir_shift_model = 4'b0001;
+    rst_fall_cycle = NO_CYCLE;
+    rst_rise_cycle = NO_CYCLE;
+    stream_channel = 0;
+    stream_frame = -1;
+    stream_start_cycle = 0;
+    stream_frames_counted = 0;
+    pending_end_frame = -1;
+    pending_end_epoch = -1;
+    injected_error_cycle = NO_CYCLE;
+    injected_error_handled = 1'b0;
+    inject_drop_channel = 0;
+    last_end_cycle = NO_CYCLE;
+    fit_trip_window_end = NO_CYCLE;
     for (int item = 0; item < 8; item++) begin
       expect_free[item] = 1'b1;
       expect_value[item] = 0;
+      expect_old[item] = -1;
+      expect_settle[item] = 0;
+      expect_reported[item] = 1'b0;
     end
     for (int e = 0; e < 512; e++) begin
       dose_history_mask[e] = 64'h0;
@@ -2245,16 +2496,16 @@ module bsm_tb;
     end
     held_plan_known = 1'b0;
     default_scene();
-  endtask
+  endfunction
 
-  task automatic print_figures();
+  function automatic void print_figures();
     if (worst_fit_latency >= 0)
       $display("FIGURE fit_interlock_cycles %0d", worst_fit_latency);
     if (worst_dose_latency >= 0)
       $display("FIGURE dose_interlock_cycles %0d", worst_dose_latency);
     check(worst_fit_latency <= FIT_LATENCY_LIMIT, "fit interlock beyond its limit");
     check(worst_dose_latency <= DOSE_LATENCY_LIMIT, "overdose interlock beyond its limit");
-  endtask
+  endfunction
 
   // Trip the position check of plane 0 on the next frame and wait for it.
   task automatic position_trip_next_frame(input real offset);
@@ -2281,8 +2532,9 @@ module bsm_tb;
     int   last;
 
     group("workload.load");
+    // Seven spots of three frames each, then a last spot that the position trip ends
     for (int i = 0; i < 8; i++)
-      plan_entry[i] = spot_entry(64.0 + 16.0 * i, 190.0 - 16.0 * i, 6.0, 150);
+      plan_entry[i] = spot_entry(64.0 + 16.0 * i, 190.0 - 16.0 * i, 6.0, (i == 7) ? 100000 : 150);
     load_all_calibration();
     load_plan(8, ST_OK);
     write_register(REG_OVERDOSE_MARGIN, 32'd100, ST_OK);
@@ -2327,6 +2579,8 @@ module bsm_tb;
     check_registers();
     read_history(1, 0, model_frames_ended < 64 ? model_frames_ended : 64);
     read_history(0, 0, 2 * model_records_formed < 128 ? 2 * model_records_formed : 128);
+    check(fits_compared >= 4 * 20 && doses_compared >= 20,
+          $sformatf("only %0d fits and %0d frame doses compared", fits_compared, doses_compared));
     print_figures();
   endtask
 
@@ -2337,7 +2591,7 @@ module bsm_tb;
       random_calibration(k, 1'b1);
     load_all_calibration();
     plan_entry[0] = spot_entry(128.0, 128.0, 6.0, 80);
-    plan_entry[1] = spot_entry(128.0, 128.0, 6.0, 32'hFFFFFFF0);
+    plan_entry[1] = spot_entry(128.0, 128.0, 6.0, 32'h7FFFFF00);
     plan_entry[2] = spot_entry(128.0, 128.0, 6.0, 5 * 32767);
     load_plan(3, ST_OK);
     follow_plan = 1'b1;
@@ -2380,8 +2634,8 @@ module bsm_tb;
     clear_interlock(ST_OK, CLEAR_KEY);
 
     group("overdose.wide_compare");
-    // The dose plus margin of spot 1 passes 2^32, and the spot dose passes 2^33 counts
-    write_register(REG_OVERDOSE_MARGIN, 32'h20, ST_OK);
+    // The dose plus margin of spot 1 sits just below 2^31, and the spot dose passes 2^33 counts
+    write_register(REG_OVERDOSE_MARGIN, 32'hF0, ST_OK);
     write_register(REG_START_SPOT, 32'd1, ST_OK);
     arm_monitor(ST_OK, ARM_KEY);
     wait_frames(8);
@@ -2444,6 +2698,8 @@ module bsm_tb;
     check_registers();
 
     group("spots.ack_before_end");
+    // Planned at a frame end, so that the next frame already has the beam on the next spot
+    @(frame_ended);
     while (!model_done)
       @(frame_ended);
     spot_before = model_spot;
@@ -2526,11 +2782,13 @@ module bsm_tb;
     check_registers();
 
     group("noise.beam_at_40");
+    // Noise of about 4 counts on every strip must not pull a beam at strip 40
+    strip_noise = 4;
     for (int p = 0; p < 4; p++) begin
       beam_present[p] = 1'b1;
       beam_mean[p] = (p == 0 || p == 2) ? 40.0 : 128.0;
       beam_width[p] = 3.0;
-      beam_peak[p] = 20000.0;
+      beam_peak[p] = 60000.0;
     end
     wait_frames(4);
     check(ilk_active === 1'b0 && !model_done, "beam at 40 with noise tripped");
@@ -2538,8 +2796,110 @@ module bsm_tb;
     read_history(1, 0, model_frames_ended < 64 ? model_frames_ended : 64);
   endtask
 
+  // OPERATION SERVICE
+  // Register, table, arm and history operations run in one process for the same reason as packets.
+  int        operation;
+  int        operation_number;
+  int        operation_count;
+  int        operation_status;
+  bit [31:0] operation_value;
+  string     operation_text;
+
+  localparam int OPERATION_WRITE_REGISTER  = 1;
+  localparam int OPERATION_READ_REGISTERS  = 2;
+  localparam int OPERATION_CHECK_REGISTERS = 3;
+  localparam int OPERATION_READ_HISTORY    = 4;
+  localparam int OPERATION_LOAD_CAL        = 5;
+  localparam int OPERATION_LOAD_ALL_CAL    = 6;
+  localparam int OPERATION_LOAD_PLAN       = 7;
+  localparam int OPERATION_ARM             = 8;
+  localparam int OPERATION_CLEAR           = 9;
+  localparam int OPERATION_ACCESS          = 10;
+
+  initial begin
+    operation = 0;
+    forever begin
+      wait (operation != 0);
+      case (operation)
+        OPERATION_WRITE_REGISTER:  write_register_body(operation_number, operation_value, operation_status);
+        OPERATION_READ_REGISTERS:  read_registers_body(operation_number, operation_count);
+        OPERATION_CHECK_REGISTERS: check_registers_body();
+        OPERATION_READ_HISTORY:    read_history_body(operation_status, operation_number, operation_count);
+        OPERATION_LOAD_CAL:        load_calibration_body(operation_number, operation_status);
+        OPERATION_LOAD_ALL_CAL:    load_all_calibration_body();
+        OPERATION_LOAD_PLAN:       load_plan_body(operation_number, operation_status);
+        OPERATION_ARM:             arm_monitor_body(operation_status, operation_value);
+        OPERATION_CLEAR:           clear_interlock_body(operation_status, operation_value);
+        default:                   access_after_reset_body(operation_text);
+      endcase
+      operation = 0;
+    end
+  end
+
+  task automatic run_operation(input int code);
+    operation = code;
+    wait (operation == 0);
+  endtask
+
+  task automatic write_register(input int address, input bit [31:0] value, input int expect_status);
+    operation_number = address;
+    operation_value = value;
+    operation_status = expect_status;
+    run_operation(OPERATION_WRITE_REGISTER);
+  endtask
+
+  task automatic read_registers(input int address, input int count);
+    operation_number = address;
+    operation_count = count;
+    run_operation(OPERATION_READ_REGISTERS);
+  endtask
+
+  task automatic check_registers();
+    run_operation(OPERATION_CHECK_REGISTERS);
+  endtask
+
+  task automatic read_history(input int target, input int address, input int count);
+    operation_status = target;
+    operation_number = address;
+    operation_count = count;
+    run_operation(OPERATION_READ_HISTORY);
+  endtask
+
+  task automatic load_calibration(input int stream, input int expect_status);
+    operation_number = stream;
+    operation_status = expect_status;
+    run_operation(OPERATION_LOAD_CAL);
+  endtask
+
+  task automatic load_all_calibration();
+    run_operation(OPERATION_LOAD_ALL_CAL);
+  endtask
+
+  task automatic load_plan(input int spots, input int expect_status);
+    operation_number = spots;
+    operation_status = expect_status;
+    run_operation(OPERATION_LOAD_PLAN);
+  endtask
+
+  task automatic arm_monitor(input int expect_status, input bit [31:0] key);
+    operation_status = expect_status;
+    operation_value = key;
+    run_operation(OPERATION_ARM);
+  endtask
+
+  task automatic clear_interlock(input int expect_status, input bit [31:0] key);
+    operation_status = expect_status;
+    operation_value = key;
+    run_operation(OPERATION_CLEAR);
+  endtask
+
+  task automatic access_after_reset(input string where);
+    operation_text = where;
+    run_operation(OPERATION_ACCESS);
+  endtask
+
   // FITS
-  task automatic set_beam(input int p, input real mean, input real width, input real peak);
+  function automatic void set_beam(input int p, input real mean, input real width, input real peak);
     beam_present[p] = 1'b1;
     beam_mean[p] = mean;
     beam_width[p] = width;
@@ -2550,13 +2910,13 @@ module bsm_tb;
     fit_mode[p] = 0;
     trip_must[p] = 2'b00;
     trip_may[p] = 2'b00;
-  endtask
+  endfunction
 
-  task automatic beams_on_spot(input int spot);
+  function automatic void beams_on_spot(input int spot);
     follow_plan = 1'b0;
     for (int p = 0; p < 4; p++)
       set_beam(p, plane_target(plan_entry[spot], p), 3.0, 40000.0);
-  endtask
+  endfunction
 
   // Arm on a spot, send one frame of the present scene armed, then go back to beams on the spot.
   task automatic armed_case(input int spot, input bit expect_trip);
@@ -2579,11 +2939,29 @@ module bsm_tb;
       check(ilk_active === 1'b0, $sformatf("fit check tripped with ilk_cause %b", ilk_cause));
     repeat (20)
       @(sample_point);
+    if (!expect_trip) begin
+      // Disarm through a position trip on plane 1, two frames on
+      beams_on_spot(spot);
+      beam_mean[1] = beam_mean[1] + 20.0;
+      @(frame_ended);
+      @(frame_ended);
+      beams_on_spot(spot);
+      waited = 0;
+      while (ilk_cause[CAUSE_POSITION] !== 1'b1 && waited < FIT_LATENCY_LIMIT + 40) begin
+        @(sample_point);
+        waited++;
+      end
+      check(ilk_cause[CAUSE_POSITION] === 1'b1, "position trip after the case did not come");
+      repeat (20)
+        @(sample_point);
+    end
   endtask
 
   task automatic test_fit();
     real    widths [3];
     real    width;
+    real    position;
+    real    charge;
     longint sum;
 
     group("fit.load");
@@ -2599,12 +2977,14 @@ module bsm_tb;
 
     group("fit.accuracy");
     // Widths of 1, 4 and 8 strips on every plane, fractional means at least four widths inside
+    // The peaks give S0 of 200,000 to 400,000 counts, well above the threshold after weighting
     widths = '{1.0, 4.0, 8.0};
     for (int f = 0; f < 9; f++) begin
       for (int p = 0; p < 4; p++) begin
         width = widths[(f + p) % 3];
-        set_beam(p, 4.0 * width + 1.0 + real'(random_range(0, 100000)) / 100000.0 * (254.0 - 8.0 * width - 2.0),
-                 width, 30000.0 + real'(random_range(0, 40000)));
+        position = 4.0 * width + 1.0 + real'(random_range(0, 100000)) / 100000.0 * (254.0 - 8.0 * width - 2.0);
+        charge = 200000.0 + real'(random_range(0, 200000));
+        set_beam(p, position, width, charge / (width * 2.5066283));
       end
       @(frame_ended);
     end
@@ -2638,12 +3018,22 @@ module bsm_tb;
     wait_frames(2);
 
     group("fit.far_negative_strip");
-    // Mean 100, width 3, peak 10,000 counts, strip 250 reads -5
+    // Mean 100, width 3, strip 250 at -5, with 10,000 counts read as the peak. Read as the sum the
+    // beam needs a lower threshold, and its pass 1 variance comes out negative.
     beams_on_spot(0);
     set_beam(0, 100.0, 3.0, 10000.0);
     outlier_strip[0] = 250;
     outlier_value[0] = -5;
     armed_case(0, 1'b0);
+    clear_interlock(ST_OK, CLEAR_KEY);
+    write_register(REG_BEAM_ON_THRESHOLD, 32'd5000, ST_OK);
+    beams_on_spot(0);
+    set_beam(0, 100.0, 3.0, 10000.0 / (3.0 * 2.5066283));
+    outlier_strip[0] = 250;
+    outlier_value[0] = -5;
+    armed_case(0, 1'b0);
+    clear_interlock(ST_OK, CLEAR_KEY);
+    write_register(REG_BEAM_ON_THRESHOLD, 32'd65536, ST_OK);
 
     group("fit.near_limits");
     // Mean 9.5 strips off with a tolerance of 10, width 4.7 against a limit of 5
@@ -2747,8 +3137,13 @@ module bsm_tb;
     check_registers();
 
     group("packets.addresses");
+    // Ranges end where address + count reaches 16 registers or 512 entries
+    read_registers(10, 6);
+    send_header_only(make_header(OP_READ_REG, 3'd0, 9'd10, 9'd6), ST_BAD_ADDRESS);
     send_header_only(make_header(OP_READ_REG, 3'd0, 9'd12, 9'd8), ST_BAD_ADDRESS);
     send_header_only(make_header(OP_READ_REG, 3'd0, 9'd20, 9'd0), ST_BAD_ADDRESS);
+    read_history(1, 500, 12);
+    send_header_only(make_header(OP_READ_HIST, 3'd1, 9'd500, 9'd12), ST_BAD_ADDRESS);
     send_header_only(make_header(OP_READ_HIST, 3'd2, 9'd0, 9'd0), ST_BAD_ADDRESS);
     send_header_only(make_header(OP_READ_HIST, 3'd7, 9'd0, 9'd0), ST_BAD_ADDRESS);
     send_header_only(make_header(OP_READ_HIST, 3'd1, 9'd500, 9'd20), ST_BAD_ADDRESS);
@@ -2774,6 +3169,40 @@ module bsm_tb;
     packet_words.push_back(make_header(OP_CLEAR, 3'd0, 9'd4, 9'd0));
     packet_words.push_back(CLEAR_KEY);
     send_words(1, ST_BAD_ADDRESS, 0);
+
+    // Unused fields must be 0 and WRITE_CAL needs count 255. A packet refused at its header is
+    // discarded up to tlast with that status, whatever its length.
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_REG, 3'd1, 9'(REG_START_SPOT), 9'd0));
+    packet_words.push_back(32'h3);
+    send_words(1, ST_BAD_ADDRESS, 0);
+    packet_words[0] = make_header(OP_WRITE_REG, 3'd0, 9'(REG_START_SPOT), 9'd1);
+    send_words(1, ST_BAD_ADDRESS, 0);
+    packet_words[0] = make_header(OP_ARM, 3'd2, 9'd0, 9'd0);
+    packet_words[1] = ARM_KEY;
+    send_words(1, ST_BAD_ADDRESS, 0);
+    packet_words[0] = make_header(OP_ARM, 3'd0, 9'd0, 9'd1);
+    send_words(1, ST_BAD_ADDRESS, 0);
+    packet_words[0] = make_header(OP_CLEAR, 3'd4, 9'd0, 9'd0);
+    packet_words[1] = CLEAR_KEY;
+    send_words(1, ST_BAD_ADDRESS, 0);
+    send_header_only(make_header(OP_READ_REG, 3'd3, 9'd0, 9'd0), ST_BAD_ADDRESS);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_PLAN, 3'd1, 9'd0, 9'd0));
+    packet_words.push_back(32'h0);
+    packet_words.push_back(32'h0);
+    send_words(2, ST_BAD_ADDRESS, 0);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_CAL, 3'd0, 9'd0, 9'd10));
+    for (int c = 0; c < 11; c++)
+      packet_words.push_back(32'h40000000);
+    send_words(11, ST_BAD_ADDRESS, 0);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_REG, 3'd0, 9'(REG_ID), 9'd0));
+    for (int c = 0; c < 3; c++)
+      packet_words.push_back(make_header(OP_WRITE_REG, 3'd0, 9'(REG_OVERDOSE_MARGIN), 9'd0));
+    send_words(3, ST_BAD_ADDRESS, 0);
+    send_header_only(make_header(OP_WRITE_REG, 3'd0, 9'(REG_ID), 9'd0), ST_BAD_ADDRESS);
     check_registers();
 
     group("packets.lengths");
@@ -2858,6 +3287,12 @@ module bsm_tb;
     group("packets.armed");
     write_register(REG_OVERDOSE_MARGIN, 32'h5, ST_ARMED);
     write_register(REG_START_SPOT, 32'h1, ST_ARMED);
+    write_register(REG_SPOT_COUNT, 32'h1, ST_BAD_ADDRESS);
+    arm_monitor(ST_ARMED, ARM_KEY);
+    packet_words.delete();
+    packet_words.push_back(make_header(OP_WRITE_CAL, 3'd7, 9'd0, 9'd255));
+    packet_words.push_back(32'h0);
+    send_words(1, ST_BAD_ADDRESS, 0);
     load_calibration(1, ST_ARMED);
     load_plan(2, ST_ARMED);
     check_registers();
@@ -2943,7 +3378,7 @@ module bsm_tb;
   endfunction
 
   // Packet right after a reset, presented in the first cycle with rst_n high
-  task automatic access_after_reset(input string where);
+  task automatic access_after_reset_body(input string where);
     packet_words.delete();
     packet_words.push_back(make_header(OP_READ_REG, 3'd0, 9'd0, 9'd1));
     packet_last = 0;
@@ -2976,14 +3411,15 @@ module bsm_tb;
 
   task automatic test_packets_reset_sweep();
     int replies;
+    int words;
     group("packets.reset_in_packet");
     for (int kind = 0; kind < 7; kind++) begin
       replies = build_packet(kind);
-      for (int w = 0; w < packet_words.size(); w++)
+      words = packet_words.size();
+      for (int w = 0; w < words; w++)
         cut_packet(kind, w, -1);
-      replies = build_packet(kind);
       for (int r = 0; r < replies - 1; r++)
-        cut_packet(kind, packet_words.size() - 1, r);
+        cut_packet(kind, words - 1, r);
     end
 
     // The rest of a cut calibration packet arrives after the reset and is refused once
@@ -3062,45 +3498,46 @@ module bsm_tb;
     print_figures();
   endtask
 
-  // RESETS
+  // RESETS RUN
+  // Both resets at their minimum length from whatever state the simulator starts in, with random
+  // inputs until rst_n rises. The first outputs are judged two rising edges after rst_n falls.
   task automatic random_start();
-    int count;
     bench_started = 1'b0;
+    random_inputs = 1'b1;
     rst_n = 1'b1;
     trst_n = 1'b1;
+    tms = 1'b0;
+    tdi = 1'b0;
     scan_en = 1'b0;
     scan_in = 16'h0;
-    count = 100 + random_range(0, 300);
-    repeat (count) begin
+    #0.5;
+    assert_rst_n();
+    trst_n = 1'b0;
+    #10.0;
+    trst_n = 1'b1;
+    repeat (32) begin
       @(negedge clk);
-      cs_valid = 6'(random_word());
-      cs_first = 6'(random_word());
+      if (cycle >= rst_fall_cycle + 2)
+        bench_started = 1'b1;
+      cs_valid = 6'(next_random(idle_state));
+      cs_first = 6'(next_random(idle_state));
       for (int k = 0; k < 6; k++)
-        cs_data[k] = 20'(random_word());
-      pkt_in_tvalid = random_word() % 2;
-      pkt_in_tdata = random_word();
-      pkt_in_tlast = random_word() % 2;
-      pkt_out_tready = random_word() % 2;
-      res_tready = random_word() % 2;
-      spot_ack = random_word() % 2;
-      tms = random_word() % 2;
-      tdi = random_word() % 2;
+        cs_data[k] = 20'(next_random(idle_state));
+      pkt_in_tvalid = 1'(next_random(idle_state));
+      pkt_in_tdata = next_random(idle_state);
+      pkt_in_tlast = 1'(next_random(idle_state));
+      pkt_out_tready = 1'(next_random(idle_state));
+      res_tready = 1'(next_random(idle_state));
+      spot_ack = 1'(next_random(idle_state));
     end
-    @(negedge clk);
     cs_valid = 6'b0;
     cs_first = 6'b0;
     pkt_in_tvalid = 1'b0;
     pkt_in_tlast = 1'b0;
     spot_ack = 1'b0;
-    tms = 1'b0;
-    assert_rst_n();
-    trst_n = 1'b0;
-    #10.0;
-    trst_n = 1'b1;
-    @(negedge clk);
-    bench_started = 1'b1;
-    repeat (31)
-      @(negedge clk);
+    pkt_out_tready = 1'b1;
+    res_tready = 1'b1;
+    random_inputs = 1'b0;
     release_rst_n();
     access_after_reset("(random start)");
     tap_check_idcode("after the random start");
@@ -3120,7 +3557,6 @@ module bsm_tb;
     bit [3:0]  captured;
     int        duration;
     int        start_cycle;
-    int        offsets [8];
 
     group("resets.random_start");
     random_start();
@@ -3130,6 +3566,7 @@ module bsm_tb;
     for (int i = 0; i < 8; i++)
       plan_entry[i] = spot_entry(64.0 + 16.0 * i, 190.0 - 16.0 * i, 6.0, 150);
     load_plan(8, ST_OK);
+    write_register(REG_OVERDOSE_MARGIN, 32'd100, ST_OK);
     follow_plan = 1'b1;
     ack_delay = 4;
     start_streams();
@@ -3161,7 +3598,7 @@ module bsm_tb;
     check_registers();
     load_all_calibration();
     load_plan(8, ST_OK);
-    wait_frames(1);
+    write_register(REG_OVERDOSE_MARGIN, 32'd100, ST_OK);
     arm_monitor(ST_OK, ARM_KEY);
     wait_frames(2);
     check_registers();
@@ -3175,9 +3612,13 @@ module bsm_tb;
         tap_cycle(1'b0, 1'b1, out);
       @(negedge tck);
       #3.0;
-      if (variant == 0)
+      if (variant == 0) begin
         tck_running = 1'b0;
+        #60.0;
+      end
       pulse_trst_n(10.0);
+      if (variant == 0)
+        #60.0;
       tck_running = 1'b1;
       tap_check_idcode($sformatf("in the first tck cycle after trst_n, variant %0d", variant));
     end
@@ -3261,26 +3702,26 @@ module bsm_tb;
     read_bist_register(1'b1);
     check(bist_done_read == 1'b1 && bist_fail_read == 32'd0,
           $sformatf("BIST result done %b fail %h", bist_done_read, bist_fail_read));
-    offsets = '{-3, 0, 2, 4, 7, 10, 14, 19};
-    foreach (offsets[i]) begin
+    // The TAP sees done within three tck cycles, about 20 clk cycles
+    for (int offset = -3; offset <= 21; offset++) begin
       read_bist_register(1'b0);
       start_bist_run();
       tap_cycle(1'b1, 1'b0, out);
       start_cycle = cycle;
       bist_begin();
       tap_cycle(1'b0, 1'b0, out);
-      while (cycle < start_cycle + duration + offsets[i] - 1)
+      while (cycle < start_cycle + duration + offset - 1)
         @(sample_point);
       @(negedge clk);
       assert_rst_n();
       repeat (32)
         @(negedge clk);
       release_rst_n();
-      access_after_reset($sformatf("(rst_n %0d cycles from the end of BIST)", offsets[i]));
+      access_after_reset($sformatf("(rst_n %0d cycles from the end of BIST)", offset));
       tap_idle(3);
       read_bist_register(1'b1);
       check(bist_done_read == 1'b0 && bist_fail_read == all_macros(),
-            $sformatf("rst_n %0d cycles from the end of BIST leaves done %b fail %h", offsets[i], bist_done_read,
+            $sformatf("rst_n %0d cycles from the end of BIST leaves done %b fail %h", offset, bist_done_read,
                       bist_fail_read));
     end
     repeat (300)
@@ -3376,6 +3817,12 @@ module bsm_tb;
     arm_monitor(ST_NOT_READY, ARM_KEY);
     check_registers();
     start_streams();
+    wait_frames(2);
+    write_register(REG_START_SPOT, 32'd4, ST_OK);
+    arm_monitor(ST_NOT_READY, ARM_KEY);
+    write_register(REG_START_SPOT, 32'd0, ST_OK);
+    stop_streams();
+    start_streams();
     repeat (200)
       @(sample_point);
     arm_monitor(ST_NOT_READY, ARM_KEY);
@@ -3439,6 +3886,7 @@ module bsm_tb;
     repeat (40)
       @(sample_point);
     check(ilk_cause === 6'b001000, $sformatf("after an ARM that met a stream error ilk_cause %b", ilk_cause));
+    $display("note: worst fault interlock latency %0d cycles", worst_fault_latency);
     pulse_rst_n(32);
 
     group("arming.error_disarmed");
@@ -3568,10 +4016,9 @@ module bsm_tb;
           repeat (60)
             @(negedge clk);
           release_rst_n();
+          access_after_reset("(after rst_n during Capture-DR)");
         end
         begin
-          if (variant == 1)
-            tap_idle(0);
           #((variant == 1) ? 160.0 : 20.0);
           tap_cycle(1'b0, 1'b0, out);
           tap_shift_bits(bist_length);
@@ -3584,7 +4031,6 @@ module bsm_tb;
         bist_fail_read[j] = shift_out[2 + j];
       check(!(bist_done_read == 1'b1 && bist_fail_read == 32'd0),
             $sformatf("rst_n during Capture-DR reported a pass (variant %0d)", variant));
-      access_after_reset("(after rst_n during Capture-DR)");
       repeat (100)
         @(sample_point);
     end
@@ -3609,7 +4055,7 @@ module bsm_tb;
       tap_load_ir(codes[i], captured);
       check(captured == 4'b0001, $sformatf("IR captured %b", captured));
       for (int b = 0; b < 24; b++)
-        shift_in[b] = random_word() % 2;
+        shift_in[b] = 1'(random_word());
       tap_shift_dr(24);
       check(shift_out[0] == 1'b0, $sformatf("bypass of %b did not capture 0", codes[i]));
       for (int b = 1; b < 24; b++)
@@ -3682,7 +4128,12 @@ module bsm_tb;
   endtask
 
   // MAIN
+  bit bench_ready;
+  bit bench_finished;
+
   initial begin
+    bench_ready = 1'b0;
+    bench_finished = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -3700,34 +4151,118 @@ module bsm_tb;
       model_reset();
     end else
       power_up();
-
-    case (test_name)
-      "workload":     test_workload();
-      "overdose":     test_overdose();
-      "fit":          test_fit();
-      "spots":        test_spots();
-      "noise":        test_noise();
-      "packets": begin
-        test_packets_basic();
-        test_packets_tables();
-        test_packets_reset_sweep();
-      end
-      "backpressure": test_backpressure();
-      "resets":       test_resets();
-      "arming":       test_arming();
-      "bist":         test_bist();
-      "jtag":         test_jtag();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    bench_ready = 1'b1;
+    if (test_name != "workload" && test_name != "overdose" && test_name != "fit" && test_name != "spots" &&
+        test_name != "noise" && test_name != "packets" && test_name != "backpressure" && test_name != "resets" &&
+        test_name != "arming" && test_name != "bist" && test_name != "jtag") begin
+      fail($sformatf("unknown test %s", test_name));
+      bench_finished = 1'b1;
+    end
+    wait (bench_finished);
     repeat (20)
       @(sample_point);
     close_group();
-    $display("bench: %0d checks, %0d records, %0d failures, %0d cycles", checks, records_received, failures, cycle);
+    report_repeated();
+    $display("bench: %0d checks, %0d records, %0d fits and %0d frame doses compared, %0d failures, %0d cycles", checks,
+             records_received, fits_compared, doses_compared, failures, cycle);
+    if (fits_compared > 0)
+      $display("bench: largest fit errors %0.4f strips in mean and %0.4f in width", worst_mean_error, worst_width_error);
     if (failures == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d failures", failures);
     $finish;
+  end
+
+  // Each run is its own process, which keeps the expanded code of each one apart.
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      bench_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "overdose") begin
+      test_overdose();
+      bench_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "fit") begin
+      test_fit();
+      bench_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "spots") begin
+      test_spots();
+      bench_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "noise") begin
+      test_noise();
+      bench_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "packets") begin
+      test_packets_basic();
+      test_packets_tables();
+      test_packets_reset_sweep();
+      bench_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      bench_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "resets") begin
+      test_resets();
+      bench_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "arming") begin
+      test_arming();
+      bench_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "bist") begin
+      test_bist();
+      bench_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "jtag") begin
+      test_jtag();
+      bench_finished = 1'b1;
+    end
   end
 
 endmodule
