@@ -30,7 +30,7 @@ Ports
 port                   dir  width  description
 =====================  ===  =====  =================================================================
 ``clk``                in   1      main clock
-``rst_n``              in   1      reset of the ``clk`` domain, active low, asynchronous assertion
+``rst_n``              in   1      reset of the ``clk`` domain, active low, synchronised inside
 ``cs<k>_valid``        in   1      stream k sample valid, k = 0 to 5
 ``cs<k>_first``        in   1      stream k channel 0 marker
 ``cs<k>_data``         in   20     stream k sample, unsigned ADC code
@@ -162,7 +162,8 @@ The spot then stays current, and keeps adding its frames and checking overdose, 
 it. ``spot_ack`` is taken on its rising edge. A rising edge while ``spot_done`` is high is an ack. The spot index
 then advances by one, D returns to 0, ``spot_done`` falls, and the next entry's targets, limits and dose take
 effect together. A rising edge while ``spot_done`` is low (early, or a second ack) is ignored and counted in
-``ACK_ERROR_COUNT``. An ack that arrives after a frame has ended but before that frame's dose has been added is
+``ACK_ERROR_COUNT``, also when the dose add that raises ``spot_done`` follows a few cycles later, since an ack
+is judged in the cycle it arrives. An ack that arrives after a frame has ended but before that frame's dose has been added is
 held and takes effect right after the add, so that the frame is charged to the spot in which it ended. An ack of
 the last spot of the plan completes the plan and disarms the monitor, and ``spot_index`` keeps the last spot.
 
@@ -174,8 +175,8 @@ or another trip). A fit of such a frame with beam_on set raises:
   planes X1 and X2, target_y for Y1 and Y2)
 - the width interlock when sat is set, or when width > width_limit
 
-A fit with beam_on clear is not checked. ``spot_done`` stays high until the spot is acked, even if later
-negative frame doses lower Dh again. Dh is at most 2^31 - 1, so a plan must keep dose + ``OVERDOSE_MARGIN`` below
+A fit with beam_on clear is not checked. ``spot_done`` stays high until the spot is acked or the monitor is armed again, even if later
+negative frame doses lower Dh again or the monitor trips. The record of a tripping frame carries its D. Dh is at most 2^31 - 1, so a plan must keep dose + ``OVERDOSE_MARGIN`` below
 2^31. The floor of the correction lowers each sample by half a count on average whenever the gain is not a power
 of two, which errs towards a lower dose.
 
