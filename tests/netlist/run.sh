@@ -1,0 +1,126 @@
+#!/bin/bash
+# Usage: tests/netlist/run.sh scan|reset|bist [fault|stuck]
+# Exit 0 on PASS, 1 on FAIL. A run that cannot start or finish fails too.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+check=$1
+variant=${2:-clean}
+lanes=${FIT_LANES:-2}
+netlist=${NETLIST:-$root/build/flow/L$lanes/results/ihp-sg13g2/bsm/base/5_route.v}
+chains=${CHAINS:-$root/build/handoff/bsm_scan_chains.txt}
+seconds=${SIM_SECONDS:-300}
+work=${SIMCHECKS_BUILD:-$root/build/simchecks}/$check-$variant
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+name=$check-sim
+[ "$variant" = clean ] || name=$check-sim-$variant
+
+verdict() {
+  echo "$1 $name: $2"
+  [ "$1" = PASS ]
+  exit $?
+}
+
+case $check in
+  scan | reset | bist) ;;
+  *) echo "usage: $0 scan|reset|bist [fault|stuck]"; exit 1 ;;
+esac
+case $check-$variant in
+  *-clean | *-fault | bist-stuck) ;;
+  *) echo "no variant $variant of the $check check"; exit 1 ;;
+esac
+for input in "$netlist" "$chains"; do
+  [ -s "$input" ] || verdict FAIL "missing $input"
+done
+rm -rf "$work"
+mkdir -p "$work"
+start=$(date +%s)
+
+# INCLUDES
+python3 "$root/scripts/netlist_bench.py" --chains "$chains" --netlist "$netlist" --out "$work" \
+  > "$work/bench.log" 2>&1 || verdict FAIL "bench includes: $(tail -1 "$work/bench.log")"
+
+# FAULT COPY
+# scan: two neighbouring flops of chain 7 swap their scan inputs, so the chain
+# loses one flop. reset: the TAP's tdo register loses its reset. bist: one
+# calibration macro's A_MEN is tied high, so it is accessed beside A_BIST_EN.
+expected=()
+unexpected=""
+if [ "$variant" = fault ]; then
+  case $check in
+    scan)
+      mapfile -t flops < <(awk -F'\t' '$1 == "7" && ($2 == "300" || $2 == "301") && $3 == "flop" {print $4}' "$chains")
+      [ ${#flops[@]} -eq 2 ] || verdict FAIL "chain 7 has no flops at positions 300 and 301"
+      fault=(--swap-scan-inputs "${flops[@]}")
+      expected=("chain 7, shift cycle")
+      ;;
+    reset)
+      fault=(--reset-off tdo)
+      expected=("tdo [xz]")
+      ;;
+    bist)
+      fault=(--tie 'g_stream[2].u_correction/u_calibration/g_256x32.u_sram/u_macro' A_MEN "1'b1")
+      expected=("g_stream\[2\]\.u_correction.*with access")
+      ;;
+  esac
+  python3 "$root/scripts/netlist_fault.py" "$netlist" "$work/bsm_fault.v" "${fault[@]}" > "$work/fault.log" 2>&1 \
+    || verdict FAIL "fault copy: $(tail -1 "$work/fault.log")"
+  cat "$work/fault.log"
+  netlist=$work/bsm_fault.v
+fi
+
+# STUCK BIT
+# A copy of the 512x64 model writes bit 15 of word 300 as 1, so the plan and both
+# histories must fail and no other macro.
+sram512=$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+if [ "$variant" = stuck ]; then
+  write='memory\[ADDR_MUX\] <= (memory\[ADDR_MUX\] & ~BM_MUX) | (DIN_MUX & BM_MUX);'
+  stuck="memory[ADDR_MUX] <= (memory[ADDR_MUX] \\& ~BM_MUX) | (DIN_MUX \\& BM_MUX) | ((ADDR_MUX == 300) ? 16'h8000 : 0);"
+  sed -e "s/module SRAM_1P_behavioral_bm_bist/&_stuck/" -e "s/$write/$stuck/" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$work/stuck_core.v"
+  sed -e 's/SRAM_1P_behavioral_bm_bist #/SRAM_1P_behavioral_bm_bist_stuck #/' "$sram512" > "$work/stuck_512x64.v"
+  grep -q "ADDR_MUX == 300" "$work/stuck_core.v" && grep -q "bist_stuck #" "$work/stuck_512x64.v" \
+    || verdict FAIL "stuck-bit model copy"
+  sram512=$work/stuck_512x64.v
+  expected=("fail bit of macro 14 is 1" "fail bit of macro 15 is 1" "fail bit of macro 16 is 1")
+  unexpected="fail bit of macro ([0-9]|1[0-3]) "
+fi
+
+# SIMULATION
+sources=(
+  "$root/tests/netlist/probes.sv"
+  "$root/tests/netlist/${check}_tb.sv"
+  "$netlist"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  "$sram512"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+)
+[ "$variant" = stuck ] && sources+=("$work/stuck_core.v")
+"$root/tools/sim_netlist.sh" "$work/sim.log" "$seconds" "${check}_tb" +incdir+"$root/tests/netlist" +incdir+"$work" \
+  "${sources[@]}"
+status=$?
+elapsed=$(( $(date +%s) - start ))
+grep -E "^(PASS|FAIL) |^ERROR|^Error|error:" "$work/sim.log" | head -20
+
+# VERDICT
+# A fault run passes only when the bench ran to its end, failed, and named the fault.
+if [ $status -eq 124 ]; then
+  verdict FAIL "stopped after $seconds s, see $work/sim.log"
+fi
+if [ "$variant" != clean ]; then
+  reported=1
+  [ $status -ne 0 ] && grep -q "^FAIL " "$work/sim.log" || reported=0
+  for pattern in "${expected[@]}"; do
+    grep -qE "$pattern" "$work/sim.log" || reported=0
+  done
+  [ -n "$unexpected" ] && grep -qE "$unexpected" "$work/sim.log" && reported=0
+  [ $reported -eq 1 ] && verdict PASS "the check failed on the fault copy as it should ($elapsed s)"
+  verdict FAIL "the check did not report the fault as expected ($elapsed s), see $work/sim.log"
+fi
+if [ $status -eq 0 ] && grep -q "^PASS " "$work/sim.log" && ! grep -q "^FAIL " "$work/sim.log"; then
+  verdict PASS "$elapsed s"
+fi
+verdict FAIL "exit $status after $elapsed s, see $work/sim.log"
