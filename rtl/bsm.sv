@@ -140,6 +140,26 @@ module bsm #(
     .bist_clear(bist_clear)
   );
 
+  // PORTS IN RESET
+  // The port registers are cleared at the edge after rst rises. These gates
+  // close the ports one cycle earlier, at the edge that raises rst, which is the
+  // second edge after rst_n falls.
+  logic       packet_tready;
+  logic       packet_out_valid;
+  logic       result_valid;
+  logic       tracker_ilk_active;
+  logic [5:0] tracker_ilk_cause;
+  logic       tracker_spot_done;
+  logic [8:0] tracker_spot_index;
+
+  assign pkt_in_tready = packet_tready && !rst;
+  assign pkt_out_tvalid = packet_out_valid && !rst;
+  assign res_tvalid = result_valid && !rst;
+  assign ilk_active = tracker_ilk_active || rst;
+  assign ilk_cause = rst ? {1'b0, test_mode, 4'b1000} : tracker_ilk_cause;
+  assign spot_done = tracker_spot_done && !rst;
+  assign spot_index = rst ? 9'd0 : tracker_spot_index;
+
   // PACKET ENGINE
   logic [31:0] beam_on_threshold;
   logic [11:0] position_tolerance;
@@ -176,10 +196,10 @@ module bsm #(
     .clk(clk),
     .rst(rst),
     .pkt_in_tvalid(pkt_in_tvalid),
-    .pkt_in_tready(pkt_in_tready),
+    .pkt_in_tready(packet_tready),
     .pkt_in_tdata(pkt_in_tdata),
     .pkt_in_tlast(pkt_in_tlast),
-    .pkt_out_tvalid(pkt_out_tvalid),
+    .pkt_out_tvalid(packet_out_valid),
     .pkt_out_tready(pkt_out_tready),
     .pkt_out_tdata(pkt_out_tdata),
     .pkt_out_tlast(pkt_out_tlast),
@@ -206,11 +226,11 @@ module bsm #(
     .cal_valid(cal_valid),
     .plan_valid(plan_valid),
     .spot_count(spot_count),
-    .ilk_cause(ilk_cause),
+    .ilk_cause(tracker_ilk_cause),
     .armed(armed),
     .stream_ok(stream_ok),
-    .spot_done(spot_done),
-    .spot_index(spot_index),
+    .spot_done(tracker_spot_done),
+    .spot_index(tracker_spot_index),
     .frame_count(frame_count),
     .drop_count(drop_count),
     .ack_error_count(ack_error_count),
@@ -378,10 +398,10 @@ module bsm #(
     .fit_width(fit_width),
     .fit_flags(fit_flags),
     .spot_ack(spot_ack),
-    .ilk_active(ilk_active),
-    .ilk_cause(ilk_cause),
-    .spot_done(spot_done),
-    .spot_index(spot_index),
+    .ilk_active(tracker_ilk_active),
+    .ilk_cause(tracker_ilk_cause),
+    .spot_done(tracker_spot_done),
+    .spot_index(tracker_spot_index),
     .position_tolerance(position_tolerance),
     .overdose_margin(overdose_margin),
     .start_spot(start_spot),
@@ -430,13 +450,14 @@ module bsm #(
   bsm_result u_result (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .rec_valid(rec_valid),
     .rec_word0(rec_word0),
     .rec_word1(rec_word1),
     .rec_word2(rec_word2),
     .rec_frame_dose(rec_frame_dose),
     .rec_spot_dose(rec_spot_dose),
-    .res_tvalid(res_tvalid),
+    .res_tvalid(result_valid),
     .res_tready(res_tready),
     .res_tdata(res_tdata),
     .res_tlast(res_tlast),

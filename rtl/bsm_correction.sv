@@ -39,6 +39,19 @@ module bsm_correction (
   output logic               bist_fail
 );
 
+  localparam int DIGITS = 9;
+  localparam int PRODUCT_BITS = 38;
+  localparam logic [PRODUCT_BITS-1:0] SIGN_OFFSET = 38'h1555600000;  // minus the sum of 2^(21+2i)
+
+  // CARRY-SAVE ADDER
+  function automatic logic [2*PRODUCT_BITS-1:0] compress(input logic [PRODUCT_BITS-1:0] first, input logic [PRODUCT_BITS-1:0] second, input logic [PRODUCT_BITS-1:0] third);
+    logic [PRODUCT_BITS-1:0] sum;
+    logic [PRODUCT_BITS-1:0] carry;
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {carry, sum};
+  endfunction
+
   // PORT REGISTER
   logic [19:0] port_data;
 
@@ -151,12 +164,10 @@ module bsm_correction (
     .fail(bist_fail)
   );
 
+  // A_DOUT goes straight into this data register, which has no reset, since the
+  // read leaves no time for a gate in front of it. Only valid samples use it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      calibration <= '0;
-    end else begin
-      calibration <= memory_dout;
-    end
+    calibration <= memory_dout;
   end
 
   // TRANSPORT STAGES
@@ -197,13 +208,21 @@ module bsm_correction (
     end
   end
 
-  // PEDESTAL SUBTRACT
+  // PEDESTAL SUBTRACT AND GAIN RECODING
+  // The gain is recoded into radix-4 digits beside the subtract, so that the
+  // multiply stage starts from ready digit selects. Digit i takes gain bits
+  // 2i+1, 2i and 2i-1, and the ninth digit is 0 or 1, since the gain is unsigned.
   logic               subtract_valid;
   logic               subtract_first;
   logic               subtract_last;
   logic [7:0]         subtract_channel;
   logic signed [20:0] difference;
-  logic [15:0]        gain;
+  logic [18:0]        gain_bits;            // gain with a zero below and two above
+  logic [DIGITS-1:0]  digit_one;
+  logic [DIGITS-1:0]  digit_two;
+  logic [DIGITS-1:0]  digit_negative;
+
+  assign gain_bits = {2'b0, calibration[31:16], 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -212,24 +231,71 @@ module bsm_correction (
       subtract_last <= 1'b0;
       subtract_channel <= '0;
       difference <= '0;
-      gain <= '0;
+      digit_one <= '0;
+      digit_two <= '0;
+      digit_negative <= '0;
     end else begin
       subtract_valid <= transport2_valid;
       subtract_first <= transport2_first;
       subtract_last <= transport2_last;
       subtract_channel <= transport2_channel;
       difference <= $signed({1'b0, transport2_data}) - $signed({5'b0, calibration[15:0]});
-      gain <= calibration[31:16];
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        digit_one[digit] <= gain_bits[2*digit+1] ^ gain_bits[2*digit];
+        digit_two[digit] <= (gain_bits[2*digit+2] && !gain_bits[2*digit+1] && !gain_bits[2*digit]) || (!gain_bits[2*digit+2] && gain_bits[2*digit+1] && gain_bits[2*digit]);
+        digit_negative[digit] <= gain_bits[2*digit+2];
+      end
     end
   end
 
   // GAIN MULTIPLY, PARTIAL PRODUCTS
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
-  logic [7:0]         product_channel;
-  logic signed [20:0] product_low;   // low partial product over 2^8
-  logic signed [28:0] product_high;
+  // Each digit gives a row of 0, +-d or +-2d. A negative row is the inverted
+  // magnitude plus one, and that one joins the last row. The sign bit of every
+  // row is inverted and the constant SIGN_OFFSET makes up for it, so that no
+  // row needs sign extension. Carry-save adders take the ten rows down to two,
+  // which are registered without a carry chain.
+  logic [PRODUCT_BITS-1:0] rows [DIGITS+1];
+  logic [PRODUCT_BITS-1:0] level1 [6];
+  logic [PRODUCT_BITS-1:0] level2 [4];
+  logic [PRODUCT_BITS-1:0] level3 [2];
+  logic [PRODUCT_BITS-1:0] level4 [2];
+  logic [PRODUCT_BITS-1:0] level5 [2];
+  logic [PRODUCT_BITS-1:0] negative_ones;
+
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_row
+    logic [21:0] magnitude;
+    logic [21:0] term;
+
+    assign magnitude = digit_one[digit] ? {difference[20], difference} : (digit_two[digit] ? {difference, 1'b0} : 22'b0);
+    assign term = magnitude ^ {22{digit_negative[digit]}};
+    assign rows[digit] = PRODUCT_BITS'({!term[21], term[20:0]}) << (2 * digit);
+  end
+
+  always_comb begin
+    negative_ones = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      negative_ones[2*digit] = digit_negative[digit];
+    end
+  end
+
+  assign rows[DIGITS] = SIGN_OFFSET | negative_ones;
+
+  // ten rows to two in five levels
+  assign {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
+  assign {level1[3], level1[2]} = compress(rows[3], rows[4], rows[5]);
+  assign {level1[5], level1[4]} = compress(rows[6], rows[7], rows[8]);
+  assign {level2[1], level2[0]} = compress(rows[9], level1[0], level1[1]);
+  assign {level2[3], level2[2]} = compress(level1[2], level1[3], level1[4]);
+  assign {level3[1], level3[0]} = compress(level1[5], level2[0], level2[1]);
+  assign {level4[1], level4[0]} = compress(level2[2], level2[3], level3[0]);
+  assign {level5[1], level5[0]} = compress(level3[1], level4[0], level4[1]);
+
+  logic                    product_valid;
+  logic                    product_first;
+  logic                    product_last;
+  logic [7:0]              product_channel;
+  logic [PRODUCT_BITS-1:0] product_sum;
+  logic [PRODUCT_BITS-1:0] product_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -237,21 +303,23 @@ module bsm_correction (
       product_first <= 1'b0;
       product_last <= 1'b0;
       product_channel <= '0;
-      product_low <= '0;
-      product_high <= '0;
+      product_sum <= '0;
+      product_carry <= '0;
     end else begin
       product_valid <= subtract_valid;
       product_first <= subtract_first;
       product_last <= subtract_last;
       product_channel <= subtract_channel;
-      product_low <= 21'((29'(difference) * 29'($signed({1'b0, gain[7:0]}))) >>> 8);
-      product_high <= 29'(difference) * 29'($signed({1'b0, gain[15:8]}));
+      product_sum <= level5[0];
+      product_carry <= level5[1];
     end
   end
 
   // GAIN MULTIPLY, SUM AND SCALE
-  // The low byte of the low partial product cannot carry past 2^14, so it is
-  // dropped in the first stage and the floor stays exact.
+  // The two rows add up to the product modulo 2^38, which holds it whole.
+  logic [PRODUCT_BITS-1:0] product;
+
+  assign product = product_sum + product_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -265,7 +333,7 @@ module bsm_correction (
       out_first <= product_first;
       out_last <= product_last;
       out_channel <= product_channel;
-      out_data <= 24'((product_high + 29'(product_low)) >>> 6);
+      out_data <= 24'(product >> 14);
     end
   end
 

@@ -20,44 +20,73 @@ module bsm_dose (
   output logic signed [32:0] dose_value
 );
 
-  // FRAME SUMS
-  logic signed [31:0] sum0;
-  logic signed [31:0] sum1;
-  logic               complete0;
-  logic               complete1;
-  logic               both_complete;
-  logic               restart;
+  // CARRY-SAVE ADDER
+  function automatic logic [65:0] compress(input logic [32:0] first, input logic [32:0] second, input logic [32:0] third);
+    logic [32:0] sum;
+    logic [32:0] carry;
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {carry, sum};
+  endfunction
 
-  assign both_complete = complete0 && complete1;
+  // FRAME ACCUMULATOR
+  // Both planes add into one carry-save pair, so a sample costs two levels of
+  // full adders and the only carry chain is the add at the frame end. Each pad
+  // frame sum fits 32 bits, so their sum, taken modulo 2^33, is exact.
+  logic        frame_start;
+  logic [32:0] sample0;
+  logic [32:0] sample1;
+  logic [32:0] base_sum;
+  logic [32:0] base_carry;
+  logic [32:0] level1_sum;
+  logic [32:0] level1_carry;
+  logic [32:0] level2_sum;
+  logic [32:0] level2_carry;
+  logic [32:0] frame_sum;
+  logic [32:0] frame_carry;
 
-  // A new frame on either plane before both were complete means the planes
-  // have slipped apart, so the half pair is dropped rather than paired.
-  assign restart = (pad0_valid && pad0_first) || (pad1_valid && pad1_first);
+  assign frame_start = pad0_valid && pad0_first;
+  assign sample0 = pad0_valid ? 33'(pad0_data) : 33'd0;
+  assign sample1 = pad1_valid ? 33'(pad1_data) : 33'd0;
+  assign base_sum = frame_start ? 33'd0 : frame_sum;
+  assign base_carry = frame_start ? 33'd0 : frame_carry;
+  assign {level1_carry, level1_sum} = compress(base_sum, base_carry, sample0);
+  assign {level2_carry, level2_sum} = compress(level1_sum, level1_carry, sample1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum0 <= '0;
-      sum1 <= '0;
-    end else begin
-      if (pad0_valid) begin
-        sum0 <= (pad0_first ? 32'sd0 : sum0) + 32'(pad0_data);
-      end
-      if (pad1_valid) begin
-        sum1 <= (pad1_first ? 32'sd0 : sum1) + 32'(pad1_data);
-      end
+      frame_sum <= '0;
+      frame_carry <= '0;
+    end else if (pad0_valid || pad1_valid) begin
+      frame_sum <= level2_sum;
+      frame_carry <= level2_carry;
     end
   end
 
+  // PLANE PAIRING
+  // A frame counts only if both planes start and end it in the same cycles.
+  // Planes that have slipped apart give no dose until they start together.
+  logic paired;
+  logic start_mismatch;
+  logic end_mismatch;
+  logic both_last;
+  logic frame_complete;
+
+  assign start_mismatch = (pad0_valid && pad0_first) != (pad1_valid && pad1_first);
+  assign end_mismatch = (pad0_valid && pad0_last) != (pad1_valid && pad1_last);
+  assign both_last = pad0_valid && pad0_last && pad1_valid && pad1_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      complete0 <= 1'b0;
-      complete1 <= 1'b0;
-    end else if (both_complete || restart) begin
-      complete0 <= 1'b0;
-      complete1 <= 1'b0;
+      paired <= 1'b0;
+      frame_complete <= 1'b0;
     end else begin
-      complete0 <= complete0 || (pad0_valid && pad0_last);
-      complete1 <= complete1 || (pad1_valid && pad1_last);
+      if (start_mismatch || end_mismatch) begin
+        paired <= 1'b0;
+      end else if (frame_start) begin
+        paired <= 1'b1;
+      end
+      frame_complete <= both_last && paired;
     end
   end
 
@@ -67,9 +96,9 @@ module bsm_dose (
       dose_valid <= 1'b0;
       dose_value <= '0;
     end else begin
-      dose_valid <= both_complete;
-      if (both_complete) begin
-        dose_value <= 33'(sum0) + 33'(sum1);
+      dose_valid <= frame_complete;
+      if (frame_complete) begin
+        dose_value <= frame_sum + frame_carry;
       end
     end
   end

@@ -2,6 +2,7 @@
 module bsm_result (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // RECORD
   input  logic        rec_valid,
@@ -21,42 +22,74 @@ module bsm_result (
 
   localparam int RECORDS = 4;
 
-  // RECORD STORAGE
-  // Words 3 and 4 are kept at their own width and sign-extended on the way out.
-  logic [59:0] store_word0 [RECORDS];
-  logic [63:0] store_word1 [RECORDS];
-  logic [63:0] store_word2 [RECORDS];
-  logic [32:0] store_frame_dose [RECORDS];
-  logic [47:0] store_spot_dose [RECORDS];
+  // FIFO STATE
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  count;
   logic [2:0]  word_index;
-  logic        load;
-  logic        pop;
   logic        write;
+  logic        issue;
+  logic        pop;
   logic [63:0] head_word;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        skid_last;
+  logic        output_free;
 
-  assign load = (count != 3'd0) && (!res_tvalid || res_tready);
-  assign pop = load && (word_index == 3'd4);
+  // Words leave the storage only while the skid register is empty, so neither
+  // the pop nor the storage depends on res_tready.
+  assign issue = (count != 3'd0) && !skid_valid;
+  assign pop = issue && (word_index == 3'd4);
   assign write = rec_valid && ((count != 3'd4) || pop);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int record = 0; record < RECORDS; record++) begin
-        store_word0[record] <= '0;
-        store_word1[record] <= '0;
-        store_word2[record] <= '0;
-        store_frame_dose[record] <= '0;
-        store_spot_dose[record] <= '0;
+  // RECORD STORAGE
+  // Each record has its own clock gate, opened for the one cycle it is written
+  // and throughout reset, so that its registers see the reset.
+  logic [59:0] store_word0 [RECORDS];
+  logic [63:0] store_word1 [RECORDS];
+  logic [63:0] store_word2 [RECORDS];
+  logic [32:0] store_frame_dose [RECORDS];   // sign-extended on the way out
+  logic [47:0] store_spot_dose [RECORDS];
+
+  for (genvar record = 0; record < RECORDS; record++) begin : g_record
+    logic        store_enable;
+    logic        store_clk;
+    logic [59:0] word0;
+    logic [63:0] word1;
+    logic [63:0] word2;
+    logic [32:0] frame_dose;
+    logic [47:0] spot_dose;
+
+    assign store_enable = (write && write_pointer == 2'(record)) || rst;
+
+    bsm_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(store_enable),
+      .test_enable(test_mode),
+      .gated_clk(store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      if (rst) begin
+        word0 <= '0;
+        word1 <= '0;
+        word2 <= '0;
+        frame_dose <= '0;
+        spot_dose <= '0;
+      end else begin
+        word0 <= rec_word0;
+        word1 <= rec_word1;
+        word2 <= rec_word2;
+        frame_dose <= rec_frame_dose;
+        spot_dose <= rec_spot_dose;
       end
-    end else if (write) begin
-      store_word0[write_pointer] <= rec_word0;
-      store_word1[write_pointer] <= rec_word1;
-      store_word2[write_pointer] <= rec_word2;
-      store_frame_dose[write_pointer] <= rec_frame_dose;
-      store_spot_dose[write_pointer] <= rec_spot_dose;
     end
+
+    assign store_word0[record] = word0;
+    assign store_word1[record] = word1;
+    assign store_word2[record] = word2;
+    assign store_frame_dose[record] = frame_dose;
+    assign store_spot_dose[record] = spot_dose;
   end
 
   // POINTERS AND DROPS
@@ -65,6 +98,7 @@ module bsm_result (
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      word_index <= '0;
       drop_count <= '0;
     end else begin
       if (write) begin
@@ -78,13 +112,16 @@ module bsm_result (
       end else if (pop && !write) begin
         count <= count - 3'd1;
       end
+      if (issue) begin
+        word_index <= pop ? 3'd0 : word_index + 3'd1;
+      end
       if (rec_valid && !write) begin
         drop_count <= drop_count + 16'd1;
       end
     end
   end
 
-  // OUTPUT REGISTER
+  // HEAD WORD
   always_comb begin
     case (word_index)
       3'd0: head_word = {4'b0, store_word0[read_pointer]};
@@ -95,19 +132,28 @@ module bsm_result (
     endcase
   end
 
+  // OUTPUT AND SKID REGISTERS
+  // A word issued while the output register is held goes to the skid register,
+  // which then stops the issue until the output register takes it.
+  assign output_free = !res_tvalid || res_tready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_index <= '0;
       res_tvalid <= 1'b0;
       res_tdata <= '0;
       res_tlast <= 1'b0;
-    end else if (load) begin
-      word_index <= pop ? 3'd0 : word_index + 3'd1;
-      res_tvalid <= 1'b1;
-      res_tdata <= head_word;
-      res_tlast <= pop;
-    end else if (res_tready) begin
-      res_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_data <= '0;
+      skid_last <= 1'b0;
+    end else if (output_free) begin
+      res_tvalid <= skid_valid || issue;
+      res_tdata <= skid_valid ? skid_data : head_word;
+      res_tlast <= skid_valid ? skid_last : pop;
+      skid_valid <= 1'b0;
+    end else if (issue) begin
+      skid_valid <= 1'b1;
+      skid_data <= head_word;
+      skid_last <= pop;
     end
   end
 

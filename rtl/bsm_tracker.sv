@@ -85,6 +85,22 @@ module bsm_tracker (
   localparam int TEST = 4;
   localparam int FAULT = 5;
 
+  // REMAINDER CLAMP
+  function automatic logic signed [33:0] clamp_gap(input logic signed [50:0] gap);
+    if (gap > 51'sd4294967296) begin
+      return 34'sd4294967296;
+    end
+    if (gap < -51'sd4294967296) begin
+      return -34'sd4294967296;
+    end
+    return gap[33:0];
+  endfunction
+
+  // TEST AND BIST STATE
+  logic test_active;               // test_mode in the clk domain
+  logic bist_running;
+  logic bist_start_seen;
+
   // ARMING STATE
   logic       loading;
   logic [1:0] load_step;
@@ -102,32 +118,42 @@ module bsm_tracker (
   logic [11:0] current_target_y;
   logic [7:0]  current_width_limit;
   logic [31:0] current_dose;
-  logic [32:0] current_limit;      // dose plus overdose margin
   logic [11:0] next_target_x;
   logic [11:0] next_target_y;
   logic [7:0]  next_width_limit;
   logic [31:0] next_dose;
-  logic [32:0] next_limit;
 
   // ACK STATE
   logic ack_port;
   logic ack_previous;
   logic ack_edge;
   logic ack_taken;
+  logic ack_ignored;
   logic ack_held;
   logic ack_hold;
   logic ack_apply;
 
   // SPOT DOSE
-  logic signed [47:0] spot_dose;
+  logic signed [47:0] spot_dose;        // D, resolved after each add
   logic               dose_wait;
   logic [3:0]         dose_timer;
   logic               dose_slot;
   logic               dose_frame_armed;
   logic               charge;
-  logic signed [48:0] dose_sum;
-  logic signed [32:0] dose_high;
+  logic [49:0]        dose_sum;         // D as a carry-save pair
+  logic [49:0]        dose_carry;
+  logic [49:0]        dose_extended;
+  logic signed [49:0] dose_resolved;
+  logic               dose_overflow;
   logic signed [47:0] dose_saturated;
+  logic               resolve;
+  logic signed [50:0] done_gap;
+  logic signed [50:0] over_gap;
+  logic signed [33:0] remainder_done;   // dose * 2^16 - D, clamped to the range of a frame dose
+  logic signed [33:0] remainder_over;   // (dose + margin + 1) * 2^16 - D, clamped likewise
+  logic               remainder_update;
+  logic               limit_update;
+  logic [32:0]        limit_sum;        // dose + margin
   logic               done_compare;
   logic               over_compare;
   logic               charged;
@@ -149,12 +175,11 @@ module bsm_tracker (
   logic [1:0]  current_pipe;
   logic [1:0]  next_pipe;
   logic        prefetch_issue;
-  logic [32:0] plan_limit;
 
   // FRAME SLOTS
   logic        newest;
   logic [5:0]  slot_age;
-  logic        fit_slot;
+  logic        fit_slot;           // slot that takes the next fit
   logic        slot_used [2];
   logic        slot_armed [2];
   logic [31:0] slot_frame [2];
@@ -211,6 +236,29 @@ module bsm_tracker (
   logic [63:0] dose_dout;
   logic [63:0] dose_word;
 
+  // TEST AND BIST INPUTS
+  // test_mode is a tck-domain level, so it is synchronised before it disarms.
+  // The interlock hold takes it directly, further below.
+  bsm_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_test_mode_sync (
+    .clk(clk),
+    .rst(rst),
+    .d(test_mode),
+    .q(test_active)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_running <= 1'b0;
+      bist_start_seen <= 1'b0;
+    end else begin
+      bist_running <= bist_busy;
+      bist_start_seen <= bist_started;
+    end
+  end
+
   // SPOT ACK EDGE
   // Both registers reset to 1, so an ack held high through reset is no edge.
   always_ff @(posedge clk) begin
@@ -225,6 +273,7 @@ module bsm_tracker (
 
   assign ack_edge = ack_port && !ack_previous;
   assign ack_taken = ack_edge && armed && spot_done && !ack_held;
+  assign ack_ignored = ack_edge && (!spot_done || ack_held);
 
   // An ack waits while a frame that ended is still on its way to the dose add
   // and log, and while the next entry is being fetched.
@@ -242,18 +291,18 @@ module bsm_tracker (
       end else if (ack_taken) begin
         ack_held <= 1'b1;
       end
-      if (ack_edge && !ack_taken) begin
+      if (ack_ignored) begin
         ack_error_count <= ack_error_count + 16'd1;
       end
     end
   end
 
   // ARMING
-  assign arm_ready = (&cal_valid) && plan_valid && (&stream_ok) && (sticky == 4'b0) && !bist_busy && !test_mode && ({1'b0, start_spot} < spot_count);
+  assign arm_ready = (&cal_valid) && plan_valid && (&stream_ok) && (sticky == 4'b0) && !bist_running && !test_active && ({1'b0, start_spot} < spot_count);
   assign arm_accept = arm_request && arm_ready && !armed && !loading;
-  assign arm_abort = loading && !(&stream_ok && !bist_busy && !bist_started && !test_mode);
+  assign arm_abort = loading && !(&stream_ok && !bist_running && !bist_start_seen && !test_active);
   assign next_entry_load = next_pipe[1];
-  assign disarm = bist_started || plan_complete || (sticky_next != 4'b0);
+  assign disarm = bist_start_seen || test_active || plan_complete || (sticky_next != 4'b0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -320,21 +369,28 @@ module bsm_tracker (
     .fail(bist_fail[0])
   );
 
+  // MACRO OUTPUT REGISTERS
+  // A_DOUT goes straight into these data registers, which have no reset, since
+  // the late read leaves no time for a gate in front of them. Nothing uses
+  // their value before the first read after reset.
+  always_ff @(posedge clk) begin
+    plan_word <= plan_dout;
+    fit_word <= fit_dout;
+    dose_word <= dose_dout;
+  end
+
+  // PLAN READ PIPELINE
   always_ff @(posedge clk) begin
     if (rst) begin
-      plan_word <= '0;
       current_pipe <= '0;
       next_pipe <= '0;
       prefetch_issue <= 1'b0;
     end else begin
-      plan_word <= plan_dout;
       current_pipe <= {current_pipe[0], plan_read_current && !plan_we};
       next_pipe <= {next_pipe[0], plan_read_next && !plan_we};
       prefetch_issue <= ack_apply && !plan_complete;
     end
   end
-
-  assign plan_limit = {1'b0, plan_word[63:32]} + {1'b0, overdose_margin};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -342,32 +398,27 @@ module bsm_tracker (
       current_target_y <= '0;
       current_width_limit <= '0;
       current_dose <= '0;
-      current_limit <= '0;
       next_target_x <= '0;
       next_target_y <= '0;
       next_width_limit <= '0;
       next_dose <= '0;
-      next_limit <= '0;
     end else begin
       if (current_pipe[1]) begin
         current_target_x <= plan_word[11:0];
         current_target_y <= plan_word[23:12];
         current_width_limit <= plan_word[31:24];
         current_dose <= plan_word[63:32];
-        current_limit <= plan_limit;
       end else if (ack_apply) begin
         current_target_x <= next_target_x;
         current_target_y <= next_target_y;
         current_width_limit <= next_width_limit;
         current_dose <= next_dose;
-        current_limit <= next_limit;
       end
       if (next_pipe[1]) begin
         next_target_x <= plan_word[11:0];
         next_target_y <= plan_word[23:12];
         next_width_limit <= plan_word[31:24];
         next_dose <= plan_word[63:32];
-        next_limit <= plan_limit;
       end
     end
   end
@@ -376,31 +427,102 @@ module bsm_tracker (
   // Each frame takes the older slot and latches the spot that is current now.
   // Fits go to the newest slot once it is 63 cycles old, and to the older one
   // before that, so a late fit of the previous frame still finds its own entry.
-  assign fit_slot = (slot_age == 6'd63) ? newest : !newest;
-
+  // Frame numbers start again from 0 after a BIST run.
   always_ff @(posedge clk) begin
     if (rst) begin
       newest <= 1'b0;
       slot_age <= '0;
+      fit_slot <= 1'b1;
       frame_count <= '0;
-    end else if (frame_end) begin
-      newest <= !newest;
-      slot_age <= '0;
-      frame_count <= frame_count + 32'd1;
-    end else if (slot_age != 6'd63) begin
-      slot_age <= slot_age + 6'd1;
+    end else begin
+      if (frame_end) begin
+        newest <= !newest;
+        slot_age <= '0;
+        fit_slot <= newest;
+      end else if (slot_age != 6'd63) begin
+        slot_age <= slot_age + 6'd1;
+      end
+      if (!frame_end && slot_age == 6'd62) begin
+        fit_slot <= newest;
+      end
+      if (bist_start_seen) begin
+        frame_count <= '0;
+      end else if (frame_end) begin
+        frame_count <= frame_count + 32'd1;
+      end
     end
   end
 
   // DOSE ADD
-  // The 48-bit add and both compares share one cycle. Nothing else may be
-  // placed in front of the compare registers, since this is the overdose path.
+  // The accumulate and both compares share one cycle. D is kept as a carry-save
+  // pair, so the add is one level of full adders, and the compares take the
+  // frame dose against remainders kept beside D. Dh >= dose is D + F >= dose *
+  // 2^16, and Dh > dose + margin is D + F >= (dose + margin + 1) * 2^16.
   assign charge = dose_valid && dose_wait && dose_frame_armed && armed;
-  assign dose_sum = 49'(spot_dose) + 49'(dose_value);
-  assign dose_high = dose_sum[48:16];
-  assign done_compare = 34'(dose_high) >= $signed({2'b0, current_dose});
-  assign over_compare = 34'(dose_high) > $signed({1'b0, current_limit});
-  assign dose_saturated = (dose_sum[48] == dose_sum[47]) ? dose_sum[47:0] : {dose_sum[48], {47{!dose_sum[48]}}};
+  assign dose_extended = 50'(dose_value);
+  assign done_compare = 34'(dose_value) >= remainder_done;
+  assign over_compare = 34'(dose_value) >= remainder_over;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dose_sum <= '0;
+      dose_carry <= '0;
+      charged <= 1'b0;
+      done_reached <= 1'b0;
+      over_reached <= 1'b0;
+    end else begin
+      if (arm_accept || ack_apply) begin
+        dose_sum <= '0;
+        dose_carry <= '0;
+      end else if (charge) begin
+        dose_sum <= dose_sum ^ dose_carry ^ dose_extended;
+        dose_carry <= ((dose_sum & dose_carry) | (dose_sum & dose_extended) | (dose_carry & dose_extended)) << 1;
+      end else if (resolve) begin
+        dose_sum <= 50'(dose_saturated);
+        dose_carry <= '0;
+      end
+      charged <= charge;
+      done_reached <= done_compare;
+      over_reached <= over_compare;
+    end
+  end
+
+  // RESOLVE AND REMAINDERS
+  // In the three cycles after each add, ack or arm, the pair is added up and
+  // saturated at +-2^47 into D, then the remainders follow D and the entry. A
+  // frame dose lies within +-2^32, so each remainder is clamped to +-2^32. The
+  // next add comes a frame later, and a held ack waits out the first two cycles.
+  assign dose_resolved = dose_sum + dose_carry;
+  assign dose_overflow = (dose_resolved[49:47] != 3'b000) && (dose_resolved[49:47] != 3'b111);
+  assign dose_saturated = dose_overflow ? {dose_resolved[49], {47{!dose_resolved[49]}}} : dose_resolved[47:0];
+  assign done_gap = $signed({3'b0, current_dose, 16'b0}) - 51'(spot_dose);
+  assign over_gap = $signed({2'b0, limit_sum, 16'b0}) + 51'sh10000 - 51'(spot_dose);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resolve <= 1'b0;
+      remainder_update <= 1'b0;
+      limit_update <= 1'b0;
+      spot_dose <= '0;
+      limit_sum <= '0;
+      remainder_done <= '0;
+      remainder_over <= '0;
+    end else begin
+      resolve <= charge || ack_apply || current_pipe[1];
+      remainder_update <= resolve;
+      limit_update <= remainder_update;
+      if (resolve) begin
+        spot_dose <= dose_saturated;
+      end
+      if (remainder_update) begin
+        limit_sum <= {1'b0, current_dose} + {1'b0, overdose_margin};
+        remainder_done <= clamp_gap(done_gap);
+      end
+      if (limit_update) begin
+        remainder_over <= clamp_gap(over_gap);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -425,24 +547,6 @@ module bsm_tracker (
       if (!armed_next) begin
         dose_frame_armed <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      spot_dose <= '0;
-      charged <= 1'b0;
-      done_reached <= 1'b0;
-      over_reached <= 1'b0;
-    end else begin
-      if (arm_accept || ack_apply) begin
-        spot_dose <= '0;
-      end else if (charge) begin
-        spot_dose <= dose_saturated;
-      end
-      charged <= charge;
-      done_reached <= done_compare;
-      over_reached <= over_compare;
     end
   end
 
@@ -575,8 +679,10 @@ module bsm_tracker (
         slot_done[!newest] <= 1'b0;
       end
 
-      // fits of frames from an earlier arming are never checked
-      if (!armed_next) begin
+      // a BIST run overwrites the frame buffers, so frames in flight are dropped
+      if (bist_start_seen) begin
+        slot_used[0] <= 1'b0;
+        slot_used[1] <= 1'b0;
         slot_armed[0] <= 1'b0;
         slot_armed[1] <= 1'b0;
       end
@@ -587,15 +693,17 @@ module bsm_tracker (
   assign overdose_hit = charged && over_reached;
   assign fault_hit = armed && !(&stream_ok);
 
+  // A frame that ended while armed is checked even after the monitor has
+  // disarmed, so the fit hits are not qualified by armed.
   always_comb begin
     sticky_next = sticky & ~{4{clear_request}};
     sticky_next[0] = sticky_next[0] || overdose_hit;
-    sticky_next[1] = sticky_next[1] || (armed && (|position_hit));
-    sticky_next[2] = sticky_next[2] || (armed && (|width_hit));
+    sticky_next[1] = sticky_next[1] || (|position_hit);
+    sticky_next[2] = sticky_next[2] || (|width_hit);
     sticky_next[3] = sticky_next[3] || fault_hit;
   end
 
-  assign cause_next = {sticky_next[3], bist_busy, !armed_next, sticky_next[2:0]};
+  assign cause_next = {sticky_next[3], bist_running, !armed_next, sticky_next[2:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -645,10 +753,14 @@ module bsm_tracker (
     end else begin
       fit_log_first <= record_pipe[2];
       fit_log_second <= fit_log_first;
-      if (fit_log_second) begin
+      if (bist_start_seen) begin
+        fit_history_pointer <= '0;
+      end else if (fit_log_second) begin
         fit_history_pointer <= {slot_frame[record_slot][7:0] + 8'd1, 1'b0};
       end
-      if (log_stage2) begin
+      if (bist_start_seen) begin
+        dose_history_pointer <= '0;
+      end else if (log_stage2) begin
         dose_history_pointer <= slot_frame[log_slot][8:0] + 9'd1;
       end
     end
@@ -739,15 +851,5 @@ module bsm_tracker (
     .bist_clear(bist_clear),
     .fail(bist_fail[2])
   );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fit_word <= '0;
-      dose_word <= '0;
-    end else begin
-      fit_word <= fit_dout;
-      dose_word <= dose_dout;
-    end
-  end
 
 endmodule

@@ -38,6 +38,8 @@ module bsm_tracker_tb;
   logic [9:0]  spot_count = '0;
   logic [8:0]  start_spot = '0;
   logic        test_mode = 1'b0;
+  logic        bist_busy = 1'b0;
+  logic        bist_started = 1'b0;
   logic        arm_request = 1'b0;
   logic        clear_request = 1'b0;
   logic        spot_ack = 1'b0;
@@ -165,8 +167,8 @@ module bsm_tracker_tb;
     .plan_valid(plan_valid),
     .stream_ok(stream_ok),
     .test_mode(test_mode),
-    .bist_busy(1'b0),
-    .bist_started(1'b0),
+    .bist_busy(bist_busy),
+    .bist_started(bist_started),
     .arm_request(arm_request),
     .clear_request(clear_request),
     .arm_ok(arm_ok),
@@ -204,6 +206,7 @@ module bsm_tracker_tb;
   bsm_result u_result (
     .clk(clk),
     .rst(rst),
+    .test_mode(test_mode),
     .rec_valid(rec_valid),
     .rec_word0(rec_word0),
     .rec_word1(rec_word1),
@@ -229,6 +232,7 @@ module bsm_tracker_tb;
   // Six streams in lockstep, a sample every other cycle. The pads carry
   // pedestal 100 plus 1024, so every pad frame sums to 8 units of 2^16.
   int frame_sent = 0;
+  int pad_code = 1124;
   int last_sample_cycle [int];        // frame number to cycle of its last sample at the port
   int channel = 0;
   bit phase = 1'b0;
@@ -255,8 +259,8 @@ module bsm_tracker_tb;
             default: in_data[stream] <= 20'($urandom);
           endcase
         end
-        in_data[4] <= 20'd1124;
-        in_data[5] <= 20'd1124;
+        in_data[4] <= 20'(pad_code);
+        in_data[5] <= 20'(pad_code);
         if (channel == 255) begin
           last_sample_cycle[frame_sent] = cycle;
           frame_sent <= frame_sent + 1;
@@ -465,6 +469,7 @@ module bsm_tracker_tb;
   int          frame_b1;
   int          frame_b2;
   int          frame_p;
+  int          frame_l;
   logic [63:0] entry;
   int          frame_log;
   int          formed;
@@ -651,15 +656,25 @@ module bsm_tracker_tb;
     clear_request <= 1'b0;
     wait_cycles(2);
     check(ilk_cause == 6'b001000, "CLEAR leaves not_armed");
+    // The frame that completes the last spot has its fits 3 strips off target.
+    // They arrive after the ack has disarmed the monitor and still trip it. The
+    // frame before the arm is as far off and is not checked.
     after_last_sample(frame_sent, 50);
-    arm(3, 1'b1, "ARM at the last spot");
-    fit_x <= 16'(60 * 256);
+    fit_x <= 16'(63 * 256);
     fit_y <= 16'(60 * 256);
-    after_last_sample(frame_sent, 20);
+    arm(3, 1'b1, "ARM at the last spot");
+    frame_l = frame_sent;
+    after_last_sample(frame_l, 20);
     check(spot_done, "last spot done");
     pulse_ack();
     wait_cycles(4);
     check(!armed && spot_index == 3 && !spot_done && ilk_cause == 6'b001000, "plan complete disarms and keeps the index");
+    after_last_sample(frame_l, 390);
+    check(ilk_cause == 6'b001010 && !armed, "fits of a frame that ended while armed are checked after the plan completes");
+    check(records.exists(frame_l - 1) && records[frame_l - 1][0][46:41] == 6'b000000, "frame before the arm not checked");
+    clear_request <= 1'b1;
+    @(negedge clk);
+    clear_request <= 1'b0;
 
     // POSITION TRIP
     after_last_sample(frame_sent, 50);
@@ -723,6 +738,49 @@ module bsm_tracker_tb;
       check(records.exists(frame), $sformatf("record %0d kept", frame));
     end
     check(!records.exists(int'(held_from) + 3), "record after the full FIFO dropped");
+
+    // SPOT_DONE HELD UNTIL THE ACK
+    // Spot 3 gets dose 8, which one frame reaches, and the next frame is negative.
+    clear_request <= 1'b1;
+    @(negedge clk);
+    clear_request <= 1'b0;
+    plan_we <= 1'b1;
+    plan_addr <= 9'd3;
+    plan_wdata <= plan_entry(60 * 16, 60 * 16, 24, 8);
+    @(negedge clk);
+    plan_we <= 1'b0;
+    fit_x <= 16'(60 * 256);
+    fit_y <= 16'(60 * 256);
+    after_last_sample(frame_sent, 50);
+    arm(3, 1'b1, "ARM at spot 3 with dose 8");
+    after_last_sample(frame_sent, 20);
+    check(spot_done && u_tracker.spot_dose == 48'sd524288, "spot 3 done at D = 8 units");
+    pad_code <= 0;
+    after_last_sample(frame_sent, 20);
+    pad_code <= 1124;
+    check(spot_done && armed && u_tracker.spot_dose < 48'sd524288, "spot_done stays high after a negative frame dose");
+
+    // TEST MODE AND BIST START DISARM
+    test_mode <= 1'b1;
+    wait_cycles(4);
+    check(!armed && ilk_cause == 6'b011000, "test mode disarms");
+    test_mode <= 1'b0;
+    wait_cycles(4);
+    check(ilk_cause == 6'b001000, "disarmed after test mode");
+    fit_x <= 16'(50 * 256);
+    fit_y <= 16'(50 * 256);
+    after_last_sample(frame_sent, 50);
+    arm(2, 1'b1, "ARM before a BIST run");
+    bist_started <= 1'b1;
+    bist_busy <= 1'b1;
+    @(negedge clk);
+    bist_started <= 1'b0;
+    wait_cycles(3);
+    check(!armed && ilk_cause == 6'b011000 && frame_count < 2, "BIST start disarms and restarts the frame numbers");
+    arm(2, 1'b0, "ARM refused during BIST");
+    bist_busy <= 1'b0;
+    wait_cycles(3);
+    check(ilk_cause == 6'b001000, "disarmed after BIST");
 
     // SUMMARY
     wait_cycles(20);
