@@ -24,8 +24,6 @@ module bsm_bist_collar #(
   output logic                 fail
 );
 
-  localparam int GROUPS = WIDTH / 4;
-
   logic                 run_q;          // bist_run one cycle late
   logic                 enable_q;       // drives A_BIST_EN
   logic                 after_edge_q;   // first cycle after an A_BIST_EN edge
@@ -39,10 +37,12 @@ module bsm_bist_collar #(
   logic                 pin_data_q;
   logic                 pin_expect_q;
 
-  logic                 read_q;         // read on the pins last cycle
+  logic                 read_q;         // A_DOUT holds a BIST read
   logic                 expect_q;
-  logic [GROUPS-1:0]    mismatch;
-  logic [GROUPS-1:0]    mismatch_q;
+  logic [WIDTH-1:0]     dout_q;
+  logic                 compare_q;      // dout_q holds a BIST read
+  logic                 compare_expect_q;
+  logic                 mismatch;
 
   logic                 functional_men;
 
@@ -147,29 +147,28 @@ module bsm_bist_collar #(
   end
 
   // READ CHECK
-  // A_DOUT arrives late in the cycle, so only four-bit groups are compared before
-  // the first register and the groups are combined in the next cycle.
+  // A_DOUT arrives late in the cycle, so it goes straight into a flop without a
+  // reset and is compared in the next cycle. The flop holds data only, and
+  // compare_q keeps its value out of the check until a read has filled it.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_q <= 1'b0;
       expect_q <= 1'b0;
+      compare_q <= 1'b0;
+      compare_expect_q <= 1'b0;
     end else begin
       read_q <= pin_ren_q;
       expect_q <= pin_expect_q;
+      compare_q <= read_q;
+      compare_expect_q <= expect_q;
     end
-  end
-
-  for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    assign mismatch[group] = expect_q ? ~&dout[4*group+:4] : |dout[4*group+:4];
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      mismatch_q <= '0;
-    end else begin
-      mismatch_q <= mismatch & {GROUPS{read_q}};
-    end
+    dout_q <= dout;
   end
+
+  assign mismatch = compare_q & (compare_expect_q ? ~&dout_q : |dout_q);
 
   // STICKY FAIL
   always_ff @(posedge clk) begin
@@ -177,7 +176,7 @@ module bsm_bist_collar #(
       fail <= 1'b1;
     end else if (bist_clear) begin
       fail <= 1'b0;
-    end else if (|mismatch_q) begin
+    end else if (mismatch) begin
       fail <= 1'b1;
     end
   end

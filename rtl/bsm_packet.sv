@@ -108,7 +108,7 @@ module bsm_packet (
   logic [9:0]  read_end;
   logic        range_good;
   logic        touches_memory;
-  logic        writes_state;
+  logic        refused_armed;      // writes and ARM
   logic        has_payload;
   logic [9:0]  payload_last;
   logic [3:0]  header_status;
@@ -139,9 +139,11 @@ module bsm_packet (
 
   // INPUT REGISTER
   // ready falls after every tlast and rises when the reply's last word has been
-  // taken, so the engine never has to stall a word. rst gates it, or the first
-  // cycle of a reset would still take a word.
-  assign pkt_in_tready = ready & ~rst;
+  // taken, so the engine never has to stall a word. The port comes straight from
+  // this flop, since rst reaches it late over its buffer tree. A word offered in
+  // the cycle in which rst rises is therefore still taken, and is lost with the
+  // packet that the reset cuts.
+  assign pkt_in_tready = ready;
   assign accept = pkt_in_tvalid & pkt_in_tready;
   assign reply_taken = pkt_out_tvalid & pkt_out_tready & pkt_out_tlast;
 
@@ -192,7 +194,7 @@ module bsm_packet (
   end
 
   assign touches_memory = (word_opcode == WRITE_CAL) | (word_opcode == WRITE_PLAN) | (word_opcode == READ_HIST) | (word_opcode == ARM);
-  assign writes_state = (word_opcode == WRITE_REG) | (word_opcode == WRITE_CAL) | (word_opcode == WRITE_PLAN);
+  assign refused_armed = (word_opcode == WRITE_REG) | (word_opcode == WRITE_CAL) | (word_opcode == WRITE_PLAN) | (word_opcode == ARM);
   assign has_payload = (word_opcode != READ_REG) & (word_opcode != READ_HIST);
 
   always_comb begin
@@ -210,7 +212,7 @@ module bsm_packet (
       header_status = BAD_OPCODE;
     end else if (!range_good) begin
       header_status = BAD_ADDRESS;
-    end else if (armed & writes_state) begin
+    end else if (armed & refused_armed) begin
       header_status = ARMED;
     end else if (bist_busy & touches_memory) begin
       header_status = BIST;

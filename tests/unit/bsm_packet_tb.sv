@@ -50,6 +50,8 @@ module bsm_packet_tb;
   int          errors = 0;
   int          expected_error_count = 0;
   int          clear_pulses = 0;
+  int          arm_requests = 0;
+  int          previous_arm_requests;
   logic        random_flow = 1'b1;
 
   always #3.90625 clk = ~clk;
@@ -135,6 +137,9 @@ module bsm_packet_tb;
     if (clear_request) begin
       clear_pulses++;
     end
+    if (arm_request) begin
+      arm_requests++;
+    end
   end
 
   // TRACKER STAND-IN
@@ -187,18 +192,22 @@ module bsm_packet_tb;
   endfunction
 
   // HANDSHAKE RULES
-  // Between a tlast and the end of its reply no word may be taken.
+  // Between a tlast and the end of its reply no word may be taken. Both ports
+  // are closed from the first edge that sees rst, and a word taken at that edge
+  // is lost with the packet that the reset cuts.
   logic waiting_reply = 1'b0;
+  logic rst_at_last_edge = 1'b1;
 
   always @(posedge clk) begin
-    if (rst && pkt_in_tready) begin
+    if (rst && rst_at_last_edge && pkt_in_tready) begin
       $display("ERROR pkt_in_tready high during reset at %0t", $time);
       errors++;
     end
-    if (rst && pkt_out_tvalid) begin
+    if (rst && rst_at_last_edge && pkt_out_tvalid) begin
       $display("ERROR pkt_out_tvalid high during reset at %0t", $time);
       errors++;
     end
+    rst_at_last_edge = rst;
     if (rst) begin
       waiting_reply = 1'b0;
     end else begin
@@ -478,6 +487,28 @@ module bsm_packet_tb;
     make(header(3'd7, 3'd0, 9'd0, 9'd0));
     add(32'h0);
     exchange("opcode 7", 4'd2, 0);
+    make(header(3'd7, 3'd5, 9'd300, 9'd17));
+    exchange("opcode 7 with bad fields", 4'd2, 0);
+
+    // UNUSED FIELDS
+    make(header(3'd1, 3'd1, 9'd0, 9'd0));
+    exchange("READ_REG target 1", 4'd3, 0);
+    make(header(3'd5, 3'd2, 9'd0, 9'd0));
+    add(ARM_KEY);
+    exchange("ARM target 2", 4'd3, 0);
+    make(header(3'd5, 3'd0, 9'd0, 9'd3));
+    add(ARM_KEY);
+    exchange("ARM count 3", 4'd3, 0);
+    make(header(3'd6, 3'd0, 9'd4, 9'd0));
+    add(CLEAR_KEY);
+    exchange("CLEAR address 4", 4'd3, 0);
+    make(header(3'd3, 3'd1, 9'd0, 9'd0));
+    add(32'h0);
+    add(32'h0);
+    exchange("WRITE_PLAN target 1", 4'd3, 0);
+    make(header(3'd2, 3'd0, 9'd1, 9'd255));
+    add(32'h0);
+    exchange("WRITE_CAL address 1", 4'd3, 0);
     read_registers(9'd2, 9'd0);
     expect_equal("register kept after bad header", last_reply[1], 32'hDEADBEEF);
 
@@ -579,6 +610,22 @@ module bsm_packet_tb;
     exchange("ARM", 4'd0, 0);
     expect_equal("armed", 64'(armed), 1);
     write_register(9'd2, 32'h5, 4'd5);
+    previous_arm_requests = arm_requests;
+    make(header(3'd5, 3'd0, 9'd0, 9'd0));
+    add(ARM_KEY);
+    exchange("ARM while armed", 4'd5, 0);
+    make(header(3'd5, 3'd0, 9'd0, 9'd0));
+    add(ARM_KEY ^ 32'h10);
+    exchange("ARM while armed with a bad key", 4'd5, 0);
+    make(header(3'd5, 3'd0, 9'd0, 9'd0));
+    add(ARM_KEY);
+    add(ARM_KEY);
+    exchange("ARM while armed, tlast late", 4'd5, 0);
+    make(header(3'd5, 3'd0, 9'd1, 9'd0));
+    add(ARM_KEY);
+    exchange("ARM while armed, address 1", 4'd3, 0);
+    expect_equal("arm requests while armed", 64'(arm_requests - previous_arm_requests), 0);
+    expect_equal("still armed", 64'(armed), 1);
     make_calibration(0, 9);
     exchange("WRITE_CAL while armed", 4'd5, 0);
     expect_equal("cal_valid after armed refusal", 64'(cal_valid), 6'h3F);
@@ -618,6 +665,13 @@ module bsm_packet_tb;
     make(header(3'd5, 3'd0, 9'd0, 9'd0));
     add(ARM_KEY);
     exchange("ARM during BIST", 4'd6, 0);
+    make(header(3'd2, 3'd1, 9'd0, 9'd200));
+    add(32'h0);
+    exchange("WRITE_CAL bad count during BIST", 4'd3, 0);
+    armed = 1'b1;
+    make_plan(2);
+    exchange("WRITE_PLAN armed during BIST", 4'd5, 0);
+    armed = 1'b0;
     read_registers(9'd1, 9'd0);
     expect_equal("STATUS BIST bit", 64'(last_reply[1][20]), 1);
     write_register(9'd3, 32'h0B0, 4'd0);
