@@ -208,7 +208,9 @@ module bsm_tb;
   bit [31:0] idle_state;              // data between samples and the random start
   bit [31:0] gap_state;               // packet gaps
 
-  function automatic bit [31:0] next_random(inout bit [31:0] state);
+  // Each generator is stepped by its own function. Verilator lost the write-back of an inout
+  // argument that named a module variable, so no generator passes its state as an argument.
+  function automatic bit [31:0] xorshift(bit [31:0] state);
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
@@ -216,7 +218,23 @@ module bsm_tb;
   endfunction
 
   function automatic bit [31:0] random_word();
-    return next_random(random_state);
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
+
+  function automatic bit [31:0] noise_word();
+    noise_state = xorshift(noise_state);
+    return noise_state;
+  endfunction
+
+  function automatic bit [31:0] idle_word();
+    idle_state = xorshift(idle_state);
+    return idle_state;
+  endfunction
+
+  function automatic bit [31:0] gap_word();
+    gap_state = xorshift(gap_state);
+    return gap_state;
   endfunction
 
   function automatic int random_range(int low, int high);
@@ -233,7 +251,7 @@ module bsm_tb;
     span = 32'(2 * spread + 1);
     sum = 0;
     for (int i = 0; i < 3; i++)
-      sum += int'(next_random(noise_state) % span) - spread;
+      sum += int'(noise_word() % span) - spread;
     return sum;
   endfunction
 
@@ -589,7 +607,7 @@ module bsm_tb;
     valid = 6'b0;
     first = 6'b0;
     for (int k = 0; k < 6; k++)
-      cs_data[k] = 20'(next_random(idle_state));
+      cs_data[k] = 20'(idle_word());
 
     if (stream_active && stream_phase && stream_channel == 0 && !stream_run) begin
       stream_active = 1'b0;
@@ -1431,10 +1449,10 @@ module bsm_tb;
         @(negedge clk);
       if (packet_abort)
         break;
-      while (packet_gap_percent > 0 && next_random(gap_state) % 100 < 32'(packet_gap_percent)) begin
+      while (packet_gap_percent > 0 && gap_word() % 100 < 32'(packet_gap_percent)) begin
         pkt_in_tvalid = 1'b0;
-        pkt_in_tdata = next_random(gap_state);
-        pkt_in_tlast = next_random(gap_state) % 2;
+        pkt_in_tdata = gap_word();
+        pkt_in_tlast = gap_word() % 2;
         @(negedge clk);
       end
       pkt_in_tvalid = 1'b1;
@@ -3519,16 +3537,16 @@ module bsm_tb;
       @(negedge clk);
       if (cycle >= rst_fall_cycle + 2)
         bench_started = 1'b1;
-      cs_valid = 6'(next_random(idle_state));
-      cs_first = 6'(next_random(idle_state));
+      cs_valid = 6'(idle_word());
+      cs_first = 6'(idle_word());
       for (int k = 0; k < 6; k++)
-        cs_data[k] = 20'(next_random(idle_state));
-      pkt_in_tvalid = 1'(next_random(idle_state));
-      pkt_in_tdata = next_random(idle_state);
-      pkt_in_tlast = 1'(next_random(idle_state));
-      pkt_out_tready = 1'(next_random(idle_state));
-      res_tready = 1'(next_random(idle_state));
-      spot_ack = 1'(next_random(idle_state));
+        cs_data[k] = 20'(idle_word());
+      pkt_in_tvalid = 1'(idle_word());
+      pkt_in_tdata = idle_word();
+      pkt_in_tlast = 1'(idle_word());
+      pkt_out_tready = 1'(idle_word());
+      res_tready = 1'(idle_word());
+      spot_ack = 1'(idle_word());
     end
     cs_valid = 6'b0;
     cs_first = 6'b0;
