@@ -98,6 +98,7 @@ module bsm_bist_collar #(
   // MACRO
   if (WIDTH == 32 && ADDR_BITS == 8) begin : g_256x32
     bsm_sram_256x32 u_sram (
+      .rst(rst),
       .clk(clk),
       .men(functional_men),
       .wen(wen),
@@ -114,6 +115,7 @@ module bsm_bist_collar #(
     );
   end else if (WIDTH == 48 && ADDR_BITS == 8) begin : g_256x48
     bsm_sram_256x48 u_sram (
+      .rst(rst),
       .clk(clk),
       .men(functional_men),
       .wen(wen),
@@ -130,6 +132,7 @@ module bsm_bist_collar #(
     );
   end else if (WIDTH == 64 && ADDR_BITS == 9) begin : g_512x64
     bsm_sram_512x64 u_sram (
+      .rst(rst),
       .clk(clk),
       .men(functional_men),
       .wen(wen),

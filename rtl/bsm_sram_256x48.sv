@@ -1,6 +1,7 @@
 // Wrapper of the 256x48 frame buffer macro with its BIST port.
 module bsm_sram_256x48 (
   input  logic        clk,
+  input  logic        rst,          // checks only
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -39,9 +40,9 @@ module bsm_sram_256x48 (
   // ACCESS RULE AROUND BIST ENABLE
   // The macro model does not check it, so it is asserted here on the pins: no
   // access on either side of the clock edge at which A_BIST_EN takes a new value.
-  // The first value after power-up is no edge, so an unknown past is skipped.
+  // The check waits for the reset, since the enable's register holds a random value before it.
   property no_access_beside_enable_change;
-    @(posedge clk) (!$isunknown($past(bist_en)) && $changed(bist_en)) |-> !(men || bist_men) && !$past(men || bist_men);
+    @(posedge clk) disable iff (rst) (!$isunknown($past(bist_en)) && $changed(bist_en)) |-> !(men || bist_men) && !$past(men || bist_men);
   endproperty
 
   assert_enable_change: assert property (no_access_beside_enable_change);
