@@ -108,7 +108,8 @@ bits        field   format
 ==========  ======  ======================================
 
 The corrected sample of channel c is ``q = floor((d - ped[c]) * gain[c] / 2^14)``, computed exactly in signed
-arithmetic and kept as a 24-bit signed value. It is never clamped. With the ranges above it cannot overflow.
+arithmetic and kept as a 24-bit signed value. It is never clamped. With the ranges above it cannot overflow. While a stream's
+table is not valid (section Table valid bits) its corrected samples are 0.
 
 Strip plane fits
 ----------------
@@ -441,9 +442,8 @@ requests                                        outcome
 frame buffer write and a lane read               the write goes first and the lanes wait a cycle (L of
                                                  3 or more); with L = 2 they never meet
 calibration write and the correction's read      writes are refused while armed; while disarmed the
-                                                 write goes first, the table is invalid, and the
-                                                 sample read in that cycle is corrected with
-                                                 undefined values
+                                                 write goes first and the table is invalid, so the
+                                                 stream's corrected samples read 0
 plan write and the tracker's read                writes are refused while armed; the tracker reads
                                                  the plan only while armed
 history logging and a history read               the log write goes first, the read waits one cycle and

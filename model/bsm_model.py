@@ -543,10 +543,16 @@ class Monitor:
     def pop_record(self):
         return self.fifo.popleft() if self.fifo else None
 
+    def corrected(self, stream, codes):
+        # a stream without a valid table reads 0
+        if not self.calibration_valid[stream]:
+            return [0] * len(codes)
+        return correct_plane(codes, self.calibration[stream])
+
     def compute_fits(self, codes):
         fits = []
         for plane in range(STRIP_PLANES):
-            corrected = correct_plane(codes[plane], self.calibration[plane])
+            corrected = self.corrected(plane, codes[plane])
             if None in corrected:
                 fits.append(None)
             else:
@@ -568,7 +574,7 @@ class Monitor:
         acknowledge("before_end")
         frame = self.end_frame()
         acknowledge("before_dose")
-        sums = [pad_sum(correct_plane(codes[stream], self.calibration[stream])) for stream in PAD_STREAMS]
+        sums = [pad_sum(self.corrected(stream, codes[stream])) for stream in PAD_STREAMS]
         self.add_dose(frame, frame_dose(*sums))
         acknowledge("after_dose")
         if fits is None:

@@ -653,7 +653,7 @@ class PacketTest(unittest.TestCase):
         monitor.bist_finish()
         self.assertEqual(monitor.ilk_cause, NOT_ARMED)
         self.assertEqual(reply_status(monitor.send_arm()), NOT_READY)
-        self.assertIsNone(monitor.frame(QUIET, BEAM_OFF).dose)
+        self.assertEqual(monitor.frame(QUIET, BEAM_OFF).dose, 0)  # tables invalid after BIST read 0
 
     def test_test_mode(self):
         monitor = loaded_monitor([spot(100, 100, 10)])

@@ -270,6 +270,7 @@ module bsm #(
       .in_first(stream_first[stream]),
       .in_data(stream_data[stream]),
       .ignore(bist_busy),
+      .table_valid(cal_valid[stream]),
       .stream_ref_valid(port_valid[0]),
       .stream_ref_first(port_first[0]),
       .port_valid(port_valid[stream]),

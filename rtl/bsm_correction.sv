@@ -8,6 +8,7 @@ module bsm_correction (
   input  logic               in_first,
   input  logic [19:0]        in_data,
   input  logic               ignore,            // BIST running
+  input  logic               table_valid,       // calibration table loaded
   input  logic               stream_ref_valid,  // stream 0 port register
   input  logic               stream_ref_first,
   output logic               port_valid,
@@ -222,7 +223,9 @@ module bsm_correction (
   logic [DIGITS-1:0]  digit_two;
   logic [DIGITS-1:0]  digit_negative;
 
-  assign gain_bits = {2'b0, calibration[31:16], 1'b0};
+  // Without a loaded table the gain is taken as 0, so that the stream's samples read 0
+  // rather than whatever the macro holds.
+  assign gain_bits = {2'b0, table_valid ? calibration[31:16] : 16'd0, 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -530,6 +530,9 @@ module bsm_tb;
         pedestal = known ? held_pedestal[p][c] : 16'd1000;
         gain = known ? held_gain[p][c] : 16'h4000;
         value = corrected(code, pedestal, gain);
+        // A stream whose table is not valid reads 0
+        if (!model_cal_valid[p])
+          value = 0;
         sample_code[p][c] = code;
         sample_value[p][c] = value;
         plane_sum += value;
@@ -575,6 +578,9 @@ module bsm_tb;
         if (code > 1048575)
           code = 1048575;
         value = corrected(code, pedestal, gain);
+        // A stream whose table is not valid reads 0
+        if (!model_cal_valid[k])
+          value = 0;
         sample_code[k][c] = code;
         sample_value[k][c] = value;
         pad_total[j] += value;
