@@ -22,3 +22,5 @@ source [file join $constraints_dir bsm_ports.sdc]
 set_input_delay {*}$tck_outside -max $south_ns [get_ports scan_en] -add_delay
 set_input_delay {*}$tck_outside -min 0.0 [get_ports scan_en] -add_delay
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks tck]
+# The tck-based delay likewise serves only the tck flops.
+set_false_path -from [get_clocks tck] -through [get_ports scan_en] -to [get_clocks clk]
