@@ -46,7 +46,11 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # BUILD
-synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
+# Under the 7.8 ns clock the divider step was out of reach, and the tool then relaxed every path
+# by as much, leaving slow adders across the block (FLOW-042). A free period, at 1% of it worth
+# 1% of area, builds the sums for speed where they count: worst estimated slack -1.99 to -0.46 ns
+# and TNS -1642 to -33 ns, for 5% more cells.
+synthesize -effort $env(SYNTH_EFFORT) -tradeoff 1 -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
