@@ -172,16 +172,21 @@ module bsm_correction (
   end
 
   // TRANSPORT STAGES
+  logic        table_read;          // the sample's word is read from a loaded table
   logic        transport1_valid;
   logic        transport1_first;
   logic        transport1_last;
   logic [7:0]  transport1_channel;
   logic [19:0] transport1_data;
+  logic        transport1_table;
   logic        transport2_valid;
   logic        transport2_first;
   logic        transport2_last;
   logic [7:0]  transport2_channel;
   logic [19:0] transport2_data;
+  logic        transport2_table;
+
+  assign table_read = accept && !cal_we && table_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -190,22 +195,26 @@ module bsm_correction (
       transport1_last <= 1'b0;
       transport1_channel <= '0;
       transport1_data <= '0;
+      transport1_table <= 1'b0;
       transport2_valid <= 1'b0;
       transport2_first <= 1'b0;
       transport2_last <= 1'b0;
       transport2_channel <= '0;
       transport2_data <= '0;
+      transport2_table <= 1'b0;
     end else begin
       transport1_valid <= accept;
       transport1_first <= accept && port_first;
       transport1_last <= sample_last;
       transport1_channel <= sample_channel;
       transport1_data <= port_data;
+      transport1_table <= table_read;
       transport2_valid <= transport1_valid;
       transport2_first <= transport1_first;
       transport2_last <= transport1_last;
       transport2_channel <= transport1_channel;
       transport2_data <= transport1_data;
+      transport2_table <= transport1_table;
     end
   end
 
@@ -224,8 +233,10 @@ module bsm_correction (
   logic [DIGITS-1:0]  digit_negative;
 
   // Without a loaded table the gain is taken as 0, so that the stream's samples read 0
-  // rather than whatever the macro holds.
-  assign gain_bits = {2'b0, table_valid ? calibration[31:16] : 16'd0, 1'b0};
+  // rather than whatever the macro holds. The table's state at the read counts too,
+  // because the valid bit rises with the last table write, while the sample whose
+  // read gave way to that write is still in flight.
+  assign gain_bits = {2'b0, (transport2_table && table_valid) ? calibration[31:16] : 16'd0, 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst) begin

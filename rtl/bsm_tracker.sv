@@ -174,6 +174,8 @@ module bsm_tracker (
   logic [63:0] plan_word;          // output register at the macro pins
   logic [1:0]  current_pipe;
   logic [1:0]  next_pipe;
+  logic        next_in_plan;       // the spot after the current one is in the plan
+  logic [1:0]  next_present;
   logic        prefetch_issue;
 
   // FRAME SLOTS
@@ -343,6 +345,7 @@ module bsm_tracker (
   // prefetched entry up and fetches the following one in the next cycle.
   assign plan_read_current = load_step[0];
   assign plan_read_next = load_step[1] || prefetch_issue;
+  assign next_in_plan = ({1'b0, spot_index} + 10'd1) < spot_count;
   assign plan_men = plan_we || plan_read_current || plan_read_next;
   assign plan_memory_addr = plan_we ? plan_addr : (plan_read_current ? spot_index : spot_index + 9'd1);
 
@@ -384,10 +387,12 @@ module bsm_tracker (
     if (rst) begin
       current_pipe <= '0;
       next_pipe <= '0;
+      next_present <= '0;
       prefetch_issue <= 1'b0;
     end else begin
       current_pipe <= {current_pipe[0], plan_read_current && !plan_we};
       next_pipe <= {next_pipe[0], plan_read_next && !plan_we};
+      next_present <= {next_present[0], next_in_plan};
       prefetch_issue <= ack_apply && !plan_complete;
     end
   end
@@ -414,11 +419,14 @@ module bsm_tracker (
         current_width_limit <= next_width_limit;
         current_dose <= next_dose;
       end
+      // The entry after the last spot lies outside the plan and may never have
+      // been written, so its prefetch loads zeros. The ack of the last spot moves
+      // it up, and the compares that follow must not take what the macro holds.
       if (next_pipe[1]) begin
-        next_target_x <= plan_word[11:0];
-        next_target_y <= plan_word[23:12];
-        next_width_limit <= plan_word[31:24];
-        next_dose <= plan_word[63:32];
+        next_target_x <= next_present[1] ? plan_word[11:0] : '0;
+        next_target_y <= next_present[1] ? plan_word[23:12] : '0;
+        next_width_limit <= next_present[1] ? plan_word[31:24] : '0;
+        next_dose <= next_present[1] ? plan_word[63:32] : '0;
       end
     end
   end

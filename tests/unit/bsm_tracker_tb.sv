@@ -103,6 +103,7 @@ module bsm_tracker_tb;
       .in_first(in_first[stream]),
       .in_data(in_data[stream]),
       .ignore(1'b0),
+      .table_valid(cal_valid[stream]),
       .stream_ref_valid(port_valid[0]),
       .stream_ref_first(port_first[0]),
       .port_valid(port_valid[stream]),
