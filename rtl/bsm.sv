@@ -75,6 +75,17 @@ module bsm #(
     .rst(rst)
   );
 
+  // A second synchroniser drives only the port gates, so that they do not hang on the
+  // reset tree of every flop. Its release can differ from rst's by a cycle, which is safe,
+  // since the port registers behind the gates stay cleared until rst has let go.
+  logic port_rst;
+
+  bsm_reset_sync u_port_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst(port_rst)
+  );
+
   // TEST ACCESS
   logic               test_mode;
   logic               bist_start_tck;
@@ -141,8 +152,8 @@ module bsm #(
   );
 
   // PORTS IN RESET
-  // The port registers are cleared at the edge after rst rises. These gates
-  // close the ports one cycle earlier, at the edge that raises rst, which is the
+  // The port registers are cleared at the edge after the reset rises. These gates
+  // close the ports one cycle earlier, at the edge that raises it, which is the
   // second edge after rst_n falls.
   logic       packet_tready;
   logic       packet_out_valid;
@@ -152,13 +163,13 @@ module bsm #(
   logic       tracker_spot_done;
   logic [8:0] tracker_spot_index;
 
-  assign pkt_in_tready = packet_tready && !rst;
-  assign pkt_out_tvalid = packet_out_valid && !rst;
-  assign res_tvalid = result_valid && !rst;
-  assign ilk_active = tracker_ilk_active || rst;
-  assign ilk_cause = rst ? {1'b0, test_mode, 4'b1000} : tracker_ilk_cause;
-  assign spot_done = tracker_spot_done && !rst;
-  assign spot_index = rst ? 9'd0 : tracker_spot_index;
+  assign pkt_in_tready = packet_tready && !port_rst;
+  assign pkt_out_tvalid = packet_out_valid && !port_rst;
+  assign res_tvalid = result_valid && !port_rst;
+  assign ilk_active = tracker_ilk_active || port_rst;
+  assign ilk_cause = port_rst ? {1'b0, test_mode, 4'b1000} : tracker_ilk_cause;
+  assign spot_done = tracker_spot_done && !port_rst;
+  assign spot_index = port_rst ? 9'd0 : tracker_spot_index;
 
   // PACKET ENGINE
   logic [31:0] beam_on_threshold;
