@@ -317,6 +317,29 @@ frame buffer control                   833
 =====================================  =======
 
 
+Size and the choice of L
+------------------------
+
+We synthesized the whole RTL at L = 2, 3 and 4 (R11). The fit engines dominate at every L.
+
+==============================================  ========  ========  ========
+unit                                             L = 2     L = 3     L = 4
+==============================================  ========  ========  ========
+fit lanes with their weight tables (4 L)          16,204    24,320    32,490
+fit engines without lanes (4)                     67,372    74,295    71,930
+corrections with calibration collars (6)          14,738    14,692    14,677
+frame buffers with collars (4)                     4,612     4,315     4,134
+tracker with plan and history collars              8,513     8,574     8,517
+result, packet, dose, TAP, BIST, top               6,932     6,976     6,879
+total                                            118,371   133,172   138,627
+==============================================  ========  ========  ========
+
+L = 2 comes nearest the requirements' 105,000 cells, so the block is built at L = 2, with the latency
+budget of about 376 cycles that the plan allowed for. The planned size of the block is corrected to about
+118,000 synthesized cells. The first fit needed 29,600 cells a plane at L = 2. Moving the moment arithmetic from
+the lanes into the engine (summation by parts) and narrowing the sums brought it to about 20,000 without any
+loss of function.
+
 Clocks, resets and modes
 ------------------------
 

@@ -1,9 +1,15 @@
 Trial synthesis and the choice of FIT_LANES
 ===========================================
 
-The whole RTL was synthesized at FIT_LANES = 4, 3 and 2 with the flow SDC, the slow corner and
-the registers kept (``make synth FIT_LANES=L``). The cells of each unit come from
-``build/synth/L<L>/unit_cells.tsv``. Macros are not counted.
+The whole RTL was synthesized at FIT_LANES = 2, 3 and 4 with the flow constraints, the slow corner, the
+registers kept and the units kept as modules (``make synth FIT_LANES=L``). The cells of each unit come from
+the unit table that the synthesis script writes. Macros are not counted.
+
+Two trials decided the design's size. The first, on the fit as first written, gave 154,000 cells at L = 2,
+184,000 at L = 3 and 216,000 at L = 4. A fit lane was 6,900 cells and a fit engine without its lanes 16,000,
+against 5,500 to 6,500 and 5,000 in the plan. The fit was then rebuilt without losing any function (summation
+by parts in the engine instead of r and r^2 multipliers in every lane, narrower sums and weights), and the
+timing fixes and the synthesis trade-off followed. The table below is the second trial, on commit cbfa89c.
 
 Cells per unit
 --------------
@@ -11,39 +17,24 @@ Cells per unit
 ==============================================  ========  ========  ========
 unit                                             L = 2     L = 3     L = 4
 ==============================================  ========  ========  ========
-fit lanes with their weight ROMs (4 L lanes)     55,444    83,440   111,616
-fit engines without lanes (4)                    64,040    66,736    70,548
-corrections with calibration collars (6)         14,236    14,364    14,228
-frame buffers with collars (4)                    4,470     4,114     3,980
-tracker with plan and history collars             7,145     7,181     7,171
-result                                            4,864     4,848     4,853
-packet                                            2,209     2,213     2,221
-dose                                                842       857       843
-TAP, BIST sequencer, synchronisers, top             725       722       712
-total                                           153,975   184,475   216,172
-cell area (um2)                               2,064,302 2,429,623 2,810,004
+fit lanes with their weight tables (4 L)          16,204    24,320    32,490
+fit engines without lanes (4)                     67,372    74,295    71,930
+corrections with calibration collars (6)          14,738    14,692    14,677
+frame buffers with collars (4)                     4,612     4,315     4,134
+tracker with plan and history collars              8,513     8,574     8,517
+result                                             2,977     2,997     2,979
+packet                                             2,300     2,349     2,268
+dose                                                 967       948       950
+TAP, BIST, synchronisers, top                        688       682       682
+total                                            118,371   133,172   138,627
 ==============================================  ========  ========  ========
-
-A lane is about 6,930 cells (the plan estimated 5,500 to 6,500). A fit engine without its lanes is
-16,000 cells at L = 2 (the plan estimated 5,000): its divider (4,460), multiplier (3,610), root
-(690), cut ROM (220) and the control with the moment registers (7,030). The result FIFO (4,860)
-and the tracker (7,150) are also above the plan's share.
 
 Decision
 --------
 
-- L = 2 is the level nearest 105,000 cells, and it is the smallest legal value. It gives 154,000
-  cells, 47% over the target and just above the 150,000 cells that sign-off fits at 130 nm.
-- The layout runs at L = 2, the default of the make include.
-- A build at high effort gave 150,402 cells for L = 2 and a worse estimate of the clock, so the
-  flow keeps medium effort.
-
-Open
-----
-
-- Getting to 105,000 cells needs smaller fit engines, not fewer lanes: the engines without lanes
-  are 42% of the block at L = 2.
-- Synthesis misses the clock by 1.2 ns by its own estimate at L = 2, on the fit engines' reciprocal
-  into the lanes' argument registers (``g_plane[0].u_fit_engine/reciprocal[3]`` to
-  ``g_lane[0].u_lane/argument_low_2[22]``). While one path misses this far, synthesis relaxes the
-  whole clock and builds slow adders elsewhere, so this path is the first to mend.
+- L = 2 comes nearest 105,000 cells and is the smallest legal value, so the block is built at L = 2.
+- At L = 2 the block is 13% over the requirements' figure. The fit engines' divider, multiplier and moment
+  registers make up most of it, and they are needed at any L. The plan's size is corrected to the measured
+  figure. Nothing was added or removed to reach a size.
+- The synthesis trade-off (a free period, 1% of it worth 1% of area) added about 5% of cells and took the
+  estimated total negative slack from -1642 ns to -33 ns.
