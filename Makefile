@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bsm.toml
 EARLY_DEF ?= build/flow/placed.def
 
-.PHONY: all test model bench mutants coverage early signoff check-layout check-layout-fault clean
+.PHONY: all test model bench mutants coverage early signoff check-layout check-layout-fault pictures clean
 
 all: place
 
@@ -38,6 +38,13 @@ signoff: final
 # PROJECT CHECKS
 check-layout: $(EARLY_DEF)
 	$(PYTHON) scripts/check_layout.py --def $(EARLY_DEF) --config flow/config.mk
+
+# LAYOUT PICTURES
+pictures: gds
+	LAYOUT_DEF=build/flow/L$(FIT_LANES)/final.def LAYOUT_IMAGE=$(CURDIR)/runs/bsm_routed.png LAYOUT_LAYERS="Metal3 Metal4" \
+	  LAYOUT_WIRES=1 LAYOUT_RESOLUTION=5 QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
+	LAYOUT_DEF=build/flow/placed.def LAYOUT_IMAGE=$(CURDIR)/runs/bsm_placed.png LAYOUT_LAYERS="" \
+	  LAYOUT_RESOLUTION=5 QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
 
 # CI ENTRY
 test: model bench mutants place early check-layout check-layout-fault route eqcheck
