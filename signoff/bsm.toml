@@ -92,6 +92,6 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from a clk segment to the TAP's tck flops"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 sources.VDD = [["TopMetal2", 860.08, 5.00], ["TopMetal2", 1710.08, 5.00], ["TopMetal2", 410.08, 1925.50], ["TopMetal2", 1310.08, 1925.50], ["TopMetal2", 2160.08, 1925.50]]
 sources.VSS = [["TopMetal2", 410.08, 5.00], ["TopMetal2", 1310.08, 5.00], ["TopMetal2", 2160.08, 5.00], ["TopMetal2", 860.08, 1925.50], ["TopMetal2", 1710.08, 1925.50]]
