@@ -303,6 +303,8 @@ module bsm_tb;
   int        worst_fit_latency;
   int        worst_fault_latency;
   int        fits_compared;           // fits held against a known beam
+  int        fits_exact;              // fits compared code for code with the fit method
+  int        fit_lanes;               // lanes of the top, for the window alignment of the fit method
   real       worst_mean_error;
   real       worst_width_error;
   int        doses_compared;          // frame doses compared exactly
@@ -317,7 +319,7 @@ module bsm_tb;
   longint    frame_threshold [RING];
   real       frame_mean [RING][4];
   real       frame_width [RING][4];
-  int        frame_fit_mode [RING][4];   // 0 normal, 1 free
+  int        frame_fit_mode [RING][4];   // 0 normal, 1 free, 2 no beam, 3 wide
   bit [1:0]  frame_trip_must [RING][4];  // {width, position}
   bit [1:0]  frame_trip_may [RING][4];
   bit        frame_plane_known [RING][4];
@@ -330,6 +332,8 @@ module bsm_tb;
   bit        frame_done_known [RING];
   bit [5:0]  frame_cause [RING];
   bit [5:0]  frame_cause_mask [RING];
+  bit [34:0] frame_fit_code [RING][4];   // {flags, width, mean} by the fit method
+  bit        frame_fit_exact [RING][4];
 
   // HISTORY EXPECTATIONS
   bit [63:0] dose_history [512];
@@ -353,7 +357,7 @@ module bsm_tb;
   int        outlier_strip [4];
   int        outlier_value [4];
   int        negative_edges [4];        // corrected value put on strips 0 and 255, 0 for none
-  int        fit_mode [4];
+  int        fit_mode [4];              // 0 normal, 1 free, 3 wide
   bit [1:0]  trip_must [4];
   bit [1:0]  trip_may [4];
   int        strip_noise;
@@ -390,6 +394,8 @@ module bsm_tb;
   bit        slip_first_pending;
   int        inject_first_stream;
   int        injected_error_cycle;
+  int        inject_late_channel;     // this channel comes one cycle late on every stream, -1 for none
+  bit        late_sample_pending;
   bit        injected_error_handled;
 
   // RESET BOOKKEEPING
@@ -601,6 +607,8 @@ module bsm_tb;
       frame_done_known[slot] = 1'b0;
       frame_dose_after_either[slot] = 1'b0;
       frame_cause_mask[slot] = 6'b0;
+      for (int p = 0; p < 4; p++)
+        frame_fit_exact[slot][p] = 1'b0;
     end
   endfunction
 
@@ -653,6 +661,14 @@ module bsm_tb;
         for (int k = 0; k < 6; k++)
           cs_data[k] = 20'(sample_code[k][stream_channel]);
 
+        // The late sample lands next to the following one, which keeps its place
+        if (stream_channel == inject_late_channel && stream_channel != 0 && stream_channel != 255) begin
+          valid = 6'b0;
+          late_sample_pending = 1'b1;
+          inject_late_channel = -1;
+          model_late_sample();
+        end
+
         if (inject_drop_stream >= 0 && stream_channel == inject_drop_channel && stream_channel != 0) begin
           valid[inject_drop_stream] = 1'b0;
           note_error(inject_drop_stream);
@@ -677,6 +693,11 @@ module bsm_tb;
           stream_channel = 0;
         end else
           stream_channel++;
+      end else if (late_sample_pending) begin
+        late_sample_pending = 1'b0;
+        valid = 6'b111111;
+        for (int k = 0; k < 6; k++)
+          cs_data[k] = 20'(sample_code[k][stream_channel - 1]);
       end else begin
         if (inject_first_stream >= 0) begin
           first[inject_first_stream] = 1'b1;
@@ -691,6 +712,15 @@ module bsm_tb;
 
     cs_valid = valid;
     cs_first = first;
+  endfunction
+
+  // A sample out of its slot is a stream error, and the checkers start again from the next
+  // first. Frame numbers and contents stay as they are.
+  function automatic void model_late_sample();
+    if (model_armed)
+      fail("bench moved a sample while armed");
+    stream_checker_waiting = 1'b1;
+    stream_ok_from = NO_CYCLE;
   endfunction
 
   function automatic void note_error(int stream);
@@ -994,6 +1024,14 @@ module bsm_tb;
     if ($isunknown({mean_code, width_code}) || with_flags && $isunknown(flags))
       fail($sformatf("frame %0d plane %0d fit unknown: flags %b mean %h width %h", number, plane, flags, mean_code,
                      width_code));
+    if (frame_fit_exact[slot][plane]) begin
+      fits_exact++;
+      if (mean_code !== frame_fit_code[slot][plane][15:0] || width_code !== frame_fit_code[slot][plane][31:16] ||
+          with_flags && flags !== frame_fit_code[slot][plane][34:32])
+        fail($sformatf("frame %0d plane %0d fit flags %b mean %h width %h, the fit method gives %b %h %h", number,
+                       plane, flags, mean_code, width_code, frame_fit_code[slot][plane][34:32],
+                       frame_fit_code[slot][plane][15:0], frame_fit_code[slot][plane][31:16]));
+    end
     beam_on = frame_s0[slot][plane] >= frame_threshold[slot];
     mean = real'(mean_code) / 256.0;
     width = real'(width_code) / 256.0;
@@ -1008,6 +1046,16 @@ module bsm_tb;
                        plane, mean, width));
       if (!beam_on)
         return;
+    end
+    if (frame_fit_mode[slot][plane] == 3) begin
+      // Beams of 10 to 25 strips come within 1% in width and 0.1 strip in mean
+      if (with_flags && flags !== 3'b001)
+        fail($sformatf("frame %0d plane %0d flags %b for a wide beam", number, plane, flags));
+      if (mean - frame_mean[slot][plane] > 0.1 || frame_mean[slot][plane] - mean > 0.1 ||
+          width > 1.01 * frame_width[slot][plane] || width < 0.99 * frame_width[slot][plane])
+        fail($sformatf("frame %0d plane %0d mean %0.4f width %0.4f for a wide beam at %0.4f of width %0.4f", number,
+                       plane, mean, width, frame_mean[slot][plane], frame_width[slot][plane]));
+      return;
     end
     if (frame_fit_mode[slot][plane] != 0)
       return;
@@ -1046,6 +1094,7 @@ module bsm_tb;
     last_add_raised_done = 1'b0;
     frame_end_cycle[slot] = cycle;
     frame_threshold[slot] = longint'(reg_threshold);
+    fit_frame_exactly(slot);
     frame_spot[slot] = model_spot;
     frame_spot_known[slot] = !model_uncertain && item_known(ITEM_INDEX);
     frame_charged[slot] = 1'b0;
@@ -1096,6 +1145,21 @@ module bsm_tb;
     dose_history_mask[number % 512] = {16'hFFFF, mask, frame_spot_known[slot] ? 9'h1FF : 9'h0,
                                        frame_dose_known[slot] ? {33{1'b1}} : 33'h0};
     fit_history_pending_frame = number;
+  endfunction
+
+  // The frame's strips are still those of the frame that ended, and the fits start from the
+  // threshold and start width written before its end.
+  function automatic void fit_frame_exactly(int slot);
+    int strips [256];
+    for (int p = 0; p < 4; p++) begin
+      frame_fit_exact[slot][p] = frame_plane_known[slot][p];
+      if (!frame_plane_known[slot][p])
+        continue;
+      for (int c = 0; c < 256; c++)
+        strips[c] = sample_value[p][c];
+      frame_fit_code[slot][p] = fit_reference(strips, fit_lanes, longint'(reg_threshold),
+                                              longint'(reg_start_width[15:0]));
+    end
   endfunction
 
   function automatic bit frame_trip_may_any(int slot);
@@ -2269,6 +2333,8 @@ module bsm_tb;
     inject_stop5 = 1'b0;
     inject_drop_stream = -1;
     inject_first_stream = -1;
+    inject_late_channel = -1;
+    late_sample_pending = 1'b0;
     inject_slip = 1'b0;
     slip_first_pending = 1'b0;
     for (int b = 0; b < 6; b++)
@@ -2440,6 +2506,8 @@ module bsm_tb;
     inject_slip = 1'b0;
     slip_first_pending = 1'b0;
     inject_first_stream = -1;
+    inject_late_channel = -1;
+    late_sample_pending = 1'b0;
     ack_delay = 0;
     ack_second_gap = 0;
     ack_hold = 0;
@@ -2457,6 +2525,9 @@ module bsm_tb;
     worst_fit_latency = -1;
     worst_fault_latency = -1;
     fits_compared = 0;
+    fits_exact = 0;
+    if (!$value$plusargs("fit_lanes=%d", fit_lanes))
+      fit_lanes = 2;
     worst_mean_error = 0.0;
     worst_width_error = 0.0;
     doses_compared = 0;
@@ -3105,6 +3176,64 @@ module bsm_tb;
     second_present[0] = 1'b0;
     clear_interlock(ST_OK, CLEAR_KEY);
     check_registers();
+
+    group("fit.exact_scenes");
+    // With unity gains a beam centred on a strip stays exactly symmetric, so the weight
+    // arguments of both weighted passes fall on whole table steps
+    for (int p = 0; p < 4; p++) begin
+      random_calibration(p, 1'b1);
+      load_calibration(p, ST_OK);
+    end
+    for (int p = 0; p < 4; p++)
+      set_beam(p, 90.5 + 20.0 * p, 1.5 + real'(p), 60000.0);
+    wait_frames(2);
+
+    // A single lit strip has no positive variance in the weighted pass, so its fit is bad
+    // with mean 0, after a frame whose mean was not 0
+    for (int p = 0; p < 4; p++) begin
+      set_beam(p, 60.5 + 30.0 * p, 0.05, 200000.0);
+      fit_mode[p] = 1;
+      trip_must[p] = 2'b01;
+    end
+    @(frame_ended);
+
+    // Beams too wide for the window give sat with the window mean, away from the last mean
+    for (int p = 0; p < 4; p++) begin
+      set_beam(p, 110.0 + 10.0 * p, 30.0, 20000.0);
+      fit_mode[p] = 1;
+      trip_must[p] = 2'b10;
+      trip_may[p] = 2'b01;
+    end
+    @(frame_ended);
+
+    // Widths of 12 to 24 strips, where the window cut correction is largest
+    for (int p = 0; p < 4; p++) begin
+      set_beam(p, 100.25 + 10.0 * p, 12.0 + 4.0 * real'(p), 20000.0);
+      fit_mode[p] = 3;
+    end
+    @(frame_ended);
+    for (int p = 0; p < 4; p++) begin
+      set_beam(p, 120.75 - 5.0 * p, 24.0 - 4.0 * real'(p), 20000.0);
+      fit_mode[p] = 3;
+    end
+    @(frame_ended);
+    beams_on_spot(1);
+    wait_frames(2);
+
+    group("fit.late_sample");
+    // Channel 150 of every stream comes one cycle late, next to channel 151. The frame keeps
+    // all its samples, and no strip may keep the value of the frame before last.
+    for (int p = 0; p < 4; p++)
+      set_beam(p, 60.0, 2.0, 60000.0);
+    wait_frames(2);
+    for (int p = 0; p < 4; p++)
+      set_beam(p, 150.0, 2.0, 60000.0);
+    inject_late_channel = 150;
+    @(frame_ended);
+    beams_on_spot(1);
+    check_registers();
+    wait_frames(3);
+    check_registers();
     read_history(0, 0, 2 * model_records_formed < 128 ? 2 * model_records_formed : 128);
     print_figures();
   endtask
@@ -3519,6 +3648,20 @@ module bsm_tb;
     wait_quiet();
     check_registers();
     read_history(0, 0, 2 * model_records_formed);
+
+    group("backpressure.reset_held");
+    // rst_n falls while a record waits at the port, which must close as the reset takes hold
+    result_ready_percent = 0;
+    while (res_tvalid !== 1'b1)
+      @(sample_point);
+    repeat (random_range(1, 20))
+      @(sample_point);
+    pulse_rst_n(32);
+    result_ready_percent = 100;
+    access_after_reset("(record held at the port)");
+    wait_frames(2);
+    wait_quiet();
+    check_registers();
     print_figures();
   endtask
 
@@ -4189,6 +4332,7 @@ module bsm_tb;
     report_repeated();
     $display("bench: %0d checks, %0d records, %0d fits and %0d frame doses compared, %0d failures, %0d cycles", checks,
              records_received, fits_compared, doses_compared, failures, cycle);
+    $display("bench: %0d fits code for code with the fit method", fits_exact);
     if (fits_compared > 0)
       $display("bench: largest fit errors %0.4f strips in mean and %0.4f in width", worst_mean_error, worst_width_error);
     if (failures == 0)
