@@ -53,26 +53,29 @@ First round
      - The collar holds A_MEN and A_BIST_MEN low one cycle each side of every A_BIST_EN edge. Streams and memory
        packets are refused during BIST.
      - Assertion on every macro's pins in the wrappers, exercised by bench run ``bist`` with streams running and
-       a packet queued.
+       a packet queued; on the routed netlist, the BIST simulation with a pin monitor on every macro
+       (``make bist-sim``).
    * - R7
      - Scan shift dropped test_mode through a scanned synchroniser, and an undriven TMS reset the TAP.
      - serious
      - test_mode comes straight from the unscanned IR. TMS is held at 0 in shift and capture.
-     - Scan flush of all 16 chains on the final netlist with tck pulsing (layout stage); case analysis in the
-       shift and capture constraints.
+     - Scan flush of all 16 chains on the routed netlist with tck pulsing and test_mode watched
+       (``make scan-sim``); case analysis in the shift and capture constraints.
    * - R8
      - With tck stopped during trst_n the start bit kept its power-up value. A start left set reran BIST after
        rst_n, and rst_n during Capture-DR reported a pass.
      - serious
      - Start is qualified by the BIST instruction and taken on a rising edge whose registers reset to 1. Fail
        bits reset to fail and are captured only with done.
-     - Bench runs ``bist`` and ``resets``; four-state reset run with tck stopped (layout stage).
+     - Bench runs ``bist`` and ``resets``; four-state reset run of the routed netlist with tck stopped
+       during trst_n (``make reset-sim``).
    * - R9
      - After reset the tracker ran on unloaded tables with the interlock free.
      - serious
      - ilk_active resets asserted as not_armed, valid bits are cleared by reset and BIST, and dose accumulates
        only after an accepted ARM.
-     - Bench run ``arming`` (3000 cycles without packets); four-state reset run with X memories.
+     - Bench run ``arming`` (3000 cycles without packets); four-state reset run of the routed netlist with X
+       memories, also leaving scan mode (``make reset-sim``); the whole bench in the four-state simulator.
    * - R10
      - A reset in mid-packet turned payload words into commands.
      - serious
@@ -84,22 +87,24 @@ First round
      - 105,000 cells cannot hold 16 lanes at L = 4.
      - serious
      - Trial synthesis at L = 4, then L set to come nearest 105,000 cells.
-     - Trial synthesis record in the runs.
+     - Trial synthesis at L = 2, 3 and 4 in the runs record of the trial synthesis; L = 2 chosen.
    * - R12
      - The plane rows are much denser than the east column.
      - serious
      - The split between the regions is set from the per-unit area so that both lie within five points.
-     - Region density after global placement.
+     - Region density after global placement (``make region-density``): 62.7% west and 58.2% east in the
+       routed run of the clock tree record.
    * - R13
      - Hold on the macros' inputs would eat most of the hold-buffer budget.
      - serious
      - All macros are clocked about 0.8 ns early, and A_BM and A_BIST_BM are tied high.
-     - Hold slack at the macro pins before repair, and hold-buffer area (layout stage).
+     - Hold slack at the macro pins before repair (``make clock-report``, in the clock tree record) and the
+       hold-buffer share of cell area.
    * - R14
      - L of 5 or 6 broke the macro count and the BIST register.
      - minor
      - ceil(L/2) frame buffers, and collars and register sized from the parameter.
-     - Elaboration at FIT_LANES 2 to 6.
+     - Elaboration and the fit's unit bench at FIT_LANES 2 to 6; synthesis at 2, 3 and 4.
 
 Second round
 ------------
