@@ -1,0 +1,90 @@
+# LAYOUT CHECKS
+# Included by the top Makefile after tools.mk, whose level and folders they read. Each check prints
+# one line "<check> PASS|FAIL: <figure>" and exits 1 on a miss or on an input it cannot read.
+# The checks have no layout prerequisites: they measure the files that the layout stages, make chains
+# and make gds left, as they stand, and fail where one is missing. Run those targets first.
+
+LAYOUT_CHECKS ?= $(BUILD)/layoutchecks
+LAYOUT_CHECK_THREADS ?= 4
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+FINAL_DEF = $(FLOW_WORK)/final.def
+FINAL_GDS = $(FLOW_WORK)/final.gds
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+CHAIN_DESCRIPTION = $(BUILD)/handoff/bsm_scan_chains.txt
+SYNTH_NETLIST_FILE = $(SYNTH_OUT)/bsm.v
+
+.PHONY: layout-checks layout-checks-fault chain-balance scan-wirelength hold-buffers utilization \
+  topmetal2-spacing power-sources load-power
+
+layout-checks: chain-balance scan-wirelength hold-buffers utilization topmetal2-spacing power-sources
+
+chain-balance:
+	$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FINAL_DEF)
+
+scan-wirelength:
+	$(PYTHON) scripts/check_scan_wirelength.py --def $(FINAL_DEF)
+
+hold-buffers:
+	$(PYTHON) scripts/check_hold_buffers.py --def $(FINAL_DEF)
+
+utilization:
+	$(PYTHON) scripts/check_utilization.py --netlist $(SYNTH_NETLIST_FILE) --def $(FINAL_DEF)
+
+topmetal2-spacing:
+	mkdir -p $(LAYOUT_CHECKS)
+	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py --gds $(FINAL_GDS) --report $(LAYOUT_CHECKS)/topmetal2_spacing.txt
+
+power-sources:
+	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --out $(LAYOUT_CHECKS)/power_sources.toml
+
+# ACTIVITY OF THE TWO LOADS
+# The bench's sustained workload and its BIST run, simulated on the RTL with every signal dumped.
+# The power script maps the registers of the layout onto their RTL names.
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_SOURCES = tb/bsm_tb_pkg.sv tb/bsm_tb.sv
+SIM_MODELS = $(foreach macro,$(BSM_MACROS),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v) \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BSM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+simulate_vcd = poppy sim --top bsm_tb --threads $(LAYOUT_CHECK_THREADS) --build-threads $(LAYOUT_CHECK_THREADS) \
+  -nospecify -vcd $(1) +vcd_arrays $(BENCH_SOURCES) $(BSM_SOURCES) $(SIM_MODELS) $(2) +period_ns=7.8125 \
+  > $(1:.vcd=.log) 2>&1 && grep -q "^BENCH PASS" $(1:.vcd=.log) || (tail -5 $(1:.vcd=.log); false)
+
+$(LAYOUT_CHECKS)/workload.vcd: $(BSM_SOURCES) $(BENCH_SOURCES)
+	mkdir -p $(LAYOUT_CHECKS)
+	$(call simulate_vcd,$@,+test=workload +seed=1)
+
+$(LAYOUT_CHECKS)/bist.vcd: $(BSM_SOURCES) $(BENCH_SOURCES)
+	mkdir -p $(LAYOUT_CHECKS)
+	$(call simulate_vcd,$@,+test=bist +seed=10)
+
+load-power: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
+	$(PYTHON) scripts/load_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) \
+	  --workload-vcd $(LAYOUT_CHECKS)/workload.vcd --bist-vcd $(LAYOUT_CHECKS)/bist.vcd \
+	  --out $(LAYOUT_CHECKS)/power --threads $(LAYOUT_CHECK_THREADS)
+
+# FAULTS
+# Every check runs once on a bad input and must report a miss, not crash: an unbalanced chain
+# description, a small DEF and netlist with long chain wires, heavy hold cells, an empty core and a
+# missing supply tap, a copy of the TopMetal2 with one line too close, and a workload that never
+# arms.
+FAULTS = $(LAYOUT_CHECKS)/fault
+BAD_DEF = tests/cases/layout_checks_bad.def
+BAD_NETLIST = tests/cases/layout_checks_bad.v
+expect_miss = $(2) > $(FAULTS)/$(3).log 2>&1; status=$$?; tail -1 $(FAULTS)/$(3).log; \
+  test $$status -eq 1 && grep -q "^$(1) FAIL" $(FAULTS)/$(3).log
+BAD_POWER = scripts/load_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --workload-vcd $(FAULTS)/workload.vcd \
+  --bist-vcd $(LAYOUT_CHECKS)/bist.vcd --out $(FAULTS)/power
+
+layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
+	mkdir -p $(FAULTS)
+	$(call expect_miss,chain balance,$(PYTHON) scripts/check_chain_balance.py --chains tests/cases/chains_unbalanced.txt,chains)
+	$(call expect_miss,scan wirelength,$(PYTHON) scripts/check_scan_wirelength.py --def $(BAD_DEF),scan)
+	$(call expect_miss,hold buffers,$(PYTHON) scripts/check_hold_buffers.py --def $(BAD_DEF),hold)
+	$(call expect_miss,utilization,$(PYTHON) scripts/check_utilization.py --netlist $(BAD_NETLIST) --def $(BAD_DEF),utilization)
+	$(call expect_miss,power sources,$(PYTHON) scripts/power_sources.py --def $(BAD_DEF) --out $(FAULTS)/sources.toml,sources)
+	$(KLAYOUT_PYTHON) tests/cases/topmetal2_close_line.py $(FINAL_GDS) $(FAULTS)/topmetal2.gds
+	$(call expect_miss,TopMetal2 spacing,$(KLAYOUT_PYTHON) scripts/check_topmetal2.py --gds $(FAULTS)/topmetal2.gds,topmetal2)
+	awk -f tests/cases/vcd_never_armed.awk $(LAYOUT_CHECKS)/workload.vcd > $(FAULTS)/workload.vcd
+	$(call expect_miss,load power,$(PYTHON) $(BAD_POWER),power)
