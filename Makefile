@@ -14,6 +14,7 @@ all: place
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/layout_checks.mk
 
 # REFERENCE MODEL
 model:

@@ -4106,6 +4106,8 @@ module bsm_tb;
       @(sample_point);
     rise_cycle = cycle;
     check(ilk_cause[CAUSE_TEST] === 1'b1 && ilk_active === 1'b1, "BIST did not raise cause test");
+    // The BIST run's window, for the power of the BIST load
+    $display("FIGURE bist_from_ns %0d", longint'($realtime));
     bist_start_uncertain = 1'b0;
     read_registers(REG_STATUS, 1);
     check_status_word(register_value[REG_STATUS]);
@@ -4133,6 +4135,7 @@ module bsm_tb;
     join
     while (ilk_cause[CAUSE_TEST] === 1'b1 && cycle < start_cycle + 20000)
       @(sample_point);
+    $display("FIGURE bist_to_ns %0d", longint'($realtime));
     duration = cycle - start_cycle;
     bist_end();
     $display("note: BIST took %0d cycles from Update-DR to the end of cause test", duration);

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from collections import Counter
+
+from def_reader import Def, LayoutError
+
+CHAINS = 16
+
+
+def read_description(path):
+    """Flop and lockup latch counts per chain from the summary rows, and the flops of the element rows."""
+    summary = {}
+    elements = Counter()
+    with open(path) as description:
+        for line in description:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) == 7:
+                summary[int(fields[0])] = (int(fields[3]), int(fields[4]))
+            elif len(fields) == 9 and fields[2] in ("flop", "lockup"):
+                elements[int(fields[0])] += fields[2] == "flop"
+            else:
+                raise ValueError(f"unexpected row: {line.strip()[:80]}")
+    return summary, elements
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan chain lengths from the chain description")
+    parser.add_argument("--chains", required=True, help="chain description written for hand-off")
+    parser.add_argument("--def", dest="def_file", help="routed DEF whose scan flops must all be on the chains")
+    parser.add_argument("--count", type=int, default=CHAINS, help="number of chains")
+    args = parser.parse_args()
+
+    try:
+        summary, elements = read_description(args.chains)
+        scan_flops = None
+        if args.def_file:
+            scan_flops = sum(1 for _, master, _, _ in Def(args.def_file).components()
+                             if master.startswith("sg13g2_sdf"))
+    except (OSError, ValueError, LayoutError) as error:
+        print(f"chain balance FAIL: cannot read the chains ({error})")
+        return 1
+    if not summary:
+        print(f"chain balance FAIL: {args.chains} describes no chain")
+        return 1
+
+    misses = []
+    lengths = {chain: flops for chain, (flops, _) in summary.items()}
+    for chain, flops in sorted(lengths.items()):
+        if elements[chain] != flops:
+            misses.append(f"chain {chain} lists {elements[chain]} flops against {flops} in its summary")
+    if len(lengths) != args.count:
+        misses.append(f"{len(lengths)} chains, not {args.count}")
+    shortest, longest = min(lengths.values()), max(lengths.values())
+    if longest - shortest > 1:
+        misses.append(f"chains differ by {longest - shortest} flops")
+    on_chains = sum(lengths.values())
+    if scan_flops is not None and scan_flops != on_chains:
+        misses.append(f"{scan_flops} scan flops in the layout, {on_chains} on the chains")
+
+    latches = sum(latch for _, latch in summary.values())
+    print(f"{len(lengths)} chains, {on_chains} flops, {latches} lockup latches")
+    if longest - shortest > 1:
+        print(f"shortest chain {min(lengths, key=lengths.get)}, longest chain {max(lengths, key=lengths.get)}")
+    for miss in misses:
+        print("MISS " + miss)
+    verdict = "FAIL" if misses else "PASS"
+    print(f"chain balance {verdict}: {shortest} to {longest} flops a chain, {longest - shortest} apart (limit 1)")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
