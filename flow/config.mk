@@ -77,6 +77,10 @@ export POST_CTS_TCL = $(BSM_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 
+# Repair aims 10% inside the capacitance limits, since the first whole sign-off found a buffer
+# 1% over its 300 fF after extraction.
+export CAP_MARGIN = 10
+
 # ROUTING
 # Signal wires run on Metal2 to Metal5 above the cells' Metal1 pins, and TopMetal1 and TopMetal2
 # carry the grid alone. Global routing runs without -allow_congestion, so it stops the flow where

@@ -6,6 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(BSM_SCAN_CHAINS)
 set sync_first_stage $::env(BSM_SYNC_FIRST_STAGE)
 set lockup_master [$db findMaster sg13g2_dllrq_1]
+set port_buffer_master [$db findMaster sg13g2_buf_2]
 set tie_master [$db findMaster sg13g2_tiehi]
 
 # Follows a clock pin back to its port through buffers, inverters and clock gates. The result is
@@ -136,7 +137,15 @@ set report [open $::env(REPORTS_DIR)/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance\tclock\tedge"
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # Each scan pin gets a buffer of its own, as every switching port does.
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set first_inst [lindex $chains $chain 0]
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+  set previous_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $previous_net
+  $buffer setLocation {*}[location $first_inst]
+  $buffer setPlacementStatus PLACED
   set previous_inst NULL
   set position 0
   foreach inst [lindex $chains $chain] {
@@ -178,10 +187,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbInst_destroy $driver
     }
   }
-  $output connect $previous_net
+  $output disconnect
   if {[llength [$old_net getITerms]] == 0} {
     odb::dbNet_destroy $old_net
   }
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm X] connect $port_net
+  $output connect $port_net
+  $buffer setLocation {*}[location $previous_inst]
+  $buffer setPlacementStatus PLACED
 }
 close $report
 
