@@ -146,6 +146,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm X] connect $previous_net
   $buffer setLocation {*}[location $first_inst]
   $buffer setPlacementStatus PLACED
+  # Timing repair would otherwise remove a buffer that only drives one pin.
+  $buffer setDoNotTouch 1
   set previous_inst NULL
   set position 0
   foreach inst [lindex $chains $chain] {
@@ -198,6 +200,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $output connect $port_net
   $buffer setLocation {*}[location $previous_inst]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 }
 close $report
 
