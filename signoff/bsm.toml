@@ -92,6 +92,11 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from a clk segment to the TAP's tck flops"
 
 [power]
-workload = "test=workload,seed=1"
+# BIST on all 17 macros at once is the heavier load (192 mW against the workload's 165 mW by the
+# project's load script). The window is the run's longest stretch in which every macro is accessed
+# in every cycle, as that script finds it in the same run.
+workload = "test=bist,seed=10"
+from_ns = 72015
+to_ns = 78015
 sources.VDD = [["TopMetal2", 860.08, 5.00], ["TopMetal2", 1710.08, 5.00], ["TopMetal2", 410.08, 1925.50], ["TopMetal2", 1310.08, 1925.50], ["TopMetal2", 2160.08, 1925.50]]
 sources.VSS = [["TopMetal2", 410.08, 5.00], ["TopMetal2", 1310.08, 5.00], ["TopMetal2", 2160.08, 5.00], ["TopMetal2", 860.08, 1925.50], ["TopMetal2", 1710.08, 1925.50]]
