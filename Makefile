@@ -48,7 +48,7 @@ pictures: gds
 	  LAYOUT_RESOLUTION=5 QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
 
 # CI ENTRY
-test: model bench mutants place early check-layout check-layout-fault route eqcheck
+test: model bench coverage mutants place early check-layout check-layout-fault route eqcheck
 
 clean:
 	rm -rf build/*
