@@ -425,23 +425,31 @@ plus the macros fill 66% of it. The SRAM signal pins lie on one long edge on Met
 to Metal4, so only Metal5 crosses them east to west and nothing crosses them north to south. The macros stay R0 or
 MX, face their pins to their logic and keep 40 um halos on their pin edges.
 
+The block as built at L = 2 (the plan's first drawing had the calibration macros in the plane rows):
+
 ::
 
    north: packet and result streams
-   +---------------------------------------------+----------------------+
-   | [cal0][ FB0a ][ FB0b ]   pins down          | packet, result       |
-   |  plane 0 correction, buffer, lanes          | [plan]   pins down   |
-   |  plane 1                                    | tracker              |
-   | [cal1][ FB1a ][ FB1b ]   pins up            | [hist fit] pins up   |
-   | [cal2][ FB2a ][ FB2b ]   pins down          | [hist dose] pins dn  |
-   |  plane 2                                    | dose, pad correction |
-   |  plane 3                                    | [cal4] [cal5]        |
-   | [cal3][ FB3a ][ FB3b ]   pins up            | BIST, TAP            |
-   +---------------------------------------------+----------------------+
+   +------------------------------------+-----------------------------+
+   | [ FB0a ][ FB0b ]   pins down       | packet, result              |
+   |  plane 0 buffer and lanes          |        [plan]  pins down    |
+   |  plane 1 buffer and lanes          | tracker                     |
+   | [ FB1a ][ FB1b ]   pins up         |        [hist fit]  pins up  |
+   | [ FB2a ][ FB2b ]   pins down       |        [hist dose] pins dn  |
+   |  plane 2 buffer and lanes          | [cal0] [cal1]   corrections |
+   |  plane 3 buffer and lanes          | [cal2] [cal3]   dose        |
+   | [ FB3a ][ FB3b ]   pins up         | [cal4] [cal5]   BIST, TAP   |
+   +------------------------------------+-----------------------------+
    west: cs0 to cs5 beside their planes    south: scan, TAP, clk, rst_n    east: interlock, spot
 
 - A plane row holds 416.64 + 2 x 596.48 um of macros and two 40 um gaps, 1690 um, and the east column is set by
-  the 784.48 um width of the 512x64 macros plus its halos, about 870 um. The core must be 2600 um wide or more.
+  the 784.48 um width of the 512x64 macros plus its halos, about 870 um. The core would have to be 2600 um wide
+  or more to keep the calibration macros in the plane rows.
+- The synthesized block at L = 2 has 1.70 mm2 of cells, 1.91 mm2 once every flop is its scan twin. With the
+  1.31 mm2 of macros at 66% that gives a core of 2553.6 x 1908.9 um and a die of 2574.0 x 1930.5 um (4:3). The
+  core is narrower than 2600 um, so the four calibration macros of the strip planes move to the east column
+  beside those of the pad planes, in pairs facing their corrections, and the plane rows hold only the frame
+  buffers.
 - Each SRAM's output register sits at its pins with no logic before it. The 512x64 gives A_DOUT 6.42 ns after the
   clock at the slow corner, which leaves about 0.6 ns with derates.
 - The slow Liberty asks for 0.76 to 1.11 ns of hold on the macros' address and data pins. Their setup is negative,
@@ -450,6 +458,13 @@ MX, face their pins to their logic and keep 40 um halos on their pin edges.
 - The pad streams cross the die eastwards on their two transport stages to the east column.
 - ``clk`` enters on the south edge in the gap nearest the centre. The scan and TAP pins sit in the east part of
   the south edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at this point, after the first full pass to GDS and sign-off. The die outline is fixed at
+2574.0 x 1930.5 um (4:3), with the core at 2553.6 x 1908.9 um from (10.08, 11.34), from 66% utilization of the
+scan-inserted cells and the macros. Later RTL changes need a reason from a report, a review or a failing test.
 
 Power
 -----
