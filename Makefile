@@ -33,8 +33,9 @@ coverage:
 early: $(EARLY_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_DEF) --out build/signoff_early
 
-signoff: final
+signoff: gds chains
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+	$(MAKE) netlist-checks layout-checks layout-checks-fault region-density clock-report load-power
 
 # PROJECT CHECKS
 check-layout: $(EARLY_DEF)
