@@ -45,3 +45,8 @@ Not run or not checked here
   all-macro stretch (72,015 to 78,015 ns): 177.5 mW, and a static drop of 0.67% on VDD and 0.70% on VSS,
   against 1.6%. Both passed, and the power figure in the runs' sign-off table is this one.
 - DRC density rules were not checked (not asked for a block without fill).
+- The constraints set no slew limit on clock paths, so the project's own measurement of clock slew at every
+  clock pin does not apply. Sign-off's clocks check held every register's clock pin within its 150 ps at the
+  typical corner.
+- Lockup latches stand only where the last chain passes from clk to the TAP's tck flops. None stands
+  between distant branches of the clk tree; hold in shift and capture passed at every corner without them.

@@ -42,6 +42,8 @@ Open:
 - Scan wiring is 4.54% of the routed signal wire against 4%: the chains are stitched by location only.
 - The block is 118,000 synthesized cells against about 105,000 at the smallest legal L; the plan's size is
   corrected, and the locked limit (210,000) is twice the requirements' figure.
+- No lockup latch stands between distant branches of the clk tree, only at the clk to tck crossing; shift
+  and capture hold pass at every corner without them.
 - Placed timing before the tree misses the trial netlist's -0.39 ns on two high-fanout paths, which the tree
   and repair close.
 - The power and IR checks of signoff-3 used the workload (119.8 mW); they were run again with BIST on all
