@@ -24,10 +24,12 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(BSM_MACROS),$(BSM_SRAM)/lib/$(mac
 export ADDITIONAL_GDS = $(foreach macro,$(BSM_MACROS),$(BSM_SRAM)/gds/$(macro).gds)
 
 # FLOORPLAN
-# The outline, macros, pins and grid come from the hooks below; the utilization is that of the
-# scan-inserted cells and the macros over the core.
+# The outline is frozen with the RTL. The die and core were derived once from 66% utilization of the
+# scan-inserted cells and the macros (plan, RTL freeze), and the hooks below place the macros, pins
+# and grid inside them.
+export DIE_AREA = 0 0 2574.00 1930.50
+export CORE_AREA = 10.08 11.34 2563.68 1920.24
 export BSM_UTILIZATION = 66
-export BSM_DIE_MARGIN = 10
 export BSM_MACRO_HALO = 40
 export PRE_FLOORPLAN_TCL = $(BSM_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BSM_FLOW)/scan.tcl

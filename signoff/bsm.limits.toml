@@ -71,3 +71,8 @@ max = 12
 [[goal]]
 figure = "bench_max_fit_interlock_cycles"
 max = 400
+
+[[goal]]
+figure = "die_area_um2"
+min = 4969000
+max = 4969200
