@@ -67,8 +67,8 @@ load-power: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 # FAULTS
 # Every check runs once on a bad input and must report a miss, not crash: an unbalanced chain
 # description, a small DEF and netlist with long chain wires, heavy hold cells, an empty core and a
-# missing supply tap, a copy of the TopMetal2 with one line too close, and a workload that never
-# arms.
+# missing supply tap, a copy of the TopMetal2 with one line too close, a workload that never
+# arms, and a sign-off power window that the BIST load no longer has.
 FAULTS = $(LAYOUT_CHECKS)/fault
 BAD_DEF = tests/cases/layout_checks_bad.def
 BAD_NETLIST = tests/cases/layout_checks_bad.v
@@ -76,6 +76,8 @@ expect_miss = $(2) > $(FAULTS)/$(3).log 2>&1; status=$$?; tail -1 $(FAULTS)/$(3)
   test $$status -eq 1 && grep -q "^$(1) FAIL" $(FAULTS)/$(3).log
 BAD_POWER = scripts/load_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --workload-vcd $(FAULTS)/workload.vcd \
   --bist-vcd $(LAYOUT_CHECKS)/bist.vcd --out $(FAULTS)/power
+BAD_WINDOW = scripts/load_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --workload-vcd $(LAYOUT_CHECKS)/workload.vcd \
+  --bist-vcd $(LAYOUT_CHECKS)/bist.vcd --out $(FAULTS)/window --config tests/cases/power_window_moved.toml
 
 layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	mkdir -p $(FAULTS)
@@ -88,3 +90,4 @@ layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	$(call expect_miss,TopMetal2 spacing,$(KLAYOUT_PYTHON) scripts/check_topmetal2.py --gds $(FAULTS)/topmetal2.gds,topmetal2)
 	awk -f tests/cases/vcd_never_armed.awk $(LAYOUT_CHECKS)/workload.vcd > $(FAULTS)/workload.vcd
 	$(call expect_miss,load power,$(PYTHON) $(BAD_POWER),power)
+	$(call expect_miss,load power,$(PYTHON) $(BAD_WINDOW),window)

@@ -24,8 +24,8 @@ content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call content_hash,$(BSM_SOURCES) $(BSM_SDC) tools/synth.tcl,$(FIT_LANES) $(SYNTH_EFFORT) $(SYNTH_KEEP))
 FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan.tcl flow/unscanned.tcl flow/pdn.tcl flow/taps.tcl flow/tracks.tcl flow/fastroute.tcl,$(SYNTH_HASH))
-PLACE_HASH := $(call content_hash,flow/scan_chains.tcl,$(FLOORPLAN_HASH))
-CTS_HASH := $(call content_hash,flow/cts_split.tcl flow/cts.tcl,$(PLACE_HASH))
+PLACE_HASH := $(call content_hash,,$(FLOORPLAN_HASH))
+CTS_HASH := $(call content_hash,flow/cts_split.tcl flow/cts.tcl flow/scan_chains.tcl flow/chain_order.py,$(PLACE_HASH))
 ROUTE_HASH := $(call content_hash,$(wildcard flow/route.tcl),$(CTS_HASH))
 FINAL_HASH := $(call content_hash,,$(ROUTE_HASH))
 
@@ -104,16 +104,19 @@ flow-clean:
 
 # HAND-OFF NAMES
 # The checks and sign-off read the placed and final layouts under fixed names.
+# The chains are stitched once the clock tree is built.
 $(BUILD)/flow/placed.def: $(STAMPS)/place-$(PLACE_HASH)
 	cp $(FLOW_RESULTS)/3_place.def $@
-	cp $(FLOW_REPORTS)/scan_chains.tsv $(BUILD)/flow/scan_chains.tsv
+
+$(BUILD)/flow/scan_chains.tsv: $(STAMPS)/cts-$(CTS_HASH)
+	cp $(FLOW_REPORTS)/scan_chains.tsv $@
 
 # LAYOUT CHECKS
 # check-layout-fault runs the layout check on a copy of the placed DEF with known faults and
 # passes only if the check reports them.
 .PHONY: check-layout-fault region-density
 
-check-layout-fault: $(BUILD)/flow/placed.def
+check-layout-fault: $(BUILD)/flow/placed.def $(BUILD)/flow/scan_chains.tsv
 	sed -f tests/cases/check_layout_bad.sed $(BUILD)/flow/placed.def > $(BUILD)/flow/check_layout_bad.def
 	! python3 scripts/check_layout.py --def $(BUILD)/flow/check_layout_bad.def --config flow/config.mk \
 	  --chains $(BUILD)/flow/scan_chains.tsv
@@ -145,9 +148,9 @@ clock-report: $(STAMPS)/route-$(ROUTE_HASH)
 # Only an exit code of 0 passes.
 EQCHECK_STAGE ?= route
 EQCHECK_BUDGET ?= 600
-.PHONY: eqcheck
+.PHONY: equivalence
 
-eqcheck: $(STAMPS)/route-$(ROUTE_HASH)
+equivalence: $(STAMPS)/route-$(ROUTE_HASH)
 	mkdir -p $(BUILD)/eqcheck
 	bash tools/eqcheck.sh $(BUILD)/eqcheck/L$(FIT_LANES) $(FLOW_RESULTS)/5_route.v $(SYNTH_OUT)/stages \
 	  $(FIT_LANES) $(THREADS) $(EQCHECK_BUDGET) $(BSM_SOURCES)
