@@ -38,8 +38,8 @@ signoff: gds chains
 	$(MAKE) netlist-checks layout-checks layout-checks-fault region-density clock-report load-power
 
 # PROJECT CHECKS
-check-layout: $(EARLY_DEF)
-	$(PYTHON) scripts/check_layout.py --def $(EARLY_DEF) --config flow/config.mk
+check-layout: $(EARLY_DEF) build/flow/scan_chains.tsv
+	$(PYTHON) scripts/check_layout.py --def $(EARLY_DEF) --config flow/config.mk --chains build/flow/scan_chains.tsv
 
 # LAYOUT PICTURES
 pictures: gds
@@ -49,7 +49,7 @@ pictures: gds
 	  LAYOUT_RESOLUTION=5 QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
 
 # CI ENTRY
-test: model bench coverage mutants place early check-layout check-layout-fault route eqcheck
+test: model bench coverage mutants place early check-layout check-layout-fault route equivalence
 
 clean:
 	rm -rf build/*

@@ -405,10 +405,28 @@ Test
 ----
 
 - Full scan on 16 chains with their inputs and outputs on the south edge, balanced within one flop. Flops are
-  swapped to their scan twins after the floorplan and stitched by location after global placement.
-- Lockup latches (sg13g2_dllrq_1 with RESET_B high) go where a chain passes between ``clk`` and ``tck`` or
-  between distant branches of the ``clk`` tree. The TAP's scanned flops ride at the end of one chain behind a
-  lockup latch. No chain ends on a synchroniser's first stage.
+  swapped to their scan twins after the floorplan. The chains are stitched once the ``clk`` tree is built, so
+  that they can follow its branches.
+- We call two ``clk`` flops distant when their clock paths part at the first split of the tree below the root,
+  that is the deepest net that every ``clk`` flop's path still shares (the clock gate's flops count with the
+  branch that clocks the gate). Below that split each branch is a balanced subtree of its own, so two of them
+  can differ in latency by the whole skew of the tree, while the flops of one branch differ only by its lower
+  levels.
+- The branches are laid end to end, from the one farthest from the scan pins to the nearest, and cut at the
+  chain lengths, so every chain lies within one branch but where a cut falls inside one. Within a branch each
+  chain gets a compact region by recursive bisection across the longer side, balanced by flop count. Each chain
+  is ordered as an open path from its ``scan_in`` pin to its ``scan_out`` pin, nearest neighbour first and then
+  2-opt moves on Manhattan distance, so it starts and ends beside its pins.
+- Lockup latches (sg13g2_dllrq_1 with RESET_B high) go where a chain passes between distant branches and where
+  it passes from ``clk`` to ``tck``. Each sits beside the last flop before the crossing, open while that flop's
+  clock is low, and takes its clock from a leaf net of that flop's branch with a free load. The TAP's scanned
+  flops ride at the end of the last chain, whose pins lie nearest the TAP. No chain ends on a synchroniser's
+  first stage.
+- Scan wiring is the routed length of every net that serves scan alone (scan ports, port buffers, lockup
+  latches, the SCD pins of flops whose output drives nothing else) plus, for a flop output that also drives
+  logic, the branch of its route that reaches only the next SCD pin. The scan-enable tree is reported beside it
+  and not counted, as it is a control net and not a chain connection. The sum is taken against all routed
+  signal wire, clock nets included.
 - Memory BIST runs March C- at 128 MHz through each macro's BIST port. The sequencer broadcasts operation,
   address and data polarity, and each collar registers them onto its own macro's pins, compares A_DOUT and keeps
   a sticky fail bit that resets to fail (R8). The datasheet allows no access in the cycle before or after a

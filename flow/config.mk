@@ -57,7 +57,6 @@ export BSM_SYNC_FIRST_STAGE = */meta* */first_stage*
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(BSM_FLOW)/scan_chains.tcl
 
 # CLOCK TREE
 # Leaves drive 8 sinks at most, the kit's fanout limit. The tree builder spends skew on timing
@@ -77,7 +76,7 @@ export POST_CTS_TCL = $(BSM_FLOW)/cts.tcl
 
 # Timing is repaired in the hook, once the constraints are read against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
 
 # Repair aims 10% inside the capacitance limits, since the first whole sign-off found a buffer
 # 1% over its 300 fF after extraction.

@@ -82,6 +82,10 @@ while {abs($advance - $target) > $tolerance && ($advance > $target) == $early &&
   incr step
 }
 
+# SCAN CHAINS
+# Stitched now that the tree's branches are known.
+source $::env(BSM_FLOW)/scan_chains.tcl
+
 # CONSTRAINTS AGAIN
 # Port delays count from the mean arrival at the registers, which the tree has now set.
 set ::clock_tree_built 1

@@ -1,4 +1,6 @@
-# Sourced after global placement: stitches the scan flops into chains by location
+# Sourced from flow/cts.tcl once the flops' tree is built: stitches the scan flops into chains that
+# follow the tree's branches, with a lockup latch wherever a chain passes between distant branches
+# or from clk to tck.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -8,110 +10,63 @@ set sync_first_stage $::env(BSM_SYNC_FIRST_STAGE)
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set port_buffer_master [$db findMaster sg13g2_buf_2]
 set tie_master [$db findMaster sg13g2_tiehi]
+set leaf_fanout 8
 
-# Follows a clock pin back to its port through buffers, inverters and clock gates. The result is
-# the port, the edge at the flop and the first clock gate met, if any.
-proc clock_source {term} {
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The clock path of a clock pin, as the nets from the port down to the pin, with the port, the edge
+# at the pin and whether a clock gate lies on the way. Buffers and inverters are followed through
+# A, clock gates through CLK.
+proc clock_path {term} {
+  set nets {}
   set inversions 0
-  set gate root
+  set gated 0
   set net [$term getNet]
   while {$net ne "NULL"} {
+    set nets [linsert $nets 0 [$net getName]]
     foreach bterm [$net getBTerms] {
-      return [list [$bterm getName] [expr {$inversions % 2 ? "fall" : "rise"}] $gate]
+      return [list [$bterm getName] [expr {$inversions % 2 ? "fall" : "rise"}] $gated $nets]
     }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [driver_of $net]
     if {$driver eq "NULL"} {
       break
     }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_inv* $master]} {
-      incr inversions
-      set net [[$inst findITerm A] getNet]
-    } elseif {[string match sg13g2_*lgcp* $master]} {
-      if {$gate eq "root"} {
-        set gate [$inst getName]
-      }
-      set net [[$inst findITerm CLK] getNet]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
     } else {
-      set next_net NULL
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && $next_net eq "NULL"} {
-          set next_net [$iterm getNet]
+      if {[string match sg13g2_inv* $master]} {
+        incr inversions
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input $iterm
+            break
+          }
         }
       }
-      set net $next_net
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     }
   }
-  return [list none rise root]
+  return [list none rise $gated $nets]
 }
 
-proc location {inst} {
-  lassign [$inst getLocation] x y
-  return [list $x $y]
+proc centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# SCAN FLOPS BY CLOCK
-set clk_flops {}
-set tck_rise {}
-set tck_fall {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [clock_source [$inst findITerm CLK]] port edge gate
-  set clock($inst) $port
-  set edge_of($inst) $edge
-  switch -- $port/$edge {
-    clk/rise { lappend clk_flops $inst }
-    tck/rise { lappend tck_rise $inst }
-    tck/fall { lappend tck_fall $inst }
-    default { utl::error FLW 901 "scan flop [$inst getName] has no clock of its own ($port, $edge)" }
-  }
-}
-set tck_flops [concat $tck_rise $tck_fall]
-
-# CHAIN LENGTHS
-# Chains differ by one flop at most. The TAP's flops ride at the end of the last chain, whose pins
-# lie nearest the TAP, so it takes that many fewer clk flops.
-set total [expr {[llength $clk_flops] + [llength $tck_flops]}]
-set base [expr {$total / $chain_count}]
-set longer [expr {$total % $chain_count}]
-set lengths {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lappend lengths [expr {$base + ($chain >= $chain_count - $longer ? 1 : 0)}]
-}
-
-# CHAINS BY LOCATION
-# The clk flops are cut into vertical strips of the die, one strip a chain, west to east. A chain
-# climbs the western half of its strip and comes back down the eastern half, so that it starts and
-# ends near the south edge.
-set by_x {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}}
-set by_y {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}}
-set clk_flops [lsort -command $by_x $clk_flops]
-set chains {}
-set next 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [lindex $lengths $chain]
-  if {$chain == $chain_count - 1} {
-    set length [expr {$length - [llength $tck_flops]}]
-  }
-  set strip [lrange $clk_flops $next [expr {$next + $length - 1}]]
-  incr next $length
-  set half [expr {[llength $strip] / 2}]
-  set up [lsort -command $by_y [lrange $strip 0 [expr {$half - 1}]]]
-  set down [lsort -decreasing -command $by_y [lrange $strip $half end]]
-  lappend chains [concat $up $down]
-}
-lset chains end [concat [lindex $chains end] $tck_flops]
-
-# A chain must not end on the first stage of a synchroniser, which the crossing check would take
-# for a path out of the synchroniser.
 proc is_first_stage {inst patterns} {
   foreach pattern $patterns {
     if {[string match $pattern [$inst getName]]} {
@@ -121,67 +76,196 @@ proc is_first_stage {inst patterns} {
   return 0
 }
 
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set order [lindex $chains $chain]
-  if {[is_first_stage [lindex $order end] $sync_first_stage]} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-    lset chains $chain $order
+# SCAN FLOPS AND THEIR BRANCHES
+# The clk flops' branch is the net just below the deepest point that all their clock paths share,
+# that is the first split of the tree below the root. Two flops under different nets there are on
+# distant branches.
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
   }
+  lassign [clock_path [$inst findITerm CLK]] port edge gated nets
+  if {$port ni {clk tck}} {
+    utl::error FLW 901 "scan flop [$inst getName] has no clock of its own ($port)"
+  }
+  lappend flops [list $inst $port $edge $gated $nets]
+}
+
+set shared NULL
+foreach flop $flops {
+  lassign $flop inst port edge gated nets
+  if {$port ne "clk"} {
+    continue
+  }
+  if {$shared eq "NULL"} {
+    set shared $nets
+    continue
+  }
+  set depth 0
+  while {$depth < [llength $shared] && $depth < [llength $nets] && [lindex $shared $depth] eq [lindex $nets $depth]} {
+    incr depth
+  }
+  set shared [lrange $shared 0 [expr {$depth - 1}]]
+}
+set split_depth [llength $shared]
+puts "scan: clk paths part below [lindex $shared end], at depth $split_depth"
+
+set table_name $::env(REPORTS_DIR)/scan_flops.tsv
+set table [open $table_name w]
+puts $table "# instance\tx\ty\tclock\tedge\tbranch\tfirst_stage"
+foreach flop $flops {
+  lassign $flop inst port edge gated nets
+  set branch [expr {$port eq "clk" ? [lindex $nets $split_depth] : "tck"}]
+  set flop_clock([$inst getName]) $port
+  set flop_gated([$inst getName]) $gated
+  puts $table [join [list [$inst getName] {*}[centre $inst] $port $edge $branch \
+    [is_first_stage $inst $sync_first_stage]] \t]
+}
+close $table
+
+# PINS
+set pins_name $::env(REPORTS_DIR)/scan_pins.tsv
+set pins [open $pins_name w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set line $chain
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    lappend line [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  puts $pins [join $line \t]
+}
+close $pins
+
+# ORDER
+set order_name $::env(REPORTS_DIR)/scan_order.tsv
+puts [exec python3 $::env(BSM_FLOW)/chain_order.py $table_name $pins_name $order_name]
+
+# LOCKUP LATCH CLOCK
+# A lockup latch takes the launching side's clock from a leaf net of the tree near it that has a
+# free load, so that no leaf exceeds the kit's fanout limit. Leaves behind the clock gate are not
+# used, so the latch is open in every mode.
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc lockup_clock {launch candidates} {
+  upvar flop_gated flop_gated
+  upvar leaf_fanout leaf_fanout
+  set block [ord::get_db_block]
+  lassign [centre $launch] x y
+  set best NULL
+  set best_distance 1e12
+  foreach name $candidates {
+    if {$flop_gated($name)} {
+      continue
+    }
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    if {[load_count $net] >= $leaf_fanout} {
+      continue
+    }
+    lassign [centre [$block findInst $name]] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 904 "no leaf net with a free load near [$launch getName] for its lockup latch"
+  }
+  return $best
+}
+
+proc place_near {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
 }
 
 # STITCH
-# Each flop's SCD takes the previous output. A lockup latch, open while the launching clock is
-# low, sits where a chain passes from one clock to another, so that the receiving flop cannot
-# take the bit a cycle early.
+# Each flop's SCD takes the previous element's output. A lockup latch, open while the launching
+# clock is low, sits at each crossing so that the receiving flop cannot take the bit a cycle early.
+set elements {}
+set order [open $order_name r]
+while {[gets $order line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lappend elements [split $line \t]
+}
+close $order
+
 set report [open $::env(REPORTS_DIR)/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance\tclock\tedge"
 set lockups 0
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  # Each scan pin gets a buffer of its own, as every switching port does.
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set first_inst [lindex $chains $chain 0]
+  # Each scan pin gets a buffer of its own beside it, as every switching port does.
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_box [[lindex [$in_port getBPins] 0] getBBox]
   set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
   set previous_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
-  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm A] connect [$in_port getNet]
   [$buffer findITerm X] connect $previous_net
-  $buffer setLocation {*}[location $first_inst]
-  $buffer setPlacementStatus PLACED
+  place_near $buffer [expr {[$in_box xMin] / double($dbu)}] $core_bottom
   # Timing repair would otherwise remove a buffer that only drives one pin.
   $buffer setDoNotTouch 1
+
+  set members {}
+  foreach element $elements {
+    if {[lindex $element 0] == $chain} {
+      lappend members $element
+    }
+  }
+  set launched {}
   set previous_inst NULL
   set position 0
-  foreach inst [lindex $chains $chain] {
-    if {$previous_inst ne "NULL" && $clock($previous_inst) ne $clock($inst)} {
-      set name "scan_lockup_$chain"
-      set latch [odb::dbInst_create $block $lockup_master $name]
-      set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-      set tie_net [odb::dbNet_create $block "${name}_reset_b"]
-      set latch_net [odb::dbNet_create $block "${name}_q"]
+  foreach element $members {
+    lassign $element - - name clock edge branch after
+    if {$name eq "LOCKUP"} {
+      set latch_name "scan_lockup_${chain}_$lockups"
+      set latch [odb::dbInst_create $block $lockup_master $latch_name]
+      set tie [odb::dbInst_create $block $tie_master "${latch_name}_tie"]
+      set tie_net [odb::dbNet_create $block "${latch_name}_reset_b"]
+      set latch_net [odb::dbNet_create $block "${latch_name}_q"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous_net
-      [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm GATE_N] connect [lockup_clock $previous_inst [lrange $launched end-63 end]]
       [$latch findITerm Q] connect $latch_net
-      foreach cell [list $latch $tie] {
-        $cell setLocation {*}[location $previous_inst]
-        $cell setPlacementStatus PLACED
-      }
-      puts $report "$chain\t$position\t$name\tlockup\t-"
+      lassign [centre $previous_inst] x y
+      place_near $latch $x $y
+      place_near $tie $x $y
+      puts $report "$chain\t$position\t$latch_name\tlockup\t-"
       incr position
       incr lockups
       set previous_net $latch_net
+      continue
     }
+    set inst [$block findInst $name]
     set scan_input [$inst findITerm SCD]
     $scan_input disconnect
     $scan_input connect $previous_net
-    puts $report "$chain\t$position\t[$inst getName]\t$clock($inst)\t$edge_of($inst)"
+    puts $report "$chain\t$position\t$name\t$clock\t$edge"
     incr position
     set previous_net [[$inst findITerm Q] getNet]
     set previous_inst $inst
+    if {$clock eq "clk"} {
+      lappend launched $name
+    }
   }
 
   # The scan output port leaves its tie cell for the last flop's output net.
   set output [$block findBTerm "scan_out\[$chain\]"]
+  set out_box [[lindex [$output getBPins] 0] getBBox]
   set old_net [$output getNet]
   foreach iterm [$old_net getITerms] {
     set driver [$iterm getInst]
@@ -198,16 +282,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm X] connect $port_net
   $output connect $port_net
-  $buffer setLocation {*}[location $previous_inst]
-  $buffer setPlacementStatus PLACED
+  place_near $buffer [expr {[$out_box xMin] / double($dbu)}] $core_bottom
   $buffer setDoNotTouch 1
 }
 close $report
-
-puts "scan: $total flops in $chain_count chains of $base to [expr {$base + ($longer > 0)}], $lockups lockup latches"
-
-# CONSTRAINTS AGAIN
-# The constraints were first read before the chains existed, so their exceptions on the lockup
-# latches matched nothing. They are read again now and written where the later steps load them.
-read_sdc $::env(BSM_SDC_SOURCE)
-write_sdc $::env(RESULTS_DIR)/2_floorplan.sdc
+puts "scan: [llength $flops] flops in $chain_count chains, $lockups lockup latches"

@@ -2,7 +2,7 @@ Full flow through routing (FIT_LANES = 2)
 =========================================
 
 The RTL at 20eee85 with the work tree of that time (109,323 cells without macros, 1.48 mm2) ran
-from synthesis to GDS and the hand-off views with ``make route eqcheck handoff clock-report`` in
+from synthesis to GDS and the hand-off views with ``make route equivalence handoff clock-report`` in
 about five minutes on eight threads. The outline shrank to 2472.00 x 1854.00 um at 66.0%, so the
 four strip-plane calibration macros moved to the east column. After global placement the west
 rows and the east column sit at 62.7% and 58.2% (``make region-density``), within five points.
@@ -79,7 +79,7 @@ Four pins are over their capacitance limit (worst ``u_packet/overdose_margin[16]
 Equivalence
 -----------
 
-``make eqcheck`` proves the routed netlist equal to the RTL in 88 s on eight threads, with
+``make equivalence`` proves the routed netlist equal to the RTL in 88 s on eight threads, with
 ``scan_en`` held at 0, ``scan_out`` taken off both sides, both clocks named and the 17 SRAMs
 compared at their pins.
 
@@ -98,13 +98,13 @@ check-layout         3
 check-layout-fault   4
 cts                  36
 route                86
-eqcheck              88
+equivalence          88
 early                71
 final, gds, handoff  35
 clock-report         43
 ===================  =======
 
-Routing fits well within the time of CI, so ``make test`` now runs ``route`` before ``eqcheck``.
+Routing fits well within the time of CI, so ``make test`` now runs ``route`` before ``equivalence``.
 
 Not checked
 -----------

@@ -4,10 +4,13 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 MACROS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
+
+PERIOD_NS = 7.8125
 
 # Each load: its simulation, the window of that simulation, and the mode's constraints.
 LOADS = {
@@ -50,6 +53,8 @@ def main():
     parser.add_argument("--bist-vcd", required=True, help="simulation of a BIST run")
     parser.add_argument("--out", required=True, help="folder for the activities, reports and logs")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "bsm.toml"),
+                        help="sign-off configuration whose [power] window must match the BIST load's")
     args = parser.parse_args()
 
     for name in ("def_file", "spef", "workload_vcd", "bist_vcd", "out"):
@@ -77,6 +82,23 @@ def main():
             print(f"load power FAIL: no activity for {load}")
             return 1
         activities[load] = activity
+
+    # The sign-off power window is typed into the configuration. It must be the BIST load's window
+    # found here in the same simulation, within one clock period, or a bench change has moved it.
+    with open(args.config, "rb") as config:
+        power_settings = tomllib.load(config).get("power", {})
+    with open(os.path.join(args.out, "bist_activity.log")) as summary:
+        found = re.search(r"window (\d+) to (\d+) ns", summary.read())
+    if not found or "from_ns" not in power_settings or "to_ns" not in power_settings:
+        print(f"load power FAIL: no BIST window in the activity log or no [power] window in {args.config}")
+        return 1
+    window = (int(found.group(1)), int(found.group(2)))
+    typed = (power_settings["from_ns"], power_settings["to_ns"])
+    print(f"bist: window {window[0]} to {window[1]} ns here, {typed[0]} to {typed[1]} ns in the sign-off configuration")
+    if abs(window[0] - typed[0]) > PERIOD_NS or abs(window[1] - typed[1]) > PERIOD_NS:
+        print(f"load power FAIL: the sign-off power window {typed[0]} to {typed[1]} ns is not the BIST load's "
+              f"{window[0]} to {window[1]} ns")
+        return 1
 
     source = args.spef
     if not source:

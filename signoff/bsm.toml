@@ -89,12 +89,14 @@ reason = "the flow swaps the flops for scan flops and stitches the chains after 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from a clk segment to the TAP's tck flops"
+reason = "lockup latches where a scan chain passes between branches of the clk tree that part at its first split and where it passes from clk to the TAP's tck flops; each sits beside the last flop before the crossing and takes its clock from a leaf of that flop's branch"
 
 [power]
 # BIST on all 17 macros at once is the heavier load (192 mW against the workload's 165 mW by the
 # project's load script). The window is the run's longest stretch in which every macro is accessed
-# in every cycle, as that script finds it in the same run.
+# in every cycle. The load script finds it again in the same simulation at every make signoff and
+# fails unless it equals these numbers within a clock period, so a bench change cannot move it
+# unseen.
 workload = "test=bist,seed=10"
 from_ns = 72015
 to_ns = 78015
