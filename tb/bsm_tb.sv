@@ -396,6 +396,7 @@ module bsm_tb;
   int        injected_error_cycle;
   int        inject_late_channel;     // this channel comes one cycle late on every stream, -1 for none
   bit        late_sample_pending;
+  int        inject_gap_first_channel; // first without valid on every stream after this channel, -1 for none
   bit        injected_error_handled;
 
   // RESET BOOKKEEPING
@@ -704,6 +705,11 @@ module bsm_tb;
           note_error(inject_first_stream);
           inject_first_stream = -1;
         end
+        if (inject_gap_first_channel >= 0 && stream_channel == inject_gap_first_channel + 1) begin
+          first = 6'b111111;
+          inject_gap_first_channel = -1;
+          model_first_without_valid();
+        end
         if (inject_stop5)
           cs_data[5] = 20'd0;
       end
@@ -719,6 +725,14 @@ module bsm_tb;
   function automatic void model_late_sample();
     if (model_armed)
       fail("bench moved a sample while armed");
+    stream_checker_waiting = 1'b1;
+    stream_ok_from = NO_CYCLE;
+  endfunction
+
+  // The checkers start again from the next first, and the frame keeps its samples.
+  function automatic void model_first_without_valid();
+    if (model_armed)
+      fail("bench raised first without valid while armed");
     stream_checker_waiting = 1'b1;
     stream_ok_from = NO_CYCLE;
   endfunction
@@ -2335,6 +2349,7 @@ module bsm_tb;
     inject_first_stream = -1;
     inject_late_channel = -1;
     late_sample_pending = 1'b0;
+    inject_gap_first_channel = -1;
     inject_slip = 1'b0;
     slip_first_pending = 1'b0;
     for (int b = 0; b < 6; b++)
@@ -2508,6 +2523,7 @@ module bsm_tb;
     inject_first_stream = -1;
     inject_late_channel = -1;
     late_sample_pending = 1'b0;
+    inject_gap_first_channel = -1;
     ack_delay = 0;
     ack_second_gap = 0;
     ack_hold = 0;
@@ -3229,6 +3245,19 @@ module bsm_tb;
     for (int p = 0; p < 4; p++)
       set_beam(p, 150.0, 2.0, 60000.0);
     inject_late_channel = 150;
+    @(frame_ended);
+    beams_on_spot(1);
+    check_registers();
+    wait_frames(3);
+    check_registers();
+
+    group("fit.first_without_valid");
+    // Every stream raises first without valid between channels 150 and 151. That is a stream
+    // error but no sample, so the frame keeps all its strips and its fits are those of the method.
+    @(frame_ended);
+    for (int p = 0; p < 4; p++)
+      set_beam(p, 150.0, 2.0, 60000.0);
+    inject_gap_first_channel = 150;
     @(frame_ended);
     beams_on_spot(1);
     check_registers();
