@@ -33,8 +33,10 @@ coverage:
 early: $(EARLY_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(EARLY_DEF) --out build/signoff_early
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_ARGS ?=
 signoff: gds chains
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) netlist-checks layout-checks layout-checks-fault region-density clock-report load-power
 
 # PROJECT CHECKS

@@ -42,6 +42,7 @@ export PDN_TCL = $(BSM_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(BSM_FLOW)/taps.tcl
 export MAKE_TRACKS = $(BSM_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(BSM_FLOW)/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(BSM_FLOW)/parasitics.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # SCAN
@@ -55,7 +56,7 @@ export BSM_SYNC_FIRST_STAGE = */meta* */first_stage*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
@@ -76,6 +77,8 @@ export POST_CTS_TCL = $(BSM_FLOW)/cts.tcl
 
 # Timing is repaired in the hook, once the constraints are read against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+# Buffer removal would also take away port buffers, which every signal port must keep.
+export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN = 0.15
 
 # Repair aims 10% inside the capacitance limits, since the first whole sign-off found a buffer

@@ -52,7 +52,8 @@ lassign [macro_size [lindex $frame_buffers 0]] buffer_width buffer_height
 lassign [macro_size $plan] large_width large_height
 
 # EAST COLUMN
-# The 512x64 macros set its width. Calibration macros go in pairs, side by side with a channel.
+# The 512x64 macros set its width. The pad planes' calibration macros stand side by side with a
+# channel.
 set pair_width [expr {2 * $cal_width + $gap}]
 set east_width [expr {max($large_width, $pair_width)}]
 set east_left [expr {$core_right - $east_width}]
@@ -60,12 +61,6 @@ set large_left [expr {$core_right - $large_width}]
 set pair_left [expr {$core_right - $pair_width}]
 
 # PLANE ROWS
-# A plane row holds its calibration table and frame buffers. Where the west part of the core is too
-# narrow for them, the four calibration tables of the strip planes move to the east column.
-set row_width [expr {$cal_width + $buffers_per_plane * ($buffer_width + $gap)}]
-set west_width [expr {$east_left - $gap - $core_left}]
-set calibration_east [expr {$row_width > $west_width}]
-
 # Rows from north to south: plane 0 faces down, plane 1 up, plane 2 down, plane 3 up. Planes 1 and
 # 2 stand back to back in the middle of the core.
 set row_bottom [list [expr {$core_top - $buffer_height}] $core_middle \
@@ -77,10 +72,6 @@ for {set plane 0} {$plane < 4} {incr plane} {
   set x $core_left
   set y [lindex $row_bottom $plane]
   set orientation [lindex $row_orientation $plane]
-  if {!$calibration_east} {
-    lappend placements [list [lindex $calibration $plane] $x $y $orientation]
-    set x [expr {$x + $cal_width + $gap}]
-  }
   for {set m 0} {$m < $buffers_per_plane} {incr m} {
     set inst [lindex $frame_buffers [expr {$plane * $buffers_per_plane + $m}]]
     lappend placements [list $inst $x $y $orientation]
@@ -88,14 +79,32 @@ for {set plane 0} {$plane < 4} {incr plane} {
   }
 }
 
-# East column from north to south: packet and result logic, the plan facing down to the tracker,
-# the two history macros back to back, then the corrections with their calibration pairs, and
-# BIST and TAP logic along the south edge. Logic bands share the height left by the macros.
-if {$calibration_east} {
-  set column {band plan band fit dose band cal01 cal23 band cal45 band}
-} else {
-  set column {band plan band fit dose band cal45 band}
+# CALIBRATION TABLES OF THE STRIP PLANES
+# Each stands at the west edge, where its stream enters, and faces its plane's frame buffers across
+# a strip that holds the correction, so that a stream runs from its port through the correction
+# into its buffers without crossing the die. In the plane rows the tables would stretch the centre
+# double row over two thirds of the core width, and global routing found the 50 to 120 um channel
+# left beside it far too narrow for the north-south wires.
+# The strip is 100 um, so that the rows under a table hold most of its correction (0.043 mm2 with
+# scan flops) at the placement density.
+set strip 100.0
+for {set plane 0} {$plane < 4} {incr plane} {
+  set y [lindex $row_bottom $plane]
+  if {[lindex $row_orientation $plane] eq "R0"} {
+    set y [expr {$y - 2 * $halo - $strip - $cal_height}]
+    set orientation MX
+  } else {
+    set y [expr {$y + $buffer_height + 2 * $halo + $strip}]
+    set orientation R0
+  }
+  lappend placements [list [lindex $calibration $plane] $core_left $y $orientation]
 }
+
+# East column from north to south: packet and result logic, the plan facing down to the tracker,
+# the two history macros back to back, the dose and the pad corrections above the pads'
+# calibration pair, and BIST and TAP logic along the south edge. Logic bands share the height left
+# by the macros.
+set column {band plan band fit dose band cal45 band}
 set macro_height 0.0
 set bands 0
 foreach item $column {
@@ -126,13 +135,10 @@ foreach item $column {
       set y [expr {$y - $large_height}]
       lappend placements [list $dose_history $large_left $y R0]
     }
-    cal01 - cal23 - cal45 {
+    cal45 {
       set y [expr {$y - $cal_height}]
-      set first [string index $item 3]
-      set orientation [expr {$item eq "cal23" ? "R0" : "MX"}]
-      lappend placements [list [lindex $calibration $first] $pair_left $y $orientation]
-      lappend placements [list [lindex $calibration [expr {$first + 1}]] \
-        [expr {$pair_left + $cal_width + $gap}] $y $orientation]
+      lappend placements [list [lindex $calibration 4] $pair_left $y MX]
+      lappend placements [list [lindex $calibration 5] [expr {$pair_left + $cal_width + $gap}] $y MX]
     }
   }
 }
@@ -221,5 +227,3 @@ foreach row [$block getRows] {
     }
   }
 }
-
-puts "calibration tables in the east column: $calibration_east"

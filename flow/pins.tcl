@@ -63,11 +63,20 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [macro_box $inst] left bottom right top
+  set name [string map {\\ {}} [$inst getName]]
   switch -glob -- [$master getName] {
-    RM_IHPSG13_1P_256x48* { set buffer_height [expr {$top - $bottom}] }
+    RM_IHPSG13_1P_256x32* {
+      regexp {g_stream\[(\d+)\]} $name -> stream
+      set calibration_span($stream) [list $bottom $top]
+    }
+    RM_IHPSG13_1P_256x48* {
+      set buffer_height [expr {$top - $bottom}]
+      regexp {g_plane\[(\d+)\]} $name -> plane
+      set buffer_span($plane) [list $bottom $top]
+    }
     RM_IHPSG13_1P_512x64* {
       set east_left [expr {min($east_left, $left)}]
-      switch -glob -- [$inst getName] {
+      switch -glob -- $name {
         *plan* { set plan_bottom $bottom }
         *fit* { set fit_top $top }
       }
@@ -79,19 +88,24 @@ foreach inst [$block getInsts] {
 }
 
 # WEST: CHAMBER STREAMS
-# Each strip plane's stream enters beside its own band, and each pad stream between the two strip
-# planes of its chamber.
+# Each strip plane's stream enters in the middle of the strip between its calibration table and
+# its frame buffers, where its correction sits, and each pad stream between the two strip planes
+# of its chamber.
+set stream_centre {}
+for {set plane 0} {$plane < 4} {incr plane} {
+  lassign $calibration_span($plane) cal_bottom cal_top
+  lassign $buffer_span($plane) buffer_bottom buffer_top
+  if {$cal_top < $buffer_bottom} {
+    lappend stream_centre [expr {($cal_top + $buffer_bottom) / 2.0}]
+  } else {
+    lappend stream_centre [expr {($buffer_top + $cal_bottom) / 2.0}]
+  }
+}
 set upper_low [expr {$core_middle + $buffer_height + $halo}]
 set upper_high [expr {$core_top - $buffer_height - $halo}]
 set lower_low [expr {$core_bottom + $buffer_height + $halo}]
 set lower_high [expr {$core_middle - $buffer_height - $halo}]
-set stream_centre [list \
-  [expr {$upper_low + 0.75 * ($upper_high - $upper_low)}] \
-  [expr {$upper_low + 0.25 * ($upper_high - $upper_low)}] \
-  [expr {$lower_low + 0.75 * ($lower_high - $lower_low)}] \
-  [expr {$lower_low + 0.25 * ($lower_high - $lower_low)}] \
-  [expr {($upper_low + $upper_high) / 2.0}] \
-  [expr {($lower_low + $lower_high) / 2.0}]]
+lappend stream_centre [expr {($upper_low + $upper_high) / 2.0}] [expr {($lower_low + $lower_high) / 2.0}]
 set stream_pitch 2.52
 for {set k 0} {$k < 6} {incr k} {
   set ports [port_names [list cs${k}_valid cs${k}_first cs${k}_data*]]

@@ -119,6 +119,8 @@ foreach flop $flops {
   set branch [expr {$port eq "clk" ? [lindex $nets $split_depth] : "tck"}]
   set flop_clock([$inst getName]) $port
   set flop_gated([$inst getName]) $gated
+  lappend branch_flops($branch) [$inst getName]
+  set flop_branch([$inst getName]) $branch
   puts $table [join [list [$inst getName] {*}[centre $inst] $port $edge $branch \
     [is_first_stage $inst $sync_first_stage]] \t]
 }
@@ -142,9 +144,9 @@ set order_name $::env(REPORTS_DIR)/scan_order.tsv
 puts [exec python3 $::env(BSM_FLOW)/chain_order.py $table_name $pins_name $order_name]
 
 # LOCKUP LATCH CLOCK
-# A lockup latch takes the launching side's clock from a leaf net of the tree near it that has a
-# free load, so that no leaf exceeds the kit's fanout limit. Leaves behind the clock gate are not
-# used, so the latch is open in every mode.
+# A lockup latch takes the launching side's clock from the nearest leaf net of the launching flop's
+# branch that has a free load, so that no leaf exceeds the kit's fanout limit. Leaves behind the
+# clock gate are not used, so the latch is open in every mode.
 proc load_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -225,7 +227,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend members $element
     }
   }
-  set launched {}
   set previous_inst NULL
   set position 0
   foreach element $members {
@@ -239,7 +240,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous_net
-      [$latch findITerm GATE_N] connect [lockup_clock $previous_inst [lrange $launched end-63 end]]
+      [$latch findITerm GATE_N] connect [lockup_clock $previous_inst $branch_flops($flop_branch([$previous_inst getName]))]
       [$latch findITerm Q] connect $latch_net
       lassign [centre $previous_inst] x y
       place_near $latch $x $y
@@ -258,9 +259,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
     set previous_net [[$inst findITerm Q] getNet]
     set previous_inst $inst
-    if {$clock eq "clk"} {
-      lappend launched $name
-    }
   }
 
   # The scan output port leaves its tie cell for the last flop's output net.
