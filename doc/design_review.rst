@@ -158,3 +158,102 @@ Second round
      - serious
      - Both synchroniser flops and the edge register reset to 1.
      - Bench run ``bist`` with rst_n alone after a run, the BIST instruction and the start bit left set.
+
+Third round
+-----------
+
+The third round read the layout of the first full pass against the requirements' Test, Floorplan and power
+and Targets sections, and the project's own files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - The stitch cut the die into 16 full-height strips, so every chain ran from the south edge past all
+       three macro rows and through many branches of the ``clk`` tree, with a lockup latch only where a
+       chain entered the TAP's ``tck`` flops.
+     - serious
+     - Distant branches are defined in the plan (section Test) as those that part at the tree's first split
+       below the root. The chains are stitched once the tree is built and stay within one such branch where
+       the chain lengths allow. Each remaining crossing, and the entry into ``tck``, has a lockup latch clocked
+       from a leaf of the launching branch.
+     - Runs records of the restitch and of the lockup latches; ``make scan-sim``; shift and capture hold at
+       the fast corner in the closing sign-off.
+   * - T2
+     - Scan wiring was 4.54% of the routed signal wire against the specification's 4%, since each half strip
+       was ordered by y alone and consecutive flops jumped across about 80 um.
+     - serious
+     - Each chain has a compact region within its branch, balanced by flop count, and is ordered from its
+       ``scan_in`` pin to its ``scan_out`` pin by nearest neighbour and 2-opt. The counting rule is in the
+       plan (section Test).
+     - ``make scan-wirelength`` in ``make signoff``; runs record of the restitch.
+   * - T3
+     - The four strip-plane corrections sat in the east column with their calibration tables, away from their
+       stream ports and their frame buffers in the west, so each strip stream crossed the die twice.
+     - minor
+     - The calibration tables stand at the west edge of their planes' bands, facing their frame buffers across
+       the strip that holds the correction. The plan's first drawing, with the tables in the plane rows, did
+       not route.
+     - Runs record of the floorplan comparison.
+   * - T4
+     - The pending row ``planned_size`` listed as a miss a locked cell count that is a ceiling, which the
+       design meets at 118,371 synthesized cells.
+     - minor
+     - The row was removed. The size against the requirements' estimate stays in the README.
+     - Sign-off's ``size`` check.
+   * - T5
+     - Four mutants of the draw over all modules survived the bench.
+     - minor
+     - Each was worked through. None of the four can be seen at the ports with fault-free macros (reasons
+       below). The bench gained a frame in which every stream raises first without valid in mid-frame, which
+       catches two surviving control mutants.
+     - Sign-off's ``mutants`` check, 26 of 30 and 16 of 20.
+   * - T6
+     - The BIST power window was two typed numbers in the sign-off configuration, which a bench change would
+       move without notice.
+     - minor
+     - The load power check finds the BIST load's window again in the same simulation and fails unless the
+       configuration's numbers match it within a clock period.
+     - ``make load-power``; its bad input (a moved window) in ``make layout-checks-fault``.
+   * - T7
+     - The top-level Makefile named the equivalence tool in its ``test`` target.
+     - minor
+     - The target is named ``equivalence``, for its step.
+     - CI (``make test``).
+
+Mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four survivors of the draw over all modules, numbered as in sign-off's mutant table:
+
+- Mutant 1 (bist_collar, line 73) inverts ``bist_men & bist_run`` in the collar of frame buffer 0 of strip plane
+  3. Every March command to that macro is dropped, plus one empty command after ``bist_run`` falls. The macro goes
+  untested and its fail bit stays clear, as a good macro's does. With fault-free macros no port shows this. The
+  run takes as long, the fail bits read the same, and what BIST leaves in the buffer is never read, since every
+  frame is written whole before its fit reads it. The bench does not reach into the macros to plant a fault.
+  The netlist BIST simulation counts BIST accesses at every macro's pins and would fail on such a collar.
+- Mutant 12 (dose, line 76) holds ``pad0_last`` at 0 in the end-mismatch term. The pairing flag is read only at a
+  joint frame end, and at each first sample both designs set or clear it alike, so every joint end is judged
+  on the same flag. Frame dose and its timing are unchanged for any input.
+- Mutant 14 (sram_256x32, line 20) inverts address bit 6 of calibration table 0 at A_ADDR on both write and read.
+  Each channel still reads the word written for it, a table becomes valid only when written whole, nothing
+  reads a table from outside, and BIST uses A_BIST_ADDR. No port can show it.
+- Mutant 23 (fit_divider, line 201) breaks the digit compare of plane 2's second numerator. It changes Q - 1,
+  which is used only for a negative quotient of the second moment. A negative second moment gives a
+  non-positive variance whatever the quotient's size, and a run through every digit sequence of the 9-digit
+  and 13-digit divides showed that the mutant's quotient is then 0 or negative, never positive. The fit takes
+  the same branch (START_WIDTH after pass 1, bad after a weighted pass), and the quotient feeds nothing else.
+
+Four survivors of the control draw are of the same kind. Mutant 94 loses the reset of a slot's frame dose,
+which the claiming frame end writes before it is read. Mutant 97 lets stream 2 admit samples after channel 255,
+which reach no fit and no count. Mutant 101 loads the fit engine's offset in every state, and its inputs do not
+change before the states that read it. Mutant 104 moves a clear of ``fit_mean`` by a cycle within a pass where it
+is already 0. A differential simulation of 150 frames in six runs with random stream errors, resets and beam
+scenes gave identical port traces for mutants 12, 94, 97, 101 and 104. It was a throwaway harness and is not
+part of the repository.

@@ -443,31 +443,43 @@ plus the macros fill 66% of it. The SRAM signal pins lie on one long edge on Met
 to Metal4, so only Metal5 crosses them east to west and nothing crosses them north to south. The macros stay R0 or
 MX, face their pins to their logic and keep 40 um halos on their pin edges.
 
-The block as built at L = 2 (the plan's first drawing had the calibration macros in the plane rows):
+The block as built at L = 2:
 
 ::
 
    north: packet and result streams
    +------------------------------------+-----------------------------+
    | [ FB0a ][ FB0b ]   pins down       | packet, result              |
-   |  plane 0 buffer and lanes          |        [plan]  pins down    |
-   |  plane 1 buffer and lanes          | tracker                     |
+   |  correction 0                      |                             |
+   | [cal0]  pins up                    |        [plan]  pins down    |
+   |         plane 0 and 1 lanes        | tracker                     |
+   | [cal1]  pins down                  |                             |
+   |  correction 1                      |                             |
    | [ FB1a ][ FB1b ]   pins up         |        [hist fit]  pins up  |
    | [ FB2a ][ FB2b ]   pins down       |        [hist dose] pins dn  |
-   |  plane 2 buffer and lanes          | [cal0] [cal1]   corrections |
-   |  plane 3 buffer and lanes          | [cal2] [cal3]   dose        |
-   | [ FB3a ][ FB3b ]   pins up         | [cal4] [cal5]   BIST, TAP   |
+   |  correction 2                      | dose, pad corrections       |
+   | [cal2]  pins up                    |                             |
+   |         plane 2 and 3 lanes        |                             |
+   | [cal3]  pins down                  | [cal4] [cal5]   pins up     |
+   |  correction 3                      | BIST, TAP                   |
+   | [ FB3a ][ FB3b ]   pins up         |                             |
    +------------------------------------+-----------------------------+
-   west: cs0 to cs5 beside their planes    south: scan, TAP, clk, rst_n    east: interlock, spot
+   west: cs0 to cs3 at their corrections, cs4 and cs5 between the planes of their chamber
+   south: scan, TAP, clk, rst_n    east: interlock, spot
 
-- A plane row holds 416.64 + 2 x 596.48 um of macros and two 40 um gaps, 1690 um, and the east column is set by
-  the 784.48 um width of the 512x64 macros plus its halos, about 870 um. The core would have to be 2600 um wide
-  or more to keep the calibration macros in the plane rows.
+- A plane row holds the two frame buffers of its plane, 2 x 596.48 um with a 40 um gap. The east column is
+  set by the 784.48 um width of the 512x64 macros and by the pad planes' calibration pair, 873.28 um with its
+  gap. Between them a channel of about 450 um runs from the north edge to the south edge and carries the
+  north-south wires past the centre double row.
+- Each strip plane's calibration macro stands at the west edge of its band, where its stream enters, and
+  faces its frame buffers across a 100 um strip that holds the correction (0.043 mm2 with scan flops). A
+  stream then reaches its buffers without leaving the west edge, and its ports enter in the middle of that
+  strip. In the plane rows the calibration macros would stretch the centre double row to 1650 um, and global
+  routing of that layout failed beside it, where 751 nets had to cross 417 tracks (run fp-rows-1 in the
+  record "Floorplan with the calibration tables at their streams").
 - The synthesized block at L = 2 has 1.70 mm2 of cells, 1.91 mm2 once every flop is its scan twin. With the
-  1.31 mm2 of macros at 66% that gives a core of 2553.6 x 1908.9 um and a die of 2574.0 x 1930.5 um (4:3). The
-  core is narrower than 2600 um, so the four calibration macros of the strip planes move to the east column
-  beside those of the pad planes, in pairs facing their corrections, and the plane rows hold only the frame
-  buffers.
+  1.31 mm2 of macros at 66% that gives a core of 2553.6 x 1908.9 um and a die of 2574.0 x 1930.5 um (4:3).
+  The die and core were derived so once and are now fixed values of the flow (section RTL freeze).
 - Each SRAM's output register sits at its pins with no logic before it. The 512x64 gives A_DOUT 6.42 ns after the
   clock at the slow corner, which leaves about 0.6 ns with derates.
 - The slow Liberty asks for 0.76 to 1.11 ns of hold on the macros' address and data pins. Their setup is negative,
@@ -482,13 +494,17 @@ RTL freeze
 
 The RTL is frozen at this point, after the first full pass to GDS and sign-off. The die outline is fixed at
 2574.0 x 1930.5 um (4:3), with the core at 2553.6 x 1908.9 um from (10.08, 11.34), from 66% utilization of the
-scan-inserted cells and the macros. Later RTL changes need a reason from a report, a review or a failing test.
+scan-inserted cells and the macros. The flow takes the die and core as these fixed values, and its floorplan
+step only reports a netlist's utilization against them. It stops when a netlist would fill more than 67% of the
+core, since that needs a new freeze. Later RTL changes need a reason from a report, a review or a failing test.
 
 Power
 -----
 
-The grid has Metal1 rails, Metal5 straps east to west over the cells and macros (they pick up the macros'
-Metal4 VDD, VDDARRAY and VSS pins), TopMetal1 straps north to south and TopMetal2 straps east to west. Five taps
+The grid has Metal1 rails under the cells, TopMetal1 straps north to south and TopMetal2 straps east to west.
+The rails take via stacks straight up to TopMetal1. Over the macros, Metal5 straps east to west pick up their
+Metal4 VDD, VDDARRAY and VSS pins and join the TopMetal1 straps above. Over the cells Metal5 carries no supply,
+since its straps would run parallel to the rails and join nothing. Five taps
 per rail are the block's only supply pins, on TopMetal2. VDD has three on the north edge (1/6, 1/2 and 5/6 of the
 width) and two on the south (1/3 and 2/3), and VSS is mirrored, so each edge carries five taps. Parallel
 TopMetal2 lines wider than 5 um stand at least 5 um apart (the kit's TM2.bR).

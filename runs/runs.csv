@@ -16,3 +16,25 @@ synth-L2-4,e952540,synthesis,-0.67,-89.0,,,,1702414
 place-L2-4,e952540,detailed placement (func slow ideal clocks),-1.121,-103.1,-0.650,,,
 grt-L2-4,e952540,global route after tree and repair (func slow),0.218,0.0,0.214,0 edges short,,
 signoff-3,e952540,whole sign-off on the final layout,0.2305,0.0,0.0436,0 edges short,0,
+fp-today-1,be41b7c,detailed placement (func slow ideal clocks),-1.121,-103.1,-0.650,,,
+fp-today-1,be41b7c,global route after tree and repair (func slow),0.218,0.0,0.214,1686 tracks on 593 edges,,
+fp-today-1,be41b7c,detailed route and fill (func slow extracted),0.296,0.0,0.147,,0,
+fp-today-2,be41b7c,detailed placement (func slow ideal clocks),-1.140,-111.6,-0.654,,,
+fp-today-2,be41b7c,global route after tree and repair (func slow),0.278,0.0,0.217,1700 tracks on 654 edges,,
+fp-today-2,be41b7c,detailed route and fill (func slow extracted),0.267,0.0,0.141,,0,
+fp-rows-1,be41b7c+rows,detailed placement (func slow ideal clocks),-2.705,-537.5,-0.622,,,
+fp-rows-1,be41b7c+rows,global route,,,,13908 tracks; stopped (GRT-0116),,
+fp-islands-1,be41b7c+islands,detailed placement (func slow ideal clocks),-1.857,-275.9,-0.656,,,
+fp-islands-1,be41b7c+islands,global route after tree and repair (func slow),0.367,0.0,0.206,946 tracks on 422 edges,,
+fp-islands-1,be41b7c+islands,detailed route and fill (func slow extracted),0.402,0.0,0.116,,0,
+fp-islands-2,be41b7c+islands,detailed placement (func slow ideal clocks),-1.855,-278.1,-0.658,,,
+fp-islands-2,be41b7c+islands,global route after tree and repair (func slow),0.396,0.0,0.376,664 tracks on 330 edges,,
+fp-islands-2,be41b7c+islands,detailed route and fill (func slow extracted),0.372,0.0,0.347,,0,
+stitch-1,4ad2b59,slack and electrical sign-off checks on the routed layout,0.2549,0.0,0.0233,0 edges short,0,
+hold-15,4ad2b59+hold 0.15,slack and electrical sign-off checks on the routed layout,0.2169,0.0,0.0451,0 edges short,0,
+tdp-1,4ad2b59+timing-driven placement,slack and electrical sign-off checks (2 ports without buffer),0.3170,0.0,0.0387,0 edges short,0,
+tdp-2,4ad2b59+no buffer removal+hold 0.2,slack and electrical sign-off checks (hold cells 3.78%),0.4332,0.0,0.0950,0 edges short,0,
+tdp-3,4ad2b59+macro hold uncertainty+hold 0.1,slack and electrical sign-off checks (hold and capacitance miss),0.2975,0.0,-0.0088,0 edges short,0,
+tdp-4,4ad2b59+wire capacitance by corner+hold 0.1,slack and electrical sign-off checks,0.5167,0.0,0.0361,0 edges short,0,
+tdp-5,4ad2b59+wire capacitance by corner+hold 0.15,slack and electrical sign-off checks,0.7596,0.0,0.0945,0 edges short,0,
+islands-1,731b1a8,slack and electrical sign-off checks on the routed layout,1.0285,0.0,0.1066,0 edges short,0,
