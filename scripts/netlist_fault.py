@@ -48,8 +48,9 @@ class Netlist:
 
     def write(self, path):
         text = self.text
+        # An escaped name ends at white space, which the match left outside the net.
         for start, end, net in sorted(self.edits, reverse=True):
-            text = text[:start] + net + text[end:]
+            text = text[:start] + net + (" " if net.startswith("\\") else "") + text[end:]
         with open(path, "w") as out:
             out.write(text)
 
