@@ -154,33 +154,3 @@ equivalence: $(STAMPS)/route-$(ROUTE_HASH)
 	mkdir -p $(BUILD)/eqcheck
 	bash tools/eqcheck.sh $(BUILD)/eqcheck/L$(FIT_LANES) $(FLOW_RESULTS)/5_route.v $(SYNTH_OUT)/stages \
 	  $(FIT_LANES) $(THREADS) $(EQCHECK_BUDGET) $(BSM_SOURCES)
-
-# HAND-OFF VIEWS
-# GDS, abstract, Liberty per corner, netlist, SPEF, the constraints of every mode and the chain
-# description, all under build/handoff/. The timing models read a copy of the constraints without
-# set_driving_cell, since the chip's own drivers replace the assumed ones.
-HANDOFF = $(BUILD)/handoff
-VIEW_CORNERS ?= slow typ fast
-.PHONY: handoff chains
-
-chains: $(STAMPS)/route-$(ROUTE_HASH)
-	mkdir -p $(HANDOFF)
-	DATABASE=$(FLOW_RESULTS)/5_route.odb DESCRIPTION=$(HANDOFF)/bsm_scan_chains.txt \
-	  $(LAYOUT_TOOL) -exit scripts/chain_description.tcl | tail -1
-
-handoff: $(STAMPS)/gds-$(FINAL_HASH) chains
-	rm -rf $(HANDOFF)/constraints $(HANDOFF)/view_constraints
-	mkdir -p $(HANDOFF)/constraints $(HANDOFF)/view_constraints
-	cp constraints/*.sdc $(HANDOFF)/constraints/
-	cp constraints/*.sdc $(HANDOFF)/view_constraints/
-	sed -i '/^set_driving_cell/d' $(HANDOFF)/view_constraints/*.sdc
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/bsm.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/bsm.spef
-	for corner in $(VIEW_CORNERS); do \
-	  extra=$$([ $$corner = slow ] && echo LEF=$(HANDOFF)/bsm.lef NETLIST=$(HANDOFF)/bsm.v); \
-	  env $$extra DATABASE=$(FLOW_RESULTS)/6_final.odb CORNER=$$corner \
-	    SDC=$(HANDOFF)/view_constraints/bsm_func.sdc SPEF=$(HANDOFF)/bsm.spef LIBERTY=$(HANDOFF)/bsm_$$corner.lib \
-	    $(LAYOUT_TOOL) -threads $(THREADS) -exit scripts/write_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
-	done
-	ls -l $(HANDOFF)

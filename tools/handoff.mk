@@ -1,0 +1,145 @@
+# HAND-OFF VIEWS
+# Included by the top Makefile after tools.mk, whose stage stamps and folders these use. make handoff
+# writes every view for chip integration under build/handoff/ from the final layout and the committed
+# constraints. make handoff-check reads each view back once in fresh sessions and fails on a mismatch.
+# The views are rebuilt when the final layout, the constraints or a script that writes them change.
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_MODES ?= func bist jtag shift capture
+# Timing models as mode_corner: every mode at slow and fast, and the functional mode also at typical.
+HANDOFF_MODELS ?= func_slow func_typ func_fast bist_slow bist_fast jtag_slow jtag_fast shift_slow shift_fast \
+  capture_slow capture_fast
+# The constraints are compared with the project's own at these corners.
+HANDOFF_CHECK_CORNERS ?= slow fast
+OPENROAD ?= openroad
+PYTHON ?= python3
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+HANDOFF_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+HANDOFF_SIM_MODELS = $(HANDOFF_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(HANDOFF_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
+    $(HANDOFF_KIT)/sg13g2_sram/verilog/$(macro).v) \
+  $(HANDOFF_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+HANDOFF_HASH := $(call content_hash,constraints/*.sdc scripts/write_views.tcl scripts/write_constraints.tcl \
+  scripts/extract_parasitics.tcl scripts/abstract_lef.py scripts/chain_description.tcl,$(FINAL_HASH))
+
+.PHONY: handoff chains handoff-check handoff-check-fault
+
+# CHAIN DESCRIPTION
+# Traced on the routed database, whose netlist the final one repeats with fill added.
+chains: $(STAMPS)/route-$(ROUTE_HASH)
+	mkdir -p $(HANDOFF)
+	DATABASE=$(FLOW_RESULTS)/5_route.odb DESCRIPTION=$(HANDOFF)/bsm_scan_chains.txt \
+	  $(LAYOUT_TOOL) -exit scripts/chain_description.tcl | tail -1
+
+handoff: $(HANDOFF_WORK)/stamp-$(HANDOFF_HASH)
+
+$(HANDOFF_WORK)/stamp-$(HANDOFF_HASH): $(STAMPS)/gds-$(FINAL_HASH)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK)/model_constraints
+	$(MAKE) --no-print-directory chains
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/bsm.gds
+
+# Parasitics: every corner that sign-off times, from the final DEF. The names keep the '/' of the
+# flat layout, so the divider is set to '|', which no name holds.
+	DEF=$(FLOW_WORK)/final.def SPEF_DIR=$(HANDOFF) $(OPENROAD) -no_splash -exit scripts/extract_parasitics.tcl \
+	  > $(HANDOFF_WORK)/parasitics.log 2>&1 || { tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
+	for corner in slow typ fast; do \
+	  sed -i '0,/^\*DIVIDER \/$$/s//*DIVIDER |/' $(HANDOFF)/bsm_$$corner.spef && \
+	  grep -q '^\*DIVIDER |$$' $(HANDOFF)/bsm_$$corner.spef || exit 1; \
+	done
+
+# Constraints of every mode, and a copy of each without set_driving_cell for the models
+	for mode in $(HANDOFF_MODES); do \
+	  DATABASE=$(FLOW_RESULTS)/6_final.odb SPEF_DIR=$(HANDOFF) MODE=$$mode SOURCE_SDC=constraints/bsm_$$mode.sdc \
+	    SDC=$(HANDOFF)/constraints/bsm_$$mode.sdc $(LAYOUT_TOOL) -threads $(THREADS) -exit scripts/write_constraints.tcl \
+	    > $(HANDOFF_WORK)/constraints_$$mode.log 2>&1 || { tail -20 $(HANDOFF_WORK)/constraints_$$mode.log; exit 1; }; \
+	  grep -v '^set_driving_cell' $(HANDOFF)/constraints/bsm_$$mode.sdc > $(HANDOFF_WORK)/model_constraints/bsm_$$mode.sdc; \
+	done
+
+# Timing models, one corner a session
+	for model in $(HANDOFF_MODELS); do \
+	  mode=$${model%_*}; corner=$${model#*_}; \
+	  DATABASE=$(FLOW_RESULTS)/6_final.odb MODE=$$mode CORNER=$$corner SDC=$(HANDOFF_WORK)/model_constraints/bsm_$$mode.sdc \
+	    SPEF=$(HANDOFF)/bsm_$$corner.spef LIBERTY=$(HANDOFF)/bsm_$$model.lib \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit scripts/write_views.tcl > $(HANDOFF_WORK)/model_$$model.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/model_$$model.log; exit 1; }; \
+	done
+
+# Abstract and netlist
+	DATABASE=$(FLOW_RESULTS)/6_final.odb CORNER=slow LEF=$(HANDOFF_WORK)/bsm_tool.lef NETLIST=$(HANDOFF)/bsm.v \
+	  $(LAYOUT_TOOL) -exit scripts/write_views.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	$(PYTHON) scripts/abstract_lef.py --lef $(HANDOFF_WORK)/bsm_tool.lef --tech $(TECH_LEF) --out $(HANDOFF)/bsm.lef
+	ls -l $(HANDOFF) $(HANDOFF)/constraints
+	touch $@
+
+# READ-BACK
+# Each model with the abstract in a small session of its own, the netlist in the simulator with
+# the kit's cell models, and the flat timing of the final netlist with its parasitics: with each
+# model's constraints and two of its ports at an input delay of 0, and with the hand-off and with
+# the project's constraints of every mode. scripts/check_handoff.py compares them. The sessions are
+# independent, so make -j runs them side by side.
+HANDOFF_CHECK = $(HANDOFF_WORK)/check
+HANDOFF_STAMP = $(HANDOFF_WORK)/stamp-$(HANDOFF_HASH)
+HANDOFF_REPORTS = $(HANDOFF_CHECK)/netlist_simulator.log \
+  $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_CHECK)/model_$(model).txt $(HANDOFF_CHECK)/flat_$(model).txt) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+    $(HANDOFF_CHECK)/handoff_$(mode)_$(corner).txt $(HANDOFF_CHECK)/project_$(mode)_$(corner).txt))
+mode_of = $(firstword $(subst _, ,$(1)))
+corner_of = $(lastword $(subst _, ,$(1)))
+model_ports = $(if $(filter shift capture,$(call mode_of,$(1))),scan_in[0] cs0_first,cs0_first pkt_in_tvalid)
+flat_timing = CORNER=$(call corner_of,$*) NETLIST=$(HANDOFF)/bsm.v SPEF=$(HANDOFF)/bsm_$(call corner_of,$*).spef \
+  REPORT=$@ $(1) $(OPENROAD) -no_splash -threads 1 -exit scripts/read_timing.tcl > $(@:.txt=.log) 2>&1 \
+  || { tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
+
+handoff-check: $(HANDOFF_REPORTS)
+	$(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --reports $(HANDOFF_CHECK) \
+	  --flow-gds $(FLOW_RESULTS)/6_final.gds --config signoff/bsm.toml \
+	  --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --models "$(HANDOFF_MODELS)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CHECK_CORNERS)" \
+	  --out $(HANDOFF)/readback.txt
+
+$(HANDOFF_CHECK)/netlist_simulator.log: $(HANDOFF_STAMP)
+	mkdir -p $(HANDOFF_CHECK)
+	poppy elab --top bsm -nospecify +define+FUNCTIONAL --build-threads 1 $(HANDOFF)/bsm.v $(HANDOFF_SIM_MODELS) > $@ 2>&1; \
+	  echo "exit $$?" >> $@
+
+$(HANDOFF_CHECK)/model_%.txt: $(HANDOFF_STAMP) scripts/read_views.tcl
+	mkdir -p $(HANDOFF_CHECK)
+	LEF=$(HANDOFF)/bsm.lef LIBERTY=$(HANDOFF)/bsm_$*.lib NETLIST=$(HANDOFF)/bsm.v REPORT=$@ PORTS="$(call model_ports,$*)" \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/read_views.tcl > $(@:.txt=.log) 2>&1 \
+	  || { tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
+
+$(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF_STAMP) scripts/read_timing.tcl
+	mkdir -p $(HANDOFF_CHECK)
+	$(call flat_timing,SDC=$(HANDOFF_WORK)/model_constraints/bsm_$(call mode_of,$*).sdc PORTS="$(call model_ports,$*)")
+
+$(HANDOFF_CHECK)/handoff_%.txt: $(HANDOFF_STAMP) scripts/read_timing.tcl
+	mkdir -p $(HANDOFF_CHECK)
+	$(call flat_timing,SDC=$(HANDOFF)/constraints/bsm_$(call mode_of,$*).sdc)
+
+$(HANDOFF_CHECK)/project_%.txt: $(HANDOFF_STAMP) scripts/read_timing.tcl
+	mkdir -p $(HANDOFF_CHECK)
+	$(call flat_timing,PROJECT_SDC=constraints/bsm_$(call mode_of,$*).sdc)
+
+# FAULTS
+# The check must fail on an abstract without its TopMetal2 obstruction and with one VDD tap less,
+# and on the fast functional model handed over as the slow one.
+HANDOFF_FAULT = $(HANDOFF_WORK)/fault
+
+handoff-check-fault: $(HANDOFF_REPORTS)
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)
+	cp $(HANDOFF_CHECK)/*.txt $(HANDOFF_CHECK)/netlist_simulator.log $(HANDOFF_FAULT)/
+	sed -e '/^    LAYER TopMetal2 ;$$/,/^  END$$/{/^  END$$/!d}' $(HANDOFF)/bsm.lef \
+	  | awk '/^  PIN VDD$$/ {vdd = 1} vdd && /^    PORT$$/ && !cut {skip = 1} \
+	    skip && /^    END$$/ {skip = 0; cut = 1; next} !skip' > $(HANDOFF_FAULT)/bsm.lef
+	LEF=$(HANDOFF_FAULT)/bsm.lef LIBERTY=$(HANDOFF)/bsm_func_fast.lib NETLIST=$(HANDOFF)/bsm.v \
+	  REPORT=$(HANDOFF_FAULT)/model_func_slow.txt PORTS="$(call model_ports,func_slow)" \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/read_views.tcl > $(HANDOFF_FAULT)/model_func_slow.log 2>&1 || true
+	$(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --reports $(HANDOFF_FAULT) \
+	  --flow-gds $(FLOW_RESULTS)/6_final.gds --config signoff/bsm.toml \
+	  --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --models "$(HANDOFF_MODELS)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CHECK_CORNERS)" \
+	  --out $(HANDOFF_FAULT)/readback.txt > $(HANDOFF_FAULT)/check.log 2>&1; status=$$?; tail -1 $(HANDOFF_FAULT)/check.log; \
+	  test $$status -eq 1 && grep -q "^MISS .*TopMetal2" $(HANDOFF_FAULT)/check.log && grep -q "^MISS .*VDD" $(HANDOFF_FAULT)/check.log \
+	  && grep -q "^MISS .*bsm_func_fast" $(HANDOFF_FAULT)/check.log
