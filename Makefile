@@ -13,6 +13,7 @@ EARLY_DEF ?= build/flow/placed.def
 all: place
 
 include tools/tools.mk
+include tools/handoff.mk
 include tools/checks.mk
 include tools/layout_checks.mk
 

@@ -1,9 +1,6 @@
-# Hand-off views of the final layout at one corner: the timing model, and with LEF and NETLIST set
-# also the abstract and the netlist. One corner a session, because a session with several corners
-# gives the fast model the slow clock-to-output times.
-# Environment: DATABASE, CORNER (slow, typ or fast), SDC (one without set_driving_cell), SPEF,
-# LIBERTY, and optionally LEF and NETLIST.
-
+# LIBRARIES OF ONE CORNER
+# A session holds one corner, since with several loaded the fast model takes the slow
+# clock-to-output times.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner $::env(CORNER)
@@ -17,20 +14,34 @@ foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist R
 }
 read_db $::env(DATABASE)
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
-
 # TIMING MODEL
-# The model carries the tree's own latency; the source latency outside the block is the chip's.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name bsm_$corner $::env(LIBERTY)
+# The constraints carry no driving cell, since the chip's own drivers take the place of the
+# assumed ones, and write_timing_model would count the assumed one into every arc.
+if {[info exists ::env(LIBERTY)]} {
+  read_spef $::env(SPEF)
+  read_sdc $::env(SDC)
+  set library bsm_$::env(MODE)_$corner
+  write_timing_model -library_name $library $::env(LIBERTY)
 
-# ABSTRACT AND NETLIST
+  set file [open $::env(LIBERTY)]
+  set text [read $file]
+  close $file
+  set file [open $::env(LIBERTY) w]
+  puts $file "/* Mode $::env(MODE) at the $corner corner ($cell_lib), from [file tail $::env(SDC)]"
+  puts $file "   (the hand-off constraints without set_driving_cell) and the parasitics of"
+  puts $file "   [file tail $::env(SPEF)] on the final layout. */"
+  puts -nonewline $file $text
+  close $file
+  puts "model $library: [file size $::env(LIBERTY)] bytes"
+}
+
+# ABSTRACT
 if {[info exists ::env(LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
 }
+
+# NETLIST
+# Fill, decap and antenna cells carry no logic and stay out.
 if {[info exists ::env(NETLIST)]} {
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
