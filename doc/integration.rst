@@ -1,0 +1,369 @@
+Ebetsu-BSM integration notes
+============================
+
+Ebetsu-BSM is one flat hard block, ``bsm``, on IHP SG13G2. Its die is 2574.0 x 1930.5 um and holds 17 SRAMs.
+It runs on ``clk`` at 128 MHz and is tested through full scan, memory BIST and an IEEE 1149.1 TAP that sits in
+the chip's TAP chain. The block is built at FIT_LANES = 2. The interface specification says what the block does
+at its ports and registers. Here we give what the chip must provide around it and what it can expect back.
+
+Figures name the run that made them. Most come from signoff-3, the whole sign-off run on the layout of commit
+e952540, which gave SIGNOFF PASS in all five modes. The closing sign-off run will replace them.
+
+Pins and budgets
+----------------
+
+Each signal pin is fixed on the edge that faces its partner in the chip. West and east pins are on Metal3, north
+and south pins on Metal2, and the abstract view gives their exact positions. Each signal port meets a buffer of
+its own inside the block (sign-off's port buffer check in signoff-3).
+
+- West: each strip-plane stream enters beside its plane's band at a pitch of 2.52 um. The pad streams enter
+  between the two strip planes of their chamber.
+- North: ``pkt_in``, ``pkt_out`` and ``res``, in that order from west to east, at a pitch of 4.8 um, centred over
+  the east column, where the packet engine and the result FIFO sit.
+- East: the interlock and spot handshake at a pitch of 2.52 um, between the plan macro and the fit history macro.
+- South: ``rst_n`` and ``clk`` in the gap between macros nearest the middle of the die. The scan and TAP pins sit
+  under the east column at a pitch of 4.8 um, each ``scan_in`` beside its ``scan_out``, followed by ``scan_en``,
+  ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``.
+
+An input budget is the part of the period that the chip may use after the clock edge, and an output budget the
+part that the chip needs before the next edge. Both count from the mean arrival of the clock at the block's
+registers, and all minimum delays are 0 ns. In shift and capture each port has 10 ns of the 40 ns period instead.
+The block was timed with an sg13g2_buf_4 driving each input and 20 fF on each output.
+
+======================================  ===  =====  =====  ======  ======================================  =======
+port                                    dir  width  edge   layer   budget in func, bist and jtag           assumed
+======================================  ===  =====  =====  ======  ======================================  =======
+``clk``                                 in   1      south  Metal2  clock, 7.8125 ns                        buf_4
+``rst_n``                               in   1      south  Metal2  asynchronous, synchronised inside       buf_4
+``cs<k>_valid``, ``cs<k>_first``        in   1      west   Metal3  3.5 ns after ``clk``                    buf_4
+``cs<k>_data``                          in   20     west   Metal3  3.5 ns after ``clk``                    buf_4
+``pkt_in_tvalid``, ``pkt_in_tlast``     in   1      north  Metal2  3.9 ns after ``clk``                    buf_4
+``pkt_in_tdata``                        in   32     north  Metal2  3.9 ns after ``clk``                    buf_4
+``pkt_in_tready``                       out  1      north  Metal2  3.9 ns before ``clk``                   20 fF
+``pkt_out_tvalid``, ``pkt_out_tlast``   out  1      north  Metal2  3.9 ns before ``clk``                   20 fF
+``pkt_out_tdata``                       out  32     north  Metal2  3.9 ns before ``clk``                   20 fF
+``pkt_out_tready``                      in   1      north  Metal2  3.9 ns after ``clk``                    buf_4
+``res_tvalid``, ``res_tlast``           out  1      north  Metal2  3.9 ns before ``clk``                   20 fF
+``res_tdata``                           out  64     north  Metal2  3.9 ns before ``clk``                   20 fF
+``res_tready``                          in   1      north  Metal2  3.9 ns after ``clk``                    buf_4
+``ilk_active``, ``spot_done``           out  1      east   Metal3  3.1 ns before ``clk``                   20 fF
+``ilk_cause``                           out  6      east   Metal3  3.1 ns before ``clk``                   20 fF
+``spot_index``                          out  9      east   Metal3  3.1 ns before ``clk``                   20 fF
+``spot_ack``                            in   1      east   Metal3  3.1 ns after ``clk``                    buf_4
+``scan_in``                             in   16     south  Metal2  3.1 ns after ``clk``                    buf_4
+``scan_out``                            out  16     south  Metal2  3.1 ns before ``clk``                   20 fF
+``scan_en``                             in   1      south  Metal2  3.1 ns after ``clk``                    buf_4
+``tck``                                 in   1      south  Metal2  clock, 50 ns                            buf_4
+``tms``, ``tdi``                        in   1      south  Metal2  3.1 ns after ``tck``                    buf_4
+``trst_n``                              in   1      south  Metal2  asynchronous                            buf_4
+``tdo``                                 out  1      south  Metal2  3.1 ns before ``tck``                   20 fF
+======================================  ===  =====  =====  ======  ======================================  =======
+
+The requirements give no budget for ``spot_ack`` or for the south edge in functional operation. We gave them the
+east figure, since one flop of the chip drives each of them over the boundary. ``rst_n`` must reach the
+synchroniser within one ``clk`` period and ``trst_n`` the TAP within one ``tck`` period, and neither has a hold
+check. In shift and capture the tester takes ``scan_out[15]`` against ``tck``, because that chain ends in the TAP's
+flops. ``tdo`` changes on the falling edge of ``tck``.
+
+Clocks and modes
+----------------
+
+``clk`` runs the monitor, the packet and result streams and the BIST. ``tck`` comes from the chip's TAP chain at
+20 MHz and is asynchronous to ``clk`` in functional operation. In shift and capture the chip's test controller
+drives both clocks in phase. Each clock has 235 ps of setup and 50 ps of hold uncertainty in all modes, and cell
+and net delays are derated by 5% either way. Setup closes at the slow corner (1.08 V, 125 C) in all modes, and hold
+at the slow and fast corners.
+
+=========  ==========  ======================  =========  ======================================  ================
+mode       clk (ns)    tck (ns)                scan_en    instruction                              also held
+=========  ==========  ======================  =========  ======================================  ================
+func       7.8125      50                      0          bit 0 at 1 (IDCODE, BYPASS or BIST)      A_BIST_EN 0
+bist       7.8125      50                      0          bit 0 at 1 (BIST)                        A_BIST_EN 1
+jtag       7.8125      50                      0          free, changes timed as crossings
+shift      40          40, in phase with clk   1          SCAN_MODE (1000)                         ``tms`` 0
+capture    40          40, in phase with clk   0          SCAN_MODE (1000)                         ``tms`` 0
+=========  ==========  ======================  =========  ======================================  ================
+
+A_BIST_EN is held at the collar flops that drive the macros' BIST enables. In signoff-3 the worst setup slack at
+the slow corner was +0.231 ns in func, bist and jtag and +9.07 ns in shift and capture. The worst hold slack was
++0.044 ns, at the fast corner.
+
+Inside the block ``clk`` reaches the flops after 1.71 to 1.87 ns at the slow corner and 0.78 to 0.87 ns at the fast
+corner, with 159 ps of skew at the slow corner, and ``tck`` after 0.538 ns (run route-L2-3, commit 20eee85). The
+SRAMs are clocked about 0.8 ns ahead of the flops that drive them, which matters only inside the block. The timing
+models carry this latency, and the chip's tree sees the block as clock pins with a known insertion delay.
+
+The constraints rest on these guarantees from the chip:
+
+- ``test_mode`` changes only while ``rst_n`` is asserted. It is high while the IR holds SCAN_MODE, so the rule
+  covers an Update-IR that loads or leaves SCAN_MODE, and a ``trst_n`` or five TMS-high cycles that leave it.
+  ``test_mode`` reaches the interlock and the arming logic straight from the unscanned IR, and the constraints
+  treat it as quasi-static (one ``clk`` period, no hold check). Scan mode also leaves scanned data behind the
+  interlock, which the reset clears.
+- Changes between IDCODE, BYPASS and BIST keep ``test_mode`` low and may come at any time. The IR reaches the
+  ``clk`` domain only through ``test_mode``.
+- ``tms`` stays at 0 in shift and capture. Otherwise five ``tck`` pulses would walk the TAP to Test-Logic-Reset and
+  drop SCAN_MODE.
+- ``scan_en`` and ``scan_in`` stay at 0 outside shift and capture.
+- The IR keeps BIST while a BIST run is under way, and done is polled through it.
+
+Resets
+------
+
+Both resets are active low and may be asserted and released in any order.
+
+===========  ==================================================  ===========================================
+reset        minimum assertion                                   clears
+===========  ==================================================  ===========================================
+``rst_n``    32 ``clk`` cycles (250 ns) with ``clk`` running     the ``clk`` domain, a BIST run, done and
+                                                                 the fail bits
+``trst_n``   10 ns, ``tck`` may be stopped                       the TAP controller, the IR and the start bit
+===========  ==================================================  ===========================================
+
+The reset synchroniser has no reset of its own, and ``clk`` must run while ``rst_n`` is low. The reset takes hold at
+the second rising edge of ``clk`` after ``rst_n`` falls. Before that edge the outputs are unknown after power-up,
+and the chip must treat ``ilk_active`` as asserted. The reset lets go at the second edge after ``rst_n`` rises. From
+the edge that takes hold until up to 3 cycles after ``rst_n`` rises, no port accepts a transfer (interface
+specification, section Resets).
+
+At power-up we expect this sequence:
+
+1. Assert ``rst_n`` and ``trst_n`` together, and run ``clk`` for at least 32 cycles.
+2. Release both, in either order. The TAP selects IDCODE.
+3. Load the six calibration tables and the plan by packets. Reset clears their valid bits although the memories
+   keep their contents, so this is needed after each ``rst_n``.
+4. Run the six chamber streams until each has delivered one whole frame and reads ok in STATUS, then send ARM.
+
+When both resets are asserted together each needs only its own minimum. ``rst_n`` alone leaves the TAP running, and
+the TAP's view of done and the fail bits follows the ``clk`` domain within three ``tck`` cycles (150 ns), which the
+32 cycles cover while ``tck`` runs. If ``tck`` was stopped, the first Capture-DR of the BIST register must come at
+least three ``tck`` cycles after it starts again. ``trst_n`` alone leaves the ``clk`` domain running. If the IR held
+SCAN_MODE, ``rst_n`` must be asserted as well, by the rule on ``test_mode`` above.
+
+Test access
+-----------
+
+TAP
+~~~
+
+The block's TAP follows IEEE 1149.1 and goes into the chip's chain like any other. It shares ``tck``, ``tms`` and
+``trst_n`` with the chain, and its ``tdi`` and ``tdo`` form one link of it.
+
+=============  ======  ============================================================================
+instruction    code    data register
+=============  ======  ============================================================================
+IDCODE         0001    32 bits, captures 32'h1B5A0001, selected after reset
+BYPASS         1111    1 bit, captures 0
+SCAN_MODE      1000    the BYPASS register, ``test_mode`` high
+BIST           1001    the BIST register, 19 bits
+other          any     act as BYPASS
+=============  ======  ============================================================================
+
+- The IR is 4 bits long and captures 0001.
+- The IDCODE holds version 1, part number 0xB5A0 and the manufacturer field 0. The chip assigns the manufacturer
+  code. It is a constant of the TAP's RTL, and changing it needs a new netlist.
+- ``tdo`` is driven in all states. It carries the selected register in Shift-IR and Shift-DR and is 0 elsewhere,
+  not at high impedance. A chip that joins several ``tdo`` pins must select one with a multiplexer.
+
+BIST
+~~~~
+
+The BIST register has 19 bits at FIT_LANES = 2, with bit 0 nearest ``tdo``. Bit 0 is start, which Update-DR loads
+and Capture-DR reads back. Bit 1 is done, set when a run has finished since the last reset. Bits 2 to 18 are the
+fail bits, one a macro, where 1 means failed or not tested. They read as all ones while done is 0.
+
+=======  =======  ===============================================  ==================================================
+macro j  bit      memory                                           RTL instance of its collar
+=======  =======  ===============================================  ==================================================
+0 to 5   2 to 7   calibration table of stream j                    ``g_stream[j].u_correction.u_calibration``
+6 to 13  8 to 15  frame buffer m of strip plane p, j = 6 + 2p + m  ``g_plane[p].u_frame_buffer.g_macro[m].u_collar``
+14       16       plan                                             ``u_tracker.u_plan``
+15       17       fit history                                      ``u_tracker.u_fit_history``
+16       18       dose history                                     ``u_tracker.u_dose_history``
+=======  =======  ===============================================  ==================================================
+
+Streams 0 to 3 are the strip planes X1, Y1, X2 and Y2, and streams 4 and 5 the pad planes of chambers 1 and 2.
+
+A run is started and read like this:
+
+1. Load the BIST instruction.
+2. Shift the register with bit 0 at 0 and pass Update-DR, then shift it with bit 0 at 1 and pass Update-DR. A run
+   starts only on a rising edge of start. A start bit left at 1 does not start a second run, also not after
+   either reset.
+3. The run begins within four ``clk`` cycles of that Update-DR, once start has passed the two-flop synchroniser and
+   the edge register.
+4. Poll the register until done reads 1. Shifting bit 0 in as 1 keeps start at 1.
+5. Read the fail bits. All 0 is a pass.
+6. Load the calibration tables and the plan again, and send ARM.
+
+March C- makes ten accesses a word. The sequencer takes each element over 512 addresses, one access a cycle, and
+the 256-word macros rest while the address is above their depth. With one cycle to enter and five for the last
+reads to settle in the fail bits, a run takes 5,126 ``clk`` cycles, 40.05 us at 128 MHz. Done reaches the TAP within
+three ``tck`` cycles after that. With ``tck`` at 20 MHz, a Capture-DR 40.3 us or more after the starting Update-DR
+finds the run finished. The bench run ``bist`` of signoff-3 agrees. It saw cause test asserted from 40,007 ns to
+80,052 ns, which is 5,126 cycles of the bench's clock, whose half period the simulator rounds to 3.906 ns.
+
+Scan
+~~~~
+
+The chip's test controller drives 16 chains through ``scan_in`` and reads them at ``scan_out``. The chains hold the
+flops of the ``clk`` domain and the TAP's data register and done synchroniser. The TAP controller, both IR stages,
+the start bit and the ``tdo`` flop (14 flops) are kept off them, so that shifting cannot change ``test_mode``. The
+clock gates open while ``test_mode`` is high. No chain ends on the first stage of a synchroniser.
+
+The stitch is being reworked. Chains now stay within one branch of the ``clk`` tree, with a lockup latch wherever
+a chain passes between distant branches and where it enters the TAP's ``tck`` flops. Each lockup latch is an
+sg13g2_dllrq_1 with RESET_B tied high, open while its launching clock is low. The chain description of the hand-off
+lists each latch with its clock.
+
+===================================================  ==========================================
+figure                                               before the rework (signoff-3, e952540)
+===================================================  ==========================================
+chains                                               16
+scan flops                                           13,972
+chain lengths                                        873 and 874 flops
+lockup latches between distant ``clk`` branches      0
+lockup latches into the TAP's ``tck`` flops          1, in chain 15
+TAP flops on a chain                                 34, at the end of chain 15
+shift cycles to load all chains                      874, 34.96 us
+===================================================  ==========================================
+
+Entering scan mode:
+
+1. Assert ``rst_n``.
+2. Reset the TAP and load SCAN_MODE. ``ilk_active`` rises at once with cause test.
+3. Hold ``tms`` at 0 from then on. The TAP stays in Run-Test/Idle while ``tck`` pulses.
+4. Shift with ``scan_en`` at 1 and capture with ``scan_en`` at 0, with ``clk`` and ``tck`` in phase. The tester
+   drives ``rst_n`` as a data input in shift and capture, and the reset synchroniser's flops are on the chains.
+
+To leave scan mode, assert ``rst_n``, load IDCODE or reset the TAP, and hold ``rst_n`` for 32 more ``clk`` cycles.
+The tables must be loaded again afterwards.
+
+Shift and capture are timed in their own modes at the slow and fast corners, with the tester's share of the period
+at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of an earlier
+layout (netlist B of the netlist simulation checks) with the kit's cell models. Capture through the chains was not
+simulated.
+
+Power
+-----
+
+The grid has Metal1 rails under the cells, TopMetal1 straps north to south and TopMetal2 straps east to west, both
+10 um wide at a pitch of 100 um, and Metal5 straps over the macros that pick up their Metal4 supply pins. Supply
+enters only at ten taps, five per rail. Each tap is a TopMetal2 bar 10 um wide from the die edge to the outermost
+TopMetal2 strap of its net, with a pin of 10 x 10 um at the edge. VDD has taps near 1/6, 1/2 and 5/6 of the width
+on the north edge and near 1/3 and 2/3 on the south edge, and VSS is mirrored. Each tap is moved to the nearest
+point midway between two TopMetal1 straps, so that no via of the other net lies under it.
+
+=====  ======  ==================================  =========
+net    edge    x of the tap centre (um)            layer
+=====  ======  ==================================  =========
+VDD    north   410.08, 1310.08, 2160.08            TopMetal2
+VDD    south   860.08, 1710.08                     TopMetal2
+VSS    north   860.08, 1710.08                     TopMetal2
+VSS    south   410.08, 1310.08, 2160.08            TopMetal2
+=====  ======  ==================================  =========
+
+Inside the block wide TopMetal2 lines stand at least 40 um apart. A chip wire on TopMetal2 that runs beside a tap
+bar for more than 50 um must keep 5 um from it (the kit's TM2.bR).
+
+The block has two loads. The sustained treatment runs all six streams at the full frame rate, and BIST accesses all
+17 macros at once. BIST is the heavier one. Both figures are at the typical corner.
+
+=============================  ==========================================  ============================
+load                           project's load script (RTL of 04cf93b)      sign-off (signoff-3)
+=============================  ==========================================  ============================
+sustained treatment            165.3 mW                                    119.75 mW
+BIST on all 17 macros          192.2 mW                                    177.5 mW
+=============================  ==========================================  ============================
+
+The load script counts the macros' power access by access, while sign-off takes their enables as independent
+signals. The BIST figures are taken over the 768 cycles in which each macro is accessed in each cycle. Over a whole
+run the average is lower.
+
+Sign-off measures the static drop from the taps inward at 1.2 V. Static drop is linear in the load, and we scaled
+the measured figures to 1.25 times the heavier load.
+
+=======================================  ================  ================
+BIST load                                VDD               VSS
+=======================================  ================  ================
+177.5 mW, measured in signoff-3          0.67%, 8.0 mV     0.70%, 8.4 mV
+221.9 mW (1.25 times), scaled            0.84%, 10.1 mV    0.88%, 10.5 mV
+=======================================  ================  ================
+
+At 1.25 times the heavier load each rail carries 185 mA. The chip's grid adds its drop up to the taps, and the two
+share the chip's IR budget. Scaled from the load script's 192.2 mW instead, the block's drop at 1.25 times would be
+0.91% on VDD and 0.95% on VSS.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout.
+
+=======================  ===============================================================================
+view                     written from
+=======================  ===============================================================================
+GDS                      the final layout merged with the kit's cell and SRAM layouts, as sign-off checked it
+LEF abstract             the final layout: outline, signal pins on their edges and layers, the ten supply
+                         taps, and obstructions on Metal1 to Metal5, TopMetal1 and TopMetal2
+Liberty                  one model per mode and corner: func at slow, typical and fast, shift and capture at
+                         slow and fast, each from that mode's constraints without the assumed port drivers,
+                         with the extraction of its corner
+netlist                  the routed, scan-inserted netlist without fill, tap, antenna and decap cells
+chain description        each chain's ports, length and elements in shift order with clock and edge, and
+                         each lockup latch
+SPEF                     one per extraction corner: slow, typical and fast
+SDC                      one per mode (func, bist, jtag, shift, capture), written by the timing tool from the
+                         project's constraints on the final netlist, readable without the sign-off
+                         installation
+=======================  ===============================================================================
+
+=======  ===============  ===============
+corner   cells            SRAMs
+=======  ===============  ===============
+slow     1.08 V, 125 C    1.08 V, 125 C
+typical  1.20 V, 25 C     1.20 V, 25 C
+fast     1.32 V, -40 C    1.32 V, -55 C
+=======  ===============  ===============
+
+The kit has no fast SRAM model at -40 C, and the fast corner pairs the cells at -40 C with the SRAMs at -55 C.
+
+The SPEF names instances with '/' inside the flat names. OpenROAD's SPEF reader takes '/' as a level of hierarchy
+and then annotates no net. The project's load script renames '/' to '__' on both sides before it reads the SPEF. A
+chip tool that reads the block flat must do the same or take the names as escaped.
+
+These figures rest on the SRAMs' typical-only or abstract models and are estimates:
+
+- The power of both loads, which uses the macros' typical Liberty and RTL activity.
+- The static drop, which rests on that power and on the macros' abstracts. The drop inside the macros is not
+  included.
+- The netlist simulations of scan and BIST, which use the kit's SRAM model without timing.
+
+Known behaviours
+----------------
+
+- Starting BIST raises the interlock with cause test and disarms the monitor. It clears the valid bits of all
+  tables and overwrites all memories, the histories included. Calibration and plan must be loaded again and ARM
+  sent.
+- A frame whose fits are still in flight when BIST starts is dropped silently. It gives no record and no fit history
+  entry, its fits are not checked, and ``DROP_COUNT`` does not count it. Frame numbers start again from 0 after the
+  run.
+- During a BIST run the streams are ignored, packets that touch a memory get status BIST, and ARM is refused.
+- ``rst_n`` during a BIST run stops it, clears done and sets all fail bits.
+- While ``test_mode`` is high, ``ilk_active`` is held asserted with cause test, straight from the IR. The rest of
+  the block is then not monitoring.
+- After each ``rst_n`` the monitor is disarmed with cause not_armed, and the tables must be loaded before ARM.
+- A ``spot_ack`` held high through a reset is no edge and acks nothing.
+- ``res_tready`` held low drops whole result records and counts them in ``DROP_COUNT``. Back-pressure does not
+  delay the fits, the checks or the interlock.
+- Each ``scan_out`` follows the last flop of its chain and toggles in functional operation.
+
+Open items
+----------
+
+These stand in the list of open sign-off items:
+
+- The scan wiring is 4.54% of the routed signal wire against the specification's 4%. The chains are stitched by
+  location, and each scan input's wire runs to the next flop in the order rather than along the logic. The rework
+  that follows the clock tree changes this figure.
+- The locked limit plans 210,000 cells, twice the requirements' figure of about 105,000. The block is sized to the
+  requirements at the smallest legal L and has 118,371 synthesized cells.
