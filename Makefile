@@ -45,7 +45,7 @@ check-layout: $(EARLY_DEF) build/flow/scan_chains.tsv
 	$(PYTHON) scripts/check_layout.py --def $(EARLY_DEF) --config flow/config.mk --chains build/flow/scan_chains.tsv
 
 # LAYOUT PICTURES
-pictures: gds
+pictures: gds $(EARLY_DEF)
 	LAYOUT_DEF=build/flow/L$(FIT_LANES)/final.def LAYOUT_IMAGE=$(CURDIR)/runs/bsm_routed.png LAYOUT_LAYERS="Metal3 Metal4" \
 	  LAYOUT_WIRES=1 LAYOUT_RESOLUTION=5 QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
 	LAYOUT_DEF=build/flow/placed.def LAYOUT_IMAGE=$(CURDIR)/runs/bsm_placed.png LAYOUT_LAYERS="" \

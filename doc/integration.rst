@@ -6,15 +6,15 @@ It runs on ``clk`` at 128 MHz and is tested through full scan, memory BIST and a
 the chip's TAP chain. The block is built at FIT_LANES = 2. The interface specification says what the block does
 at its ports and registers. Here we give what the chip must provide around it and what it can expect back.
 
-Figures name the run that made them. Most come from signoff-3, the whole sign-off run on the layout of commit
-e952540, which gave SIGNOFF PASS in all five modes. The closing sign-off run will replace them.
+Figures name the run that made them. Most come from signoff-4, the closing sign-off run, which gave SIGNOFF PASS
+in all five modes on the layout of commit 731b1a8, built by ``make signoff`` in a clean checkout.
 
 Pins and budgets
 ----------------
 
 Each signal pin is fixed on the edge that faces its partner in the chip. West and east pins are on Metal3, north
 and south pins on Metal2, and the abstract view gives their exact positions. Each signal port meets a buffer of
-its own inside the block (sign-off's port buffer check in signoff-3).
+its own inside the block (sign-off's port buffer check in signoff-4).
 
 - West: each strip-plane stream enters beside its plane's band at a pitch of 2.52 um. The pad streams enter
   between the two strip planes of their chamber.
@@ -84,12 +84,13 @@ shift      40          40, in phase with clk   1          SCAN_MODE (1000)      
 capture    40          40, in phase with clk   0          SCAN_MODE (1000)                         ``tms`` 0
 =========  ==========  ======================  =========  ======================================  ================
 
-A_BIST_EN is held at the collar flops that drive the macros' BIST enables. In signoff-3 the worst setup slack at
-the slow corner was +0.231 ns in func, bist and jtag and +9.07 ns in shift and capture. The worst hold slack was
-+0.044 ns, at the fast corner.
+A_BIST_EN is held at the collar flops that drive the macros' BIST enables. In signoff-4 the worst setup slack at
+the slow corner was +1.028 ns in func, bist and jtag and +9.208 ns in shift and capture. The worst hold slack was
++0.107 ns, at the fast corner.
 
-Inside the block ``clk`` reaches the flops after 1.71 to 1.87 ns at the slow corner and 0.78 to 0.87 ns at the fast
-corner, with 159 ps of skew at the slow corner, and ``tck`` after 0.538 ns (run route-L2-3, commit 20eee85). The
+Inside the block ``clk`` reaches the flops after 1.87 to 2.13 ns at the slow corner and 0.86 to 0.95 ns at the fast
+corner, with 259 ps of skew at the slow corner, and ``tck`` after 0.71 to 0.73 ns (clock report of signoff-4's
+layout, routed and extracted). The
 SRAMs are clocked about 0.8 ns ahead of the flops that drive them, which matters only inside the block. The timing
 models carry this latency, and the chip's tree sees the block as clock pins with a known insertion delay.
 
@@ -200,7 +201,7 @@ March C- makes ten accesses a word. The sequencer takes each element over 512 ad
 the 256-word macros rest while the address is above their depth. With one cycle to enter and five for the last
 reads to settle in the fail bits, a run takes 5,126 ``clk`` cycles, 40.05 us at 128 MHz. Done reaches the TAP within
 three ``tck`` cycles after that. With ``tck`` at 20 MHz, a Capture-DR 40.3 us or more after the starting Update-DR
-finds the run finished. The bench run ``bist`` of signoff-3 agrees. It saw cause test asserted from 40,007 ns to
+finds the run finished. The bench run ``bist`` of signoff-4 agrees. It saw cause test asserted from 40,007 ns to
 80,052 ns, which is 5,126 cycles of the bench's clock, whose half period the simulator rounds to 3.906 ns.
 
 Scan
@@ -211,18 +212,18 @@ flops of the ``clk`` domain and the TAP's data register and done synchroniser. T
 the start bit and the ``tdo`` flop (14 flops) are kept off them, so that shifting cannot change ``test_mode``. The
 clock gates open while ``test_mode`` is high. No chain ends on the first stage of a synchroniser.
 
-The stitch is being reworked. Chains now stay within one branch of the ``clk`` tree, with a lockup latch wherever
-a chain passes between distant branches and where it enters the TAP's ``tck`` flops. Each lockup latch is an
-sg13g2_dllrq_1 with RESET_B tied high, open while its launching clock is low. The chain description of the hand-off
-lists each latch with its clock.
+Each chain stays within one of the two branches below the ``clk`` tree's first split where the chain lengths allow,
+with a lockup latch where a chain passes between them and where it enters the TAP's ``tck`` flops. Each lockup
+latch is an sg13g2_dllrq_1 with RESET_B tied high, open while its launching clock is low. The chain description of
+the hand-off lists each latch with its clock and open level.
 
 ===================================================  ==========================================
-figure                                               before the rework (signoff-3, e952540)
+figure                                               signoff-4 (731b1a8)
 ===================================================  ==========================================
 chains                                               16
 scan flops                                           13,972
 chain lengths                                        873 and 874 flops
-lockup latches between distant ``clk`` branches      0
+lockup latches between distant ``clk`` branches      1, in chain 7
 lockup latches into the TAP's ``tck`` flops          1, in chain 15
 TAP flops on a chain                                 34, at the end of chain 15
 shift cycles to load all chains                      874, 34.96 us
@@ -240,9 +241,8 @@ To leave scan mode, assert ``rst_n``, load IDCODE or reset the TAP, and hold ``r
 The tables must be loaded again afterwards.
 
 Shift and capture are timed in their own modes at the slow and fast corners, with the tester's share of the period
-at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of an earlier
-layout (netlist B of the netlist simulation checks) with the kit's cell models. Capture through the chains was not
-simulated.
+at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of signoff-4's
+layout with the kit's cell models (14,252 bits compared). Capture through the chains was not simulated.
 
 Power
 -----
@@ -270,10 +270,10 @@ The block has two loads. The sustained treatment runs all six streams at the ful
 17 macros at once. BIST is the heavier one. Both figures are at the typical corner.
 
 =============================  ==========================================  ============================
-load                           project's load script (RTL of 04cf93b)      sign-off (signoff-3)
+load                           project's load script (signoff-4 layout)    sign-off (signoff-4)
 =============================  ==========================================  ============================
-sustained treatment            165.3 mW                                    119.75 mW
-BIST on all 17 macros          192.2 mW                                    177.5 mW
+sustained treatment            165.3 mW                                    not run
+BIST on all 17 macros          192.1 mW                                    177.2 mW
 =============================  ==========================================  ============================
 
 The load script counts the macros' power access by access, while sign-off takes their enables as independent
@@ -286,13 +286,13 @@ the measured figures to 1.25 times the heavier load.
 =======================================  ================  ================
 BIST load                                VDD               VSS
 =======================================  ================  ================
-177.5 mW, measured in signoff-3          0.67%, 8.0 mV     0.70%, 8.4 mV
-221.9 mW (1.25 times), scaled            0.84%, 10.1 mV    0.88%, 10.5 mV
+177.2 mW, measured in signoff-4          0.68%, 8.1 mV     0.71%, 8.5 mV
+221.5 mW (1.25 times), scaled            0.85%, 10.2 mV    0.89%, 10.6 mV
 =======================================  ================  ================
 
 At 1.25 times the heavier load each rail carries 185 mA. The chip's grid adds its drop up to the taps, and the two
-share the chip's IR budget. Scaled from the load script's 192.2 mW instead, the block's drop at 1.25 times would be
-0.91% on VDD and 0.95% on VSS.
+share the chip's IR budget. Scaled from the load script's 192.1 mW instead, the block's drop at 1.25 times would be
+0.92% on VDD and 0.96% on VSS.
 
 Hand-off views
 --------------
@@ -305,12 +305,12 @@ view                     written from
 GDS                      the final layout merged with the kit's cell and SRAM layouts, as sign-off checked it
 LEF abstract             the final layout: outline, signal pins on their edges and layers, the ten supply
                          taps, and obstructions on Metal1 to Metal5, TopMetal1 and TopMetal2
-Liberty                  one model per mode and corner: func at slow, typical and fast, shift and capture at
-                         slow and fast, each from that mode's constraints without the assumed port drivers,
-                         with the extraction of its corner
+Liberty                  one model per mode and corner: func at slow, typical and fast, and bist, jtag, shift
+                         and capture at slow and fast, each from that mode's hand-off constraints without the
+                         assumed port drivers, with the extraction of its corner (``bsm_MODE_CORNER.lib``)
 netlist                  the routed, scan-inserted netlist without fill, tap, antenna and decap cells
-chain description        each chain's ports, length and elements in shift order with clock and edge, and
-                         each lockup latch
+chain description        each chain's ports, length and elements in shift order with clock and edge, each
+                         lockup latch with its clock and open level, and the test protocol in its header
 SPEF                     one per extraction corner: slow, typical and fast
 SDC                      one per mode (func, bist, jtag, shift, capture), written by the timing tool from the
                          project's constraints on the final netlist, readable without the sign-off
@@ -327,9 +327,17 @@ fast     1.32 V, -40 C    1.32 V, -55 C
 
 The kit has no fast SRAM model at -40 C, and the fast corner pairs the cells at -40 C with the SRAMs at -55 C.
 
-The SPEF names instances with '/' inside the flat names. OpenROAD's SPEF reader takes '/' as a level of hierarchy
-and then annotates no net. The project's load script renames '/' to '__' on both sides before it reads the SPEF. A
-chip tool that reads the block flat must do the same or take the names as escaped.
+``make handoff-check`` reads every view back once in fresh sessions. Each model's setup at two ports lies within
+0.5 ps of the flat netlist's own timing with its SPEF, each hand-off SDC gives the project's worst hold slack in
+every mode at the slow and fast corners and its worst setup slack within 1.8 ps (the port budgets' reference
+register is fixed in the file), the abstract has the 327 signal pins and ten taps, and the netlist compiles in the
+simulator with the kit's models (runs record of release 1.0).
+
+The flat names of instances and nets contain '/' (for example ``u_tap/_001_``), and they are escaped identifiers
+in the netlist. The hand-off SPEF files set ``*DIVIDER |``, so '/' is an ordinary character of those names, and
+OpenROAD and OpenSTA annotate every driver when they read the netlist with them, also below a chip instance with
+``read_spef -path``. A database read from the DEF instead takes '/' as hierarchy and needs the divider set to '|'
+before the SPEF is read (``sta::set_path_divider |``), or the renaming that the project's load script does.
 
 These figures rest on the SRAMs' typical-only or abstract models and are estimates:
 
@@ -360,10 +368,12 @@ Known behaviours
 Open items
 ----------
 
-These stand in the list of open sign-off items:
+The list of open sign-off items is empty at signoff-4. These remain for the chip team to know:
 
-- The scan wiring is 4.54% of the routed signal wire against the specification's 4%. The chains are stitched by
-  location, and each scan input's wire runs to the next flop in the order rather than along the logic. The rework
-  that follows the clock tree changes this figure.
-- The locked limit plans 210,000 cells, twice the requirements' figure of about 105,000. The block is sized to the
-  requirements at the smallest legal L and has 118,371 synthesized cells.
+- The block has 118,371 synthesized cells against the requirements' estimate of about 105,000, at the smallest
+  legal L. The locked cell count (210,000) is a ceiling, which the block meets.
+- The timing models leave out exceptions given with ``-through`` or ``-to``, such as the ``tck`` to ``scan_out``
+  bounds of the functional modes. The chip's constraints must cover those ports. The models must be read with
+  propagated clocks, since with ideal clocks the timer takes the model's internal clock delay off every check.
+- Seven inverters of the routed layout drive no load and no wire (repair left them). They are harmless and were
+  left in the layout that was signed off.
