@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it.
 A second round worked further cases through the plan and the requirements. Each finding below has its failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Runs of the top-level
-bench are named by their ``+test`` argument.
+bench are named by their ``+test`` argument. At release 1.0 every finding is closed, each by the test or run in
+its row, and none stands open.
 
 First round
 -----------

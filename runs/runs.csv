@@ -39,3 +39,4 @@ tdp-4,4ad2b59+wire capacitance by corner+hold 0.1,slack and electrical sign-off 
 tdp-5,4ad2b59+wire capacitance by corner+hold 0.15,slack and electrical sign-off checks,0.7596,0.0,0.0945,0 edges short,0,
 islands-1,731b1a8,slack and electrical sign-off checks on the routed layout,1.0285,0.0,0.1066,0 edges short,0,
 signoff-4,731b1a8,whole sign-off from a clean checkout (make signoff),1.0285,0.0,0.1066,0 edges short,0,1967577
+signoff-5,1c47c27,whole sign-off and project checks from a clean checkout (make signoff),1.0285,0.0,0.1066,0 edges short,0,1967577

@@ -10,50 +10,53 @@ dose, position, width or its own ability to measure leave the plan.
 
 ## Status
 
-The whole sign-off run signoff-3 on the layout of commit e952540 (RTL frozen there, FIT_LANES = 2) gave
-**SIGNOFF PASS** in every mode (func, bist, jtag, shift, capture) at the slow, typical and fast corners
-(`runs/signoff_3.rst`). The RTL is frozen with the die outline 2574.0 x 1930.5 um. Two of the project's own
-targets are missed and stand in `signoff/pending`, with the size and the placed timing below.
+**Release 1.0** is commit 1c47c27. `make signoff` from a clean checkout of it gave **SIGNOFF PASS** in
+every mode (func, bist, jtag, shift, capture) at the slow, typical and fast corners, with BIST on all 17
+macros as the power load, and the project's own checks passed on the same layout (runs records of the
+closing sign-off and of release 1.0). The layout is that of signoff-4 (commit 731b1a8), rebuilt unchanged;
+later commits add records and documents only. The RTL is frozen with the die outline 2574.0 x 1930.5 um.
+Nothing stands in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | signoff-3 |
-| clock, setup at the slow corner, every mode | 7.8125 ns, slack >= 0 | +0.231 ns (func, bist, jtag), +9.07 ns (shift, capture) | signoff-3 |
-| hold at the fast corner, every mode | slack >= 0 | +0.044 ns | signoff-3 |
-| size | about 105,000 cells | 118,388 synthesized at FIT_LANES = 2 (the smallest L); plan corrected | trial synthesis |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-4, signoff-5 |
+| clock, setup at the slow corner, every mode | 7.8125 ns, slack >= 0 | +1.028 ns (func, bist, jtag), +9.208 ns (shift, capture) | signoff-4 |
+| hold at the fast corner, every mode | slack >= 0 | +0.107 ns | signoff-4 |
+| size | about 105,000 cells | 118,371 synthesized at FIT_LANES = 2 (the smallest L); plan corrected | signoff-4 |
 | frame interval, sustained workload | 512 cycles | 512 | bench, workload |
 | overdose to `ilk_active` | 12 cycles | 9 | bench |
 | position or width to `ilk_active` | 400 cycles | 368 | bench |
-| static IR drop at the heavier load | 1.6% of 1.2 V at its power (2% at 1.25 times) | 0.67% VDD, 0.70% VSS at 177.5 mW | BIST power run |
-| static IR drop at the workload | 1.6% | 0.47% VDD, 0.50% VSS | signoff-3 |
-| heavier load | named in `[power] workload` | BIST on all 17 macros, 192.3 mW against 165.4 mW | layout checks |
-| scan chain lengths | within one flop | 873 to 874 flops, 16 chains | layout checks |
-| scan wiring | under 4% of routed signal wire | **4.54%, missed** | layout checks |
-| hold buffers | under 2% of cell area | 0.56% | layout checks |
-| utilization | 66% | 66.05% (67.10% with tree and repair cells) | layout checks |
-| TopMetal2 spacing (TM2.bR) | 5 um | 40 um at the closest | layout checks |
-| region densities after global placement | within 5 points | 61.1% west, 56.2% east | region density |
-| placed setup slack, before the tree | -0.39 ns | **-1.121 ns, missed** (two high-fanout paths; +0.218 ns after the tree) | place-L2-4 |
-| mutants, coverage | 85% and 70%; 90% | pass, pass | signoff-3 |
-| DRC, LVS | clean | DRC clean (main and extra rules), LVS clean | signoff-3 |
+| static IR drop at the heavier load | 1.6% of 1.2 V at its power (2% at 1.25 times) | 0.68% VDD, 0.71% VSS at 177.2 mW | signoff-4 |
+| heavier load | named in `[power] workload` | BIST on all 17 macros, 192.1 mW against 165.3 mW | signoff-4, load power |
+| scan chain lengths | within one flop | 873 to 874 flops, 16 chains | signoff-4, chain balance |
+| lockup latches | at clk to tck and between distant branches | 2: chain 7 between the tree's two first branches, chain 15 into tck | signoff-4 |
+| scan wiring | under 4% of routed signal wire | 3.54% (231.8 mm) | signoff-4, scan wirelength |
+| hold buffers | under 2% of cell area | 0.77% | signoff-4, hold buffers |
+| utilization | 66% | 66.05% (67.32% with tree and repair cells) | signoff-4, utilization |
+| TopMetal2 spacing (TM2.bR) | 5 um | 40 um at the closest | signoff-4 |
+| region densities after global placement | within 5 points | 64.0% west, 62.8% east | signoff-4 |
+| netlist BIST simulation | all 17 macros pass | done, 17 fail bits 0 | signoff-4, bist-sim |
+| mutants, coverage | 85% and 70%; 90% | 26/30, 16/20; 96.4% lines, 92.1% branches | signoff-4 |
+| DRC, LVS | clean | DRC clean (main and extra rules), LVS clean | signoff-4 |
 
 Open:
 
-- Scan wiring is 4.54% of the routed signal wire against 4%: the chains are stitched by location only.
-- The block is 118,000 synthesized cells against about 105,000 at the smallest legal L; the plan's size is
-  corrected, and the locked limit (210,000) is twice the requirements' figure.
-- No lockup latch stands between distant branches of the clk tree, only at the clk to tck crossing; shift
-  and capture hold pass at every corner without them.
-- Placed timing before the tree misses the trial netlist's -0.39 ns on two high-fanout paths, which the tree
-  and repair close.
-- The power and IR checks of signoff-3 used the workload (119.8 mW); they were run again with BIST on all
-  macros as the load (177.5 mW, `runs/signoff_3.rst`), which `[power] workload` now names.
+- The block is 118,371 synthesized cells against about 105,000 at the smallest legal L. The plan's size is
+  corrected, and the locked cell count (210,000) is a ceiling that the design meets.
+- The hand-off's timing models leave out exceptions given with `-through` or `-to` (the tck to `scan_out`
+  bounds of the functional modes), which the chip's constraints must cover (`doc/integration.rst`).
+- Four mutants of the draw over all modules survive. Each is shown invisible at the ports in
+  `doc/design_review.rst`.
+- Routed clk skew over the flops is 0.259 ns at the slow corner against the tree's 0.15 ns target; sign-off's
+  clocks check, which bounds the port registers, passes.
 
 ## Documents
 
 - `doc/plan.rst`: the specification of the architecture, with the fit's arithmetic, the sizes and the choice
   of L, clocking, resets, test, floorplan and power.
 - `doc/interface.rst`: ports, registers, packets, records, resets and what happens where requests meet.
+- `doc/integration.rst`: what the chip needs: pins and budgets, modes, resets, TAP, BIST, scan, power and
+  the hand-off views.
 - `doc/design_review.rst`: the review table, with the test or run that covers each finding.
 - `runs/`: the runs table (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and a record of each
   run that decided something.
@@ -66,12 +69,13 @@ The test command, which CI runs, is
 
     make test
 
-It runs the reference model's tests, the sign-off command's lock, design and bench checks and the mutants,
-the flow at full size through detailed routing, the early constraint check on the placed design, the
-floorplan and scan rule check with its planted fault, and equivalence of the routed netlist with the RTL.
-`make signoff` rebuilds the layout to GDS and runs the whole sign-off; `make scan-sim reset-sim bist-sim`,
-`make layout-checks load-power` and their `-fault` variants run the project's own checks on the routed
-design, and `make handoff` writes the views for chip integration into `build/handoff/`.
+It runs the reference model's tests, the sign-off command's lock, design and bench checks, coverage and
+the mutants, the flow at full size through detailed routing, the early constraint check on the placed
+design, the floorplan and scan rule check with its planted fault, and equivalence of the routed netlist
+with the RTL. `make signoff` rebuilds the layout to GDS, runs the whole sign-off and then the project's own
+checks (scan, reset and BIST simulations of the routed netlist with their fault runs, the layout checks,
+region density, the clock report and the power of both loads). `make handoff` writes the views for chip
+integration into `build/handoff/` and `make handoff-check` reads each of them back.
 
 The project needs the installed sign-off command `signoff`, whose verdict SIGNOFF PASS is the only
 sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform in `$FLOW_HOME`, the IHP SG13G2 kit in
