@@ -3,15 +3,7 @@
 # CORNER (slow by default, or fast). Behind a built tree, TREE=1 propagates the clocks and lets the
 # port delays count from their mean arrival.
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set cell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
-set macro_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $platform/lib/$cell_lib.lib
-foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $sram/${macro}_$macro_lib.lib
-}
+source [file join [file dirname [info script]] corner_liberty.tcl]
 read_db $::env(DATABASE)
 set tree [expr {[info exists ::env(TREE)] && $::env(TREE)}]
 if {$tree} {
