@@ -62,8 +62,8 @@ port                   dir  width  description
 =====================  ===  =====  =================================================================
 
 Streams 0 to 3 are the strip planes X1, Y1, X2 and Y2, and streams 4 and 5 are the pad planes of chambers 1 and
-2. ``scan_en`` and ``scan_in`` are used only by the scan chains that the flow inserts. They must be held at 0 in
-functional operation.
+2. ``scan_in`` is used only by the scan chains that the flow inserts, and ``scan_en`` by the chains and the
+clock gates, which it opens. Both must be held at 0 in functional operation.
 
 Chamber streams
 ---------------
@@ -384,8 +384,8 @@ other        any     act as BYPASS
 ===========  ======  =======================================================================
 
 IDCODE is selected after reset. ``tdo`` is driven in every state: with the register's output in Shift-IR and
-Shift-DR and 0 elsewhere. ``test_mode`` is high while the IR holds SCAN_MODE. It opens every clock gate and
-holds the interlock asserted with cause test.
+Shift-DR and 0 elsewhere. ``test_mode`` is high while the IR holds SCAN_MODE. It
+holds the interlock asserted with cause test. Every clock gate is opened by ``scan_en``, never by ``test_mode``.
 
 BIST register
 ~~~~~~~~~~~~~

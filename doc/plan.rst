@@ -35,7 +35,7 @@ streams run in lockstep.
 - ``bsm_tap`` is the 1149.1 controller with the IDCODE, BYPASS, SCAN_MODE and BIST instructions.
 - The wrappers ``bsm_sram_256x32``, ``bsm_sram_256x48`` and ``bsm_sram_512x64`` tie A_DLY, A_BM and A_BIST_BM
   high and put A_CLK and A_BIST_CLK on one clock. ``bsm_clock_gate`` is sg13g2_slgcp_1 with its test enable on
-  ``test_mode``. ``bsm_sync`` is a two-flop synchroniser and ``bsm_reset_sync`` synchronises ``rst_n``.
+  ``scan_en``. ``bsm_sync`` is a two-flop synchroniser and ``bsm_reset_sync`` synchronises ``rst_n``.
 
 Memories
 ~~~~~~~~
@@ -366,8 +366,8 @@ BIST start                 tck to clk    ``bsm_sync`` with both flops resetting 
 BIST done                  clk to tck    ``bsm_sync`` in the TAP
 BIST fail bits             clk to tck    stable once done is set, captured only while the synchronised done
                                          is 1
-``test_mode``              tck to clk    quasi-static, straight from the unscanned IR bit to the clock gates'
-                                         test enable and to the interlock hold
+``test_mode``              tck to clk    quasi-static, straight from the unscanned IR bit to the interlock
+                                         hold
 ``rst_n``, ``trst_n``      port          reset synchroniser, asynchronous reset of the TAP
 =========================  ============  ===================================================================
 
@@ -400,6 +400,154 @@ Reset lengths
 the reset to every flop. The rest covers the TAP, which sees BIST done fall through its own two-flop synchroniser
 within three ``tck`` cycles (150 ns), so that no Capture-DR after the reset can read a done from before it.
 ``trst_n`` acts asynchronously and needs only 10 ns, with or without ``tck``.
+
+Clock gating
+------------
+
+Release 1.0 takes 165.3 mW in the sustained workload by the project's load script, 83.0 mW of it in the
+registers, though most registers hold their value in most cycles. The BIST load, with the datapath idle, still
+takes 68.3 mW in the registers at about a third of the workload's register activity (0.026 against 0.071
+toggles a cycle). A straight line through the two loads puts 60.1 mW, or 4.3 uW a register, in clocking alone.
+That is what gates recover. Release 1.1 gates the clock of every group of at least 8 register bits that is
+written under one enable the design already has, or under the valid of its own pipeline stage.
+
+- The gate's enable is that enable ORed with ``rst``. Inside the gated block the final hold is dropped, so
+  synthesis drops the feedback multiplexer, and only the conditions that choose between new values stay.
+- Registers written under unrelated conditions get gates of their own.
+- A pipeline register that clocked every cycle is gated on its stage's valid only where no reader uses it in a
+  cycle in which it now holds an older value. Its content between samples changes, the valid bits do not.
+- The divider's operand and numerator registers copied their inputs in every idle cycle. They now load only on
+  a start, which no reader can tell apart, since the quotients are read only while done is set.
+
+Gated groups
+~~~~~~~~~~~~
+
+Open cycles are per 512-cycle frame of the sustained workload, from the schedule and a count in the workload
+run. The saving is the group's bits times 4.3 uW times the share of cycles in which its gate is closed, at
+release 1.0's activity. It leaves out the gate copies' own clock pins and the leaf nets behind closed gates,
+which the layout's measurement includes.
+
+=============  ===========================================  ======  ======  ==============================  ======
+unit           group                                        bits    open    enable                          mW
+=============  ===========================================  ======  ======  ==============================  ======
+fit engine     lane stages 1 to 5, both lanes               992     176     read_take and its delays        2.8
+fit engine     read counters, group sums, moments           904     180     start_read, take_delay,         2.5
+                                                                            group_valid
+fit engine     argument                                     128     93      its three write conditions      0.5
+fit engine     divider step registers                       960     80      load or busy                    3.5
+fit engine     divider operands and prepare stage           376     7       start while idle, prepare       1.6
+fit engine     square root                                  328     33      start or busy                   1.3
+fit engine     multiplier operands, rows and product        828     20      issue and its two delays        3.4
+fit engine     results and per-state registers (13 gates)   1444    5       the state that writes each      6.2
+correction     port, transport, subtract, product, output   1608    256     the stage's valid               3.5
+frame buffer   pending, command address and data            544     100     take, write or read             1.9
+packet         header, counters, reply, registers, history  324     0       word valid, state and opcode    1.4
+tracker        spot dose, remainders, limits, log stage     400     3       ack, charge, resolve,           1.7
+                                                                            frame end
+tracker        slot entries and fit records                 600     2       frame end, fit accept           2.6
+dose           pad frame sums and dose value                99      170     pad valid, frame complete       0.1
+=============  ===========================================  ======  ======  ==============================  ======
+
+Bits count all instances (four fit engines and frame buffers, six corrections). The result FIFO's four record
+gates, in place since release 1.0, keep their 1,070 registers.
+
+Left ungated:
+
+- the BIST controller, the collars and the macros' clocks, since the collars must register the sequencer's
+  broadcast in every cycle of a run and BIST's own sequence would otherwise have to hold gates open
+- the TAP and every ``tck`` flop
+- the reset synchronisers and the BIST start synchroniser, which act in the cycles in which the reset or the
+  start is still on its way
+- the interlock cause and active registers and the state registers of the control FSMs, which are small
+- the registers at the macros' outputs (calibration and frame buffer read data), which sit on the tightest
+  read paths
+- registers copied in every cycle from another unit with no valid of their own (the fit engines' threshold,
+  which follows a packet write)
+
+Reset, test and function
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate is a ``bsm_clock_gate`` holding one sg13g2_slgcp_1. Its latch is open while ``clk`` is low and takes
+``enable`` or ``test_enable``, and the cell passes the next high phase when the latched value is 1. An enable
+that settles before the rising edge therefore decides that edge, as the select of a feedback multiplexer did.
+
+- Reset. ``rst`` leaves its synchroniser just after a rising edge, the latch takes it in the low phase that
+  follows, and every gated register sees the reset on the same edge as the free ones. While reset is asserted
+  every gate stays open. When it falls, each gate follows its own enable, and its registers keep their reset
+  values until then. The gates need no reset of their own.
+- Shift. ``test_enable`` is ``scan_en`` on every gate, the record gates included, which took ``test_mode`` in
+  release 1.0. Shift opens every gate, so the chains pass through gated registers at every edge.
+- Capture. ``scan_en`` is 0, and each gate follows its functional enable, computed from the state that shift
+  loaded. A capture therefore observes the enable logic through the registers behind the gate (a stuck enable
+  shows as registers that did or did not load). The latch is not on a chain.
+- Function. ``scan_en`` is 0 in every functional mode, so a gated register loads in exactly the cycles in which
+  release 1.0 loaded a new value. ``test_mode`` no longer reaches a gate.
+
+BIST, the TAP and the synchronisers are never behind a gate, so no sequence of theirs can close its own clock. A
+BIST start and a packet write reach gated registers only through enables that they already drove in release 1.0
+(the packet engine's register writes, the tracker's table valid bits).
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+The latch has setup and hold on GATE and SCE against the rising edge of the gate's CLK pin, which sign-off
+times with the other slack checks in every mode. An enable starts at a register of the same tree and ends at a
+gate one or two leaf levels ahead of its registers, so its setup budget at the slow corner is the period less
+the 235 ps of uncertainty, the latch's setup and that lead of the gate's clock (about 0.5 ns). Hold at the
+fast corner gains the same lead. The six port gates of the corrections take ``cs0_valid`` to ``cs5_valid``
+straight from the west edge, 3.5 ns after the clock, and are the tightest. ``scan_en`` reaches SCE with the
+scan ports' budget in shift and capture, and is held by case analysis in func, bist and jtag.
+
+Clock tree
+----------
+
+``clk`` enters at the south edge, about 640 um from the west corner. The tree has two parts, the flops' tree and
+a branch of its own for the 17 macros, which are clocked about 0.8 ns ahead of the flops that drive them (section
+Floorplan).
+
+- Leaves. The kit's fanout limit of 8 binds clock nets too, and a leaf spans at most 60 um, so the 14,000 flops
+  need at least 1,750 leaves and take about 2,600 to 3,300 at the flops' density.
+- Gates. The RTL has one gate for each enable, ahead of up to a few hundred registers. Before the tree is built
+  the flow copies each gate once for every leaf cluster of its registers (at most 8 within 60 um), places the
+  copy at the cluster's centre and shares the original's GATE, SCE and CLK nets. A gate copy is then a sink of
+  the tree at leaf level and drives one leaf buffer beside its registers, so gated and free flops lie at the same
+  depth and the tree balances the gates' clock pins against the free leaves. The gated leaf nets toggle only in
+  open cycles.
+- Levels. A trunk of one or two buf_16 stages runs about 1.6 mm from the port to the centre of the core. Above
+  the leaves, one level of fanout 8 and four or five of fanout 4 reach the farthest corner, about 2.2 mm from the
+  centre, in legs of about 1,100, 560 and 280 um. With the gate that is 8 to 10 cells from the port to a flop.
+- Insertion delay. A level costs about 0.19 ns at the slow corner (buf_16 over 900 um with 4 loads 0.16 to
+  0.20 ns, buf_4 with 8 loads over 200 um 0.20 ns, a leaf buf_2 with 4 to 5 sinks 0.17 ns), so the tree needs
+  1.35 to 1.75 ns, and about 0.25 ns more with the gate.
+- Skew. The target stays 0.15 ns over every ``clk`` flop, gated or free, at the slow corner on the extracted
+  layout. That is half of sign-off's 300 ps window for the registers at ports, and keeps the flops that drive a
+  macro within the 50 ps tolerance of its advance. The tree builder gets 0.15 ns as its limit and keeps its own
+  reserve for routing.
+- Distant branches. The gate copies sit at the leaves, far below the first split, so the split and the lockup
+  latches of section Test are defined as in release 1.0. A gated flop counts with the branch that clocks its
+  gate.
+- Macro branch. The macros are never gated. Their pins leave the clk net before the tree is built and get a
+  branch of inverters from a buffer at the port. Buffers in series at the root then bring the advance within
+  50 ps of 0.8 ns.
+
+Release 1.0's tree has 11 to 13 buffers from the port to a flop, 3,881 buffers and about 2.03 ns of routed
+insertion delay. Depths 6 to 10 hold 20 chains of single-fanout buffers (43 cells, up to 5 in a chain, 0.55 ns)
+ahead of 11,690 of the 13,940 flops. The tree builder put them there itself, while balancing. Its estimates
+priced clock wire resistance 2.2 to 2.6 times higher than extraction finds, so the long-wired west branch looked
+late and every other branch was padded to meet it. Routed, the west branch comes out early, and 0.244 ns of the
+0.259 ns routed skew is already in the tree as built. Repair adds 3 ps and routing 18 ps. The macro branch does
+not matter for the flops' skew, but the flops behind the four record gates were the latest (2.075 ns mean
+against 2.025 ns).
+
+Release 1.1 replaces this with:
+
+- clock wire estimates that take 0.42 of the platform's clock wire resistance, as extraction of the routed tree
+  found, so that the builder balances what routing will give
+- a buffer-only tree, since the inverter pairs that the builder otherwise placed below each gate added a level
+- gate copies at the leaves as above, in place of one gate ahead of a subtree of its own
+- the tree's cells held in place through timing repair, which otherwise moved the roots of gated subtrees
+- the macro advance brought to its target, since the loop that adds series buffers stopped after the first
+  buffer in release 1.0 and left the advance at 0.94 ns
 
 Test
 ----
