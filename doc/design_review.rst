@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and worked concrete cases through it.
 A second round worked further cases through the plan and the requirements. Each finding below has its failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Runs of the top-level
-bench are named by their ``+test`` argument. At release 1.0 every finding is closed, each by the test or run in
-its row, and none stands open.
+bench are named by their ``+test`` argument. At release 1.0 every finding of the first three rounds is closed, each by the
+test or run in its row. The fourth round is of release 1.1.
 
 First round
 -----------
@@ -258,3 +258,68 @@ change before the states that read it. Mutant 104 moves a clear of ``fit_mean`` 
 is already 0. A differential simulation of 150 frames in six runs with random stream errors, resets and beam
 scenes gave identical port traces for mutants 12, 94, 97, 101 and 104. It was a throwaway harness and is not
 part of the repository.
+
+Fourth round
+------------
+
+The fourth round read the plan's sections Clock gating and Clock tree of release 1.1, with the requirements and
+the interface specification only, before the gated RTL, and stopped at five serious findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The plan said gated and free flops lie at the same depth, with the gates balanced against the free
+       leaves. A gate adds about 0.25 ns, so its flops would arrive that much after the free ones, which alone
+       fills sign-off's 300 ps window between the gated ``cs0_data`` port stage and the free ``cs0_valid``
+       register and misses the 0.15 ns skew target.
+     - serious
+     - The tree builder counts each gate copy's delay and balances at the flops' clock pins. The free paths
+       carry the gate delay as extra insertion, and skew is measured over gated and free flops together.
+     - ``make clock-report`` (gated and free flops apart, slow and fast corner, extracted layout); sign-off's
+       clocks check of the port registers; hold buffers in ``make layout-checks``.
+   * - G2
+     - The enables were described by their usual conditions. An ARM that found the spot dose pair's gate closed
+       would keep a dose from before a trip, and a BIST start that missed the frame counter's gate would keep
+       the old frame numbers.
+     - serious
+     - The plan defines each enable as the OR of every condition under which release 1.0 wrote the group, and
+       names the ARM, the BIST start and the frame end among them. The RTL enables are written so.
+     - Bench runs overdose (trip, CLEAR and ARM on a new spot, with the frames of spot done and of the trip
+       checked), arming and bist; ``tests/unit/bsm_tracker_slots.sh`` (frame numbers and history pointers after a
+       BIST start).
+   * - G3
+     - Gating takes more power off BIST's idle datapath than off the workload, so the heavier load can change,
+       and the plan's Power section read "and" where the requirements have "or".
+     - serious
+     - Both loads are measured again on the 1.1 layout, ``[power]`` names the heavier, and sign-off's drop is
+       taken at its power. The lighter load's drop is measured in a sign-off run of its own.
+     - ``make load-power``; sign-off's ir check; runs record of the gating.
+   * - G4
+     - ``scan_en`` is a constant in every sign-off mode, so its edges into the gates' SCE pins are never timed,
+       and a gate that saw ``scan_en`` fall late would let its flops capture with their enable at 0.
+     - medium
+     - The flow's constraints leave ``scan_en`` free with the south edge's budget and repair it at the
+       functional period. The test procedure in the chain description changes ``scan_en`` within 10 ns
+       after a rising edge of the 40 ns test clock, which leaves 30 ns to the next edge.
+     - Worst ``scan_en`` path of the final layout in the runs record of the gating; chain description header.
+   * - G5
+     - Nothing in the plan showed that the function is unchanged. Release 1.1 changes register contents between
+       samples on purpose, so a proof against its own RTL cannot show it, and the enables were given informally.
+     - serious
+     - The plan has a section on verification of the gating: the locked bench on RTL and netlists, the bench's
+       printed lines of release 1.0's RTL against 1.1's, the re-arm and BIST restart cases, unit benches for
+       enables the mutants miss, and sign-off's equivalence of the netlists.
+     - Runs record of the gating (bench lines compared); sign-off's bench, gatesim, equiv and rtl checks;
+       ``tests/unit``.
+
+Smaller points of the same round were taken into the plan: the table valid bits are named as ungated in the
+packet engine, the stream ports' first registers as ungated, a gated flop's branch is that of its gate copy,
+and release 1.1 is stated to be a change on the frozen outline. No formal proof per gated group that release
+1.0's next state equals its present state while the enable is low was made.

@@ -65,7 +65,7 @@ last pad sample to ``ilk_active``         port 1, transport 2, subtract 1, multi
 last strip sample to ``ilk_active``       see section Fit engine                                   376     400
 ========================================  =======================================================  ======  =====
 
-The bench measures both and the frame interval of the sustained workload (section Verification).
+The bench measures both and the frame interval of the sustained workload.
 
 Fit engine
 ----------
@@ -411,7 +411,9 @@ toggles a cycle). A straight line through the two loads puts 60.1 mW, or 4.3 uW 
 That is what gates recover. Release 1.1 gates the clock of every group of at least 8 register bits that is
 written under one enable the design already has, or under the valid of its own pipeline stage.
 
-- The gate's enable is that enable ORed with ``rst``. Inside the gated block the final hold is dropped, so
+- The gate's enable is the OR of every condition under which release 1.0 wrote the group with anything but
+  its own value, and ``rst``. That includes an accepted ARM (the spot dose pair), the BIST start (the frame
+  counter and the history pointers) and the frame end. Inside the gated block the final hold is dropped, so
   synthesis drops the feedback multiplexer, and only the conditions that choose between new values stay.
 - Registers written under unrelated conditions get gates of their own.
 - A pipeline register that clocked every cycle is gated on its stage's valid only where no reader uses it in a
@@ -483,20 +485,43 @@ that settles before the rising edge therefore decides that edge, as the select o
 - Function. ``scan_en`` is 0 in every functional mode, so a gated register loads in exactly the cycles in which
   release 1.0 loaded a new value. ``test_mode`` no longer reaches a gate.
 
-BIST, the TAP and the synchronisers are never behind a gate, so no sequence of theirs can close its own clock. A
-BIST start and a packet write reach gated registers only through enables that they already drove in release 1.0
-(the packet engine's register writes, the tracker's table valid bits).
+BIST, the TAP and the synchronisers are never behind a gate, so no sequence of theirs can close its own clock.
+The table valid bits in the packet engine, the stream checkers, the stream ports' valid and first registers and
+the interlock state are ungated. A packet write, an ARM, a CLEAR and a BIST start open the gates of the registers
+they write, since their conditions are terms of those gates' enables.
 
 Timing of the gates
 ~~~~~~~~~~~~~~~~~~~
 
 The latch has setup and hold on GATE and SCE against the rising edge of the gate's CLK pin, which sign-off
 times with the other slack checks in every mode. An enable starts at a register of the same tree and ends at a
-gate one or two leaf levels ahead of its registers, so its setup budget at the slow corner is the period less
-the 235 ps of uncertainty, the latch's setup and that lead of the gate's clock (about 0.5 ns). Hold at the
-fast corner gains the same lead. The six port gates of the corrections take ``cs0_valid`` to ``cs5_valid``
-straight from the west edge, 3.5 ns after the clock, and are the tightest. ``scan_en`` reaches SCE with the
-scan ports' budget in shift and capture, and is held by case analysis in func, bist and jtag.
+gate ahead of its registers by the gate and its leaf buffer, so its setup budget at the slow corner is the
+period less the 235 ps of uncertainty, the latch's setup and that lead of the gate's clock (about 0.5 ns). Hold
+at the fast corner gains the same lead. The six port gates of the corrections take ``cs0_valid`` to
+``cs5_valid`` straight from the west edge, 3.5 ns after the clock, and are the tightest.
+
+``scan_en`` is held by case analysis in every sign-off mode, 1 in shift and 0 elsewhere, so its edges into the
+gates' SCE pins and the flops' SE pins are timed only in the flow's own constraints, where it is free, carries
+the south edge's input budget and is repaired at the functional period. Its worst path there is recorded. The
+test procedure in the chain description changes ``scan_en`` within 10 ns after a rising edge of the 40 ns test
+clock, which leaves 30 ns to the next edge, four times the functional period that the path meets.
+
+Verification of the gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps every port and interface register of release 1.0 in every cycle, but not every internal
+register, since pipeline data now holds between samples and the divider's operands load only on a start. So no
+register-for-register proof against release 1.0 is possible, and the gating is checked by simulation and by the
+netlist proofs against the 1.1 RTL:
+
+- the locked bench, every run, on the RTL, the synthesized and the final netlist, with the FIGURE lines of
+  release 1.0 (frame interval 512, dose interlock 9 cycles, fit interlock 368)
+- the same bench runs on release 1.0's RTL and on 1.1's, their printed lines compared one for one
+- the overdose run, which trips, clears and re-arms on a new spot and checks the frame of spot done and of the
+  trip, so a spot dose left from before the ARM would show, and the bist run with the unit bench of the
+  tracker's slots, which check that frame numbers and history pointers restart after a BIST start
+- a unit bench for each new enable that the mutant draws leave uncaught (tests/unit)
+- sign-off's equivalence of the final netlist with the synthesized one and with the RTL, gate copies included
 
 Clock tree
 ----------
@@ -509,23 +534,26 @@ Floorplan).
   need at least 1,750 leaves and take about 2,600 to 3,300 at the flops' density.
 - Gates. The RTL has one gate for each enable, ahead of up to a few hundred registers. Before the tree is built
   the flow copies each gate once for every leaf cluster of its registers (at most 8 within 60 um), places the
-  copy at the cluster's centre and shares the original's GATE, SCE and CLK nets. A gate copy is then a sink of
-  the tree at leaf level and drives one leaf buffer beside its registers, so gated and free flops lie at the same
-  depth and the tree balances the gates' clock pins against the free leaves. The gated leaf nets toggle only in
+  copy at the cluster's centre and shares the original's GATE, SCE and CLK nets. A gate copy then drives one
+  leaf buffer beside its registers. The tree builder counts the delay of the copy and its leaf, so it balances
+  at the flops' clock pins. A copy's clock pin is reached about one gate delay (0.25 ns) before the free leaf
+  buffers' inputs, and the free paths carry that delay as extra insertion. The gated leaf nets toggle only in
   open cycles.
 - Levels. A trunk of one or two buf_16 stages runs about 1.6 mm from the port to the centre of the core. Above
   the leaves, one level of fanout 8 and four or five of fanout 4 reach the farthest corner, about 2.2 mm from the
-  centre, in legs of about 1,100, 560 and 280 um. With the gate that is 8 to 10 cells from the port to a flop.
+  centre, in legs of about 1,100, 560 and 280 um. That is 7 to 9 cells from the port to a free flop, and the gate
+  adds one to a gated flop.
 - Insertion delay. A level costs about 0.19 ns at the slow corner (buf_16 over 900 um with 4 loads 0.16 to
   0.20 ns, buf_4 with 8 loads over 200 um 0.20 ns, a leaf buf_2 with 4 to 5 sinks 0.17 ns), so the tree needs
   1.35 to 1.75 ns, and about 0.25 ns more with the gate.
-- Skew. The target stays 0.15 ns over every ``clk`` flop, gated or free, at the slow corner on the extracted
-  layout. That is half of sign-off's 300 ps window for the registers at ports, and keeps the flops that drive a
+- Skew. The target stays 0.15 ns over every ``clk`` flop, gated and free together, at the slow corner on the
+  extracted layout, and the clock report gives the gated and free flops apart at both corners. That is half of sign-off's 300 ps window for the registers at ports, and keeps the flops that drive a
   macro within the 50 ps tolerance of its advance. The tree builder gets 0.15 ns as its limit and keeps its own
   reserve for routing.
 - Distant branches. The gate copies sit at the leaves, far below the first split, so the split and the lockup
   latches of section Test are defined as in release 1.0. A gated flop counts with the branch that clocks its
-  gate.
+  gate copy. Within one branch, a chain link from a free flop to a gated one spans the gate's share of the skew
+  only, which the 0.15 ns target bounds and hold repair covers in shift.
 - Macro branch. The macros are never gated. Their pins leave the clk net before the tree is built and get a
   branch of inverters from a buffer at the port. Buffers in series at the root then bring the advance within
   50 ps of 0.8 ns.
@@ -645,6 +673,8 @@ The RTL is frozen at this point, after the first full pass to GDS and sign-off. 
 scan-inserted cells and the macros. The flow takes the die and core as these fixed values, and its floorplan
 step only reports a netlist's utilization against them. It stops when a netlist would fill more than 67% of the
 core, since that needs a new freeze. Later RTL changes need a reason from a report, a review or a failing test.
+Release 1.1 is such a change, for power: the outline, macros, pins, grid and floorplan stay, and the whole flow
+runs again from synthesis.
 
 Power
 -----
@@ -658,5 +688,9 @@ width) and two on the south (1/3 and 2/3), and VSS is mirrored, so each edge car
 TopMetal2 lines wider than 5 um stand at least 5 um apart (the kit's TM2.bR).
 
 The limit is 2% of the supply at 1.25 times the heavier of two loads, the sustained treatment with all six
-streams and BIST on all 17 macros at once. Sign-off measures drop at the workload's own power, so the limit
-there is 2% / 1.25 = 1.6%.
+streams or BIST on all 17 macros at once. The project's load script measures both on the final layout, the
+sign-off configuration names the heavier as its power load, and sign-off measures the drop at that load's own
+power, so the limit there is 2% / 1.25 = 1.6%. Gating takes more power off the idle datapath of BIST than off
+the workload, so the two loads are measured again at every release. The lighter load draws its current in the
+fit lanes and the corrections rather than at the macros' pin edges, so its own drop is measured once a release
+by a sign-off run of power and ir with it as the load.
