@@ -206,6 +206,7 @@ module bsm #(
   bsm_packet u_packet (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .pkt_in_tvalid(pkt_in_tvalid),
     .pkt_in_tready(packet_tready),
     .pkt_in_tdata(pkt_in_tdata),
@@ -277,6 +278,7 @@ module bsm #(
     bsm_correction u_correction (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .in_valid(stream_valid[stream]),
       .in_first(stream_first[stream]),
       .in_data(stream_data[stream]),
@@ -328,6 +330,7 @@ module bsm #(
     ) u_frame_buffer (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .in_valid(corrected_valid[plane]),
       .in_first(corrected_first[plane]),
       .in_last(corrected_last[plane]),
@@ -356,6 +359,7 @@ module bsm #(
     ) u_fit_engine (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .frame_ready(frame_ready),
       .frame_bank(frame_bank),
       .read_request(read_request),
@@ -379,6 +383,7 @@ module bsm #(
   bsm_dose u_dose (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .pad0_valid(corrected_valid[4]),
     .pad0_first(corrected_first[4]),
     .pad0_last(corrected_last[4]),
@@ -402,6 +407,7 @@ module bsm #(
   bsm_tracker u_tracker (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .frame_end(frame_end[0]),
     .dose_valid(dose_valid),
     .dose_value(dose_value),
@@ -462,7 +468,7 @@ module bsm #(
   bsm_result u_result (
     .clk(clk),
     .rst(rst),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .rec_valid(rec_valid),
     .rec_word0(rec_word0),
     .rec_word1(rec_word1),

@@ -2,6 +2,7 @@
 module bsm_correction (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // CHAMBER STREAM PORT
   input  logic               in_valid,
@@ -54,19 +55,53 @@ module bsm_correction (
   endfunction
 
   // PORT REGISTER
+  // The valid and first bits clock every cycle, because the stream checker
+  // compares them in the gaps too. The data is loaded only with a sample.
   logic [19:0] port_data;
+  logic        port_enable;
+  logic        port_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       port_valid <= 1'b0;
       port_first <= 1'b0;
-      port_data <= '0;
     end else begin
       port_valid <= in_valid;
       port_first <= in_first;
+    end
+  end
+
+  assign port_enable = in_valid || rst;
+
+  bsm_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_enable),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      port_data <= '0;
+    end else begin
       port_data <= in_data;
     end
   end
+
+  // SAMPLE GATE
+  // Opens with every sample in the port register, for the channel counter and
+  // the first transport stage.
+  logic sample_enable;
+  logic sample_clk;
+
+  assign sample_enable = port_valid || rst;
+
+  bsm_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(sample_enable),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
 
   // CHANNEL COUNTER
   logic [7:0] channel;        // channel of the last valid sample
@@ -77,13 +112,17 @@ module bsm_correction (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      channel <= '0;
       previous_valid <= 1'b0;
     end else begin
       previous_valid <= port_valid;
-      if (port_valid) begin
-        channel <= sample_channel;
-      end
+    end
+  end
+
+  always_ff @(posedge sample_clk) begin
+    if (rst) begin
+      channel <= '0;
+    end else begin
+      channel <= sample_channel;
     end
   end
 
@@ -185,31 +224,54 @@ module bsm_correction (
   logic [7:0]  transport2_channel;
   logic [19:0] transport2_data;
   logic        transport2_table;
+  logic        transport2_enable;
+  logic        transport2_clk;
 
   assign table_read = accept && !cal_we && table_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       transport1_valid <= 1'b0;
+      transport2_valid <= 1'b0;
+    end else begin
+      transport1_valid <= accept;
+      transport2_valid <= transport1_valid;
+    end
+  end
+
+  always_ff @(posedge sample_clk) begin
+    if (rst) begin
       transport1_first <= 1'b0;
       transport1_last <= 1'b0;
       transport1_channel <= '0;
       transport1_data <= '0;
       transport1_table <= 1'b0;
-      transport2_valid <= 1'b0;
+    end else begin
+      transport1_first <= accept && port_first;
+      transport1_last <= sample_last;
+      transport1_channel <= sample_channel;
+      transport1_data <= port_data;
+      transport1_table <= table_read;
+    end
+  end
+
+  assign transport2_enable = transport1_valid || rst;
+
+  bsm_clock_gate u_transport2_gate (
+    .clk(clk),
+    .enable(transport2_enable),
+    .test_enable(scan_en),
+    .gated_clk(transport2_clk)
+  );
+
+  always_ff @(posedge transport2_clk) begin
+    if (rst) begin
       transport2_first <= 1'b0;
       transport2_last <= 1'b0;
       transport2_channel <= '0;
       transport2_data <= '0;
       transport2_table <= 1'b0;
     end else begin
-      transport1_valid <= accept;
-      transport1_first <= accept && port_first;
-      transport1_last <= sample_last;
-      transport1_channel <= sample_channel;
-      transport1_data <= port_data;
-      transport1_table <= table_read;
-      transport2_valid <= transport1_valid;
       transport2_first <= transport1_first;
       transport2_last <= transport1_last;
       transport2_channel <= transport1_channel;
@@ -231,6 +293,8 @@ module bsm_correction (
   logic [DIGITS-1:0]  digit_one;
   logic [DIGITS-1:0]  digit_two;
   logic [DIGITS-1:0]  digit_negative;
+  logic               subtract_enable;
+  logic               subtract_clk;
 
   // Without a loaded table the gain is taken as 0, so that the stream's samples read 0
   // rather than whatever the macro holds. The table's state at the read counts too,
@@ -241,6 +305,22 @@ module bsm_correction (
   always_ff @(posedge clk) begin
     if (rst) begin
       subtract_valid <= 1'b0;
+    end else begin
+      subtract_valid <= transport2_valid;
+    end
+  end
+
+  assign subtract_enable = transport2_valid || rst;
+
+  bsm_clock_gate u_subtract_gate (
+    .clk(clk),
+    .enable(subtract_enable),
+    .test_enable(scan_en),
+    .gated_clk(subtract_clk)
+  );
+
+  always_ff @(posedge subtract_clk) begin
+    if (rst) begin
       subtract_first <= 1'b0;
       subtract_last <= 1'b0;
       subtract_channel <= '0;
@@ -249,7 +329,6 @@ module bsm_correction (
       digit_two <= '0;
       digit_negative <= '0;
     end else begin
-      subtract_valid <= transport2_valid;
       subtract_first <= transport2_first;
       subtract_last <= transport2_last;
       subtract_channel <= transport2_channel;
@@ -310,17 +389,34 @@ module bsm_correction (
   logic [7:0]              product_channel;
   logic [PRODUCT_BITS-1:0] product_sum;
   logic [PRODUCT_BITS-1:0] product_carry;
+  logic                    product_enable;
+  logic                    product_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       product_valid <= 1'b0;
+    end else begin
+      product_valid <= subtract_valid;
+    end
+  end
+
+  assign product_enable = subtract_valid || rst;
+
+  bsm_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(product_enable),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    if (rst) begin
       product_first <= 1'b0;
       product_last <= 1'b0;
       product_channel <= '0;
       product_sum <= '0;
       product_carry <= '0;
     end else begin
-      product_valid <= subtract_valid;
       product_first <= subtract_first;
       product_last <= subtract_last;
       product_channel <= subtract_channel;
@@ -331,19 +427,38 @@ module bsm_correction (
 
   // GAIN MULTIPLY, SUM AND SCALE
   // The two rows add up to the product modulo 2^38, which holds it whole.
+  // The output holds its last sample between samples. The frame buffer and the
+  // dose unit read first, last, channel and data only together with out_valid.
   logic [PRODUCT_BITS-1:0] product;
+  logic                    out_enable;
+  logic                    out_clk;
 
   assign product = product_sum + product_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= product_valid;
+    end
+  end
+
+  assign out_enable = product_valid || rst;
+
+  bsm_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_enable),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
       out_first <= 1'b0;
       out_last <= 1'b0;
       out_channel <= '0;
       out_data <= '0;
     end else begin
-      out_valid <= product_valid;
       out_first <= product_first;
       out_last <= product_last;
       out_channel <= product_channel;

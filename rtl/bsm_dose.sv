@@ -2,6 +2,7 @@
 module bsm_dose (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // PAD PLANE 0
   input  logic               pad0_valid,
@@ -53,11 +54,24 @@ module bsm_dose (
   assign {level1_carry, level1_sum} = compress(base_sum, base_carry, sample0);
   assign {level2_carry, level2_sum} = compress(level1_sum, level1_carry, sample1);
 
-  always_ff @(posedge clk) begin
+  // ACCUMULATOR GATE
+  logic sum_enable;
+  logic sum_clk;
+
+  assign sum_enable = pad0_valid || pad1_valid || rst;
+
+  bsm_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(sum_enable),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (rst) begin
       frame_sum <= '0;
       frame_carry <= '0;
-    end else if (pad0_valid || pad1_valid) begin
+    end else begin
       frame_sum <= level2_sum;
       frame_carry <= level2_carry;
     end
@@ -91,15 +105,31 @@ module bsm_dose (
   end
 
   // PAD ADD
+  logic value_enable;
+  logic value_clk;
+
+  assign value_enable = frame_complete || rst;
+
+  bsm_clock_gate u_value_gate (
+    .clk(clk),
+    .enable(value_enable),
+    .test_enable(scan_en),
+    .gated_clk(value_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       dose_valid <= 1'b0;
-      dose_value <= '0;
     end else begin
       dose_valid <= frame_complete;
-      if (frame_complete) begin
-        dose_value <= frame_sum + frame_carry;
-      end
+    end
+  end
+
+  always_ff @(posedge value_clk) begin
+    if (rst) begin
+      dose_value <= '0;
+    end else begin
+      dose_value <= frame_sum + frame_carry;
     end
   end
 

@@ -2,6 +2,7 @@
 module bsm_fit_divider (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   input  logic               start,
   input  logic [3:0]         digits,         // quotient digits, 1 to 13
@@ -22,12 +23,15 @@ module bsm_fit_divider (
   output logic               saturated_b
 );
 
-  // The operand registers follow their inputs while the divider is idle, so a start
-  // only sets the sequence going. The cycle after it prepares the triple divisor and
-  // the overflow checks from registers, and one digit is taken a cycle after that.
+  // A start in an idle cycle loads the operands through their clock gates, so it
+  // never reaches the operand multiplexers. The cycle after it prepares the triple
+  // divisor and the overflow checks from registers, and one digit is taken a cycle
+  // after that. The quotients are read only while done is high, so every register
+  // holds its value between divides.
   logic        busy;
   logic        prepare;
   logic        idle;
+  logic        load;
   logic [3:0]  count;
   logic [3:0]  digits_q;
   logic [41:0] divisor_q;
@@ -35,6 +39,7 @@ module bsm_fit_divider (
   logic [25:0] limit;           // largest quotient of the digit count
 
   assign idle = ~busy & ~prepare;
+  assign load = idle & start;
   assign step = busy;
   assign limit = ~(26'h3FFFFFF << {digits_q, 1'b0});
 
@@ -44,21 +49,15 @@ module bsm_fit_divider (
       busy <= 1'b0;
       prepare <= 1'b0;
       count <= '0;
-      digits_q <= '0;
-      divisor_q <= '0;
-      triple_q <= '0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       if (prepare) begin
         prepare <= 1'b0;
         busy <= 1'b1;
-        triple_q <= {2'b00, divisor_q} + {1'b0, divisor_q, 1'b0};
       end else if (!busy) begin
         prepare <= start;
         count <= digits;
-        digits_q <= digits;
-        divisor_q <= divisor;
       end else begin
         count <= count - 4'd1;
         if (count == 4'd1) begin
@@ -68,6 +67,63 @@ module bsm_fit_divider (
       end
     end
   end
+
+  // OPERAND REGISTERS
+  logic operand_enable;
+  logic operand_clk;
+
+  assign operand_enable = load || rst;
+
+  bsm_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(operand_enable),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (rst) begin
+      digits_q <= '0;
+      divisor_q <= '0;
+    end else begin
+      digits_q <= digits;
+      divisor_q <= divisor;
+    end
+  end
+
+  // TRIPLE DIVISOR
+  logic prepare_enable;
+  logic prepare_clk;
+
+  assign prepare_enable = prepare || rst;
+
+  bsm_clock_gate u_prepare_gate (
+    .clk(clk),
+    .enable(prepare_enable),
+    .test_enable(scan_en),
+    .gated_clk(prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk) begin
+    if (rst) begin
+      triple_q <= '0;
+    end else begin
+      triple_q <= {2'b00, divisor_q} + {1'b0, divisor_q, 1'b0};
+    end
+  end
+
+  // NUMERATOR GATE
+  logic step_enable;
+  logic step_clk;
+
+  assign step_enable = load || busy || rst;
+
+  bsm_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(step_enable),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
 
   // NUMERATORS
   logic               negative [2];
@@ -177,23 +233,33 @@ module bsm_fit_divider (
     logic [24:0] value;            // Q without its last digit
     logic [24:0] value_less;       // Q - 1 without its last digit
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge operand_clk) begin
+      if (rst) begin
+        negative_q <= 1'b0;
+      end else begin
+        negative_q <= negative[number];
+      end
+    end
+
+    always_ff @(posedge prepare_clk) begin
+      if (rst) begin
+        saturated_q <= 1'b0;
+      end else begin
+        saturated_q <= overflow;
+      end
+    end
+
+    always_ff @(posedge step_clk) begin
       if (rst) begin
         work <= '0;
-        negative_q <= 1'b0;
-        saturated_q <= 1'b0;
         digit_q <= '0;
         value <= '0;
         value_less <= '1;
       end else if (idle) begin
         work <= {high[number], low[number]};
-        negative_q <= negative[number];
-        saturated_q <= 1'b0;
         digit_q <= '0;
         value <= '0;
         value_less <= '1;
-      end else if (prepare) begin
-        saturated_q <= overflow;
       end else begin
         work <= {next, work[23:0], 2'b00};
         digit_q <= choice;

@@ -4,6 +4,7 @@ module bsm_fit_engine #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   // FRAME BUFFER
   input  logic                    frame_ready,
@@ -151,18 +152,51 @@ module bsm_fit_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       read_active <= 1'b0;
+    end else if (start_read) begin
+      read_active <= 1'b1;
+    end else if (read_final) begin
+      read_active <= 1'b0;
+    end
+  end
+
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = start_read || read_take || rst;
+
+  bsm_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
       read_remaining <= '0;
       read_group <= '0;
     end else if (start_read) begin
-      read_active <= 1'b1;
       read_remaining <= start_count;
       read_group <= start_group;
-    end else if (read_take) begin
+    end else begin
       read_group <= read_group - 7'd1;
       read_remaining <= read_remaining - 8'd1;
-      if (read_remaining == 8'd1) begin
-        read_active <= 1'b0;
-      end
+    end
+  end
+
+  // READ DELAYS
+  // Bit n of take_delay is a group taken n + 1 cycles before. The lane stages, the
+  // group sums and the accumulators load on it.
+  logic [5:0] take_delay;
+  logic [5:0] final_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_delay <= '0;
+      final_delay <= '0;
+    end else begin
+      take_delay <= {take_delay[4:0], read_take};
+      final_delay <= {final_delay[4:0], read_final};
     end
   end
 
@@ -210,14 +244,26 @@ module bsm_fit_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic argument_enable;
+  logic argument_clk;
+
+  assign argument_enable = argument_clear || (argument_build && argument_step_valid) || (read_take && pass_weighted) || rst;
+
+  bsm_clock_gate u_argument_gate (
+    .clk(clk),
+    .enable(argument_enable),
+    .test_enable(scan_en),
+    .gated_clk(argument_clk)
+  );
+
+  always_ff @(posedge argument_clk) begin
     if (rst) begin
       argument <= '0;
     end else if (argument_clear) begin
       argument <= '0;
     end else if (argument_build && argument_step_valid) begin
       argument <= (argument <<< 2) + argument_digit;
-    end else if (read_take && pass_weighted) begin
+    end else begin
       argument <= argument - argument_step;
     end
   end
@@ -231,7 +277,9 @@ module bsm_fit_engine #(
     ) u_lane (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .request(read_take),
+      .request_delay(take_delay[3:0]),
       .request_strip(read_strip),
       .weighted(pass_weighted),
       .centre(centre),
@@ -268,7 +316,19 @@ module bsm_fit_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic group_enable;
+  logic group_clk;
+
+  assign group_enable = take_delay[4] || rst;
+
+  bsm_clock_gate u_group_gate (
+    .clk(clk),
+    .enable(group_enable),
+    .test_enable(scan_en),
+    .gated_clk(group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     if (rst) begin
       group_charge <= '0;
       group_first <= '0;
@@ -280,7 +340,7 @@ module bsm_fit_engine #(
 
   // With two lanes the offsets are 0 and 1, so both sums are the same.
   if (FIT_LANES > 2) begin : g_second
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk) begin
       if (rst) begin
         group_second <= '0;
       end else begin
@@ -298,8 +358,6 @@ module bsm_fit_engine #(
   // centre in one step of -128 strips (pass 1) or two of -16 and -8 (window). The
   // sums are kept modulo 2^42, 2^46 and 2^50, and the centred sums are below 2^41,
   // 2^45 and 2^49 in magnitude, so they come out exact.
-  logic [5:0] take_delay;
-  logic [5:0] final_delay;
   logic       group_valid;
   logic       group_final;
   logic       shift_seven;    // the reference moves by -128 strips in this cycle
@@ -310,16 +368,6 @@ module bsm_fit_engine #(
   assign group_valid = take_delay[5];
   assign group_final = final_delay[5];
   assign shifting = shift_seven | shift_four | shift_three;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      take_delay <= '0;
-      final_delay <= '0;
-    end else begin
-      take_delay <= {take_delay[4:0], read_take};
-      final_delay <= {final_delay[4:0], read_final};
-    end
-  end
 
   logic signed [41:0] moment0;
   logic signed [45:0] moment1;
@@ -363,30 +411,63 @@ module bsm_fit_engine #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      moment0 <= '0;
-      moment1 <= '0;
-      moment2 <= '0;
       shift_seven <= 1'b0;
       shift_four <= 1'b0;
       shift_three <= 1'b0;
       moments_ready <= 1'b0;
     end else begin
-      moments_ready <= 1'b0;
-      if (start_read) begin
-        moment0 <= '0;
-        moment1 <= '0;
-        moment2 <= '0;
-      end else if (group_valid || shifting) begin
-        if (!shifting) begin
-          moment0 <= moment0 + 42'(group_charge);
-        end
-        moment1 <= moment1 + first_spread + first_input;
-        moment2 <= moment2 + second_spread + second_square + second_input;
-      end
       shift_seven <= group_final & ~pass_weighted;
       shift_four <= group_final & pass_weighted;
       shift_three <= shift_four;
       moments_ready <= shift_seven | shift_three;
+    end
+  end
+
+  // A shift leaves S0 as it is, so it has a gate of its own.
+  logic moment0_enable;
+  logic moment0_clk;
+
+  assign moment0_enable = start_read || (group_valid && !shifting) || rst;
+
+  bsm_clock_gate u_moment0_gate (
+    .clk(clk),
+    .enable(moment0_enable),
+    .test_enable(scan_en),
+    .gated_clk(moment0_clk)
+  );
+
+  always_ff @(posedge moment0_clk) begin
+    if (rst) begin
+      moment0 <= '0;
+    end else if (start_read) begin
+      moment0 <= '0;
+    end else begin
+      moment0 <= moment0 + 42'(group_charge);
+    end
+  end
+
+  logic moment_enable;
+  logic moment_clk;
+
+  assign moment_enable = start_read || group_valid || shifting || rst;
+
+  bsm_clock_gate u_moment_gate (
+    .clk(clk),
+    .enable(moment_enable),
+    .test_enable(scan_en),
+    .gated_clk(moment_clk)
+  );
+
+  always_ff @(posedge moment_clk) begin
+    if (rst) begin
+      moment1 <= '0;
+      moment2 <= '0;
+    end else if (start_read) begin
+      moment1 <= '0;
+      moment2 <= '0;
+    end else begin
+      moment1 <= moment1 + first_spread + first_input;
+      moment2 <= moment2 + second_spread + second_square + second_input;
     end
   end
 
@@ -471,6 +552,7 @@ module bsm_fit_engine #(
   bsm_fit_divider u_divider (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .start(divide_start),
     .digits(divide_digits),
     .negative_a(divide_negative_a),
@@ -497,6 +579,7 @@ module bsm_fit_engine #(
   bsm_fit_root u_root (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .start(root_start),
     .radicand(root_radicand),
     .done(root_done),
@@ -512,6 +595,7 @@ module bsm_fit_engine #(
   bsm_fit_multiplier u_multiplier (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .issue(multiply_issue),
     .combine(multiply_combine),
     .a(multiply_a),
@@ -740,6 +824,61 @@ module bsm_fit_engine #(
     endcase
   end
 
+  // RESULT SELECTION
+  logic        cut_end;          // measured variance beyond the cut table
+  logic        finish;           // the fit ends with a result in this cycle
+  logic [15:0] result_mean;
+  logic [15:0] result_width;
+  logic [2:0]  result_flags;
+
+  assign cut_end = (measured[28:24] != 5'd0) || (measured[23:18] >= CUT_LAST);
+
+  always_comb begin
+    finish = 1'b0;
+    result_mean = cut_mean_q8;
+    result_width = 16'hFFFF;
+    result_flags = 3'b011;
+    case (state)
+      DRAIN: begin
+        result_mean = '0;
+        result_width = '0;
+        result_flags = 3'b101;
+        if (moments_ready) begin
+          if (!pass_weighted) begin
+            finish = ~beam_on | ~charge_positive;
+            if (!beam_on) begin
+              result_flags = 3'b000;
+            end
+          end else begin
+            finish = charge_low;
+          end
+        end
+      end
+      ROOT_WAIT: begin
+        finish = root_done & pass_final;
+        result_mean = mean_q8;
+        result_width = rounded_width[16] ? 16'hFFFF : rounded_width[15:0];
+        result_flags = 3'b001;
+      end
+      WEIGHT_CHECK: begin
+        finish = ~measured_positive | cut_end;
+        if (!measured_positive) begin
+          result_mean = '0;
+          result_width = '0;
+          result_flags = 3'b101;
+        end
+      end
+      WEIGHT_SPREAD: begin
+        finish = ~spread_ready;
+      end
+      WEIGHT_RATIO: begin
+        finish = divide_done & saturated_a;
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -749,28 +888,9 @@ module bsm_fit_engine #(
       read_bank <= 1'b0;
       pass_weighted <= 1'b0;
       pass_final <= 1'b0;
-      centre <= '0;
-      mean_q8 <= '0;
-      reciprocal <= '0;
-      mean_w <= '0;
-      second_w <= '0;
-      measured <= '0;
-      measured_big <= 1'b0;
-      variance <= '0;
-      gain_base <= '0;
-      gain <= '0;
-      corrected <= '0;
-      spread <= '0;
-      spread_ready <= 1'b0;
-      weighted_mean <= '0;
-      offset <= '0;
-      ratio <= '0;
       fit_valid <= 1'b0;
-      fit_mean <= '0;
-      fit_width <= '0;
-      fit_flags <= '0;
     end else begin
-      fit_valid <= 1'b0;
+      fit_valid <= finish;
       case (state)
 
         // PASS 1
@@ -780,38 +900,17 @@ module bsm_fit_engine #(
             read_bank <= begin_bank;
             pass_weighted <= 1'b0;
             pass_final <= 1'b0;
-            centre <= 8'd128;
           end
         end
 
         DRAIN: begin
           if (moments_ready) begin
-            if (!pass_weighted) begin
-              if (!beam_on) begin
-                state <= IDLE;
-                fit_valid <= 1'b1;
-                fit_mean <= '0;
-                fit_width <= '0;
-                fit_flags <= 3'b000;
-              end else if (!charge_positive) begin
-                state <= IDLE;
-                fit_valid <= 1'b1;
-                fit_mean <= '0;
-                fit_width <= '0;
-                fit_flags <= 3'b101;
-              end else begin
-                state <= SEED_DIVIDE;
-              end
+            if (finish) begin
+              state <= IDLE;
+            end else if (!pass_weighted) begin
+              state <= SEED_DIVIDE;
             end else begin
-              if (charge_low) begin
-                state <= IDLE;
-                fit_valid <= 1'b1;
-                fit_mean <= '0;
-                fit_width <= '0;
-                fit_flags <= 3'b101;
-              end else begin
-                state <= WEIGHT_DIVIDE;
-              end
+              state <= WEIGHT_DIVIDE;
             end
           end
         end
@@ -820,8 +919,6 @@ module bsm_fit_engine #(
         SEED_DIVIDE: begin
           if (divide_done) begin
             state <= SEED_SQUARE;
-            mean_w <= quotient_a;
-            second_w <= quotient_b;
           end
         end
 
@@ -835,14 +932,10 @@ module bsm_fit_engine #(
 
         SEED_VARIANCE: begin
           state <= SEED_SELECT;
-          measured <= 30'(second_w) - $signed({2'b00, square});
-          measured_big <= square_big;
         end
 
         SEED_SELECT: begin
           state <= ROOT_WAIT;
-          variance <= seed_variance;
-          mean_q8 <= seed_mean_q8;
         end
 
         // WEIGHT WIDTH AND ITS RECIPROCAL
@@ -850,10 +943,6 @@ module bsm_fit_engine #(
           if (root_done) begin
             if (pass_final) begin
               state <= IDLE;
-              fit_valid <= 1'b1;
-              fit_mean <= mean_q8;
-              fit_width <= rounded_width[16] ? 16'hFFFF : rounded_width[15:0];
-              fit_flags <= 3'b001;
             end else begin
               state <= RECIPROCAL;
             end
@@ -863,10 +952,8 @@ module bsm_fit_engine #(
         RECIPROCAL: begin
           if (divide_done) begin
             state <= DRAIN;
-            reciprocal <= quotient_a[15:0];
             pass_final <= pass_weighted;
             pass_weighted <= 1'b1;
-            centre <= 8'(first_group) * 8'(FIT_LANES) + 8'd24;
           end
         end
 
@@ -876,8 +963,6 @@ module bsm_fit_engine #(
             state <= WEIGHT_SQUARE_WAIT;
             wait_second <= 1'b0;
             wait_third <= 1'b0;
-            mean_w <= quotient_a;
-            second_w <= quotient_b;
           end
         end
 
@@ -891,25 +976,12 @@ module bsm_fit_engine #(
 
         WEIGHT_MEASURE: begin
           state <= WEIGHT_CHECK;
-          measured <= 30'(second_w) - $signed({2'b00, square});
-          measured_big <= square_big;
         end
 
         WEIGHT_CHECK: begin
-          gain_base <= cut_gain;
           wait_second <= 1'b0;
-          if (!measured_positive) begin
+          if (finish) begin
             state <= IDLE;
-            fit_valid <= 1'b1;
-            fit_mean <= '0;
-            fit_width <= '0;
-            fit_flags <= 3'b101;
-          end else if ((measured[28:24] != 5'd0) || (measured[23:18] >= CUT_LAST)) begin
-            state <= IDLE;
-            fit_valid <= 1'b1;
-            fit_mean <= cut_mean_q8;
-            fit_width <= 16'hFFFF;
-            fit_flags <= 3'b011;
           end else begin
             state <= WEIGHT_STEP_WAIT;
           end
@@ -924,7 +996,6 @@ module bsm_fit_engine #(
 
         WEIGHT_GAIN: begin
           state <= WEIGHT_OFFSET;
-          gain <= gain_now;
         end
 
         WEIGHT_OFFSET: begin
@@ -935,22 +1006,13 @@ module bsm_fit_engine #(
           state <= WEIGHT_CORRECT;
         end
 
-        // The spread is cut after bit 25, and the upper bits less one wait in a register.
         WEIGHT_CORRECT: begin
           state <= WEIGHT_SPREAD;
-          corrected <= product[39:14];
-          spread <= {spread_upper, spread_lower[25:0]};
-          spread_ready <= ~(spread_lower[26] & (variance[31:26] == 6'd0)) & ({spread_upper, spread_lower[25:0]} != 32'd0);
         end
 
         WEIGHT_SPREAD: begin
-          weighted_mean <= $signed({5'h00, centre, 16'h0000}) + 29'(product >>> 14);
           if (!spread_ready) begin
             state <= IDLE;
-            fit_valid <= 1'b1;
-            fit_mean <= cut_mean_q8;
-            fit_width <= 16'hFFFF;
-            fit_flags <= 3'b011;
           end else begin
             state <= WEIGHT_RATIO;
           end
@@ -958,17 +1020,11 @@ module bsm_fit_engine #(
 
         // WEIGHT REMOVAL
         WEIGHT_RATIO: begin
-          offset <= (offset_full > 30'(OPERAND_MAX)) ? OPERAND_MAX : ((offset_full < 30'(OPERAND_MIN)) ? OPERAND_MIN : offset_full[26:0]);
           if (divide_done) begin
             if (saturated_a) begin
               state <= IDLE;
-              fit_valid <= 1'b1;
-              fit_mean <= cut_mean_q8;
-              fit_width <= 16'hFFFF;
-              fit_flags <= 3'b011;
             end else begin
               state <= WEIGHT_SCALE;
-              ratio <= quotient_a[21:0];
             end
           end
         end
@@ -988,7 +1044,6 @@ module bsm_fit_engine #(
         // The root starts here and the mean follows two cycles later, while it runs.
         WEIGHT_VARIANCE: begin
           state <= WEIGHT_MEAN_WAIT;
-          variance <= new_variance;
         end
 
         WEIGHT_MEAN_WAIT: begin
@@ -997,13 +1052,302 @@ module bsm_fit_engine #(
 
         WEIGHT_NEW_MEAN: begin
           state <= ROOT_WAIT;
-          mean_q8 <= new_mean_q8;
         end
 
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // RESULT REGISTERS
+  logic result_enable;
+  logic result_clk;
+
+  assign result_enable = finish || rst;
+
+  bsm_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(result_enable),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (rst) begin
+      fit_mean <= '0;
+      fit_width <= '0;
+      fit_flags <= '0;
+    end else begin
+      fit_mean <= result_mean;
+      fit_width <= result_width;
+      fit_flags <= result_flags;
+    end
+  end
+
+  // PASS CENTRE
+  logic centre_enable;
+  logic centre_clk;
+
+  assign centre_enable = begin_frame || (state == RECIPROCAL && divide_done) || rst;
+
+  bsm_clock_gate u_centre_gate (
+    .clk(clk),
+    .enable(centre_enable),
+    .test_enable(scan_en),
+    .gated_clk(centre_clk)
+  );
+
+  always_ff @(posedge centre_clk) begin
+    if (rst) begin
+      centre <= '0;
+    end else if (begin_frame) begin
+      centre <= 8'd128;
+    end else begin
+      centre <= 8'(first_group) * 8'(FIT_LANES) + 8'd24;
+    end
+  end
+
+  // RECIPROCAL WIDTH
+  logic reciprocal_enable;
+  logic reciprocal_clk;
+
+  assign reciprocal_enable = (state == RECIPROCAL && divide_done) || rst;
+
+  bsm_clock_gate u_reciprocal_gate (
+    .clk(clk),
+    .enable(reciprocal_enable),
+    .test_enable(scan_en),
+    .gated_clk(reciprocal_clk)
+  );
+
+  always_ff @(posedge reciprocal_clk) begin
+    if (rst) begin
+      reciprocal <= '0;
+    end else begin
+      reciprocal <= quotient_a[15:0];
+    end
+  end
+
+  // WEIGHT CENTRE
+  logic mean_enable;
+  logic mean_clk;
+
+  assign mean_enable = (state == SEED_SELECT) || (state == WEIGHT_NEW_MEAN) || rst;
+
+  bsm_clock_gate u_mean_gate (
+    .clk(clk),
+    .enable(mean_enable),
+    .test_enable(scan_en),
+    .gated_clk(mean_clk)
+  );
+
+  always_ff @(posedge mean_clk) begin
+    if (rst) begin
+      mean_q8 <= '0;
+    end else if (state == SEED_SELECT) begin
+      mean_q8 <= seed_mean_q8;
+    end else begin
+      mean_q8 <= new_mean_q8;
+    end
+  end
+
+  // WEIGHT VARIANCE
+  logic variance_enable;
+  logic variance_clk;
+
+  assign variance_enable = (state == SEED_SELECT) || (state == WEIGHT_VARIANCE) || rst;
+
+  bsm_clock_gate u_variance_gate (
+    .clk(clk),
+    .enable(variance_enable),
+    .test_enable(scan_en),
+    .gated_clk(variance_clk)
+  );
+
+  always_ff @(posedge variance_clk) begin
+    if (rst) begin
+      variance <= '0;
+    end else if (state == SEED_SELECT) begin
+      variance <= seed_variance;
+    end else begin
+      variance <= new_variance;
+    end
+  end
+
+  // MOMENT QUOTIENTS
+  logic quotient_enable;
+  logic quotient_clk;
+
+  assign quotient_enable = ((state == SEED_DIVIDE || state == WEIGHT_DIVIDE) && divide_done) || rst;
+
+  bsm_clock_gate u_quotient_gate (
+    .clk(clk),
+    .enable(quotient_enable),
+    .test_enable(scan_en),
+    .gated_clk(quotient_clk)
+  );
+
+  always_ff @(posedge quotient_clk) begin
+    if (rst) begin
+      mean_w <= '0;
+      second_w <= '0;
+    end else begin
+      mean_w <= quotient_a;
+      second_w <= quotient_b;
+    end
+  end
+
+  // MEASURED VARIANCE
+  logic measured_enable;
+  logic measured_clk;
+
+  assign measured_enable = (state == SEED_VARIANCE) || (state == WEIGHT_MEASURE) || rst;
+
+  bsm_clock_gate u_measured_gate (
+    .clk(clk),
+    .enable(measured_enable),
+    .test_enable(scan_en),
+    .gated_clk(measured_clk)
+  );
+
+  always_ff @(posedge measured_clk) begin
+    if (rst) begin
+      measured <= '0;
+      measured_big <= 1'b0;
+    end else begin
+      measured <= 30'(second_w) - $signed({2'b00, square});
+      measured_big <= square_big;
+    end
+  end
+
+  // CUT GAIN
+  logic gain_base_enable;
+  logic gain_base_clk;
+
+  assign gain_base_enable = (state == WEIGHT_CHECK) || rst;
+
+  bsm_clock_gate u_gain_base_gate (
+    .clk(clk),
+    .enable(gain_base_enable),
+    .test_enable(scan_en),
+    .gated_clk(gain_base_clk)
+  );
+
+  always_ff @(posedge gain_base_clk) begin
+    if (rst) begin
+      gain_base <= '0;
+    end else begin
+      gain_base <= cut_gain;
+    end
+  end
+
+  logic gain_enable;
+  logic gain_clk;
+
+  assign gain_enable = (state == WEIGHT_GAIN) || rst;
+
+  bsm_clock_gate u_gain_gate (
+    .clk(clk),
+    .enable(gain_enable),
+    .test_enable(scan_en),
+    .gated_clk(gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
+    if (rst) begin
+      gain <= '0;
+    end else begin
+      gain <= gain_now;
+    end
+  end
+
+  // CORRECTED VARIANCE AND SPREAD
+  // The spread is cut after bit 25, and the upper bits less one wait in a register.
+  logic correction_enable;
+  logic correction_clk;
+
+  assign correction_enable = (state == WEIGHT_CORRECT) || rst;
+
+  bsm_clock_gate u_correction_gate (
+    .clk(clk),
+    .enable(correction_enable),
+    .test_enable(scan_en),
+    .gated_clk(correction_clk)
+  );
+
+  always_ff @(posedge correction_clk) begin
+    if (rst) begin
+      corrected <= '0;
+      spread <= '0;
+      spread_ready <= 1'b0;
+    end else begin
+      corrected <= product[39:14];
+      spread <= {spread_upper, spread_lower[25:0]};
+      spread_ready <= ~(spread_lower[26] & (variance[31:26] == 6'd0)) & ({spread_upper, spread_lower[25:0]} != 32'd0);
+    end
+  end
+
+  // WEIGHTED MEAN
+  logic weighted_mean_enable;
+  logic weighted_mean_clk;
+
+  assign weighted_mean_enable = (state == WEIGHT_SPREAD) || rst;
+
+  bsm_clock_gate u_weighted_mean_gate (
+    .clk(clk),
+    .enable(weighted_mean_enable),
+    .test_enable(scan_en),
+    .gated_clk(weighted_mean_clk)
+  );
+
+  always_ff @(posedge weighted_mean_clk) begin
+    if (rst) begin
+      weighted_mean <= '0;
+    end else begin
+      weighted_mean <= $signed({5'h00, centre, 16'h0000}) + 29'(product >>> 14);
+    end
+  end
+
+  // WEIGHT REMOVAL
+  logic offset_enable;
+  logic offset_clk;
+
+  assign offset_enable = (state == WEIGHT_RATIO) || rst;
+
+  bsm_clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(offset_enable),
+    .test_enable(scan_en),
+    .gated_clk(offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    if (rst) begin
+      offset <= '0;
+    end else begin
+      offset <= (offset_full > 30'(OPERAND_MAX)) ? OPERAND_MAX : ((offset_full < 30'(OPERAND_MIN)) ? OPERAND_MIN : offset_full[26:0]);
+    end
+  end
+
+  logic ratio_enable;
+  logic ratio_clk;
+
+  assign ratio_enable = (state == WEIGHT_RATIO && divide_done && !saturated_a) || rst;
+
+  bsm_clock_gate u_ratio_gate (
+    .clk(clk),
+    .enable(ratio_enable),
+    .test_enable(scan_en),
+    .gated_clk(ratio_clk)
+  );
+
+  always_ff @(posedge ratio_clk) begin
+    if (rst) begin
+      ratio <= '0;
+    end else begin
+      ratio <= quotient_a[21:0];
     end
   end
 

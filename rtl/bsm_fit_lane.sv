@@ -4,9 +4,11 @@ module bsm_fit_lane #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // READ REQUEST
   input  logic               request,
+  input  logic [3:0]         request_delay,     // request of one to four cycles before
   input  logic [7:0]         request_strip,     // first strip of the group
 
   // PASS SETTINGS
@@ -24,6 +26,9 @@ module bsm_fit_lane #(
 
   localparam int WEIGHT_ENTRIES = 136;
 
+  // Each stage loads only when a request reaches it, so between groups the charge
+  // holds its last value, which the engine's group sums never take.
+
   // STAGE 1: WEIGHT ARGUMENT
   // The argument (256 x + 128 - mean) / width steps by a constant from group to group,
   // so the engine keeps it for lane 0 and each lane adds its own offset. The offset has
@@ -37,7 +42,7 @@ module bsm_fit_lane #(
 
   assign strip = {1'b0, request_strip} + 9'(LANE);
   assign offset_strip = $signed({1'b0, strip}) - $signed({2'b00, centre});
-  assign in_window = request & ~strip[8] & (~weighted | (offset_strip >= -10'sd24 && offset_strip < 10'sd24));
+  assign in_window = ~strip[8] & (~weighted | (offset_strip >= -10'sd24 && offset_strip < 10'sd24));
   assign lane_offset = 19'(LANE) * {3'b000, reciprocal};
   assign lower_sum = {1'b0, argument[16:8]} + {1'b0, lane_offset[8:0]};
 
@@ -47,8 +52,19 @@ module bsm_fit_lane #(
   logic               lower_zero_1;
   logic               in_window_1;
   logic               unit_1;
+  logic               stage1_enable;
+  logic               stage1_clk;
 
-  always_ff @(posedge clk) begin
+  assign stage1_enable = request || rst;
+
+  bsm_clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(stage1_enable),
+    .test_enable(scan_en),
+    .gated_clk(stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     if (rst) begin
       upper_1 <= '0;
       upper_offset_1 <= '0;
@@ -84,8 +100,19 @@ module bsm_fit_lane #(
   logic       zero_2;
   logic       unit_2;
   logic [7:0] index_2;
+  logic       stage2_enable;
+  logic       stage2_clk;
 
-  always_ff @(posedge clk) begin
+  assign stage2_enable = request_delay[0] || rst;
+
+  bsm_clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(stage2_enable),
+    .test_enable(scan_en),
+    .gated_clk(stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     if (rst) begin
       zero_2 <= 1'b1;
       unit_2 <= 1'b0;
@@ -107,8 +134,19 @@ module bsm_fit_lane #(
 
   logic [11:0] weight_3;
   logic        zero_3;
+  logic        stage3_enable;
+  logic        stage3_clk;
 
-  always_ff @(posedge clk) begin
+  assign stage3_enable = request_delay[1] || rst;
+
+  bsm_clock_gate u_stage3_gate (
+    .clk(clk),
+    .enable(stage3_enable),
+    .test_enable(scan_en),
+    .gated_clk(stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
     if (rst) begin
       weight_3 <= '0;
       zero_3 <= 1'b1;
@@ -123,8 +161,19 @@ module bsm_fit_lane #(
   // unwritten buffer words never reach the sums.
   logic        [11:0] weight_4;
   logic signed [23:0] charge_4;
+  logic               stage4_enable;
+  logic               stage4_clk;
 
-  always_ff @(posedge clk) begin
+  assign stage4_enable = request_delay[2] || rst;
+
+  bsm_clock_gate u_stage4_gate (
+    .clk(clk),
+    .enable(stage4_enable),
+    .test_enable(scan_en),
+    .gated_clk(stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
     if (rst) begin
       weight_4 <= '0;
       charge_4 <= '0;
@@ -135,7 +184,19 @@ module bsm_fit_lane #(
   end
 
   // STAGE 5: WEIGHTED CHARGE
-  always_ff @(posedge clk) begin
+  logic stage5_enable;
+  logic stage5_clk;
+
+  assign stage5_enable = request_delay[3] || rst;
+
+  bsm_clock_gate u_stage5_gate (
+    .clk(clk),
+    .enable(stage5_enable),
+    .test_enable(scan_en),
+    .gated_clk(stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk) begin
     if (rst) begin
       charge <= '0;
     end else begin

@@ -2,6 +2,7 @@
 module bsm_fit_multiplier (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   input  logic               issue,
   input  logic               combine,     // add the product before this one, moved up 16 bits
@@ -18,22 +19,45 @@ module bsm_fit_multiplier (
 
   logic signed [26:0] a_q;
   logic signed [18:0] b_q;
+  logic               issue_q;        // the operand registers were loaded
+  logic               issue_2;        // the partial product rows were loaded
   logic               combine_q;
   logic               combine_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      a_q <= '0;
-      b_q <= '0;
+      issue_q <= 1'b0;
+      issue_2 <= 1'b0;
       combine_q <= 1'b0;
       combine_2 <= 1'b0;
     end else begin
-      if (issue) begin
-        a_q <= a;
-        b_q <= b;
-      end
+      issue_q <= issue;
+      issue_2 <= issue_q;
       combine_q <= issue & combine;
       combine_2 <= combine_q;
+    end
+  end
+
+  // OPERAND REGISTERS
+  logic operand_enable;
+  logic operand_clk;
+
+  assign operand_enable = issue || rst;
+
+  bsm_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(operand_enable),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (rst) begin
+      a_q <= '0;
+      b_q <= '0;
+    end else begin
+      a_q <= a;
+      b_q <= b;
     end
   end
 
@@ -107,7 +131,21 @@ module bsm_fit_multiplier (
   logic [WIDTH-1:0] partial_sum;
   logic [WIDTH-1:1] partial_carry;    // the carry row has no bit 0
 
-  always_ff @(posedge clk) begin
+  // A product is taken only in the third cycle after its issue, so each stage loads
+  // only in the cycle after the stage before it and holds between issues.
+  logic row_enable;
+  logic row_clk;
+
+  assign row_enable = issue_q || rst;
+
+  bsm_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(row_enable),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (rst) begin
       partial_sum <= '0;
       partial_carry <= '0;
@@ -118,7 +156,19 @@ module bsm_fit_multiplier (
   end
 
   // STAGE 2: SUM
-  always_ff @(posedge clk) begin
+  logic sum_enable;
+  logic sum_clk;
+
+  assign sum_enable = issue_2 || rst;
+
+  bsm_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(sum_enable),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (rst) begin
       product <= '0;
     end else begin

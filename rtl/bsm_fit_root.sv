@@ -2,6 +2,7 @@
 module bsm_fit_root (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [39:0] radicand,
@@ -52,9 +53,6 @@ module bsm_fit_root (
     if (rst) begin
       busy <= 1'b0;
       count <= '0;
-      bits <= '0;
-      remainder <= '0;
-      root <= '0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
@@ -62,20 +60,43 @@ module bsm_fit_root (
         if (start) begin
           busy <= 1'b1;
           count <= 4'(DIGITS);
-          bits <= radicand;
-          remainder <= '0;
-          root <= '0;
         end
       end else begin
-        remainder <= next[21:0];
-        root <= {root[17:0], digit};
-        bits <= {bits[35:0], 4'h0};
         count <= count - 4'd1;
         if (count == 4'd1) begin
           busy <= 1'b0;
           done <= 1'b1;
         end
       end
+    end
+  end
+
+  // DIGIT REGISTERS
+  logic digit_enable;
+  logic digit_clk;
+
+  assign digit_enable = start || busy || rst;
+
+  bsm_clock_gate u_digit_gate (
+    .clk(clk),
+    .enable(digit_enable),
+    .test_enable(scan_en),
+    .gated_clk(digit_clk)
+  );
+
+  always_ff @(posedge digit_clk) begin
+    if (rst) begin
+      bits <= '0;
+      remainder <= '0;
+      root <= '0;
+    end else if (!busy) begin
+      bits <= radicand;
+      remainder <= '0;
+      root <= '0;
+    end else begin
+      remainder <= next[21:0];
+      root <= {root[17:0], digit};
+      bits <= {bits[35:0], 4'h0};
     end
   end
 

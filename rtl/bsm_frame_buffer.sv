@@ -5,6 +5,7 @@ module bsm_frame_buffer #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
 
   // CORRECTED SAMPLES
   input  logic                       in_valid,
@@ -75,6 +76,8 @@ module bsm_frame_buffer #(
   logic [47:0] write_word;
   logic [23:0] pending;
   logic [7:0]  write_macro;
+  logic        pending_enable;
+  logic        pending_clk;
 
   assign strip_lane = in_channel % 8'(FIT_LANES);
   assign strip_group = in_channel / 8'(FIT_LANES);
@@ -84,10 +87,19 @@ module bsm_frame_buffer #(
   assign write_word = upper ? {in_data, pending} : {24'h000000, in_data};
   assign write_macro = SPLIT_BANKS ? {7'b0000000, write_bank} : {1'b0, strip_lane[7:1]};
 
-  always_ff @(posedge clk) begin
+  assign pending_enable = (take && !upper) || rst;
+
+  bsm_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(pending_enable),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (rst) begin
       pending <= '0;
-    end else if (take && !upper) begin
+    end else begin
       pending <= in_data;
     end
   end
@@ -110,8 +122,14 @@ module bsm_frame_buffer #(
   logic [47:0]       dout_q [MACROS];
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
-    logic write_here;
-    logic read_here;
+    logic        write_here;
+    logic        read_here;
+    logic        address_enable;
+    logic        address_clk;
+    logic [7:0]  address;
+    logic        data_enable;
+    logic        data_clk;
+    logic [47:0] data;
 
     assign write_here = write_now & (write_macro == 8'(m));
     assign read_here = read_take & (!SPLIT_BANKS || read_bank == 1'(m));
@@ -121,20 +139,52 @@ module bsm_frame_buffer #(
         command_men[m] <= 1'b0;
         command_wen[m] <= 1'b0;
         command_ren[m] <= 1'b0;
-        command_addr[m] <= '0;
-        command_din[m] <= '0;
       end else begin
         command_men[m] <= write_here | read_here;
         command_wen[m] <= write_here;
         command_ren[m] <= read_here;
-        if (write_here) begin
-          command_addr[m] <= SPLIT_BANKS ? {1'b0, strip_group[6:0]} : {write_bank, strip_group[6:0]};
-          command_din[m] <= write_word;
-        end else if (read_here) begin
-          command_addr[m] <= SPLIT_BANKS ? {1'b0, read_group} : {read_bank, read_group};
-        end
       end
     end
+
+    // COMMAND ADDRESS AND DATA
+    assign address_enable = write_here || read_here || rst;
+
+    bsm_clock_gate u_address_gate (
+      .clk(clk),
+      .enable(address_enable),
+      .test_enable(scan_en),
+      .gated_clk(address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      if (rst) begin
+        address <= '0;
+      end else if (write_here) begin
+        address <= SPLIT_BANKS ? {1'b0, strip_group[6:0]} : {write_bank, strip_group[6:0]};
+      end else begin
+        address <= SPLIT_BANKS ? {1'b0, read_group} : {read_bank, read_group};
+      end
+    end
+
+    assign data_enable = write_here || rst;
+
+    bsm_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(data_enable),
+      .test_enable(scan_en),
+      .gated_clk(data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (rst) begin
+        data <= '0;
+      end else begin
+        data <= write_word;
+      end
+    end
+
+    assign command_addr[m] = address;
+    assign command_din[m] = data;
 
     bsm_bist_collar #(
       .WIDTH(48),

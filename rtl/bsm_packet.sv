@@ -2,6 +2,7 @@
 module bsm_packet (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        pkt_in_tvalid,
   output logic        pkt_in_tready,
@@ -253,26 +254,20 @@ module bsm_packet (
   assign out_free = ~pkt_out_tvalid;
 
   // PACKET SEQUENCE
+  logic header_word;
+  logic payload_word;
+
+  assign header_word = (state == HEADER) && word_valid;
+  assign payload_word = (state == PAYLOAD) && word_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= HEADER;
-      header <= '0;
       status <= OK;
-      remaining <= '0;
-      word_index <= '0;
-      plan_low <= '0;
-      item <= '0;
-      register_index <= '0;
-      hist_data <= '0;
       hist_re <= 1'b0;
-      hist_sel <= 1'b0;
-      hist_addr <= '0;
       arm_request <= 1'b0;
       clear_request <= 1'b0;
-      error_count <= '0;
       pkt_out_tvalid <= 1'b0;
-      pkt_out_tdata <= '0;
-      pkt_out_tlast <= 1'b0;
     end else begin
       hist_re <= 1'b0;
       arm_request <= 1'b0;
@@ -284,9 +279,6 @@ module bsm_packet (
       case (state)
         HEADER: begin
           if (word_valid) begin
-            header <= word[27:4];
-            word_index <= '0;
-            remaining <= payload_last;
             if (header_status != OK) begin
               status <= header_status;
               state <= word_last ? REPLY : DISCARD;
@@ -302,9 +294,6 @@ module bsm_packet (
 
         PAYLOAD: begin
           if (word_valid) begin
-            plan_low <= word;
-            word_index <= word_index + 10'd1;
-            remaining <= remaining - 10'd1;
             if (table_abort) begin
               status <= BIST;
               state <= word_last ? REPLY : DISCARD;
@@ -352,21 +341,10 @@ module bsm_packet (
         REPLY: begin
           if (out_free) begin
             pkt_out_tvalid <= 1'b1;
-            pkt_out_tdata <= {4'h5, header, status};
-            pkt_out_tlast <= 1'b1;
-            item <= '0;
-            register_index <= address[3:0];
-            hist_sel <= target[0];
-            hist_addr <= address;
-            if (status != OK) begin
-              error_count <= error_count + 16'd1;
-            end
             state <= HEADER;
             if (status == OK && opcode == READ_REG) begin
-              pkt_out_tlast <= 1'b0;
               state <= REGISTERS;
             end else if (status == OK && opcode == READ_HIST) begin
-              pkt_out_tlast <= 1'b0;
               state <= HIST_REQUEST;
             end
           end
@@ -375,10 +353,6 @@ module bsm_packet (
         REGISTERS: begin
           if (out_free) begin
             pkt_out_tvalid <= 1'b1;
-            pkt_out_tdata <= register_value;
-            pkt_out_tlast <= items_done;
-            item <= item + 10'd1;
-            register_index <= register_index + 4'd1;
             if (items_done) begin
               state <= HEADER;
             end
@@ -392,7 +366,6 @@ module bsm_packet (
 
         HIST_WAIT: begin
           if (hist_rvalid) begin
-            hist_data <= hist_rdata;
             state <= HIST_LOW;
           end
         end
@@ -400,8 +373,6 @@ module bsm_packet (
         HIST_LOW: begin
           if (out_free) begin
             pkt_out_tvalid <= 1'b1;
-            pkt_out_tdata <= hist_data[31:0];
-            pkt_out_tlast <= 1'b0;
             state <= HIST_HIGH;
           end
         end
@@ -409,10 +380,6 @@ module bsm_packet (
         HIST_HIGH: begin
           if (out_free) begin
             pkt_out_tvalid <= 1'b1;
-            pkt_out_tdata <= hist_data[63:32];
-            pkt_out_tlast <= items_done;
-            item <= item + 10'd1;
-            hist_addr <= hist_addr + 9'd1;
             state <= items_done ? HEADER : HIST_REQUEST;
           end
         end
@@ -421,6 +388,186 @@ module bsm_packet (
           state <= HEADER;
         end
       endcase
+    end
+  end
+
+  // HEADER REGISTER
+  logic header_enable;
+  logic header_clk;
+
+  assign header_enable = header_word || rst;
+
+  bsm_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(header_enable),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (rst) begin
+      header <= '0;
+    end else begin
+      header <= word[27:4];
+    end
+  end
+
+  // PAYLOAD COUNTERS
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = header_word || payload_word || rst;
+
+  bsm_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_enable),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
+      word_index <= '0;
+      remaining <= '0;
+    end else if (state == HEADER) begin
+      word_index <= '0;
+      remaining <= payload_last;
+    end else begin
+      word_index <= word_index + 10'd1;
+      remaining <= remaining - 10'd1;
+    end
+  end
+
+  // PLAN WORD LOW HALF
+  logic plan_low_enable;
+  logic plan_low_clk;
+
+  assign plan_low_enable = payload_word || rst;
+
+  bsm_clock_gate u_plan_low_gate (
+    .clk(clk),
+    .enable(plan_low_enable),
+    .test_enable(scan_en),
+    .gated_clk(plan_low_clk)
+  );
+
+  always_ff @(posedge plan_low_clk) begin
+    if (rst) begin
+      plan_low <= '0;
+    end else begin
+      plan_low <= word;
+    end
+  end
+
+  // REPLY WORD
+  // The gate opens only in the four states that send a word, so the last
+  // branch is HIST_HIGH.
+  logic reply_enable;
+  logic reply_clk;
+
+  assign reply_enable = (out_free && ((state == REPLY) || (state == REGISTERS) || (state == HIST_LOW) || (state == HIST_HIGH))) || rst;
+
+  bsm_clock_gate u_reply_gate (
+    .clk(clk),
+    .enable(reply_enable),
+    .test_enable(scan_en),
+    .gated_clk(reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    if (rst) begin
+      pkt_out_tdata <= '0;
+      pkt_out_tlast <= 1'b0;
+    end else if (state == REPLY) begin
+      pkt_out_tdata <= {4'h5, header, status};
+      pkt_out_tlast <= !(status == OK && (opcode == READ_REG || opcode == READ_HIST));
+    end else if (state == REGISTERS) begin
+      pkt_out_tdata <= register_value;
+      pkt_out_tlast <= items_done;
+    end else if (state == HIST_LOW) begin
+      pkt_out_tdata <= hist_data[31:0];
+      pkt_out_tlast <= 1'b0;
+    end else begin
+      pkt_out_tdata <= hist_data[63:32];
+      pkt_out_tlast <= items_done;
+    end
+  end
+
+  // READ POINTERS
+  // The gate opens in REPLY, REGISTERS and HIST_HIGH, so the last branch is
+  // HIST_HIGH. The register index holds through a history read and the history
+  // address through a register read.
+  logic pointer_enable;
+  logic pointer_clk;
+
+  assign pointer_enable = (out_free && ((state == REPLY) || (state == REGISTERS) || (state == HIST_HIGH))) || rst;
+
+  bsm_clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable(pointer_enable),
+    .test_enable(scan_en),
+    .gated_clk(pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (rst) begin
+      item <= '0;
+      register_index <= '0;
+      hist_sel <= 1'b0;
+      hist_addr <= '0;
+    end else if (state == REPLY) begin
+      item <= '0;
+      register_index <= address[3:0];
+      hist_sel <= target[0];
+      hist_addr <= address;
+    end else if (state == REGISTERS) begin
+      item <= item + 10'd1;
+      register_index <= register_index + 4'd1;
+    end else begin
+      item <= item + 10'd1;
+      hist_addr <= hist_addr + 9'd1;
+    end
+  end
+
+  // HISTORY WORD
+  logic history_enable;
+  logic history_clk;
+
+  assign history_enable = ((state == HIST_WAIT) && hist_rvalid) || rst;
+
+  bsm_clock_gate u_history_gate (
+    .clk(clk),
+    .enable(history_enable),
+    .test_enable(scan_en),
+    .gated_clk(history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    if (rst) begin
+      hist_data <= '0;
+    end else begin
+      hist_data <= hist_rdata;
+    end
+  end
+
+  // ERROR COUNTER
+  logic error_enable;
+  logic error_clk;
+
+  assign error_enable = ((state == REPLY) && out_free && (status != OK)) || rst;
+
+  bsm_clock_gate u_error_gate (
+    .clk(clk),
+    .enable(error_enable),
+    .test_enable(scan_en),
+    .gated_clk(error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    if (rst) begin
+      error_count <= '0;
+    end else begin
+      error_count <= error_count + 16'd1;
     end
   end
 
@@ -451,14 +598,13 @@ module bsm_packet (
     end
   end
 
-  // VALID BITS AND SPOT_COUNT
+  // VALID BITS
   // The first payload word clears the bit before its write reaches the memory,
   // and only an OK tlast sets it again.
   always_ff @(posedge clk) begin
     if (rst) begin
       cal_valid <= '0;
       plan_valid <= 1'b0;
-      spot_count <= '0;
     end else if (bist_started) begin
       cal_valid <= '0;
       plan_valid <= 1'b0;
@@ -477,30 +623,125 @@ module bsm_packet (
         end
         if (word_last & final_word) begin
           plan_valid <= 1'b1;
-          spot_count <= {1'b0, count} + 10'd1;
         end
       end
     end
   end
 
+  // SPOT COUNT
+  logic spot_count_enable;
+  logic spot_count_clk;
+
+  assign spot_count_enable = (!bist_started && payload_word && !table_abort && (opcode == WRITE_PLAN) && word_last && final_word) || rst;
+
+  bsm_clock_gate u_spot_count_gate (
+    .clk(clk),
+    .enable(spot_count_enable),
+    .test_enable(scan_en),
+    .gated_clk(spot_count_clk)
+  );
+
+  always_ff @(posedge spot_count_clk) begin
+    if (rst) begin
+      spot_count <= '0;
+    end else begin
+      spot_count <= {1'b0, count} + 10'd1;
+    end
+  end
+
   // CONFIGURATION REGISTERS
-  always_ff @(posedge clk) begin
+  // Each register has its own gate, opened by the write of its address.
+  logic register_write;
+  logic threshold_enable;
+  logic threshold_clk;
+  logic tolerance_enable;
+  logic tolerance_clk;
+  logic margin_enable;
+  logic margin_clk;
+  logic width_enable;
+  logic width_clk;
+  logic start_spot_enable;
+  logic start_spot_clk;
+
+  assign register_write = payload_word && word_last && final_word && (opcode == WRITE_REG);
+  assign threshold_enable = (register_write && (address[2:0] == 3'd2)) || rst;
+  assign tolerance_enable = (register_write && (address[2:0] == 3'd3)) || rst;
+  assign margin_enable = (register_write && (address[2:0] == 3'd4)) || rst;
+  assign width_enable = (register_write && (address[2:0] == 3'd5)) || rst;
+  assign start_spot_enable = (register_write && (address[2:0] == 3'd6)) || rst;
+
+  bsm_clock_gate u_threshold_gate (
+    .clk(clk),
+    .enable(threshold_enable),
+    .test_enable(scan_en),
+    .gated_clk(threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
     if (rst) begin
       beam_on_threshold <= 32'd65536;
+    end else begin
+      beam_on_threshold <= word;
+    end
+  end
+
+  bsm_clock_gate u_tolerance_gate (
+    .clk(clk),
+    .enable(tolerance_enable),
+    .test_enable(scan_en),
+    .gated_clk(tolerance_clk)
+  );
+
+  always_ff @(posedge tolerance_clk) begin
+    if (rst) begin
       position_tolerance <= 12'h0A0;
+    end else begin
+      position_tolerance <= word[11:0];
+    end
+  end
+
+  bsm_clock_gate u_margin_gate (
+    .clk(clk),
+    .enable(margin_enable),
+    .test_enable(scan_en),
+    .gated_clk(margin_clk)
+  );
+
+  always_ff @(posedge margin_clk) begin
+    if (rst) begin
       overdose_margin <= '0;
+    end else begin
+      overdose_margin <= word;
+    end
+  end
+
+  bsm_clock_gate u_width_gate (
+    .clk(clk),
+    .enable(width_enable),
+    .test_enable(scan_en),
+    .gated_clk(width_clk)
+  );
+
+  always_ff @(posedge width_clk) begin
+    if (rst) begin
       start_width <= 16'h0400;
+    end else begin
+      start_width <= word[15:0];
+    end
+  end
+
+  bsm_clock_gate u_start_spot_gate (
+    .clk(clk),
+    .enable(start_spot_enable),
+    .test_enable(scan_en),
+    .gated_clk(start_spot_clk)
+  );
+
+  always_ff @(posedge start_spot_clk) begin
+    if (rst) begin
       start_spot <= '0;
-    end else if (state == PAYLOAD && word_valid && word_last && final_word && opcode == WRITE_REG) begin
-      case (address[2:0])
-        3'd2:    beam_on_threshold <= word;
-        3'd3:    position_tolerance <= word[11:0];
-        3'd4:    overdose_margin <= word;
-        3'd5:    start_width <= word[15:0];
-        3'd6:    start_spot <= word[8:0];
-        default: begin
-        end
-      endcase
+    end else begin
+      start_spot <= word[8:0];
     end
   end
 

@@ -2,7 +2,7 @@
 module bsm_result (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   // RECORD
   input  logic        rec_valid,
@@ -65,7 +65,7 @@ module bsm_result (
     bsm_clock_gate u_clock_gate (
       .clk(clk),
       .enable(store_enable),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk(store_clk)
     );
 

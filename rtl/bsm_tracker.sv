@@ -2,6 +2,7 @@
 module bsm_tracker (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // FRAMES AND DOSE
   input  logic               frame_end,
@@ -286,16 +287,31 @@ module bsm_tracker (
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_held <= 1'b0;
+    end else if (!armed || ack_apply) begin
+      ack_held <= 1'b0;
+    end else if (ack_taken) begin
+      ack_held <= 1'b1;
+    end
+  end
+
+  // ACK ERROR COUNTER
+  logic ack_error_enable;
+  logic ack_error_clk;
+
+  assign ack_error_enable = ack_ignored || rst;
+
+  bsm_clock_gate u_ack_error_gate (
+    .clk(clk),
+    .enable(ack_error_enable),
+    .test_enable(scan_en),
+    .gated_clk(ack_error_clk)
+  );
+
+  always_ff @(posedge ack_error_clk) begin
+    if (rst) begin
       ack_error_count <= '0;
     end else begin
-      if (!armed || ack_apply) begin
-        ack_held <= 1'b0;
-      end else if (ack_taken) begin
-        ack_held <= 1'b1;
-      end
-      if (ack_ignored) begin
-        ack_error_count <= ack_error_count + 16'd1;
-      end
+      ack_error_count <= ack_error_count + 16'd1;
     end
   end
 
@@ -397,37 +413,65 @@ module bsm_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // CURRENT ENTRY
+  logic current_enable;
+  logic current_clk;
+
+  assign current_enable = current_pipe[1] || ack_apply || rst;
+
+  bsm_clock_gate u_current_gate (
+    .clk(clk),
+    .enable(current_enable),
+    .test_enable(scan_en),
+    .gated_clk(current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
     if (rst) begin
       current_target_x <= '0;
       current_target_y <= '0;
       current_width_limit <= '0;
       current_dose <= '0;
+    end else if (current_pipe[1]) begin
+      current_target_x <= plan_word[11:0];
+      current_target_y <= plan_word[23:12];
+      current_width_limit <= plan_word[31:24];
+      current_dose <= plan_word[63:32];
+    end else begin
+      current_target_x <= next_target_x;
+      current_target_y <= next_target_y;
+      current_width_limit <= next_width_limit;
+      current_dose <= next_dose;
+    end
+  end
+
+  // NEXT ENTRY
+  logic next_enable;
+  logic next_clk;
+
+  assign next_enable = next_pipe[1] || rst;
+
+  bsm_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(next_enable),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  // The entry after the last spot lies outside the plan and may never have
+  // been written, so its prefetch loads zeros. The ack of the last spot moves
+  // it up, and the compares that follow must not take what the macro holds.
+  always_ff @(posedge next_clk) begin
+    if (rst) begin
       next_target_x <= '0;
       next_target_y <= '0;
       next_width_limit <= '0;
       next_dose <= '0;
     end else begin
-      if (current_pipe[1]) begin
-        current_target_x <= plan_word[11:0];
-        current_target_y <= plan_word[23:12];
-        current_width_limit <= plan_word[31:24];
-        current_dose <= plan_word[63:32];
-      end else if (ack_apply) begin
-        current_target_x <= next_target_x;
-        current_target_y <= next_target_y;
-        current_width_limit <= next_width_limit;
-        current_dose <= next_dose;
-      end
-      // The entry after the last spot lies outside the plan and may never have
-      // been written, so its prefetch loads zeros. The ack of the last spot moves
-      // it up, and the compares that follow must not take what the macro holds.
-      if (next_pipe[1]) begin
-        next_target_x <= next_present[1] ? plan_word[11:0] : '0;
-        next_target_y <= next_present[1] ? plan_word[23:12] : '0;
-        next_width_limit <= next_present[1] ? plan_word[31:24] : '0;
-        next_dose <= next_present[1] ? plan_word[63:32] : '0;
-      end
+      next_target_x <= next_present[1] ? plan_word[11:0] : '0;
+      next_target_y <= next_present[1] ? plan_word[23:12] : '0;
+      next_width_limit <= next_present[1] ? plan_word[31:24] : '0;
+      next_dose <= next_present[1] ? plan_word[63:32] : '0;
     end
   end
 
@@ -435,13 +479,11 @@ module bsm_tracker (
   // Each frame takes the older slot and latches the spot that is current now.
   // Fits go to the newest slot once it is 63 cycles old, and to the older one
   // before that, so a late fit of the previous frame still finds its own entry.
-  // Frame numbers start again from 0 after a BIST run.
   always_ff @(posedge clk) begin
     if (rst) begin
       newest <= 1'b0;
       slot_age <= '0;
       fit_slot <= 1'b1;
-      frame_count <= '0;
     end else begin
       if (frame_end) begin
         newest <= !newest;
@@ -453,11 +495,30 @@ module bsm_tracker (
       if (!frame_end && slot_age == 6'd62) begin
         fit_slot <= newest;
       end
-      if (bist_start_seen) begin
-        frame_count <= '0;
-      end else if (frame_end) begin
-        frame_count <= frame_count + 32'd1;
-      end
+    end
+  end
+
+  // FRAME COUNTER
+  // Frame numbers start again from 0 after a BIST run.
+  logic frame_count_enable;
+  logic frame_count_clk;
+
+  assign frame_count_enable = frame_end || bist_start_seen || rst;
+
+  bsm_clock_gate u_frame_count_gate (
+    .clk(clk),
+    .enable(frame_count_enable),
+    .test_enable(scan_en),
+    .gated_clk(frame_count_clk)
+  );
+
+  always_ff @(posedge frame_count_clk) begin
+    if (rst) begin
+      frame_count <= '0;
+    end else if (bist_start_seen) begin
+      frame_count <= '0;
+    end else begin
+      frame_count <= frame_count + 32'd1;
     end
   end
 
@@ -473,25 +534,44 @@ module bsm_tracker (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      dose_sum <= '0;
-      dose_carry <= '0;
       charged <= 1'b0;
       done_reached <= 1'b0;
       over_reached <= 1'b0;
     end else begin
-      if (arm_accept || ack_apply) begin
-        dose_sum <= '0;
-        dose_carry <= '0;
-      end else if (charge) begin
-        dose_sum <= dose_sum ^ dose_carry ^ dose_extended;
-        dose_carry <= ((dose_sum & dose_carry) | (dose_sum & dose_extended) | (dose_carry & dose_extended)) << 1;
-      end else if (resolve) begin
-        dose_sum <= 50'(dose_saturated);
-        dose_carry <= '0;
-      end
       charged <= charge;
       done_reached <= done_compare;
       over_reached <= over_compare;
+    end
+  end
+
+  // SPOT DOSE PAIR
+  // The gate sits on the clock alone, so the add from dose_value keeps its one
+  // cycle. The last branch is the resolve.
+  logic pair_enable;
+  logic pair_clk;
+
+  assign pair_enable = arm_accept || ack_apply || charge || resolve || rst;
+
+  bsm_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(pair_enable),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (rst) begin
+      dose_sum <= '0;
+      dose_carry <= '0;
+    end else if (arm_accept || ack_apply) begin
+      dose_sum <= '0;
+      dose_carry <= '0;
+    end else if (charge) begin
+      dose_sum <= dose_sum ^ dose_carry ^ dose_extended;
+      dose_carry <= ((dose_sum & dose_carry) | (dose_sum & dose_extended) | (dose_carry & dose_extended)) << 1;
+    end else begin
+      dose_sum <= 50'(dose_saturated);
+      dose_carry <= '0;
     end
   end
 
@@ -511,24 +591,75 @@ module bsm_tracker (
       resolve <= 1'b0;
       remainder_update <= 1'b0;
       limit_update <= 1'b0;
-      spot_dose <= '0;
-      limit_sum <= '0;
-      remainder_done <= '0;
-      remainder_over <= '0;
     end else begin
       resolve <= charge || ack_apply || current_pipe[1];
       remainder_update <= resolve;
       limit_update <= remainder_update;
-      if (resolve) begin
-        spot_dose <= dose_saturated;
-      end
-      if (remainder_update) begin
-        limit_sum <= {1'b0, current_dose} + {1'b0, overdose_margin};
-        remainder_done <= clamp_gap(done_gap);
-      end
-      if (limit_update) begin
-        remainder_over <= clamp_gap(over_gap);
-      end
+    end
+  end
+
+  // RESOLVED SPOT DOSE
+  logic resolved_enable;
+  logic resolved_clk;
+
+  assign resolved_enable = resolve || rst;
+
+  bsm_clock_gate u_resolved_gate (
+    .clk(clk),
+    .enable(resolved_enable),
+    .test_enable(scan_en),
+    .gated_clk(resolved_clk)
+  );
+
+  always_ff @(posedge resolved_clk) begin
+    if (rst) begin
+      spot_dose <= '0;
+    end else begin
+      spot_dose <= dose_saturated;
+    end
+  end
+
+  // DONE REMAINDER AND LIMIT
+  logic remainder_enable;
+  logic remainder_clk;
+
+  assign remainder_enable = remainder_update || rst;
+
+  bsm_clock_gate u_remainder_gate (
+    .clk(clk),
+    .enable(remainder_enable),
+    .test_enable(scan_en),
+    .gated_clk(remainder_clk)
+  );
+
+  always_ff @(posedge remainder_clk) begin
+    if (rst) begin
+      limit_sum <= '0;
+      remainder_done <= '0;
+    end else begin
+      limit_sum <= {1'b0, current_dose} + {1'b0, overdose_margin};
+      remainder_done <= clamp_gap(done_gap);
+    end
+  end
+
+  // OVERDOSE REMAINDER
+  logic over_enable;
+  logic over_clk;
+
+  assign over_enable = limit_update || rst;
+
+  bsm_clock_gate u_over_gate (
+    .clk(clk),
+    .enable(over_enable),
+    .test_enable(scan_en),
+    .gated_clk(over_clk)
+  );
+
+  always_ff @(posedge over_clk) begin
+    if (rst) begin
+      remainder_over <= '0;
+    end else begin
+      remainder_over <= clamp_gap(over_gap);
     end
   end
 
@@ -573,17 +704,34 @@ module bsm_tracker (
     if (rst) begin
       log_stage1 <= 1'b0;
       log_stage2 <= 1'b0;
-      log_slot <= 1'b0;
       log_armed <= 1'b0;
-      log_dose <= '0;
     end else begin
       log_stage1 <= dose_valid && dose_wait;
       log_stage2 <= log_stage1;
       log_armed <= charged;
-      if (dose_valid && dose_wait) begin
-        log_slot <= dose_slot;
-        log_dose <= dose_value;
-      end
+    end
+  end
+
+  // LOGGED FRAME DOSE
+  logic log_enable;
+  logic log_clk;
+
+  assign log_enable = (dose_valid && dose_wait) || rst;
+
+  bsm_clock_gate u_log_gate (
+    .clk(clk),
+    .enable(log_enable),
+    .test_enable(scan_en),
+    .gated_clk(log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
+    if (rst) begin
+      log_slot <= 1'b0;
+      log_dose <= '0;
+    end else begin
+      log_slot <= dose_slot;
+      log_dose <= dose_value;
     end
   end
 
@@ -630,41 +778,20 @@ module bsm_tracker (
 
   assign tolerance = $signed({1'b0, position_tolerance, 4'b0});
 
-  // FRAME SLOT STORAGE
+  // FRAME SLOT STATE
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int slot = 0; slot < 2; slot++) begin
         slot_used[slot] <= 1'b0;
         slot_armed[slot] <= 1'b0;
-        slot_frame[slot] <= '0;
-        slot_spot[slot] <= '0;
-        slot_target_x[slot] <= '0;
-        slot_target_y[slot] <= '0;
-        slot_width_limit[slot] <= '0;
         slot_fits[slot] <= '0;
-        slot_mean[slot] <= '0;
-        slot_width[slot] <= '0;
-        slot_flags[slot] <= '0;
-        slot_frame_dose[slot] <= '0;
-        slot_spot_dose[slot] <= '0;
-        slot_done[slot] <= 1'b0;
       end
     end else begin
       // fits
       for (int plane = 0; plane < 4; plane++) begin
         if (fit_accept[plane]) begin
           slot_fits[fit_slot][plane] <= 1'b1;
-          slot_mean[fit_slot][16*plane +: 16] <= fit_mean[16*plane +: 16];
-          slot_width[fit_slot][16*plane +: 16] <= fit_width[16*plane +: 16];
-          slot_flags[fit_slot][3*plane +: 3] <= fit_flags[3*plane +: 3];
         end
-      end
-
-      // dose log
-      if (log_stage2) begin
-        slot_frame_dose[log_slot] <= log_dose;
-        slot_spot_dose[log_slot] <= log_armed ? spot_dose : 48'sd0;
-        slot_done[log_slot] <= spot_done;
       end
 
       // record formed
@@ -676,15 +803,7 @@ module bsm_tracker (
       if (frame_end) begin
         slot_used[!newest] <= 1'b1;
         slot_armed[!newest] <= armed;
-        slot_frame[!newest] <= frame_count;
-        slot_spot[!newest] <= spot_index;
-        slot_target_x[!newest] <= current_target_x;
-        slot_target_y[!newest] <= current_target_y;
-        slot_width_limit[!newest] <= current_width_limit;
         slot_fits[!newest] <= '0;
-        slot_frame_dose[!newest] <= '0;
-        slot_spot_dose[!newest] <= '0;
-        slot_done[!newest] <= 1'b0;
       end
 
       // a BIST run overwrites the frame buffers, so frames in flight are dropped
@@ -694,6 +813,121 @@ module bsm_tracker (
         slot_armed[0] <= 1'b0;
         slot_armed[1] <= 1'b0;
       end
+    end
+  end
+
+  // FRAME SLOT STORAGE
+  // Every slot has its own gates: the entry at the frame end that takes the
+  // slot, the dose words at that frame end and at the dose log, and each
+  // plane's fit when it is accepted into the slot.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [31:0] stored_frame;
+    logic [8:0]  stored_spot;
+    logic [11:0] stored_target_x;
+    logic [11:0] stored_target_y;
+    logic [7:0]  stored_width_limit;
+    logic        dose_log_enable;
+    logic        dose_log_clk;
+    logic [32:0] stored_frame_dose;
+    logic [47:0] stored_spot_dose;
+    logic        stored_done;
+
+    // SPOT ENTRY
+    assign entry_enable = (frame_end && newest != 1'(slot)) || rst;
+
+    bsm_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_enable),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        stored_frame <= '0;
+        stored_spot <= '0;
+        stored_target_x <= '0;
+        stored_target_y <= '0;
+        stored_width_limit <= '0;
+      end else begin
+        stored_frame <= frame_count;
+        stored_spot <= spot_index;
+        stored_target_x <= current_target_x;
+        stored_target_y <= current_target_y;
+        stored_width_limit <= current_width_limit;
+      end
+    end
+
+    // DOSE WORDS
+    // The frame end that takes the slot wins over a log write into it.
+    assign dose_log_enable = (log_stage2 && log_slot == 1'(slot)) || (frame_end && newest != 1'(slot)) || rst;
+
+    bsm_clock_gate u_dose_log_gate (
+      .clk(clk),
+      .enable(dose_log_enable),
+      .test_enable(scan_en),
+      .gated_clk(dose_log_clk)
+    );
+
+    always_ff @(posedge dose_log_clk) begin
+      if (rst) begin
+        stored_frame_dose <= '0;
+        stored_spot_dose <= '0;
+        stored_done <= 1'b0;
+      end else if (frame_end && newest != 1'(slot)) begin
+        stored_frame_dose <= '0;
+        stored_spot_dose <= '0;
+        stored_done <= 1'b0;
+      end else begin
+        stored_frame_dose <= log_dose;
+        stored_spot_dose <= log_armed ? spot_dose : 48'sd0;
+        stored_done <= spot_done;
+      end
+    end
+
+    assign slot_frame[slot] = stored_frame;
+    assign slot_spot[slot] = stored_spot;
+    assign slot_target_x[slot] = stored_target_x;
+    assign slot_target_y[slot] = stored_target_y;
+    assign slot_width_limit[slot] = stored_width_limit;
+    assign slot_frame_dose[slot] = stored_frame_dose;
+    assign slot_spot_dose[slot] = stored_spot_dose;
+    assign slot_done[slot] = stored_done;
+
+    // FITS
+    for (genvar plane = 0; plane < 4; plane++) begin : g_fit
+      logic        fit_enable;
+      logic        fit_clk;
+      logic [15:0] stored_mean;
+      logic [15:0] stored_width;
+      logic [2:0]  stored_flags;
+
+      assign fit_enable = (fit_accept[plane] && fit_slot == 1'(slot)) || rst;
+
+      bsm_clock_gate u_fit_gate (
+        .clk(clk),
+        .enable(fit_enable),
+        .test_enable(scan_en),
+        .gated_clk(fit_clk)
+      );
+
+      always_ff @(posedge fit_clk) begin
+        if (rst) begin
+          stored_mean <= '0;
+          stored_width <= '0;
+          stored_flags <= '0;
+        end else begin
+          stored_mean <= fit_mean[16*plane +: 16];
+          stored_width <= fit_width[16*plane +: 16];
+          stored_flags <= fit_flags[3*plane +: 3];
+        end
+      end
+
+      assign slot_mean[slot][16*plane +: 16] = stored_mean;
+      assign slot_width[slot][16*plane +: 16] = stored_width;
+      assign slot_flags[slot][3*plane +: 3] = stored_flags;
     end
   end
 
@@ -756,21 +990,52 @@ module bsm_tracker (
     if (rst) begin
       fit_log_first <= 1'b0;
       fit_log_second <= 1'b0;
-      fit_history_pointer <= '0;
-      dose_history_pointer <= '0;
     end else begin
       fit_log_first <= record_pipe[2];
       fit_log_second <= fit_log_first;
-      if (bist_start_seen) begin
-        fit_history_pointer <= '0;
-      end else if (fit_log_second) begin
-        fit_history_pointer <= {slot_frame[record_slot][7:0] + 8'd1, 1'b0};
-      end
-      if (bist_start_seen) begin
-        dose_history_pointer <= '0;
-      end else if (log_stage2) begin
-        dose_history_pointer <= slot_frame[log_slot][8:0] + 9'd1;
-      end
+    end
+  end
+
+  // HISTORY POINTERS
+  logic fit_pointer_enable;
+  logic fit_pointer_clk;
+  logic dose_pointer_enable;
+  logic dose_pointer_clk;
+
+  assign fit_pointer_enable = bist_start_seen || fit_log_second || rst;
+  assign dose_pointer_enable = bist_start_seen || log_stage2 || rst;
+
+  bsm_clock_gate u_fit_pointer_gate (
+    .clk(clk),
+    .enable(fit_pointer_enable),
+    .test_enable(scan_en),
+    .gated_clk(fit_pointer_clk)
+  );
+
+  bsm_clock_gate u_dose_pointer_gate (
+    .clk(clk),
+    .enable(dose_pointer_enable),
+    .test_enable(scan_en),
+    .gated_clk(dose_pointer_clk)
+  );
+
+  always_ff @(posedge fit_pointer_clk) begin
+    if (rst) begin
+      fit_history_pointer <= '0;
+    end else if (bist_start_seen) begin
+      fit_history_pointer <= '0;
+    end else begin
+      fit_history_pointer <= {slot_frame[record_slot][7:0] + 8'd1, 1'b0};
+    end
+  end
+
+  always_ff @(posedge dose_pointer_clk) begin
+    if (rst) begin
+      dose_history_pointer <= '0;
+    end else if (bist_start_seen) begin
+      dose_history_pointer <= '0;
+    end else begin
+      dose_history_pointer <= slot_frame[log_slot][8:0] + 9'd1;
     end
   end
 
@@ -779,18 +1044,37 @@ module bsm_tracker (
   assign read_fit = read_pending && !read_sel && !fit_log_first && !fit_log_second;
   assign read_dose = read_pending && read_sel && !log_stage2;
 
+  // READ REQUEST
+  logic request_enable;
+  logic request_clk;
+
+  assign request_enable = hist_re || rst;
+
+  bsm_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request_enable),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (rst) begin
+      read_sel <= 1'b0;
+      read_addr <= '0;
+    end else begin
+      read_sel <= hist_sel;
+      read_addr <= hist_addr;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pending <= 1'b0;
-      read_sel <= 1'b0;
-      read_addr <= '0;
       read_pipe <= '0;
       read_pipe_sel <= 1'b0;
     end else begin
       if (hist_re) begin
         read_pending <= 1'b1;
-        read_sel <= hist_sel;
-        read_addr <= hist_addr;
       end else if (read_fit || read_dose) begin
         read_pending <= 1'b0;
       end

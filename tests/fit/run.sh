@@ -5,6 +5,7 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${FIT_BUILD:-${ROOT}/build/fit}
 KIT_SRAM=${PDK_ROOT:?PDK_ROOT must point to the process kits}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELLS=${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 LANES=${*:-2 4}
 
 SOURCES=(
@@ -19,6 +20,9 @@ SOURCES=(
   "${ROOT}/rtl/bsm_fit_cut_rom.sv"
   "${ROOT}/rtl/bsm_bist_collar.sv"
   "${ROOT}/rtl/bsm_sram_256x48.sv"
+  "${ROOT}/rtl/bsm_clock_gate.sv"
+  "${KIT_CELLS}/sg13g2_stdcell.v"
+  "${KIT_CELLS}/sg13g2_udp.v"
   "${KIT_SRAM}/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   "${KIT_SRAM}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
@@ -31,7 +35,7 @@ for lanes in ${LANES}; do
   python3 "${ROOT}/tests/fit/make_vectors.py" --lanes "${lanes}" --out "${work}/vectors"
 
   # two-state run
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_fit \
+  verilator --binary --timing -j 4 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --top-module tb_fit \
     -GFIT_LANES="${lanes}" -GVECTORS="\"${work}/vectors\"" -Mdir "${work}/verilated" \
     "${SOURCES[@]}" > "${work}/verilate.log" 2>&1 || { tail -20 "${work}/verilate.log"; status=1; continue; }
   if ! "${work}/verilated/Vtb_fit" > "${work}/verilated.log" 2>&1; then

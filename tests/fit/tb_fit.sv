@@ -35,7 +35,7 @@ module tb_fit;
   logic [2:0]         fit_flags;
 
   bsm_frame_buffer #(.FIT_LANES(FIT_LANES)) u_buffer (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .scan_en(1'b0),
     .in_valid(in_valid), .in_first(in_first), .in_last(in_last), .in_channel(in_channel), .in_data(in_data),
     .frame_ready(frame_ready), .frame_bank(frame_bank),
     .read_request(read_request), .read_bank(read_bank), .read_group(read_group), .read_stall(read_stall),
@@ -45,7 +45,7 @@ module tb_fit;
   );
 
   bsm_fit_engine #(.FIT_LANES(FIT_LANES)) u_engine (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .scan_en(1'b0),
     .frame_ready(frame_ready), .frame_bank(frame_bank),
     .read_request(read_request), .read_bank(read_bank), .read_group(read_group), .read_stall(read_stall),
     .lane_data(lane_data),

@@ -99,6 +99,7 @@ module bsm_tracker_tb;
     bsm_correction u_correction (
       .clk(clk),
       .rst(rst),
+      .scan_en(1'b0),
       .in_valid(in_valid[stream]),
       .in_first(in_first[stream]),
       .in_data(in_data[stream]),
@@ -133,6 +134,7 @@ module bsm_tracker_tb;
   bsm_dose u_dose (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .pad0_valid(out_valid[4]),
     .pad0_first(out_first[4]),
     .pad0_last(out_last[4]),
@@ -148,6 +150,7 @@ module bsm_tracker_tb;
   bsm_tracker u_tracker (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .frame_end(frame_end[0]),
     .dose_valid(dose_valid),
     .dose_value(dose_value),
@@ -207,7 +210,7 @@ module bsm_tracker_tb;
   bsm_result u_result (
     .clk(clk),
     .rst(rst),
-    .test_mode(test_mode),
+    .scan_en(1'b0),
     .rec_valid(rec_valid),
     .rec_word0(rec_word0),
     .rec_word1(rec_word1),
