@@ -66,7 +66,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export BSM_CLOCK_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-  -max_skew $(BSM_CLOCK_SKEW)
+  -max_skew $(BSM_CLOCK_SKEW) -no_inverters
 
 # The macros are clocked ahead of the flops that drive them, which covers most of their hold time
 # on address and data and shortens their read paths (flow/cts_split.tcl, flow/cts.tcl).
@@ -93,6 +93,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Chain stitching leaves the buffers that repair put on the flops' placeholder scan inputs with no
+# load. Cells whose outputs load nothing are removed after the last repair of global routing.
+export PRE_DETAIL_ROUTE_TCL = $(BSM_FLOW)/unloaded.tcl
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -66,17 +66,31 @@ set_propagated_clock [all_clocks]
 set advance [macro_advance]
 puts [format "clock: macros %.3f ns ahead of their drivers on their own branch" $advance]
 set early [expr {$advance > $target}]
+# A buffer ahead of the macro branch takes the root's place among the clk net's loads. The
+# buffer's name gets a number appended, so it is found again on the net.
 set step 0
+set macro_side [$root getName]
 while {abs($advance - $target) > $tolerance && ($advance > $target) == $early && $step < 12} {
   set loads {}
   foreach pin [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction == input"] {
-    if {([get_full_name [get_property $pin instance]] eq [$root getName]) == $early} {
+    if {([get_full_name [get_property $pin instance]] eq $macro_side) == $early} {
       lappend loads $pin
     }
+  }
+  if {![llength $loads]} {
+    utl::error FLW 906 "no clk load ahead of the [expr {$early ? "macro" : "flop"}] tree"
   }
   set side [expr {$early ? "macro" : "flop"}]
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
     -buffer_name clk_${side}_delay_$step -net_name clk_${side}_delay_$step
+  if {$early} {
+    foreach pin [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction == input"] {
+      set name [get_full_name [get_property $pin instance]]
+      if {[string match clk_macro_delay_* $name]} {
+        set macro_side $name
+      }
+    }
+  }
   set advance [macro_advance]
   puts [format "clock: delay %d ahead of the %s tree, macros %.3f ns ahead" $step $side $advance]
   incr step
@@ -98,6 +112,21 @@ detailed_placement
 estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
+
+# TREE HELD IN PLACE
+# Repair would otherwise move the tree's cells to make room for its own, and the moved roots of the
+# gated leaves cost the tree tens of picoseconds of skew.
+set held 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus FIRM
+      incr held
+      break
+    }
+  }
+}
+puts "clock: $held tree cells held in place"
 
 # REPAIR
 repair_timing_helper

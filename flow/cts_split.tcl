@@ -18,3 +18,5 @@ foreach term [$clock_net getITerms] {
   }
 }
 puts "clock: $moved macro clock pins taken off [$clock_net getName]"
+
+source $::env(BSM_FLOW)/gate_copies.tcl
