@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bsm.toml
 EARLY_DEF ?= build/flow/placed.def
 
-.PHONY: all test model bench mutants coverage early signoff check-layout check-layout-fault pictures clean
+.PHONY: all test model unit bench mutants coverage early signoff check-layout check-layout-fault pictures clean
 
 all: place
 
@@ -20,6 +20,11 @@ include tools/layout_checks.mk
 # REFERENCE MODEL
 model:
 	$(PYTHON) -m unittest discover -s model -v
+
+# UNIT BENCHES
+unit:
+	for bench in tests/unit/*.sh; do BUILD_DIR=build/unit bash $$bench > /dev/null || { echo "$$bench FAIL"; exit 1; }; echo "$$bench PASS"; done
+	FIT_BUILD=build/fit bash tests/fit/run.sh 2
 
 # SIGN-OFF GROUPS
 bench:
@@ -45,14 +50,15 @@ check-layout: $(EARLY_DEF) build/flow/scan_chains.tsv
 	$(PYTHON) scripts/check_layout.py --def $(EARLY_DEF) --config flow/config.mk --chains build/flow/scan_chains.tsv
 
 # LAYOUT PICTURES
-pictures: gds $(EARLY_DEF)
+pictures: gds
 	LAYOUT_DEF=build/flow/L$(FIT_LANES)/final.def LAYOUT_IMAGE=$(CURDIR)/runs/bsm_routed.png LAYOUT_LAYERS="Metal3 Metal4" \
 	  LAYOUT_WIRES=1 LAYOUT_RESOLUTION=5 QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
-	LAYOUT_DEF=build/flow/placed.def LAYOUT_IMAGE=$(CURDIR)/runs/bsm_placed.png LAYOUT_LAYERS="" \
-	  LAYOUT_RESOLUTION=5 QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
+	$(PYTHON) scripts/unit_image.py --def build/flow/L$(FIT_LANES)/final.def --out runs/bsm_placed.png
+	$(PYTHON) scripts/congestion_image.py build/flow/L$(FIT_LANES)/final.def \
+	  $(FLOW_REPORTS)/congestion_post_recover_power.rpt runs/bsm_congestion.png
 
 # CI ENTRY
-test: model bench coverage mutants place early check-layout check-layout-fault route equivalence
+test: model unit bench coverage mutants place early check-layout check-layout-fault route equivalence
 
 clean:
 	rm -rf build/*

@@ -7,6 +7,10 @@ from collections import defaultdict
 from def_reader import Def, LayoutError
 
 REGISTER_MASTERS = ("sg13g2_sdf", "sg13g2_df", "sg13g2_dllrq", "sg13g2_dlhq", "sg13g2_dlhr")
+CLOCK_GATE_MASTERS = ("sg13g2_slgcp", "sg13g2_lgcp")
+CLOCK_GATE_CELL = re.compile(r"[/.]u_cell$")
+COPY_SUFFIX = re.compile(r"_copy_\d+$")
+CLOCK_GATE_SIGNALS = ("gated_clk", "enable", "test_enable", "clk")
 MACRO_PREFIX = "RM_IHPSG13"
 CLOCK_PINS = ("A_CLK", "A_BIST_CLK")
 SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
@@ -248,11 +252,21 @@ def main():
         layout = Def(args.def_file)
         registers = []
         macros = []
+        gates = []
         for name, master, _, _ in layout.components():
             if master.startswith(REGISTER_MASTERS):
                 registers.append((name, master))
             elif master.startswith(MACRO_PREFIX):
                 macros.append((name, master))
+            elif master.startswith(CLOCK_GATE_MASTERS):
+                gates.append(name)
+        enable_nets = {}
+        if gates:
+            gate_names = set(gates)
+            for net, terminals, _, _ in layout.nets():
+                for component, pin in terminals:
+                    if pin == "GATE" and component in gate_names:
+                        enable_nets[component] = net
         inputs = [name for name, _, direction, _, _ in layout.pins() if direction == "INPUT"]
         energies = {}
         for path in args.liberty:
@@ -300,6 +314,41 @@ def main():
             print(f"activity FAIL: the clock pins of {name} are not in the VCD")
             return 1
         macro_units.append(Macro(name, energies[master], pins))
+
+    # CLOCK GATES OF THE LAYOUT
+    # A gate is found by its wrapper instance, the name less its cell. The flow names the copies that
+    # it makes for the tree's leaves after the original with a _copy_N suffix. A copy of another name
+    # takes the RTL gate found on its GATE net, where two RTL gates on one enable net open together,
+    # so either serves.
+    gate_signals = {}
+    gate_of_layout = {}
+    for name in sorted(gates):
+        instance = CLOCK_GATE_CELL.sub("", COPY_SUFFIX.sub("", name)).replace("/", ".")
+        signals = [lookup(f"{instance}.{signal}") for signal in CLOCK_GATE_SIGNALS]
+        if instance != name.replace("/", ".") and all(signals):
+            gate_signals[instance] = signals
+            gate_of_layout[name] = instance
+    gate_of_enable = {}
+    for name, instance in gate_of_layout.items():
+        if name in enable_nets:
+            gate_of_enable.setdefault(enable_nets[name], instance)
+    copies = 0
+    unmapped = []
+    for name in sorted(gates):
+        if name in gate_of_layout:
+            continue
+        instance = gate_of_enable.get(enable_nets.get(name))
+        if instance:
+            gate_of_layout[name] = instance
+            copies += 1
+        else:
+            unmapped.append(name)
+    if unmapped:
+        for name in unmapped:
+            print(f"clock gate {name} on enable net {enable_nets.get(name, 'none')} maps to no RTL gate")
+        print(f"activity FAIL: {len(unmapped)} of {len(gates)} clock gates of the layout map to no RTL gate")
+        return 1
+
     clock = lookup(args.clock)
     window_signal, _, window_value = args.window.partition("=")
     window_bit = lookup(window_signal) if args.window != "macros" else clock
@@ -313,6 +362,9 @@ def main():
         tracked[code].add(position)
     for macro in macro_units:
         for code, position in macro.pins.values():
+            tracked[code].add(position)
+    for signals in gate_signals.values():
+        for code, position in signals:
             tracked[code].add(position)
     widths = {variable[0]: variable[1] for variable in variables.values() if variable[0] in tracked}
 
@@ -352,13 +404,20 @@ def main():
               f"under 100 clock periods")
         return 1
 
-    # TOGGLES, TIME HIGH AND MACRO ENERGY
+    # TOGGLES, TIME HIGH, MACRO ENERGY AND GATE OPENINGS
     # A macro's clock pins spend their energy on the rising edge, by the values its pins held before it.
+    # A clock gate opens for the cycles whose rising edge of its own clock finds its enable or test
+    # enable high. That count checks the rising edges of the gated clock itself.
     current = {code: "x" * width for code, width in widths.items()}
     toggles = defaultdict(int)
+    rises = defaultdict(int)
+    openings = defaultdict(int)
     high = defaultdict(float)
     since = {}
     pins_of_code = defaultdict(list)
+    gates_of_clock = defaultdict(list)
+    for instance, (_, enable, test_enable, (code, position)) in gate_signals.items():
+        gates_of_clock[code].append((position, instance, enable, test_enable))
     for macro in macro_units:
         for pin, (code, position) in macro.pins.items():
             if pin not in CLOCK_PINS:
@@ -379,6 +438,8 @@ def main():
                 if old[position] != value[position]:
                     if old[position] in "01" and value[position] in "01":
                         toggles[(code, position)] += 1
+                    if old[position] == "0" and value[position] == "1":
+                        rises[(code, position)] += 1
                     if old[position] == "1":
                         high[(code, position)] += time - since[code]
             since[code] = time
@@ -391,6 +452,14 @@ def main():
             previous.update(before)
             for macro in macro_units:
                 macro.clock_edge(macro.values(previous))
+        if time >= begin:
+            for code, _ in block:
+                for position, instance, enable, test_enable in gates_of_clock.get(code, []):
+                    if before[code][position] != "0" or current[code][position] != "1":
+                        continue
+                    values = [before.get(bit[0], current[bit[0]])[bit[1]] for bit in (enable, test_enable)]
+                    if "1" in values:
+                        openings[instance] += 1
     for code, positions in tracked.items():
         for position in positions:
             if current[code][position] == "1":
@@ -420,6 +489,11 @@ def main():
             rate, duty = activity(bit)
             out.write(f"dict set port_activity {{{name}}} {{{rate:.5f} {duty:.4f}}}\n")
         out.write("set registers_missing [list" + "".join(f" {{{name}}}" for name in missing) + "]\n")
+        out.write("set clock_gate_activity [dict create]\n")
+        for name, instance in sorted(gate_of_layout.items()):
+            rate, duty = activity(gate_signals[instance][0])
+            opened = rises[gate_signals[instance][0]] / cycles
+            out.write(f"dict set clock_gate_activity {{{name}}} {{{rate:.6g} {duty:.6g} {opened:.6g}}}\n")
 
     print(f"window {begin * timescale:.0f} to {end * timescale:.0f} ns ({cycles:.0f} cycles), the longest "
           f"stretch of {args.window}")
@@ -430,8 +504,19 @@ def main():
         shares = sorted(macro.accesses / cycles for macro in macro_units)
         print(f"macros: {len(macro_units)}, accesses a cycle {shares[0]:.3f} to {shares[-1]:.3f}, "
               f"internal power {macro_mw:.2f} mW")
-    verdict = "PASS" if found >= args.coverage else "FAIL"
-    print(f"activity {verdict}: {found:.1f}% of the registers found (least {args.coverage:g}%), "
+    mismatched = [instance for instance, signals in gate_signals.items()
+                  if abs(rises[signals[0]] - openings[instance]) > 1]
+    if gates:
+        opens = [rises[gate_signals[instance][0]] / cycles for instance in gate_of_layout.values()]
+        print(f"clock gates: {len(gates)} in the layout, {len(gates) - copies} found by name, {copies} more as "
+              f"copies by their enable net, all mapped, open {sum(opens) / len(opens):.5f} of the cycles on "
+              f"average ({min(opens):.5f} to {max(opens):.5f})")
+    for instance in sorted(mismatched):
+        print(f"clock gate {instance}: {rises[gate_signals[instance][0]]} rising edges of gated_clk against "
+              f"{openings[instance]} clock edges with the enable high")
+    verdict = "PASS" if found >= args.coverage and not mismatched else "FAIL"
+    gate_figure = f", {len(mismatched)} clock gates whose edges and enable disagree" if mismatched else ""
+    print(f"activity {verdict}: {found:.1f}% of the registers found (least {args.coverage:g}%){gate_figure}, "
           f"written to {args.out}")
     return 0 if verdict == "PASS" else 1
 

@@ -173,7 +173,7 @@ puts $out "# The TAP is reset by trst_n low for at least 10 ns, or by five tck c
 puts $out "# cycle with tms 0 takes it to Run-Test/Idle. The 4-bit instruction SCAN_MODE (1000) is then"
 puts $out "# loaded with tms 1 1 0 0, four cycles in Shift-IR with tdi 0 0 0 1 (bit 0 first) and tms"
 puts $out "# 0 0 0 1, then tms 1 (Update-IR) and 0 (Run-Test/Idle). test_mode rises at the falling tck"
-puts $out "# edge in Update-IR. It opens every clock gate and holds ilk_active at 1 with ilk_cause\[4\]."
+puts $out "# edge in Update-IR and holds ilk_active at 1 with ilk_cause\[4\]. scan_en opens every clock gate."
 puts $out "# The TAP controller, the instruction register and the BIST start bit are on no chain."
 puts $out "#"
 puts $out "# SHIFT AND CAPTURE"

@@ -61,6 +61,60 @@ foreach clock [all_clocks] {
     [mean_of $latencies] $high [expr {$high - $low}]]
 }
 
+# GATED AND FREE FLOPS
+# The clk flops behind a clock gate and those without one, apart, with the cells on each clock path.
+proc gated_depth {pin} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [get_full_name $pin]]
+  set net [$iterm getNet]
+  set gated 0
+  set depth 0
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    incr depth
+    set input [$driver findITerm A]
+    if {[string match sg13g2_*lgcp* [[$driver getMaster] getName]]} {
+      set gated 1
+      set input [$driver findITerm CLK]
+    }
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  return [list $gated $depth]
+}
+
+puts $report "\n[format {%-10s %6s %8s %8s %8s %8s %8s} clk sinks min mean max skew cells]"
+foreach kind {free gated} {
+  set latency($kind) {}
+  set cells($kind) {}
+}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  if {[is_macro [get_property $pin instance]]} {
+    continue
+  }
+  lassign [gated_depth $pin] gated depth
+  set kind [expr {$gated ? "gated" : "free"}]
+  lappend latency($kind) [clock_latency $pin]
+  lappend cells($kind) $depth
+}
+foreach kind {free gated} {
+  if {![llength $latency($kind)]} {
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$latency($kind)]
+  set high [tcl::mathfunc::max {*}$latency($kind)]
+  puts $report [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %4d-%-3d" $kind [llength $latency($kind)] $low \
+    [mean_of $latency($kind)] $high [expr {$high - $low}] [tcl::mathfunc::min {*}$cells($kind)] \
+    [tcl::mathfunc::max {*}$cells($kind)]]
+}
+
 # MACROS AGAINST THEIR DRIVERS
 # The advance is the mean latency of the flops that drive a macro's inputs less the latency at
 # its clock pins. Hold slack is the worst over its inputs, and the count is of inputs that miss.

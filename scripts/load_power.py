@@ -134,6 +134,16 @@ def main():
         if int(values["unannotated_drivers"]) > 0.01 * int(values["drivers"]):
             misses.append(f"{load}: parasitics missing on {values['unannotated_drivers']} of "
                           f"{values['drivers']} nets")
+        gates = int(values["clock_gates"])
+        print(f"{load}: clock gates {values['clock_gates_annotated']} of {gates} annotated, open "
+              f"{float(values['clock_gate_open']):.5f} of the cycles on average, "
+              f"{values['gated_clock_pins_off']} of {values['gated_clock_pins']} gated clock pins off their "
+              f"gate's rate")
+        if int(values["clock_gates_missing"]) or int(values["clock_gates_annotated"]) != gates:
+            misses.append(f"{load}: {values['clock_gates_missing']} of {gates} clock gates without activity")
+        if int(values["gated_clock_pins_off"]):
+            misses.append(f"{load}: {values['gated_clock_pins_off']} of {values['gated_clock_pins']} gated clock "
+                          f"pins off their gate's rate")
     for miss in misses:
         print("MISS " + miss)
     power = {load: float(values["power_mw"]) for load, values in results.items()}

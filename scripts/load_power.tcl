@@ -59,6 +59,32 @@ dict for {name value} $port_activity {
   }
 }
 
+# CLOCK GATES
+# Each gate's GCLK pin, copies included, gets the rate and duty of its RTL gate's gated clock. Without
+# it the analysis derives GCLK from the probability of GATE, which it spreads through the enable logic
+# as if every input were independent. The analysis carries GCLK down the gated tree by itself.
+set gate_cells [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*" *]
+set gate_clocks {}
+set gate_annotated {}
+set gate_open 0.0
+dict for {name value} $clock_gate_activity {
+  lassign $value rate duty opened
+  set pin [get_pins -quiet "$name/GCLK"]
+  if {[llength $pin]} {
+    set_power_activity -pins $pin -activity $rate -duty $duty -clock $clock
+    lappend gate_clocks $pin
+    dict set gate_annotated [get_full_name [get_cells -of_objects $pin]] 1
+    set gate_open [expr {$gate_open + $opened}]
+  }
+}
+set gates_missing 0
+foreach cell $gate_cells {
+  if {![dict exists $gate_annotated [get_full_name $cell]]} {
+    puts "clock gate [get_full_name $cell] has no activity"
+    incr gates_missing
+  }
+}
+
 # PARASITICS
 # The layout's instance and net names carry their hierarchy as text with '/' in it, which the
 # SPEF reader takes as a level of hierarchy that the flat database does not have, so no net would be
@@ -86,6 +112,36 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   set unannotated [expr {$unannotated + $partial}]
+}
+
+# GATED CLOCK CHECK
+# Every pin that a gated clock reaches through buffers and inverters must carry the rate annotated
+# on its GCLK pin. The first ten that do not are listed.
+set gated_pins 0
+set gated_pins_off 0
+foreach gate_clock $gate_clocks {
+  set rate [lindex [get_property $gate_clock activity] 0]
+  set nets [get_nets -of_objects $gate_clock]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      incr gated_pins
+      set load_rate [lindex [get_property $load activity] 0]
+      if {abs($load_rate - $rate) > 1e-3 * $rate + 1.0} {
+        if {$gated_pins_off < 10} {
+          puts "gated clock pin [get_full_name $load] toggles at $load_rate/s against its gate's $rate/s"
+        }
+        incr gated_pins_off
+      }
+      set library_cell [get_lib_cells -of_objects [get_cells -of_objects $load]]
+      if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+        foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+          lappend nets [get_nets -of_objects $output]
+        }
+      }
+    }
+  }
 }
 
 # POWER
@@ -116,6 +172,12 @@ set lines [list \
   [format "unannotated_drivers %d" $unannotated] \
   [format "registers_annotated %d of %d" $annotated [dict size $register_activity]] \
   [format "register_activity %.4f" $activity_register_mean] \
+  [format "clock_gates %d" [llength $gate_cells]] \
+  [format "clock_gates_annotated %d" [llength $gate_clocks]] \
+  [format "clock_gates_missing %d" $gates_missing] \
+  [format "clock_gate_open %.6f" [expr {[llength $gate_clocks] ? $gate_open / [llength $gate_clocks] : 0.0}]] \
+  [format "gated_clock_pins %d" $gated_pins] \
+  [format "gated_clock_pins_off %d" $gated_pins_off] \
   [format "sequential_mw %.2f" [expr {1000.0 * [dict get [group_power $report Sequential] total]}]] \
   [format "combinational_mw %.2f" [expr {1000.0 * [dict get [group_power $report Combinational] total]}]] \
   [format "clock_mw %.2f" [expr {1000.0 * [dict get [group_power $report Clock] total]}]] \
