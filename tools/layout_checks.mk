@@ -15,9 +15,10 @@ CHAIN_DESCRIPTION = $(BUILD)/handoff/bsm_scan_chains.txt
 SYNTH_NETLIST_FILE = $(SYNTH_OUT)/bsm.v
 
 .PHONY: layout-checks layout-checks-fault chain-balance scan-wirelength hold-buffers utilization \
-  topmetal2-spacing power-sources load-power
+  topmetal2-spacing power-sources unloaded-cells load-power
 
-layout-checks: chain-balance scan-wirelength hold-buffers utilization topmetal2-spacing power-sources
+layout-checks: chain-balance scan-wirelength hold-buffers utilization topmetal2-spacing power-sources \
+  unloaded-cells
 
 chain-balance:
 	$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FINAL_DEF)
@@ -37,6 +38,9 @@ topmetal2-spacing:
 
 power-sources:
 	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --out $(LAYOUT_CHECKS)/power_sources.toml
+
+unloaded-cells:
+	$(PYTHON) scripts/check_unloaded_cells.py --def $(FINAL_DEF)
 
 # ACTIVITY OF THE TWO LOADS
 # The bench's sustained workload and its BIST run, simulated on the RTL with every signal dumped.
@@ -66,9 +70,9 @@ load-power: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 
 # FAULTS
 # Every check runs once on a bad input and must report a miss, not crash: an unbalanced chain
-# description, a small DEF and netlist with long chain wires, heavy hold cells, an empty core and a
-# missing supply tap, a copy of the TopMetal2 with one line too close, a workload that never
-# arms, and a sign-off power window that the BIST load no longer has.
+# description, a small DEF and netlist with long chain wires, heavy hold cells, an empty core, a
+# missing supply tap and cells that drive nothing, a copy of the TopMetal2 with one line too close,
+# a workload that never arms, and a sign-off power window that the BIST load no longer has.
 FAULTS = $(LAYOUT_CHECKS)/fault
 BAD_DEF = tests/cases/layout_checks_bad.def
 BAD_NETLIST = tests/cases/layout_checks_bad.v
@@ -86,6 +90,7 @@ layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	$(call expect_miss,hold buffers,$(PYTHON) scripts/check_hold_buffers.py --def $(BAD_DEF),hold)
 	$(call expect_miss,utilization,$(PYTHON) scripts/check_utilization.py --netlist $(BAD_NETLIST) --def $(BAD_DEF),utilization)
 	$(call expect_miss,power sources,$(PYTHON) scripts/power_sources.py --def $(BAD_DEF) --out $(FAULTS)/sources.toml,sources)
+	$(call expect_miss,unloaded cells,$(PYTHON) scripts/check_unloaded_cells.py --def $(BAD_DEF),unloaded)
 	$(KLAYOUT_PYTHON) tests/cases/topmetal2_close_line.py $(FINAL_GDS) $(FAULTS)/topmetal2.gds
 	$(call expect_miss,TopMetal2 spacing,$(KLAYOUT_PYTHON) scripts/check_topmetal2.py --gds $(FAULTS)/topmetal2.gds,topmetal2)
 	awk -f tests/cases/vcd_never_armed.awk $(LAYOUT_CHECKS)/workload.vcd > $(FAULTS)/workload.vcd
