@@ -62,6 +62,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # CLOCK TREE
 # Leaves drive 8 sinks at most, the kit's fanout limit. The tree builder spends skew on timing
 # unless a limit bounds it, and CTS_ARGS replaces the cluster settings, so they are repeated there.
+# Buffers alone: with inverters the builder put an inverter pair below each clock gate copy.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export BSM_CLOCK_SKEW = 0.15
@@ -81,9 +82,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN = 0.15
 
-# Repair aims 10% inside the capacitance limits, since the first whole sign-off found a buffer
-# 1% over its 300 fF after extraction.
-export CAP_MARGIN = 10
+# Repair aims 20% inside the capacitance limits. The first whole sign-off found a buffer 1% over its
+# 300 fF after extraction, and the first gated layout an inverter 2.5% over with 10%.
+export CAP_MARGIN = 20
 
 # ROUTING
 # Signal wires run on Metal2 to Metal5 above the cells' Metal1 pins, and TopMetal1 and TopMetal2
