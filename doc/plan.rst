@@ -577,7 +577,8 @@ against 2.025 ns).
 Release 1.1 replaces this with:
 
 - clock wire estimates that take 0.42 of the platform's clock wire resistance, as extraction of the routed tree
-  found, so that the builder balances what routing will give
+  found, so that the builder balances what routing will give (the layout tool prices the trunk nets by the
+  layers they will be routed on in any case, so this acts on the nets below them)
 - a buffer-only tree, since the inverter pairs that the builder otherwise placed below each gate added a level
 - gate copies at the leaves as above, in place of one gate ahead of a subtree of its own
 - the tree's cells held in place through timing repair, which otherwise moved the roots of gated subtrees
