@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from collections import Counter
 
 from def_reader import Def, LayoutError, cell_area, is_fill, kit_lefs, read_lef
 
-TARGET_PCT = 66.0
-TOLERANCE_PCT = 0.5
+FREEZE_PCT = 66.0
+CEILING_PCT = 67.0
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PHYSICAL = ("sg13g2_antenna", "sg13g2_fill", "sg13g2_decap")
 
 
@@ -50,11 +52,17 @@ def main():
     parser = argparse.ArgumentParser(description="Core utilization by the plan's count and on the final layout")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
-    parser.add_argument("--target", type=float, default=TARGET_PCT)
-    parser.add_argument("--tolerance", type=float, default=TOLERANCE_PCT)
+    parser.add_argument("--config", default=os.path.join(ROOT, "flow", "config.mk"),
+                        help="flow settings with the frozen CORE_AREA")
+    parser.add_argument("--ceiling", type=float, default=CEILING_PCT)
     args = parser.parse_args()
 
     try:
+        with open(args.config) as config:
+            frozen = re.search(r"^export CORE_AREA = ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", config.read(), re.M)
+        if not frozen:
+            raise ValueError(f"no CORE_AREA in {args.config}")
+        frozen = tuple(float(value) for value in frozen.groups())
         masters = read_lef(kit_lefs())
         synthesized = netlist_cells(args.netlist)
         layout = Def(args.def_file)
@@ -94,12 +102,17 @@ def main():
         print("utilization FAIL: no core or no cells")
         return 1
 
+    # The outline was sized at RTL freeze so that the netlist of that day filled 66% of the core, and
+    # is fixed since. A later netlist must keep to that core and may fill up to 67% of it.
     planned = 100.0 * (cells + growth + macros) / core
     final = 100.0 * (final_cells + final_macros) / core
     misses = []
-    if abs(planned - args.target) > args.tolerance:
+    if any(abs(have - want) > 0.01 for have, want in zip((left, bottom, right, top), frozen)):
+        misses.append(f"the core ({left:g}, {bottom:g}) to ({right:g}, {top:g}) is not the frozen one "
+                      f"({frozen[0]:g}, {frozen[1]:g}) to ({frozen[2]:g}, {frozen[3]:g})")
+    if planned > args.ceiling:
         misses.append(f"the scan-inserted netlist and the macros fill {planned:.2f}% of the core, "
-                      f"not {args.target:g}%")
+                      f"over {args.ceiling:g}%")
     if abs(final_macros - macros) > 1.0:
         misses.append(f"the layout has {final_macros:.0f} um2 of macros, the netlist {macros:.0f} um2")
     print(f"core {core:.0f} um2, macros {macros:.0f} um2")
@@ -108,8 +121,8 @@ def main():
     for miss in misses:
         print("MISS " + miss)
     verdict = "FAIL" if misses else "PASS"
-    print(f"utilization {verdict}: {planned:.2f}% by the plan's count (target {args.target:g}% "
-          f"within {args.tolerance:g}), {final:.2f}% on the final layout")
+    print(f"utilization {verdict}: {planned:.2f}% by the plan's count in the frozen core (sized at "
+          f"{FREEZE_PCT:g}%, at most {args.ceiling:g}%), {final:.2f}% on the final layout")
     return 1 if misses else 0
 
 
