@@ -231,7 +231,8 @@ and Targets sections, and the project's own files.
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four survivors of the draw over all modules, numbered as in sign-off's mutant table:
+The four survivors of release 1.0's draw over all modules, numbered as in sign-off's mutant table. Release
+1.1's draw leaves the same four, with the divider's numbered 3:
 
 - Mutant 1 (bist_collar, line 73) inverts ``bist_men & bist_run`` in the collar of frame buffer 0 of strip plane
   3. Every March command to that macro is dropped, plus one empty command after ``bist_run`` falls. The macro goes
@@ -258,6 +259,28 @@ change before the states that read it. Mutant 104 moves a clear of ``fit_mean`` 
 is already 0. A differential simulation of 150 frames in six runs with random stream errors, resets and beam
 scenes gave identical port traces for mutants 12, 94, 97, 101 and 104. It was a throwaway harness and is not
 part of the repository.
+
+Release 1.1's control draw leaves three survivors, all in the stream correction, which the correction's unit
+bench (``tests/unit/bsm_correction.sh``) catches, since it checks ``out_valid`` and ``frame_end`` of every stream
+in every cycle against the interface specification. None shows at the ports at L = 2.
+
+- Mutant 98 keeps stream 2's admission open after channel 255. Samples without a first that follow a frame are
+  passed on as channels 0 to 255, with a frame end at the 256th. The frame buffer takes samples only from a first
+  on and stops at the last sample, so it drops them. Stream 2's frame end drives nothing, and its extra
+  calibration reads still give way to writes.
+- Mutant 100 resets stream 1's ``transport1_valid`` to 1, so one sample of channel 0 and data 0, with neither
+  first nor last, leaves the correction after every reset. The Y1 frame buffer, reset at the same time, is not
+  collecting and drops it.
+- Mutant 105 holds stream 2's ``out_valid`` at 1. While the X2 buffer collects a frame it writes the held sample
+  again in every gap, to the same address with the same word. In release 1.0 the gap's data changed, which made
+  this mutant visible, so the gating hid it. At L = 2 such a write meets a lane read only when a broken stream
+  makes a fit overrun its frame, whose fits are not specified. At L = 3 to 6 each write stalls the lanes, and
+  every X2 fit comes about 56 cycles later at L = 4.
+
+A differential simulation at the ports over 37 frames with missing firsts, extra valids, pauses, early firsts, a
+double-rate stream and a reset, at L = 2 and L = 4, gave identical traces for mutants 98 and 100. For mutant 105
+at L = 2 the only differences were two fit words of overrun frames and the timing around them. It was a
+throwaway harness and is not part of the repository.
 
 Fourth round
 ------------
