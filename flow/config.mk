@@ -81,6 +81,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Buffer removal would also take away port buffers, which every signal port must keep.
 export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN = 0.15
+# Setup is repaired to 0.6 ns, since release 1.1 must keep 0.5 ns at the slow corner and the gated
+# layout without it left the spot-dose add at +0.456 ns.
+export SETUP_SLACK_MARGIN = 0.6
 
 # Repair aims 20% inside the capacitance limits. The first whole sign-off found a buffer 1% over its
 # 300 fF after extraction, and the first gated layout an inverter 2.5% over with 10%.
