@@ -303,8 +303,9 @@ the interface specification only, before the gated RTL, and stopped at five seri
        fills sign-off's 300 ps window between the gated ``cs0_data`` port stage and the free ``cs0_valid``
        register and misses the 0.15 ns skew target.
      - serious
-     - The tree builder counts each gate copy's delay and balances at the flops' clock pins. The free paths
-       carry the gate delay as extra insertion, and skew is measured over gated and free flops together.
+     - The tree builder counts each gate's delay and its subtree's and balances at the flops' clock pins.
+       Skew is measured over gated and free flops together (0.246 ns gated, 0.210 ns free, 0.265 ns together
+       at the slow corner in run gated-4).
      - ``make clock-report`` (gated and free flops apart, slow and fast corner, extracted layout); sign-off's
        clocks check of the port registers; hold buffers in ``make layout-checks``.
    * - G2

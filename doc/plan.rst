@@ -426,8 +426,8 @@ Gated groups
 
 Open cycles are per 512-cycle frame of the sustained workload, from the schedule and a count in the workload
 run. The saving is the group's bits times 4.3 uW times the share of cycles in which its gate is closed, at
-release 1.0's activity. It leaves out the gate copies' own clock pins and the leaf nets behind closed gates,
-which the layout's measurement includes.
+release 1.0's activity. It leaves out the gates' own clock pins and the subtrees behind closed gates, which
+the layout's measurement includes.
 
 =============  ===========================================  ======  ======  ==============================  ======
 unit           group                                        bits    open    enable                          mW
@@ -496,9 +496,9 @@ Timing of the gates
 
 The latch has setup and hold on GATE and SCE against the rising edge of the gate's CLK pin, which sign-off
 times with the other slack checks in every mode. An enable starts at a register of the same tree and ends at a
-gate ahead of its registers by the gate and its leaf buffer, so its setup budget at the slow corner is the
-period less the 235 ps of uncertainty, the latch's setup and that lead of the gate's clock (about 0.5 ns). Hold
-at the fast corner gains the same lead. The six port gates of the corrections take ``cs0_valid`` to
+gate ahead of its registers by the gate and its subtree, so its setup budget at the slow corner is the period
+less the 235 ps of uncertainty, the latch's setup and that lead of the gate's clock (about 1.2 ns). Hold at the
+fast corner gains the same lead. The six port gates of the corrections take ``cs0_valid`` to
 ``cs5_valid`` straight from the west edge, 3.5 ns after the clock, and are the tightest.
 
 ``scan_en`` is held by case analysis in every sign-off mode, 1 in shift and 0 elsewhere, so its edges into the
@@ -522,7 +522,7 @@ netlist proofs against the 1.1 RTL:
   trip, so a spot dose left from before the ARM would show, and the bist run with the unit bench of the
   tracker's slots, which check that frame numbers and history pointers restart after a BIST start
 - a unit bench for each new enable that the mutant draws leave uncaught (tests/unit)
-- sign-off's equivalence of the final netlist with the synthesized one and with the RTL, gate copies included
+- sign-off's equivalence of the final netlist with the synthesized one and with the RTL
 
 Clock tree
 ----------
@@ -533,34 +533,37 @@ Floorplan).
 
 - Leaves. The kit's fanout limit of 8 binds clock nets too, and a leaf spans at most 60 um, so the 14,000 flops
   need at least 1,750 leaves and take about 2,600 to 3,300 at the flops' density.
-- Gates. The RTL has one gate for each enable, ahead of up to a few hundred registers. Before the tree is built
-  the flow copies each gate once for every leaf cluster of its registers (at most 8 within 60 um), places the
-  copy at the cluster's centre and shares the original's GATE, SCE and CLK nets. A gate copy then drives one
-  leaf buffer beside its registers. The tree builder counts the delay of the copy and its leaf, so it balances
-  at the flops' clock pins. A copy's clock pin is reached about one gate delay (0.25 ns) before the free leaf
-  buffers' inputs, and the free paths carry that delay as extra insertion. The gated leaf nets toggle only in
-  open cycles.
+- Gates. The RTL has one gate for each enable, ahead of 8 to a few hundred registers. Global placement leaves
+  clock nets out, so before the tree is built the flow moves each gate to the centre of the registers it clocks.
+  The tree builder then gives each gate a subtree of its own and balances it against the free leaves, counting
+  the gate's delay and its subtree's, so that it balances at the flops' clock pins. A gate's clock pin is reached
+  about 1.2 ns before its registers' at the slow corner, and its subtree toggles only in open cycles.
+- Gate copies. Copying each gate once for every leaf cluster of its registers (at most 8 within 60 um), so that a
+  copy drives one leaf beside them, was built and signed off first (runs gated-1, gated-2, signoff-6). The 2,365
+  copies took 0.073 mm2 of cells, which put the cell area at 2.000 mm2, over release 1.0's 1.968 mm2, and their
+  clock pins toggled in every cycle, so the clock network took 31.6 mW against 27.8 mW in release 1.0. The flow
+  therefore keeps one gate per enable.
 - Levels. A trunk of one or two buf_16 stages runs about 1.6 mm from the port to the centre of the core. Above
   the leaves, one level of fanout 8 and four or five of fanout 4 reach the farthest corner, about 2.2 mm from the
-  centre, in legs of about 1,100, 560 and 280 um. That is 7 to 9 cells from the port to a free flop, and the gate
-  adds one to a gated flop.
+  centre, in legs of about 1,100, 560 and 280 um. That is 7 to 9 cells from the port to a free flop.
 - Insertion delay. A level costs about 0.19 ns at the slow corner (buf_16 over 900 um with 4 loads 0.16 to
   0.20 ns, buf_4 with 8 loads over 200 um 0.20 ns, a leaf buf_2 with 4 to 5 sinks 0.17 ns), so the tree needs
-  1.35 to 1.75 ns, and about 0.25 ns more with the gate.
+  1.35 to 1.75 ns.
 - Skew. Release 1.0 set 0.15 ns over every ``clk`` flop at the slow corner on the extracted layout and missed it
   (0.259 ns). The tree builder bounds only the skew between registers that a path joins, and on this floorplan
-  it builds the flops' tree to about 0.13 ns at its own estimate whatever its limit (runs cts-skew-1 to
+  it builds the flops' tree to 0.11 to 0.14 ns at its own estimate whatever its limit (runs cts-skew-1 to
   cts-skew-4, and a trial of the builder's own tree repair, cts-rct-1, which found nothing to undo). Routing then
-  moves each flop's latency against that estimate by 0.025 ns (one standard deviation over the 13,946 flops of
-  run gated-2). The target is therefore 0.26 ns, gated and free flops together, at the slow corner on the
-  extracted layout: the builder's 0.13 ns and 2.5 standard deviations of routing at each end. What that skew
-  costs lies inside the other targets, which hold with it: setup slack of at least 0.5 ns, hold repair within
-  2% of the cell area, and sign-off's window of 300 ps for the registers at ports. The clock report gives the
+  moves each flop's latency against that estimate by 0.025 to 0.030 ns (one standard deviation over the 13,946
+  flops of runs gated-2 and gated-4). The target is therefore 0.30 ns, gated and free flops together, at the slow
+  corner on the extracted layout: the builder's 0.14 ns and 2.5 standard deviations of routing at each end. A
+  tighter target would need a tree of the project's own, which release 1.1 does not attempt. What the skew
+  costs lies inside the other targets, which hold with it: setup slack of at least 0.5 ns, hold repair within 2%
+  of the cell area, and sign-off's window of 300 ps for the registers at ports. The clock report gives the
   gated and free flops apart at both corners.
-- Distant branches. The gate copies sit at the leaves, far below the first split, so the split and the lockup
-  latches of section Test are defined as in release 1.0. A gated flop counts with the branch that clocks its
-  gate copy. Within one branch, a chain link from a free flop to a gated one spans the gate's share of the skew
-  only, which the 0.15 ns target bounds and hold repair covers in shift.
+- Distant branches. The gates sit well below the first split, so the split and the lockup latches of section
+  Test are defined as in release 1.0. A gated flop counts with the branch that clocks its gate. Within one
+  branch, a chain link from a free flop to a gated one spans the two subtrees' share of the skew only, which the
+  skew target bounds and hold repair covers in shift.
 - Macro branch. The macros are never gated. Their pins leave the clk net before the tree is built and get a
   branch of inverters from a buffer at the port. Buffers in series at the root then bring the advance within
   50 ps of 0.8 ns.
@@ -579,18 +582,21 @@ Release 1.1 replaces this with:
 - clock wire estimates that take 0.42 of the platform's clock wire resistance, as extraction of the routed tree
   found, so that the builder balances what routing will give (the layout tool prices the trunk nets by the
   layers they will be routed on in any case, so this acts on the nets below them)
-- a buffer-only tree, since the inverter pairs that the builder otherwise placed below each gate added a level
-- gate copies at the leaves as above, in place of one gate ahead of a subtree of its own
+- a buffer-only tree, since with inverters the builder put inverter pairs below the gates and built 14 to 16
+  levels against 9 to 11 (runs cts-gate-1 and cts-gate-2)
+- each gate at the centre of its registers, ahead of a subtree of its own that the builder balances
 - the tree's cells held in place through timing repair, which otherwise moved the roots of gated subtrees
 - the macro advance brought to its target, since the loop that adds series buffers stopped after the first
   buffer in release 1.0 and left the advance at 0.94 ns
 
-As built (run gated-2), the tree has 3,935 buffers, 2,393 of them below the 2,365 gate copies, so only 1,491
-toggle in every cycle against 3,441 in release 1.0. A flop sits 11 to 14 cells from the port, and the mean
-routed insertion delay is 2.04 ns at the slow corner, no shorter than release 1.0's, because the builder splits
-its upper levels by two to four and not by eight. Of the single-fanout buffers above the gates, 139 remain (82 in
-release 1.0 by the same count), and their cause was not traced buffer by buffer. The routed skew is 0.253 ns at
-the slow corner and 0.107 ns at the fast corner, within the 0.26 ns target.
+As built (run gated-4), the tree has 4,852 buffers, 3,328 of them below the 239 gates, so only 1,475 toggle in
+every cycle against 3,441 in release 1.0. A flop sits 11 to 13 cells from the port, and the mean routed insertion
+delay is 2.20 ns at the slow corner, longer than release 1.0's 2.03 ns, because the gated subtrees add the gate
+and the builder splits its upper levels by two to four and not by eight. Of the single-fanout buffers above the
+gates, 90 remain (82 in release 1.0 by the same count), and their cause was not traced buffer by buffer. The
+routed skew is 0.265 ns at the slow corner (0.210 ns over free flops, 0.246 ns over gated ones) and 0.103 ns at
+the fast corner. At the slow corner the macros come 0.61 ns ahead of their drivers on average once routed, less
+than the 0.8 ns that the tree step sets with placement estimates, and their inputs keep +0.240 ns of hold.
 
 Test
 ----

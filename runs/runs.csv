@@ -40,3 +40,24 @@ tdp-5,4ad2b59+wire capacitance by corner+hold 0.15,slack and electrical sign-off
 islands-1,731b1a8,slack and electrical sign-off checks on the routed layout,1.0285,0.0,0.1066,0 edges short,0,
 signoff-4,731b1a8,whole sign-off from a clean checkout (make signoff),1.0285,0.0,0.1066,0 edges short,0,1967577
 signoff-5,1c47c27,whole sign-off and project checks from a clean checkout (make signoff),1.0285,0.0,0.1066,0 edges short,0,1967577
+cts-gate-1,881ddae+copies of 8+inverters,clock tree step (builder's estimate),,,,,,
+cts-gate-2,881ddae+copies of 8+buffers only,clock tree step (builder's estimate),,,,,,
+cts-gate-3,881ddae+copies of 8+buffers only+sink slew 0.19,clock tree step (builder's estimate),,,,,,
+cts-gate-4,881ddae+copies of 8+buffers only+load ratio 1.0,clock tree step (builder's estimate),,,,,,
+cts-gate-5,881ddae+copies of 8+buffers only+load ratio 0.8,clock tree step (builder's estimate),,,,,,
+cts-gate-6,881ddae+copies within 60 um+buffers only,clock tree step (builder's estimate),,,,,,
+gated-1,593dd5b,slack and electrical sign-off checks on the routed layout,0.8093,0.0,0.0621,0 edges short,0,
+gated-2,22dd2bc,slack and electrical sign-off checks on the routed layout,0.8198,0.0,0.1070,0 edges short,0,2000104
+cts-skew-1,22dd2bc+max skew 0.08,clock tree step (builder's estimate),,,,,,
+cts-skew-2,22dd2bc+max skew 0.10,clock tree step (builder's estimate),,,,,,
+cts-skew-3,22dd2bc+max skew 0.10+no timing,clock tree step (builder's estimate),,,,,,
+cts-skew-4,22dd2bc+no skew on purpose,clock tree step (builder's estimate),,,,,,
+cts-rct-1,22dd2bc+tree repair before the macro branch,clock tree step (builder's estimate),,,,,,
+bench-compare-1,1c47c27 against 881ddae,bench check on both RTLs (printed lines compared),,,,,,
+ir-workload-1,22dd2bc,sign-off power and ir with the workload as load (configuration copy with [power] at the workload's window),,,,,,
+signoff-6,22dd2bc,whole sign-off from a clean checkout (make signoff; the project's utilization check then failed),0.8198,0.0,0.1070,0 edges short,0,2000300
+cts-gate-7,22dd2bc+copies of 16 within 120 um,clock tree step (builder's estimate),,,,,,
+cts-gate-8,22dd2bc+no copies,clock tree step (builder's estimate),,,,,,
+gated-3,546797b+one gate per enable,slack and electrical sign-off checks on the routed layout,0.4556,0.0,0.0813,0 edges short,0,1946701
+gated-4,7c13a20,slack and electrical sign-off checks on the routed layout,0.7827,0.0,0.1022,0 edges short,0,1965371
+ir-workload-2,75f7904,sign-off power and ir with the workload as load (configuration copy with [power] at the workload's window),,,,,,
