@@ -8,7 +8,7 @@ import re
 import sys
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-UTILIZATION_RANGE = (65.5, 75.0)
+UTILIZATION_CEILING = 75.0
 PIN_EDGE_HALO_UM = 40.0
 CHAIN_COUNT = 16
 
@@ -148,9 +148,13 @@ def main():
             macros.append((component, width, height))
         if not component["master"].startswith("sg13g2_fill"):
             used += width * height
+    # The outline was sized at RTL freeze and is fixed since, so a smaller netlist fills less of it.
     utilization = 100.0 * used / core_area
-    if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
-        misses.append(f"utilization {utilization:.1f}% outside {UTILIZATION_RANGE[0]} to {UTILIZATION_RANGE[1]}%")
+    frozen = [float(value) for value in settings.get("DIE_AREA", "").split()]
+    if len(frozen) != 4 or any(abs(have - want) > 0.01 for have, want in zip(layout["die"], frozen)):
+        misses.append(f"die {layout['die']} is not the frozen DIE_AREA of {args.config}")
+    if utilization > UTILIZATION_CEILING:
+        misses.append(f"utilization {utilization:.1f}% over {UTILIZATION_CEILING}%")
 
     # MACROS: ORIENTATION, HALOS AND KEEP-OUTS
     halo_boxes = []
