@@ -6,15 +6,16 @@ It runs on ``clk`` at 128 MHz and is tested through full scan, memory BIST and a
 the chip's TAP chain. The block is built at FIT_LANES = 2. The interface specification says what the block does
 at its ports and registers. Here we give what the chip must provide around it and what it can expect back.
 
-Figures name the run that made them. Most come from signoff-4, the closing sign-off run, which gave SIGNOFF PASS
-in all five modes on the layout of commit 731b1a8, built by ``make signoff`` in a clean checkout.
+Figures name the run that made them. Most come from signoff-7, the closing sign-off run of release 1.1, which gave
+SIGNOFF PASS in all five modes on the layout of commit 75f7904, built by ``make signoff`` in a clean checkout.
+Release 1.0 (commit 1c47c27, signoff-4) had the same pins, outline, grid and modes without the clock gates.
 
 Pins and budgets
 ----------------
 
 Each signal pin is fixed on the edge that faces its partner in the chip. West and east pins are on Metal3, north
 and south pins on Metal2, and the abstract view gives their exact positions. Each signal port meets a buffer of
-its own inside the block (sign-off's port buffer check in signoff-4).
+its own inside the block (sign-off's port buffer check in signoff-7).
 
 - West: each strip-plane stream enters beside its plane's band at a pitch of 2.52 um. The pad streams enter
   between the two strip planes of their chamber.
@@ -84,15 +85,21 @@ shift      40          40, in phase with clk   1          SCAN_MODE (1000)      
 capture    40          40, in phase with clk   0          SCAN_MODE (1000)                         ``tms`` 0
 =========  ==========  ======================  =========  ======================================  ================
 
-A_BIST_EN is held at the collar flops that drive the macros' BIST enables. In signoff-4 the worst setup slack at
-the slow corner was +1.028 ns in func, bist and jtag and +9.208 ns in shift and capture. The worst hold slack was
-+0.107 ns, at the fast corner.
+A_BIST_EN is held at the collar flops that drive the macros' BIST enables. In signoff-7 the worst setup slack at
+the slow corner was +0.783 ns in func, bist and jtag and +16.64 ns in shift and capture. The worst hold slack was
++0.102 ns, at the fast corner.
 
-Inside the block ``clk`` reaches the flops after 1.87 to 2.13 ns at the slow corner and 0.86 to 0.95 ns at the fast
-corner, with 259 ps of skew at the slow corner, and ``tck`` after 0.71 to 0.73 ns (clock report of signoff-4's
+Inside the block ``clk`` reaches the flops after 2.07 to 2.33 ns at the slow corner and 0.91 to 1.02 ns at the fast
+corner, with 265 ps of skew at the slow corner, and ``tck`` after 0.90 to 0.92 ns (clock report of signoff-7's
 layout, routed and extracted). The
 SRAMs are clocked about 0.8 ns ahead of the flops that drive them, which matters only inside the block. The timing
 models carry this latency, and the chip's tree sees the block as clock pins with a known insertion delay.
+
+Since release 1.1, 239 clock gates (sg13g2_slgcp_1, one for each enable of the RTL) stand ahead of 10,608 of the
+13,994 flops, each beside its registers and ahead of a clock subtree of its own. The tree balances the gated
+subtrees against the free flops, so the insertion delay above holds for both. Every gate's test enable is
+``scan_en``, which must be held at 0 in functional operation, as for the chains. The gates change nothing at the
+ports, and they are why the block's power is a third below release 1.0's (section Power).
 
 The constraints rest on these guarantees from the chip:
 
@@ -201,7 +208,7 @@ March C- makes ten accesses a word. The sequencer takes each element over 512 ad
 the 256-word macros rest while the address is above their depth. With one cycle to enter and five for the last
 reads to settle in the fail bits, a run takes 5,126 ``clk`` cycles, 40.05 us at 128 MHz. Done reaches the TAP within
 three ``tck`` cycles after that. With ``tck`` at 20 MHz, a Capture-DR 40.3 us or more after the starting Update-DR
-finds the run finished. The bench run ``bist`` of signoff-4 agrees. It saw cause test asserted from 40,007 ns to
+finds the run finished. The bench run ``bist`` of signoff-7 agrees. It saw cause test asserted from 40,007 ns to
 80,052 ns, which is 5,126 cycles of the bench's clock, whose half period the simulator rounds to 3.906 ns.
 
 Scan
@@ -209,8 +216,10 @@ Scan
 
 The chip's test controller drives 16 chains through ``scan_in`` and reads them at ``scan_out``. The chains hold the
 flops of the ``clk`` domain and the TAP's data register and done synchroniser. The TAP controller, both IR stages,
-the start bit and the ``tdo`` flop (14 flops) are kept off them, so that shifting cannot change ``test_mode``. The
-clock gates open while ``test_mode`` is high. No chain ends on the first stage of a synchroniser.
+the start bit and the ``tdo`` flop (14 flops) are kept off them, so that shifting cannot change ``test_mode``. Every
+clock gate is open while ``scan_en`` is high, so shift passes through gated flops at every edge. In capture, with
+``scan_en`` low, each gate follows its functional enable, so ATPG must model the gates as the netlist has them
+(sg13g2_slgcp_1, test enable on SCE). No chain ends on the first stage of a synchroniser.
 
 Each chain stays within one of the two branches below the ``clk`` tree's first split where the chain lengths allow,
 with a lockup latch where a chain passes between them and where it enters the TAP's ``tck`` flops. Each lockup
@@ -218,12 +227,12 @@ latch is an sg13g2_dllrq_1 with RESET_B tied high, open while its launching cloc
 the hand-off lists each latch with its clock and open level.
 
 ===================================================  ==========================================
-figure                                               signoff-4 (731b1a8)
+figure                                               signoff-7 (75f7904)
 ===================================================  ==========================================
 chains                                               16
-scan flops                                           13,972
+scan flops                                           13,980
 chain lengths                                        873 and 874 flops
-lockup latches between distant ``clk`` branches      1, in chain 7
+lockup latches between distant ``clk`` branches      1, in chain 8
 lockup latches into the TAP's ``tck`` flops          1, in chain 15
 TAP flops on a chain                                 34, at the end of chain 15
 shift cycles to load all chains                      874, 34.96 us
@@ -241,7 +250,7 @@ To leave scan mode, assert ``rst_n``, load IDCODE or reset the TAP, and hold ``r
 The tables must be loaded again afterwards.
 
 Shift and capture are timed in their own modes at the slow and fast corners, with the tester's share of the period
-at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of signoff-4's
+at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of signoff-7's
 layout with the kit's cell models (14,252 bits compared). Capture through the chains was not simulated.
 
 Power
@@ -270,10 +279,10 @@ The block has two loads. The sustained treatment runs all six streams at the ful
 17 macros at once. BIST is the heavier one. Both figures are at the typical corner.
 
 =============================  ==========================================  ============================
-load                           project's load script (signoff-4 layout)    sign-off (signoff-4)
+load                           project's load script (signoff-7 layout)    sign-off
 =============================  ==========================================  ============================
-sustained treatment            165.3 mW                                    not run
-BIST on all 17 macros          192.1 mW                                    177.2 mW
+sustained treatment            100.1 mW (release 1.0: 165.3 mW)            68.7 mW (ir-workload-2)
+BIST on all 17 macros          125.7 mW (release 1.0: 192.1 mW)            109.3 mW (signoff-7)
 =============================  ==========================================  ============================
 
 The load script counts the macros' power access by access, while sign-off takes their enables as independent
@@ -284,15 +293,17 @@ Sign-off measures the static drop from the taps inward at 1.2 V. Static drop is 
 the measured figures to 1.25 times the heavier load.
 
 =======================================  ================  ================
-BIST load                                VDD               VSS
+load                                     VDD               VSS
 =======================================  ================  ================
-177.2 mW, measured in signoff-4          0.68%, 8.1 mV     0.71%, 8.5 mV
-221.5 mW (1.25 times), scaled            0.85%, 10.2 mV    0.89%, 10.6 mV
+BIST, 109.3 mW, measured in signoff-7    0.44%, 5.3 mV     0.47%, 5.6 mV
+BIST, 136.7 mW (1.25 times), scaled      0.56%, 6.7 mV     0.58%, 7.0 mV
+workload, 68.7 mW, measured              0.29%, 3.5 mV     0.31%, 3.7 mV
 =======================================  ================  ================
 
-At 1.25 times the heavier load each rail carries 185 mA. The chip's grid adds its drop up to the taps, and the two
-share the chip's IR budget. Scaled from the load script's 192.1 mW instead, the block's drop at 1.25 times would be
-0.92% on VDD and 0.96% on VSS.
+At 1.25 times the heavier load each rail carries 114 mA. The chip's grid adds its drop up to the taps, and the two
+share the chip's IR budget. Scaled from the load script's 125.7 mW instead, the block's drop at 1.25 times would be
+0.64% on VDD and 0.67% on VSS. The workload's drop was measured by a sign-off run of power and ir with the
+workload as the load (run ir-workload-2).
 
 Hand-off views
 --------------
@@ -328,10 +339,10 @@ fast     1.32 V, -40 C    1.32 V, -55 C
 The kit has no fast SRAM model at -40 C, and the fast corner pairs the cells at -40 C with the SRAMs at -55 C.
 
 ``make handoff-check`` reads every view back once in fresh sessions. Each model's setup at two ports lies within
-0.5 ps of the flat netlist's own timing with its SPEF, each hand-off SDC gives the project's worst hold slack in
-every mode at the slow and fast corners and its worst setup slack within 1.8 ps (the port budgets' reference
-register is fixed in the file), the abstract has the 327 signal pins and ten taps, and the netlist compiles in the
-simulator with the kit's models (runs record of release 1.0).
+1 ps of the flat netlist's own timing with its SPEF, each hand-off SDC gives the project's worst setup and hold
+slack in every mode at the slow and fast corners within 0.2 ps (the port budgets' reference register is fixed in
+the file), the abstract has the 327 signal pins and ten taps, and the netlist compiles in the
+simulator with the kit's models (runs record of release 1.1).
 
 The flat names of instances and nets contain '/' (for example ``u_tap/_001_``), and they are escaped identifiers
 in the netlist. The hand-off SPEF files set ``*DIVIDER |``, so '/' is an ordinary character of those names, and
@@ -368,12 +379,12 @@ Known behaviours
 Open items
 ----------
 
-The list of open sign-off items is empty at signoff-4. These remain for the chip team to know:
+The list of open sign-off items is empty at signoff-7. These remain for the chip team to know:
 
-- The block has 118,371 synthesized cells against the requirements' estimate of about 105,000, at the smallest
+- The block has 109,429 synthesized cells against the requirements' estimate of about 105,000, at the smallest
   legal L. The locked cell count (210,000) is a ceiling, which the block meets.
 - The timing models leave out exceptions given with ``-through`` or ``-to``, such as the ``tck`` to ``scan_out``
   bounds of the functional modes. The chip's constraints must cover those ports. The models must be read with
   propagated clocks, since with ideal clocks the timer takes the model's internal clock delay off every check.
-- Seven inverters of the routed layout drive no load and no wire (repair left them). They are harmless and were
-  left in the layout that was signed off.
+- The routed ``clk`` skew over the flops is 0.265 ns at the slow corner, against a target of 0.30 ns that the plan
+  derives from the tree builder and routing. Release 1.0's target of 0.15 ns is not met.

@@ -61,3 +61,4 @@ cts-gate-8,22dd2bc+no copies,clock tree step (builder's estimate),,,,,,
 gated-3,546797b+one gate per enable,slack and electrical sign-off checks on the routed layout,0.4556,0.0,0.0813,0 edges short,0,1946701
 gated-4,7c13a20,slack and electrical sign-off checks on the routed layout,0.7827,0.0,0.1022,0 edges short,0,1965371
 ir-workload-2,75f7904,sign-off power and ir with the workload as load (configuration copy with [power] at the workload's window),,,,,,
+signoff-7,75f7904,whole sign-off and project checks from a clean checkout (make signoff --record),0.7827,0.0,0.1022,0 edges short,0,1965610
