@@ -5,7 +5,9 @@ The plan was reviewed before design work by readers who had no part in it and wo
 A second round worked further cases through the plan and the requirements. Each finding below has its failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Runs of the top-level
 bench are named by their ``+test`` argument. At release 1.0 every finding of the first three rounds is closed, each by the
-test or run in its row. The fourth round is of release 1.1.
+test or run in its row. The fourth round is of release 1.1. The fifth round read release 1.1's RTL and found the
+five faults that release 1.2 corrects, and the sixth read that change with the requirements, the plan and the
+interface specification only.
 
 First round
 -----------
@@ -347,3 +349,176 @@ Smaller points of the same round were taken into the plan: the table valid bits 
 packet engine, the stream ports' first registers as ungated, a gated flop's branch is that of its gate copy,
 and release 1.1 is stated to be a change on the frozen outline. No formal proof per gated group that release
 1.0's next state equals its present state while the enable is low was made.
+
+Fifth round
+-----------
+
+The fifth round read release 1.1's RTL against the interface specification and the requirements' Function and
+Test sections, and found five faults. Each was first run as a bench case on release 1.1's RTL, and the table
+quotes the lines that the bench printed there. Release 1.2 corrects them as a functional ECO on release 1.1's
+routed database (plan, section Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - ``scan_en`` raised for one ``clk`` cycle, and later for 600, while armed, with the IR at IDCODE and the
+       ARM key left on ``pkt_in_tdata``, opens every clock gate. The configuration registers load the key
+       (``BEAM_ON_THRESHOLD 2654630341, expected 65536``), records go missing, and the overdose that follows
+       gives ``ilk_cause 101000``.
+     - serious
+     - ``scan_en && test_mode`` drives every gate's test enable, and in the layout the same AND stands at the
+       root of the scan-enable tree, so a pulse outside SCAN_MODE changes no register.
+     - Bench run ``jtag`` (scan_en without SCAN_MODE); the netlist pulse simulation of the ECO'd layout
+       (``make pulse-sim``).
+   * - E2
+     - An ARM meeting a stream error in cycle 5 or 6 after its key word replied OK
+       (``ARM with a stream error in cycle 5 replied 5a000000``) and left ``ilk_active`` low for one or two
+       cycles before the fault. The table of requests that meet gives the error the win.
+     - minor
+     - The plan load ends two cycles later, so the abort sees every error presented up to cycle 6. not_armed
+       falls in cycle 9 instead of 7.
+     - Bench run ``arming``, with an error in each cycle from -1 to 8 after the key word.
+   * - E3
+     - A ``spot_ack`` in the cycle before ``spot_done`` showed was taken, since the edge was judged a cycle
+       later (``spot_index 21, expected 20`` and ``spot_done 0, expected 1``).
+     - minor
+     - One register keeps ``spot_done`` as it was in the cycle in which the ack reached the port, and the edge
+       is judged against it.
+     - Bench run ``spots`` (acks in the cycle before and the first cycle of ``spot_done``).
+   * - E4
+     - After a trip an ack of a done spot was neither taken nor counted, and ``spot_done`` stayed high until the
+       next ARM (``ack after the trip: spot_done 1, spot_index 23, ilk_cause 001001``).
+     - minor
+     - A disarmed ack lowers ``spot_done`` and leaves ``spot_index`` and D. No plan read is made while disarmed.
+     - Bench run ``spots`` (ack after a trip, then a second ack that is counted).
+   * - E5
+     - The register table gave FRAME_COUNT as frames since reset, while the RTL clears it at a BIST start, and
+       the wrap at 2^32 frames was not stated. The case passes on release 1.1 (``FRAME_COUNT 3 before the BIST
+       run, 0 after it, 3 three frames on``), whose behaviour is the better contract.
+     - minor
+     - The register table says since reset or the last BIST start, wrapping modulo 2^32 (about 4.8 hours).
+     - Bench run ``bist`` (FRAME_COUNT and record numbers across a run).
+
+Mutant 9 of the draw over all modules inverts ``rst`` in a gate enable of ``bsm_fit_lane`` (the stage-2 enable of
+plane 0, lane 0). Release 1.1's sign-off set it aside by its rule for mutants that show only with a clock gate's
+test pin high, where ``[[inserted]]`` holds the input behind that pin at 0. With the qualified enable of E1 the
+test pins hang on the AND with ``test_mode``, which the rule does not follow, and the mutant survives: 25 of 30
+over all modules against a bar of 26, and 17 of 20 in control logic. Three attempts did not change that. Holding
+the gates' SCE pins at 0 in ``[[inserted]]``, by cell and pin and then by instance and pin, left the mutant a
+survivor. No bench case can catch it, since it only opens a pipeline stage's gate in every cycle after reset,
+and the stage's data is read only with its valid. The miss stands in the pending list as a fault of the sign-off
+command, and the same draw on a copy of the patched RTL with the AND taken out (``make mutants-unqualified``)
+stands in for it.
+
+Sixth round
+-----------
+
+The sixth round read the release 1.2 change with the requirements, the plan and the interface specification only,
+and worked cases through them cycle by cycle. F1, F2, F3, F6, F7 and F8 were faults of the documents, not of the
+RTL. The RTL already does what the interface specification now says, and the tests in their rows check it. F4,
+F5 and F9 concern the layout ECO and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - After a trip and a CLEAR ``spot_done`` is still high. An ARM's key word moves in the cycle after a frame
+       end, and ``spot_ack`` rises in the same cycle. Read as written, the ack was held for that frame's add and
+       judged armed when it took effect, so the new run moved to ``START_SPOT`` + 1 and spot s was checked
+       against the dose of s + 1.
+     - serious
+     - None in the RTL, which holds an ack only while armed, so no ack is held across an ARM. The interface
+       says so, and gives the cycle in which the ARM is taken (2), the one from which its clear of
+       ``spot_done`` shows (3), and the first frame charged (one that ends in cycle 8).
+     - Bench run ``spots``: the key word from 8 cycles before a frame end to 2 after, an ack from cycle -1 to 3,
+       with ``spot_index``, D of the first charged frame and ACK_ERROR_COUNT. It fails on release 1.1 (an ack
+       in cycle 2 is counted) and on an RTL that holds a disarmed ack for its frame's add
+       (``spot_index 4, expected 3``).
+   * - F2
+     - In scan shift the documents put the interlock hold at an output register's input, so ``ilk_active`` and
+       ``ilk_cause[4]`` would carry chain data at the ports.
+     - serious
+     - None in the RTL, which applies ``test_mode`` after the output registers (``ilk_active`` is the register
+       OR ``test_mode``, ``ilk_cause[4]`` likewise, and so are the port reset terms). The interface says so, and
+       that the other ``clk`` outputs carry chain data in shift.
+     - The scan shift simulation checks ``ilk_active`` and ``ilk_cause[4]`` in every shift cycle
+       (``make scan-sim``), on the ECO'd layout.
+   * - F3
+     - ``rst_n`` held through the whole session, the last unload leaving the reset synchroniser released and the
+       tracker armed, ``clk`` stopped while the IR leaves SCAN_MODE: no reset is ever applied, since a shifting
+       flop ignores its reset, and ``ilk_active`` can be 0 with no plan. ``trst_n`` before ``rst_n`` after a
+       capture does the same.
+     - serious
+     - The interface gives the complete exit: ``scan_en`` low, ``rst_n`` asserted, the IR leaves SCAN_MODE,
+       then ``rst_n`` held for at least 32 ``clk`` cycles with ``clk`` running. ``trst_n`` is asserted under
+       SCAN_MODE only with ``rst_n`` asserted.
+     - The four-state reset simulation of the routed netlist runs the exit: ``rst_n`` asserted, the IR back to
+       IDCODE, ``rst_n`` held for its minimum length after that (``make reset-sim``). The forbidden order is
+       not simulated.
+   * - F4
+     - The ECO clocked a new register from the nearest leaf of the ``clk`` tree, which near the tracker is
+       likely behind a clock gate, so ``ack_ready`` would sample ``spot_done`` only in the gate's open cycles.
+       The leaf could also be full or on the macros' early branch.
+     - serious
+     - A new flop takes the clock leaf of the chain flop that it is stitched next to, of the same clock source,
+       and the record lists its clock path.
+     - The scan shift simulation and sign-off's fanout and hold checks on the ECO'd layout.
+   * - F5
+     - A stuck-at-1 on the AND's ``test_mode`` input passes every flush and capture, and in service a
+       ``scan_en`` pulse would shift the chains again.
+     - minor
+     - The integration notes ask for a functional pattern with ``scan_en`` pulsed outside SCAN_MODE, which finds
+       a stuck-at-1 on the AND's ``test_mode`` input.
+     - The netlist pulse simulation of the ECO'd layout.
+   * - F6
+     - With ``spot_done`` 1 and ``spot_index`` 7 after a trip and a CLEAR, a stream error in cycle -1 or 0 of
+       an ARM refuses it, but the documents did not say in which cycle the ARM is taken, so whether the ports
+       keep 7 and 1 or show the load's values was open.
+     - minor
+     - The interface says the ARM is taken in cycle 2, on the streams as presented up to cycle 0, and that a
+       refusal there changes nothing. An error in cycles 1 to 6 refuses it during the load, with the load's
+       values kept.
+     - Bench run ``arming``, with an error in each cycle from -1 to 8: the reply, ``ilk_active``, ``ilk_cause``
+       and ``spot_index`` (unchanged for -1 and 0, ``START_SPOT`` for 1 to 6).
+   * - F7
+     - A trip shows in cycle p and an ack arrives in cycle p - 1, p or p + 1. The documents did not say in
+       which cycle the armed state judges the ack, so the spot could end at 5 or 6, and after a disarmed ack the
+       ports show spot 5 with ``spot_done`` low.
+     - minor
+     - The interface takes the armed state of the cycle after the ack, as ``ilk_cause[3]`` shows it, and gives
+       the outcome for each cycle around a trip. ``spot_done`` is specified as done and not acked. A disarmed
+       ack does not advance the spot, since the next ARM sets it from ``START_SPOT``, and each record carries
+       ``spot_done`` after its frame's dose.
+     - Bench run ``spots``: acks from p - 2 to p + 2 around an overdose of a done spot, an overdose that raises
+       ``spot_done``, a position trip and a fault, with STATUS and ACK_ERROR_COUNT. It fails on release 1.1,
+       on an RTL that judges the armed state in the ack's own cycle (p - 1 advances the spot) and on one that
+       applies a held ack after its frame's tripping add.
+   * - F8
+     - FRAME_COUNT read after a BIST run with the streams running could be 10 or 0, and a frame end in the
+       cycles before the start could count or not. A held ack whose add falls in the run had no outcome.
+     - minor
+     - The interface says the start clears FRAME_COUNT in either order against a frame end, that the run's
+       ignored frames are not counted, and that a held ack ends as a disarmed ack at the start.
+     - Bench run ``bist``: FRAME_COUNT 0 right after a run with the streams running, and the count and record
+       numbers after a run with the streams stopped. A start placed at each cycle around a frame end, and a
+       held ack across a start, are not run.
+   * - F9
+     - The ECO method moved only D pins while its estimate counted two gate enables of the tracker, copied
+       whole cones although the estimate reused release 1.1's nets, and left out the chain description.
+     - minor
+     - The plan's ECO method names the gate enables and the reuse of release 1.1's nets, and the estimate is
+       made on the final patch.
+     - The ECO's frozen figures in its run record.

@@ -97,8 +97,9 @@ models carry this latency, and the chip's tree sees the block as clock pins with
 
 Since release 1.1, 239 clock gates (sg13g2_slgcp_1, one for each enable of the RTL) stand ahead of 10,608 of the
 13,994 flops, each beside its registers and ahead of a clock subtree of its own. The tree balances the gated
-subtrees against the free flops, so the insertion delay above holds for both. Every gate's test enable is
-``scan_en``, which must be held at 0 in functional operation, as for the chains. The gates change nothing at the
+subtrees against the free flops, so the insertion delay above holds for both. Since release 1.2 every gate's test
+enable and every scan flop's SE pin take ``scan_en`` qualified by SCAN_MODE inside the block (``scan_en`` AND
+``test_mode``), so ``scan_en`` has no effect unless the IR holds SCAN_MODE. The gates change nothing at the
 ports, and they are why the block's power is a third below release 1.0's (section Power).
 
 The constraints rest on these guarantees from the chip:
@@ -112,7 +113,9 @@ The constraints rest on these guarantees from the chip:
   ``clk`` domain only through ``test_mode``.
 - ``tms`` stays at 0 in shift and capture. Otherwise five ``tck`` pulses would walk the TAP to Test-Logic-Reset and
   drop SCAN_MODE.
-- ``scan_en`` and ``scan_in`` stay at 0 outside shift and capture.
+- ``scan_en`` and ``scan_in`` stay at 0 outside shift and capture. Since release 1.2 a ``scan_en`` pulse outside
+  SCAN_MODE changes no register, but ``scan_en`` must still be low whenever the IR enters or leaves SCAN_MODE,
+  since ``test_mode`` changes on a ``tck`` edge with no phase relation to ``clk``.
 - The IR keeps BIST while a BIST run is under way, and done is polled through it.
 
 Resets
@@ -217,9 +220,17 @@ Scan
 The chip's test controller drives 16 chains through ``scan_in`` and reads them at ``scan_out``. The chains hold the
 flops of the ``clk`` domain and the TAP's data register and done synchroniser. The TAP controller, both IR stages,
 the start bit and the ``tdo`` flop (14 flops) are kept off them, so that shifting cannot change ``test_mode``. Every
-clock gate is open while ``scan_en`` is high, so shift passes through gated flops at every edge. In capture, with
+scan flop's SE pin and every clock gate's test enable take ``scan_en`` AND ``test_mode``, through one AND gate
+ahead of the scan-enable tree, so SCAN_MODE must be loaded before ``scan_en`` has any effect. Every clock gate is
+open while the qualified enable is high, so shift passes through gated flops at every edge. In capture, with
 ``scan_en`` low, each gate follows its functional enable, so ATPG must model the gates as the netlist has them
-(sg13g2_slgcp_1, test enable on SCE). No chain ends on the first stage of a synchroniser.
+(sg13g2_slgcp_1, test enable on SCE) and the AND with ``test_mode`` held at 1. No chain ends on the first stage
+of a synchroniser.
+
+A stuck-at-0 on the AND's ``test_mode`` input stops every chain and shows in the first flush. A stuck-at-1 there
+passes every scan pattern, so the chip's test program must add one functional pattern: arm the monitor, pulse
+``scan_en`` for a few cycles with the IR at IDCODE, and check that ``ilk_active`` and the result records are
+unchanged.
 
 Each chain stays within one of the two branches below the ``clk`` tree's first split where the chain lengths allow,
 with a lockup latch where a chain passes between them and where it enters the TAP's ``tck`` flops. Each lockup
@@ -246,8 +257,9 @@ Entering scan mode:
 4. Shift with ``scan_en`` at 1 and capture with ``scan_en`` at 0, with ``clk`` and ``tck`` in phase. The tester
    drives ``rst_n`` as a data input in shift and capture, and the reset synchroniser's flops are on the chains.
 
-To leave scan mode, assert ``rst_n``, load IDCODE or reset the TAP, and hold ``rst_n`` for 32 more ``clk`` cycles.
-The tables must be loaded again afterwards.
+To leave scan mode, in this order: bring ``scan_en`` low, assert ``rst_n``, load IDCODE or reset the TAP, and
+hold ``rst_n`` for at least 32 more ``clk`` cycles with ``clk`` running. ``trst_n`` may leave SCAN_MODE only while
+``rst_n`` is asserted. The tables must be loaded again afterwards.
 
 Shift and capture are timed in their own modes at the slow and fast corners, with the tester's share of the period
 at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of signoff-7's

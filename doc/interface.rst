@@ -48,12 +48,12 @@ port                   dir  width  description
 ``res_tlast``          out  1
 ``ilk_active``         out  1      interlock, 1 = beam must be off
 ``ilk_cause``          out  6      interlock causes, see section Interlock
-``spot_done``          out  1      the current spot has received its planned dose
+``spot_done``          out  1      the current spot has received its planned dose and is not acked
 ``spot_index``         out  9      current spot of the plan
 ``spot_ack``           in   1      the beam sequencer has moved to the next spot
 ``scan_in``            in   16     scan chain inputs
 ``scan_out``           out  16     scan chain outputs, 0 in the RTL, stitched by the flow
-``scan_en``            in   1      scan shift enable
+``scan_en``            in   1      scan shift enable, acts only under SCAN_MODE
 ``tck``                in   1      test clock
 ``tms``                in   1      test mode select
 ``tdi``                in   1      test data in
@@ -62,8 +62,9 @@ port                   dir  width  description
 =====================  ===  =====  =================================================================
 
 Streams 0 to 3 are the strip planes X1, Y1, X2 and Y2, and streams 4 and 5 are the pad planes of chambers 1 and
-2. ``scan_in`` is used only by the scan chains that the flow inserts, and ``scan_en`` by the chains and the
-clock gates, which it opens. Both must be held at 0 in functional operation.
+2. ``scan_in`` is used only by the scan chains that the flow inserts. ``scan_en`` shifts the chains and opens
+every clock gate, but only while the IR of the TAP holds SCAN_MODE (section TAP). Otherwise it has no effect at
+the ports or in the registers, whatever its level. Both are held at 0 in functional operation.
 
 Chamber streams
 ---------------
@@ -153,20 +154,46 @@ bits        field         format
 ==========  ============  ==========================================================
 
 While armed, the monitor keeps the current spot ``spot_index`` and its 48-bit signed spot dose D. Each frame
-belongs to the spot that is current in the cycle in which the frame ends. When the frame dose F of that frame is
-known, D becomes D + F and, in the same step, with ``Dh = floor(D / 2^16)``:
+belongs to the spot that is current in the cycle in which the frame ends. A frame counts as ended while armed when
+the monitor is armed in the cycle after its end, as ``ilk_cause[3]`` shows it in that cycle, and only such a frame
+is charged. When the frame dose F of that frame is known, D becomes D + F and, in the same step, with
+``Dh = floor(D / 2^16)``:
 
 - ``spot_done`` rises when Dh >= dose
 - the overdose interlock rises when Dh > dose + ``OVERDOSE_MARGIN`` (computed without overflow)
 
 The spot then stays current, and keeps adding its frames and checking overdose, until the beam sequencer acks
-it. ``spot_ack`` is taken on its rising edge. A rising edge while ``spot_done`` is high is an ack. The spot index
-then advances by one, D returns to 0, ``spot_done`` falls, and the next entry's targets, limits and dose take
-effect together. A rising edge while ``spot_done`` is low (early, or a second ack) is ignored and counted in
-``ACK_ERROR_COUNT``, also when the dose add that raises ``spot_done`` follows a few cycles later, since an ack
-is judged in the cycle it arrives. An ack that arrives after a frame has ended but before that frame's dose has been added is
-held and takes effect right after the add, so that the frame is charged to the spot in which it ended. An ack of
-the last spot of the plan completes the plan and disarms the monitor, and ``spot_index`` keeps the last spot.
+it. ``spot_ack`` is taken on its rising edge, and each edge is judged by ``spot_done`` as it is at the port in
+the cycle in which the edge arrives. A rising edge while ``spot_done`` is high is an ack. The spot index then
+advances by one, D returns to 0, ``spot_done`` falls, and the next entry's targets, limits and dose take effect
+together. A rising edge while ``spot_done`` is low (early, or a second ack) is ignored and counted in
+``ACK_ERROR_COUNT``, also when ``spot_done`` rises in the very next cycle. An ack that arrives before the cycle
+in which a frame ends moves that frame to the next spot. One that arrives in that cycle or later, but before the
+frame's dose has been added, is held and takes effect right after the add, so that the frame is charged to the
+spot in which it ended. A rising edge while an ack is held is a second ack, although ``spot_done`` is still high.
+An ack of the last spot of the plan completes the plan and disarms the monitor, and ``spot_index`` keeps the last
+spot.
+
+Whether an ack finds the monitor armed is decided in the cycle after the edge arrives, by the armed state that
+``ilk_cause[3]`` shows in that cycle, as for a frame end. While the monitor is disarmed, ``spot_done`` can still be
+high (after a trip, test mode or the start of a BIST run). An ack then lowers ``spot_done`` and does nothing else:
+``spot_index``, D and the entries keep their values until the next ARM sets them, and nothing is counted. Acks
+are held only while the monitor is armed, so an ack that finds it disarmed, also during an ARM's plan load, is
+never held and an ARM never meets a held ack. An ack that is held when the monitor disarms ends in the same way,
+and ``spot_done`` falls in the cycle after the disarm shows at the ports.
+
+Around a trip this gives one outcome for each cycle. Let the trip show at the ports in cycle p, where
+``ilk_active`` and ``ilk_cause[3]`` rise:
+
+- An ack that arrives in cycle p - 2 or earlier finds the monitor armed and advances the spot, unless it is held
+  for a frame whose own add trips the monitor. Such a held ack ends as a disarmed ack, so no ack between the end
+  of an overdosing frame and its trip advances the spot.
+- An ack that arrives in cycle p - 1 or later finds the monitor disarmed. It lowers ``spot_done`` if
+  ``spot_done`` was high in the cycle in which it arrived, and is counted otherwise. When the add that trips also
+  raises ``spot_done`` in cycle p, an ack before cycle p is counted.
+
+After a disarmed ack the ports show the spot at which the monitor stopped, with ``spot_done`` low, as they do after
+a trip in mid-spot. The result record of each frame carries ``spot_done`` after the frame's dose.
 
 Each fit is checked against the entry of its own frame's spot, even if the spot has been acked since. Every
 frame that ended while armed is checked, even if the monitor has disarmed since (after the ack of the last spot
@@ -176,8 +203,9 @@ or another trip). A fit of such a frame with beam_on set raises:
   planes X1 and X2, target_y for Y1 and Y2)
 - the width interlock when sat is set, or when width > width_limit
 
-A fit with beam_on clear is not checked. ``spot_done`` stays high until the spot is acked or the monitor is armed again, even if later
-negative frame doses lower Dh again or the monitor trips. The record of a tripping frame carries its D. Dh is at most 2^31 - 1, so a plan must keep dose + ``OVERDOSE_MARGIN`` below
+A fit with beam_on clear is not checked. ``spot_done`` stays high until the spot is acked, armed or not, or until
+an ARM starts its plan load (section Arming), even if later negative frame doses lower Dh again or the monitor
+trips. The record of a tripping frame carries its D. Dh is at most 2^31 - 1, so a plan must keep dose + ``OVERDOSE_MARGIN`` below
 2^31. The floor of the correction lowers each sample by half a count on average whenever the gain is not a power
 of two, which errs towards a lower dose.
 
@@ -214,15 +242,38 @@ Bits 0, 1, 2 and 5 are sticky. Each also disarms the monitor, so dose stops accu
 by a CLEAR packet. Bit 3 follows the armed state and bit 4 follows the test state. While bit 4 is set the other
 outputs are not monitoring.
 
+``test_mode`` is applied to ``ilk_active`` and ``ilk_cause[4]`` after their output registers. Both are therefore 1
+in every cycle in which the IR holds SCAN_MODE, shift and capture included, whatever the chains load into the
+registers. In shift the other outputs of the ``clk`` domain carry chain data, and none of them has a meaning
+while ``test_mode`` is set.
+
 Arming
 ~~~~~~
 
 An ARM packet arms the monitor when all of these hold: its key is right, all six calibration tables and the
 plan are valid, all six streams are ``ok``, no sticky cause is set, and no BIST run or test mode is active.
-``START_SPOT`` must be below ``SPOT_COUNT``. Arming sets the spot index to ``START_SPOT``, D to 0 and
-``spot_done`` to 0. An ARM while armed is refused with status ARMED and changes nothing. Dose accumulates only
-while armed, and frames that ended before arming are not charged. Test mode and the start of a BIST run disarm
-the monitor.
+``START_SPOT`` must be below ``SPOT_COUNT``. An ARM while armed is refused with status ARMED and changes nothing.
+Dose accumulates only while armed, and frames that ended before arming are not charged. Test mode and the start
+of a BIST run disarm the monitor.
+
+Cycles here count from the one in which the key word moves on ``pkt_in`` (cycle 0). The ARM is taken in cycle 2
+and its conditions are judged there, on the streams as they were presented up to cycle 0. An ARM refused there
+changes nothing, so ``spot_done`` and ``spot_index`` keep their values. An ARM that passes sets the spot index to
+``START_SPOT``, D to 0 and ``spot_done`` to 0, which the ports show from cycle 3, and starts its plan load.
+During the load the streams stay under watch:
+
+- A stream error presented at a stream port in cycles 1 to 6 refuses the ARM with NOT_READY. Test mode or a BIST
+  start that takes effect during the load does the same. The values set at the start of the load stay.
+- Otherwise the monitor arms: ``ilk_cause[3]`` (not_armed) falls in cycle 9, and the OK reply follows.
+- A stream error presented in cycle 7 or later finds the monitor armed. The ARM replies OK, and the error raises
+  the fault interlock within the latency of section Latency, as any error while armed.
+
+``ilk_active`` stays asserted through every refused ARM. The first frame that an ARM charges is one that ends
+in cycle 8 or later, since not_armed falls in cycle 9 (section Treatment plan and tracking).
+
+An ack during an ARM is judged like any other. Up to cycle 2 the ports still show the ``spot_done`` of before the
+ARM, and an ack is judged by it. From cycle 3 they show 0, so an ack is ignored and counted. No ack is held, and
+none changes the ``spot_index`` and D that the ARM sets.
 
 Packets
 -------
@@ -319,7 +370,8 @@ address  name                    type  reset         content
 5        START_WIDTH             RW    16'h0400      unsigned Q8.8 strips
 6        START_SPOT              RW    0             [8:0]
 7        SPOT_COUNT              R     0             [9:0] spots in the plan
-8        FRAME_COUNT             R     0             frames ended since reset
+8        FRAME_COUNT             R     0             frames ended since reset or the last BIST start,
+                                                     wrapping modulo 2^32 (about 4.8 hours at 128 MHz)
 9        DROP_COUNT              R     0             [15:0] result records dropped, wrapping
 10       ERROR_COUNT             R     0             [15:0] replies with a status other than OK, wrapping
 11       ACK_ERROR_COUNT         R     0             [15:0] ignored spot_ack edges, wrapping
@@ -384,8 +436,11 @@ other        any     act as BYPASS
 ===========  ======  =======================================================================
 
 IDCODE is selected after reset. ``tdo`` is driven in every state: with the register's output in Shift-IR and
-Shift-DR and 0 elsewhere. ``test_mode`` is high while the IR holds SCAN_MODE. It
-holds the interlock asserted with cause test. Every clock gate is opened by ``scan_en``, never by ``test_mode``.
+Shift-DR and 0 elsewhere. ``test_mode`` is high while the IR holds SCAN_MODE. It holds the interlock asserted
+with cause test (section Interlock), and it qualifies ``scan_en``: the chains shift and the clock gates open only
+while both are high, and ``test_mode`` alone opens no gate. The chip's test procedure therefore loads SCAN_MODE,
+with ``scan_en`` low, before any shift, and keeps ``scan_en`` low while the IR enters or leaves SCAN_MODE. It
+leaves scan mode as section Resets gives.
 
 BIST register
 ~~~~~~~~~~~~~
@@ -408,6 +463,11 @@ rate, all macros together, each over its own depth, in about 5,200 cycles. Its s
 disarms the monitor and clears done and the fail bits. While it runs, the streams are ignored, packets that
 touch a memory are refused and the interlock is held with cause test. The memories' contents are lost.
 
+The start also sets FRAME_COUNT to 0. A frame whose last sample comes before the start is counted and then
+cleared, and the run ignores every later sample, so FRAME_COUNT reads 0 from the start until the first frame whose
+channel 0 follows the run has ended, wherever the start falls against a frame end. An ack that is held when a
+run starts ends as a disarmed ack, since the start disarms the monitor.
+
 Resets
 ------
 
@@ -429,9 +489,20 @@ cycles cover the synchroniser, one frame of every pipeline stage and the three `
 sees done fall.
 
 ``trst_n`` acts at once, without ``tck``, and leaves the ``clk`` domain running, apart from ``test_mode``
-falling. The chip holds ``rst_n`` asserted while the IR leaves SCAN_MODE, since the logic behind the interlock
-was scanned. The done and fail bits seen by the TAP follow the ``clk`` domain within three ``tck`` cycles. Both
-resets may be asserted and released in any order.
+falling. The done and fail bits seen by the TAP follow the ``clk`` domain within three ``tck`` cycles.
+
+Every ``clk`` flop is on a scan chain, the reset synchroniser's included, and a flop that shifts does not see
+its reset. The chip therefore leaves scan mode in this order, so that no state loaded by the chains reaches the
+interlock:
+
+1. ``scan_en`` falls after the last shift.
+2. ``rst_n`` is asserted.
+3. The IR leaves SCAN_MODE, by an instruction load or by ``trst_n``.
+4. ``rst_n`` stays asserted for at least 32 ``clk`` cycles after that, with ``clk`` running, and is then
+   released.
+
+While the IR holds SCAN_MODE, ``trst_n`` is asserted only together with ``rst_n``. Apart from this, both resets
+may be asserted and released in any order.
 
 Requests that meet
 ------------------
@@ -450,8 +521,47 @@ history logging and a history read               the log write goes first, the r
                                                  returns the entry as it is after the write
 BIST and functional traffic                      BIST wins, as section BIST register gives
 a register written while in use                  refused while armed
-two ``spot_ack`` edges, early or late ack        see Treatment plan and tracking
-ARM while a stream error arrives                 the error wins and the ARM gets NOT_READY
+``spot_ack`` edges, early, late or disarmed      see Treatment plan and tracking
+``spot_ack`` and a trip                          the armed state of the cycle after the ack decides;
+                                                 an ack two or more cycles before the trip shows
+                                                 advances the spot, a later one is a disarmed ack
+                                                 (section Treatment plan and tracking)
+``spot_ack`` and an ARM                          no ack is held while disarmed, and the ARM sets
+                                                 ``spot_index`` and D in every order; an ack from
+                                                 cycle 3 after the key word is counted (section Arming)
+ARM and a frame end                              a frame that ends in cycle 8 after the key word or
+                                                 later is charged, an earlier one is not
+ARM while a stream error arrives                 the error wins up to cycle 6 after the key word and
+                                                 the ARM gets NOT_READY; a later error finds the
+                                                 monitor armed and trips it (section Arming)
+BIST start and a frame end                       FRAME_COUNT reads 0 after the start in either order,
+                                                 and a held ack ends as a disarmed ack (section BIST
+                                                 register)
 CLEAR while a trip arrives                       the trip wins and stays set
 a record and a full FIFO                         the record is dropped and counted
 ==============================================  =====================================================
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 corrects five faults of release 1.1. E1 to E4 change the RTL, and E5 changes only this document.
+
+- E1. ``scan_en`` acts only while the IR holds SCAN_MODE (sections Ports and TAP). In release 1.1 a pulse on it
+  in functional operation opened every clock gate and, in the netlist, shifted every chain.
+- E2. An ARM is refused with NOT_READY when a stream error is presented in cycles 1 to 6 after its key word,
+  and ``ilk_active`` stays asserted (section Arming). not_armed now falls in cycle 9, two cycles later than in
+  release 1.1, whose ARM replied OK to an error in cycle 5 or 6 and left ``ilk_active`` low for a cycle or two
+  before the fault.
+- E3. A ``spot_ack`` edge is judged by ``spot_done`` as it is at the port in the cycle in which the edge
+  arrives (section Treatment plan and tracking). Release 1.1 took an edge that arrived in the cycle before
+  ``spot_done`` rose.
+- E4. While disarmed, an ack of a spot whose ``spot_done`` is high lowers ``spot_done`` and leaves
+  ``spot_index`` and D as they are. Release 1.1 neither took nor counted it, and ``spot_done`` stayed high until
+  the next ARM.
+- E5. FRAME_COUNT counts the frames ended since reset or the last BIST start, and wraps modulo 2^32 (section
+  Registers). The RTL of release 1.1 already does this.
+
+The sixth round of the design review, which read these changes, led to no further RTL change. This document now
+also gives the cycle in which an ARM is taken and what a refusal there keeps, the armed state that judges acks
+and frame ends, the outcome of an ack around a trip and during an ARM, FRAME_COUNT at a BIST start, the interlock
+hold after the output registers, and the complete exit from scan mode.

@@ -478,8 +478,9 @@ that settles before the rising edge therefore decides that edge, as the select o
   follows, and every gated register sees the reset on the same edge as the free ones. While reset is asserted
   every gate stays open. When it falls, each gate follows its own enable, and its registers keep their reset
   values until then. The gates need no reset of their own.
-- Shift. ``test_enable`` is ``scan_en`` on every gate, the record gates included, which took ``test_mode`` in
-  release 1.0. Shift opens every gate, so the chains pass through gated registers at every edge.
+- Shift. ``test_enable`` is the scan enable on every gate, the record gates included, which took ``test_mode`` in
+  release 1.0. From release 1.2 that is ``scan_en`` qualified by SCAN_MODE (section Release 1.2). Shift opens
+  every gate, so the chains pass through gated registers at every edge.
 - Capture. ``scan_en`` is 0, and each gate follows its functional enable, computed from the state that shift
   loaded. A capture therefore observes the enable logic through the registers behind the gate (a stuck enable
   shows as registers that did or did not load). The latch is not on a chain.
@@ -696,6 +697,120 @@ step only reports a netlist's utilization against them. It stops when a netlist 
 core, since that needs a new freeze. Later RTL changes need a reason from a report, a review or a failing test.
 Release 1.1 is such a change, for power: the outline, macros, pins, grid and floorplan stay, and the whole flow
 runs again from synthesis.
+
+Release 1.2
+-----------
+
+Release 1.2 corrects five faults that a review of release 1.1's RTL against the interface specification found
+(round five, E1 to E5, in the design review). The RTL, bench and flow of release 1.1 stay as they are, so that
+the build still makes its routed database. The change is a functional ECO on that database: the RTL and bench
+changes are patches that the build applies to a copy, and a scripted stage brings the changed logic into the
+routed layout with every existing cell left in place.
+
+Scan enable
+~~~~~~~~~~~
+
+In release 1.1 ``scan_en`` drove every gate's test enable and, in the netlist, every scan flop's SE pin,
+straight from its port buffer. A pulse on it outside test therefore opened every gate and shifted every chain
+while the monitor was armed (E1). Release 1.2 qualifies it inside the block:
+
+- ``scan_enable = scan_en && test_mode`` drives every gate's test enable, and in the layout the same AND sits
+  between the port buffer and the scan-enable buffer tree, so it also drives every SE pin.
+- ``test_mode`` comes straight from the unscanned IR bit, as before. It passes no scanned flop, so it holds
+  through shift and capture, and the AND is not on a chain.
+- Outside SCAN_MODE, ``scan_en`` changes no register and opens no gate, whatever its level.
+
+We chose this over a synchroniser on ``scan_en`` or a second enable port. A synchroniser would put scanned flops
+in the enable's own path, and a second port would leave the first one as exposed as it is now.
+
+The chip's test procedure changes in one step. The TAP loads SCAN_MODE before any shift, with ``scan_en`` low,
+and ``scan_en`` stays low whenever the IR enters or leaves SCAN_MODE, since ``test_mode`` changes on a ``tck``
+edge that has no phase relation to ``clk``. The rule that the chip holds ``rst_n`` asserted while the IR leaves
+SCAN_MODE stays.
+
+The constraints keep their constants. Shift holds ``scan_en`` at 1 and the IR at SCAN_MODE, so the qualified
+enable is 1. Capture holds ``scan_en`` at 0, and func, bist and jtag do the same, so it is 0 there. No new path
+is timed in any sign-off mode. Capture observes what it observed in release 1.1: every SE pin is 0 and each
+gate follows its functional enable. A stuck-at-0 on the AND's ``test_mode`` input stops every chain from shifting,
+so the first flush finds it. A stuck-at-1 there passes every scan pattern and would leave E1 open, so the
+chip's test program adds one functional pattern with ``scan_en`` pulsed outside SCAN_MODE, which the
+integration notes ask for.
+
+Other findings
+~~~~~~~~~~~~~~
+
+- E2. The plan load ends two cycles later, so that ``stream_ok``, which lags the ports by two cycles, has seen
+  every error presented during the load when the ARM is decided. An error in cycles 1 to 6 after the key word
+  refuses the ARM with NOT_READY and ``ilk_active`` stays asserted. not_armed falls in cycle 9 instead of 7. An
+  error in cycle 7 or later meets an ARM already decided and raises the fault interlock with its usual latency.
+- E3. An ack is judged against ``spot_done`` as it was in the cycle the ack reached the port. One new
+  register holds that value.
+- E4. An ack of a spot whose ``spot_done`` is high is taken after a trip as well, and clears ``spot_done``.
+- E5. FRAME_COUNT keeps its behaviour (cleared by reset and by a BIST start, wrapping at 2^32). The register
+  table now says so.
+
+The interface specification gives the exact behaviour of each in its section on release 1.2.
+
+ECO method
+~~~~~~~~~~
+
+No tool computes a functional patch here, and synthesis of the patched RTL does not reproduce release 1.1's
+gates: a two-line change moved cell counts in every fit engine, since the whole block is mapped together.
+So the ECO works endpoint by endpoint, where an endpoint is a register's D pin or a clock gate's enable:
+
+- The patched RTL is synthesized with release 1.1's script. Each endpoint that a cell of a changed unit (the
+  tracker and the top) reaches without passing a register is compared between release 1.1's routed netlist
+  and the patched one. Its fan-in cone, back to registers, ports and macro outputs, is simulated in both with
+  the same values at those anchors. It counts as changed when the two differ on any of 16,384 vectors, drawn
+  in blocks with their own chance of a 1 so that conditions needing many inputs at once are met, or when the
+  two cones read different anchors. Registers keep their names, gates do not.
+- Within a changed cone, a net of the patched netlist whose values equal those of a net of release 1.1's cone
+  on every vector is taken from release 1.1 and not copied. A net that is 1 on fewer than 2% or more than 98%
+  of the vectors is never matched so, since a rare condition can agree by chance.
+- The rest of each changed cone is created in the database under new names, and the endpoint's pin moves onto
+  its output. Gates of the old cones that then drive nothing are removed, by the flow's own removal step.
+- The scan enable's AND and its ``test_mode`` decode are brought in the same way, from the cone of a gate's
+  test enable, and take over every load of the ``scan_en`` port buffer.
+- A reused net of release 1.1 keeps its driver. Where the new loads take it over the fanout limit of 8, one
+  new buffer takes them. Slew, capacitance and fanout are then repaired on the new nets only, with every
+  start cell and net held.
+- A new register is a scan flop. It goes into a chain of the shortest length, just ahead of that chain's flop
+  nearest to it whose clock comes from the same source (the free tree or the same gate) and whose leaf net
+  has room. It shares that flop's leaf net and scan enable net, so it sits on the same branch of the tree as
+  the flop after it, and no lockup latch is needed. The run record lists its clock path.
+- New cells start at the mean of the centres of their nets (nets of more than 16 pins left out), moved out of
+  any macro halo, and are legalized with every start cell locked. Filler cells are taken out first and come
+  back under their own names wherever no new cell stands. New fillers close the gaps.
+- Only nets whose pins changed are routed again. Then metal fill, the final reports, the GDS, the chain
+  description and the hand-off views are made again.
+
+The sign-off configuration of release 1.2 includes the same locked limits and a ``[frozen]`` table whose
+start is release 1.1's final layout. It keeps ports, pins, pin order, outline and placement, so no start cell
+may move. The removed cells are listed under ``except`` from the ECO's own report.
+
+Estimate
+~~~~~~~~
+
+The synthesized patch changes the next state of 69 registers and the enables of 3 gates of the tracker, adds
+one register (``ack_ready``) and the scan enable's AND. Most of the changed registers are the 50 bits of the spot
+dose, whose clear follows the ack, so its adder comes along. After reuse of release 1.1's nets the cones come
+to 272 cells, of which some drive nothing once every endpoint is moved, and about 190 cells of the old cones
+are left without a load. Repair adds a few buffers. We take 300 added cells as the estimate, so the ECO's goal
+is at most 600 cells added and none moved. The new register adds one flop to a chain of 873, so the chains stay
+at 873 and 874.
+
+Verification of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench, patched with cases for E1 to E5, on the patched RTL, the patched synthesized netlist and the final
+  netlist. Each new case fails on release 1.1's RTL.
+- A netlist simulation of the routed ECO'd layout that runs an armed treatment twice, once with ``scan_en``
+  pulses with SCAN_MODE not loaded, and compares every register and port in every cycle. On release 1.1's
+  netlist it fails.
+- The scan shift, four-state reset and BIST netlist simulations on the ECO'd layout, with SCAN_MODE loaded
+  before the shift.
+- Sign-off's equivalence of the final netlist with the patched synthesized one and with the patched RTL, and
+  the mutant draws and coverage on the patched RTL and bench.
 
 Power
 -----
