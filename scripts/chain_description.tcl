@@ -156,6 +156,24 @@ set summary "[llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tc
 
 # WRITE
 set out [open $::env(DESCRIPTION) w]
+# The scan enable is qualified when the scan_en port's buffer feeds a gate of two inputs or more (the
+# AND with test_mode of release 1.2) rather than buffers alone.
+set scan_enable_qualified 0
+foreach load [[[$block findBTerm scan_en] getNet] getITerms] {
+  set output [[$load getInst] findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach next [[$output getNet] getITerms] {
+    set inputs 0
+    foreach term [[$next getInst] getITerms] {
+      incr inputs [expr {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "SIGNAL"}]
+    }
+    if {[$next isInputSignal] && $inputs >= 2} {
+      set scan_enable_qualified 1
+    }
+  }
+}
 puts $out "# Scan chains of bsm in the final netlist bsm.v: $summary."
 puts $out "#"
 puts $out "# HOW TO READ THIS FILE"
@@ -173,7 +191,13 @@ puts $out "# The TAP is reset by trst_n low for at least 10 ns, or by five tck c
 puts $out "# cycle with tms 0 takes it to Run-Test/Idle. The 4-bit instruction SCAN_MODE (1000) is then"
 puts $out "# loaded with tms 1 1 0 0, four cycles in Shift-IR with tdi 0 0 0 1 (bit 0 first) and tms"
 puts $out "# 0 0 0 1, then tms 1 (Update-IR) and 0 (Run-Test/Idle). test_mode rises at the falling tck"
-puts $out "# edge in Update-IR and holds ilk_active at 1 with ilk_cause\[4\]. scan_en opens every clock gate."
+puts $out "# edge in Update-IR and holds ilk_active at 1 with ilk_cause\[4\]."
+if {$scan_enable_qualified} {
+  puts $out "# scan_en reaches every SE pin and clock gate test enable through an AND with test_mode, so it"
+  puts $out "# has no effect until SCAN_MODE is loaded. Load SCAN_MODE with scan_en low, then raise it."
+} else {
+  puts $out "# scan_en opens every clock gate."
+}
 puts $out "# The TAP controller, the instruction register and the BIST start bit are on no chain."
 puts $out "#"
 puts $out "# SHIFT AND CAPTURE"
@@ -187,9 +211,9 @@ puts $out "# Every input, scan_in and scan_en included, changes within 10 ns aft
 puts $out "# scan_out is valid from 10 ns before the next rising edge until that edge."
 puts $out "#"
 puts $out "# LEAVING SCAN MODE"
-puts $out "# The chip holds rst_n low while the instruction register leaves SCAN_MODE, by trst_n or by a"
-puts $out "# new instruction, and for 32 clk cycles after, since the logic behind the interlock was"
-puts $out "# scanned."
+puts $out "# scan_en goes low first. The chip then holds rst_n low while the instruction register leaves"
+puts $out "# SCAN_MODE, by trst_n or by a new instruction, and for 32 clk cycles after with clk running,"
+puts $out "# since the logic behind the interlock was scanned."
 puts $out "#"
 puts $out "# chain\tscan_in\tscan_out\tlength\tlockup_latches\tfirst\tlast"
 foreach row $chains {
