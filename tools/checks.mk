@@ -6,29 +6,51 @@
 SIM_THREADS ?= 4
 SIM_SECONDS ?= 300
 CHAIN_DESCRIPTION = $(HANDOFF)/bsm_scan_chains.txt
-NETLIST_CHECK = NETLIST=$(FLOW_RESULTS)/5_route.v CHAINS=$(CHAIN_DESCRIPTION) FIT_LANES=$(FIT_LANES) \
-  SIMCHECKS_BUILD=$(BUILD)/simchecks SIM_THREADS=$(SIM_THREADS) SIM_SECONDS=$(SIM_SECONDS) \
+NETLIST_CHECK = NETLIST=$(CHECK_RESULTS)/5_route.v CHAINS=$(CHAIN_DESCRIPTION) FIT_LANES=$(FIT_LANES) \
+  SIMCHECKS_BUILD=$(BUILD)/simchecks-$(RELEASE) SIM_THREADS=$(SIM_THREADS) SIM_SECONDS=$(SIM_SECONDS) \
   bash tests/netlist/run.sh
 
 .PHONY: scan-sim reset-sim bist-sim scan-sim-fault reset-sim-fault bist-sim-fault netlist-checks
+.PHONY: pulse-sim pulse-sim-fault
 
-$(CHAIN_DESCRIPTION): $(STAMPS)/route-$(ROUTE_HASH)
+$(CHAIN_DESCRIPTION): $(CHECK_ROUTED)
 	$(MAKE) --no-print-directory chains
 
-scan-sim reset-sim bist-sim: %-sim: $(STAMPS)/route-$(ROUTE_HASH) $(CHAIN_DESCRIPTION)
+scan-sim reset-sim bist-sim: %-sim: $(CHECK_ROUTED) $(CHAIN_DESCRIPTION)
 	$(NETLIST_CHECK) $*
 
-scan-sim-fault reset-sim-fault: %-sim-fault: $(STAMPS)/route-$(ROUTE_HASH) $(CHAIN_DESCRIPTION)
+scan-sim-fault reset-sim-fault: %-sim-fault: $(CHECK_ROUTED) $(CHAIN_DESCRIPTION)
 	$(NETLIST_CHECK) $* fault
 
-bist-sim-fault: $(STAMPS)/route-$(ROUTE_HASH) $(CHAIN_DESCRIPTION)
+bist-sim-fault: $(CHECK_ROUTED) $(CHAIN_DESCRIPTION)
 	$(NETLIST_CHECK) bist fault
 	$(NETLIST_CHECK) bist stuck
 
 # All of them, each run even when one before it failed.
-netlist-checks: $(STAMPS)/route-$(ROUTE_HASH) $(CHAIN_DESCRIPTION)
+netlist-checks: $(CHECK_ROUTED) $(CHAIN_DESCRIPTION)
 	status=0; \
 	for run in scan reset bist "scan fault" "reset fault" "bist fault" "bist stuck"; do \
 	  $(NETLIST_CHECK) $$run || status=1; \
 	done; \
+	if [ "$(RELEASE)" != 1.1 ]; then \
+	  $(PULSE_CHECK) || status=1; \
+	  $(PULSE_CHECK) fault || status=1; \
+	fi; \
 	exit $$status
+
+# SCAN-ENABLE PULSES
+# The netlist under check must pass, and release 1.1's routed netlist, whose scan enable is not
+# qualified by SCAN_MODE, must fail. Each can be given (NETLIST, FAULT_NETLIST), as can the folder of
+# the bench (BENCH_DIR). The check belongs to release 1.2, so it joins netlist-checks there.
+PULSE_NETLIST ?= $(CHECK_RESULTS)/5_route.v
+FAULT_NETLIST ?= $(FLOW_RESULTS)/5_route.v
+BENCH_DIR ?= tb
+PULSE_CHECK = NETLIST=$(abspath $(PULSE_NETLIST)) FAULT_NETLIST=$(abspath $(FAULT_NETLIST)) BENCH_DIR=$(abspath $(BENCH_DIR)) \
+  FIT_LANES=$(FIT_LANES) SIMCHECKS_BUILD=$(BUILD)/simchecks-$(RELEASE) SIM_THREADS=$(SIM_THREADS) SIM_SECONDS=$(SIM_SECONDS) \
+  bash tests/netlist/run.sh pulse
+
+pulse-sim: $(CHECK_ROUTED)
+	$(PULSE_CHECK)
+
+pulse-sim-fault: $(STAMPS)/route-$(ROUTE_HASH)
+	$(PULSE_CHECK) fault

@@ -4,7 +4,6 @@
 # constraints. make handoff-check reads each view back once in fresh sessions and fails on a mismatch.
 # The views are rebuilt when the final layout, the constraints or a script that writes them change.
 
-HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_MODES ?= func bist jtag shift capture
 # Timing models as mode_corner: every mode at slow and fast, and the functional mode also at typical.
@@ -21,27 +20,27 @@ HANDOFF_SIM_MODELS = $(HANDOFF_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(HANDOF
     $(HANDOFF_KIT)/sg13g2_sram/verilog/$(macro).v) \
   $(HANDOFF_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 HANDOFF_HASH := $(call content_hash,constraints/*.sdc scripts/write_views.tcl scripts/write_constraints.tcl \
-  scripts/extract_parasitics.tcl scripts/abstract_lef.py scripts/chain_description.tcl,$(FINAL_HASH))
+  scripts/extract_parasitics.tcl scripts/abstract_lef.py scripts/chain_description.tcl,$(CHECK_HASH))
 
 .PHONY: handoff chains handoff-check handoff-check-fault
 
 # CHAIN DESCRIPTION
 # Traced on the routed database, whose netlist the final one repeats with fill added.
-chains: $(STAMPS)/route-$(ROUTE_HASH)
+chains: $(CHECK_ROUTED)
 	mkdir -p $(HANDOFF)
-	DATABASE=$(FLOW_RESULTS)/5_route.odb DESCRIPTION=$(HANDOFF)/bsm_scan_chains.txt \
+	DATABASE=$(CHECK_RESULTS)/5_route.odb DESCRIPTION=$(HANDOFF)/bsm_scan_chains.txt \
 	  $(LAYOUT_TOOL) -exit scripts/chain_description.tcl | tail -1
 
 handoff: $(HANDOFF_WORK)/stamp-$(HANDOFF_HASH)
 
-$(HANDOFF_WORK)/stamp-$(HANDOFF_HASH): $(STAMPS)/gds-$(FINAL_HASH)
+$(HANDOFF_WORK)/stamp-$(HANDOFF_HASH): $(CHECK_FINAL)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK)/model_constraints
 	$(MAKE) --no-print-directory chains
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/bsm.gds
+	cp $(CHECK_RESULTS)/6_final.gds $(HANDOFF)/bsm.gds
 
 # Parasitics: every corner that sign-off times, from the final DEF. The names keep the '/' of the
 # flat layout, so the divider is set to '|', which no name holds.
-	DEF=$(FLOW_WORK)/final.def SPEF_DIR=$(HANDOFF) $(OPENROAD) -no_splash -exit scripts/extract_parasitics.tcl \
+	DEF=$(CHECK_WORK)/final.def SPEF_DIR=$(HANDOFF) $(OPENROAD) -no_splash -exit scripts/extract_parasitics.tcl \
 	  > $(HANDOFF_WORK)/parasitics.log 2>&1 || { tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
 	for corner in slow typ fast; do \
 	  sed -i '0,/^\*DIVIDER \/$$/s//*DIVIDER |/' $(HANDOFF)/bsm_$$corner.spef && \
@@ -50,7 +49,7 @@ $(HANDOFF_WORK)/stamp-$(HANDOFF_HASH): $(STAMPS)/gds-$(FINAL_HASH)
 
 # Constraints of every mode, and a copy of each without set_driving_cell for the models
 	for mode in $(HANDOFF_MODES); do \
-	  DATABASE=$(FLOW_RESULTS)/6_final.odb SPEF_DIR=$(HANDOFF) MODE=$$mode SOURCE_SDC=constraints/bsm_$$mode.sdc \
+	  DATABASE=$(CHECK_RESULTS)/6_final.odb SPEF_DIR=$(HANDOFF) MODE=$$mode SOURCE_SDC=constraints/bsm_$$mode.sdc \
 	    SDC=$(HANDOFF)/constraints/bsm_$$mode.sdc $(LAYOUT_TOOL) -threads $(THREADS) -exit scripts/write_constraints.tcl \
 	    > $(HANDOFF_WORK)/constraints_$$mode.log 2>&1 || { tail -20 $(HANDOFF_WORK)/constraints_$$mode.log; exit 1; }; \
 	  grep -v '^set_driving_cell' $(HANDOFF)/constraints/bsm_$$mode.sdc > $(HANDOFF_WORK)/model_constraints/bsm_$$mode.sdc; \
@@ -59,14 +58,14 @@ $(HANDOFF_WORK)/stamp-$(HANDOFF_HASH): $(STAMPS)/gds-$(FINAL_HASH)
 # Timing models, one corner a session
 	for model in $(HANDOFF_MODELS); do \
 	  mode=$${model%_*}; corner=$${model#*_}; \
-	  DATABASE=$(FLOW_RESULTS)/6_final.odb MODE=$$mode CORNER=$$corner SDC=$(HANDOFF_WORK)/model_constraints/bsm_$$mode.sdc \
+	  DATABASE=$(CHECK_RESULTS)/6_final.odb MODE=$$mode CORNER=$$corner SDC=$(HANDOFF_WORK)/model_constraints/bsm_$$mode.sdc \
 	    SPEF=$(HANDOFF)/bsm_$$corner.spef LIBERTY=$(HANDOFF)/bsm_$$model.lib \
 	    $(LAYOUT_TOOL) -threads $(THREADS) -exit scripts/write_views.tcl > $(HANDOFF_WORK)/model_$$model.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/model_$$model.log; exit 1; }; \
 	done
 
 # Abstract and netlist
-	DATABASE=$(FLOW_RESULTS)/6_final.odb CORNER=slow LEF=$(HANDOFF_WORK)/bsm_tool.lef NETLIST=$(HANDOFF)/bsm.v \
+	DATABASE=$(CHECK_RESULTS)/6_final.odb CORNER=slow LEF=$(HANDOFF_WORK)/bsm_tool.lef NETLIST=$(HANDOFF)/bsm.v \
 	  $(LAYOUT_TOOL) -exit scripts/write_views.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 	$(PYTHON) scripts/abstract_lef.py --lef $(HANDOFF_WORK)/bsm_tool.lef --tech $(TECH_LEF) --out $(HANDOFF)/bsm.lef
@@ -94,7 +93,7 @@ flat_timing = CORNER=$(call corner_of,$*) NETLIST=$(HANDOFF)/bsm.v SPEF=$(HANDOF
 
 handoff-check: $(HANDOFF_REPORTS)
 	$(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --reports $(HANDOFF_CHECK) \
-	  --flow-gds $(FLOW_RESULTS)/6_final.gds --config signoff/bsm.toml \
+	  --flow-gds $(CHECK_RESULTS)/6_final.gds --config $(CONFIG) \
 	  --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --models "$(HANDOFF_MODELS)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CHECK_CORNERS)" \
 	  --out $(HANDOFF)/readback.txt
@@ -137,7 +136,7 @@ handoff-check-fault: $(HANDOFF_REPORTS)
 	  REPORT=$(HANDOFF_FAULT)/model_func_slow.txt PORTS="$(call model_ports,func_slow)" \
 	  $(OPENROAD) -no_splash -threads 1 -exit scripts/read_views.tcl > $(HANDOFF_FAULT)/model_func_slow.log 2>&1 || true
 	$(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --reports $(HANDOFF_FAULT) \
-	  --flow-gds $(FLOW_RESULTS)/6_final.gds --config signoff/bsm.toml \
+	  --flow-gds $(CHECK_RESULTS)/6_final.gds --config $(CONFIG) \
 	  --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --models "$(HANDOFF_MODELS)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CHECK_CORNERS)" \
 	  --out $(HANDOFF_FAULT)/readback.txt > $(HANDOFF_FAULT)/check.log 2>&1; status=$$?; tail -1 $(HANDOFF_FAULT)/check.log; \

@@ -4,15 +4,15 @@
 # The checks have no layout prerequisites: they measure the files that the layout stages, make chains
 # and make gds left, as they stand, and fail where one is missing. Run those targets first.
 
-LAYOUT_CHECKS ?= $(BUILD)/layoutchecks
+LAYOUT_CHECKS ?= $(BUILD)/layoutchecks-$(RELEASE)
 LAYOUT_CHECK_THREADS ?= 4
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
-FINAL_DEF = $(FLOW_WORK)/final.def
-FINAL_GDS = $(FLOW_WORK)/final.gds
-FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
-CHAIN_DESCRIPTION = $(BUILD)/handoff/bsm_scan_chains.txt
-SYNTH_NETLIST_FILE = $(SYNTH_OUT)/bsm.v
+FINAL_DEF = $(CHECK_WORK)/final.def
+FINAL_GDS = $(CHECK_WORK)/final.gds
+FINAL_SPEF = $(CHECK_RESULTS)/6_final.spef
+CHAIN_DESCRIPTION = $(HANDOFF)/bsm_scan_chains.txt
+SYNTH_NETLIST_FILE = $(CHECK_SYNTH)/bsm.v
 
 .PHONY: layout-checks layout-checks-fault chain-balance scan-wirelength hold-buffers utilization \
   topmetal2-spacing power-sources unloaded-cells load-power
@@ -46,27 +46,26 @@ unloaded-cells:
 # The bench's sustained workload and its BIST run, simulated on the RTL with every signal dumped.
 # The power script maps the registers of the layout onto their RTL names.
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-BENCH_SOURCES = tb/bsm_tb_pkg.sv tb/bsm_tb.sv
 SIM_MODELS = $(foreach macro,$(BSM_MACROS),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v) \
   $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 BSM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 simulate_vcd = poppy sim --top bsm_tb --threads $(LAYOUT_CHECK_THREADS) --build-threads $(LAYOUT_CHECK_THREADS) \
-  -nospecify -vcd $(1) +vcd_arrays $(BENCH_SOURCES) $(BSM_SOURCES) $(SIM_MODELS) $(2) +period_ns=7.8125 \
+  -nospecify -vcd $(1) +vcd_arrays $(CHECK_BENCH) $(CHECK_RTL) $(SIM_MODELS) $(2) +period_ns=7.8125 \
   > $(1:.vcd=.log) 2>&1 && grep -q "^BENCH PASS" $(1:.vcd=.log) || (tail -5 $(1:.vcd=.log); false)
 
-$(LAYOUT_CHECKS)/workload.vcd: $(BSM_SOURCES) $(BENCH_SOURCES)
+$(LAYOUT_CHECKS)/workload.vcd: $(CHECK_SOURCES)
 	mkdir -p $(LAYOUT_CHECKS)
 	$(call simulate_vcd,$@,+test=workload +seed=1)
 
-$(LAYOUT_CHECKS)/bist.vcd: $(BSM_SOURCES) $(BENCH_SOURCES)
+$(LAYOUT_CHECKS)/bist.vcd: $(CHECK_SOURCES)
 	mkdir -p $(LAYOUT_CHECKS)
 	$(call simulate_vcd,$@,+test=bist +seed=10)
 
 load-power: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	$(PYTHON) scripts/load_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) \
 	  --workload-vcd $(LAYOUT_CHECKS)/workload.vcd --bist-vcd $(LAYOUT_CHECKS)/bist.vcd \
-	  --out $(LAYOUT_CHECKS)/power --threads $(LAYOUT_CHECK_THREADS)
+	  --out $(LAYOUT_CHECKS)/power --threads $(LAYOUT_CHECK_THREADS) --config $(CONFIG)
 
 # FAULTS
 # Every check runs once on a bad input and must report a miss, not crash: an unbalanced chain
@@ -79,7 +78,7 @@ BAD_NETLIST = tests/cases/layout_checks_bad.v
 expect_miss = $(2) > $(FAULTS)/$(3).log 2>&1; status=$$?; tail -1 $(FAULTS)/$(3).log; \
   test $$status -eq 1 && grep -q "^$(1) FAIL" $(FAULTS)/$(3).log
 BAD_POWER = scripts/load_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --workload-vcd $(FAULTS)/workload.vcd \
-  --bist-vcd $(LAYOUT_CHECKS)/bist.vcd --out $(FAULTS)/power
+  --bist-vcd $(LAYOUT_CHECKS)/bist.vcd --out $(FAULTS)/power --config $(CONFIG)
 BAD_WINDOW = scripts/load_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --workload-vcd $(LAYOUT_CHECKS)/workload.vcd \
   --bist-vcd $(LAYOUT_CHECKS)/bist.vcd --out $(FAULTS)/window --config tests/cases/power_window_moved.toml
 

@@ -131,17 +131,17 @@ region-density: $(STAMPS)/place-$(PLACE_HASH)
 CLOCK_MODES ?= func bist jtag shift capture
 .PHONY: clock-report
 
-clock-report: $(STAMPS)/route-$(ROUTE_HASH)
+clock-report: $(CHECK_ROUTED)
 	for mode in $(CLOCK_MODES); do for corner in slow fast; do \
 	  DATABASE=$(FLOW_RESULTS)/4_1_tree.odb MODE=$$mode CORNER=$$corner PARASITICS=placement \
-	    REPORT=$(FLOW_REPORTS)/clock_tree_$${mode}_$$corner.txt \
+	    REPORT=$(CHECK_REPORTS)/clock_tree_$${mode}_$$corner.txt \
 	    $(LAYOUT_TOOL) -threads $(THREADS) -exit scripts/clock_report.tcl > /dev/null || exit 1; \
-	  DATABASE=$(FLOW_RESULTS)/5_route.odb MODE=$$mode CORNER=$$corner PARASITICS=extraction \
-	    REPORT=$(FLOW_REPORTS)/clock_routed_$${mode}_$$corner.txt \
+	  DATABASE=$(CHECK_RESULTS)/5_route.odb MODE=$$mode CORNER=$$corner PARASITICS=extraction \
+	    REPORT=$(CHECK_REPORTS)/clock_routed_$${mode}_$$corner.txt \
 	    $(LAYOUT_TOOL) -threads $(THREADS) -exit scripts/clock_report.tcl > /dev/null || exit 1; \
 	done; done
-	grep -h "^mode\|^clk \|^tck \|^macro advance" $(FLOW_REPORTS)/clock_tree_func_slow.txt \
-	  $(FLOW_REPORTS)/clock_routed_func_slow.txt
+	grep -h "^mode\|^clk \|^tck \|^macro advance" $(CHECK_REPORTS)/clock_tree_func_slow.txt \
+	  $(CHECK_REPORTS)/clock_routed_func_slow.txt
 
 # EQUIVALENCE
 # The last netlist of the flow in CI, the routed one, against the RTL, with scan_en held at 0.
