@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: tests/netlist/run.sh scan|reset|bist [fault|stuck]
+# Usage: tests/netlist/run.sh scan|reset|bist|pulse [fault|stuck]
 # Exit 0 on PASS, 1 on FAIL. A run that cannot start or finish fails too.
 set -uo pipefail
 
@@ -22,19 +22,109 @@ verdict() {
 }
 
 case $check in
-  scan | reset | bist) ;;
-  *) echo "usage: $0 scan|reset|bist [fault|stuck]"; exit 1 ;;
+  scan | reset | bist | pulse) ;;
+  *) echo "usage: $0 scan|reset|bist|pulse [fault|stuck]"; exit 1 ;;
 esac
 case $check-$variant in
   *-clean | *-fault | bist-stuck) ;;
   *) echo "no variant $variant of the $check check"; exit 1 ;;
 esac
-for input in "$netlist" "$chains"; do
+inputs=("$netlist" "$chains")
+if [ "$check" = pulse ]; then
+  # The fault copy of the pulse check is a whole netlist without the scan-enable qualification,
+  # by default that of the frozen layout.
+  [ "$variant" = fault ] && netlist=${FAULT_NETLIST:-$root/build/flow/L$lanes/results/ihp-sg13g2/bsm/base/5_route.v}
+  bench=${BENCH_DIR:-$root/tb}
+  inputs=("$netlist" "$bench/bsm_tb_pkg.sv" "$bench/bsm_tb.sv")
+fi
+for input in "${inputs[@]}"; do
   [ -s "$input" ] || verdict FAIL "missing $input"
 done
 rm -rf "$work"
 mkdir -p "$work"
 start=$(date +%s)
+
+# SCAN-ENABLE PULSES
+# The bench's workload runs against two copies of the netlist, one of which sees scan_en pulses
+# with SCAN_MODE not loaded. The first run has no pulse and must pass on any netlist. The fault
+# variant passes when every other run fails and names the state bits and ports that differ.
+if [ "$check" = pulse ]; then
+  python3 "$root/scripts/pulse_bench.py" --netlist "$netlist" --out "$work" > "$work/bench.log" 2>&1 \
+    || verdict FAIL "pulse bench: $(tail -1 "$work/bench.log")"
+  cat "$work/bench.log"
+  sources=(
+    "$bench/bsm_tb_pkg.sv"
+    "$bench/bsm_tb.sv"
+    "$root/tests/netlist/pulse_bsm.sv"
+    "$work/bsm_netlist.v"
+    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  )
+  runs=(
+    "none:"
+    "key:+scan_pulse_cycles=1 +scan_pulse_start=0"
+    "after-key:+scan_pulse_cycles=1 +scan_pulse_start=1"
+    "key-50:+scan_pulse_cycles=50 +scan_pulse_start=0"
+    "treatment:+scan_pulse_cycles=1 +scan_pulse_start=1000 +scan_pulse_every=1000 +scan_pulse_count=13"
+    "treatment-50:+scan_pulse_cycles=50 +scan_pulse_start=2500 +scan_pulse_every=2500 +scan_pulse_count=5"
+  )
+  # The runs go side by side on one thread each, which the simulator uses better than one run on many.
+  for run in "${runs[@]}"; do
+    run_name=${run%%:*}
+    read -ra plusargs <<< "${run#*:}"
+    while [ "$(jobs -rp | wc -l)" -ge "${SIM_THREADS:-4}" ]; do
+      wait -n
+    done
+    (
+      run_start=$(date +%s)
+      SIM_THREADS=1 "$root/tools/sim_netlist.sh" "$work/$run_name.log" "$seconds" bsm_tb +incdir+"$work" \
+        "${sources[@]}" +test=workload +fit_lanes="$lanes" "${plusargs[@]}"
+      echo "$? $(( $(date +%s) - run_start ))" > "$work/$run_name.status"
+    ) &
+  done
+  wait
+
+  failed=0
+  for run in "${runs[@]}"; do
+    run_name=${run%%:*}
+    log=$work/$run_name.log
+    status=1
+    run_time=0
+    [ -s "$work/$run_name.status" ] && read -r status run_time < "$work/$run_name.status"
+    ran=1
+    [ $status -ne 124 ] && grep -q "^BENCH PASS" "$log" && grep -qE "^(PASS|FAIL) pulse" "$log" || ran=0
+    passed=0
+    [ $ran -eq 1 ] && [ $status -eq 0 ] && grep -q "^PASS pulse" "$log" && passed=1
+    reported=0
+    [ $ran -eq 1 ] && [ $status -ne 0 ] && grep -q "^FAIL pulse: first state difference at cycle [0-9]" "$log" \
+      && grep -q "ports that differed:" "$log" && reported=1
+    wanted=PASS
+    [ "$variant" = fault ] && [ "$run_name" != none ] && wanted=FAIL
+    if [ $ran -eq 0 ]; then
+      result="did not run to its end (exit $status), see $log"
+      failed=1
+    elif [ $passed -eq 1 ]; then
+      result=PASS
+      [ $wanted = PASS ] || failed=1
+    else
+      result=FAIL
+      [ $wanted = FAIL ] && [ $reported -eq 1 ] || failed=1
+    fi
+    echo "run $run_name: $result ($run_time s)"
+    grep -E "^FAIL pulse|first state difference:|ports that differed:|ilk_active low" "$log" | sed 's/^/  /'
+  done
+  elapsed=$(( $(date +%s) - start ))
+  if [ "$variant" = fault ]; then
+    [ $failed -eq 0 ] && verdict PASS "every pulsed run failed on $netlist, the run without pulses passed ($elapsed s)"
+    verdict FAIL "a pulsed run passed or did not name its differences, or the run without pulses failed, see $work"
+  fi
+  [ $failed -eq 0 ] && verdict PASS "${#runs[@]} runs, no state bit or port changed by scan_en ($elapsed s)"
+  verdict FAIL "scan_en changed the design or a run did not finish ($elapsed s), see $work"
+fi
 
 # INCLUDES
 python3 "$root/scripts/netlist_bench.py" --chains "$chains" --netlist "$netlist" --out "$work" \
