@@ -50,10 +50,10 @@ $(error RELEASE is 1.1 or 1.2)
 endif
 
 include tools/tools.mk
+include tools/eco.mk
 include tools/handoff.mk
 include tools/checks.mk
 include tools/layout_checks.mk
-include tools/eco.mk
 
 # REFERENCE MODEL
 model:
