@@ -791,13 +791,13 @@ may move. The removed cells are listed under ``except`` from the ECO's own repor
 Estimate
 ~~~~~~~~
 
-The synthesized patch changes the next state of 69 registers and the enables of 3 gates of the tracker, adds
-one register (``ack_ready``) and the scan enable's AND. Most of the changed registers are the 50 bits of the spot
-dose, whose clear follows the ack, so its adder comes along. After reuse of release 1.1's nets the cones come
-to 272 cells, of which some drive nothing once every endpoint is moved, and about 190 cells of the old cones
-are left without a load. Repair adds a few buffers. We take 300 added cells as the estimate, so the ECO's goal
-is at most 600 cells added and none moved. The new register adds one flop to a chain of 873, so the chains stay
-at 873 and 874.
+The synthesized patch changes the next state of 74 registers and the enables of 3 gates of the tracker, adds
+one register (``ack_ready``) and the scan enable's AND. Most of the changed registers are the 50 bits of the
+spot dose and the 9 of the spot index, whose clear and step follow the ack. With release 1.1's nets reused where
+they compute the same function, the cones come to 238 cells, and 172 cells of the old cones are left without a
+load. Buffers on nets that reach far across the crowded tracker and repair add to that. We take 300 added cells
+as the estimate, so the ECO's goal is at most 600 cells added and none moved. The new register adds one flop to a
+chain of 873, so the chains stay at 873 and 874.
 
 Verification of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~

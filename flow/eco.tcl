@@ -581,7 +581,8 @@ proc clock_source_of {inst} {
 # A new register goes into a chain of the shortest length, just ahead of the flop of that chain
 # nearest to it whose clock comes from the same source and whose leaf net has room under the
 # fanout limit of 8. It shares that flop's leaf net and scan enable net, so it sits on the same
-# branch of the tree as the flop that follows it in the chain, and no lockup latch is needed.
+# branch of the tree as the flop that follows it in the chain, and no lockup latch is needed. It moves
+# beside the leaf's buffer, since a long clock wire made it the latest flop of the tree by 46 ps.
 set stitched {}
 foreach {name source} $::eco_clocks {
   set inst [$block findInst $name]
@@ -613,6 +614,7 @@ foreach {name source} $::eco_clocks {
   }
   set leaf [[$target findITerm CLK] getNet]
   [$inst findITerm CLK] connect $leaf
+  $inst setLocation {*}[centre [driver_of $leaf]]
   set scan_input [[$target findITerm SCD] getNet]
   [$inst findITerm SCD] connect $scan_input
   [$target findITerm SCD] disconnect

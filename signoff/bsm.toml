@@ -8,10 +8,10 @@ gds = "build/flow/L2/final.gds"
 
 [power]
 # BIST on all 17 macros at once is the heavier load (125.7 mW against the workload's 100.1 mW by the
-# project's load script in release 1.1). The window is the run's longest stretch in which every macro is accessed
-# in every cycle. The load script finds it again in the same simulation at every make signoff and
-# fails unless it equals these numbers within a clock period, so a bench change cannot move it
-# unseen.
+# project's load script in release 1.1). The window is the run's longest stretch in which every macro
+# is accessed in every cycle. The load script finds it again in the same simulation at every make
+# signoff and fails unless it equals these numbers within a clock period, so a bench change cannot
+# move it unseen.
 workload = "test=bist,seed=10"
 from_ns = 72015
 to_ns = 78015

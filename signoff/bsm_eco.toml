@@ -25,7 +25,7 @@ max = 600
 
 [power]
 # BIST on all 17 macros at once is the heavier load (125.7 mW against the workload's 100.1 mW by the
-# project's load script in release 1.1). The window is the run's longest stretch in which every
+# project's load script on the ECO'd layout). The window is the run's longest stretch in which every
 # macro is accessed in every cycle, and the load script fails unless it finds the same one.
 workload = "test=bist,seed=10"
 from_ns = 72015
