@@ -156,23 +156,31 @@ set summary "[llength $chains] chains of [tcl::mathfunc::min {*}$lengths] to [tc
 
 # WRITE
 set out [open $::env(DESCRIPTION) w]
-# The scan enable is qualified when the scan_en port's buffer feeds a gate of two inputs or more (the
-# AND with test_mode of release 1.2) rather than buffers alone.
+# The scan enable is qualified when logic other than buffers stands between the scan_en port and the
+# scan flops and clock gates (the AND with test_mode of release 1.2).
 set scan_enable_qualified 0
-foreach load [[[$block findBTerm scan_en] getNet] getITerms] {
-  set output [[$load getInst] findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  foreach next [[$output getNet] getITerms] {
-    set inputs 0
-    foreach term [[$next getInst] getITerms] {
-      incr inputs [expr {[$term isInputSignal] && [[$term getMTerm] getSigType] eq "SIGNAL"}]
+set front [list [[$block findBTerm scan_en] getNet]]
+while {[llength $front] && !$scan_enable_qualified} {
+  set next_front {}
+  foreach net $front {
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_repeater $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next_front [$output getNet]
+          }
+        }
+      } elseif {![string match sg13g2_sdf* $master] && ![string match sg13g2_*lgcp* $master]} {
+        set scan_enable_qualified 1
+      }
     }
-    if {[$next isInputSignal] && $inputs >= 2} {
-      set scan_enable_qualified 1
-    }
   }
+  set front $next_front
 }
 puts $out "# Scan chains of bsm in the final netlist bsm.v: $summary."
 puts $out "#"
