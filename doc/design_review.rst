@@ -474,7 +474,7 @@ F5 and F9 concern the layout ECO and the plan.
        The leaf could also be full or on the macros' early branch.
      - serious
      - A new flop takes the clock leaf of the chain flop that it is stitched next to, of the same clock source,
-       and the record lists its clock path.
+       stands beside that leaf's buffer, and the record lists its clock path.
      - The scan shift simulation and sign-off's fanout and hold checks on the ECO'd layout.
    * - F5
      - A stuck-at-1 on the AND's ``test_mode`` input passes every flush and capture, and in service a

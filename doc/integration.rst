@@ -6,16 +6,20 @@ It runs on ``clk`` at 128 MHz and is tested through full scan, memory BIST and a
 the chip's TAP chain. The block is built at FIT_LANES = 2. The interface specification says what the block does
 at its ports and registers. Here we give what the chip must provide around it and what it can expect back.
 
-Figures name the run that made them. Most come from signoff-7, the closing sign-off run of release 1.1, which gave
-SIGNOFF PASS in all five modes on the layout of commit 75f7904, built by ``make signoff`` in a clean checkout.
-Release 1.0 (commit 1c47c27, signoff-4) had the same pins, outline, grid and modes without the clock gates.
+Figures name the run that made them. Most come from signoff-9, the closing sign-off run of release 1.2, built by
+``make signoff`` in a clean checkout of commit 1a6c787: every check passed in all five modes but the mutant draw
+over all modules, which stands open as a fault of the sign-off command (section Open items). Release 1.2 is
+release 1.1's layout (commit 75f7904, signoff-7, SIGNOFF PASS) with a functional ECO that qualifies ``scan_en``
+by SCAN_MODE and corrects the tracker's arming and spot handshake. Pins, outline, grid, tree and modes are
+release 1.1's. Release 1.0 (commit 1c47c27, signoff-4) had the same pins, outline, grid and modes without the
+clock gates.
 
 Pins and budgets
 ----------------
 
 Each signal pin is fixed on the edge that faces its partner in the chip. West and east pins are on Metal3, north
 and south pins on Metal2, and the abstract view gives their exact positions. Each signal port meets a buffer of
-its own inside the block (sign-off's port buffer check in signoff-7).
+its own inside the block (sign-off's port buffer check in signoff-9).
 
 - West: each strip-plane stream enters beside its plane's band at a pitch of 2.52 um. The pad streams enter
   between the two strip planes of their chamber.
@@ -85,18 +89,18 @@ shift      40          40, in phase with clk   1          SCAN_MODE (1000)      
 capture    40          40, in phase with clk   0          SCAN_MODE (1000)                         ``tms`` 0
 =========  ==========  ======================  =========  ======================================  ================
 
-A_BIST_EN is held at the collar flops that drive the macros' BIST enables. In signoff-7 the worst setup slack at
-the slow corner was +0.783 ns in func, bist and jtag and +16.64 ns in shift and capture. The worst hold slack was
+A_BIST_EN is held at the collar flops that drive the macros' BIST enables. In signoff-9 the worst setup slack at
+the slow corner was +0.663 ns in func, bist and jtag and +9.21 ns in shift and capture. The worst hold slack was
 +0.102 ns, at the fast corner.
 
-Inside the block ``clk`` reaches the flops after 2.07 to 2.33 ns at the slow corner and 0.91 to 1.02 ns at the fast
-corner, with 265 ps of skew at the slow corner, and ``tck`` after 0.90 to 0.92 ns (clock report of signoff-7's
+Inside the block ``clk`` reaches the flops after 2.07 to 2.34 ns at the slow corner and 0.91 to 1.04 ns at the fast
+corner, with 277 ps of skew at the slow corner, and ``tck`` after 0.90 to 0.92 ns (clock report of signoff-9's
 layout, routed and extracted). The
 SRAMs are clocked about 0.8 ns ahead of the flops that drive them, which matters only inside the block. The timing
 models carry this latency, and the chip's tree sees the block as clock pins with a known insertion delay.
 
 Since release 1.1, 239 clock gates (sg13g2_slgcp_1, one for each enable of the RTL) stand ahead of 10,608 of the
-13,994 flops, each beside its registers and ahead of a clock subtree of its own. The tree balances the gated
+13,995 flops, each beside its registers and ahead of a clock subtree of its own. The tree balances the gated
 subtrees against the free flops, so the insertion delay above holds for both. Since release 1.2 every gate's test
 enable and every scan flop's SE pin take ``scan_en`` qualified by SCAN_MODE inside the block (``scan_en`` AND
 ``test_mode``), so ``scan_en`` has no effect unless the IR holds SCAN_MODE. The gates change nothing at the
@@ -211,7 +215,7 @@ March C- makes ten accesses a word. The sequencer takes each element over 512 ad
 the 256-word macros rest while the address is above their depth. With one cycle to enter and five for the last
 reads to settle in the fail bits, a run takes 5,126 ``clk`` cycles, 40.05 us at 128 MHz. Done reaches the TAP within
 three ``tck`` cycles after that. With ``tck`` at 20 MHz, a Capture-DR 40.3 us or more after the starting Update-DR
-finds the run finished. The bench run ``bist`` of signoff-7 agrees. It saw cause test asserted from 40,007 ns to
+finds the run finished. The bench run ``bist`` of signoff-9 agrees. It saw cause test asserted from 40,007 ns to
 80,052 ns, which is 5,126 cycles of the bench's clock, whose half period the simulator rounds to 3.906 ns.
 
 Scan
@@ -238,10 +242,10 @@ latch is an sg13g2_dllrq_1 with RESET_B tied high, open while its launching cloc
 the hand-off lists each latch with its clock and open level.
 
 ===================================================  ==========================================
-figure                                               signoff-7 (75f7904)
+figure                                               signoff-9 (1a6c787)
 ===================================================  ==========================================
 chains                                               16
-scan flops                                           13,980
+scan flops                                           13,981
 chain lengths                                        873 and 874 flops
 lockup latches between distant ``clk`` branches      1, in chain 8
 lockup latches into the TAP's ``tck`` flops          1, in chain 15
@@ -262,7 +266,7 @@ hold ``rst_n`` for at least 32 more ``clk`` cycles with ``clk`` running. ``trst_
 ``rst_n`` is asserted. The tables must be loaded again afterwards.
 
 Shift and capture are timed in their own modes at the slow and fast corners, with the tester's share of the period
-at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of signoff-7's
+at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of signoff-9's
 layout with the kit's cell models (14,252 bits compared). Capture through the chains was not simulated.
 
 Power
@@ -291,10 +295,10 @@ The block has two loads. The sustained treatment runs all six streams at the ful
 17 macros at once. BIST is the heavier one. Both figures are at the typical corner.
 
 =============================  ==========================================  ============================
-load                           project's load script (signoff-7 layout)    sign-off
+load                           project's load script (signoff-9 layout)    sign-off
 =============================  ==========================================  ============================
 sustained treatment            100.1 mW (release 1.0: 165.3 mW)            68.7 mW (ir-workload-2)
-BIST on all 17 macros          125.7 mW (release 1.0: 192.1 mW)            109.3 mW (signoff-7)
+BIST on all 17 macros          125.7 mW (release 1.0: 192.1 mW)            109.3 mW (signoff-9)
 =============================  ==========================================  ============================
 
 The load script counts the macros' power access by access, while sign-off takes their enables as independent
@@ -307,9 +311,9 @@ the measured figures to 1.25 times the heavier load.
 =======================================  ================  ================
 load                                     VDD               VSS
 =======================================  ================  ================
-BIST, 109.3 mW, measured in signoff-7    0.44%, 5.3 mV     0.47%, 5.6 mV
+BIST, 109.3 mW, measured in signoff-9    0.44%, 5.3 mV     0.47%, 5.6 mV
 BIST, 136.7 mW (1.25 times), scaled      0.56%, 6.7 mV     0.58%, 7.0 mV
-workload, 68.7 mW, measured              0.29%, 3.5 mV     0.31%, 3.7 mV
+workload, 68.7 mW, measured (1.1)        0.29%, 3.5 mV     0.31%, 3.7 mV
 =======================================  ================  ================
 
 At 1.25 times the heavier load each rail carries 114 mA. The chip's grid adds its drop up to the taps, and the two
@@ -391,12 +395,15 @@ Known behaviours
 Open items
 ----------
 
-The list of open sign-off items is empty at signoff-7. These remain for the chip team to know:
+One sign-off item is open at signoff-9: the mutant draw over all modules, where the sign-off command's rule for
+mutants that show only with a clock gate's test pin high does not follow the AND with ``test_mode`` (the row in
+the pending list gives the figures and the check that stands in). It concerns the bench, not the netlist. These
+remain for the chip team to know:
 
-- The block has 109,429 synthesized cells against the requirements' estimate of about 105,000, at the smallest
+- The block has 109,534 synthesized cells against the requirements' estimate of about 105,000, at the smallest
   legal L. The locked cell count (210,000) is a ceiling, which the block meets.
 - The timing models leave out exceptions given with ``-through`` or ``-to``, such as the ``tck`` to ``scan_out``
   bounds of the functional modes. The chip's constraints must cover those ports. The models must be read with
   propagated clocks, since with ideal clocks the timer takes the model's internal clock delay off every check.
-- The routed ``clk`` skew over the flops is 0.265 ns at the slow corner, against a target of 0.30 ns that the plan
+- The routed ``clk`` skew over the flops is 0.277 ns at the slow corner, against a target of 0.30 ns that the plan
   derives from the tree builder and routing. Release 1.0's target of 0.15 ns is not met.

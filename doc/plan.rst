@@ -777,7 +777,8 @@ So the ECO works endpoint by endpoint, where an endpoint is a register's D pin o
 - A new register is a scan flop. It goes into a chain of the shortest length, just ahead of that chain's flop
   nearest to it whose clock comes from the same source (the free tree or the same gate) and whose leaf net
   has room. It shares that flop's leaf net and scan enable net, so it sits on the same branch of the tree as
-  the flop after it, and no lockup latch is needed. The run record lists its clock path.
+  the flop after it, and no lockup latch is needed. It stands beside that leaf's buffer, so that its clock
+  arrives with the leaf's other flops. The run record lists its clock path.
 - New cells start at the mean of the centres of their nets (nets of more than 16 pins left out), moved out of
   any macro halo, and are legalized with every start cell locked. Filler cells are taken out first and come
   back under their own names wherever no new cell stands. New fillers close the gaps.

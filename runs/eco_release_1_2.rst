@@ -46,8 +46,10 @@ start cells moved                          0
 
 ``ack_ready`` went into chain 3, one of the chains of 873 flops, just ahead of ``u_tracker/check_offset[1][6]``,
 the nearest flop of such a chain clocked from the free ``clk`` tree with room on its leaf net. It shares that
-flop's leaf (``clknet_leaf_581_clk``) and scan enable net, so no lockup latch is needed. The chains stay at 873
-and 874 flops.
+flop's leaf (``clknet_leaf_581_clk``, driven by ``clkbuf_leaf_581_clk``) and scan enable net, so no lockup latch
+is needed. The chains stay at 873 and 874 flops. Placed at the centre of its data pins, 295 um from that
+buffer, it arrived 46 ps after every other flop of the tree, and the routed ``clk`` skew at the slow corner read
+0.310 ns against the plan's 0.30 ns (clock report of eco-8). Beside the buffer (eco-9) the skew is 0.277 ns.
 
 What failed on the way
 ----------------------
@@ -69,9 +71,11 @@ eco-4    reused nets only where they agree on every input combination (up to 16 
          anchors) or on uniform vectors with 5 to 95% ones; cells weighted to their
          register; two repair rounds
 eco-5    repair margins of 50%                                                       -0.866     pass      pass      358
-eco-6    repair stage on the routed database with extracted parasitics              +0.124     pass      pass      359
+eco-6    repair stage on the routed database with extracted parasitics               +0.124     pass      pass      359
 eco-7    setup repaired to 1.2 ns in that stage                                      +0.420     pass      pass      359
 eco-8    ECO cells of the smallest drive on slow nets given the next drive           +0.600     pass      pass      359
+eco-9    the new register beside its leaf buffer                                     +0.663     pass      pass      358
+eco-10   the buffers for far loads at the smallest drive, for cell area              +0.218     pass      pass      358
 =======  ==========================================================================  =========  ========  ========  =====
 
 - eco-1 and eco-2 missed changes whose difference needs many inputs at once, such as ``arm_ok``, which changes
@@ -88,4 +92,12 @@ eco-8    ECO cells of the smallest drive on slow nets given the next drive      
 - Repair moved up to four cells of release 1.1 that drive repaired nets, despite their do-not-touch marks. Each
   stage puts them back and fails if a start cell is left moved.
 
-The closing sign-off of release 1.2 (runs record of that run) rebuilt eco-8 from a clean checkout.
+The cell area, which release 1.1 held to release 1.0's 1.9676 mm2, came to 1.9682 mm2 on eco-9: the cone cells add
+2,080 um2 and the 116 buffers for far loads (sg13g2_buf_4) 1,760 um2, and the removed cells give back 1,435 um2.
+eco-10 put the smallest buffer (sg13g2_buf_1) there and came to 1.9674 mm2, but the ECO's paths then lost 0.45 ns
+and setup fell to +0.218 ns, under the +0.5 ns target, so the release keeps eco-9. The area stays open.
+
+A first clean ``make signoff`` of eco-8's commit (signoff-8) passed every check that ended, and was then stopped
+by the out-of-memory killer when the closing run started beside it; its DRC, LVS, mutants and RTL checks did not
+end. The closing sign-off of release 1.2 (signoff-9, runs record of that run) rebuilt eco-9 from a clean
+checkout.

@@ -62,3 +62,15 @@ gated-3,546797b+one gate per enable,slack and electrical sign-off checks on the 
 gated-4,7c13a20,slack and electrical sign-off checks on the routed layout,0.7827,0.0,0.1022,0 edges short,0,1965371
 ir-workload-2,75f7904,sign-off power and ir with the workload as load (configuration copy with [power] at the workload's window),,,,,,
 signoff-7,75f7904,whole sign-off and project checks from a clean checkout (make signoff --record),0.7827,0.0,0.1022,0 edges short,0,1965610
+eco-1,74ed632+first cone edits,ECO layout: sign-off frozen equiv slack electrical,-14.143,,,,,
+eco-2,74ed632+changed cones by anchors and biased vectors,ECO layout: sign-off frozen equiv slack electrical,-4.961,,,,,
+eco-3,74ed632+word rule and far-load buffers,ECO layout: sign-off frozen equiv slack electrical,-3.718,,0.1016,,,
+eco-4,74ed632+exact reuse and register-weighted placement,ECO layout: sign-off frozen equiv slack electrical,-0.198,,0.1024,,,
+eco-5,74ed632+repair margins 50%,ECO layout: sign-off frozen equiv slack electrical,-0.866,,0.1023,,,
+eco-6,74ed632+repair stage on the routed database,ECO layout: sign-off frozen equiv slack electrical,0.1239,0.0,0.1019,,,
+eco-7,74ed632+setup repaired to 1.2 ns,ECO layout: sign-off frozen equiv slack electrical,0.4202,0.0,0.1021,,,
+eco-8,0305c10,ECO layout: sign-off frozen equiv slack electrical,0.5997,0.0,0.1025,,,
+eco-9,ca3cf7b,ECO layout: sign-off frozen equiv slack electrical,0.6630,0.0,0.1022,,,1968199
+eco-10,1a6c787+buffers for far loads at sg13g2_buf_1,ECO layout: sign-off frozen equiv slack electrical placement,0.2181,0.0,0.1002,,,1967374
+signoff-8,73c5001,whole sign-off from a clean checkout (make signoff --record); stopped by the out-of-memory killer before DRC and LVS ended,,,,0 edges short,0,
+signoff-9,1a6c787,whole sign-off and project checks from a clean checkout (make signoff --record),0.6630,0.0,0.1022,0 edges short,0,1968199

@@ -17,3 +17,21 @@ bsm,setup_slack_ns,0.782652
 bsm,synth_cells,109429
 bsm,timed_endpoints,149279
 bsm,wire_length_um,6.53651e+06
+bsm-eco,bench_bist_from_ns,40007
+bsm-eco,bench_bist_to_ns,80052
+bsm-eco,bench_dose_interlock_cycles,9
+bsm-eco,bench_fit_interlock_cycles,368
+bsm-eco,bench_frame_cycles,512
+bsm-eco,cell_area_um2,1.9682e+06
+bsm-eco,core_area_um2,4.87457e+06
+bsm-eco,die_area_um2,4.96911e+06
+bsm-eco,excepted_endpoints,322
+bsm-eco,exceptions,29
+bsm-eco,hold_slack_ns,0.102167
+bsm-eco,max_delays_ns,97.8125
+bsm-eco,period_ns,7.8125
+bsm-eco,power_mw,109.335
+bsm-eco,setup_slack_ns,0.662969
+bsm-eco,synth_cells,109534
+bsm-eco,timed_endpoints,149289
+bsm-eco,wire_length_um,6.57816e+06
