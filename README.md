@@ -38,7 +38,8 @@ release 1.0's, is missed by 622 um2 (0.03%), listed under Open. The project's ow
 
 **Release 1.1** (commit 8ce6e72, layout of 75f7904, SIGNOFF PASS in run signoff-7) and **release 1.0** (commit
 1c47c27) stay buildable. In this checkout `make signoff RELEASE=1.1` rebuilds and signs off release 1.1's
-layout with its own configuration, `signoff/bsm.toml`.
+layout with its own configuration, `signoff/bsm.toml`; that target was checked as a dry run (`make -n`) and not
+run in this release.
 
 | target | limit | release 1.2 | run |
 |---|---|---|---|
