@@ -118,6 +118,13 @@ module bsm #(
     .bist_fail_clk(bist_fail)
   );
 
+  // SCAN ENABLE
+  // scan_en opens the clock gates only under SCAN_MODE, so a stray pulse on the
+  // pin in functional operation cannot load every gated register.
+  logic scan_enable;
+
+  assign scan_enable = scan_en && test_mode;
+
   // Both flops reset to 1, so a start bit left set in the TAP is no edge
   // after rst_n.
   bsm_sync #(
@@ -206,7 +213,7 @@ module bsm #(
   bsm_packet u_packet (
     .clk(clk),
     .rst(rst),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .pkt_in_tvalid(pkt_in_tvalid),
     .pkt_in_tready(packet_tready),
     .pkt_in_tdata(pkt_in_tdata),
@@ -278,7 +285,7 @@ module bsm #(
     bsm_correction u_correction (
       .clk(clk),
       .rst(rst),
-      .scan_en(scan_en),
+      .scan_en(scan_enable),
       .in_valid(stream_valid[stream]),
       .in_first(stream_first[stream]),
       .in_data(stream_data[stream]),
@@ -330,7 +337,7 @@ module bsm #(
     ) u_frame_buffer (
       .clk(clk),
       .rst(rst),
-      .scan_en(scan_en),
+      .scan_en(scan_enable),
       .in_valid(corrected_valid[plane]),
       .in_first(corrected_first[plane]),
       .in_last(corrected_last[plane]),
@@ -359,7 +366,7 @@ module bsm #(
     ) u_fit_engine (
       .clk(clk),
       .rst(rst),
-      .scan_en(scan_en),
+      .scan_en(scan_enable),
       .frame_ready(frame_ready),
       .frame_bank(frame_bank),
       .read_request(read_request),
@@ -383,7 +390,7 @@ module bsm #(
   bsm_dose u_dose (
     .clk(clk),
     .rst(rst),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .pad0_valid(corrected_valid[4]),
     .pad0_first(corrected_first[4]),
     .pad0_last(corrected_last[4]),
@@ -407,7 +414,7 @@ module bsm #(
   bsm_tracker u_tracker (
     .clk(clk),
     .rst(rst),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .frame_end(frame_end[0]),
     .dose_valid(dose_valid),
     .dose_value(dose_value),
@@ -468,7 +475,7 @@ module bsm #(
   bsm_result u_result (
     .clk(clk),
     .rst(rst),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .rec_valid(rec_valid),
     .rec_word0(rec_word0),
     .rec_word1(rec_word1),

@@ -64,6 +64,11 @@ package bsm_tb_pkg;
   localparam int FAULT_LATENCY_LIMIT = 12;
   localparam int FRAME_CYCLES_LIMIT  = 512;
 
+  // ARMING, IN CYCLES AFTER THE ONE IN WHICH THE KEY WORD IS TAKEN
+  localparam int ARM_TAKE_CYCLE   = 2;   // the ARM is taken, and its clear of spot_done shows a cycle later
+  localparam int ARM_ERROR_CYCLES = 6;   // a stream error up to this cycle refuses the ARM
+  localparam int ARM_CYCLES       = 9;   // not_armed falls in this cycle
+
   // TAP STATES
   localparam int TAP_RESET      = 0;
   localparam int TAP_IDLE       = 1;
