@@ -7,7 +7,7 @@ SIM_THREADS ?= 4
 SIM_SECONDS ?= 300
 CHAIN_DESCRIPTION = $(HANDOFF)/bsm_scan_chains.txt
 NETLIST_CHECK = NETLIST=$(CHECK_RESULTS)/5_route.v CHAINS=$(CHAIN_DESCRIPTION) FIT_LANES=$(FIT_LANES) \
-  SIMCHECKS_BUILD=$(BUILD)/simchecks-$(RELEASE) SIM_THREADS=$(SIM_THREADS) SIM_SECONDS=$(SIM_SECONDS) \
+  SIMCHECKS_BUILD=$(BUILD)/simchecks SIM_THREADS=$(SIM_THREADS) SIM_SECONDS=$(SIM_SECONDS) \
   bash tests/netlist/run.sh
 
 .PHONY: scan-sim reset-sim bist-sim scan-sim-fault reset-sim-fault bist-sim-fault netlist-checks
@@ -32,10 +32,8 @@ netlist-checks: $(CHECK_ROUTED) $(CHAIN_DESCRIPTION)
 	for run in scan reset bist "scan fault" "reset fault" "bist fault" "bist stuck"; do \
 	  $(NETLIST_CHECK) $$run || status=1; \
 	done; \
-	if [ "$(RELEASE)" != 1.1 ]; then \
-	  $(PULSE_CHECK) || status=1; \
-	  $(PULSE_CHECK) fault || status=1; \
-	fi; \
+	$(PULSE_CHECK) || status=1; \
+	$(PULSE_CHECK) fault || status=1; \
 	exit $$status
 
 # SCAN-ENABLE PULSES
@@ -46,7 +44,7 @@ PULSE_NETLIST ?= $(CHECK_RESULTS)/5_route.v
 FAULT_NETLIST ?= $(FLOW_RESULTS)/5_route.v
 BENCH_DIR ?= tb
 PULSE_CHECK = NETLIST=$(abspath $(PULSE_NETLIST)) FAULT_NETLIST=$(abspath $(FAULT_NETLIST)) BENCH_DIR=$(abspath $(BENCH_DIR)) \
-  FIT_LANES=$(FIT_LANES) SIMCHECKS_BUILD=$(BUILD)/simchecks-$(RELEASE) SIM_THREADS=$(SIM_THREADS) SIM_SECONDS=$(SIM_SECONDS) \
+  FIT_LANES=$(FIT_LANES) SIMCHECKS_BUILD=$(BUILD)/simchecks SIM_THREADS=$(SIM_THREADS) SIM_SECONDS=$(SIM_SECONDS) \
   bash tests/netlist/run.sh pulse
 
 pulse-sim: $(CHECK_ROUTED)

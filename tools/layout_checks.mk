@@ -4,7 +4,7 @@
 # The checks have no layout prerequisites: they measure the files that the layout stages, make chains
 # and make gds left, as they stand, and fail where one is missing. Run those targets first.
 
-LAYOUT_CHECKS ?= $(BUILD)/layoutchecks-$(RELEASE)
+LAYOUT_CHECKS ?= $(BUILD)/layoutchecks
 LAYOUT_CHECK_THREADS ?= 4
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)

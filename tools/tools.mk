@@ -131,9 +131,7 @@ region-density: $(STAMPS)/place-$(PLACE_HASH)
 CLOCK_MODES ?= func bist jtag shift capture
 .PHONY: clock-report
 
-# The routed stage under check is named by eco.mk, which is read after this file.
-.SECONDEXPANSION:
-clock-report: $$(CHECK_ROUTED)
+clock-report: $(STAMPS)/route-$(ROUTE_HASH)
 	for mode in $(CLOCK_MODES); do for corner in slow fast; do \
 	  DATABASE=$(FLOW_RESULTS)/4_1_tree.odb MODE=$$mode CORNER=$$corner PARASITICS=placement \
 	    REPORT=$(CHECK_REPORTS)/clock_tree_$${mode}_$$corner.txt \
