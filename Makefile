@@ -60,7 +60,36 @@ early: $(EARLY_DEF)
 SIGNOFF_ARGS ?=
 signoff: $(CHECK_FINAL) chains
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) netlist-checks layout-checks layout-checks-fault region-density clock-report load-power
+	$(MAKE) netlist-checks layout-checks layout-checks-fault region-density clock-report load-power mutants-unqualified
+
+# MUTANTS WITHOUT THE QUALIFIED SCAN ENABLE
+# Sign-off sets aside a mutant that shows only when a clock gate's test pin is high, where the test pin
+# comes from a held input. It does not follow the AND with test_mode, so one such mutant survives the draw
+# over all modules (signoff/pending). The same draw on a copy with the AND taken out stands in and must pass.
+UNQUALIFIED = $(BUILD)/unqualified
+.PHONY: mutants-unqualified
+
+mutants-unqualified: $(CHECK_SOURCES)
+	rm -rf $(UNQUALIFIED) && mkdir -p $(UNQUALIFIED)
+	cp -r rtl tb design.json $(UNQUALIFIED)/
+	patch -s -p1 -d $(UNQUALIFIED) < tests/cases/scan_enable_unqualified.patch
+	sed -i -e 's#"rtl/#"$(UNQUALIFIED)/rtl/#' -e 's#"tb/#"$(UNQUALIFIED)/tb/#' $(UNQUALIFIED)/design.json
+	$(SIGNOFF) run $(CONFIG) -D src=$(UNQUALIFIED) --only mutants -j $(THREADS) --out build/signoff_mutants_unqualified
+
+# EARLIER RELEASES
+# make release-signoff RELEASE_COMMIT=<commit> checks that commit out into a folder of its own under build/ and
+# runs its own make signoff there, from an empty build folder. The commits are given in the README.
+RELEASE_COMMIT ?=
+RELEASE_DIR = $(BUILD)/release-$(RELEASE_COMMIT)
+.PHONY: release-checkout release-signoff
+
+release-checkout:
+	test -n "$(RELEASE_COMMIT)"
+	rm -rf $(RELEASE_DIR) && git clone -q --no-checkout $(CURDIR) $(RELEASE_DIR)
+	git -C $(RELEASE_DIR) checkout -q $(RELEASE_COMMIT)
+
+release-signoff: release-checkout
+	$(MAKE) -C $(RELEASE_DIR) signoff THREADS=$(THREADS)
 
 # PROJECT CHECKS
 check-layout: $(EARLY_DEF) build/flow/scan_chains.tsv

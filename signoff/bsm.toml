@@ -1,5 +1,10 @@
 include = ["signoff/bsm.limits.toml"]
-design = "design.json"
+design = "$src/design.json"
+
+# The sources' folder. make mutants-unqualified points it at a copy without the qualified scan enable
+# (signoff/pending).
+[vars]
+src = "."
 
 [files]
 synth = "build/synth/L2/bsm.v"
