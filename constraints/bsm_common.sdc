@@ -5,6 +5,10 @@ create_clock -name tck -period $tck_period [get_ports tck]
 set_clock_uncertainty -setup 0.235 [get_clocks {clk tck}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk tck}]
 
+# Every pin of both clock trees is held to 0.3 ns of slew at both corners, below the 0.38 ns that
+# the SRAMs allow on their clock pins at the fast corner.
+set_max_transition -clock_path 0.3 [get_clocks {clk tck}]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -1,6 +1,7 @@
 # Clock tree figures of a saved stage in one mode at one corner: insertion delay and skew per
-# clock, and the clock arrival at every macro against the flops that drive it, with the hold slack
-# at the macro's inputs.
+# clock, the cells on each flop's clock path, the single-fanout buffers above the gates, and the
+# clock arrival at every macro against the flops that drive it, with the hold slack at the macro's
+# inputs.
 # Environment: DATABASE, MODE (an SDC of constraints/), CORNER (slow or fast), PARASITICS
 # (placement or global_routing estimates, extraction of a routed layout, or a SPEF file) and REPORT.
 
@@ -44,6 +45,7 @@ puts $report "mode $::env(MODE), corner $corner, [file tail $::env(DATABASE)], p
 # Late arrivals at register clock pins, macros apart. The skew is their spread; the timer's own
 # figure, with uncertainty and reconvergence, follows in report_clock_skew below.
 puts $report "\n[format {%-6s %6s %8s %8s %8s %8s} clock sinks min mean max skew]"
+set insertion {}
 foreach clock [all_clocks] {
   set latencies {}
   foreach pin [all_registers -clock_pins -clock $clock] {
@@ -59,7 +61,10 @@ foreach clock [all_clocks] {
   set high [tcl::mathfunc::max {*}$latencies]
   puts $report [format "%-6s %6d %8.3f %8.3f %8.3f %8.3f" [get_name $clock] [llength $latencies] $low \
     [mean_of $latencies] $high [expr {$high - $low}]]
+  lappend insertion [format "insertion delay %s: mean %.3f ns, worst %.3f ns" [get_name $clock] \
+    [mean_of $latencies] $high]
 }
+puts $report "\n[join $insertion \n]"
 
 # GATED AND FREE FLOPS
 # The clk flops behind a clock gate and those without one, apart, with the cells on each clock path.
@@ -85,7 +90,10 @@ proc gated_depth {pin} {
       set gated 1
       set input [$driver findITerm CLK]
     }
-    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    if {$input eq "NULL"} {
+      error "clock path of [get_full_name $pin] passes [$driver getName] ([[$driver getMaster] getName])"
+    }
+    set net [$input getNet]
   }
   return [list $gated $depth]
 }
@@ -104,6 +112,7 @@ foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
   lappend latency($kind) [clock_latency $pin]
   lappend cells($kind) $depth
 }
+set skews {}
 foreach kind {free gated} {
   if {![llength $latency($kind)]} {
     continue
@@ -113,6 +122,132 @@ foreach kind {free gated} {
   puts $report [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %4d-%-3d" $kind [llength $latency($kind)] $low \
     [mean_of $latency($kind)] $high [expr {$high - $low}] [tcl::mathfunc::min {*}$cells($kind)] \
     [tcl::mathfunc::max {*}$cells($kind)]]
+  lappend skews [format "%s %.3f ns over %d" $kind [expr {$high - $low}] [llength $latency($kind)]]
+}
+set every [concat $latency(free) $latency(gated)]
+set low [tcl::mathfunc::min {*}$every]
+set high [tcl::mathfunc::max {*}$every]
+puts $report [format "\nskew clk flops: %.3f ns over %d, %s" [expr {$high - $low}] [llength $every] [join $skews ", "]]
+
+# CELLS FROM THE PORT
+puts $report "\n[format {%-6s %6s %6s %6s} cells free gated all]"
+set every [concat $cells(free) $cells(gated)]
+foreach depth [lsort -integer -unique $every] {
+  set counts {}
+  foreach kind {free gated} {
+    lappend counts [llength [lsearch -all -exact $cells($kind) $depth]]
+  }
+  puts $report [format "%6d %6d %6d %6d" $depth {*}$counts [tcl::mathop::+ {*}$counts]]
+}
+puts $report [format "cells from the clk port to a flop: %d-%d" [tcl::mathfunc::min {*}$every] \
+  [tcl::mathfunc::max {*}$every]]
+
+# SINGLE-FANOUT BUFFERS ABOVE THE GATES
+# The clk tree is walked down from its port, gates included. Above the gates it toggles in every
+# cycle, so a buffer or inverter there whose output has one load costs power without splitting the
+# clock. Those in a row form one chain, listed with the flops and macros below it.
+proc add_sinks {name flops macros} {
+  global sinks
+  dict set sinks $name flops [expr {[dict get $sinks $name flops] + $flops}]
+  dict set sinks $name macros [lsort -unique [concat [dict get $sinks $name macros] $macros]]
+}
+
+set nodes [dict create]
+set children [dict create]
+set order {}
+set sinks [dict create "" {flops 0 macros {}}]
+set queue [list [list [get_ports clk] "" 0 0]]
+for {set at 0} {$at < [llength $queue]} {incr at} {
+  lassign [lindex $queue $at] driver parent depth gated
+  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  if {$parent ne ""} {
+    dict set nodes $parent loads [llength $loads]
+  }
+  foreach load $loads {
+    set cell [get_property $load instance]
+    set gate [get_property $cell is_clock_gate]
+    if {!$gate && ![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      # Macros are kept by name, since their two clock pins can hang on different nets.
+      if {[is_macro $cell]} {
+        add_sinks $parent 0 [list [get_full_name $cell]]
+      } else {
+        add_sinks $parent 1 {}
+      }
+      continue
+    }
+    set name [get_full_name $cell]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    dict set nodes $name [dict create parent $parent depth [expr {$depth + 1}] input $load output $output \
+      above [expr {!$gated && !$gate}] loads 0]
+    dict lappend children $parent $name
+    dict set sinks $name {flops 0 macros {}}
+    lappend order $name
+    lappend queue [list $output $name [expr {$depth + 1}] [expr {$gated || $gate}]]
+  }
+}
+foreach name [lreverse $order] {
+  add_sinks [dict get $nodes $name parent] [dict get $sinks $name flops] [dict get $sinks $name macros]
+}
+
+proc single_fanout {name} {
+  global nodes
+  return [expr {$name ne "" && [dict get $nodes $name above] && [dict get $nodes $name loads] == 1}]
+}
+
+# A chain starts at a single-fanout cell whose driver is not one, and follows its load down.
+set chains {}
+set depths [dict create]
+foreach name $order {
+  if {![single_fanout $name]} {
+    continue
+  }
+  dict incr depths [dict get $nodes $name depth]
+  if {[single_fanout [dict get $nodes $name parent]]} {
+    continue
+  }
+  set chain [list $name]
+  while {[dict exists $children [lindex $chain end]]} {
+    set next [dict get $children [lindex $chain end]]
+    if {[llength $next] != 1 || ![single_fanout [lindex $next 0]]} {
+      break
+    }
+    lappend chain [lindex $next 0]
+  }
+  lappend chains $chain
+}
+
+# One row a chain, those ahead of flops first, by depth.
+set rows {}
+foreach chain $chains {
+  set first [dict get $nodes [lindex $chain 0]]
+  set last [dict get $nodes [lindex $chain end]]
+  set below [dict get $sinks [lindex $chain end]]
+  set branch [expr {[dict get $below flops] ? "flops" : "macros"}]
+  set delay [expr {[clock_latency [dict get $last output]] - [clock_latency [dict get $first input]]}]
+  set load [get_pins -of_objects [get_nets -of_objects [dict get $last output]] -filter "direction == input"]
+  set load_cell [get_property [get_property $load instance] ref_name]
+  lappend rows [list $branch [dict get $first depth] [dict get $last depth] [llength $chain] $delay \
+    [dict get $below flops] [llength [dict get $below macros]] $load_cell $chain]
+}
+set rows [lsort -index 0 [lsort -integer -index 1 $rows]]
+
+set count [tcl::mathop::+ 0 {*}[dict values $depths]]
+set on_flops [tcl::mathop::+ 0 {*}[lmap row $rows {expr {[lindex $row 0] eq "flops" ? [lindex $row 3] : 0}}]]
+set longest [tcl::mathfunc::max 0 {*}[lmap row $rows {lindex $row 3}]]
+puts $report [format "\nsingle-fanout buffers above the gates: %d in %d chains of 1 to %d cells, %s" $count \
+  [llength $chains] $longest "$on_flops ahead of flops, [expr {$count - $on_flops}] on the macro branch"]
+set histogram {}
+foreach depth [lsort -integer [dict keys $depths]] {
+  lappend histogram "$depth: [dict get $depths $depth]"
+}
+puts $report "single-fanout buffers by depth: [join $histogram {, }]"
+if {[llength $rows]} {
+  puts $report "\n[format {%-7s %-7s %5s %7s %6s %6s  %-31s %s} branch depths cells delay flops macros load chain]"
+}
+foreach row $rows {
+  lassign $row branch top bottom length delay flops macros load chain
+  puts $report [format "%-7s %-7s %5d %7.3f %6d %6d  %-31s %s" $branch $top-$bottom $length $delay $flops $macros \
+    $load [join $chain " "]]
 }
 
 # MACROS AGAINST THEIR DRIVERS

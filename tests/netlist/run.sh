@@ -31,9 +31,9 @@ case $check-$variant in
 esac
 inputs=("$netlist" "$chains")
 if [ "$check" = pulse ]; then
-  # The fault copy of the pulse check is a whole netlist without the scan-enable qualification,
-  # by default that of the frozen layout.
-  [ "$variant" = fault ] && netlist=${FAULT_NETLIST:-$root/build/flow/L$lanes/results/ihp-sg13g2/bsm/base/5_route.v}
+  # The fault copy of the pulse check is made from the netlist under check below, unless a whole
+  # netlist without the scan-enable qualification is given.
+  [ "$variant" = fault ] && [ -n "${FAULT_NETLIST:-}" ] && netlist=$FAULT_NETLIST
   bench=${BENCH_DIR:-$root/tb}
   inputs=("$netlist" "$bench/bsm_tb_pkg.sv" "$bench/bsm_tb.sv")
 fi
@@ -47,8 +47,15 @@ start=$(date +%s)
 # SCAN-ENABLE PULSES
 # The bench's workload runs against two copies of the netlist, one of which sees scan_en pulses
 # with SCAN_MODE not loaded. The first run has no pulse and must pass on any netlist. The fault
-# variant passes when every other run fails and names the state bits and ports that differ.
+# variant passes when every other run fails and names the state bits and ports that differ. Its
+# copy has every scan enable pin moved from the qualified enable onto the scan_en port.
 if [ "$check" = pulse ]; then
+  if [ "$variant" = fault ] && [ -z "${FAULT_NETLIST:-}" ]; then
+    python3 "$root/scripts/scan_enable_fault.py" "$netlist" "$work/bsm_unqualified.v" > "$work/fault.log" 2>&1 \
+      || verdict FAIL "fault copy: $(tail -1 "$work/fault.log")"
+    cat "$work/fault.log"
+    netlist=$work/bsm_unqualified.v
+  fi
   python3 "$root/scripts/pulse_bench.py" --netlist "$netlist" --out "$work" > "$work/bench.log" 2>&1 \
     || verdict FAIL "pulse bench: $(tail -1 "$work/bench.log")"
   cat "$work/bench.log"
