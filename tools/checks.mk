@@ -37,18 +37,17 @@ netlist-checks: $(CHECK_ROUTED) $(CHAIN_DESCRIPTION)
 	exit $$status
 
 # SCAN-ENABLE PULSES
-# The netlist under check must pass, and release 1.1's routed netlist, whose scan enable is not
-# qualified by SCAN_MODE, must fail. Each can be given (NETLIST, FAULT_NETLIST), as can the folder of
-# the bench (BENCH_DIR). The check belongs to release 1.2, so it joins netlist-checks there.
+# The netlist under check must pass, and a copy of it whose scan enable pins are moved from the
+# qualified enable onto the scan_en port must fail. The check makes that copy itself unless a whole
+# netlist is given (FAULT_NETLIST), and the folder of the bench can be given (BENCH_DIR).
 PULSE_NETLIST ?= $(CHECK_RESULTS)/5_route.v
-FAULT_NETLIST ?= $(FLOW_RESULTS)/5_route.v
 BENCH_DIR ?= tb
-PULSE_CHECK = NETLIST=$(abspath $(PULSE_NETLIST)) FAULT_NETLIST=$(abspath $(FAULT_NETLIST)) BENCH_DIR=$(abspath $(BENCH_DIR)) \
+PULSE_CHECK = NETLIST=$(abspath $(PULSE_NETLIST)) BENCH_DIR=$(abspath $(BENCH_DIR)) \
   FIT_LANES=$(FIT_LANES) SIMCHECKS_BUILD=$(BUILD)/simchecks SIM_THREADS=$(SIM_THREADS) SIM_SECONDS=$(SIM_SECONDS) \
   bash tests/netlist/run.sh pulse
 
 pulse-sim: $(CHECK_ROUTED)
 	$(PULSE_CHECK)
 
-pulse-sim-fault: $(STAMPS)/route-$(ROUTE_HASH)
+pulse-sim-fault: $(CHECK_ROUTED)
 	$(PULSE_CHECK) fault

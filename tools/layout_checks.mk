@@ -15,10 +15,10 @@ CHAIN_DESCRIPTION = $(HANDOFF)/bsm_scan_chains.txt
 SYNTH_NETLIST_FILE = $(CHECK_SYNTH)/bsm.v
 
 .PHONY: layout-checks layout-checks-fault chain-balance scan-wirelength hold-buffers utilization \
-  topmetal2-spacing power-sources unloaded-cells load-power
+  topmetal2-spacing power-sources unloaded-cells load-power clock-slew
 
 layout-checks: chain-balance scan-wirelength hold-buffers utilization topmetal2-spacing power-sources \
-  unloaded-cells
+  unloaded-cells clock-slew
 
 chain-balance:
 	$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FINAL_DEF)
@@ -41,6 +41,23 @@ power-sources:
 
 unloaded-cells:
 	$(PYTHON) scripts/check_unloaded_cells.py --def $(FINAL_DEF)
+
+# CLOCK SLEW
+# Every pin of both clock trees against the constraints' clock-path limit, in every mode at both
+# corners on the final layout. One corner a run, since a session that reads two mixes them.
+FINAL_DATABASE = $(CHECK_RESULTS)/6_final.odb
+CLOCK_SLEW = DATABASE=$(FINAL_DATABASE) SPEF=$(FINAL_SPEF) $(LAYOUT_TOOL) -threads $(LAYOUT_CHECK_THREADS) \
+  -exit scripts/clock_slew.tcl
+
+clock-slew:
+	mkdir -p $(LAYOUT_CHECKS)
+	status=0; \
+	for mode in $(CLOCK_MODES); do for corner in slow fast; do \
+	  log=$(LAYOUT_CHECKS)/clock_slew_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner $(CLOCK_SLEW) > $$log 2>&1 || status=1; \
+	  tail -1 $$log; grep -q "^clock slew PASS" $$log || status=1; \
+	done; done; \
+	exit $$status
 
 # ACTIVITY OF THE TWO LOADS
 # The bench's sustained workload and its BIST run, simulated on the RTL with every signal dumped.
@@ -71,7 +88,8 @@ load-power: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 # Every check runs once on a bad input and must report a miss, not crash: an unbalanced chain
 # description, a small DEF and netlist with long chain wires, heavy hold cells, an empty core, a
 # missing supply tap and cells that drive nothing, a copy of the TopMetal2 with one line too close,
-# a workload that never arms, and a sign-off power window that the BIST load no longer has.
+# a workload that never arms, a sign-off power window that the BIST load no longer has, and a
+# clock-path slew limit below the tree's worst pin.
 FAULTS = $(LAYOUT_CHECKS)/fault
 BAD_DEF = tests/cases/layout_checks_bad.def
 BAD_NETLIST = tests/cases/layout_checks_bad.v
@@ -95,3 +113,4 @@ layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	awk -f tests/cases/vcd_never_armed.awk $(LAYOUT_CHECKS)/workload.vcd > $(FAULTS)/workload.vcd
 	$(call expect_miss,load power,$(PYTHON) $(BAD_POWER),power)
 	$(call expect_miss,load power,$(PYTHON) $(BAD_WINDOW),window)
+	$(call expect_miss,clock slew,MODE=func CORNER=slow SDC=tests/cases/clock_slew_tight.sdc $(CLOCK_SLEW),clock_slew)
