@@ -99,9 +99,10 @@ check-layout: $(EARLY_DEF) build/flow/scan_chains.tsv
 pictures: $(CHECK_FINAL)
 	LAYOUT_DEF=$(CHECK_WORK)/final.def LAYOUT_IMAGE=$(CURDIR)/runs/bsm_routed.png LAYOUT_LAYERS="Metal3 Metal4" \
 	  LAYOUT_WIRES=1 LAYOUT_RESOLUTION=5 QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
-	$(PYTHON) scripts/unit_image.py --def $(CHECK_WORK)/final.def --out runs/bsm_placed.png
+	$(PYTHON) scripts/unit_image.py --def $(CHECK_WORK)/final.def --spares --out runs/bsm_placed.png
 	$(PYTHON) scripts/congestion_image.py $(CHECK_WORK)/final.def \
 	  $(FLOW_REPORTS)/congestion_post_recover_power.rpt runs/bsm_congestion.png
+	$(PYTHON) scripts/clock_image.py --def $(CHECK_WORK)/final.def --out runs/bsm_clock_top.png
 
 # CI ENTRY
 test: model unit bench coverage mutants place early check-layout check-layout-fault route equivalence

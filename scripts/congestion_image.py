@@ -1,65 +1,116 @@
 #!/usr/bin/env python3
-import os
+import argparse
 import re
-import struct
 import sys
-import zlib
+from collections import Counter
 
-# MACRO OUTLINES
-def lef_sizes():
-    sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
-    sizes = {}
-    for name in os.listdir(sram):
-        text = open(os.path.join(sram, name)).read()
-        for m in re.finditer(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
-            sizes[m.group(1)] = (float(m.group(2)), float(m.group(3)))
-    return sizes
+from def_reader import Def, LayoutError, kit_lefs, read_lef
+from unit_image import MARK_WIDTH, SWATCH, Picture, draw_legend, legend_height
 
-# PICTURE
-# Each gcell edge over its adjusted capacity is drawn in yellow for one track over and red for ten or
-# more, on the macro outlines of the DEF, at 5 um a pixel.
-def main(def_path, report, out, scale=5.0):
-    text = open(def_path).read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    sizes = lef_sizes()
+BACKGROUND = (0, 0, 0)
+MACRO_FILL = (70, 70, 70)
+OUTLINE = (200, 200, 200)
+FULL_SCALE = 10
+TILE = re.compile(r"congestion:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+
+
+def over_colour(tracks):
+    level = min(1.0, tracks / FULL_SCALE)
+    return (255, int(230 * (1 - level)), 0)
+
+
+def colour_scale(picture, x, y):
+    step = MARK_WIDTH // FULL_SCALE
+    for tracks in range(1, FULL_SCALE + 1):
+        left = x + (tracks - 1) * step
+        picture.box(left, y, left + step, y + SWATCH, over_colour(tracks))
+
+
+def macro_mark(picture, x, y):
+    picture.box(x, y, x + 3 * SWATCH, y + SWATCH, MACRO_FILL)
+    picture.outline(x, y, x + 3 * SWATCH, y + SWATCH - 1, OUTLINE)
+
+
+def die_mark(picture, x, y):
+    picture.outline(x, y, x + 3 * SWATCH, y + SWATCH - 1, OUTLINE)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Global routing overflow of a layout by gcell, as PNG")
+    parser.add_argument("def_file", help="placed or routed DEF, for the die and the macros")
+    parser.add_argument("report", help="the global router's congestion report")
+    parser.add_argument("out", help="PNG file")
+    parser.add_argument("--scale", type=float, default=5.0, help="microns a pixel")
+    args = parser.parse_args()
+
+    try:
+        masters = read_lef(kit_lefs())
+        layout = Def(args.def_file)
+        components = list(layout.components())
+        body = open(args.report).read()
+    except (OSError, ValueError, KeyError, LayoutError) as error:
+        print(f"congestion image: cannot read the layout or the report ({error})")
+        return 1
+
+    # MACRO OUTLINES
+    die_left, die_bottom, die_right, die_top = layout.die
     macros = []
-    for m in re.finditer(r"- \S+ (RM_\S+) .*?\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", text):
-        w, h = sizes[m.group(1)]
-        x, y = int(m.group(2)) / units, int(m.group(3)) / units
-        macros.append((x, y, x + w, y + h))
-    width, height = int(die[2] / scale) + 1, int(die[3] / scale) + 1
-    pixels = [[(0, 0, 0)] * width for _ in range(height)]
-    def fill(box, colour, blend=False):
-        x0, y0, x1, y1 = box
-        for py in range(max(0, int(y0 / scale)), min(height, int(y1 / scale) + 1)):
-            for px in range(max(0, int(x0 / scale)), min(width, int(x1 / scale) + 1)):
-                pixels[height - 1 - py][px] = colour
-    for box in macros:
-        fill(box, (70, 70, 70))
+    for _, master, place, _ in components:
+        if place is None or not master.startswith("RM_IHPSG13"):
+            continue
+        size_x, size_y = masters[master]["size"]
+        macros.append((place[0], place[1], place[0] + size_x, place[1] + size_y))
+
+    # OVERFLOW BY GCELL
+    # A gcell listed for both directions is drawn with the tracks of both added.
     over = {}
-    body = open(report).read()
-    for m in re.finditer(r"congestion:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", body):
-        c = int(m.group(1))
-        box = tuple(float(v) for v in m.groups()[1:])
-        over[box] = over.get(box, 0) + c
-    for box, c in over.items():
-        level = min(1.0, c / 10.0)
-        fill(box, (255, int(230 * (1 - level)), 0))
-    for x0, y0, x1, y1 in macros + [tuple(die)]:
-        for px in range(int(x0 / scale), min(width, int(x1 / scale) + 1)):
-            for py in (int(y0 / scale), min(height - 1, int(y1 / scale))):
-                pixels[height - 1 - py][px] = (200, 200, 200)
-        for py in range(int(y0 / scale), min(height, int(y1 / scale) + 1)):
-            for px in (int(x0 / scale), min(width - 1, int(x1 / scale))):
-                pixels[height - 1 - py][px] = (200, 200, 200)
-    raw = b"".join(b"\x00" + bytes(v for p in row for v in p) for row in pixels)
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-    png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
-    png += chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
-    open(out, "wb").write(png)
-    print(f"{len(over)} congested gcells, {sum(over.values())} tracks over, {out}")
+    sizes = Counter()
+    for match in TILE.finditer(body):
+        box = tuple(float(value) for value in match.groups()[1:])
+        over[box] = over.get(box, 0) + int(match.group(1))
+        sizes[round(box[2] - box[0], 2)] += 1
+    unread = body.count("violation type:") - sum(sizes.values())
+    if unread:
+        print(f"congestion image: {unread} entries of {args.report} could not be read")
+        return 1
+
+    # PICTURE
+    scale = args.scale
+    width = int((die_right - die_left) / scale) + 1
+    height = int((die_top - die_bottom) / scale) + 1
+    gcell = f", one gcell {sizes.most_common(1)[0][0]:g} um" if sizes else ""
+    entries = [
+        (f"1 to {FULL_SCALE} or more tracks over", colour_scale),
+        (f"one pixel {scale:g} um{gcell}", []),
+        (f"{len(over)} gcells, {sum(over.values())} tracks over", []),
+        ("macro", macro_mark),
+        ("die", die_mark),
+    ]
+    picture = Picture(width, height + legend_height(entries, 1))
+    picture.box(0, 0, picture.width, picture.height, BACKGROUND)
+
+    def pixels(box):
+        left, right = (int((value - die_left) / scale) for value in (box[0], box[2]))
+        bottom, top = (int((value - die_bottom) / scale) for value in (box[1], box[3]))
+        return left, height - 1 - min(height - 1, top), min(width - 1, right), height - 1 - bottom
+
+    for box in macros:
+        left, top, right, bottom = pixels(box)
+        picture.box(left, top, right + 1, bottom + 1, MACRO_FILL)
+    for box in macros + [tuple(layout.die)]:
+        picture.outline(*pixels(box), OUTLINE)
+
+    # Tiles go over the outlines, since the worst of them lie along the macros' pin edges.
+    for box, tracks in over.items():
+        left, top, right, bottom = pixels(box)
+        picture.box(left, top, right + 1, bottom + 1, over_colour(tracks))
+
+    draw_legend(picture, height, entries, 1)
+    picture.write(args.out)
+    print(f"congestion image: {len(over)} congested gcells, {sum(over.values())} tracks over, "
+          f"{width} x {picture.height} pixels, {args.out}")
+    return 0
+
 
 if __name__ == "__main__":
-    main(*sys.argv[1:4])
+    sys.exit(main())

@@ -194,6 +194,17 @@ class Def:
             use = re.search(r"\+ USE (\w+)", text)
             yield name, terminals, (use.group(1) if use else "SIGNAL"), self._wiring("+" + rest, special)
 
+    def connections(self, wired):
+        """Name and terminals of every net, and its wiring where wired(name, terminals) holds, else
+        None. Reading the wiring of only a few nets of a routed DEF saves most of the time."""
+        for text in statements(self._lines("NETS")):
+            if not text.startswith("-"):
+                continue
+            head, _, rest = text.partition("+")
+            name = plain(head.split()[1])
+            terminals = [(plain(comp), plain(pin)) for comp, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+            yield name, terminals, (self._wiring("+" + rest, False) if wired(name, terminals) else None)
+
     def _wiring(self, text, special):
         wires = []
         for chunk in re.split(r"\s(?=(?:\+ ROUTED|\+ FIXED|\+ COVER|\+ NOSHIELD|NEW) )", " " + text):

@@ -4,6 +4,7 @@ import re
 import struct
 import sys
 import zlib
+from collections import Counter
 from itertools import accumulate
 
 from def_reader import Def, LayoutError, is_fill, kit_lefs, read_lef
@@ -51,12 +52,16 @@ GLYPHS = {
     "9": (14, 17, 17, 15, 1, 2, 12),
     "_": (0, 0, 0, 0, 0, 0, 31), ".": (0, 0, 0, 0, 0, 12, 12), ",": (0, 0, 0, 0, 12, 4, 8),
     "-": (0, 0, 0, 31, 0, 0, 0), "[": (14, 8, 8, 8, 8, 8, 14), "]": (14, 2, 2, 2, 2, 2, 14),
-    " ": (0, 0, 0, 0, 0, 0, 0),
+    "(": (2, 4, 8, 8, 8, 4, 2), ")": (8, 4, 2, 2, 2, 4, 8), ":": (0, 12, 12, 0, 12, 12, 0),
+    "/": (1, 1, 2, 4, 8, 16, 16), "+": (0, 4, 4, 31, 4, 4, 0), " ": (0, 0, 0, 0, 0, 0, 0),
 }
 GLYPH_SCALE = 2
 ADVANCE = 6 * GLYPH_SCALE
 LINE = 11 * GLYPH_SCALE
 SWATCH = 5 * GLYPH_SCALE
+MARK_WIDTH = 6 * (SWATCH + 2)
+SPARE_MARK = (255, 255, 255)
+SPARE_EDGE = (0, 0, 0)
 
 
 def unit_colour(name):
@@ -106,16 +111,48 @@ class Picture:
                         self.box(left, y + row * GLYPH_SCALE, left + GLYPH_SCALE,
                                  y + (row + 1) * GLYPH_SCALE, colour)
 
-    def write(self, path):
-        raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in self.pixels)
+    def palette(self, size):
+        """Index of every colour into a palette of at most size colours. Colours are grouped by the
+        top four bits of each channel, the most frequent colour of each of the largest groups joins
+        the palette, and every other group takes the palette colour nearest its own."""
+        counts = Counter(pixel for row in self.pixels for pixel in row)
+        groups = {}
+        for colour, count in counts.items():
+            key = tuple(value >> 4 for value in colour)
+            total, best, best_count = groups.get(key, (0, colour, 0))
+            if count > best_count:
+                best, best_count = colour, count
+            groups[key] = (total + count, best, best_count)
+        chosen = sorted(groups, key=lambda key: groups[key][0], reverse=True)[:size]
+        colours = [groups[key][1] for key in chosen]
+        slot = {key: number for number, key in enumerate(chosen)}
+        for key in groups:
+            if key not in slot:
+                best = groups[key][1]
+                slot[key] = min(range(len(colours)),
+                                key=lambda number: sum((a - b) ** 2 for a, b in zip(best, colours[number])))
+        index = {colour: slot[tuple(value >> 4 for value in colour)] for colour in counts}
+        return colours, index
+
+    def write(self, path, colours=None):
+        """PNG in true colour, or with a palette of at most colours entries, which keeps a picture of
+        blended cell colours several times smaller."""
+        if colours:
+            table, index = self.palette(colours)
+            raw = b"".join(b"\x00" + bytes(index[pixel] for pixel in row) for row in self.pixels)
+            header = struct.pack(">IIBBBBB", self.width, self.height, 8, 3, 0, 0, 0)
+            extra = [(b"PLTE", bytes(value for colour in table for value in colour))]
+        else:
+            raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in self.pixels)
+            header = struct.pack(">IIBBBBB", self.width, self.height, 8, 2, 0, 0, 0)
+            extra = []
 
         def chunk(kind, data):
             return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
 
-        header = struct.pack(">IIBBBBB", self.width, self.height, 8, 2, 0, 0, 0)
+        chunks = [(b"IHDR", header)] + extra + [(b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")]
         with open(path, "wb") as png:
-            png.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9))
-                      + chunk(b"IEND", b""))
+            png.write(b"\x89PNG\r\n\x1a\n" + b"".join(chunk(kind, data) for kind, data in chunks))
 
 
 def smooth(grid, radius):
@@ -138,11 +175,58 @@ def legend_entries():
     return entries
 
 
+def legend_height(entries, columns):
+    return (len(entries) + columns - 1) // columns * LINE + 2 * LINE
+
+
+def draw_legend(picture, top, entries, columns):
+    """Entries (label, mark) in columns below top. A mark is a list of swatch colours, or a function
+    that draws into the box of MARK_WIDTH by SWATCH pixels at (x, y)."""
+    rows = (len(entries) + columns - 1) // columns
+    column_width = picture.width // columns
+    for index, (label, mark) in enumerate(entries):
+        x = LINE + (index // rows) * column_width
+        y = top + LINE + (index % rows) * LINE
+        if callable(mark):
+            mark(picture, x, y + GLYPH_SCALE)
+        else:
+            for shade, colour in enumerate(mark):
+                left = x + shade * (SWATCH + 2)
+                picture.box(left, y + GLYPH_SCALE, left + SWATCH, y + GLYPH_SCALE + SWATCH, colour)
+        picture.text(x + MARK_WIDTH + ADVANCE, y, label, OUTLINE)
+
+
+def spare_marker(picture, left, top, right, bottom):
+    """A white frame two pixels wide inside a black one, seen on every unit colour."""
+    for inset, colour in ((-1, SPARE_EDGE), (0, SPARE_MARK), (1, SPARE_MARK), (2, SPARE_EDGE)):
+        picture.outline(left + inset, top + inset, right - inset, bottom - inset, colour)
+
+
+def spare_groups(components, masters, pattern, die_left, die_bottom):
+    """Box in um around the cells of every spare group, and the number of spare cells."""
+    groups = {}
+    cells = 0
+    for name, master, place, _ in components:
+        match = pattern.match(name)
+        if not match or place is None:
+            continue
+        size_x, size_y = masters[master]["size"]
+        left, bottom = place[0] - die_left, place[1] - die_bottom
+        box = groups.get(match.group(1), (left, bottom, left + size_x, bottom + size_y))
+        groups[match.group(1)] = (min(box[0], left), min(box[1], bottom),
+                                  max(box[2], left + size_x), max(box[3], bottom + size_y))
+        cells += 1
+    return groups, cells
+
+
 def main():
     parser = argparse.ArgumentParser(description="Placed standard cells of a DEF coloured by unit, as PNG")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--out", required=True, help="PNG file")
     parser.add_argument("--scale", type=float, default=2.0, help="microns a pixel")
+    parser.add_argument("--spares", action="store_true", help="frame every spare group above the units")
+    parser.add_argument("--spare-pattern", default=r"(spare_\d+_\d+)_",
+                        help="regular expression on instance names whose first group names the spare group")
     args = parser.parse_args()
 
     try:
@@ -195,12 +279,23 @@ def main():
     sums = [smooth(channel, radius) for channel in sums]
     window_area = (2 * radius + 1) ** 2 * scale * scale
 
-    # PICTURE
+    # SPARE GROUPS
     entries = legend_entries()
+    groups = {}
+    if args.spares:
+        pattern = re.compile(args.spare_pattern)
+        groups, spare_cells = spare_groups(components, masters, pattern, die_left, die_bottom)
+        if not groups:
+            print(f"unit image: no instance of {args.def_file} matches the spare pattern {args.spare_pattern}")
+            return 1
+
+        def mark(picture, x, y):
+            spare_marker(picture, x + 1, y, x + 3 * SWATCH, y + SWATCH - 1)
+        entries.append((f"spare cells, {len(groups)} groups", mark))
+
+    # PICTURE
     columns = 3
-    legend_rows = (len(entries) + columns - 1) // columns
-    legend_height = legend_rows * LINE + 2 * LINE
-    picture = Picture(width, height + legend_height)
+    picture = Picture(width, height + legend_height(entries, columns))
     for py in range(height):
         row = picture.pixels[height - 1 - py]
         for px in range(width):
@@ -222,18 +317,15 @@ def main():
     frame((core[0] - die_left, core[1] - die_bottom, core[2] - die_left, core[3] - die_bottom))
     frame((0, 0, die_right - die_left, die_top - die_bottom))
 
-    # LEGEND
-    column_width = width // columns
-    for index, (label, shades) in enumerate(entries):
-        x = LINE + (index // legend_rows) * column_width
-        y = height + LINE + (index % legend_rows) * LINE
-        for shade, colour in enumerate(shades):
-            left = x + shade * (SWATCH + 2)
-            picture.box(left, y + GLYPH_SCALE, left + SWATCH, y + GLYPH_SCALE + SWATCH, colour)
-        picture.text(x + 6 * (SWATCH + 2) + ADVANCE, y, label, OUTLINE)
+    # A group's frame stands two pixels outside its cells, so that the cells stay visible inside it.
+    for left, bottom, right, top in groups.values():
+        spare_marker(picture, int(left / scale) - 2, height - 1 - int(top / scale) - 2,
+                     int(right / scale) + 2, height - 1 - int(bottom / scale) + 2)
 
-    picture.write(args.out)
-    print(f"unit image: {cells} cells, {len(macros)} macros, {width} x {height + legend_height} pixels, {args.out}")
+    draw_legend(picture, height, entries, columns)
+    picture.write(args.out, colours=256)
+    spares = f", {len(groups)} spare groups of {spare_cells} cells" if args.spares else ""
+    print(f"unit image: {cells} cells, {len(macros)} macros{spares}, {width} x {picture.height} pixels, {args.out}")
     return 0
 
 
