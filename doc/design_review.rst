@@ -7,7 +7,8 @@ case, its severity, the fix or the reason for none, and the test or run that cov
 bench are named by their ``+test`` argument. At release 1.0 every finding of the first three rounds is closed, each by the
 test or run in its row. The fourth round is of release 1.1. The fifth round read release 1.1's RTL and found the
 five faults that release 1.2 corrects, and the sixth read that change with the requirements, the plan and the
-interface specification only.
+interface specification only. The seventh read the plan's section Release 2.0 with the requirements and the
+interface specification only, before the layout work of release 2.0.
 
 First round
 -----------
@@ -522,3 +523,124 @@ F5 and F9 concern the layout ECO and the plan.
      - The plan's ECO method names the gate enables and the reuse of release 1.1's nets, and the estimate is
        made on the final patch.
      - The ECO's frozen figures in its run record.
+
+Seventh round
+-------------
+
+The seventh round read the plan's section Release 2.0 with the requirements and the interface specification only.
+Several of its failing cases are estimates from the plan's own figures. The plan answers each row in that
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - A metal-only ECO of release 1.2's size leaves the old cones' cells without a load and connects spares to
+       logic, so the unloaded-cell check fails on both, and a long new net into a small spare input can break the
+       antenna rule with no diode in the groups.
+     - serious
+     - The ECO writes a list of the spares it connects and the cells it retires, with their inputs tied again, and
+       the unloaded-cell check reads it. Antennas on new nets are repaired by a jump to a higher metal near the input
+       (plan, Spare cells).
+     - Not run in this release: no metal-only ECO was made. The unloaded-cell check and its two bad inputs (a cell
+       that drives nothing, a spare with an input taken from logic) run in make signoff.
+   * - V2
+     - A spare flop put into an 874-flop chain makes 875 against 873, keeps its spare name so the balance check
+       leaves it out, may cross two distant branches with no latch in the group, and needs a scan enable from a leaf
+       that may be full.
+     - serious
+     - The ECO inserts a spare flop into the shortest chain of its own quadrant, judged by clock path, takes the scan
+       enable through a spare buffer where the leaf is full, and traces the chain description again. The balance
+       check leaves out only spare flops whose output drives nothing. The scan wiring margin is given in the run
+       record.
+     - The chain balance check on the final layout (make signoff), with its bad input. A trial ECO that uses a spare
+       flop is not run.
+   * - V3
+     - A spare flop's reset tied low holds it in reset, and the groups have no logic 1 to release it or to use a
+       NAND2 or XOR2 as an inverter. The interface says every clk flop is on a chain.
+     - moderate
+     - Each group has one sg13g2_tiehi, which ties the flop's reset high and gives an ECO a 1. The interface
+       specification excepts the spare flops from the chains.
+     - The unloaded-cell check reads the ties of every group, the spare check every group's cells, and the four-state
+       reset simulation runs with the spares in the netlist.
+   * - V4
+     - 45 of release 1.2's 258 cone cells find no spare of their kind within 100 um, all at the spot-dose sum under
+       the dose history macro, the likeliest place of a future ECO.
+     - moderate
+     - Accepted: the halo there leaves few free sites, and dense groups already line it. The targets are a group
+       within 100 um of every tracker and packet register and every group complete, and the matching is reported for
+       the new layout.
+     - The spare check (make signoff) and the matching in the runs record of the spare cells.
+   * - V5
+     - Grid points inside the history and plan macros move to their halos, the SRAM pin edges, where routed tiles
+       were at 81%.
+     - moderate
+     - Points moved out of a macro land outside its halo, which stays free of cells. The densest tile along each pin
+       edge is reported with and without the spares.
+     - Runs record of the spare cells and placement room.
+   * - V6
+     - The insertion stages as written add to 1.91 ns at their upper ends, and the latest root sets the mean, so 1.75
+       ns is missed, and the number of delay cells a root may take is not bounded.
+     - moderate
+     - The plan's derivation takes the latest root's path (1.76 to 1.91 ns), states the expected miss, and the clock
+       report lists each root's delay cells.
+     - Clock report of the closing run, routed and extracted, at the slow corner.
+   * - V7
+     - Two roots can end 0.13 ns apart after routing and each root's spread adds half of itself, so the skew over
+       every clk flop is 0.19 to 0.28 ns by the plan's own numbers, against 0.15 ns, and whether spare flops count
+       was not stated.
+     - serious
+     - The target stands and the derivation says what reaches it. Spare flops count in the skew over every clk flop,
+       and the clock report also gives it without them and for gated and free flops apart.
+     - Clock report of the closing run at both corners.
+   * - V8
+     - With a faster flop tree the macro branch could no longer reach an advance of 0.8 ns, since series buffers only
+       delay it.
+     - moderate
+     - The macro branch keeps its own drivers from the port, and the advance is read routed at both corners. The
+       trial layouts gave 0.79 to 0.90 ns routed at the slow corner.
+     - Clock report of the closing run (macro advance and hold at the macro inputs) and sign-off hold.
+   * - V9
+     - A deep gate's root hangs on its quadrant buffer, which then drives a fifth long wire, the case that gave 0.3
+       to 0.65 ns of slew, and the rule picks more than one gate.
+     - moderate
+     - The plan states the rule (the deepest gate and those within one stage of it) and that the slew check reads
+       every pin of those roots.
+     - Clock slew check in every mode at both corners (make signoff).
+   * - V10
+     - Regions of one quadrant are balanced only to the skew, so a chain link between two regions of a quadrant has
+       no latch, and no check compares latches with clock paths.
+     - moderate
+     - Shift runs at 40 ns, so a link inside a quadrant needs no latch, and hold repair in shift covers it. Sign-off
+       times shift-mode hold at the fast corner on every chain link.
+     - Sign-off slack in shift mode at the fast corner, closing run. No project check of latches against clock paths
+       is written.
+   * - V11
+     - Release 1.2's open items (an error in cycle 7 or 8 after an ARM's key word, the scan exit left to procedure)
+       pass through release 2.0, the cheap moment to change the RTL.
+     - moderate
+     - Recorded in the plan as left for a metal-only ECO on the spares, since release 2.0 does not change the
+       function.
+     - README, Open.
+   * - V12
+     - The single-fanout causes leave out the deep gates' roots and spare flops as single-register leaves, the
+       designed chain of region buffer, delay cells and tap is four cells, and the slew limit names only the SRAMs'
+       fast-corner allowance and not which clocks it covers.
+     - minor
+     - The plan lists five causes with the designed chain of up to four, gives the SRAMs' clock pin limits at both
+       corners and names clk and tck in every mode.
+     - Clock report and clock slew check of the closing run.
+   * - V13
+     - The ECO's cells were counted as 238 + 1 + 122 against 358, the cell area and utilization statements
+       contradicted each other, the 67% stop runs before the spares exist, and the spares had no written reason
+       against the rule that every cell serves the function.
+     - minor
+     - The counts are corrected (13 unread cells removed, 11 repair cells), each area figure says what it includes,
+       the utilization check on the final layout holds the ceiling, and the plan gives the spares' reason.
+     - Utilization check and the README's target table, closing run.

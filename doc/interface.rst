@@ -491,8 +491,8 @@ sees done fall.
 ``trst_n`` acts at once, without ``tck``, and leaves the ``clk`` domain running, apart from ``test_mode``
 falling. The done and fail bits seen by the TAP follow the ``clk`` domain within three ``tck`` cycles.
 
-Every ``clk`` flop is on a scan chain, the reset synchroniser's included, and a flop that shifts does not see
-its reset. The chip therefore leaves scan mode in this order, so that no state loaded by the chains reaches the
+Every ``clk`` flop of the design is on a scan chain, the reset synchroniser's included, and a flop that shifts
+does not see its reset. The spare flops of the layout, which hold 0 and drive nothing, are not on the chains. The chip therefore leaves scan mode in this order, so that no state loaded by the chains reaches the
 interlock:
 
 1. ``scan_en`` falls after the last shift.

@@ -819,7 +819,8 @@ Release 2.0
 Release 2.0 is the next base-layer revision. Release 1.2's RTL and bench are the mainline, and the layout is
 built again from synthesis on the frozen outline. The function does not change. Three things change in the
 layout, all of them found by release 1.2's ECO: spare cells for metal-only ECOs, a top of the ``clk`` tree of
-the project's own, and room beside the tracker and the packet unit.
+the project's own, and room beside the tracker and the packet unit. The seventh review round read this section
+before the layout work, and its findings V1 to V13 are answered here.
 
 What stays
 ~~~~~~~~~~
@@ -829,20 +830,26 @@ What stays
 - The constraints of every mode and the clock gating (239 gates in the RTL, one for each enable, with
   ``scan_en && test_mode`` at every test enable). The scan swap now puts every SE pin on that same qualified
   enable, which synthesis builds as one NAND with inverters behind it. In release 1.2 the ECO moved the SE
-  pins there; a plain rebuild of release 1.1's flow would have left them on the ``scan_en`` port.
+  pins there, and a plain rebuild of release 1.1's flow would have left them on the ``scan_en`` port.
 - The chains' plan of section Test: 16 chains stitched after the tree, lockup latches between distant branches
   and into the TAP's ``tck`` flops, chain lengths within one flop.
 - The macro branch of the tree and its advance of 0.8 ns.
+- Release 1.2's two open items. An error in cycle 7 or 8 after an ARM's key word meets an ARM already decided,
+  so the ARM replies OK and the fault interlock follows within its usual latency, inside the 12 cycles that the
+  interface allows. The exit from SCAN_MODE relies on the chip holding ``rst_n`` asserted. Both are left for a
+  metal-only ECO on the spares, since this release does not change the function (V11).
 
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.2's ECO brought in 238 cone cells and one flop, and 122 buffers carried their outputs to loads up to
-630 um away, because the tracker had no free site near them. Mapped onto the kinds a spare can stand for (an
-AND2 is a NAND2 and an inverter, an A21O an AOI21 and an inverter, an XNOR an XOR), the cone needed 41 NAND,
-26 NOR, 59 AOI, 33 OAI, 9 XOR, 71 inverters, 18 buffers and one flop, 258 cells. 256 of the ECO's 358 cells
-sat in the tracker and 82 in the packet unit. We size the spares so that this ECO could have been made from
-spares within 100 um of the places its cells wanted.
+Release 1.2's ECO brought in 238 cone cells, 13 of which were left unread and removed, and one flop. 122 buffers
+carried their outputs to loads up to 630 um away, because the tracker had no free site near them, and repair
+added 11, so the ECO left 358 cells in the layout. Mapped onto the kinds a spare can stand for (an AND2 is a
+NAND2 and an inverter, an A21O an AOI21 and an inverter, an XNOR an XOR), the cone needed 41 NAND, 26 NOR,
+59 AOI, 33 OAI, 9 XOR, 71 inverters, 18 buffers and one flop, 258 cells. 256 of the 358 cells sat in the tracker
+and 82 in the packet unit. We size the spares so that this ECO could have been made from spares near the places
+its cells wanted. The spares serve the function in that way: the requirements ask for metal-only ECOs, and
+without spares none is possible.
 
 =================  ==========  ===========
 cell               base group  dense group
@@ -859,28 +866,39 @@ sg13g2_buf_1       1           1
 sg13g2_buf_4       1           1
 sg13g2_sdfrbpq_1   1           1
 sg13g2_tielo       5           6
-cells, area        20, 232 um2 26, 278 um2
+sg13g2_tiehi       1           1
 =================  ==========  ===========
 
 - Spread. Base groups stand on a 140 um grid over the whole core, so that no free point is more than 99 um from
-  one. Dense groups stand on a 70 um grid over the boxes that hold the middle 90% of the cells of the tracker,
-  the packet unit and the top level. A grid point inside a macro or its halo moves to the nearest free point,
-  and points closer than 35 um merge, so dense groups line the halos of the history and plan macros, where the
-  ECO's cells wanted to go.
-- Count. On release 1.1's placement the grid gives 166 base and 145 dense groups, 7,090 cells with the ties and
-  79,000 um2. Matching each of the 258 cells of release 1.2's cone to the nearest unused spare of its kind,
-  from the place it wanted, 238 (92%) find one within 100 um on the grid points and 213 (83%) once the groups
-  are legalized, all within 230 um. The misses fall in one spot under the dose history macro, where the
-  tracker's spot-dose sum wanted 77 cells. A denser grid there would cost area everywhere else, so we accept it.
-- Ties. Every spare input is tied low through sg13g2_tielo, with at most 8 inputs on a tie net, since the kit's
-  fanout limit binds tie nets too. Outputs are left open. The tie cells sit in their group.
+  one. Dense groups stand on a 70 um grid over the boxes that hold the middle 90% of the cells of the tracker and
+  of the packet unit. The top level has only about 30 cells of its own, spread from the south pins to the east
+  column, and release 1.2's ECO put none there, so it gets no dense box. A grid point inside a macro or its halo
+  moves to the nearest free point, and points closer than 35 um merge, so dense groups line the halos of the
+  history and plan macros, where the ECO's cells wanted to go.
+- Targets. Every group holds its cells as in the table, every register of the tracker and of the packet unit
+  has a spare group within 100 um, and the groups' count follows from the grid (about 300 on this floorplan). A
+  project check measures all three on the final layout. Matching each of the 258 cells of release 1.2's cone to
+  the nearest unused spare of its kind, from the place it wanted, gave 92% within 100 um on the grid points and
+  83% once the groups were legalized, all within 230 um. The misses fall in one spot under the dose history
+  macro, where the tracker's spot-dose sum wanted 77 cells and the halo leaves few free sites. We report this
+  matching for the new layout in the run record and do not make it a bar (V4).
+- Ties. D, the scan input and the scan enable of a spare flop and every input of a spare gate are tied low
+  through sg13g2_tielo, with at most 8 inputs on a tie net, since the kit's fanout limit binds tie nets too.
+  The flop's reset is tied high through one sg13g2_tiehi a group, which also gives an ECO a logic 1 in every
+  group (V3). Outputs are left open. The tie cells sit in their group.
 - Names. A spare is named ``spare_<x>_<y>_<cell>_<n>`` after its group's point in um, its tie cells likewise.
   The hand-off lists every spare with its cell and place (integration notes, section Hand-off views).
 - Flops. A spare flop is a sink of the free ``clk`` tree, so it sits on a leaf that the tree balances and an ECO
-  that uses it needs no clock work. Its D, scan input, scan enable and reset are tied low, so it holds 0. It
-  stays off the chains: on them the 311 spare flops took the scan wiring from 3.98% to 4.25% of the signal wire
-  in a trial run, over the 4% limit. An ECO that uses one inserts it into the chain of its neighbour, as release
-  1.2 did with ``ack_ready``. The chain stitch and the chain balance check leave spare flops out by name.
+  that uses it needs no clock work. Out of reset it loads its tied-low D and holds 0. It counts in the skew over
+  every ``clk`` flop, and the clock report also gives the skew without the spares (V7). It stays off the chains:
+  on them the 311 spare flops of a trial run took the scan wiring from 3.98% to 4.25% of the signal wire, over
+  the 4% limit. The interface specification's statement that every ``clk`` flop is on a chain excepts them.
+- Using a spare flop. An ECO inserts it into the shortest chain of its own quadrant, judged by its clock path,
+  so that no new lockup latch is needed, and takes its scan enable from the nearest leaf of the qualified
+  scan-enable tree, through a spare buffer where that leaf already drives 8 pins. The chains then differ by two
+  flops at most until a second spare balances them, and the chain description is traced again from the
+  database, so it follows. The flow's stitch leaves spare flops out by name, but the chain balance check leaves
+  out only spare flops whose output drives nothing, so a used spare counts (V2).
 - Holding. Spare gates and ties are ``dont_touch``, so repair neither resizes nor removes them. Spare flops are
   not, because the tree builder refuses a ``dont_touch`` sink.
 
@@ -889,26 +907,36 @@ grid points with every other cell locked, so no design cell moves for them. They
 the flow. They meet the project's checks as follows:
 
 - The unloaded-cell check counts the spares apart, by name and by their inputs tied within the group, and fails
-  on any other cell that drives nothing.
-- Utilization and the cell area count them. Their area joins the plan's count of the frozen core, which must
-  stay under the freeze's ceiling of 67%: 64.5% without and 66.2% with them. The release's cell area target is
-  taken without them.
+  on any other cell that drives nothing. A metal-only ECO leaves the cells of the old cones in place without a
+  load, and connects spares to logic, so the ECO writes a list of the spares it connects and of the cells it
+  retires, with their inputs tied again, and the check reads that list (V1).
+- Utilization counts the spares: their area joins the plan's count of the frozen core, which must stay under
+  the freeze's ceiling of 67%, at about 64.5% without and 66.1% with them. The floorplan step's own stop at 67%
+  runs before the spares exist, so the utilization check on the final layout is the one that holds the ceiling.
+  The release's cell area target is sign-off's cell area less the spares' area, and the hold buffer share is
+  taken against the whole cell area with the spares (V13).
 - Sign-off's structure and equivalence checks see the spare gates as logic that reaches no output and the spare
-  flops as registers without an RTL partner whose D is constant. Neither needs a setting.
+  flops as registers without an RTL partner whose D is constant. The trial run passed sign-off's placement and
+  structure checks without a setting, and the flow's equivalence run shows it for the routed netlist.
+- Antennas. The groups hold no diode. A metal-only ECO repairs an antenna on a long new net by a jump to a
+  higher metal near the spare's input (V1).
 
 A metal-only ECO on release 2.0 keeps every cell in place. Its sign-off configuration will name release 2.0's
 final layout as the start of a ``[frozen]`` table that keeps the base layers, ports, pins, pin order and
-outline, and lists the spares it connects under ``except`` by the name pattern, with the reason.
+outline, and lists the spares it connects under ``except`` by their names, with the reason.
 
 Placement room
 ~~~~~~~~~~~~~~
 
 On release 1.1's layout the tracker's box was filled to 71% of its free sites once routed, with tiles up to 81%
 beside the history macros, so a new cell found no site near its loads. In release 2.0 the dense spare groups are
-the reserved room. They take 28% of the tracker box's free sites and leave the design where global placement
-put it, so that a functional ECO can remove the unused spares near its loads and take their sites. Re-spreading
-the design around the spares by incremental global placement was tried and dropped, since it cost 0.5 to 1 ns
-of setup at global routing. The tracker box's density, spares included, is about 72% placed and 79% routed.
+the reserved room. They take about 28% of the tracker box's free sites and leave the design where global
+placement put it, so that a functional ECO can remove the unused spares near its loads and take their sites.
+Re-spreading the design around the spares by incremental global placement was tried and dropped, since it cost
+0.5 to 1 ns of setup at global routing. The tracker box's density, spares included, is about 72% placed and 79%
+routed. The halos in front of the SRAM pin edges stay free of cells, since the groups that a grid point pushes
+out of a macro stand outside its halo. The run record gives the densest 100 um tile along each pin edge with
+and without the spares (V5).
 
 Top of the clk tree
 ~~~~~~~~~~~~~~~~~~~
@@ -922,9 +950,10 @@ estimates of the long clock wires differ most from extraction.
   of its sinks (free flops and clock gate pins), which hold 500 to 1,600 each on this floorplan.
 - Gates. A gate whose registers fall in several regions is copied into each region that holds at least 8 of
   them (a leaf's worth), and fewer join the copy nearest to them. Release 1.1's gates were copied per leaf
-  cluster, 2,365 copies, which cost too much area and clock power. Per region they are 82 copies, and no gated
-  subtree crosses the core. Each gate or copy stands at the centre of its registers, as in release 1.1, and the
-  builder gives it its own subtree first, so that each tap's tree counts the gate's delay and subtree.
+  cluster, 2,365 copies, which cost too much area and clock power. Per region they are about 80 copies, and no
+  gated subtree crosses the core. Each gate or copy stands at the centre of its registers, as in release 1.1,
+  shares the original's enable and test enable, and gets its own subtree from the builder first, so that each
+  tap's tree counts the gate's delay and subtree.
 - H-tree. A buf_16 beside the port on the south edge drives an unrepeated trunk of about 1,600 um to the centre
   of the core. There a buf_16 for each quadrant drives about 1,100 um to the quadrant's middle, where a buf_16
   for each of its four regions drives 300 to 560 um to the region's tap, a buf_16. Every long wire has a driver
@@ -932,38 +961,51 @@ estimates of the long clock wires differ most from extraction.
   more than the wire delay they saved. The top's nets run on Metal4 and Metal5 at double width and spacing, and
   Metal5 is the only layer that crosses the SRAMs.
 - Deep gates. A gate whose subtree is deeper than the deepest gate less one branch stage gets a root of its own
-  beside it, driven by the quadrant's buf_16, so that it leads the taps by that stage. One gate of the tracker,
-  whose registers lie on both sides of the dose history macro, needs it.
+  beside it, driven by its quadrant's buf_16, so that it leads the taps by that stage. Each such root is one more
+  long wire of the quadrant buffer, which drives four region buffers already, so a quadrant takes its four deepest
+  such gates at most and stays within the fanout limit of 8. Where one gate stands out the rule picks it alone;
+  where none does, as on one trial layout that gave 21 in one quadrant, the cap holds. The slew check reads every
+  pin of those roots (V9).
 - Balance. The builder balances each root's tree alone. The script then brings every root to the latest one by
   the midpoint of its registers' latencies, with buf_8 delay cells ahead of the root while it is early by more
   than 0.08 ns and then by the size of the root and its last delay cell (buf_16, buf_8 or buf_4), on placement
-  estimates.
+  estimates. No root needed more than two delay cells on the trial layouts; the clock report lists them.
+- Lockup latches. A latch takes its clock from the nearest leaf of the launching flop's branch that has a free
+  load, a free leaf first. Inside the tracker nearly every register is gated, and a latch once took a free leaf
+  560 um away, which cost that leaf 0.25 ns of latency and 0.41 ns of slew. So a gated leaf of the branch within
+  150 um comes before a farther free one. Its gate is open in shift, the only mode whose data the latch carries.
 - First split. The trunk's four quadrant buffers are the first split below the root, so the four quadrants are
-  the distant branches of section Test. A deep gate's root hangs on its quadrant's buffer and counts with it.
+  the distant branches of section Test, and a deep gate's root counts with its quadrant. A chain link inside a
+  quadrant can span two of its regions, whose roots are balanced only to the skew below. Shift runs at 40 ns,
+  so such a link needs no latch, and hold repair in shift covers it, which sign-off's shift-mode hold at the fast
+  corner checks on every link (V10).
 
-Insertion delay at the slow corner, stage by stage: the port buffer 0.16 ns, the trunk 0.06 ns, the quadrant
-buffer with its 1,100 um 0.22 to 0.26 ns, the region buffer 0.17 to 0.21 ns, up to two delay cells 0.11 ns each,
-the tap 0.14 to 0.22 ns, and the builder's tree below the tap 0.9 to 1.0 ns (a gate of about 0.25 ns and three
-or four levels of fanout 8, or the same delay in buffers ahead of free flops). That gives 1.65 to 1.85 ns, with
-the latest root at the top of the range. The target of 1.75 ns mean is therefore met only if the builder's
-trees below the taps stay near 0.9 ns.
+Insertion delay at the slow corner, stage by stage on the trial layouts: the port buffer 0.16 ns, the trunk
+0.06 ns, the quadrant buffer with its 1,100 um 0.22 to 0.26 ns, the region buffer 0.17 to 0.21 ns, up to two delay
+cells of 0.11 ns each, the tap 0.14 to 0.22 ns and the builder's tree below the tap 0.85 to 1.0 ns (a gate of
+about 0.25 ns and three or four levels of fanout 8, or the same delay in buffers ahead of free flops). Every root
+is balanced to the latest, so the mean is about the latest root's path: 0.16 + 0.06 + 0.26 + 0.21 + 0.22 and
+0.85 to 1.0 ns below, that is 1.76 to 1.91 ns. The target of 1.75 ns is met only if the latest root's tree stays
+under about 0.84 ns, which the largest taps (1,000 sinks and more) do not reach. We expect a miss of up to
+0.15 ns (V6).
 
-Skew at the slow corner, as the two parts add: the roots' midpoints after balance are within 0.03 ns of each
-other at the estimates, and routing moves a root's tree by 0.03 to 0.05 ns against its estimate, either way. The
-builder leaves 0.06 to 0.15 ns between the earliest and latest register of one root's tree. So the tree reaches
-0.15 ns only where the largest roots' own spread stays under 0.10 ns, and 0.20 ns is the likely figure. The clock
-report gives every part of this on the routed, extracted layout.
+Skew at the slow corner adds two parts. The roots' midpoints are within 0.03 ns of each other at the estimates,
+and routing moves each root's tree by 0.03 to 0.05 ns against its estimate, so two roots can end up to 0.13 ns
+apart. Each root's own spread, 0.06 to 0.15 ns between its earliest and latest register, adds half of itself at
+each end. That gives 0.19 to 0.28 ns over every ``clk`` flop, against the target of 0.15 ns, which only a
+balance of the roots on the routed and extracted tree and trees of less spread below the taps could reach. The
+target stands, and the release lists the figure that it reaches (V7).
 
-Single-fanout buffers above the gates come from four causes, and the clock report lists them by the cell they
-drive: the 16 region buffers and up to two delay cells for each root (designed); a leaf that holds a single
-register, where the builder's clusters end; a buffer ahead of a single gate, which delays a shallow gate to its
-neighbours' depth; and buffers ahead of free leaves, which delay them to the gated subtrees' depth. The last
-two are the builder's balance of gated against free registers, and a chain of them longer than three cells is
-not expected.
+Single-fanout buffers above the gates come from five causes, and the clock report lists them by the cell they
+drive: the 16 region buffers, the deep gates' roots and up to two delay cells a root (designed, so that a region
+buffer, two delay cells and the tap make up to four in series); a leaf that holds a single register, where the
+builder's clusters end, as at most spare flops far from other registers; a buffer ahead of a single gate, which
+delays a shallow gate to its neighbours' depth; and buffers ahead of free leaves, which delay them to the gated
+subtrees' depth. The last two are the builder's balance of gated against free registers (V12).
 
-Every pin of both clock trees is held to 0.3 ns of slew at both corners by the constraints
-(``set_max_transition -clock_path``), below the 0.38 ns that the SRAMs' clock pins allow at the fast corner, and a
-project check reads the slew at every tree pin in every mode at both corners.
+Every pin of both clock trees, ``clk`` and ``tck``, is held to 0.3 ns of slew in every mode at both corners by
+the constraints (``set_max_transition -clock_path``). The SRAMs' clock pins allow 0.595 ns at the slow corner
+and 0.38 ns at the fast one. A project check reads the slew at every tree pin in every mode at both corners.
 
 Verification of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -975,8 +1017,10 @@ Verification of release 2.0
   fault run. The pulse test's bad input is a copy of the netlist under check with every SE pin and gate test
   enable moved onto the ``scan_en`` port, since release 1.1's netlist is no longer built.
 - The layout checks of release 1.2, with the unloaded-cell check counting the spares apart and a spare with an
-  input taken from logic as a new bad input, and the clock slew check with a limit below the tree's worst pin
-  as its bad input.
+  input taken from logic as a new bad input, the spare check of the targets above with its own bad inputs, and
+  the clock slew check with a limit below the tree's worst pin as its bad input.
+- Not in this release: a trial metal-only ECO on the spares, which V1 and V2 ask for. Its procedure is written
+  above, and it stays open.
 
 Power
 -----
