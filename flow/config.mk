@@ -58,6 +58,12 @@ export BSM_SYNC_FIRST_STAGE = */meta* */first_stage*
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Spare groups for metal-only changes, on a grid whose pitch keeps every free site within 100 um of
+# a group, and at half that pitch over the tracker and the packet unit (flow/spares.tcl). Each is
+# named spare_<x>_<y>_<cell>_<n> after its group's point in um.
+export PRE_DETAIL_PLACE_TCL = $(BSM_FLOW)/spares.tcl
+export BSM_SPARE_PITCH = 140
+export BSM_SPARE_DENSE_PITCH = 70
 
 # CLOCK TREE
 # Leaves drive 8 sinks at most, the kit's fanout limit. The tree builder spends skew on timing

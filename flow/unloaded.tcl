@@ -2,7 +2,8 @@
 # Placement's repair buffers the scan inputs while they still read each flop's own output, and the
 # chain stitching later takes those loads away. Every cell whose outputs reach no load is deleted,
 # and its drivers are looked at again, since deleting a cell can leave its driver without a load.
-# Clock gates, port buffers, macros, physical cells and cells marked do-not-touch always stay.
+# Clock gates, port buffers, macros, physical cells and cells marked do-not-touch always stay, and
+# so do the spare cells (flow/spares.tcl), whose outputs are open by design.
 set block [ord::get_db_block]
 set ::physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}
 
@@ -50,6 +51,7 @@ foreach inst [$block getInsts] {
 set removed 0
 set rounds 0
 set kept [dict create]
+set spares [dict create]
 while {[llength $queue]} {
   set start $removed
   set next [dict create]
@@ -63,6 +65,10 @@ while {[llength $queue]} {
       incr outputs [$term isOutputSignal]
     }
     if {!$outputs} {
+      continue
+    }
+    if {[regexp {^spare_\d+_\d+_} $name]} {
+      dict set spares $name 1
       continue
     }
     if {[must_stay $inst]} {
@@ -94,7 +100,7 @@ while {[llength $queue]} {
   incr rounds [expr {$removed > $start}]
 }
 
-puts "unloaded cells: removed $removed, rounds $rounds"
+puts "unloaded cells: removed $removed, rounds $rounds, [dict size $spares] spare cells left open"
 if {[dict size $kept]} {
   puts "unloaded cells: kept [dict size $kept] that must stay, [lrange [lsort [dict keys $kept]] 0 4]"
 }

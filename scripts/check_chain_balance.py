@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 from collections import Counter
 
 from def_reader import Def, LayoutError
 
 CHAINS = 16
+SPARE = re.compile(r"^spare_\d+_\d+_")
+SPARE_OUTPUT = "Q"
 
 
 def read_description(path):
@@ -37,8 +40,15 @@ def main():
         summary, elements = read_description(args.chains)
         scan_flops = None
         if args.def_file:
-            scan_flops = sum(1 for _, master, _, _ in Def(args.def_file).components()
-                             if master.startswith("sg13g2_sdf"))
+            layout = Def(args.def_file)
+            layout_flops = [name for name, master, _, _ in layout.components() if master.startswith("sg13g2_sdf")]
+            used = set()
+            spares = {name for name in layout_flops if SPARE.match(name)}
+            for _, terminals, _ in layout.connections(lambda *_: False):
+                if len(terminals) > 1:
+                    used |= {component for component, pin in terminals
+                             if pin == SPARE_OUTPUT and component in spares}
+            scan_flops = len(layout_flops) - len(spares) + len(used)
     except (OSError, ValueError, LayoutError) as error:
         print(f"chain balance FAIL: cannot read the chains ({error})")
         return 1
@@ -62,6 +72,8 @@ def main():
 
     latches = sum(latch for _, latch in summary.values())
     print(f"{len(lengths)} chains, {on_chains} flops, {latches} lockup latches")
+    if scan_flops is not None:
+        print(f"{len(spares) - len(used)} unused spare flops left out, {len(used)} used spare flops counted")
     if longest - shortest > 1:
         print(f"shortest chain {min(lengths, key=lengths.get)}, longest chain {max(lengths, key=lengths.get)}")
     for miss in misses:

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 from collections import Counter
 
 from def_reader import Def, LayoutError, kit_lefs, read_lef
 
 SHOWN = 5
+SPARE = re.compile(r"^(spare_\d+_\d+)_([a-z0-9]+(?:_\d+)?)_\d+$")
+TIES = ("sg13g2_tiehi", "sg13g2_tielo")
 
 
 def main():
@@ -32,14 +35,19 @@ def main():
         # A load is a top-level port or an input pin of an instance other than the driver. An
         # antenna diode's input is no load, since the diode has no output.
         loaded = set()
+        tied = {}
         for net, terminals, _, _ in layout.nets():
-            for component, _ in terminals:
+            for component, pin in terminals:
                 if component != "PIN" and component not in master_of:
                     raise LayoutError(f"net {net} names no component {component}")
             drivers = {component for component, pin in terminals
                        if component in outputs and pin in outputs[component]}
             if not drivers:
                 continue
+            ties = [driver for driver in drivers if master_of[driver] in TIES]
+            for component, pin in terminals:
+                if ties and component != "PIN" and component not in drivers:
+                    tied[(component, pin)] = ties[0]
             for component, pin in terminals:
                 if component == "PIN":
                     loaded |= drivers
@@ -56,15 +64,40 @@ def main():
         print("unloaded cells FAIL: the DEF has no cells with outputs")
         return 1
 
-    unloaded = sorted(name for name in outputs if name not in loaded)
+    # SPARE CELLS
+    # A spare cell's output is open by design. It counts apart when its name follows the spare
+    # pattern and every input is tied to a tie cell of its own group, low or high (a flop's reset is
+    # tied high). A spare taken by an ECO drives a load and is not looked at here.
+    spares = [name for name in master_of if SPARE.match(name)]
+    open_spares = []
+    untied = []
+    for name in sorted(name for name in outputs if name not in loaded and SPARE.match(name)):
+        group = SPARE.match(name).group(1)
+        inputs = [pin for pin, direction in masters[master_of[name]]["directions"].items()
+                  if direction == "INPUT"]
+        ties = [tied.get((name, pin)) for pin in inputs]
+        if master_of[name] in TIES or not inputs or \
+                any(tie is None or not tie.startswith(group + "_") for tie in ties):
+            untied.append(name)
+        else:
+            open_spares.append(name)
+    if spares:
+        kinds = Counter(master_of[name] for name in open_spares)
+        print(f"{len(spares)} spare cells, {len(open_spares)} left open with every input tied: "
+              + ", ".join(f"{number} {master}" for master, number in sorted(kinds.items())))
+
+    unloaded = sorted(name for name in outputs if name not in loaded and name not in open_spares)
     by_master = Counter(master_of[name] for name in unloaded)
     print(f"{len(outputs)} cells with outputs")
+    if untied:
+        shown = ", ".join(untied[:SHOWN]) + (", ..." if len(untied) > SHOWN else "")
+        print(f"{len(untied)} spare cells drive no load and are not tied within their group ({shown})")
     if unloaded:
         print("unloaded by master: " + ", ".join(f"{number} {master}" for master, number in by_master.most_common()))
         shown = ", ".join(unloaded[:SHOWN]) + (", ..." if len(unloaded) > SHOWN else "")
         print(f"unloaded cells FAIL: {len(unloaded)} cells drive no load ({shown})")
         return 1
-    print("unloaded cells PASS: 0 cells drive no load")
+    print(f"unloaded cells PASS: 0 cells drive no load, {len(open_spares)} open spare cells")
     return 0
 
 

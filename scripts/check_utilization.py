@@ -11,6 +11,7 @@ FREEZE_PCT = 66.0
 CEILING_PCT = 67.0
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PHYSICAL = ("sg13g2_antenna", "sg13g2_fill", "sg13g2_decap")
+SPARE = re.compile(r"^spare_\d+_\d+_")
 
 
 def netlist_cells(path):
@@ -68,11 +69,13 @@ def main():
         layout = Def(args.def_file)
         left, bottom, right, top = layout.core()
         core = (right - left) * (top - bottom)
-        final_cells = final_macros = 0.0
+        final_cells = final_macros = spares = 0.0
         plain_flops = Counter()
-        for _, master, _, _ in layout.components():
+        for name, master, _, _ in layout.components():
             if master.startswith(PHYSICAL) or is_fill(master):
                 continue
+            if SPARE.match(name):
+                spares += cell_area(masters, master)
             if master.startswith("RM_IHPSG13"):
                 final_macros += cell_area(masters, master)
             else:
@@ -82,7 +85,8 @@ def main():
 
         # PLAN'S COUNT
         # The synthesized cells, every flop as its scan twin but those that stay off the chains, and
-        # the macros, as the outline was sized.
+        # the macros, as the outline was sized. The layout's spare cells are no part of the netlist
+        # and count on top.
         cells = macros = growth = 0.0
         for master, number in synthesized.items():
             area = cell_area(masters, master)
@@ -104,19 +108,20 @@ def main():
 
     # The outline was sized at RTL freeze so that the netlist of that day filled 66% of the core, and
     # is fixed since. A later netlist must keep to that core and may fill up to 67% of it.
-    planned = 100.0 * (cells + growth + macros) / core
+    planned = 100.0 * (cells + growth + spares + macros) / core
     final = 100.0 * (final_cells + final_macros) / core
     misses = []
     if any(abs(have - want) > 0.01 for have, want in zip((left, bottom, right, top), frozen)):
         misses.append(f"the core ({left:g}, {bottom:g}) to ({right:g}, {top:g}) is not the frozen one "
                       f"({frozen[0]:g}, {frozen[1]:g}) to ({frozen[2]:g}, {frozen[3]:g})")
     if planned > args.ceiling:
-        misses.append(f"the scan-inserted netlist and the macros fill {planned:.2f}% of the core, "
+        misses.append(f"the scan-inserted netlist, the spares and the macros fill {planned:.2f}% of the core, "
                       f"over {args.ceiling:g}%")
     if abs(final_macros - macros) > 1.0:
         misses.append(f"the layout has {final_macros:.0f} um2 of macros, the netlist {macros:.0f} um2")
     print(f"core {core:.0f} um2, macros {macros:.0f} um2")
-    print(f"synthesized cells {cells:.0f} um2, scan growth {growth:.0f} um2, final cells {final_cells:.0f} um2")
+    print(f"synthesized cells {cells:.0f} um2, scan growth {growth:.0f} um2, spare cells {spares:.0f} um2, "
+          f"final cells {final_cells:.0f} um2")
     print(f"final layout with the tree, repair and hold cells: {final:.2f}% of the core")
     for miss in misses:
         print("MISS " + miss)
