@@ -68,12 +68,18 @@ export BSM_SPARE_DENSE_PITCH = 70
 # CLOCK TREE
 # Leaves drive 8 sinks at most, the kit's fanout limit. The tree builder spends skew on timing
 # unless a limit bounds it, and CTS_ARGS replaces the cluster settings, so they are repeated there.
+# The clk tree is built in the hook (flow/clock_top.tcl): its top runs on the layers below at double
+# width, and the builder works only below its taps. The stage's own call then builds the tck tree.
 # Buffers alone: with inverters the builder put an inverter pair below each clock gate copy.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export BSM_CLOCK_SKEW = 0.15
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-  -max_skew $(BSM_CLOCK_SKEW) -no_inverters
+export BSM_CLOCK_TOP_LAYERS = Metal4-Metal5
+# The top is an H-tree of two levels, so it has four by four taps. Clock gates are copied into each
+# of these regions that holds at least a leaf of their registers (flow/cts_split.tcl).
+export BSM_CLOCK_REGIONS = 4
+export CTS_ARGS = -clk_nets tck -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(BSM_CLOCK_SKEW) -no_inverters
 
 # The macros are clocked ahead of the flops that drive them, which covers most of their hold time
 # on address and data and shortens their read paths (flow/cts_split.tcl, flow/cts.tcl).
