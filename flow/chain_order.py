@@ -134,10 +134,56 @@ def two_opt(points, path, start, end, neighbours):
     return ids[1:-1]
 
 
+# Or-opt moves then take runs of one to three flops out of the path and put them, either way round,
+# between a point and its successor next to one of their nearest neighbours, while that shortens it.
+def or_opt(points, path, start, end, neighbours):
+    ids = [-1] + list(path) + [-2]
+    position = {k: n for n, k in enumerate(ids)}
+
+    def at(k):
+        return start if k == -1 else end if k == -2 else points[k]
+
+    improved = True
+    rounds = 0
+    while improved and rounds < 20:
+        improved = False
+        rounds += 1
+        for length in (1, 2, 3):
+            i = 1
+            while i + length < len(ids):
+                segment = ids[i:i + length]
+                before, after = ids[i - 1], ids[i + length]
+                removed = (manhattan(at(before), at(segment[0])) + manhattan(at(segment[-1]), at(after))
+                           - manhattan(at(before), at(after)))
+                best = None
+                for c_id in neighbours[segment[0]] + neighbours[segment[-1]]:
+                    for n in (position[c_id] - 1, position[c_id]):
+                        if n < 0 or n + 1 >= len(ids) or i - 1 <= n < i + length:
+                            continue
+                        c, d = ids[n], ids[n + 1]
+                        for run in (segment, segment[::-1]):
+                            added = (manhattan(at(c), at(run[0])) + manhattan(at(run[-1]), at(d))
+                                     - manhattan(at(c), at(d)))
+                            if removed - added > 1e-9 and (best is None or removed - added > best[0]):
+                                best = (removed - added, n, run)
+                if best:
+                    _, n, run = best
+                    if n < i:
+                        ids = ids[:n + 1] + list(run) + ids[n + 1:i] + ids[i + length:]
+                    else:
+                        ids = ids[:i] + ids[i + length:n + 1] + list(run) + ids[n + 1:]
+                    position = {k: m for m, k in enumerate(ids)}
+                    improved = True
+                i += 1
+    return ids[1:-1]
+
+
 def order_piece(flops, start, end):
     points = [(f["x"], f["y"]) for f in flops]
     path = nearest_neighbour_path(points, start)
     neighbours = nearest_lists(points, 10)
+    path = two_opt(points, path, start, end, neighbours)
+    path = or_opt(points, path, start, end, neighbours)
     path = two_opt(points, path, start, end, neighbours)
     return [flops[k] for k in path]
 

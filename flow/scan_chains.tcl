@@ -85,6 +85,10 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
+  # Spare flops (flow/spares.tcl) stay off the chains, with their scan pins tied.
+  if {[regexp {^spare_\d+_\d+_} [$inst getName]]} {
+    continue
+  }
   lassign [clock_path [$inst findITerm CLK]] port edge gated nets
   if {$port ni {clk tck}} {
     utl::error FLW 901 "scan flop [$inst getName] has no clock of its own ($port)"
@@ -145,8 +149,13 @@ puts [exec python3 $::env(BSM_FLOW)/chain_order.py $table_name $pins_name $order
 
 # LOCKUP LATCH CLOCK
 # A lockup latch takes the launching side's clock from the nearest leaf net of the launching flop's
-# branch that has a free load, so that no leaf exceeds the kit's fanout limit. Leaves behind the
-# clock gate are not used, so the latch is open in every mode.
+# branch that has a free load, so that no leaf exceeds the kit's fanout limit. Free leaves come
+# first, so that the latch is open in every mode. Where none lies within reach, as inside the
+# tracker, whose registers are nearly all gated, a gated leaf of the branch is taken: its gate is
+# open in shift, the only mode whose data the latch carries. A leaf 560 um away had taken 0.25 ns
+# of latency and 0.41 ns of slew onto its other registers.
+set lockup_reach 150.0
+
 proc load_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -160,29 +169,41 @@ proc load_count {net} {
 proc lockup_clock {launch candidates} {
   upvar flop_gated flop_gated
   upvar leaf_fanout leaf_fanout
+  upvar lockup_reach lockup_reach
   set block [ord::get_db_block]
   lassign [centre $launch] x y
-  set best NULL
-  set best_distance 1e12
-  foreach name $candidates {
-    if {$flop_gated($name)} {
-      continue
+  foreach kind {free gated} {
+    set best NULL
+    set best_distance 1e12
+    foreach name $candidates {
+      if {$flop_gated($name) != ($kind eq "gated")} {
+        continue
+      }
+      set net [[[$block findInst $name] findITerm CLK] getNet]
+      if {[load_count $net] >= $leaf_fanout} {
+        continue
+      }
+      lassign [centre [$block findInst $name]] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
-    set net [[[$block findInst $name] findITerm CLK] getNet]
-    if {[load_count $net] >= $leaf_fanout} {
-      continue
+    if {$best ne "NULL" && $best_distance <= $lockup_reach} {
+      return $best
     }
-    lassign [centre [$block findInst $name]] cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$kind eq "free"} {
+      set free $best
     }
   }
-  if {$best eq "NULL"} {
-    utl::error FLW 904 "no leaf net with a free load near [$launch getName] for its lockup latch"
+  if {$free ne "NULL"} {
+    return $free
   }
-  return $best
+  if {$best ne "NULL"} {
+    return $best
+  }
+  utl::error FLW 904 "no leaf net with a free load near [$launch getName] for its lockup latch"
 }
 
 proc place_near {inst x y} {
