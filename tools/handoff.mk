@@ -20,7 +20,7 @@ HANDOFF_SIM_MODELS = $(HANDOFF_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(HANDOF
     $(HANDOFF_KIT)/sg13g2_sram/verilog/$(macro).v) \
   $(HANDOFF_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 HANDOFF_HASH := $(call content_hash,constraints/*.sdc scripts/write_views.tcl scripts/write_constraints.tcl \
-  scripts/extract_parasitics.tcl scripts/abstract_lef.py scripts/chain_description.tcl,$(CHECK_HASH))
+  scripts/extract_parasitics.tcl scripts/abstract_lef.py scripts/chain_description.tcl scripts/spare_list.py,$(CHECK_HASH))
 
 .PHONY: handoff chains handoff-check handoff-check-fault
 
@@ -37,6 +37,7 @@ $(HANDOFF_WORK)/stamp-$(HANDOFF_HASH): $(CHECK_FINAL)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK)/model_constraints
 	$(MAKE) --no-print-directory chains
 	cp $(CHECK_RESULTS)/6_final.gds $(HANDOFF)/bsm.gds
+	$(PYTHON) scripts/spare_list.py --def $(CHECK_WORK)/final.def --out $(HANDOFF)/bsm_spares.tsv
 
 # Parasitics: every corner that sign-off times, from the final DEF. The names keep the '/' of the
 # flat layout, so the divider is set to '|', which no name holds.

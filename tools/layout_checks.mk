@@ -15,10 +15,10 @@ CHAIN_DESCRIPTION = $(HANDOFF)/bsm_scan_chains.txt
 SYNTH_NETLIST_FILE = $(CHECK_SYNTH)/bsm.v
 
 .PHONY: layout-checks layout-checks-fault chain-balance scan-wirelength hold-buffers utilization \
-  topmetal2-spacing power-sources unloaded-cells load-power clock-slew
+  topmetal2-spacing power-sources unloaded-cells load-power clock-slew spare-cells
 
 layout-checks: chain-balance scan-wirelength hold-buffers utilization topmetal2-spacing power-sources \
-  unloaded-cells clock-slew
+  unloaded-cells clock-slew spare-cells
 
 chain-balance:
 	$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FINAL_DEF)
@@ -41,6 +41,10 @@ power-sources:
 
 unloaded-cells:
 	$(PYTHON) scripts/check_unloaded_cells.py --def $(FINAL_DEF)
+
+spare-cells:
+	mkdir -p $(LAYOUT_CHECKS)
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --report $(LAYOUT_CHECKS)/spare_cells.tsv
 
 # CLOCK SLEW
 # Every pin of both clock trees against the constraints' clock-path limit, in every mode at both
@@ -87,9 +91,10 @@ load-power: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 # FAULTS
 # Every check runs once on a bad input and must report a miss, not crash: an unbalanced chain
 # description, a small DEF and netlist with long chain wires, heavy hold cells, an empty core, a
-# missing supply tap and cells that drive nothing, a copy of the TopMetal2 with one line too close,
-# a workload that never arms, a sign-off power window that the BIST load no longer has, and a
-# clock-path slew limit below the tree's worst pin.
+# missing supply tap and cells that drive nothing, a spare with an input taken from logic, a copy of
+# the TopMetal2 with one line too close, a workload that never arms, a sign-off power window that the
+# BIST load no longer has, a clock-path slew limit below the tree's worst pin, a used spare flop left
+# off its chain, no spare groups near the tracker, and a group that lacks a cell.
 FAULTS = $(LAYOUT_CHECKS)/fault
 BAD_DEF = tests/cases/layout_checks_bad.def
 BAD_NETLIST = tests/cases/layout_checks_bad.v
@@ -108,9 +113,18 @@ layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	$(call expect_miss,utilization,$(PYTHON) scripts/check_utilization.py --netlist $(BAD_NETLIST) --def $(BAD_DEF),utilization)
 	$(call expect_miss,power sources,$(PYTHON) scripts/power_sources.py --def $(BAD_DEF) --out $(FAULTS)/sources.toml,sources)
 	$(call expect_miss,unloaded cells,$(PYTHON) scripts/check_unloaded_cells.py --def $(BAD_DEF),unloaded)
+	$(call expect_miss,unloaded cells,$(PYTHON) scripts/check_unloaded_cells.py --def tests/cases/spares_untied.def,spares)
 	$(KLAYOUT_PYTHON) tests/cases/topmetal2_close_line.py $(FINAL_GDS) $(FAULTS)/topmetal2.gds
 	$(call expect_miss,TopMetal2 spacing,$(KLAYOUT_PYTHON) scripts/check_topmetal2.py --gds $(FAULTS)/topmetal2.gds,topmetal2)
 	awk -f tests/cases/vcd_never_armed.awk $(LAYOUT_CHECKS)/workload.vcd > $(FAULTS)/workload.vcd
 	$(call expect_miss,load power,$(PYTHON) $(BAD_POWER),power)
 	$(call expect_miss,load power,$(PYTHON) $(BAD_WINDOW),window)
 	$(call expect_miss,clock slew,MODE=func CORNER=slow SDC=tests/cases/clock_slew_tight.sdc $(CLOCK_SLEW),clock_slew)
+	awk -f tests/cases/spare_flop_used.awk $(FINAL_DEF) > $(FAULTS)/spare_flop_used.def
+	$(call expect_miss,chain balance,$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FAULTS)/spare_flop_used.def,spare_flop)
+	awk -f tests/cases/spares_away_from_tracker.awk $(FINAL_DEF) > $(FAULTS)/spares_away.def
+	$(call expect_miss,spare cells,$(PYTHON) scripts/check_spares.py --def $(FAULTS)/spares_away.def,spares_away) && \
+	  grep -q "^MISS .* no spare group within" $(FAULTS)/spares_away.log
+	awk -f tests/cases/spares_group_short.awk $(FINAL_DEF) > $(FAULTS)/spares_short.def
+	$(call expect_miss,spare cells,$(PYTHON) scripts/check_spares.py --def $(FAULTS)/spares_short.def,spares_short) && \
+	  grep -q "^MISS .* differ from the base and dense groups" $(FAULTS)/spares_short.log
