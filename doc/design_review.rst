@@ -596,8 +596,9 @@ section.
        every clk flop is 0.19 to 0.28 ns by the plan's own numbers, against 0.15 ns, and whether spare flops count
        was not stated.
      - serious
-     - The target stands and the derivation says what reaches it. Spare flops count in the skew over every clk flop,
-       and the clock report also gives it without them and for gated and free flops apart.
+     - The target stands and the derivation says what reaches it. Spare flops have their clocks tied and are no
+       sinks of the tree, so the skew is taken over the design's flops, and the clock report gives it for gated
+       and free flops apart too.
      - Clock report of the closing run at both corners.
    * - V8
      - With a faster flop tree the macro branch could no longer reach an advance of 0.8 ns, since series buffers only

@@ -882,25 +882,26 @@ sg13g2_tiehi       1           1
   83% once the groups were legalized, all within 230 um. The misses fall in one spot under the dose history
   macro, where the tracker's spot-dose sum wanted 77 cells and the halo leaves few free sites. We report this
   matching for the new layout in the run record and do not make it a bar (V4).
-- Ties. D, the scan input and the scan enable of a spare flop and every input of a spare gate are tied low
+- Ties. The clock, D, scan input and scan enable of a spare flop and every input of a spare gate are tied low
   through sg13g2_tielo, with at most 8 inputs on a tie net, since the kit's fanout limit binds tie nets too.
   The flop's reset is tied high through one sg13g2_tiehi a group, which also gives an ECO a logic 1 in every
   group (V3). Outputs are left open. The tie cells sit in their group.
 - Names. A spare is named ``spare_<x>_<y>_<cell>_<n>`` after its group's point in um, its tie cells likewise.
   The hand-off lists every spare with its cell and place (integration notes, section Hand-off views).
-- Flops. A spare flop is a sink of the free ``clk`` tree, so it sits on a leaf that the tree balances and an ECO
-  that uses it needs no clock work. Out of reset it loads its tied-low D and holds 0. It counts in the skew over
-  every ``clk`` flop, and the clock report also gives the skew without the spares (V7). It stays off the chains:
-  on them the 311 spare flops of a trial run took the scan wiring from 3.98% to 4.25% of the signal wire, over
-  the 4% limit. The interface specification's statement that every ``clk`` flop is on a chain excepts them.
-- Using a spare flop. An ECO inserts it into the shortest chain of its own quadrant, judged by its clock path,
-  so that no new lockup latch is needed, and takes its scan enable from the nearest leaf of the qualified
-  scan-enable tree, through a spare buffer where that leaf already drives 8 pins. The chains then differ by two
-  flops at most until a second spare balances them, and the chain description is traced again from the
-  database, so it follows. The flow's stitch leaves spare flops out by name, but the chain balance check leaves
-  out only spare flops whose output drives nothing, so a used spare counts (V2).
-- Holding. Spare gates and ties are ``dont_touch``, so repair neither resizes nor removes them. Spare flops are
-  not, because the tree builder refuses a ``dont_touch`` sink.
+- Flops. A spare flop's clock is tied low like its D, scan input and scan enable, so it is no sink of the tree.
+  As sinks, the spare flops of a trial run joined the leaves near them and widened those leaves' spread, and
+  they took clock power in every cycle. Sign-off's constraint check accepts a flop with a tied clock. The skew
+  over every ``clk`` flop is therefore taken over the design's flops. A spare flop stays off the chains: on them
+  the 311 spare flops of a trial run took the scan wiring from 3.98% to 4.25% of the signal wire, over the 4%
+  limit. The interface specification's statement that every ``clk`` flop is on a chain excepts them.
+- Using a spare flop. An ECO connects its clock to the nearest free leaf of the ``clk`` tree, its reset stays on
+  the group's tie-high, and it inserts the flop into the shortest chain of its own quadrant, judged by that
+  leaf's clock path, so that no new lockup latch is needed. Its scan enable comes from the nearest leaf of the
+  qualified scan-enable tree, through a spare buffer where that leaf already drives 8 pins. The chains then
+  differ by two flops at most until a second spare balances them, and the chain description is traced again
+  from the database, so it follows. The flow's stitch leaves spare flops out by name, but the chain balance
+  check leaves out only spare flops whose output drives nothing, so a used spare counts (V2).
+- Holding. Every spare is ``dont_touch``, so repair neither resizes nor removes it.
 
 The design is legalized after global placement and its repair, and then the spares take free sites near their
 grid points with every other cell locked, so no design cell moves for them. They are held through the rest of
@@ -916,8 +917,9 @@ the flow. They meet the project's checks as follows:
   The release's cell area target is sign-off's cell area less the spares' area, and the hold buffer share is
   taken against the whole cell area with the spares (V13).
 - Sign-off's structure and equivalence checks see the spare gates as logic that reaches no output and the spare
-  flops as registers without an RTL partner whose D is constant. The trial run passed sign-off's placement and
-  structure checks without a setting, and the flow's equivalence run shows it for the routed netlist.
+  flops as registers without an RTL partner whose D and clock are constant. Trial runs passed sign-off's
+  placement, structure and constraint checks without a setting, and the flow's equivalence run shows it for the
+  routed netlist.
 - Antennas. The groups hold no diode. A metal-only ECO repairs an antenna on a long new net by a jump to a
   higher metal near the spare's input (V1).
 
