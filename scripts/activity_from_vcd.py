@@ -8,7 +8,7 @@ from def_reader import Def, LayoutError
 
 REGISTER_MASTERS = ("sg13g2_sdf", "sg13g2_df", "sg13g2_dllrq", "sg13g2_dlhq", "sg13g2_dlhr")
 CLOCK_GATE_MASTERS = ("sg13g2_slgcp", "sg13g2_lgcp")
-CLOCK_GATE_CELL = re.compile(r"[/.]u_cell$")
+CLOCK_GATE_CELL = re.compile(r"[/.]u_cell(_region_\d+)?$")
 CLOCK_GATE_SIGNALS = ("gated_clk", "enable", "test_enable", "clk")
 MACRO_PREFIX = "RM_IHPSG13"
 CLOCK_PINS = ("A_CLK", "A_BIST_CLK")
@@ -315,9 +315,10 @@ def main():
         macro_units.append(Macro(name, energies[master], pins))
 
     # CLOCK GATES OF THE LAYOUT
-    # A gate is found by its wrapper instance, the name less its cell. A copy that the clock tree
-    # builder makes takes the RTL gate found on its GATE net, where two RTL gates on one enable net
-    # open together, so either serves.
+    # A gate is found by its wrapper instance, the name less its cell, and the flow's copy of a gate
+    # for a region of the tree by the same name with its region. A copy that the clock tree builder
+    # makes takes the RTL gate found on its GATE net, where two RTL gates on one enable net open
+    # together, so either serves.
     gate_signals = {}
     gate_of_layout = {}
     for name in sorted(gates):

@@ -103,15 +103,30 @@ foreach net [$block getNets] {
 }
 read_spef $::env(SPEF)
 
+# Drivers without a load, such as the open outputs of the spare cells, have no wire to annotate and
+# are not counted.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set drivers [llength [$block getNets]]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  set unannotated $drivers
-}
-if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  set unannotated [expr {$unannotated + $partial}]
+set unannotated $drivers
+if {[regexp {Found (\d+) unannotated drivers} $annotation]} {
+  set unannotated 0
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] &&
+          ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        continue
+      }
+    }
+    incr unannotated
+  }
 }
 
 # GATED CLOCK CHECK
