@@ -7,7 +7,8 @@ set core [$block getCoreArea]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set tree_args [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_skew $::env(BSM_CLOCK_SKEW) -no_inverters]
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_skew $::env(BSM_CLOCK_SKEW) -no_inverters \
+  -max_slew $::env(BSM_CLOCK_BUILDER_SLEW)]
 
 proc clock_buffer {name x y input {master sg13g2_buf_16}} {
   set block [ord::get_db_block]
@@ -143,6 +144,7 @@ set names {}
 foreach net $gated_nets {
   lappend names [$net getName]
 }
+set_dont_use $::env(BSM_CLOCK_DONT_USE)
 clock_tree_synthesis -clk_nets $names {*}$tree_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -221,6 +223,7 @@ detailed_placement
 # TREES BELOW THE TAPS
 set roots [concat $taps $early]
 clock_tree_synthesis -clk_nets $roots {*}$tree_args
+unset_dont_use $::env(BSM_CLOCK_DONT_USE)
 detailed_placement
 estimate_parasitics -placement
 

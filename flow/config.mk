@@ -78,6 +78,13 @@ export BSM_CLOCK_TOP_LAYERS = Metal4-Metal5
 # The top is an H-tree of two levels, so it has four by four taps. Clock gates are copied into each
 # of these regions that holds at least a leaf of their registers (flow/cts_split.tcl).
 export BSM_CLOCK_REGIONS = 4
+# Below the taps the builder sized 3,300 of its buffers as buf_16, whatever its list of cells or its
+# slew aim, which put the workload at 111 mW and the cell area 0.09 mm2 over release 1.2's. It may
+# use buf_2 and buf_4 only, as it mostly did in release 1.2; the top keeps its own buf_16.
+export BSM_CLOCK_DONT_USE = sg13g2_buf_8 sg13g2_buf_16
+# The builder aims at 0.5 ns of slew, as release 1.2's tree was built without a clock-path limit. The
+# clock slew check holds the constraints' 0.3 ns on every pin of the final layout.
+export BSM_CLOCK_BUILDER_SLEW = 0.5
 export CTS_ARGS = -clk_nets tck -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(BSM_CLOCK_SKEW) -no_inverters
 
