@@ -82,9 +82,9 @@ export BSM_CLOCK_REGIONS = 4
 # slew aim, which put the workload at 111 mW and the cell area 0.09 mm2 over release 1.2's. It may
 # use buf_2 and buf_4 only, as it mostly did in release 1.2; the top keeps its own buf_16.
 export BSM_CLOCK_DONT_USE = sg13g2_buf_8 sg13g2_buf_16
-# The builder aims at 0.5 ns of slew, as release 1.2's tree was built without a clock-path limit. The
-# clock slew check holds the constraints' 0.3 ns on every pin of the final layout.
-export BSM_CLOCK_BUILDER_SLEW = 0.5
+# With those cells the builder aims at 0.2 ns of slew at the slow corner. Aiming at 0.5 ns it left 56
+# register clock pins over sign-off's 150 ps at the typical corner, and buf_8 allowed left 159.
+export BSM_CLOCK_BUILDER_SLEW = 0.2
 export CTS_ARGS = -clk_nets tck -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(BSM_CLOCK_SKEW) -no_inverters
 
