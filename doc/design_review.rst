@@ -634,7 +634,7 @@ section.
        designed chain of region buffer, delay cells and tap is four cells, and the slew limit names only the SRAMs'
        fast-corner allowance and not which clocks it covers.
      - minor
-     - The plan lists five causes with the designed chain of up to four, gives the SRAMs' clock pin limits at both
+     - The plan lists five causes with the designed chain of up to five, gives the SRAMs' clock pin limits at both
        corners and names clk and tck in every mode.
      - Clock report and clock slew check of the closing run.
    * - V13

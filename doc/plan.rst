@@ -935,8 +935,8 @@ beside the history macros, so a new cell found no site near its loads. In releas
 the reserved room. They take about 28% of the tracker box's free sites and leave the design where global
 placement put it, so that a functional ECO can remove the unused spares near its loads and take their sites.
 Re-spreading the design around the spares by incremental global placement was tried and dropped, since it cost
-0.5 to 1 ns of setup at global routing. The tracker box's density, spares included, is about 72% placed and 79%
-routed. The halos in front of the SRAM pin edges stay free of cells, since the groups that a grid point pushes
+0.5 to 1 ns of setup at global routing. The tracker box's density, spares included, came to 71% placed and 84%
+routed on a trial layout, where repair grew the tracker's buffers from 13,500 to 61,000 um2 after placement. The halos in front of the SRAM pin edges stay free of cells, since the groups that a grid point pushes
 out of a macro stand outside its halo. The run record gives the densest 100 um tile along each pin edge with
 and without the spares (V5).
 
@@ -971,7 +971,8 @@ estimates of the long clock wires differ most from extraction.
 - Balance. The builder balances each root's tree alone. The script then brings every root to the latest one by
   the midpoint of its registers' latencies, with buf_8 delay cells ahead of the root while it is early by more
   than 0.08 ns and then by the size of the root and its last delay cell (buf_16, buf_8 or buf_4), on placement
-  estimates. No root needed more than two delay cells on the trial layouts; the clock report lists them.
+  estimates. A root takes up to three delay cells (an early root beside a shallow gate), and the clock report
+  lists them.
 - Lockup latches. A latch takes its clock from the nearest leaf of the launching flop's branch that has a free
   load, a free leaf first. Inside the tracker nearly every register is gated, and a latch once took a free leaf
   560 um away, which cost that leaf 0.25 ns of latency and 0.41 ns of slew. So a gated leaf of the branch within
@@ -999,9 +1000,9 @@ balance of the roots on the routed and extracted tree and trees of less spread b
 target stands, and the release lists the figure that it reaches (V7).
 
 Single-fanout buffers above the gates come from five causes, and the clock report lists them by the cell they
-drive: the 16 region buffers, the deep gates' roots and up to two delay cells a root (designed, so that a region
-buffer, two delay cells and the tap make up to four in series); a leaf that holds a single register, where the
-builder's clusters end, as at most spare flops far from other registers; a buffer ahead of a single gate, which
+drive: the 16 region buffers, the deep gates' roots and up to three delay cells a root (designed, so that a
+region buffer, its delay cells and the tap make up to five in series); a leaf that holds a single register, where the
+builder's clusters end; a buffer ahead of a single gate, which
 delays a shallow gate to its neighbours' depth; and buffers ahead of free leaves, which delay them to the gated
 subtrees' depth. The last two are the builder's balance of gated against free registers (V12).
 

@@ -74,3 +74,9 @@ eco-9,ca3cf7b,ECO layout: sign-off frozen equiv slack electrical,0.6630,0.0,0.10
 eco-10,1a6c787+buffers for far loads at sg13g2_buf_1,ECO layout: sign-off frozen equiv slack electrical placement,0.2181,0.0,0.1002,,,1967374
 signoff-8,73c5001,whole sign-off from a clean checkout (make signoff --record); stopped by the out-of-memory killer before DRC and LVS ended,,,,0 edges short,0,
 signoff-9,1a6c787,whole sign-off and project checks from a clean checkout (make signoff --record),0.6630,0.0,0.1022,0 edges short,0,1968199
+clk-7,20d0b1f+tree in progress on release 1.1's placement,clock top: root sizes buf_16 buf_8 buf_4 (routed extracted skew 0.197 ns mean insertion 1.923 ns),,,,,,
+clk-8,20d0b1f+gates copied per region,clock top on release 2.0's placement without spares (skew 0.209 ns mean 1.800 ns),,,,,,
+layout-2,20d0b1f+spares and tree in progress,sign-off slack electrical clocks structure placement (structure error: net and cell names; fanout 23; clock slew 276 ps typ),0.3723,0.0,-0.1389,,,2136300
+layout-8,f7aebce+roots split before the balance,sign-off slack electrical clocks structure placement (skew 0.328 ns; 3371 buf_16 in the tree; workload 111.1 mW),0.6493,0.0,0.1122,,,2137104
+layout-10,48e5c76,sign-off slack electrical (skew 0.467 ns mean 1.947 ns; workload 99.6 mW; sink slew 156 ps typ in the aborted closing run),0.2156,0.0,0.0557,,,2023869
+layout-11,d1d5b91 (cts and route on layout-10's placement),global route (sink slew 0.134 ns typ; skew 0.384 ns mean 2.023 ns),0.643,0.0,0.150,,,
