@@ -15,10 +15,10 @@ CHAIN_DESCRIPTION = $(HANDOFF)/bsm_scan_chains.txt
 SYNTH_NETLIST_FILE = $(CHECK_SYNTH)/bsm.v
 
 .PHONY: layout-checks layout-checks-fault chain-balance scan-wirelength hold-buffers utilization \
-  topmetal2-spacing power-sources unloaded-cells load-power clock-slew spare-cells
+  topmetal2-spacing power-sources unloaded-cells load-power clock-slew spare-cells spef-connectivity
 
 layout-checks: chain-balance scan-wirelength hold-buffers utilization topmetal2-spacing power-sources \
-  unloaded-cells clock-slew spare-cells
+  unloaded-cells clock-slew spare-cells spef-connectivity
 
 chain-balance:
 	$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FINAL_DEF)
@@ -45,6 +45,10 @@ unloaded-cells:
 spare-cells:
 	mkdir -p $(LAYOUT_CHECKS)
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --report $(LAYOUT_CHECKS)/spare_cells.tsv
+
+# Stands in for sign-off's parasitics check, whose extraction leaves one net in pieces (signoff/pending).
+spef-connectivity:
+	$(PYTHON) scripts/check_spef_connectivity.py $(FINAL_SPEF)
 
 # CLOCK SLEW
 # Every pin of both clock trees against the constraints' clock-path limit, in every mode at both
@@ -94,7 +98,8 @@ load-power: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 # missing supply tap and cells that drive nothing, a spare with an input taken from logic, a copy of
 # the TopMetal2 with one line too close, a workload that never arms, a sign-off power window that the
 # BIST load no longer has, a clock-path slew limit below the tree's worst pin, a used spare flop left
-# off its chain, no spare groups near the tracker, and a group that lacks a cell.
+# off its chain, no spare groups near the tracker, a group that lacks a cell, and an extraction with one
+# resistor taken out.
 FAULTS = $(LAYOUT_CHECKS)/fault
 BAD_DEF = tests/cases/layout_checks_bad.def
 BAD_NETLIST = tests/cases/layout_checks_bad.v
@@ -128,3 +133,5 @@ layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	awk -f tests/cases/spares_group_short.awk $(FINAL_DEF) > $(FAULTS)/spares_short.def
 	$(call expect_miss,spare cells,$(PYTHON) scripts/check_spares.py --def $(FAULTS)/spares_short.def,spares_short) && \
 	  grep -q "^MISS .* differ from the base and dense groups" $(FAULTS)/spares_short.log
+	awk -f tests/cases/spef_cut_resistor.awk $(FINAL_SPEF) > $(FAULTS)/cut.spef
+	$(call expect_miss,spef connectivity,$(PYTHON) scripts/check_spef_connectivity.py $(FAULTS)/cut.spef,spef)
