@@ -6,13 +6,12 @@ It runs on ``clk`` at 128 MHz and is tested through full scan, memory BIST and a
 the chip's TAP chain. The block is built at FIT_LANES = 2. The interface specification says what the block does
 at its ports and registers. Here we give what the chip must provide around it and what it can expect back.
 
-Figures name the run that made them. Most come from signoff-9, the closing sign-off run of release 1.2, built by
-``make signoff`` in a clean checkout of commit 1a6c787: every check passed in all five modes but the mutant draw
-over all modules, which stands open as a fault of the sign-off command (section Open items). Release 1.2 is
-release 1.1's layout (commit 75f7904, signoff-7, SIGNOFF PASS) with a functional ECO that qualifies ``scan_en``
-by SCAN_MODE and corrects the tracker's arming and spot handshake. Pins, outline, grid, tree and modes are
-release 1.1's. Release 1.0 (commit 1c47c27, signoff-4) had the same pins, outline, grid and modes without the
-clock gates.
+Figures name the run that made them. Most come from signoff-10, the closing sign-off run of release 2.0, built by
+``make signoff`` in a clean checkout (commit 0551073): every check passed in all five modes but two that stand
+open as faults of the sign-off command (section Open items). Release 2.0 has release 1.2's function, pins,
+outline, grid and modes, and a new layout: spare cells for metal-only ECOs, a top of the ``clk`` tree of the
+project's own and clock gates copied per region of that tree. Releases 1.2 (commit f77e0ea, signoff-9), 1.1
+(commit 8ce6e72, signoff-7) and 1.0 (commit 1c47c27, signoff-4) build from their own commits.
 
 Pins and budgets
 ----------------
@@ -89,18 +88,22 @@ shift      40          40, in phase with clk   1          SCAN_MODE (1000)      
 capture    40          40, in phase with clk   0          SCAN_MODE (1000)                         ``tms`` 0
 =========  ==========  ======================  =========  ======================================  ================
 
-A_BIST_EN is held at the collar flops that drive the macros' BIST enables. In signoff-9 the worst setup slack at
-the slow corner was +0.663 ns in func, bist and jtag and +9.21 ns in shift and capture. The worst hold slack was
-+0.102 ns, at the fast corner.
+A_BIST_EN is held at the collar flops that drive the macros' BIST enables. In signoff-10 the worst setup slack at
+the slow corner was +0.677 ns in func, bist and jtag and +16.67 ns in shift and capture. The worst hold slack
+was +0.089 ns, at the fast corner.
 
-Inside the block ``clk`` reaches the flops after 2.07 to 2.34 ns at the slow corner and 0.91 to 1.04 ns at the fast
-corner, with 277 ps of skew at the slow corner, and ``tck`` after 0.90 to 0.92 ns (clock report of signoff-9's
-layout, routed and extracted). The
-SRAMs are clocked about 0.8 ns ahead of the flops that drive them, which matters only inside the block. The timing
-models carry this latency, and the chip's tree sees the block as clock pins with a known insertion delay.
+Inside the block ``clk`` reaches the flops after 1.85 to 2.23 ns at the slow corner (2.02 ns on average) and
+0.84 to 1.00 ns at the fast corner, with 384 ps of skew at the slow corner, and ``tck`` after 0.83 to 0.87 ns
+(clock report of signoff-10's layout, routed and extracted). The SRAMs are clocked about 0.8 ns ahead of the flops
+that drive them, which matters only inside the block. The timing models carry this latency, and the chip's tree
+sees the block as clock pins with a known insertion delay. Every pin of both trees stays under 0.3 ns of slew in
+every mode at the slow and fast corners but one pin at the slow corner, 0.318 ns (section Open items); the worst
+at the fast corner is 0.157 ns.
 
-Since release 1.1, 239 clock gates (sg13g2_slgcp_1, one for each enable of the RTL) stand ahead of 10,608 of the
-13,995 flops, each beside its registers and ahead of a clock subtree of its own. The tree balances the gated
+Since release 1.1, 239 clock gates (sg13g2_slgcp_1, one for each enable of the RTL) stand ahead of 10,610 of the
+13,995 flops. In release 2.0 a gate whose registers lie in several of the tree's 16 regions has a copy in each
+region that holds 8 of them or more (81 copies), each beside its registers and ahead of a clock subtree of its
+own, and every copy shares its gate's enable and test enable. The tree balances the gated
 subtrees against the free flops, so the insertion delay above holds for both. Since release 1.2 every gate's test
 enable and every scan flop's SE pin take ``scan_en`` qualified by SCAN_MODE inside the block (``scan_en`` AND
 ``test_mode``), so ``scan_en`` has no effect unless the IR holds SCAN_MODE. The gates change nothing at the
@@ -236,18 +239,19 @@ passes every scan pattern, so the chip's test program must add one functional pa
 ``scan_en`` for a few cycles with the IR at IDCODE, and check that ``ilk_active`` and the result records are
 unchanged.
 
-Each chain stays within one of the two branches below the ``clk`` tree's first split where the chain lengths allow,
+Each chain stays within one of the four quadrant branches below the ``clk`` tree's first split where the chain
+lengths allow,
 with a lockup latch where a chain passes between them and where it enters the TAP's ``tck`` flops. Each lockup
 latch is an sg13g2_dllrq_1 with RESET_B tied high, open while its launching clock is low. The chain description of
 the hand-off lists each latch with its clock and open level.
 
 ===================================================  ==========================================
-figure                                               signoff-9 (1a6c787)
+figure                                               signoff-10
 ===================================================  ==========================================
 chains                                               16
 scan flops                                           13,981
 chain lengths                                        873 and 874 flops
-lockup latches between distant ``clk`` branches      1, in chain 8
+lockup latches between distant ``clk`` branches      3, in chains 3, 6 and 10
 lockup latches into the TAP's ``tck`` flops          1, in chain 15
 TAP flops on a chain                                 34, at the end of chain 15
 shift cycles to load all chains                      874, 34.96 us
@@ -266,8 +270,12 @@ hold ``rst_n`` for at least 32 more ``clk`` cycles with ``clk`` running. ``trst_
 ``rst_n`` is asserted. The tables must be loaded again afterwards.
 
 Shift and capture are timed in their own modes at the slow and fast corners, with the tester's share of the period
-at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of signoff-9's
-layout with the kit's cell models (14,252 bits compared). Capture through the chains was not simulated.
+at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of signoff-10's
+layout with the kit's cell models (14,243 bits compared). Capture through the chains was not simulated.
+
+The 295 spare flops of the layout are not on the chains. Their clock, data, scan input and scan enable are tied
+low and their reset high, so they hold no function and take no clock power; a metal-only ECO that uses one
+connects its clock to the nearest leaf and puts it into a chain of its own quadrant (plan, section Spare cells).
 
 Power
 -----
@@ -295,10 +303,10 @@ The block has two loads. The sustained treatment runs all six streams at the ful
 17 macros at once. BIST is the heavier one. Both figures are at the typical corner.
 
 =============================  ==========================================  ============================
-load                           project's load script (signoff-9 layout)    sign-off
+load                           project's load script (signoff-10 layout)   sign-off
 =============================  ==========================================  ============================
-sustained treatment            100.1 mW (release 1.0: 165.3 mW)            68.7 mW (ir-workload-2)
-BIST on all 17 macros          125.7 mW (release 1.0: 192.1 mW)            109.3 mW (signoff-9)
+sustained treatment            100.3 mW (release 1.2: 100.1 mW)            not run
+BIST on all 17 macros          126.3 mW (release 1.2: 125.7 mW)            108.5 mW (signoff-10)
 =============================  ==========================================  ============================
 
 The load script counts the macros' power access by access, while sign-off takes their enables as independent
@@ -311,14 +319,14 @@ the measured figures to 1.25 times the heavier load.
 =======================================  ================  ================
 load                                     VDD               VSS
 =======================================  ================  ================
-BIST, 109.3 mW, measured in signoff-9    0.44%, 5.3 mV     0.47%, 5.6 mV
-BIST, 136.7 mW (1.25 times), scaled      0.56%, 6.7 mV     0.58%, 7.0 mV
+BIST, 108.5 mW, measured in signoff-10   0.44%, 5.3 mV     0.45%, 5.4 mV
+BIST, 135.6 mW (1.25 times), scaled      0.55%, 6.6 mV     0.56%, 6.8 mV
 workload, 68.7 mW, measured (1.1)        0.29%, 3.5 mV     0.31%, 3.7 mV
 =======================================  ================  ================
 
-At 1.25 times the heavier load each rail carries 114 mA. The chip's grid adds its drop up to the taps, and the two
-share the chip's IR budget. Scaled from the load script's 125.7 mW instead, the block's drop at 1.25 times would be
-0.64% on VDD and 0.67% on VSS. The workload's drop was measured by a sign-off run of power and ir with the
+At 1.25 times the heavier load each rail carries 113 mA. The chip's grid adds its drop up to the taps, and the two
+share the chip's IR budget. Scaled from the load script's 126.3 mW instead, the block's drop at 1.25 times would be
+0.64% on VDD and 0.66% on VSS. The workload's drop was measured by a sign-off run of power and ir with the
 workload as the load (run ir-workload-2).
 
 Hand-off views
@@ -336,6 +344,8 @@ Liberty                  one model per mode and corner: func at slow, typical an
                          and capture at slow and fast, each from that mode's hand-off constraints without the
                          assumed port drivers, with the extraction of its corner (``bsm_MODE_CORNER.lib``)
 netlist                  the routed, scan-inserted netlist without fill, tap, antenna and decap cells
+spare-cell list          every spare cell of the final layout with its cell, place (x and y of its centre in
+                         um) and group, for a metal-only ECO (``bsm_spares.tsv``)
 chain description        each chain's ports, length and elements in shift order with clock and edge, each
                          lockup latch with its clock and open level, and the test protocol in its header
 SPEF                     one per extraction corner: slow, typical and fast
@@ -395,15 +405,22 @@ Known behaviours
 Open items
 ----------
 
-One sign-off item is open at signoff-9: the mutant draw over all modules, where the sign-off command's rule for
-mutants that show only with a clock gate's test pin high does not follow the AND with ``test_mode`` (the row in
-the pending list gives the figures and the check that stands in). It concerns the bench, not the netlist. These
-remain for the chip team to know:
+Two sign-off items are open at signoff-10, each a fault of the sign-off command with a check of the project's
+that stands in (the rows of the pending list give the figures): the mutant draw over all modules, where the rule
+for mutants that show only with a clock gate's test pin high does not follow the AND with ``test_mode``, and the
+parasitics check, whose extraction leaves one spare tie net in two pieces although it is routed whole and LVS is
+clean. Neither concerns the chip. These remain for the chip team to know:
 
 - The block has 109,534 synthesized cells against the requirements' estimate of about 105,000, at the smallest
   legal L. The locked cell count (210,000) is a ceiling, which the block meets.
 - The timing models leave out exceptions given with ``-through`` or ``-to``, such as the ``tck`` to ``scan_out``
   bounds of the functional modes. The chip's constraints must cover those ports. The models must be read with
   propagated clocks, since with ideal clocks the timer takes the model's internal clock delay off every check.
-- The routed ``clk`` skew over the flops is 0.277 ns at the slow corner, against a target of 0.30 ns that the plan
-  derives from the tree builder and routing. Release 1.0's target of 0.15 ns is not met.
+- The routed ``clk`` skew over the flops is 0.384 ns at the slow corner and 0.154 ns at the fast one, against the
+  release's target of 0.15 ns, and the mean insertion delay is 2.02 ns against 1.75 ns. The timing checks hold
+  with it.
+- One pin of the ``clk`` tree, behind a gate of the tracker, has 0.318 ns of slew at the slow corner against the
+  constraints' 0.3 ns; sign-off's own slew checks pass.
+- The spare cells are listed in the hand-off for a metal-only ECO, which was not tried in this release. Two fixes
+  wait for one: an ARM that meets a stream error in cycles 7 and 8 after its key word replies OK before the fault
+  interlock rises, and the exit from SCAN_MODE relies on ``rst_n`` being asserted.

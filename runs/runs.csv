@@ -80,3 +80,4 @@ layout-2,20d0b1f+spares and tree in progress,sign-off slack electrical clocks st
 layout-8,f7aebce+roots split before the balance,sign-off slack electrical clocks structure placement (skew 0.328 ns; 3371 buf_16 in the tree; workload 111.1 mW),0.6493,0.0,0.1122,,,2137104
 layout-10,48e5c76,sign-off slack electrical (skew 0.467 ns mean 1.947 ns; workload 99.6 mW; sink slew 156 ps typ in the aborted closing run),0.2156,0.0,0.0557,,,2023869
 layout-11,d1d5b91 (cts and route on layout-10's placement),global route (sink slew 0.134 ns typ; skew 0.384 ns mean 2.023 ns),0.643,0.0,0.150,,,
+signoff-10,0551073 (layout stages built at d1d5b91),whole sign-off and project checks from a clean checkout (make signoff --record); the clock slew check failed at the slow corner,0.6772,0.0,0.0889,0 edges short,0,2026649

@@ -4,19 +4,19 @@ bsm,bench_bist_to_ns,80052
 bsm,bench_dose_interlock_cycles,9
 bsm,bench_fit_interlock_cycles,368
 bsm,bench_frame_cycles,512
-bsm,cell_area_um2,1.96561e+06
+bsm,cell_area_um2,2.02665e+06
 bsm,core_area_um2,4.87457e+06
 bsm,die_area_um2,4.96911e+06
 bsm,excepted_endpoints,322
 bsm,exceptions,29
-bsm,hold_slack_ns,0.102216
+bsm,hold_slack_ns,0.08886
 bsm,max_delays_ns,97.8125
 bsm,period_ns,7.8125
-bsm,power_mw,109.317
-bsm,setup_slack_ns,0.782652
-bsm,synth_cells,109429
-bsm,timed_endpoints,149279
-bsm,wire_length_um,6.53651e+06
+bsm,power_mw,108.489
+bsm,setup_slack_ns,0.677239
+bsm,synth_cells,109534
+bsm,timed_endpoints,149704
+bsm,wire_length_um,6.50579e+06
 bsm-eco,bench_bist_from_ns,40007
 bsm-eco,bench_bist_to_ns,80052
 bsm-eco,bench_dose_interlock_cycles,9
