@@ -19,7 +19,7 @@ real tracks.
 
 ## Status
 
-**Release 2.0** is commit @@COMMIT@@, whose layout is that of commit 0551073 (the commits after it change records,
+**Release 2.0** is commit dda8f34, whose layout is that of commit 0551073 (the commits after it change records,
 documents and the test command only). It is the next base-layer revision after the functional ECO of release
 1.2: release 1.2's RTL and bench are the mainline, and the layout is built again from synthesis on the frozen
 outline, with 295 groups of spare cells for metal-only ECOs (6,951 cells), a top of the `clk` tree of the
@@ -116,6 +116,10 @@ from this checkout with `make release-signoff RELEASE_COMMIT=<commit>`, which cl
 
 In this release `make release-signoff` was checked for the three commits as far as the checkout and a dry run
 (`make -n signoff` in each checkout); none of the three was signed off again.
+
+`make handoff` then wrote every view in the same checkout, the spare-cell list among them; `make handoff-check`
+was started after it and had not ended when this status was written, so the hand-off's read-back is not
+claimed for release 2.0.
 
 CI runs `.ci/run`, whose test command is given below. A dry run of it on a clean clone of commit 05acc95 with an
 empty HOME gave 10 passed, 0 failed, in about 11 minutes.
