@@ -262,14 +262,14 @@ changes nothing, so ``spot_done`` and ``spot_index`` keep their values. An ARM t
 ``START_SPOT``, D to 0 and ``spot_done`` to 0, which the ports show from cycle 3, and starts its plan load.
 During the load the streams stay under watch:
 
-- A stream error presented at a stream port in cycles 1 to 6 refuses the ARM with NOT_READY. Test mode or a BIST
+- A stream error presented at a stream port in cycles 1 to 8 refuses the ARM with NOT_READY. Test mode or a BIST
   start that takes effect during the load does the same. The values set at the start of the load stay.
-- Otherwise the monitor arms: ``ilk_cause[3]`` (not_armed) falls in cycle 9, and the OK reply follows.
-- A stream error presented in cycle 7 or later finds the monitor armed. The ARM replies OK, and the error raises
+- Otherwise the monitor arms: ``ilk_cause[3]`` (not_armed) falls in cycle 11, and the OK reply follows.
+- A stream error presented in cycle 9 or later finds the monitor armed. The ARM replies OK, and the error raises
   the fault interlock within the latency of section Latency, as any error while armed.
 
 ``ilk_active`` stays asserted through every refused ARM. The first frame that an ARM charges is one that ends
-in cycle 8 or later, since not_armed falls in cycle 9 (section Treatment plan and tracking).
+in cycle 10 or later, since not_armed falls in cycle 11 (section Treatment plan and tracking).
 
 An ack during an ARM is judged like any other. Up to cycle 2 the ports still show the ``spot_done`` of before the
 ARM, and an ack is judged by it. From cycle 3 they show 0, so an ack is ignored and counted. No ack is held, and
@@ -492,17 +492,27 @@ sees done fall.
 falling. The done and fail bits seen by the TAP follow the ``clk`` domain within three ``tck`` cycles.
 
 Every ``clk`` flop of the design is on a scan chain, the reset synchroniser's included, and a flop that shifts
-does not see its reset. The spare flops of the layout, which hold 0 and drive nothing, are not on the chains. The chip therefore leaves scan mode in this order, so that no state loaded by the chains reaches the
-interlock:
+does not see its reset. Ten flops are not on the chains: the eight of the scan-exit hold below (its
+synchroniser and counter) and the two of the ARM's load tail, which the metal-only ECO of release 2.1 took from
+spare flops. Nor are the unused spare flops of the layout, which hold 0 and drive nothing.
+
+Leaving SCAN_MODE resets the ``clk`` domain by itself, whatever ``rst_n`` does. The block takes ``test_mode``
+into the ``clk`` domain through a two-flop synchroniser that no reset clears, and holds its reset from the moment
+``test_mode`` falls, by an instruction load or by ``trst_n``, through the next 34 rising edges of ``clk`` (two for
+the synchroniser and 32 counted, or 35 where the fall comes within a setup time of an edge). During the hold the
+block is as under ``rst_n``: every ``clk`` register is cleared at each edge, no port accepts a transfer, and
+``ilk_active`` is 1 with cause not_armed. The hold needs two ``clk`` edges under SCAN_MODE to arm itself, which
+any shift gives. A visit to SCAN_MODE without ``clk`` edges changes no register and leaves no hold. The chip
+leaves scan mode in this order:
 
 1. ``scan_en`` falls after the last shift.
-2. ``rst_n`` is asserted.
-3. The IR leaves SCAN_MODE, by an instruction load or by ``trst_n``.
-4. ``rst_n`` stays asserted for at least 32 ``clk`` cycles after that, with ``clk`` running, and is then
-   released.
+2. The IR leaves SCAN_MODE, by an instruction load or by ``trst_n``, with ``clk`` stopped or running.
+3. ``clk`` runs for 34 cycles before the first transfer at a port.
 
-While the IR holds SCAN_MODE, ``trst_n`` is asserted only together with ``rst_n``. Apart from this, both resets
-may be asserted and released in any order.
+``rst_n`` may be asserted or released at any point of this, and ``trst_n`` may be asserted under SCAN_MODE
+without ``rst_n``. The hold and a reset by ``rst_n`` overlap without harm, and the block leaves reset when both
+have ended. At power-up the counter starts at random, so the hold can last through the first 34 edges of
+``clk``, which is no longer than a power-up reset by ``rst_n`` of 32 cycles and its synchroniser.
 
 Requests that meet
 ------------------
@@ -529,9 +539,9 @@ a register written while in use                  refused while armed
 ``spot_ack`` and an ARM                          no ack is held while disarmed, and the ARM sets
                                                  ``spot_index`` and D in every order; an ack from
                                                  cycle 3 after the key word is counted (section Arming)
-ARM and a frame end                              a frame that ends in cycle 8 after the key word or
+ARM and a frame end                              a frame that ends in cycle 10 after the key word or
                                                  later is charged, an earlier one is not
-ARM while a stream error arrives                 the error wins up to cycle 6 after the key word and
+ARM while a stream error arrives                 the error wins up to cycle 8 after the key word and
                                                  the ARM gets NOT_READY; a later error finds the
                                                  monitor armed and trips it (section Arming)
 BIST start and a frame end                       FRAME_COUNT reads 0 after the start in either order,
@@ -540,6 +550,18 @@ BIST start and a frame end                       FRAME_COUNT reads 0 after the s
 CLEAR while a trip arrives                       the trip wins and stays set
 a record and a full FIFO                         the record is dropped and counted
 ==============================================  =====================================================
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 corrects two faults of release 2.0 in the layout's metal, on its spare cells.
+
+- An ARM is refused with NOT_READY when a stream error is presented in cycles 1 to 8 after its key word, and
+  ``ilk_active`` stays asserted (section Arming). not_armed now falls in cycle 11, two cycles later than in release
+  2.0, whose ARM replied OK to an error in cycle 7 or 8 and raised the fault interlock a few cycles after it.
+- Leaving SCAN_MODE resets the ``clk`` domain for 34 cycles by itself (section Resets). Release 2.0 relied on the
+  chip holding ``rst_n`` through the exit, and ``trst_n`` under SCAN_MODE without ``rst_n`` left the registers
+  as the chains had loaded them.
 
 Changes in release 1.2
 ----------------------

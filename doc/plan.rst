@@ -1025,6 +1025,173 @@ Verification of release 2.0
 - Not in this release: a trial metal-only ECO on the spares, which V1 and V2 ask for. Its procedure is written
   above, and it stays open.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only ECO on release 2.0's layout. It corrects the two faults that release 2.0 left for
+the spares, the ARM's reply to a stream error in cycles 7 and 8 after the key word and the exit from SCAN_MODE
+(F3 of the sixth round), and the one clock pin over the slew limit. Release 2.0's base layers stay as they are:
+no cell is added, removed, moved or resized, and the new logic is wired from spare cells on the metal and via
+layers. The RTL and bench of release 2.0 stay the mainline, so that the build makes release 2.0's routed
+database. The RTL and bench changes are patches that the build applies to a copy, and a scripted stage makes the
+edits on the routed database and routes the nets that they touch.
+
+Load tail
+~~~~~~~~~
+
+The ARM's plan load ends with the limit update in cycle 8, and ``stream_ok`` lags the stream ports by two cycles,
+so an error presented in cycle 7 or 8 reaches the abort only once the monitor is armed. Two flops now carry the
+limit update of the load two cycles on (``load_tail``), and the load ends with the second of them. The abort
+then sees every error presented up to cycle 8, the ARM is refused with NOT_READY and ``ilk_active`` stays
+asserted. not_armed falls in cycle 11 instead of 9, and the first frame that an ARM charges ends in cycle 10 or
+later. A test mode or BIST start during the two added cycles refuses the ARM as it did during the rest of the
+load.
+
+In release 2.0's netlist the term ``loading && limit_update`` is one NAND2 (``u_tracker/_07659_``) with two
+loads, the NOR3 of ``arm_ok``'s next state and an OAI21 in ``armed``'s, whose other inputs carry the abort and
+reset terms. ``loading`` clears through a NAND2B (``u_tracker/_08139_``) that reads ``limit_update || rst``,
+which the limit register's clock gate shares. The cone is therefore:
+
+=============================  ================================================  ==================
+spare                          function                                          takes its input at
+=============================  ================================================  ==================
+sdfrbpq_1, nor2_1              ``load_tail[0]``, next state ``!rst`` and the     the NAND2's output
+                               NAND2's term
+sdfrbpq_1, inv_1, nor2_1       ``load_tail[1]``, next state ``!rst`` and         ``load_tail[0]``
+                               ``load_tail[0]``
+nand2_1                        ``!(loading && load_tail[1])``                    ``loading``
+nor2_1, inv_1                  ``load_tail[1] || rst``                           ``load_tail[1]``
+=============================  ================================================  ==================
+
+The NOR3 and the OAI21 move from the old NAND2 to the new one, and the NAND2B moves to ``load_tail[1] || rst``.
+The old NAND2 keeps one load, ``load_tail[0]``'s NOR2, so no cell is retired. Reset comes from the nearest nets
+of the reset tree of the right polarity with room under the fanout limit of 8. The spares stand in the dense
+groups at (1770, 1268) and (1840, 1268), within about 35 um of the moved pins.
+
+Scan exit
+~~~~~~~~~
+
+Release 2.0 relies on the chip holding ``rst_n`` while the IR leaves SCAN_MODE. A flop that shifts ignores its
+reset, so a chip that lets ``rst_n`` go early, or pulses ``trst_n`` under SCAN_MODE, leaves every register as the
+last unload loaded it, the tracker possibly armed and ``ilk_active`` low. Release 2.1 resets the ``clk`` domain
+by itself when ``test_mode`` falls (``bsm_scan_exit``):
+
+- A two-flop synchroniser takes ``test_mode`` into the ``clk`` domain. It takes no reset and stands on no chain,
+  so the shift cannot clear it, and it is 1 after two ``clk`` edges under SCAN_MODE.
+- A counter of five bits and a done flag is cleared while the synchronised ``test_mode`` is 1 and then counts 32
+  ``clk`` cycles. It takes no reset either, since the hold drives the block's reset.
+- ``hold = !test_mode && (test_seen || !done)`` joins both reset synchronisers' outputs, so that ``rst`` and the
+  port gates' ``port_rst`` assert at once when ``test_mode`` falls, from the state that the last edge under
+  SCAN_MODE left, and release 34 ``clk`` edges later, whatever ``rst_n`` does. ``ilk_active`` is then 1 with cause
+  not_armed through the exit.
+- ``test_mode`` masks the hold, so shift and capture see the block as before, and the hold takes no part in a
+  scan pattern.
+
+This is a reset asserted at once and released synchronously, taken through the existing synchronous resets:
+the only asynchronous step is ``test_mode`` itself, which reaches every register's next state through the
+reset tree at its fall and is then held for 34 synchronised cycles. We chose the counter over a reset that
+asserts only at the synchroniser's output, which would leave two ``clk`` edges in which the chains' contents run
+the block with the interlock open.
+
+In release 2.0's netlist ``rst`` is the inverse of ``u_reset_sync/second_stage``, whose output feeds the scan
+chain and one inverter (``rebuffer25931``) at the root of the reset tree, and ``port_rst`` likewise through one
+buffer (``rebuffer37202``). Each root moves to ``second_stage && (test_mode || (!test_seen && done))``, one OAI21
+and an inverter. ``test_mode`` is the output of the IR decode (``u_tap/_345_``), and a spare buffer carries it
+from the TAP to the synchroniser and the two OAI21s.
+
+=================  =====  ===============================================================
+spare              count  use
+=================  =====  ===============================================================
+sdfrbpq_1          8      synchroniser (2), counter (5), done (1)
+xor2_1             5      counter bits
+nand2_1            5      carry chain
+inv_1              8      carry chain (4), ``!done`` (1), reset roots (2), spare
+nor2_1             6      clear of the five bits, ``!test_seen && done``
+a21oi_1            1      done
+o21ai_1            2      reset roots
+buf_4              1      ``test_mode`` from the TAP
+=================  =====  ===============================================================
+
+The cells stand in the base groups around the reset synchronisers (1560, 918) and (1497, 826) and the TAP
+(1700, 778), within 100 um of their loads. A group holds one flop and one XOR, so the counter takes flops and
+XORs from up to eight groups, which is the widest the cone gets.
+
+Spare flops
+~~~~~~~~~~~
+
+The ten new flops take their clock from the nearest leaf net of the free ``clk`` tree (no clock gate between
+the port and the leaf) that drives fewer than 8 pins, and they stay on no chain. The synchroniser and the
+counter must, since a shift would clear them. The load tail stays off as well: the only chains with room are
+the three of 873 flops, which run through plane 1's fit engine in another quadrant, so stitching a tracker flop
+into them would cross distant branches with no latch in the groups and add about 1 mm of scan wire, and a chain
+of 874 would go to 875. The two load tail flops and their logic are therefore not tested by the scan patterns,
+and the interface specification lists all ten flops as off the chains. A spare flop keeps its reset on its
+group's tie-high and its scan input and scan enable on its tie-low.
+
+The chain balance check counts every used spare flop as a scan flop that must be on a chain, unless the ECO's
+list of used spares names it as off the chains. The unloaded-cell check reads the same list, since a used spare
+takes inputs from logic. Both keep a bad input: a used spare flop that the list leaves out.
+
+Clock slew
+~~~~~~~~~~
+
+The one pin over 0.3 ns on release 2.0 is not behind a long wire from a gate. The log gate of the tracker
+(``u_tracker/u_log_gate``) stands at (2142, 692), between its registers beside the two history SRAMs, and its
+subtree's first buffer (``clkbuf_0_u_tracker__00192_``, a buf_4 at (2050, 662)) drives a short branch and a
+510 um wire over the SRAMs to the north branch at (2043, 1172). That buffer's output is at 0.303 ns and the far
+end at 0.318 ns, the three pins over the limit. We listed the wires from each of the 320 ``sg13g2_slgcp_1``
+gates (the region copies included) and from each gated subtree's first buffer by the distance from driver to
+load. None from a gate runs over 300 um. Ten from a first buffer run over 420 um, the longest 622 um (the limit
+register's gate, ``u_tracker__00176_``), and the clock slew check of release 2.0 puts every pin of them but this
+net's under 0.3 ns in every mode at both corners.
+
+No spare stands over the SRAMs, so the wire cannot be split in the middle. Instead the first buffer's two
+branches each get a spare buf_4 beside it (``spare_2050_692`` and ``spare_2050_638``, 39 and 18 um away). The
+first buffer then drives two short wires, and the north spare drives the long wire alone. Both branches gain the
+same buffer, so the two halves of the subtree stay balanced and the subtree's registers move later by one buffer
+delay against the rest of the tree. The clock report and the hold slack on the ECO'd layout decide whether the
+south buffer stays. The skew and insertion misses of release 2.0 stay listed: a balance of the roots on the
+extracted tree needs cells in the base layers, so it belongs to the next base-layer revision.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The sign-off configuration of release 2.1 includes the locked limits and a ``[frozen]`` table whose start is
+release 2.0's final layout. It keeps the base layers (the same cells in the same places, fill included), the
+ports, pins, pin order and outline. The metal and via layers may change. Its goals are no cell added, removed,
+moved or resized. The used spares keep their names, so the table needs no except entry. The ECO runs on release
+2.0's routed database before metal fill, and the flow's finish step makes fill, the final database and the GDS
+again.
+
+Timing and tests without new cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup. The load tail's paths are one gate between flops within 100 um. The reset roots gain an OAI21 and an
+  inverter, about 0.15 ns plus their wires, ahead of the reset tree, and the ECO's timing run gives the reset
+  paths' slack. Nothing can be resized, so a path that misses is mended by moving a pin to another net of the
+  same function or to a spare nearer its load.
+- Hold. The new flops sit on free leaves beside logic that the same leaves clock. The two reset roots add delay,
+  which helps hold.
+- Electrical. Every moved or new net stays within the fanout limit of 8, and each spare drives no more than 200
+  um. The only long new net is ``test_mode``'s copy from the TAP, which is static in every mode.
+- Antennas. Spare inputs are small, so a new net of more than about 400 um can break the antenna rule with no
+  diode to add. The router's antenna repair by a jump to a higher metal is the only remedy, and sign-off's
+  antenna check reads the result.
+- Equivalence. The flow proves the ECO's routed netlist equal to the patched RTL in two steps through the
+  patched RTL's synthesized netlist, each step by the equivalence tool (run record of the equivalence).
+- Netlist tests. The four-state reset simulation gains a scan exit without ``rst_n`` and one with ``trst_n``
+  first, both failing on release 2.0's routed netlist. The scan shift, BIST and scan-enable pulse simulations
+  run on the ECO'd layout as before.
+
+Other items of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant 9 of the draw over all modules opens a fit-lane stage's clock gate in every cycle after reset. The bench
+  patch adds the rule of section Clock gating, that a stage's gate enable is low in every cycle outside reset in
+  which that stage takes no valid data, as a check on the RTL over the workload and an idle interval.
+- The parasitics row of release 2.0 is traced to the shapes where the spare tie net's two pieces meet, and the
+  ECO routes that net again if the joint is a shape that an extractor need not join.
+
 Power
 -----
 
