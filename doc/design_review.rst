@@ -645,3 +645,153 @@ section.
      - The counts are corrected (13 unread cells removed, 11 repair cells), each area figure says what it includes,
        the utilization check on the final layout holds the ceiling, and the plan gives the spares' reason.
      - Utilization check and the README's target table, closing run.
+
+Eighth round
+------------
+
+The eighth round read the plan's section Release 2.1 with the requirements, the interface specification and the
+release's RTL patch, and worked the resets, the scan exit and the ARM's load through them cycle by cycle. The
+patch agrees with the interface's numbers (not_armed in cycle 11, errors refused up to cycle 8, the first charged
+frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the faults that remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - W1
+     - Power-up with ``trst_n`` and ``rst_n`` asserted for 32 cycles and no visit to SCAN_MODE. The synchroniser
+       reads 0 after two edges, but ``count`` and ``done`` take no reset, an increment of an unknown value stays
+       unknown and only ``test_seen`` clears them. ``hold``, ``rst`` and ``port_rst`` are therefore unknown after
+       ``rst_n`` is released, and stay so. A simulation of ``bsm_scan_exit`` alone showed ``done`` and ``hold``
+       unknown after 40 edges. The four-state reset simulation, which starts from power-up, and the netlist BIST
+       run then see every control output unknown. Silicon leaves the hold within 34 edges.
+     - serious
+     - ``done`` is also set while the ``rst_n`` synchroniser asserts and ``test_seen`` is 0 (one more spare gate
+       on ``done``'s next state). The power-up hold then ends at the first reset by ``rst_n``, and an exit under
+       ``rst_n`` lasts until ``rst_n``'s own release, which its minimum of 32 cycles covers.
+     - Four-state reset simulation from power-up with every flop unknown and no SCAN_MODE visit, on the patched
+       RTL and on the ECO's netlist, and the netlist BIST run from power-up.
+   * - W2
+     - The last unload leaves the tracker's ``active`` register at 0 (a flush of zeros does), ``rst_n`` is high,
+       and the IR leaves SCAN_MODE by Update-IR or ``trst_n``. ``ilk_active`` is the OR of ``active``,
+       ``test_mode`` and ``port_rst``. The ``test_mode`` term falls through its own buffered net, while
+       ``port_rst`` rises only after the new buf_4 copy of about 300 um, the OAI21 and inverter at the root,
+       ``rebuffer37202`` and the inv_8 and tree behind it. ``ilk_active`` is 0 for the difference, some tenths of
+       a ns, and in that window ``ilk_cause[4]`` is already 0 while the other cause bits and ``spot_done`` show
+       chain data. Under release 2.0's exit ``rst_n`` was asserted, so ``port_rst`` was already 1.
+     - serious
+     - The OR at ``ilk_active`` takes, in place of ``test_mode``, one gate that stays 1 across the fall,
+       ``test_mode || !(!test_seen && done)`` (a NAND2 of the inverted ``test_mode`` and the term that the roots
+       already use), so that the bypass ends only with the hold. Otherwise to be answered in the plan.
+     - Timed simulation of the ECO's netlist with extracted delays at both corners, an exit without ``rst_n``
+       from chains flushed to 0, ``ilk_active`` checked at every change and not only at ``clk`` edges. To be
+       answered.
+   * - W3
+     - The section names two netlist runs for the hold and none for the load tail. No run offers a header at edges
+       35 and 36 after the fall, places the fall at each phase of ``clk`` (34 and 35 edges), asserts or releases
+       ``rst_n`` at each edge of the hold, starts the hold in mid-packet, mid-load or mid-BIST, or starts from a
+       random state, all of which the requirements ask of every reset. Nothing shows an error in cycle 7 or 8 now
+       refused, one in cycle 9 or 10 tripping, test mode or a BIST start in cycles 9 and 10, frames ending in
+       cycles 9 and 10, or acks in cycles 9 to 11. Mutants and coverage of ``bsm_scan_exit`` need a bench that
+       leaves SCAN_MODE.
+     - serious
+     - The plan names these runs on the patched RTL, and the bench patch adds them. The two exits of the reset
+       simulation stay.
+     - Bench runs on the patched RTL: errors at cycles -1 to 10 after the key word, test mode and BIST start at
+       cycles 9 and 10, frame ends at cycles 9 and 10, and the hold cases above, with mutants of the two patched
+       modules.
+   * - W4
+     - Every scan pattern holds ``test_mode`` at 1, so the hold's eight flops and gates are never observed, and
+       the two load tail flops are off the chains. ``done`` stuck at 1 or ``test_seen`` stuck at 0 removes the
+       scan exit reset and passes every pattern and BIST, and the die behaves as release 2.0.
+       ``load_tail[1]`` stuck at 1 ends the load in cycle 3, arms the monitor in cycle 4 before the current entry
+       (cycle 5) and the limit (cycle 8) are in, and refuses no error after cycle 1. The requirements ask for full
+       scan.
+     - serious
+     - To be answered in the plan. Functional patterns for the tester in the hand-off (an exit without ``rst_n``
+       after a load that arms the tracker, the ports read for 35 cycles, and an ARM with an error in cycle 8),
+       sequential patterns through the tail flops, or the window of release 1.2 (errors up to cycle 6 refuse)
+       stated in the interface specification, which needs no tail flops. The README's target table names the ten
+       flops.
+     - To be answered.
+   * - W5
+     - ``clk`` stopped, SCAN_MODE loaded, one ``clk`` pulse (a one-bit shift or a lone capture), then the IR leaves
+       SCAN_MODE with ``clk`` still stopped. ``meta`` is 1, ``test_seen`` 0 and ``done`` 1, so the hold is 0 and
+       ``ilk_active`` follows the ``active`` register that the pulse loaded from the chain for as long as ``clk``
+       stays stopped. When ``clk`` runs, its first edge is a functional edge from the chain state and the hold
+       covers edges 2 to 34. Two pulses whose first falls within a setup time of ``test_mode``'s rise do the same.
+       The interface says that two edges arm the hold, which any shift gives, and that a visit without edges
+       changes nothing.
+     - minor
+     - The interface specification asks for at least three ``clk`` edges after ``test_mode`` rises in a visit
+       that has any, and the chip's procedure gives them. Taking ``meta`` into the hold as well is the RTL
+       alternative, to be answered in the plan.
+     - Four-state reset simulation of a visit with one ``clk`` pulse.
+   * - W6
+     - Step 3 of the exit runs ``clk`` for 34 cycles before the first transfer, but the hold lasts 35 edges when
+       the fall comes within a setup time of an edge, which a tester cannot avoid, since ``test_mode`` falls on
+       ``tck``. A ``spot_ack`` that rises at edge 35 is then lost, since ``ack_port`` is reset to 1 and sees no
+       edge, and a header there is not taken. The ways out of SCAN_MODE are given as an instruction load and
+       ``trst_n``, and Test-Logic-Reset by five ``tck`` with ``tms`` high is left out.
+     - minor
+     - Step 3 says 35 cycles, and the ways out include Test-Logic-Reset.
+     - Bench run with the fall at each phase of ``clk`` and a header and an ack rising at edges 34 to 36.
+   * - W7
+     - At the 25 MHz scan rate the IR leaves SCAN_MODE by a load of BIST, and the shortest data scan writes
+       ``start`` at Update-DR 23 ``tck`` (1.15 us) later, inside the hold of 34 edges (1.36 us). The start
+       synchroniser is held at 1, so the rise is never seen, and the register reads done 0 and every fail bit set
+       for a good die. A start written with ``clk`` stopped is lost the same way. With ``clk`` stopped after the
+       exit, Capture-DR returns done and the fail bits as the last unload left them, possibly done with no fail.
+       The requests table has no row for the TAP against the hold.
+     - minor
+     - The interface specification says that the BIST register shows the ``clk`` domain only once the hold's
+       edges have run, and that a start written before then is lost. The procedure writes the start after them.
+     - Netlist BIST run started after a scan exit at the scan rate.
+   * - W8
+     - The sign-off configuration declares ``u_tap*instruction`` a static crossing and the constraints bound it by
+       one ``clk`` period, both because ``test_mode`` changes only while the chip holds ``rst_n`` asserted. Release
+       2.1 lets it fall with ``rst_n`` high and relies on that fall, which reaches every ``clk`` register's next
+       state through the reset tree and enters a new synchroniser. The ECO's sign-off would pass both crossings as
+       static, with a reason that no longer holds.
+     - minor
+     - The ECO's configuration gives ``test_mode`` its own entries, a synchroniser for ``u_scan_exit`` and a reset
+       crossing for the hold (asserted at once, released from ``done`` in the ``clk`` domain), and the
+       constraints' reason says so. The one-period bound stays, so that every register sees the hold by the second
+       edge.
+     - Sign-off's crossing check on the ECO's layout.
+   * - W9
+     - The two spare buf_4 do not keep the subtree balanced. The north one drives about 480 um and the north
+       branch, the south one some 18 um and a short branch, so the north half moves later against the south half
+       by the load-dependent part of a buf_4 delay, where release 2.0 had only the wire's 15 ps. Every register of
+       the subtree also moves one buffer later against the rest, so hold into it gets worse with no delay cell to
+       add, and the gated skew (0.359 ns, missed) grows. The north spare breaks the section's own rule of 200 um a
+       spare, and the section speaks of one pin over the limit and then of three.
+     - minor
+     - The plan states the split expected between the halves and the hold slack of paths into the subtree. The
+       south spare stays only if the clock report shows that it narrows the split. The electrical statement names
+       the north spare's net.
+     - Clock report, clock slew check and hold at both corners on the ECO's layout.
+   * - W10
+     - The section prices the roots at an OAI21 and an inverter (about 0.15 ns), but the path that releases the
+       hold starts at ``done`` and passes its inverter and the NOR2 of ``!test_seen && done`` first, from groups up
+       to 100 um away, ahead of ``rebuffer25931`` and the whole reset tree. Release 2.0's slack on that tree is not
+       given, and nothing can be resized. ``test_seen`` drives seven inputs over up to eight groups, beyond the
+       200 um limit, and ``meta`` drives ``test_seen`` across two groups with no logic between.
+     - minor
+     - The plan quotes release 2.0's setup slack from ``u_reset_sync/second_stage`` through the tree at the slow
+       corner, and the ECO's from ``done``. A hold miss on the synchroniser link takes a spare buf_1 in the link.
+     - ECO timing run at both corners in every mode, setup from ``done`` and ``test_seen``, hold on the new
+       synchroniser's link.
+   * - W11
+     - The instruction register is cleared only by ``trst_n`` and Test-Logic-Reset. A chip that leaves ``trst_n``
+       high at power-up can start with SCAN_MODE in the IR. The block then runs with ``test_mode`` high, takes
+       tables and refuses ARM, and the first TAP reset clears the ``clk`` domain for 34 cycles with the valid bits
+       just loaded. In release 2.0 that reset left the tables valid.
+     - minor
+     - Section Resets asks for a TAP reset at power-up before ``rst_n`` ends.
+     - To be answered.
