@@ -121,8 +121,11 @@ set_max_delay -ignore_clock_latency $tck_period -from [get_clocks clk] -to $bist
 set_false_path -hold -from [get_clocks clk] -to $bist_register
 
 # test_mode is decoded from the unscanned instruction register and reaches the interlock
-# outputs and the arming check without a synchroniser. It changes only while the chip holds
-# rst_n asserted, so it is quasi-static and bounded by one clk period.
+# outputs, the arming check and, from release 2.1, the reset roots without a synchroniser. It
+# changes only at the entry to and exit from scan mode. At the exit release 2.0 needs rst_n
+# asserted, and release 2.1 holds its own reset for 34 synchronised cycles after the fall, so
+# the value that a register takes at the edge nearest the fall does not matter. One clk period
+# bounds it.
 set_max_delay -ignore_clock_latency $clk_period -from $instruction -to [get_clocks clk]
 # Hold side of the test_mode crossing
 set_false_path -hold -from $instruction -to [get_clocks clk]

@@ -244,8 +244,8 @@ outputs are not monitoring.
 
 ``test_mode`` is applied to ``ilk_active`` and ``ilk_cause[4]`` after their output registers. Both are therefore 1
 in every cycle in which the IR holds SCAN_MODE, shift and capture included, whatever the chains load into the
-registers. In shift the other outputs of the ``clk`` domain carry chain data, and none of them has a meaning
-while ``test_mode`` is set.
+registers. From the second ``clk`` edge under SCAN_MODE the other outputs of the ``clk`` domain are closed as in
+reset (section Resets), and none of them has a meaning while ``test_mode`` is set.
 
 Arming
 ~~~~~~
@@ -440,7 +440,8 @@ Shift-DR and 0 elsewhere. ``test_mode`` is high while the IR holds SCAN_MODE. It
 with cause test (section Interlock), and it qualifies ``scan_en``: the chains shift and the clock gates open only
 while both are high, and ``test_mode`` alone opens no gate. The chip's test procedure therefore loads SCAN_MODE,
 with ``scan_en`` low, before any shift, and keeps ``scan_en`` low while the IR enters or leaves SCAN_MODE. It
-leaves scan mode as section Resets gives.
+leaves scan mode as section Resets gives. ``trst_n`` is asserted at power-up, so that the IR does not start in
+SCAN_MODE.
 
 BIST register
 ~~~~~~~~~~~~~
@@ -497,22 +498,25 @@ synchroniser and counter) and the two of the ARM's load tail, which the metal-on
 spare flops. Nor are the unused spare flops of the layout, which hold 0 and drive nothing.
 
 Leaving SCAN_MODE resets the ``clk`` domain by itself, whatever ``rst_n`` does. The block takes ``test_mode``
-into the ``clk`` domain through a two-flop synchroniser that no reset clears, and holds its reset from the moment
-``test_mode`` falls, by an instruction load or by ``trst_n``, through the next 34 rising edges of ``clk`` (two for
-the synchroniser and 32 counted, or 35 where the fall comes within a setup time of an edge). During the hold the
-block is as under ``rst_n``: every ``clk`` register is cleared at each edge, no port accepts a transfer, and
-``ilk_active`` is 1 with cause not_armed. The hold needs two ``clk`` edges under SCAN_MODE to arm itself, which
-any shift gives. A visit to SCAN_MODE without ``clk`` edges changes no register and leaves no hold. The chip
-leaves scan mode in this order:
+into the ``clk`` domain through a two-flop synchroniser that no reset clears. From the second ``clk`` edge under
+SCAN_MODE the ports are closed as in reset: ``pkt_in_tready``, ``pkt_out_tvalid``, ``res_tvalid`` and
+``spot_done`` are 0, ``spot_index`` is 0, and ``ilk_active`` is 1 with ``ilk_cause`` 011000 (test and not_armed).
+When ``test_mode`` falls, by an instruction load, by ``trst_n`` or by five ``tck`` cycles with ``tms`` high, every
+``clk`` register is held in reset as well, and the ports stay closed without a gap, through the next 34 rising
+edges of ``clk`` (two for the synchroniser and 32 counted, or 35 where the fall comes within a setup time of an
+edge). The hold needs two ``clk`` edges under SCAN_MODE to arm itself, which any shift gives. A visit to
+SCAN_MODE with fewer ``clk`` edges arms no hold, so one with a single capture edge leaves its result in the
+registers unless ``rst_n`` resets them. The chip leaves scan mode in this order:
 
 1. ``scan_en`` falls after the last shift.
-2. The IR leaves SCAN_MODE, by an instruction load or by ``trst_n``, with ``clk`` stopped or running.
-3. ``clk`` runs for 34 cycles before the first transfer at a port.
+2. The IR leaves SCAN_MODE, with ``clk`` stopped or running.
+3. ``clk`` runs for 35 cycles before the first transfer at a port, the first ``spot_ack`` edge or a BIST start.
 
 ``rst_n`` may be asserted or released at any point of this, and ``trst_n`` may be asserted under SCAN_MODE
-without ``rst_n``. The hold and a reset by ``rst_n`` overlap without harm, and the block leaves reset when both
-have ended. At power-up the counter starts at random, so the hold can last through the first 34 edges of
-``clk``, which is no longer than a power-up reset by ``rst_n`` of 32 cycles and its synchroniser.
+without ``rst_n``. A reset by ``rst_n`` during the hold ends the count, and the block leaves reset when
+``rst_n``'s own reset ends, so ``rst_n`` held for its minimum length still gives 32 cycles of reset. At power-up
+the hold is unknown until ``rst_n``'s reset ends it, so ``rst_n`` is asserted at power-up as before, and
+``trst_n`` too (section TAP).
 
 Requests that meet
 ------------------
@@ -559,9 +563,10 @@ Release 2.1 corrects two faults of release 2.0 in the layout's metal, on its spa
 - An ARM is refused with NOT_READY when a stream error is presented in cycles 1 to 8 after its key word, and
   ``ilk_active`` stays asserted (section Arming). not_armed now falls in cycle 11, two cycles later than in release
   2.0, whose ARM replied OK to an error in cycle 7 or 8 and raised the fault interlock a few cycles after it.
-- Leaving SCAN_MODE resets the ``clk`` domain for 34 cycles by itself (section Resets). Release 2.0 relied on the
-  chip holding ``rst_n`` through the exit, and ``trst_n`` under SCAN_MODE without ``rst_n`` left the registers
-  as the chains had loaded them.
+- Leaving SCAN_MODE resets the ``clk`` domain for 34 cycles by itself, and the ports stay closed from the second
+  ``clk`` edge under SCAN_MODE to the end of that reset (section Resets). Release 2.0 relied on the chip holding
+  ``rst_n`` through the exit, and ``trst_n`` under SCAN_MODE without ``rst_n`` left the registers as the chains
+  had loaded them. In shift the ports of release 2.0 showed chain data.
 
 Changes in release 1.2
 ----------------------

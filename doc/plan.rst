@@ -1076,45 +1076,52 @@ reset, so a chip that lets ``rst_n`` go early, or pulses ``trst_n`` under SCAN_M
 last unload loaded it, the tracker possibly armed and ``ilk_active`` low. Release 2.1 resets the ``clk`` domain
 by itself when ``test_mode`` falls (``bsm_scan_exit``):
 
-- A two-flop synchroniser takes ``test_mode`` into the ``clk`` domain. It takes no reset and stands on no chain,
-  so the shift cannot clear it, and it is 1 after two ``clk`` edges under SCAN_MODE.
-- A counter of five bits and a done flag is cleared while the synchronised ``test_mode`` is 1 and then counts 32
-  ``clk`` cycles. It takes no reset either, since the hold drives the block's reset.
-- ``hold = !test_mode && (test_seen || !done)`` joins both reset synchronisers' outputs, so that ``rst`` and the
-  port gates' ``port_rst`` assert at once when ``test_mode`` falls, from the state that the last edge under
-  SCAN_MODE left, and release 34 ``clk`` edges later, whatever ``rst_n`` does. ``ilk_active`` is then 1 with cause
-  not_armed through the exit.
-- ``test_mode`` masks the hold, so shift and capture see the block as before, and the hold takes no part in a
-  scan pattern.
+- A two-flop synchroniser takes ``test_mode`` into the ``clk`` domain (``test_seen``). It takes no reset and
+  stands on no chain, so the shift cannot clear it, and it is 1 from the second ``clk`` edge under SCAN_MODE.
+- A counter of five bits and a done flag is cleared while ``test_seen`` is 1 and then counts 32 ``clk`` cycles.
+  It does not take the block's reset, which the hold drives, but the ``rst_n`` synchroniser's output sets done,
+  so that done is known after power-up and a reset by ``rst_n`` ends the count (eighth round, W1).
+- ``pending = test_seen || !done`` joins the port gates' reset ``port_rst``, so the ports are closed from the
+  second edge under SCAN_MODE to the end of the count, and nothing at a port changes when ``test_mode`` falls.
+  ``hold = !test_mode && pending`` joins the block's reset ``rst``, so every register is cleared from the fall
+  of ``test_mode``, from the state that the last edge under SCAN_MODE left, through 34 more edges.
+- ``test_mode`` masks the hold for the registers, so shift and capture see them as before. The ports carry no
+  chain data in shift any more, which no test reads.
 
-This is a reset asserted at once and released synchronously, taken through the existing synchronous resets:
-the only asynchronous step is ``test_mode`` itself, which reaches every register's next state through the
-reset tree at its fall and is then held for 34 synchronised cycles. We chose the counter over a reset that
-asserts only at the synchroniser's output, which would leave two ``clk`` edges in which the chains' contents run
-the block with the interlock open.
+The block's reset thus asserts at once and releases on a ``clk`` edge, through the existing synchronous
+resets. The only asynchronous step is ``test_mode`` itself, which reaches every register's next state through
+the reset tree at its fall. The first version of this section put the hold on the port gates behind
+``test_mode`` as well. ``ilk_active`` would then have fallen for the few tenths of a ns between ``test_mode``'s
+fall and the hold's arrival through the reset roots (W2). The ports now take ``pending``, which stays 1 across
+the fall. We chose the counter over a reset that asserts only at the synchroniser's output, which would leave
+two ``clk`` edges in which the chains' contents run the block.
 
 In release 2.0's netlist ``rst`` is the inverse of ``u_reset_sync/second_stage``, whose output feeds the scan
 chain and one inverter (``rebuffer25931``) at the root of the reset tree, and ``port_rst`` likewise through one
-buffer (``rebuffer37202``). Each root moves to ``second_stage && (test_mode || (!test_seen && done))``, one OAI21
-and an inverter. ``test_mode`` is the output of the IR decode (``u_tap/_345_``), and a spare buffer carries it
-from the TAP to the synchroniser and the two OAI21s.
+buffer (``rebuffer37202``). The block's root moves to ``second_stage && (test_mode || (!test_seen && done))``,
+an OAI21 and an inverter, and the ports' root to ``second_stage && !test_seen && done``, a NAND2 and an
+inverter. ``test_mode`` is the output of the IR decode (``u_tap/_345_``), and a spare buffer carries it from the
+TAP to the synchroniser and the block's root.
 
-=================  =====  ===============================================================
+=================  =====  ===================================================================
 spare              count  use
-=================  =====  ===============================================================
+=================  =====  ===================================================================
 sdfrbpq_1          8      synchroniser (2), counter (5), done (1)
 xor2_1             5      counter bits
-nand2_1            5      carry chain
-inv_1              8      carry chain (4), ``!done`` (1), reset roots (2), spare
+nand2_1            7      carry chain (5), done under ``rst_n``, port root
+inv_1              9      carry chain (4), ``!done`` (2), done under ``rst_n``, roots (2)
 nor2_1             6      clear of the five bits, ``!test_seen && done``
 a21oi_1            1      done
-o21ai_1            2      reset roots
-buf_4              1      ``test_mode`` from the TAP
-=================  =====  ===============================================================
+o21ai_1            1      block root
+buf_4, buf_1       3      ``test_mode`` from the TAP, the counter's clear, the port root's input
+=================  =====  ===================================================================
 
-The cells stand in the base groups around the reset synchronisers (1560, 918) and (1497, 826) and the TAP
-(1700, 778), within 100 um of their loads. A group holds one flop and one XOR, so the counter takes flops and
-XORs from up to eight groups, which is the widest the cone gets.
+The hold's release is a single-cycle path from ``done`` into every register through the reset tree. A first
+trial put the flops where the counter found room and took ``test_seen`` to seven loads over 300 um, and setup
+missed by 0.216 ns at ``u_packet/pkt_out_tdata[12]`` (W10). ``test_seen``, ``done``, the gate between them and
+the block's root therefore take the group nearest the root (1560, 918), and the counter's clear takes
+``test_seen`` through a buffer of its own. The counter spreads over the base groups around it within about
+200 um, since a group holds one flop and one XOR.
 
 Spare flops
 ~~~~~~~~~~~
@@ -1124,34 +1131,55 @@ the port and the leaf) that drives fewer than 8 pins, and they stay on no chain.
 counter must, since a shift would clear them. The load tail stays off as well: the only chains with room are
 the three of 873 flops, which run through plane 1's fit engine in another quadrant, so stitching a tracker flop
 into them would cross distant branches with no latch in the groups and add about 1 mm of scan wire, and a chain
-of 874 would go to 875. The two load tail flops and their logic are therefore not tested by the scan patterns,
-and the interface specification lists all ten flops as off the chains. A spare flop keeps its reset on its
-group's tie-high and its scan input and scan enable on its tie-low.
+of 874 would go to 875. A spare flop keeps its reset on its group's tie-high and its scan input and scan enable
+on its tie-low.
+
+No scan pattern therefore tests the ten flops and their gates. Every pattern holds ``test_mode`` at 1, so the
+hold would go untested on a chain as well. A ``done`` stuck at 1 removes the exit's reset, and a
+``load_tail[1]`` stuck at 1 arms the monitor before its plan entries are in (W4). The integration notes add two
+functional patterns for the chip's test program: an exit from SCAN_MODE with ``rst_n`` high after a load that
+leaves the tracker armed, with the ports read for 35 cycles, and an ARM with a stream error in cycle 8, which
+must be refused. The README lists the ten flops off the chains against the requirements' full scan.
 
 The chain balance check counts every used spare flop as a scan flop that must be on a chain, unless the ECO's
-list of used spares names it as off the chains. The unloaded-cell check reads the same list, since a used spare
-takes inputs from logic. Both keep a bad input: a used spare flop that the list leaves out.
+list of used spares names it. The unloaded-cell check and the spare check read the same list, since a used
+spare takes inputs from logic. Each keeps a bad input: a used spare that the list leaves out.
 
 Clock slew
 ~~~~~~~~~~
 
-The one pin over 0.3 ns on release 2.0 is not behind a long wire from a gate. The log gate of the tracker
+The pins over 0.3 ns on release 2.0 are not behind a long wire from a gate. The log gate of the tracker
 (``u_tracker/u_log_gate``) stands at (2142, 692), between its registers beside the two history SRAMs, and its
 subtree's first buffer (``clkbuf_0_u_tracker__00192_``, a buf_4 at (2050, 662)) drives a short branch and a
-510 um wire over the SRAMs to the north branch at (2043, 1172). That buffer's output is at 0.303 ns and the far
-end at 0.318 ns, the three pins over the limit. We listed the wires from each of the 320 ``sg13g2_slgcp_1``
-gates (the region copies included) and from each gated subtree's first buffer by the distance from driver to
-load. None from a gate runs over 300 um. Ten from a first buffer run over 420 um, the longest 622 um (the limit
-register's gate, ``u_tracker__00176_``), and the clock slew check of release 2.0 puts every pin of them but this
-net's under 0.3 ns in every mode at both corners.
+510 um wire over the SRAMs to the north branch at (2043, 1172). That buffer's output is at 0.303 ns and the two
+branch inputs at 0.318 and 0.303 ns, the three pins over the limit. We listed the wires from each of the 320
+``sg13g2_slgcp_1`` gates (the region copies included) and from each gated subtree's first buffer by the distance
+from driver to load. None from a gate runs over 300 um. Ten from a first buffer run over 420 um, the longest
+622 um (the limit register's gate, ``u_tracker__00176_``), and the clock slew check of release 2.0 puts every
+pin of them but this net's under 0.3 ns in every mode at both corners.
 
-No spare stands over the SRAMs, so the wire cannot be split in the middle. Instead the first buffer's two
-branches each get a spare buf_4 beside it (``spare_2050_692`` and ``spare_2050_638``, 39 and 18 um away). The
-first buffer then drives two short wires, and the north spare drives the long wire alone. Both branches gain the
-same buffer, so the two halves of the subtree stay balanced and the subtree's registers move later by one buffer
-delay against the rest of the tree. The clock report and the hold slack on the ECO'd layout decide whether the
-south buffer stays. The skew and insertion misses of release 2.0 stay listed: a balance of the roots on the
-extracted tree needs cells in the base layers, so it belongs to the next base-layer revision.
+No spare stands over the SRAMs, so the wire cannot be split in the middle. The trials on the ECO'd layout, with
+the flow's own extraction at the slow corner, were:
+
+=================================================================  ==================================
+change                                                             worst pin of the net (ns)
+=================================================================  ==================================
+none (release 2.0)                                                 0.318
+a spare buf_4 beside the first buffer drives the long wire alone   0.314, the spare's output 0.304
+the same at twice the spacing                                      0.272
+the original net at twice the spacing                              0.295
+the original net at twice the width and spacing                    0.311
+the original net at three times the spacing                        0.291
+=================================================================  ==================================
+
+The wire's capacitance sets the slew, not its resistance: a buf_4 of its own barely helps, wider metal makes it
+worse and wider spacing takes coupling off. The spare buffer with wider spacing gives the most margin, but the
+north half of the subtree would then run behind the south half by the difference between a buf_4 driving 480 um
+and one driving 18 um, about 0.15 ns, with no delay cell to add where hold suffers (W9). The ECO therefore
+routes the original net again at three times the spacing. It adds no cell and moves the subtree's registers no
+later, and the slew check reads the result in every mode at both corners. The skew and insertion misses of
+release 2.0 stay listed: a balance of the roots on the extracted tree needs cells in the base layers, so it
+belongs to the next base-layer revision.
 
 Frozen layout
 ~~~~~~~~~~~~~

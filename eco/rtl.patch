@@ -1,12 +1,13 @@
 diff -ruN a/rtl/bsm.sv b/rtl/bsm.sv
 --- a/rtl/bsm.sv
 +++ b/rtl/bsm.sv
-@@ -68,11 +68,15 @@
+@@ -68,11 +68,16 @@
  
    // RESET
    logic rst;
 +  logic sync_rst;
 +  logic port_sync_rst;
++  logic scan_exit_pending;
 +  logic scan_exit_hold;
 +  logic test_mode;
  
@@ -18,7 +19,7 @@ diff -ruN a/rtl/bsm.sv b/rtl/bsm.sv
    );
  
    // A second synchroniser drives only the port gates, so that they do not hang on the
-@@ -83,11 +87,20 @@
+@@ -83,11 +88,24 @@
    bsm_reset_sync u_port_reset_sync (
      .clk(clk),
      .rst_n(rst_n),
@@ -29,12 +30,16 @@ diff -ruN a/rtl/bsm.sv b/rtl/bsm.sv
 +  // Leaving SCAN_MODE resets the clk domain by itself, whatever rst_n does.
 +  bsm_scan_exit u_scan_exit (
 +    .clk(clk),
++    .reset(sync_rst),
 +    .test_mode(test_mode),
++    .pending(scan_exit_pending),
 +    .hold(scan_exit_hold)
 +  );
 +
++  // The port gates take the hold before test_mode masks it, so that no port
++  // shows chain data while test_mode falls.
 +  assign rst = sync_rst || scan_exit_hold;
-+  assign port_rst = port_sync_rst || scan_exit_hold;
++  assign port_rst = port_sync_rst || scan_exit_pending;
 +
    // TEST ACCESS
 -  logic               test_mode;
@@ -44,11 +49,13 @@ diff -ruN a/rtl/bsm.sv b/rtl/bsm.sv
 diff -ruN a/rtl/bsm_scan_exit.sv b/rtl/bsm_scan_exit.sv
 --- a/rtl/bsm_scan_exit.sv
 +++ b/rtl/bsm_scan_exit.sv
-@@ -0,0 +1,40 @@
+@@ -0,0 +1,49 @@
 +// Reset hold of the clk domain after the IR leaves SCAN_MODE.
 +module bsm_scan_exit (
 +  input  logic clk,
++  input  logic reset,              // the rst_n synchroniser's output
 +  input  logic test_mode,
++  output logic pending,
 +  output logic hold
 +);
 +
@@ -71,18 +78,25 @@ diff -ruN a/rtl/bsm_scan_exit.sv b/rtl/bsm_scan_exit.sv
 +  );
 +
 +  // HOLD COUNTER
++  // A reset by rst_n ends the count, which also gives done a known value after
++  // power-up.
 +  always_ff @(posedge clk) begin
 +    if (test_seen) begin
 +      count <= '0;
 +      done <= 1'b0;
-+    end else if (!done) begin
-+      {done, count} <= {done, count} + 6'd1;
++    end else begin
++      if (!done) begin
++        count <= count + 5'd1;
++      end
++      done <= done || reset || (&count);
 +    end
 +  end
 +
-+  // The hold starts as test_mode falls, from the state that the last clk edge
-+  // under SCAN_MODE left, and ends 32 cycles after the synchroniser lets go.
-+  assign hold = !test_mode && (test_seen || !done);
++  // pending is 1 from the second clk edge under SCAN_MODE until 32 cycles after
++  // the synchroniser lets go, and stays 1 while test_mode falls. The hold starts
++  // at that fall, from the state that the last clk edge under SCAN_MODE left.
++  assign pending = test_seen || !done;
++  assign hold = !test_mode && pending;
 +
 +endmodule
 diff -ruN a/rtl/bsm_tracker.sv b/rtl/bsm_tracker.sv
