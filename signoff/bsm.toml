@@ -1,4 +1,4 @@
-include = ["signoff/bsm.limits.toml"]
+include = ["signoff/bsm.limits.toml", "signoff/bsm_common.toml"]
 design = "$src/design.json"
 
 # The sources' folder. make mutants-unqualified points it at a copy without the qualified scan enable
@@ -11,90 +11,10 @@ synth = "build/synth/L2/bsm.v"
 def = "build/flow/L2/final.def"
 gds = "build/flow/L2/final.gds"
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-[[mode]]
-name = "func"
-sdc = ["constraints/bsm_func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bsm_bist.sdc"]
-
-[[mode]]
-name = "jtag"
-sdc = ["constraints/bsm_jtag.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bsm_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/bsm_capture.sdc"]
-
-[timing]
-max_delay_ns = 50.0
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap*start*"]
-reason = "the BIST start bit, loaded only under the BIST instruction, enters the clk domain through a two-flop synchroniser whose flops reset to 1"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bist*done*"]
-reason = "BIST done enters the tck domain through the TAP's two-flop synchroniser"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_bist*fail_out*"]
-reason = "the fail bits are stable once done is set, and the TAP captures them as all ones until its synchronised done is seen"
-
 [[crossing]]
 scheme = "static"
 from = ["u_tap*instruction[*"]
 reason = "test_mode is decoded from the unscanned instruction register and changes only while the chip holds rst_n asserted"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "bist", "jtag"]
-reason = "rst_n passes the two flops of the reset synchroniser, and every clk flop takes the synchronised reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "in shift and capture the tester drives rst_n in step with clk, and the reset synchroniser's flops lie on the chains"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "trst_n clears the TAP controller, the instruction register and the start bit asynchronously as IEEE 1149.1 allows, and is released while tck is stopped or TMS is high"
-
-[[crossing]]
-scheme = "other"
-from = ["u_tap*"]
-to = ["scan_out*"]
-reason = "the chain that ends in the TAP's flops drives its scan_out pin from tck; scan outputs carry data only in shift, where the tester runs clk and tck in phase"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes between branches of the clk tree that part at its first split and where it passes from clk to the TAP's tck flops; each sits beside the last flop before the crossing and takes its clock from a leaf of that flop's branch"
 
 [power]
 # BIST on all 17 macros at once is the heavier load (125.7 mW against the workload's 100.1 mW by the
