@@ -12,7 +12,10 @@ EARLY_DEF ?= build/flow/placed.def
 all: place
 
 # LAYOUT UNDER CHECK
-# Sign-off, the project's checks and the hand-off read the flow's own layout.
+# Sign-off, the project's checks and the hand-off read release 2.1's ECO'd layout. RELEASE=2.0 points
+# them at release 2.0's layout, which make still builds from the mainline sources.
+RELEASE ?= 2.1
+ifeq ($(RELEASE),2.0)
 CONFIG = signoff/bsm.toml
 CHECK_RESULTS = $(FLOW_RESULTS)
 CHECK_REPORTS = $(FLOW_REPORTS)
@@ -22,11 +25,32 @@ CHECK_FINAL = $(STAMPS)/gds-$(FINAL_HASH)
 CHECK_HASH = $(FINAL_HASH)
 CHECK_SYNTH = $(SYNTH_OUT)
 CHECK_SOURCES = $(BSM_SOURCES) tb/bsm_tb_pkg.sv tb/bsm_tb.sv
+CHECK_SRC = .
 CHECK_RTL = $(BSM_SOURCES)
 CHECK_BENCH = tb/bsm_tb_pkg.sv tb/bsm_tb.sv
+CHECK_SPARES_USED =
+HANDOFF = $(BUILD)/handoff-2.0
+else ifeq ($(RELEASE),2.1)
+CONFIG = signoff/bsm_eco.toml
+CHECK_RESULTS = $(ECO_RESULTS)
+CHECK_REPORTS = $(ECO_REPORTS)
+CHECK_WORK = $(ECO_WORK)
+CHECK_ROUTED = $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH)
+CHECK_FINAL = $(ECO_STAMPS)/final-$(ECO_FINAL_HASH)
+CHECK_HASH = $(ECO_FINAL_HASH)
+CHECK_SYNTH = $(ECO_SYNTH)
+CHECK_SOURCES = $(ECO_SRC)/stamp-$(ECO_SRC_HASH)
+CHECK_SRC = $(ECO_SRC)
+CHECK_RTL = $$(ls $(ECO_SRC)/rtl/*.sv | sort)
+CHECK_BENCH = $(ECO_SRC)/tb/bsm_tb_pkg.sv $(ECO_SRC)/tb/bsm_tb.sv
+CHECK_SPARES_USED = $(ECO_REPORTS)/spares_used.tsv
 HANDOFF = $(BUILD)/handoff
+else
+$(error RELEASE is 2.0 or 2.1)
+endif
 
 include tools/tools.mk
+include tools/eco.mk
 include tools/handoff.mk
 include tools/checks.mk
 include tools/layout_checks.mk
@@ -71,9 +95,9 @@ UNQUALIFIED = $(BUILD)/unqualified
 
 mutants-unqualified: $(CHECK_SOURCES)
 	rm -rf $(UNQUALIFIED) && mkdir -p $(UNQUALIFIED)
-	cp -r rtl tb design.json $(UNQUALIFIED)/
+	cp -r $(CHECK_SRC)/rtl $(CHECK_SRC)/tb $(CHECK_SRC)/design.json $(UNQUALIFIED)/
 	patch -s -p1 -d $(UNQUALIFIED) < tests/cases/scan_enable_unqualified.patch
-	sed -i -e 's#"rtl/#"$(UNQUALIFIED)/rtl/#' -e 's#"tb/#"$(UNQUALIFIED)/tb/#' $(UNQUALIFIED)/design.json
+	sed -i -e 's#"\(.*/\)\?rtl/#"$(UNQUALIFIED)/rtl/#' -e 's#"\(.*/\)\?tb/#"$(UNQUALIFIED)/tb/#' $(UNQUALIFIED)/design.json
 	$(SIGNOFF) run $(CONFIG) -D src=$(UNQUALIFIED) --only mutants -j $(THREADS) --out build/signoff_mutants_unqualified
 
 # EARLIER RELEASES
