@@ -5,6 +5,7 @@ import sys
 from collections import Counter
 
 from def_reader import Def, LayoutError
+from spare_list import check_used, read_used
 
 CHAINS = 16
 SPARE = re.compile(r"^spare_\d+_\d+_")
@@ -34,21 +35,37 @@ def main():
     parser.add_argument("--chains", required=True, help="chain description written for hand-off")
     parser.add_argument("--def", dest="def_file", help="routed DEF whose scan flops must all be on the chains")
     parser.add_argument("--count", type=int, default=CHAINS, help="number of chains")
+    parser.add_argument("--used", help="the ECO's list of used spares, whose flops stay off the chains")
     args = parser.parse_args()
 
+    # SCAN FLOPS OF THE LAYOUT
+    # A spare flop whose output drives a net is used and counts, unless the ECO's list of used spares
+    # names it, since the ECO keeps its flops off the chains.
     try:
         summary, elements = read_description(args.chains)
         scan_flops = None
         if args.def_file:
+            listed = read_used(args.used) if args.used else {}
             layout = Def(args.def_file)
-            layout_flops = [name for name, master, _, _ in layout.components() if master.startswith("sg13g2_sdf")]
+            spare_cells = {}
+            layout_flops = []
+            for name, master, _, _ in layout.components():
+                if SPARE.match(name):
+                    spare_cells[name] = master
+                if master.startswith("sg13g2_sdf"):
+                    layout_flops.append(name)
+            strangers = check_used(listed, spare_cells)
+            if strangers:
+                raise ValueError(f"{len(strangers)} used spares are not spares of the layout: "
+                                 + ", ".join(strangers[:5]))
             used = set()
             spares = {name for name in layout_flops if SPARE.match(name)}
             for _, terminals, _ in layout.connections(lambda *_: False):
                 if len(terminals) > 1:
                     used |= {component for component, pin in terminals
                              if pin == SPARE_OUTPUT and component in spares}
-            scan_flops = len(layout_flops) - len(spares) + len(used)
+            counted = used - set(listed)
+            scan_flops = len(layout_flops) - len(spares) + len(counted)
     except (OSError, ValueError, LayoutError) as error:
         print(f"chain balance FAIL: cannot read the chains ({error})")
         return 1
@@ -73,7 +90,8 @@ def main():
     latches = sum(latch for _, latch in summary.values())
     print(f"{len(lengths)} chains, {on_chains} flops, {latches} lockup latches")
     if scan_flops is not None:
-        print(f"{len(spares) - len(used)} unused spare flops left out, {len(used)} used spare flops counted")
+        print(f"{len(spares) - len(used)} unused spare flops left out, {len(used) - len(counted)} used spare flops "
+              f"left out by the used list, {len(counted)} used spare flops counted")
     if longest - shortest > 1:
         print(f"shortest chain {min(lengths, key=lengths.get)}, longest chain {max(lengths, key=lengths.get)}")
     for miss in misses:

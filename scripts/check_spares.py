@@ -6,6 +6,7 @@ import sys
 from collections import Counter, defaultdict
 
 from def_reader import Def, LayoutError, kit_lefs, read_lef
+from spare_list import check_used, read_used
 
 SPARE = re.compile(r"^(spare_\d+_\d+)_([a-z0-9]+(?:_\d+)?)_\d+$")
 REGISTER = re.compile(r"^sg13g2_s?df")
@@ -45,9 +46,11 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cell groups of a DEF against the plan's composition and spread")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--report", help="table of the groups and of every tracker and packet register")
+    parser.add_argument("--used", help="the ECO's list of used spares, which the tie checks leave out")
     args = parser.parse_args()
 
     try:
+        used = read_used(args.used) if args.used else {}
         masters = read_lef(kit_lefs())
         layout = Def(args.def_file)
         master_of = {}
@@ -88,6 +91,11 @@ def main():
     except (OSError, ValueError, KeyError, LayoutError) as error:
         print(f"spare cells FAIL: cannot read the layout ({error})")
         return 1
+    strangers = check_used(used, master_of)
+    if strangers:
+        print(f"spare cells FAIL: {len(strangers)} used spares are not spares of the layout "
+              f"({', '.join(strangers[:SHOWN])})")
+        return 1
 
     groups = defaultdict(list)
     for name in master_of:
@@ -118,12 +126,13 @@ def main():
                       + "; ".join(wrong[:SHOWN]) + ("; ..." if len(wrong) > SHOWN else ""))
 
     # TIES
+    # A used spare is design logic, so its inputs may come from anywhere.
     untied = []
     crowded = []
     for group, members in sorted(groups.items()):
         for name in sorted(members):
             directions = masters[master_of[name]]["directions"]
-            if master_of[name].startswith("sg13g2_tie"):
+            if master_of[name].startswith("sg13g2_tie") or name in used:
                 continue
             for pin, direction in sorted(directions.items()):
                 if direction != "INPUT":
@@ -192,6 +201,8 @@ def main():
 
     print(f"{len(groups)} groups ({kinds['base']} base, {kinds['dense']} dense, {len(wrong)} of neither), {len(spares)} cells, "
           f"{area:.0f} um2, {flops} spare flops")
+    if used:
+        print(f"{len(used)} used spares left out of the tie checks")
     print(f"{len(registers)} tracker and packet registers, {100.0 * near / len(registers):.1f}% within "
           f"{NEAR_UM:g} um of a group's centre, worst {nearest[worst][0]:.1f} um ({worst} to {nearest[worst][1]})")
     for miss in misses:

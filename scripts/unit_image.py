@@ -62,6 +62,7 @@ SWATCH = 5 * GLYPH_SCALE
 MARK_WIDTH = 6 * (SWATCH + 2)
 SPARE_MARK = (255, 255, 255)
 SPARE_EDGE = (0, 0, 0)
+SPARE_USED = (255, 40, 40)
 
 
 def unit_colour(name):
@@ -202,6 +203,12 @@ def spare_marker(picture, left, top, right, bottom):
         picture.outline(left + inset, top + inset, right - inset, bottom - inset, colour)
 
 
+def used_marker(picture, centre_x, centre_y):
+    """A red square with a black edge, larger than the cell it marks."""
+    picture.box(centre_x - 4, centre_y - 4, centre_x + 5, centre_y + 5, SPARE_EDGE)
+    picture.box(centre_x - 3, centre_y - 3, centre_x + 4, centre_y + 4, SPARE_USED)
+
+
 def spare_groups(components, masters, pattern, die_left, die_bottom):
     """Box in um around the cells of every spare group, and the number of spare cells."""
     groups = {}
@@ -227,6 +234,7 @@ def main():
     parser.add_argument("--spares", action="store_true", help="frame every spare group above the units")
     parser.add_argument("--spare-pattern", default=r"(spare_\d+_\d+)_",
                         help="regular expression on instance names whose first group names the spare group")
+    parser.add_argument("--used", help="list of the spares that an ECO used (first column instance), marked in red")
     args = parser.parse_args()
 
     try:
@@ -293,6 +301,23 @@ def main():
             spare_marker(picture, x + 1, y, x + 3 * SWATCH, y + SWATCH - 1)
         entries.append((f"spare cells, {len(groups)} groups", mark))
 
+    used = set()
+    if args.used:
+        try:
+            with open(args.used) as listing:
+                used = {line.split("\t")[0] for line in listing if line.strip() and not line.startswith("instance")}
+        except OSError as error:
+            print(f"unit image: cannot read {args.used} ({error})")
+            return 1
+        placed = {name for name, _, place, _ in components if place is not None}
+        if not used or used - placed:
+            print(f"unit image: {len(used - placed)} of the {len(used)} used spares are not in {args.def_file}")
+            return 1
+
+        def used_mark(picture, x, y):
+            used_marker(picture, x + SWATCH, y + SWATCH // 2)
+        entries.append((f"spare cells used, {len(used)}", used_mark))
+
     # PICTURE
     columns = 3
     picture = Picture(width, height + legend_height(entries, columns))
@@ -321,6 +346,13 @@ def main():
     for left, bottom, right, top in groups.values():
         spare_marker(picture, int(left / scale) - 2, height - 1 - int(top / scale) - 2,
                      int(right / scale) + 2, height - 1 - int(bottom / scale) + 2)
+
+    for name, master, place, _ in components:
+        if name in used:
+            size_x, size_y = masters[master]["size"]
+            centre_x = int((place[0] - die_left + size_x / 2) / scale)
+            centre_y = height - 1 - int((place[1] - die_bottom + size_y / 2) / scale)
+            used_marker(picture, centre_x, centre_y)
 
     draw_legend(picture, height, entries, columns)
     picture.write(args.out, colours=256)
