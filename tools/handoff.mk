@@ -37,7 +37,8 @@ $(HANDOFF_WORK)/stamp-$(HANDOFF_HASH): $(CHECK_FINAL)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK)/model_constraints
 	$(MAKE) --no-print-directory chains
 	cp $(CHECK_RESULTS)/6_final.gds $(HANDOFF)/bsm.gds
-	$(PYTHON) scripts/spare_list.py --def $(CHECK_WORK)/final.def --out $(HANDOFF)/bsm_spares.tsv
+	$(PYTHON) scripts/spare_list.py --def $(CHECK_WORK)/final.def --out $(HANDOFF)/bsm_spares.tsv \
+	  $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
 
 # Parasitics: every corner that sign-off times, from the final DEF. The names keep the '/' of the
 # flat layout, so the divider is set to '|', which no name holds.

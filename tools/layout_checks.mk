@@ -13,6 +13,7 @@ FINAL_GDS = $(CHECK_WORK)/final.gds
 FINAL_SPEF = $(CHECK_RESULTS)/6_final.spef
 CHAIN_DESCRIPTION = $(HANDOFF)/bsm_scan_chains.txt
 SYNTH_NETLIST_FILE = $(CHECK_SYNTH)/bsm.v
+USED_SPARES = $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
 
 .PHONY: layout-checks layout-checks-fault chain-balance scan-wirelength hold-buffers utilization \
   topmetal2-spacing power-sources unloaded-cells load-power clock-slew spare-cells spef-connectivity
@@ -21,7 +22,7 @@ layout-checks: chain-balance scan-wirelength hold-buffers utilization topmetal2-
   unloaded-cells clock-slew spare-cells spef-connectivity
 
 chain-balance:
-	$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FINAL_DEF)
+	$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FINAL_DEF) $(USED_SPARES)
 
 scan-wirelength:
 	$(PYTHON) scripts/check_scan_wirelength.py --def $(FINAL_DEF)
@@ -40,11 +41,11 @@ power-sources:
 	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --out $(LAYOUT_CHECKS)/power_sources.toml
 
 unloaded-cells:
-	$(PYTHON) scripts/check_unloaded_cells.py --def $(FINAL_DEF)
+	$(PYTHON) scripts/check_unloaded_cells.py --def $(FINAL_DEF) $(USED_SPARES)
 
 spare-cells:
 	mkdir -p $(LAYOUT_CHECKS)
-	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --report $(LAYOUT_CHECKS)/spare_cells.tsv
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --report $(LAYOUT_CHECKS)/spare_cells.tsv $(USED_SPARES)
 
 # Stands in for sign-off's parasitics check, whose extraction leaves one net in pieces (signoff/pending).
 spef-connectivity:
@@ -95,11 +96,12 @@ load-power: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 # FAULTS
 # Every check runs once on a bad input and must report a miss, not crash: an unbalanced chain
 # description, a small DEF and netlist with long chain wires, heavy hold cells, an empty core, a
-# missing supply tap and cells that drive nothing, a spare with an input taken from logic, a copy of
-# the TopMetal2 with one line too close, a workload that never arms, a sign-off power window that the
-# BIST load no longer has, a clock-path slew limit below the tree's worst pin, a used spare flop left
-# off its chain, no spare groups near the tracker, a group that lacks a cell, and an extraction with one
-# resistor taken out.
+# missing supply tap and cells that drive nothing, a spare with an input taken from logic, an ECO's
+# list of used spares without one of its flops (where the layout has a list), a copy of the TopMetal2
+# with one line too close, a workload that never arms, a sign-off power window that the BIST load no
+# longer has, a clock-path slew limit below the tree's worst pin, a used spare flop left off its chain,
+# no spare groups near the tracker, a group that lacks a cell, and an extraction with one resistor
+# taken out.
 FAULTS = $(LAYOUT_CHECKS)/fault
 BAD_DEF = tests/cases/layout_checks_bad.def
 BAD_NETLIST = tests/cases/layout_checks_bad.v
@@ -119,6 +121,11 @@ layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	$(call expect_miss,power sources,$(PYTHON) scripts/power_sources.py --def $(BAD_DEF) --out $(FAULTS)/sources.toml,sources)
 	$(call expect_miss,unloaded cells,$(PYTHON) scripts/check_unloaded_cells.py --def $(BAD_DEF),unloaded)
 	$(call expect_miss,unloaded cells,$(PYTHON) scripts/check_unloaded_cells.py --def tests/cases/spares_untied.def,spares)
+	$(if $(CHECK_SPARES_USED),awk -f tests/cases/spares_used_flop_missing.awk $(CHECK_SPARES_USED) > $(FAULTS)/spares_used.tsv)
+	$(if $(CHECK_SPARES_USED),$(call expect_miss,unloaded cells,$(PYTHON) scripts/check_unloaded_cells.py --def $(FINAL_DEF) \
+	  --used $(FAULTS)/spares_used.tsv,unlisted) && grep -q "^1 spare cells drive a load and are not in the used list" $(FAULTS)/unlisted.log)
+	$(if $(CHECK_SPARES_USED),$(call expect_miss,spare cells,$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) \
+	  --used $(FAULTS)/spares_used.tsv,spares_unlisted) && grep -q "^MISS .* not tied as planned" $(FAULTS)/spares_unlisted.log)
 	$(KLAYOUT_PYTHON) tests/cases/topmetal2_close_line.py $(FINAL_GDS) $(FAULTS)/topmetal2.gds
 	$(call expect_miss,TopMetal2 spacing,$(KLAYOUT_PYTHON) scripts/check_topmetal2.py --gds $(FAULTS)/topmetal2.gds,topmetal2)
 	awk -f tests/cases/vcd_never_armed.awk $(LAYOUT_CHECKS)/workload.vcd > $(FAULTS)/workload.vcd
@@ -126,7 +133,7 @@ layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	$(call expect_miss,load power,$(PYTHON) $(BAD_WINDOW),window)
 	$(call expect_miss,clock slew,MODE=func CORNER=slow SDC=tests/cases/clock_slew_tight.sdc $(CLOCK_SLEW),clock_slew)
 	awk -f tests/cases/spare_flop_used.awk $(FINAL_DEF) > $(FAULTS)/spare_flop_used.def
-	$(call expect_miss,chain balance,$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FAULTS)/spare_flop_used.def,spare_flop)
+	$(call expect_miss,chain balance,$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FAULTS)/spare_flop_used.def $(USED_SPARES),spare_flop)
 	awk -f tests/cases/spares_away_from_tracker.awk $(FINAL_DEF) > $(FAULTS)/spares_away.def
 	$(call expect_miss,spare cells,$(PYTHON) scripts/check_spares.py --def $(FAULTS)/spares_away.def,spares_away) && \
 	  grep -q "^MISS .* no spare group within" $(FAULTS)/spares_away.log
