@@ -201,14 +201,24 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $::leaves] leaves of the free clk tree"
 
-# clock KEY: the flop's clock pin onto the nearest free leaf that drives fewer than 8 pins.
-proc clock {key} {
+# clock KEY ?WITH? ?ROOM?: the flop's clock pin onto the nearest free leaf that keeps ROOM pins free
+# under the fanout limit of 8 for itself and flops to come, or onto the leaf of the flop WITH, so
+# that a short path between the two sees no skew.
+proc clock {key {with ""} {room 1}} {
   set inst [find_inst [dict get $::spare_of $key]]
+  if {$with ne ""} {
+    set leaf [[[find_inst [dict get $::spare_of $with]] findITerm CLK] getNet]
+    if {[llength [$leaf getITerms]] - 1 >= 8} {
+      utl::error FLW 938 "eco: the leaf of $with has no room for $key"
+    }
+    reconnect [$inst findITerm CLK] $leaf
+    return
+  }
   set here [centre $inst]
   set best ""
   foreach entry $::leaves {
     lassign $entry buffer net
-    if {[llength [$net getITerms]] - 1 >= 8} {
+    if {[llength [$net getITerms]] - 1 + $room > 8} {
       continue
     }
     set gap [distance $here [centre $buffer]]

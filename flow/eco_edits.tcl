@@ -11,7 +11,7 @@ wire tail0_next B net36666
 wire tail0_next Y eco_load_tail0_next
 wire tail0 D eco_load_tail0_next
 wire tail0 Q eco_load_tail0
-clock tail0
+clock tail0 {} 2
 
 spare tail0_inverse inv_1 tail0
 wire tail0_inverse A eco_load_tail0
@@ -23,7 +23,7 @@ wire tail1_next Y eco_load_tail1_next
 spare tail1 sdfrbpq_1 tail0
 wire tail1 D eco_load_tail1_next
 wire tail1 Q eco_load_tail1
-clock tail1
+clock tail1 tail0
 
 spare load_end nand2_1 u_tracker/_07659_
 wire load_end A u_tracker/loading
@@ -51,14 +51,14 @@ wire test_mode X eco_test_mode
 # in the groups nearest the root, since the hold's release is a single-cycle path into every register.
 spare test_seen sdfrbpq_1 rebuffer25931
 wire test_seen Q eco_test_seen
-clock test_seen
+clock test_seen {} 2
 spare done sdfrbpq_1 rebuffer25931
 wire done Q eco_exit_done
 clock done
 spare test_meta sdfrbpq_1 test_seen
 wire test_meta D eco_test_mode
 wire test_meta Q eco_test_meta
-clock test_meta
+clock test_meta test_seen
 wire test_seen D eco_test_meta
 
 spare exit_done_inverse inv_1 rebuffer25931
