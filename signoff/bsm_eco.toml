@@ -7,6 +7,14 @@ design = "$src/design.json"
 [vars]
 src = "build/eco/src"
 
+# The clock-gating rules of the plan, checked inside the design: a fit-lane stage's gate is open in reset and
+# follows the stage before it, and every lane gate is shut once the streams stop. It reaches into the design's
+# hierarchy, so it is a bench of its own.
+[[extra_bench]]
+top = "bsm_tb"
+files = ["$src/tb/bsm_tb_pkg.sv", "$src/tb/bsm_tb.sv", "$src/tests/gating/bsm_gate_probe.sv"]
+plusargs = ["+test=workload +seed=1", "+test=resets +seed=8", "+test=jtag +seed=11"]
+
 [files]
 synth = "build/eco/synth/bsm.v"
 def = "build/eco/flow/final.def"

@@ -4,6 +4,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+tests=${NETLIST_TESTS:-$root/tests/netlist}
 check=$1
 variant=${2:-clean}
 lanes=${FIT_LANES:-2}
@@ -62,7 +63,7 @@ if [ "$check" = pulse ]; then
   sources=(
     "$bench/bsm_tb_pkg.sv"
     "$bench/bsm_tb.sv"
-    "$root/tests/netlist/pulse_bsm.sv"
+    "$tests/pulse_bsm.sv"
     "$work/bsm_netlist.v"
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -185,8 +186,8 @@ fi
 
 # SIMULATION
 sources=(
-  "$root/tests/netlist/probes.sv"
-  "$root/tests/netlist/${check}_tb.sv"
+  "$tests/probes.sv"
+  "$tests/${check}_tb.sv"
   "$netlist"
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -196,7 +197,7 @@ sources=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
 [ "$variant" = stuck ] && sources+=("$work/stuck_core.v")
-"$root/tools/sim_netlist.sh" "$work/sim.log" "$seconds" "${check}_tb" +incdir+"$root/tests/netlist" +incdir+"$work" \
+"$root/tools/sim_netlist.sh" "$work/sim.log" "$seconds" "${check}_tb" +incdir+"$tests" +incdir+"$work" \
   "${sources[@]}"
 status=$?
 elapsed=$(( $(date +%s) - start ))
