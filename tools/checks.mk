@@ -1,6 +1,7 @@
 # NETLIST SIMULATION CHECKS
 # Included by the top Makefile after tools.mk, whose stage stamps and hand-off names these use.
-# Each check runs tests/netlist/run.sh on the routed netlist and its chain description, and each
+# Each check runs tests/netlist/run.sh with the netlist benches of the release under check (the
+# patched copy's for an ECO) on the routed netlist and its chain description, and each
 # -fault target passes only when its check fails on a copy with a known fault.
 
 SIM_THREADS ?= 4
@@ -8,7 +9,7 @@ SIM_SECONDS ?= 300
 CHAIN_DESCRIPTION = $(HANDOFF)/bsm_scan_chains.txt
 NETLIST_CHECK = NETLIST=$(CHECK_RESULTS)/5_route.v CHAINS=$(CHAIN_DESCRIPTION) FIT_LANES=$(FIT_LANES) \
   SIMCHECKS_BUILD=$(BUILD)/simchecks SIM_THREADS=$(SIM_THREADS) SIM_SECONDS=$(SIM_SECONDS) \
-  bash tests/netlist/run.sh
+  NETLIST_TESTS=$(abspath $(CHECK_SRC)/tests/netlist) bash tests/netlist/run.sh
 
 .PHONY: scan-sim reset-sim bist-sim scan-sim-fault reset-sim-fault bist-sim-fault netlist-checks
 .PHONY: pulse-sim pulse-sim-fault
@@ -41,10 +42,10 @@ netlist-checks: $(CHECK_ROUTED) $(CHAIN_DESCRIPTION)
 # qualified enable onto the scan_en port must fail. The check makes that copy itself unless a whole
 # netlist is given (FAULT_NETLIST), and the folder of the bench can be given (BENCH_DIR).
 PULSE_NETLIST ?= $(CHECK_RESULTS)/5_route.v
-BENCH_DIR ?= tb
+BENCH_DIR ?= $(CHECK_SRC)/tb
 PULSE_CHECK = NETLIST=$(abspath $(PULSE_NETLIST)) BENCH_DIR=$(abspath $(BENCH_DIR)) \
   FIT_LANES=$(FIT_LANES) SIMCHECKS_BUILD=$(BUILD)/simchecks SIM_THREADS=$(SIM_THREADS) SIM_SECONDS=$(SIM_SECONDS) \
-  bash tests/netlist/run.sh pulse
+  NETLIST_TESTS=$(abspath $(CHECK_SRC)/tests/netlist) bash tests/netlist/run.sh pulse
 
 pulse-sim: $(CHECK_ROUTED)
 	$(PULSE_CHECK)

@@ -1,6 +1,6 @@
 # RELEASE 2.1 ECO
 # Included by the top Makefile after tools.mk. The patches in eco/ are applied to a copy of the
-# sources, the patched RTL is synthesized with the block's own script for sign-off's equivalence,
+# sources and tests, the patched RTL is synthesized with the block's own script for sign-off's equivalence,
 # flow/eco.tcl makes the metal-only edits of flow/eco_edits.tcl on release 2.0's routed database,
 # and the stock flow's finish and GDS steps run on the result in a folder of their own.
 
@@ -13,7 +13,8 @@ ECO_REPORTS = $(ECO_WORK)/reports/ihp-sg13g2/bsm/base
 ECO_STAMPS = $(ECO_WORK)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-ECO_SRC_HASH := $(call content_hash,$(ECO_PATCHES) design.json $(sort $(wildcard rtl/*.sv tb/*.sv tests/unit/* tests/fit/* tests/netlist/*)),)
+ECO_SRC_HASH := $(call content_hash,$(ECO_PATCHES) design.json $(sort $(wildcard rtl/*.sv tb/*.sv tests/unit/* tests/fit/* \
+  tests/netlist/*)),)
 ECO_SYNTH_HASH := $(call content_hash,$(BSM_SOURCES) $(wildcard eco/rtl*.patch) $(BSM_SDC) tools/synth.tcl,$(FIT_LANES) $(SYNTH_EFFORT) $(SYNTH_KEEP))
 ECO_ROUTE_HASH := $(call content_hash,flow/eco.tcl flow/eco_edits.tcl flow/fastroute.tcl,$(ROUTE_HASH))
 ECO_FINAL_HASH := $(call content_hash,,$(ECO_ROUTE_HASH) $(FINAL_HASH))
@@ -40,7 +41,7 @@ $(ECO_SRC)/stamp-$(ECO_SRC_HASH):
 # Sign-off's equivalence compares the ECO'd netlist with this one, register by register.
 eco-synth: $(ECO_SYNTH)/stamp-$(ECO_SYNTH_HASH)
 
-$(ECO_SYNTH)/stamp-$(ECO_SYNTH_HASH): $(ECO_SRC)/stamp-$(ECO_SRC_HASH)
+$(ECO_SYNTH)/stamp-$(ECO_SYNTH_HASH): | $(ECO_SRC)/stamp-$(ECO_SRC_HASH)
 	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
 	SYNTH_TOP=bsm SYNTH_DIR=$(ECO_SYNTH) FIT_LANES=$(FIT_LANES) SYNTH_THREADS=$(THREADS) \
 	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_SDC=$(BSM_SDC) \
