@@ -78,3 +78,18 @@ $(ECO_STAMPS)/final-$(ECO_FINAL_HASH): $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH) $(S
 	$(ECO_ORFS) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/final.gds
 	touch $@
+
+# EQUIVALENCE
+# The ECO's routed netlist against the patched RTL, in the two proofs of make equivalence, and the
+# same netlist with one register's D inverted against the patched synthesized netlist, which must
+# fail with a difference.
+ECO_EQCHECK_WORK = $(BUILD)/eqcheck/eco
+
+eco-equivalence: $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH) $(ECO_SYNTH)/stamp-$(ECO_SYNTH_HASH)
+	$(call equivalence_proof,$(ECO_EQCHECK_WORK),$(ECO_RESULTS)/5_route.v,$(ECO_SYNTH)/bsm.v,$(ECO_SYNTH)/stages,$$(ls $(ECO_SRC)/rtl/*.sv | sort))
+
+eco-equivalence-fault: $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH) $(ECO_SYNTH)/stamp-$(ECO_SYNTH_HASH)
+	mkdir -p $(ECO_EQCHECK_WORK)
+	awk -f tests/cases/equivalence_inverted_d.awk $(ECO_RESULTS)/5_route.v > $(ECO_EQCHECK_WORK)/inverted_d.v
+	status=0; bash tools/eqcheck_netlists.sh $(ECO_EQCHECK_WORK)/fault $(ECO_SYNTH)/bsm.v $(ECO_EQCHECK_WORK)/inverted_d.v \
+	  $(THREADS) $(EQCHECK_BUDGET) || status=$$?; test $$status -eq 1

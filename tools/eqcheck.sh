@@ -9,9 +9,11 @@ fit_lanes=$4
 threads=$5
 budget=$6
 shift 6
-sources=("$@")
+sources=()
+for source in "$@"; do
+  sources+=("$(realpath "${source}")")
+done
 
-root=$(pwd)
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 macro_libs=()
@@ -31,14 +33,15 @@ work=$(realpath "${work}")
 # The RTL ties scan_out low until the chains are stitched, so the port is compared on neither side.
 gatesyn ref --top bsm -G "FIT_LANES=${fit_lanes}" --lib "${cells}" "${macro_libs[@]}" \
   --ignore-assertions --remove-port scan_out --findings "${work}/findings.txt" \
-  -o "${work}/in/ref.v" "${sources[@]/#/${root}/}" > "${work}/ref.log" 2>&1 \
+  -o "${work}/in/ref.v" "${sources[@]}" > "${work}/ref.log" 2>&1 \
   || { tail -20 "${work}/ref.log"; exit 1; }
 
 # CANDIDATE
-# The layout's netlist keeps the chains' last nets as internal wires in place of the port.
-sed -E -e '1,/\);/{/^\s*scan_out,\s*$/d}' -e 's/^(\s*)output (\[15:0\] )?scan_out;/\1wire \2scan_out;/' \
-  "${netlist}" > "${work}/in/net.v"
-cp -r "${stages}" "${work}/in/stages"
+# The port leaves the top module's header and its nets stay as wires: the chains' last nets in a
+# layout's netlist, tie cells in the synthesized one.
+sed -E -e '/^module bsm ?\(/,/\);/{s/\<scan_out, *//;/^\s*$/d}' \
+  -e 's/^(\s*)output (\[15:0\] )?scan_out;/\1wire \2scan_out;/' "${netlist}" > "${work}/in/net.v"
+cp -rL "${stages}" "${work}/in/stages"
 
 # JOB
 # With scan_en held at 0 the chains are out of the function. Two clocks need control_rule off,
@@ -66,6 +69,6 @@ EOF
 cd "${work}"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
-tail -5 run.log
-echo "equivalence exit ${status} (${work})"
+grep -v "search is at work" run.log | tail -5
+echo "equivalence with the RTL exit ${status} (${work})"
 exit ${status}

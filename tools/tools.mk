@@ -144,13 +144,25 @@ clock-report: $(STAMPS)/route-$(ROUTE_HASH)
 	  $(CHECK_REPORTS)/clock_routed_func_slow.txt
 
 # EQUIVALENCE
-# The last netlist of the flow in CI, the routed one, against the RTL, with scan_en held at 0.
-# Only an exit code of 0 passes.
-EQCHECK_STAGE ?= route
+# Two proofs with scan_en held at 0, each passing only on exit 0: the RTL against the synthesized
+# netlist, with the synthesis stages as hints, then the synthesized netlist against the routed one.
+# One proof from the RTL to the routed netlist ends undecided where the layout's copies of a clock
+# gate split a fit lane's multiplier registers. Another level or an ECO passes its own files:
+# $(call equivalence_proof,WORK,ROUTED,SYNTHESIZED,STAGES,RTL)
 EQCHECK_BUDGET ?= 600
-.PHONY: equivalence
+EQCHECK_WORK = $(BUILD)/eqcheck/L$(FIT_LANES)
+equivalence_proof = bash tools/eqcheck.sh $(1)/rtl $(3) $(4) $(FIT_LANES) $(THREADS) $(EQCHECK_BUDGET) $(5) \
+  && bash tools/eqcheck_netlists.sh $(1)/netlists $(3) $(2) $(THREADS) $(EQCHECK_BUDGET)
+.PHONY: equivalence equivalence-fault
 
 equivalence: $(STAMPS)/route-$(ROUTE_HASH)
-	mkdir -p $(BUILD)/eqcheck
-	bash tools/eqcheck.sh $(BUILD)/eqcheck/L$(FIT_LANES) $(FLOW_RESULTS)/5_route.v $(SYNTH_OUT)/stages \
-	  $(FIT_LANES) $(THREADS) $(EQCHECK_BUDGET) $(BSM_SOURCES)
+	$(call equivalence_proof,$(EQCHECK_WORK),$(FLOW_RESULTS)/5_route.v,$(SYNTH_OUT)/bsm.v,$(SYNTH_OUT)/stages,$(BSM_SOURCES))
+
+# A copy of the routed netlist with one register's D inverted must fail the netlist proof with a
+# difference (exit 1); no answer or a refused input fails the target. The RTL proof reads no routed
+# netlist and is not repeated.
+equivalence-fault: $(STAMPS)/route-$(ROUTE_HASH)
+	mkdir -p $(EQCHECK_WORK)
+	awk -f tests/cases/equivalence_inverted_d.awk $(FLOW_RESULTS)/5_route.v > $(EQCHECK_WORK)/inverted_d.v
+	status=0; bash tools/eqcheck_netlists.sh $(EQCHECK_WORK)/fault $(SYNTH_OUT)/bsm.v $(EQCHECK_WORK)/inverted_d.v \
+	  $(THREADS) $(EQCHECK_BUDGET) || status=$$?; test $$status -eq 1
