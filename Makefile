@@ -7,7 +7,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 EARLY_DEF ?= build/flow/placed.def
 
-.PHONY: all test model unit bench mutants coverage early signoff check-layout check-layout-fault pictures clean
+.PHONY: all test model unit bench bench-2.0 mutants coverage early signoff check-layout check-layout-fault pictures clean
 
 all: place
 
@@ -60,8 +60,9 @@ model:
 	$(PYTHON) -m unittest discover -s model -v
 
 # UNIT BENCHES
-unit:
-	for bench in tests/unit/*.sh; do \
+# The unit benches run on release 2.0's RTL and, from the patched copy, on release 2.1's.
+unit: $(CHECK_SOURCES)
+	for bench in tests/unit/*.sh $(if $(filter 2.1,$(RELEASE)),$(ECO_SRC)/tests/unit/*.sh); do \
 	  BUILD_DIR=$(abspath build/unit)/$$(dirname $$bench | tr / _) bash $$bench > /dev/null \
 	    || { echo "$$bench FAIL"; exit 1; }; echo "$$bench PASS"; \
 	done
@@ -70,6 +71,10 @@ unit:
 # SIGN-OFF GROUPS
 bench: $(CHECK_SOURCES)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# Release 2.0's bench on its RTL, which the mainline keeps.
+bench-2.0:
+	$(SIGNOFF) run signoff/bsm.toml --only lock,design,bench --out build/signoff_bench-2.0
 
 mutants: $(CHECK_SOURCES)
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff_mutants
@@ -82,14 +87,17 @@ early: $(EARLY_DEF)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
+# Release 2.0's mutant draw stands on a pending row, with the draw below in its place (signoff/pending).
+RELEASE_CHECKS = $(if $(filter 2.0,$(RELEASE)),mutants-unqualified)
 signoff: $(CHECK_FINAL) chains
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) netlist-checks layout-checks layout-checks-fault region-density clock-report load-power mutants-unqualified
+	$(MAKE) netlist-checks layout-checks layout-checks-fault region-density clock-report load-power $(RELEASE_CHECKS)
 
 # MUTANTS WITHOUT THE QUALIFIED SCAN ENABLE
 # Sign-off sets aside a mutant that shows only when a clock gate's test pin is high, where the test pin
-# comes from a held input. It does not follow the AND with test_mode, so one such mutant survives the draw
-# over all modules (signoff/pending). The same draw on a copy with the AND taken out stands in and must pass.
+# comes from a held input. It does not follow the AND with test_mode, so one such mutant survives release
+# 2.0's draw over all modules (signoff/pending). The same draw on a copy with the AND taken out stands in
+# and must pass. Release 2.1's gating bench catches that mutant, so its draw needs no stand-in.
 UNQUALIFIED = $(BUILD)/unqualified
 .PHONY: mutants-unqualified
 
@@ -129,9 +137,8 @@ pictures: $(CHECK_FINAL)
 	$(PYTHON) scripts/clock_image.py --def $(CHECK_WORK)/final.def --out runs/bsm_clock_top.png
 
 # CI ENTRY
-# The flow's equivalence of the routed netlist with the RTL (make equivalence) ends undecided on release
-# 2.0's layout, so it stands outside the test command (README, Open).
-test: model unit bench coverage mutants place early check-layout check-layout-fault route
+test: model unit bench bench-2.0 coverage mutants place early check-layout check-layout-fault route \
+  equivalence equivalence-fault eco-route eco-equivalence eco-equivalence-fault
 
 clean:
 	rm -rf build/*
