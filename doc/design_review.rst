@@ -8,7 +8,8 @@ bench are named by their ``+test`` argument. At release 1.0 every finding of the
 test or run in its row. The fourth round is of release 1.1. The fifth round read release 1.1's RTL and found the
 five faults that release 1.2 corrects, and the sixth read that change with the requirements, the plan and the
 interface specification only. The seventh read the plan's section Release 2.0 with the requirements and the
-interface specification only, before the layout work of release 2.0.
+interface specification only, before the layout work of release 2.0. The eighth read the plan's section Release
+2.1 with the requirements, the interface specification and the release's RTL patch, before the ECO work.
 
 First round
 -----------
@@ -671,11 +672,11 @@ frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the 
        unknown after 40 edges. The four-state reset simulation, which starts from power-up, and the netlist BIST
        run then see every control output unknown. Silicon leaves the hold within 34 edges.
      - serious
-     - ``done`` is also set while the ``rst_n`` synchroniser asserts and ``test_seen`` is 0 (one more spare gate
-       on ``done``'s next state). The power-up hold then ends at the first reset by ``rst_n``, and an exit under
-       ``rst_n`` lasts until ``rst_n``'s own release, which its minimum of 32 cycles covers.
-     - Four-state reset simulation from power-up with every flop unknown and no SCAN_MODE visit, on the patched
-       RTL and on the ECO's netlist, and the netlist BIST run from power-up.
+     - ``done`` is also set while the ``rst_n`` synchroniser asserts (a NAND2 and an inverter ahead of its
+       AOI21), so the power-up hold ends with the first reset by ``rst_n``. A reset by ``rst_n`` during an exit
+       ends the count, and the block then leaves reset with ``rst_n``'s own release.
+     - The four-state reset simulation of the ECO's routed netlist from power-up: control outputs known, 0 unknown
+       samples. The four-state bench on the patched RTL, all 11 runs.
    * - W2
      - The last unload leaves the tracker's ``active`` register at 0 (a flush of zeros does), ``rst_n`` is high,
        and the IR leaves SCAN_MODE by Update-IR or ``trst_n``. ``ilk_active`` is the OR of ``active``,
@@ -685,12 +686,13 @@ frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the 
        a ns, and in that window ``ilk_cause[4]`` is already 0 while the other cause bits and ``spot_done`` show
        chain data. Under release 2.0's exit ``rst_n`` was asserted, so ``port_rst`` was already 1.
      - serious
-     - The OR at ``ilk_active`` takes, in place of ``test_mode``, one gate that stays 1 across the fall,
-       ``test_mode || !(!test_seen && done)`` (a NAND2 of the inverted ``test_mode`` and the term that the roots
-       already use), so that the bypass ends only with the hold. Otherwise to be answered in the plan.
-     - Timed simulation of the ECO's netlist with extracted delays at both corners, an exit without ``rst_n``
-       from chains flushed to 0, ``ilk_active`` checked at every change and not only at ``clk`` edges. To be
-       answered.
+     - The port gates take ``pending = test_seen || !done``, which is 1 from the second ``clk`` edge under
+       SCAN_MODE to the end of the count and does not depend on ``test_mode``. The ports are therefore closed
+       before ``test_mode`` falls and stay closed, and nothing at a port changes at the fall. The block's reset
+       keeps the hold behind ``test_mode``, so capture is unchanged.
+     - Bench run ``jtag`` (ports as in reset from the second edge under SCAN_MODE through the hold, three exits)
+       and the two exits of the netlist reset simulation, both at ``clk`` edges. A timed simulation with
+       extracted delays was not run.
    * - W3
      - The section names two netlist runs for the hold and none for the load tail. No run offers a header at edges
        35 and 36 after the fall, places the fall at each phase of ``clk`` (34 and 35 edges), asserts or releases
@@ -700,11 +702,13 @@ frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the 
        cycles 9 and 10, or acks in cycles 9 to 11. Mutants and coverage of ``bsm_scan_exit`` need a bench that
        leaves SCAN_MODE.
      - serious
-     - The plan names these runs on the patched RTL, and the bench patch adds them. The two exits of the reset
-       simulation stay.
-     - Bench runs on the patched RTL: errors at cycles -1 to 10 after the key word, test mode and BIST start at
-       cycles 9 and 10, frame ends at cycles 9 and 10, and the hold cases above, with mutants of the two patched
-       modules.
+     - The bench patch adds the cases: errors at cycles -1 to 10 after the key word, the charged frame from cycle
+       10, exits by an instruction load, by ``trst_n`` at a random point of a ``clk`` cycle and with ``rst_n``
+       during the hold, a register read in the first cycle after the hold, then a reload and an ARM. Test mode and
+       a BIST start in cycles 9 and 10, the fall at every ``clk`` phase and a start from a random state are not
+       run.
+     - Bench runs ``arming``, ``spots`` and ``jtag`` on the patched RTL, each failing on release 2.0's RTL;
+       mutant draws over the patched RTL (mutant 16 of the draw, in the hold, is caught by ``jtag``).
    * - W4
      - Every scan pattern holds ``test_mode`` at 1, so the hold's eight flops and gates are never observed, and
        the two load tail flops are off the chains. ``done`` stuck at 1 or ``test_seen`` stuck at 0 removes the
@@ -713,12 +717,10 @@ frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the 
        (cycle 5) and the limit (cycle 8) are in, and refuses no error after cycle 1. The requirements ask for full
        scan.
      - serious
-     - To be answered in the plan. Functional patterns for the tester in the hand-off (an exit without ``rst_n``
-       after a load that arms the tracker, the ports read for 35 cycles, and an ARM with an error in cycle 8),
-       sequential patterns through the tail flops, or the window of release 1.2 (errors up to cycle 6 refuse)
-       stated in the interface specification, which needs no tail flops. The README's target table names the ten
-       flops.
-     - To be answered.
+     - The ten flops stay off the chains (plan, Spare flops). The integration notes add two functional patterns
+       for the chip's test program, an exit with ``rst_n`` high after an armed load with the ports read for 35
+       cycles, and an ARM with an error in cycle 8. The README lists the ten flops against full scan.
+     - None in the block's own runs; the patterns are for the chip's tester.
    * - W5
      - ``clk`` stopped, SCAN_MODE loaded, one ``clk`` pulse (a one-bit shift or a lone capture), then the IR leaves
        SCAN_MODE with ``clk`` still stopped. ``meta`` is 1, ``test_seen`` 0 and ``done`` 1, so the hold is 0 and
@@ -728,10 +730,9 @@ frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the 
        The interface says that two edges arm the hold, which any shift gives, and that a visit without edges
        changes nothing.
      - minor
-     - The interface specification asks for at least three ``clk`` edges after ``test_mode`` rises in a visit
-       that has any, and the chip's procedure gives them. Taking ``meta`` into the hold as well is the RTL
-       alternative, to be answered in the plan.
-     - Four-state reset simulation of a visit with one ``clk`` pulse.
+     - The interface specification says that a visit with fewer than two ``clk`` edges arms no hold, and that
+       a single capture edge then leaves its result in the registers unless ``rst_n`` resets them.
+     - Not simulated.
    * - W6
      - Step 3 of the exit runs ``clk`` for 34 cycles before the first transfer, but the hold lasts 35 edges when
        the fall comes within a setup time of an edge, which a tester cannot avoid, since ``test_mode`` falls on
@@ -739,8 +740,10 @@ frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the 
        edge, and a header there is not taken. The ways out of SCAN_MODE are given as an instruction load and
        ``trst_n``, and Test-Logic-Reset by five ``tck`` with ``tms`` high is left out.
      - minor
-     - Step 3 says 35 cycles, and the ways out include Test-Logic-Reset.
-     - Bench run with the fall at each phase of ``clk`` and a header and an ack rising at edges 34 to 36.
+     - Step 3 of the exit asks for 35 cycles before the first transfer, ack edge or BIST start, and the ways
+       out include five ``tck`` with ``tms`` high.
+     - Bench run ``jtag``: the ports as in reset through 34 edges after the fall, and a read in the first cycle
+       after. An ack at edges 34 to 36 is not run.
    * - W7
      - At the 25 MHz scan rate the IR leaves SCAN_MODE by a load of BIST, and the shortest data scan writes
        ``start`` at Update-DR 23 ``tck`` (1.15 us) later, inside the hold of 34 edges (1.36 us). The start
@@ -749,9 +752,8 @@ frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the 
        exit, Capture-DR returns done and the fail bits as the last unload left them, possibly done with no fail.
        The requests table has no row for the TAP against the hold.
      - minor
-     - The interface specification says that the BIST register shows the ``clk`` domain only once the hold's
-       edges have run, and that a start written before then is lost. The procedure writes the start after them.
-     - Netlist BIST run started after a scan exit at the scan rate.
+     - Step 3 of the exit keeps a BIST start 35 cycles after the fall.
+     - Not simulated.
    * - W8
      - The sign-off configuration declares ``u_tap*instruction`` a static crossing and the constraints bound it by
        one ``clk`` period, both because ``test_mode`` changes only while the chip holds ``rst_n`` asserted. Release
@@ -759,11 +761,10 @@ frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the 
        state through the reset tree and enters a new synchroniser. The ECO's sign-off would pass both crossings as
        static, with a reason that no longer holds.
      - minor
-     - The ECO's configuration gives ``test_mode`` its own entries, a synchroniser for ``u_scan_exit`` and a reset
-       crossing for the hold (asserted at once, released from ``done`` in the ``clk`` domain), and the
-       constraints' reason says so. The one-period bound stays, so that every register sees the hold by the second
-       edge.
-     - Sign-off's crossing check on the ECO's layout.
+     - The constraints' comment now gives release 2.1's reason. The ECO's configuration rewrites the static
+       entry's reason and adds the hold's two flops to the BIST start synchroniser's ``gated_by``, since the
+       block's reset that clears it now takes them.
+     - Sign-off's crossing check on the ECO's layout: 16 of 16 items passed (trial run and the closing run).
    * - W9
      - The two spare buf_4 do not keep the subtree balanced. The north one drives about 480 um and the north
        branch, the south one some 18 um and a short branch, so the north half moves later against the south half
@@ -772,10 +773,10 @@ frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the 
        add, and the gated skew (0.359 ns, missed) grows. The north spare breaks the section's own rule of 200 um a
        spare, and the section speaks of one pin over the limit and then of three.
      - minor
-     - The plan states the split expected between the halves and the hold slack of paths into the subtree. The
-       south spare stays only if the clock report shows that it narrows the split. The electrical statement names
-       the north spare's net.
-     - Clock report, clock slew check and hold at both corners on the ECO's layout.
+     - The spare buffers are dropped. The subtree's first net is routed again at three times the spacing, which
+       adds no cell and moves no register (plan, Clock slew). The section's count of pins over the limit is
+       corrected to three.
+     - Clock slew check in every mode at both corners on the ECO's layout, the clock report, sign-off's hold.
    * - W10
      - The section prices the roots at an OAI21 and an inverter (about 0.15 ns), but the path that releases the
        hold starts at ``done`` and passes its inverter and the NOR2 of ``!test_seen && done`` first, from groups up
@@ -783,15 +784,17 @@ frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the 
        given, and nothing can be resized. ``test_seen`` drives seven inputs over up to eight groups, beyond the
        200 um limit, and ``meta`` drives ``test_seen`` across two groups with no logic between.
      - minor
-     - The plan quotes release 2.0's setup slack from ``u_reset_sync/second_stage`` through the tree at the slow
-       corner, and the ECO's from ``done``. A hold miss on the synchroniser link takes a spare buf_1 in the link.
-     - ECO timing run at both corners in every mode, setup from ``done`` and ``test_seen``, hold on the new
-       synchroniser's link.
+     - A first trial missed setup by 0.216 ns from ``test_seen`` through the reset tree. The synchroniser's second
+       stage, done, the gate between them and the block's root now take the group beside the root, and the
+       counter's clear takes ``test_seen`` through a buffer of its own. The link between the synchroniser's two
+       flops shares one leaf.
+     - Sign-off's slack on the ECO's layout: worst setup +0.628 ns at the slow corner, worst hold +0.064 ns at
+       the fast corner (trial run eco21-3), and the closing run.
    * - W11
      - The instruction register is cleared only by ``trst_n`` and Test-Logic-Reset. A chip that leaves ``trst_n``
        high at power-up can start with SCAN_MODE in the IR. The block then runs with ``test_mode`` high, takes
        tables and refuses ARM, and the first TAP reset clears the ``clk`` domain for 34 cycles with the valid bits
        just loaded. In release 2.0 that reset left the tables valid.
      - minor
-     - Section Resets asks for a TAP reset at power-up before ``rst_n`` ends.
-     - To be answered.
+     - Section TAP of the interface specification asks for ``trst_n`` at power-up.
+     - None needed.
