@@ -111,11 +111,12 @@ ports, and they are why the block's power is a third below release 1.0's (sectio
 
 The constraints rest on these guarantees from the chip:
 
-- ``test_mode`` changes only while ``rst_n`` is asserted. It is high while the IR holds SCAN_MODE, so the rule
-  covers an Update-IR that loads or leaves SCAN_MODE, and a ``trst_n`` or five TMS-high cycles that leave it.
-  ``test_mode`` reaches the interlock and the arming logic straight from the unscanned IR, and the constraints
-  treat it as quasi-static (one ``clk`` period, no hold check). Scan mode also leaves scanned data behind the
-  interlock, which the reset clears.
+- ``test_mode`` changes only at the entry to and the exit from scan mode. It is high while the IR holds
+  SCAN_MODE, and an Update-IR, a ``trst_n`` or five TMS-high cycles can end it. ``test_mode`` reaches the
+  interlock, the arming logic and, since release 2.1, the block's reset root straight from the unscanned IR, and
+  the constraints treat it as quasi-static (one ``clk`` period, no hold check). Since release 2.1 the block resets
+  its ``clk`` domain by itself when ``test_mode`` falls (section Resets), so the chip no longer holds ``rst_n``
+  through the exit.
 - Changes between IDCODE, BYPASS and BIST keep ``test_mode`` low and may come at any time. The IR reaches the
   ``clk`` domain only through ``test_mode``.
 - ``tms`` stays at 0 in shift and capture. Otherwise five ``tck`` pulses would walk the TAP to Test-Logic-Reset and
@@ -156,7 +157,17 @@ When both resets are asserted together each needs only its own minimum. ``rst_n`
 the TAP's view of done and the fail bits follows the ``clk`` domain within three ``tck`` cycles (150 ns), which the
 32 cycles cover while ``tck`` runs. If ``tck`` was stopped, the first Capture-DR of the BIST register must come at
 least three ``tck`` cycles after it starts again. ``trst_n`` alone leaves the ``clk`` domain running. If the IR held
-SCAN_MODE, ``rst_n`` must be asserted as well, by the rule on ``test_mode`` above.
+SCAN_MODE, the block then holds its ``clk`` domain in reset through the next 34 or 35 ``clk`` edges, as after
+any exit from scan mode (below), and ``rst_n`` need not be asserted.
+
+Since release 2.1 the block resets itself when the IR leaves SCAN_MODE. A two-flop synchroniser takes
+``test_mode`` into the ``clk`` domain, and a counter then holds the reset for 32 cycles after it. From the second
+``clk`` edge under SCAN_MODE the ports are closed as in reset, with ``ilk_active`` 1 and ``ilk_cause`` 011000,
+and they stay closed through the fall of ``test_mode`` and the 34 or 35 edges after it, while every ``clk``
+register is cleared. A reset by ``rst_n`` during the hold ends the count, and the block then leaves reset with
+``rst_n``'s own release. The counter takes no reset of its own, so it is ``rst_n``'s power-up reset that ends
+its unknown state, and ``rst_n`` and ``trst_n`` stay asserted together at power-up as above. A visit to SCAN_MODE
+with fewer than two ``clk`` edges arms no hold.
 
 Test access
 -----------
@@ -239,6 +250,16 @@ passes every scan pattern, so the chip's test program must add one functional pa
 ``scan_en`` for a few cycles with the IR at IDCODE, and check that ``ilk_active`` and the result records are
 unchanged.
 
+Release 2.1 adds ten flops that no chain reaches: the scan-exit hold's synchroniser and counter (eight), which a
+shift must not clear, and the two flops of the ARM's load tail, taken from spare flops where no chain of its
+quadrant had room. Scan patterns test none of them, so the chip's test program adds two functional patterns:
+
+1. Load the tables and arm the monitor, load SCAN_MODE, shift a few cycles, then load IDCODE with ``rst_n``
+   high. ``ilk_active`` must stay 1 and ``pkt_in_tready`` 0 for 34 ``clk`` cycles after Update-IR, and a
+   STATUS read after 35 cycles must show the valid bits cleared.
+2. Load the tables and send ARM with a stream error presented in cycle 8 after the key word. The reply must be
+   NOT_READY and ``ilk_active`` must stay 1.
+
 Each chain stays within one of the four quadrant branches below the ``clk`` tree's first split where the chain
 lengths allow,
 with a lockup latch where a chain passes between them and where it enters the TAP's ``tck`` flops. Each lockup
@@ -260,22 +281,25 @@ shift cycles to load all chains                      874, 34.96 us
 Entering scan mode:
 
 1. Assert ``rst_n``.
-2. Reset the TAP and load SCAN_MODE. ``ilk_active`` rises at once with cause test.
+2. Reset the TAP and load SCAN_MODE. ``ilk_active`` rises at once with cause test, and from the second ``clk``
+   edge the other ports are closed as in reset.
 3. Hold ``tms`` at 0 from then on. The TAP stays in Run-Test/Idle while ``tck`` pulses.
 4. Shift with ``scan_en`` at 1 and capture with ``scan_en`` at 0, with ``clk`` and ``tck`` in phase. The tester
    drives ``rst_n`` as a data input in shift and capture, and the reset synchroniser's flops are on the chains.
 
-To leave scan mode, in this order: bring ``scan_en`` low, assert ``rst_n``, load IDCODE or reset the TAP, and
-hold ``rst_n`` for at least 32 more ``clk`` cycles with ``clk`` running. ``trst_n`` may leave SCAN_MODE only while
-``rst_n`` is asserted. The tables must be loaded again afterwards.
+To leave scan mode, in this order: bring ``scan_en`` low, load IDCODE or reset the TAP (``trst_n`` or five
+``tck`` cycles with ``tms`` high), and run ``clk`` for 35 cycles before the first transfer, ``spot_ack`` edge or
+BIST start. ``rst_n`` may be asserted or released at any point of this. The tables must be loaded again
+afterwards. Release 2.0 and earlier need ``rst_n`` asserted before the IR leaves SCAN_MODE and held for 32
+cycles after.
 
 Shift and capture are timed in their own modes at the slow and fast corners, with the tester's share of the period
 at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of signoff-10's
 layout with the kit's cell models (14,243 bits compared). Capture through the chains was not simulated.
 
-The 295 spare flops of the layout are not on the chains. Their clock, data, scan input and scan enable are tied
-low and their reset high, so they hold no function and take no clock power; a metal-only ECO that uses one
-connects its clock to the nearest leaf and puts it into a chain of its own quadrant (plan, section Spare cells).
+The spare flops of the layout are not on the chains. The 285 unused ones have their clock, data, scan input and
+scan enable tied low and their reset high, so they hold no function and take no clock power. Release 2.1 uses
+ten, each clocked from the nearest leaf of the free ``clk`` tree and kept off the chains as above.
 
 Power
 -----
@@ -344,8 +368,9 @@ Liberty                  one model per mode and corner: func at slow, typical an
                          and capture at slow and fast, each from that mode's hand-off constraints without the
                          assumed port drivers, with the extraction of its corner (``bsm_MODE_CORNER.lib``)
 netlist                  the routed, scan-inserted netlist without fill, tap, antenna and decap cells
-spare-cell list          every spare cell of the final layout with its cell, place (x and y of its centre in
-                         um) and group, for a metal-only ECO (``bsm_spares.tsv``)
+spare-cell list          every unused spare cell of the final layout with its cell, place (x and y of its
+                         centre in um) and group, for the next metal-only ECO (``bsm_spares.tsv``); release
+                         2.1 used 48 of the 6,951
 chain description        each chain's ports, length and elements in shift order with clock and edge, each
                          lockup latch with its clock and open level, and the test protocol in its header
 SPEF                     one per extraction corner: slow, typical and fast

@@ -81,10 +81,12 @@ density, the clock report, the load power and the stand-in mutant draw) were the
 What failed or went unchecked
 -----------------------------
 
-- The setup target of +0.5 ns, the clk skew target of 0.15 ns and the mean insertion target of 1.75 ns are missed
-  (runs record of the clk tree).
+- The clk skew target of 0.15 ns and the mean insertion target of 1.75 ns are missed (runs record of the clk
+  tree), and the clock slew check failed at the slow corner (0.318 ns against 0.3 ns). The setup target of +0.5 ns
+  is met (+0.677 ns in func, bist and jtag); an earlier version of this list named it among the misses.
 - The flow's equivalence of the routed netlist with the RTL (``make equivalence``) ended undecided in 2,400 s on
   this layout and is not part of the test command; sign-off's equiv and rtl passed.
 - No metal-only ECO was made on the spares.
-- ``make handoff`` wrote every view in the same checkout, the spare-cell list (6,951 cells) among them; ``make
-  handoff-check`` was started in the same checkout after it; its result is in the README.
+- ``make handoff`` wrote every view in the same checkout, the spare-cell list (6,951 cells) among them. ``make
+  handoff-check`` was started in the same checkout after it and had not ended when the session closed, so the
+  read-back of release 2.0's views was not seen to pass.
