@@ -131,7 +131,10 @@ check-layout: $(EARLY_DEF) build/flow/scan_chains.tsv
 pictures: $(CHECK_FINAL)
 	LAYOUT_DEF=$(CHECK_WORK)/final.def LAYOUT_IMAGE=$(CURDIR)/runs/bsm_routed.png LAYOUT_LAYERS="Metal3 Metal4" \
 	  LAYOUT_WIRES=1 LAYOUT_RESOLUTION=5 QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl
-	$(PYTHON) scripts/unit_image.py --def $(CHECK_WORK)/final.def --spares --out runs/bsm_placed.png
+	$(PYTHON) scripts/unit_image.py --def $(CHECK_WORK)/final.def --spares $(if $(CHECK_SPARES_USED),--used \
+	  $(CHECK_SPARES_USED)) --out runs/bsm_placed.png
+	$(if $(CHECK_SPARES_USED),$(PYTHON) scripts/unit_image.py --def $(CHECK_WORK)/final.def --spares \
+	  --used $(CHECK_SPARES_USED) --window 1440 560 2000 1340 --scale 0.6 --out runs/bsm_eco_spares.png)
 	$(PYTHON) scripts/congestion_image.py $(CHECK_WORK)/final.def \
 	  $(FLOW_REPORTS)/congestion_post_recover_power.rpt runs/bsm_congestion.png
 	$(PYTHON) scripts/clock_image.py --def $(CHECK_WORK)/final.def --out runs/bsm_clock_top.png

@@ -235,6 +235,8 @@ def main():
     parser.add_argument("--spare-pattern", default=r"(spare_\d+_\d+)_",
                         help="regular expression on instance names whose first group names the spare group")
     parser.add_argument("--used", help="list of the spares that an ECO used (first column instance), marked in red")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("LEFT", "BOTTOM", "RIGHT", "TOP"),
+                        help="draw only this part of the die, in um")
     args = parser.parse_args()
 
     try:
@@ -249,6 +251,8 @@ def main():
     # CELL COVERAGE
     # Colour and cell area are summed per pixel, for red, green, blue and area in turn.
     die_left, die_bottom, die_right, die_top = layout.die
+    if args.window:
+        die_left, die_bottom, die_right, die_top = args.window
     scale = args.scale
     width = int((die_right - die_left) / scale) + 1
     height = int((die_top - die_bottom) / scale) + 1
@@ -269,11 +273,13 @@ def main():
         cells += 1
         weights = unit_colour(name) + (1.0,)
         right, top = left + size_x, bottom + size_y
-        for py in range(int(bottom / scale), min(height, int(top / scale) + 1)):
+        if right < 0 or top < 0 or left > die_right - die_left or bottom > die_top - die_bottom:
+            continue
+        for py in range(max(0, int(bottom / scale)), min(height, int(top / scale) + 1)):
             overlap_y = min(top, (py + 1) * scale) - max(bottom, py * scale)
             if overlap_y <= 0:
                 continue
-            for px in range(int(left / scale), min(width, int(right / scale) + 1)):
+            for px in range(max(0, int(left / scale)), min(width, int(right / scale) + 1)):
                 overlap = (min(right, (px + 1) * scale) - max(left, px * scale)) * overlap_y
                 if overlap <= 0:
                     continue
@@ -319,7 +325,7 @@ def main():
         entries.append((f"spare cells used, {len(used)}", used_mark))
 
     # PICTURE
-    columns = 3
+    columns = 3 if width >= 1200 else 2
     picture = Picture(width, height + legend_height(entries, columns))
     for py in range(height):
         row = picture.pixels[height - 1 - py]
@@ -344,10 +350,14 @@ def main():
 
     # A group's frame stands two pixels outside its cells, so that the cells stay visible inside it.
     for left, bottom, right, top in groups.values():
+        if right < 0 or top < 0 or left > die_right - die_left or bottom > die_top - die_bottom:
+            continue
         spare_marker(picture, int(left / scale) - 2, height - 1 - int(top / scale) - 2,
                      int(right / scale) + 2, height - 1 - int(bottom / scale) + 2)
 
     for name, master, place, _ in components:
+        if name in used and args.window and not (die_left <= place[0] <= die_right and die_bottom <= place[1] <= die_top):
+            continue
         if name in used:
             size_x, size_y = masters[master]["size"]
             centre_x = int((place[0] - die_left + size_x / 2) / scale)
