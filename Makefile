@@ -24,6 +24,7 @@ CHECK_ROUTED = $(STAMPS)/route-$(ROUTE_HASH)
 CHECK_FINAL = $(STAMPS)/gds-$(FINAL_HASH)
 CHECK_HASH = $(FINAL_HASH)
 CHECK_SYNTH = $(SYNTH_OUT)
+CHECK_SYNTH_STAMP = $(SYNTH_OUT)/stamp-$(SYNTH_HASH)
 CHECK_SOURCES = $(BSM_SOURCES) tb/bsm_tb_pkg.sv tb/bsm_tb.sv
 CHECK_SRC = .
 CHECK_RTL = $(BSM_SOURCES)
@@ -39,6 +40,7 @@ CHECK_ROUTED = $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH)
 CHECK_FINAL = $(ECO_STAMPS)/final-$(ECO_FINAL_HASH)
 CHECK_HASH = $(ECO_FINAL_HASH)
 CHECK_SYNTH = $(ECO_SYNTH)
+CHECK_SYNTH_STAMP = $(ECO_SYNTH)/stamp-$(ECO_SYNTH_HASH)
 CHECK_SOURCES = $(ECO_SRC)/stamp-$(ECO_SRC_HASH)
 CHECK_SRC = $(ECO_SRC)
 CHECK_RTL = $$(ls $(ECO_SRC)/rtl/*.sv | sort)
@@ -89,7 +91,7 @@ early: $(EARLY_DEF)
 SIGNOFF_ARGS ?=
 # Release 2.0's mutant draw stands on a pending row, with the draw below in its place (signoff/pending).
 RELEASE_CHECKS = $(if $(filter 2.0,$(RELEASE)),mutants-unqualified)
-signoff: $(CHECK_FINAL) chains
+signoff: $(CHECK_FINAL) $(CHECK_SOURCES) $(CHECK_SYNTH_STAMP) chains
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) netlist-checks layout-checks layout-checks-fault region-density clock-report load-power $(RELEASE_CHECKS)
 
