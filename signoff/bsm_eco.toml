@@ -26,11 +26,11 @@ from = ["u_tap*instruction[*"]
 reason = "test_mode is decoded from the unscanned instruction register. The tracker and the scan-exit hold take it through two-flop synchronisers; at its fall it asserts the block's reset at once through the reset roots, and the hold keeps that reset for 34 synchronised cycles before it releases on a clk edge; at the clock gates and the outputs it acts only while the IR holds SCAN_MODE"
 
 # The block's reset now also takes the scan-exit hold, whose synchroniser's second stage and done flag are
-# spare flops 1560_988 and 1630_918, so they clear the BIST start synchroniser too.
+# spare flops 1560_918 and 1630_918, so they clear the BIST start synchroniser too.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap*start*"]
-gated_by = ["spare_1560_988_sdfrbpq_1_0", "spare_1630_918_sdfrbpq_1_0"]
+gated_by = ["spare_1560_918_sdfrbpq_1_0", "spare_1630_918_sdfrbpq_1_0"]
 reason = "the BIST start bit enters the clk domain through a two-flop synchroniser whose flops reset to 1, and the block's reset that clears it joins the scan-exit hold from release 2.1"
 
 # METAL-ONLY ECO
