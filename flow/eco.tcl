@@ -165,7 +165,8 @@ proc reroute {net_name} {
 
 # CLOCK LEAVES
 # A leaf of the free clk tree is a net driven by a tree buffer whose path up to the clk port passes
-# no clock gate.
+# no clock gate and whose loads are all flops. Leaves that also clock gates or macros run early by
+# design, by the depth of the gated subtrees or the macros' advance.
 proc free_clock {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
@@ -195,7 +196,16 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$output getNet]
-  if {$net ne "NULL" && [free_clock $net]} {
+  if {$net eq "NULL" || ![free_clock $net]} {
+    continue
+  }
+  set flops_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      set flops_only 0
+    }
+  }
+  if {$flops_only} {
     lappend ::leaves [list $inst $net]
   }
 }
