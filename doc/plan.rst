@@ -1158,28 +1158,34 @@ from driver to load. None from a gate runs over 300 um. Ten from a first buffer 
 622 um (the limit register's gate, ``u_tracker__00176_``), and the clock slew check of release 2.0 puts every
 pin of them but this net's under 0.3 ns in every mode at both corners.
 
-No spare stands over the SRAMs, so the wire cannot be split in the middle. The trials on the ECO'd layout, with
-the flow's own extraction at the slow corner, were:
+No spare stands over the SRAMs, so the wire cannot be split in the middle. The trials on the ECO'd layout, read
+by the project's clock slew check at the slow corner, were:
 
-=================================================================  ==================================
-change                                                             worst pin of the net (ns)
-=================================================================  ==================================
-none (release 2.0)                                                 0.318
-a spare buf_4 beside the first buffer drives the long wire alone   0.314, the spare's output 0.304
-the same at twice the spacing                                      0.272
-the original net at twice the spacing                              0.295
-the original net at twice the width and spacing                    0.311
-the original net at three times the spacing                        0.291
-=================================================================  ==================================
+====================================================================  ===============  =====================
+change                                                                before metal     final layout, setup
+                                                                      fill (ns)        and hold (ns)
+====================================================================  ===============  =====================
+none (release 2.0)                                                    0.318            0.318
+a spare buf_4 beside the first buffer on each branch                  0.314
+the same, north net at twice the spacing                              0.272
+the same, north net at three times the spacing                                         0.279, +0.515, +0.017
+a spare buf_4 on the north branch only, three times the spacing                        0.279, +0.493, +0.014
+the original net at twice the width and spacing                       0.311
+the original net at twice the spacing                                 0.295
+the original net at three times the spacing (kept)                    0.291            0.304, +0.628, +0.064
+the original net at five times the spacing                                             0.345
+====================================================================  ===============  =====================
 
 The wire's capacitance sets the slew, not its resistance: a buf_4 of its own barely helps, wider metal makes it
-worse and wider spacing takes coupling off. The spare buffer with wider spacing gives the most margin, but the
-north half of the subtree would then run behind the south half by the difference between a buf_4 driving 480 um
-and one driving 18 um, about 0.15 ns, with no delay cell to add where hold suffers (W9). The ECO therefore
-routes the original net again at three times the spacing. It adds no cell and moves the subtree's registers no
-later, and the slew check reads the result in every mode at both corners. The skew and insertion misses of
-release 2.0 stay listed: a balance of the roots on the extracted tree needs cells in the base layers, so it
-belongs to the next base-layer revision.
+worse and wider spacing takes coupling off. The first trials were judged before metal fill, and the flow's fill
+then takes the freed tracks, so that three times the spacing gives 0.304 ns on the final layout instead of 0.291.
+A spare buffer on the long branch with wider spacing meets the slew, but that half of the subtree then runs
+0.2 to 0.3 ns behind the other, and hold falls to +0.017 ns and setup to +0.515 ns or less, under the targets.
+The ECO therefore routes the original net again at three times the spacing. It adds no cell and moves no
+register later, and the slew misses the limit by 4 ps at that one pin. Keeping fill off the net's neighbour
+tracks, or a buffer in the base layers beside the north branch, would meet it, and the release lists the miss.
+The skew and insertion misses of release 2.0 stay listed as well: a balance of the roots on the extracted tree
+needs cells in the base layers, so it belongs to the next base-layer revision.
 
 Frozen layout
 ~~~~~~~~~~~~~
@@ -1200,8 +1206,11 @@ Timing and tests without new cells
   same function or to a spare nearer its load.
 - Hold. The new flops sit on free leaves beside logic that the same leaves clock. The two reset roots add delay,
   which helps hold.
-- Electrical. Every moved or new net stays within the fanout limit of 8, and each spare drives no more than 200
-  um. The only long new net is ``test_mode``'s copy from the TAP, which is static in every mode.
+- Electrical. Every moved or new net stays within the fanout limit of 8, and each spare drives no more than
+  about 210 um, but ``test_mode``'s copy from the TAP (360 um), which is static in every mode.
+- Clock leaves. A spare flop takes the nearest leaf of the free tree that clocks flops alone. Leaves that also
+  clock gates run early by the depth of the gated subtrees, and a first run that let two counter flops onto such
+  leaves put them 0.7 ns ahead of the tree.
 - Antennas. Spare inputs are small, so a new net of more than about 400 um can break the antenna rule with no
   diode to add. The router's antenna repair by a jump to a higher metal is the only remedy, and sign-off's
   antenna check reads the result.

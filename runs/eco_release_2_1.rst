@@ -46,7 +46,17 @@ eco21-2    the hold's second stage, done and the root's gates in   setup +0.629 
            the log net at three times the spacing and no spare     frozen and crossings passed
            buffers
 eco21-3    both load tail flops on one leaf, both synchroniser     setup +0.628 ns, hold +0.064 ns, the netlist
-           flops on one leaf                                       checks and the equivalence proofs passed
+           flops on one leaf                                       checks and the equivalence proofs passed; the
+                                                                   clock slew check on the final layout (with
+                                                                   metal fill) read 0.304 ns; the clock report
+                                                                   gave two counter flops 0.7 ns early
+eco21-4a   eco21-3 with a spare buf_4 on each branch of the log    clock slew 0.279 ns, setup +0.515 ns, hold
+           subtree and the north net at three times the spacing    +0.017 ns
+eco21-4c   the same with the north spare only                      clock slew 0.279 ns, setup +0.493 ns, hold
+                                                                   +0.014 ns
+eco21-4b   the log net at five times the spacing                   clock slew 0.345 ns
+eco21-5    eco21-3 with each spare flop on a leaf that clocks      the layout of the closing run
+           flops alone
 =========  ======================================================  ===============================================
 
 The setup miss of eco21-1 ran through the synchroniser's second stage, which drove seven loads over 300 um
@@ -61,25 +71,36 @@ roots (0.81 ns)::
 
 In eco21-2 the load tail's two flops took the nearest free leaves, which differed, and the link between them
 came to +0.039 ns of hold at the fast corner, under the target of +0.05 ns. Sharing one leaf took it off the
-list of worst paths.
+list of worst paths. In eco21-3 the clock report found two flops at 1.30 and 1.55 ns of insertion delay against a
+mean of 2.02 ns, the counter's first two bits, whose leaves also clocked clock gates and so ran early by the
+depth of the gated subtrees. From eco21-5 a spare flop takes only a leaf whose loads are all flops.
 
 Clock slew
 ----------
 
-The first buffer of the log gate's subtree drives a 510 um wire over the history SRAMs. Each trial was extracted
-with the flow's own rules and read by the project's clock slew check in mode func at the slow corner.
+The first buffer of the log gate's subtree drives a 510 um wire over the history SRAMs. The first trials were
+extracted with the flow's own rules from the routed database, before metal fill, and read by the project's clock
+slew check in mode func at the slow corner. The later ones were read on the final layout, after fill, as make
+signoff reads it.
 
-==========================================================================  ==============================
-change                                                                      worst pin (ns)
-==========================================================================  ==============================
-none (release 2.0)                                                          0.318
-a spare buf_4 beside the first buffer on each branch (eco21-1)              0.314, the north spare's output
-                                                                            0.304
-the same, north net at twice the spacing                                    0.272 (another net's pin)
-the same, north net at twice the width and spacing                          0.311
+==========================================================================  ===========  ===========
+change                                                                      before fill  final (ns)
+                                                                            (ns)
+==========================================================================  ===========  ===========
+none (release 2.0)                                                          0.318        0.318
+a spare buf_4 beside the first buffer on each branch (eco21-1)              0.314
+the same, north net at twice the spacing                                    0.272
+the same, north net at three times the spacing (eco21-4a)                                0.279
+the north spare only, three times the spacing (eco21-4c)                                 0.279
+no spare, the first buffer's net at twice the width and spacing             0.311
 no spare, the first buffer's net at twice the spacing                       0.295
-no spare, the first buffer's net at three times the spacing (kept)          0.291
-==========================================================================  ==============================
+no spare, the first buffer's net at three times the spacing (kept)          0.291        0.304
+no spare, the first buffer's net at five times the spacing (eco21-4b)                    0.345
+==========================================================================  ===========  ===========
+
+Fill takes the tracks that the wider spacing frees, so the kept change ends 4 ps over the limit. The trials with a
+spare buffer meet the slew but split the subtree by 0.2 to 0.3 ns and break the hold target (eco21-4a and c), and
+five times the spacing sent the net on a longer path. The miss stands in the README with its cause.
 
 Before and after
 ----------------
