@@ -166,7 +166,9 @@ proc reroute {net_name} {
 # CLOCK LEAVES
 # A leaf of the free clk tree is a net driven by a tree buffer whose path up to the clk port passes
 # no clock gate and whose loads are all flops. Leaves that also clock gates or macros run early by
-# design, by the depth of the gated subtrees or the macros' advance.
+# design, by the depth of the gated subtrees or the macros' advance. A buf_1 leaf is sized for the
+# flops beside it, and a spare flop tens of um away took its sinks over sign-off's 150 ps at the
+# typical corner, so only leaves of buf_2 and stronger take spare flops.
 proc free_clock {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
@@ -205,7 +207,7 @@ foreach inst [$block getInsts] {
       set flops_only 0
     }
   }
-  if {$flops_only} {
+  if {$flops_only && [[$inst getMaster] getName] ne "sg13g2_buf_1"} {
     lappend ::leaves [list $inst $net]
   }
 }
