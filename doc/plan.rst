@@ -1208,9 +1208,11 @@ Timing and tests without new cells
   which helps hold.
 - Electrical. Every moved or new net stays within the fanout limit of 8, and each spare drives no more than
   about 210 um, but ``test_mode``'s copy from the TAP (360 um), which is static in every mode.
-- Clock leaves. A spare flop takes the nearest leaf of the free tree that clocks flops alone. Leaves that also
-  clock gates run early by the depth of the gated subtrees, and a first run that let two counter flops onto such
-  leaves put them 0.7 ns ahead of the tree.
+- Clock leaves. A spare flop takes the nearest leaf of the free tree that clocks flops alone and is driven by a
+  buf_2 or stronger. Leaves that also clock gates run early by the depth of the gated subtrees, and a first run
+  that let two counter flops onto such leaves put them 0.7 ns ahead of the tree. A buf_1 leaf is sized for the
+  flops beside it, and the first closing run found 16 clock pins of three such leaves at 171 ps at the typical
+  corner, over sign-off's 150 ps, once spare flops 70 to 150 um away had joined them.
 - Antennas. Spare inputs are small, so a new net of more than about 400 um can break the antenna rule with no
   diode to add. The router's antenna repair by a jump to a higher metal is the only remedy, and sign-off's
   antenna check reads the result.

@@ -55,8 +55,15 @@ eco21-4a   eco21-3 with a spare buf_4 on each branch of the log    clock slew 0.
 eco21-4c   the same with the north spare only                      clock slew 0.279 ns, setup +0.493 ns, hold
                                                                    +0.014 ns
 eco21-4b   the log net at five times the spacing                   clock slew 0.345 ns
-eco21-5    eco21-3 with each spare flop on a leaf that clocks      the layout of the closing run
-           flops alone
+eco21-5    eco21-3 with each spare flop on a leaf that clocks      first closing run: SIGNOFF FAIL on clocks, 16
+           flops alone                                             clock pins of three buf_1 leaves at 171 ps at
+                                                                   the typical corner (limit 150 ps), the spare
+                                                                   flops 70 to 150 um from the leaf buffers;
+                                                                   every other check passed or stood on its
+                                                                   pending row
+eco21-6    eco21-5 with spare flops on leaves of buf_2 and         the layout of the second closing run; the
+           stronger only                                           worst clock pin of a spare flop at 100 ps by
+                                                                   the flow's extraction before fill
 =========  ======================================================  ===============================================
 
 The setup miss of eco21-1 ran through the synchroniser's second stage, which drove seven loads over 300 um
@@ -73,7 +80,12 @@ In eco21-2 the load tail's two flops took the nearest free leaves, which differe
 came to +0.039 ns of hold at the fast corner, under the target of +0.05 ns. Sharing one leaf took it off the
 list of worst paths. In eco21-3 the clock report found two flops at 1.30 and 1.55 ns of insertion delay against a
 mean of 2.02 ns, the counter's first two bits, whose leaves also clocked clock gates and so ran early by the
-depth of the gated subtrees. From eco21-5 a spare flop takes only a leaf whose loads are all flops.
+depth of the gated subtrees. From eco21-5 a spare flop takes only a leaf whose loads are all flops, and from
+eco21-6 only one driven by a buf_2 or stronger: the first closing run on eco21-5 failed sign-off's clocks check
+on three buf_1 leaves that had taken spare flops up to 150 um from their buffers::
+
+   FAIL  clocks       35 of 40 items passed, 1170 s
+           fail slew/func/typ_1p20V_25C: 171.22 ps (at most 150), spare_1910_1268_sdfrbpq_1_0/CLK; 16 of 14009 pins over
 
 Clock slew
 ----------
