@@ -144,11 +144,3 @@ spare port_reset_release inv_1 rebuffer37202
 wire port_reset_release A eco_port_reset_hold
 wire port_reset_release Y eco_port_reset_release
 move rebuffer37202 A eco_port_reset_release
-
-# CLOCK SLEW
-# The first buffer of the log gate's subtree drives a 510 um wire over the history SRAMs, and its
-# output slew is set by the wire's capacitance, so a spare buffer on the long branch gains little.
-# The net is routed again at three times the spacing, which takes most of its coupling.
-create_ndr -name eco_clock_apart -spacing *3
-assign_ndr -ndr eco_clock_apart -net clknet_0_u_tracker__00192_
-reroute clknet_0_u_tracker__00192_
