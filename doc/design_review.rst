@@ -773,9 +773,10 @@ frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the 
        add, and the gated skew (0.359 ns, missed) grows. The north spare breaks the section's own rule of 200 um a
        spare, and the section speaks of one pin over the limit and then of three.
      - minor
-     - The spare buffers are dropped. The subtree's first net is routed again at three times the spacing, which
-       adds no cell and moves no register (plan, Clock slew). The section's count of pins over the limit is
-       corrected to three.
+     - The spare buffers are dropped, and so is the wider spacing that replaced them: three times the spacing ended
+       4 ps over the limit once filled and, in a later attempt, moved the subtree enough to take hold into one of
+       its registers to -0.088 ns (plan, Clock slew). The ECO leaves the subtree as release 2.0 built it, and the
+       slew miss of 0.318 ns stays listed. The section's count of pins over the limit is corrected to three.
      - Clock slew check in every mode at both corners on the ECO's layout, the clock report, sign-off's hold.
    * - W10
      - The section prices the roots at an OAI21 and an inverter (about 0.15 ns), but the path that releases the

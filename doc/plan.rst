@@ -1030,9 +1030,9 @@ Release 2.1
 
 Release 2.1 is a metal-only ECO on release 2.0's layout. It corrects the two faults that release 2.0 left for
 the spares, the ARM's reply to a stream error in cycles 7 and 8 after the key word and the exit from SCAN_MODE
-(F3 of the sixth round), and the one clock pin over the slew limit. Release 2.0's base layers stay as they are:
-no cell is added, removed, moved or resized, and the new logic is wired from spare cells on the metal and via
-layers. The RTL and bench of release 2.0 stay the mainline, so that the build makes release 2.0's routed
+(F3 of the sixth round), and it tried the clock pins over the slew limit (section Clock slew). Release 2.0's
+base layers stay as they are: no cell is added, removed, moved or resized, and the new logic is wired from spare
+cells on the metal and via layers. The RTL and bench of release 2.0 stay the mainline, so that the build makes release 2.0's routed
 database. The RTL and bench changes are patches that the build applies to a copy, and a scripted stage makes the
 edits on the routed database and routes the nets that they touch.
 
@@ -1172,7 +1172,7 @@ the same, north net at three times the spacing                                  
 a spare buf_4 on the north branch only, three times the spacing                        0.279, +0.493, +0.014
 the original net at twice the width and spacing                       0.311
 the original net at twice the spacing                                 0.295
-the original net at three times the spacing (kept)                    0.291            0.304, +0.628, +0.064
+the original net at three times the spacing                           0.291            0.304, +0.628, +0.064
 the original net at five times the spacing                                             0.345
 ====================================================================  ===============  =====================
 
@@ -1181,11 +1181,13 @@ worse and wider spacing takes coupling off. The first trials were judged before 
 then takes the freed tracks, so that three times the spacing gives 0.304 ns on the final layout instead of 0.291.
 A spare buffer on the long branch with wider spacing meets the slew, but that half of the subtree then runs
 0.2 to 0.3 ns behind the other, and hold falls to +0.017 ns and setup to +0.515 ns or less, under the targets.
-The ECO therefore routes the original net again at three times the spacing. It adds no cell and moves no
-register later, and the slew misses the limit by 4 ps at that one pin. Keeping fill off the net's neighbour
-tracks, or a buffer in the base layers beside the north branch, would meet it, and the release lists the miss.
-The skew and insertion misses of release 2.0 stay listed as well: a balance of the roots on the extracted tree
-needs cells in the base layers, so it belongs to the next base-layer revision.
+The wider spacing alone also moved the subtree: in the second closing attempt, where the incremental router laid
+the net on another path, hold into ``u_tracker/log_slot``, a register of this subtree, fell to -0.088 ns at the
+fast corner. The ECO therefore leaves the net as release 2.0 routed it, and the release lists the slew miss at
+0.318 ns after these three kinds of attempt. Keeping fill off the net's neighbour tracks, or a buffer in the base
+layers beside the north branch, would meet it in the next base-layer revision. The skew and insertion misses of
+release 2.0 stay listed as well: a balance of the roots on the extracted tree needs cells in the base layers, so
+it belongs to that revision too.
 
 Frozen layout
 ~~~~~~~~~~~~~

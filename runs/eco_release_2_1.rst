@@ -1,8 +1,8 @@
 Metal-only ECO of release 2.1
 =============================
 
-Release 2.1 wires two functional fixes and a clock slew fix into release 2.0's routed database on the metal and
-via layers only (plan, section Release 2.1). The edits are in ``flow/eco_edits.tcl`` and the stage that makes
+Release 2.1 wires two functional fixes into release 2.0's routed database on the metal and via layers only, and
+tried a clock slew fix there (plan, section Release 2.1). The edits are in ``flow/eco_edits.tcl`` and the stage that makes
 them is ``flow/eco.tcl``. It takes the nearest unused spare of each kind to an anchor cell, moves pins between
 nets, clocks each spare flop from a leaf of the free ``clk`` tree, and routes again only the nets whose pins
 changed. Every run below starts from the same routed database of release 2.0 (layout of 0551073).
@@ -16,10 +16,11 @@ change          cells                                                           
 load tail       2 sdfrbpq_1, 3 nor2_1, 1 nand2_1, 2 inv_1                              3
 scan-exit hold  8 sdfrbpq_1, 5 xor2_1, 7 nand2_1, 9 inv_1, 6 nor2_1, 1 a21oi_1,        2
                 1 o21ai_1, 2 buf_4, 1 buf_1
-clock slew      none, the log gate's first net routed at three times the spacing       0
+clock slew      none; three kinds of trial, none kept (section Clock slew)             0
 ==============  =====================================================================  ==========
 
-48 spares are used, 6,904 are left, and 100 nets are routed again. The moved pins are the NOR3 and the OAI21
+48 spares are used, 6,904 are left, and about 95 nets are routed again (the closing run's own figure is in its
+record). The moved pins are the NOR3 and the OAI21
 that read ``loading && limit_update`` (now ``loading && load_tail[1]``), the NAND2B that clears ``loading``
 (now at ``load_tail[1] || rst``), and the inputs of the two reset roots (``rebuffer25931``, ``rebuffer37202``).
 No cell is retired: the old NAND2 keeps one load, ``load_tail[0]``'s NOR2.
@@ -61,9 +62,15 @@ eco21-5    eco21-3 with each spare flop on a leaf that clocks      first closing
                                                                    flops 70 to 150 um from the leaf buffers;
                                                                    every other check passed or stood on its
                                                                    pending row
-eco21-6    eco21-5 with spare flops on leaves of buf_2 and         the layout of the second closing run; the
-           stronger only                                           worst clock pin of a spare flop at 100 ps by
-                                                                   the flow's extraction before fill
+eco21-6    eco21-5 with spare flops on leaves of buf_2 and         second closing attempt, stopped after its
+           stronger only                                           slack check: hold -0.088 ns at the fast corner
+                                                                   into u_tracker/log_slot, a register of the
+                                                                   log subtree, whose first net the router had
+                                                                   laid on another path; the worst clock pin of
+                                                                   a spare flop at 100 ps by the flow's
+                                                                   extraction before fill
+eco21-7    eco21-6 with the log subtree's first net left as        the layout of the closing run
+           release 2.0 routed it
 =========  ======================================================  ===============================================
 
 The setup miss of eco21-1 ran through the synchroniser's second stage, which drove seven loads over 300 um
@@ -106,13 +113,15 @@ the same, north net at three times the spacing (eco21-4a)                       
 the north spare only, three times the spacing (eco21-4c)                                 0.279
 no spare, the first buffer's net at twice the width and spacing             0.311
 no spare, the first buffer's net at twice the spacing                       0.295
-no spare, the first buffer's net at three times the spacing (kept)          0.291        0.304
+no spare, the first buffer's net at three times the spacing                 0.291        0.304
 no spare, the first buffer's net at five times the spacing (eco21-4b)                    0.345
 ==========================================================================  ===========  ===========
 
-Fill takes the tracks that the wider spacing frees, so the kept change ends 4 ps over the limit. The trials with a
-spare buffer meet the slew but split the subtree by 0.2 to 0.3 ns and break the hold target (eco21-4a and c), and
-five times the spacing sent the net on a longer path. The miss stands in the README with its cause.
+Fill takes the tracks that the wider spacing frees, so three times the spacing ends 4 ps over the limit, and in
+eco21-6 the same rule, laid on another path by the incremental router, took hold into the subtree's register
+``u_tracker/log_slot`` to -0.088 ns. The trials with a spare buffer meet the slew but split the subtree by 0.2 to
+0.3 ns and break the hold target (eco21-4a and c), and five times the spacing sent the net on a longer path. From
+eco21-7 the net keeps release 2.0's route, and the miss of 0.318 ns stands in the README with its cause.
 
 Before and after
 ----------------

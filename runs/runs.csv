@@ -81,3 +81,8 @@ layout-8,f7aebce+roots split before the balance,sign-off slack electrical clocks
 layout-10,48e5c76,sign-off slack electrical (skew 0.467 ns mean 1.947 ns; workload 99.6 mW; sink slew 156 ps typ in the aborted closing run),0.2156,0.0,0.0557,,,2023869
 layout-11,d1d5b91 (cts and route on layout-10's placement),global route (sink slew 0.134 ns typ; skew 0.384 ns mean 2.023 ns),0.643,0.0,0.150,,,
 signoff-10,0551073 (layout stages built at d1d5b91),whole sign-off and project checks from a clean checkout (make signoff --record); the clock slew check failed at the slow corner,0.6772,0.0,0.0889,0 edges short,0,2026649
+eco21-1,3aa6ef4,ECO edits and route on release 2.0's routed database; sign-off slack electrical clocks (13 endpoints missed from the hold's synchroniser; clock slew 0.314 ns),-0.216,-1.495,,,0,
+eco21-2,da99d06 (hold release gates beside the root; log net at three times the spacing),sign-off slack electrical routing antenna frozen crossings (tail link hold 0.039 ns),0.629,0.0,0.0389,,0,
+eco21-3,1241f9d,sign-off slack; netlist checks and equivalence pass; clock slew 0.304 ns on the final layout; two counter flops on early leaves,0.628,0.0,0.0636,,0,
+eco21-4a,1241f9d+spare buf_4 on both branches and spacing,sign-off slack (clock slew 0.279 ns),0.515,0.0,0.0170,,0,
+eco21-4c,1241f9d+spare buf_4 on the north branch and spacing,sign-off slack (clock slew 0.279 ns),0.493,0.0,0.0143,,0,
