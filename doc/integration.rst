@@ -6,12 +6,15 @@ It runs on ``clk`` at 128 MHz and is tested through full scan, memory BIST and a
 the chip's TAP chain. The block is built at FIT_LANES = 2. The interface specification says what the block does
 at its ports and registers. Here we give what the chip must provide around it and what it can expect back.
 
-Figures name the run that made them. Most come from signoff-10, the closing sign-off run of release 2.0, built by
-``make signoff`` in a clean checkout (commit 0551073): every check passed in all five modes but two that stand
-open as faults of the sign-off command (section Open items). Release 2.0 has release 1.2's function, pins,
-outline, grid and modes, and a new layout: spare cells for metal-only ECOs, a top of the ``clk`` tree of the
-project's own and clock gates copied per region of that tree. Releases 1.2 (commit f77e0ea, signoff-9), 1.1
-(commit 8ce6e72, signoff-7) and 1.0 (commit 1c47c27, signoff-4) build from their own commits.
+Figures name the run that made them. Most come from signoff-11, the closing sign-off run of release 2.1 (commit
+315b540), which open as a fault of the sign-off command on one item (section Open items), and the project's
+checks on the same layout. Release 2.1 is a metal-only ECO on release 2.0's layout: the pins, outline, grid,
+modes, cells and their places are release 2.0's, 48 spare cells are wired into two functional fixes, and the
+chip's procedure for leaving scan mode is shorter (sections Resets and Scan). Figures of the layout that the ECO
+did not touch (the grid, the pins, the macros' timing, the power loads' split) are release 2.0's (signoff-10,
+commit 0551073) unless a figure of signoff-11 is given. Releases 2.0 (commit dda8f34, signoff-10), 1.2 (commit
+f77e0ea, signoff-9), 1.1 (commit 8ce6e72, signoff-7) and 1.0 (commit 1c47c27, signoff-4) build from their own
+commits, and release 2.0 also from this one (``make signoff RELEASE=2.0``).
 
 Pins and budgets
 ----------------
@@ -88,13 +91,13 @@ shift      40          40, in phase with clk   1          SCAN_MODE (1000)      
 capture    40          40, in phase with clk   0          SCAN_MODE (1000)                         ``tms`` 0
 =========  ==========  ======================  =========  ======================================  ================
 
-A_BIST_EN is held at the collar flops that drive the macros' BIST enables. In signoff-10 the worst setup slack at
-the slow corner was +0.677 ns in func, bist and jtag and +16.67 ns in shift and capture. The worst hold slack
-was +0.089 ns, at the fast corner.
+A_BIST_EN is held at the collar flops that drive the macros' BIST enables. In signoff-11 the worst setup slack at
+the slow corner was +0.577 ns in func, bist and jtag, on the release of the scan-exit hold into the reset tree,
+and +16.67 ns in shift and capture. The worst hold slack was +0.089 ns, at the fast corner.
 
 Inside the block ``clk`` reaches the flops after 1.85 to 2.23 ns at the slow corner (2.02 ns on average) and
-0.84 to 1.00 ns at the fast corner, with 384 ps of skew at the slow corner, and ``tck`` after 0.83 to 0.87 ns
-(clock report of signoff-10's layout, routed and extracted). The SRAMs are clocked about 0.8 ns ahead of the flops
+0.84 to 1.00 ns at the fast corner, with 386 ps of skew at the slow corner, and ``tck`` after 0.83 to 0.87 ns
+(clock report of signoff-11's layout, routed and extracted). The SRAMs are clocked about 0.8 ns ahead of the flops
 that drive them, which matters only inside the block. The timing models carry this latency, and the chip's tree
 sees the block as clock pins with a known insertion delay. Every pin of both trees stays under 0.3 ns of slew in
 every mode at the slow and fast corners but one pin at the slow corner, 0.318 ns (section Open items); the worst
@@ -267,10 +270,10 @@ latch is an sg13g2_dllrq_1 with RESET_B tied high, open while its launching cloc
 the hand-off lists each latch with its clock and open level.
 
 ===================================================  ==========================================
-figure                                               signoff-10
+figure                                               signoff-11
 ===================================================  ==========================================
 chains                                               16
-scan flops                                           13,981
+scan flops                                           13,981 (the ECO's ten flops are on no chain)
 chain lengths                                        873 and 874 flops
 lockup latches between distant ``clk`` branches      3, in chains 3, 6 and 10
 lockup latches into the TAP's ``tck`` flops          1, in chain 15
@@ -294,8 +297,9 @@ afterwards. Release 2.0 and earlier need ``rst_n`` asserted before the IR leaves
 cycles after.
 
 Shift and capture are timed in their own modes at the slow and fast corners, with the tester's share of the period
-at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of signoff-10's
-layout with the kit's cell models (14,243 bits compared). Capture through the chains was not simulated.
+at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of
+signoff-11's layout with the kit's cell models (14,243 bits compared), and the four-state reset simulation of
+the same netlist ran both exits from SCAN_MODE with ``rst_n`` high. Capture through the chains was not simulated.
 
 The spare flops of the layout are not on the chains. The 285 unused ones have their clock, data, scan input and
 scan enable tied low and their reset high, so they hold no function and take no clock power. Release 2.1 uses
@@ -430,22 +434,20 @@ Known behaviours
 Open items
 ----------
 
-Two sign-off items are open at signoff-10, each a fault of the sign-off command with a check of the project's
-that stands in (the rows of the pending list give the figures): the mutant draw over all modules, where the rule
-for mutants that show only with a clock gate's test pin high does not follow the AND with ``test_mode``, and the
-parasitics check, whose extraction leaves one spare tie net in two pieces although it is routed whole and LVS is
-clean. Neither concerns the chip. These remain for the chip team to know:
+One sign-off item is open at signoff-11, a fault of the sign-off command with a check of the project's that
+stands in (the row of the pending list gives the figures): the parasitics check, whose extraction leaves one
+spare tie net in two pieces although it is routed whole, LVS is clean and the joint is a proper connection. It
+does not concern the chip. These remain for the chip team to know:
 
 - The block has 109,534 synthesized cells against the requirements' estimate of about 105,000, at the smallest
   legal L. The locked cell count (210,000) is a ceiling, which the block meets.
 - The timing models leave out exceptions given with ``-through`` or ``-to``, such as the ``tck`` to ``scan_out``
   bounds of the functional modes. The chip's constraints must cover those ports. The models must be read with
   propagated clocks, since with ideal clocks the timer takes the model's internal clock delay off every check.
-- The routed ``clk`` skew over the flops is 0.384 ns at the slow corner and 0.154 ns at the fast one, against the
+- The routed ``clk`` skew over the flops is 0.386 ns at the slow corner and 0.155 ns at the fast one, against the
   release's target of 0.15 ns, and the mean insertion delay is 2.02 ns against 1.75 ns. The timing checks hold
   with it.
-- One pin of the ``clk`` tree, behind a gate of the tracker, has 0.318 ns of slew at the slow corner against the
-  constraints' 0.3 ns; sign-off's own slew checks pass.
-- The spare cells are listed in the hand-off for a metal-only ECO, which was not tried in this release. Two fixes
-  wait for one: an ARM that meets a stream error in cycles 7 and 8 after its key word replies OK before the fault
-  interlock rises, and the exit from SCAN_MODE relies on ``rst_n`` being asserted.
+- One pin of the ``clk`` tree, behind the tracker's log gate, has 0.318 ns of slew at the slow corner against the
+  constraints' 0.3 ns; sign-off's own slew checks pass. Release 2.1 tried three metal-only changes and kept none.
+- Ten flops of release 2.1 are on no chain (section Scan), and the chip's test program covers them with two
+  functional patterns.

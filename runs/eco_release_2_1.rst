@@ -123,6 +123,19 @@ eco21-6 the same rule, laid on another path by the incremental router, took hold
 0.3 ns and break the hold target (eco21-4a and c), and five times the spacing sent the net on a longer path. From
 eco21-7 the net keeps release 2.0's route, and the miss of 0.318 ns stands in the README with its cause.
 
+Equivalence
+-----------
+
+``make eco-equivalence`` proves the ECO's routed netlist equal to the patched RTL in the two proofs of ``make
+equivalence`` (runs record of the equivalence of release 2.0): the patched RTL against its synthesized netlist
+with the synthesis stages as hints, then that netlist against the ECO's routed one with free registers, since the
+spare flops keep their spare names. On the closing run's layout (eco21-7) both ended with exit 0, and the same
+netlist with one register's D inverted (``make eco-equivalence-fault``) failed the second proof with exit 1, a
+difference found. The three proofs ended within about one and a half minutes on four threads.
+
+Sign-off's own equiv (final against synthesized netlist) and rtl (final netlist against the patched RTL) passed
+in every closing attempt.
+
 Before and after
 ----------------
 
