@@ -331,11 +331,14 @@ The block has two loads. The sustained treatment runs all six streams at the ful
 17 macros at once. BIST is the heavier one. Both figures are at the typical corner.
 
 =============================  ==========================================  ============================
-load                           project's load script (signoff-10 layout)   sign-off
+load                           project's load script (signoff-11 layout)   sign-off
 =============================  ==========================================  ============================
-sustained treatment            100.3 mW (release 1.2: 100.1 mW)            not run
-BIST on all 17 macros          126.3 mW (release 1.2: 125.7 mW)            108.5 mW (signoff-10)
+sustained treatment            92.6 mW (release 2.0: 100.3 mW)             not run
+BIST on all 17 macros          126.3 mW (release 2.0: 126.3 mW)            108.6 mW (signoff-11)
 =============================  ==========================================  ============================
+
+The workload's figure on release 2.1's layout is 7.7 mW under release 2.0's at the same window, register activity
+and clock gate openings, and the cause was not traced, so the chip should budget release 2.0's 100.3 mW.
 
 The load script counts the macros' power access by access, while sign-off takes their enables as independent
 signals. The BIST figures are taken over the 768 cycles in which each macro is accessed in each cycle. Over a whole
@@ -348,6 +351,7 @@ the measured figures to 1.25 times the heavier load.
 load                                     VDD               VSS
 =======================================  ================  ================
 BIST, 108.5 mW, measured in signoff-10   0.44%, 5.3 mV     0.45%, 5.4 mV
+BIST, 108.6 mW, measured in signoff-11   0.46%, 5.5 mV     (the worse rail)
 BIST, 135.6 mW (1.25 times), scaled      0.55%, 6.6 mV     0.56%, 6.8 mV
 workload, 68.7 mW, measured (1.1)        0.29%, 3.5 mV     0.31%, 3.7 mV
 =======================================  ================  ================

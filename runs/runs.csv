@@ -86,3 +86,6 @@ eco21-2,da99d06 (hold release gates beside the root; log net at three times the 
 eco21-3,1241f9d,sign-off slack; netlist checks and equivalence pass; clock slew 0.304 ns on the final layout; two counter flops on early leaves,0.628,0.0,0.0636,,0,
 eco21-4a,1241f9d+spare buf_4 on both branches and spacing,sign-off slack (clock slew 0.279 ns),0.515,0.0,0.0170,,0,
 eco21-4c,1241f9d+spare buf_4 on the north branch and spacing,sign-off slack (clock slew 0.279 ns),0.493,0.0,0.0143,,0,
+signoff-11a,9d861e9,whole sign-off from a clean checkout (first closing attempt): SIGNOFF FAIL on clocks (16 clock pins of buf_1 leaves at 171 ps typical),0.6291,0.0,0.0636,0 edges short,0,2026649
+signoff-11b,b5a82bc,whole sign-off (second closing attempt) stopped after slack: hold -0.088 ns into u_tracker/log_slot at the fast corner,,,-0.0877,,,
+signoff-11,315b540 (release 2.0 stages linked from signoff-11a's checkout),whole sign-off and project checks (make signoff --record): SIGNOFF OPEN on the parasitics tool row; the clock slew check failed at the slow corner,0.5771,0.0,0.0889,0 edges short,0,2026649

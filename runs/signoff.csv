@@ -22,16 +22,16 @@ bsm-eco,bench_bist_to_ns,80052
 bsm-eco,bench_dose_interlock_cycles,9
 bsm-eco,bench_fit_interlock_cycles,368
 bsm-eco,bench_frame_cycles,512
-bsm-eco,cell_area_um2,1.9682e+06
+bsm-eco,cell_area_um2,2.02665e+06
 bsm-eco,core_area_um2,4.87457e+06
 bsm-eco,die_area_um2,4.96911e+06
-bsm-eco,excepted_endpoints,322
+bsm-eco,excepted_endpoints,26176
 bsm-eco,exceptions,29
-bsm-eco,hold_slack_ns,0.102167
+bsm-eco,hold_slack_ns,0.08886
 bsm-eco,max_delays_ns,97.8125
 bsm-eco,period_ns,7.8125
-bsm-eco,power_mw,109.335
-bsm-eco,setup_slack_ns,0.662969
-bsm-eco,synth_cells,109534
-bsm-eco,timed_endpoints,149289
-bsm-eco,wire_length_um,6.57816e+06
+bsm-eco,power_mw,108.589
+bsm-eco,setup_slack_ns,0.57708
+bsm-eco,synth_cells,109705
+bsm-eco,timed_endpoints,149750
+bsm-eco,wire_length_um,6.51104e+06

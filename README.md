@@ -8,7 +8,9 @@ dose, position, width or its own ability to measure leave the plan.
 
 ![routed layout, Metal3 and Metal4 with the macros](runs/bsm_routed.png)
 
-`runs/bsm_placed.png` shows the placed cells by unit with the spare groups framed, `runs/bsm_clock_top.png`
+`runs/bsm_placed.png` shows the placed cells by unit with the spare groups framed and the spares that release
+2.1's ECO used marked in red, `runs/bsm_eco_spares.png` the part of the die that the ECO touched at 0.6 um a
+pixel, `runs/bsm_clock_top.png`
 the top of the `clk` tree from the port to its roots with each root's sinks, and `runs/bsm_congestion.png` the
 global routing congestion. There, at 5 um a pixel, a marked square is a global-routing tile (gcell) where the
 wires of one direction, summed over Metal2 to Metal5, asked for more tracks than the tile has, as the global
@@ -19,110 +21,134 @@ real tracks.
 
 ## Status
 
-**Release 2.0** is commit dda8f34, whose layout is that of commit 0551073 (the commits after it change records,
-documents and the test command only). It is the next base-layer revision after the functional ECO of release
-1.2: release 1.2's RTL and bench are the mainline, and the layout is built again from synthesis on the frozen
-outline, with 295 groups of spare cells for metal-only ECOs (6,951 cells), a top of the `clk` tree of the
-project's own (an H-tree from the port to 16 taps, the tree builder only below them) and the scan swap putting
-every SE pin on the qualified scan enable (plan, section Release 2.0). The function does not change. `make
-signoff` from a clean checkout (run signoff-10, runs record of the closing sign-off of release 2.0) gave
-**SIGNOFF OPEN**: every check passed in every mode (func, bist, jtag, shift, capture) at the slow, typical and
-fast corners but two, each on a `tool:` row of `signoff/pending` with its stand-in passing: the mutant draw over
-all modules (25 of 30 against 26, mutant 9 as in release 1.2; `make mutants-unqualified` passes) and the
-parasitics check, whose extraction leaves one spare tie net in two pieces (`make spef-connectivity` passes on
-the flow's own extraction). So release 2.0 is not signed off. The project's own checks passed in the same
-checkout but one, the clock slew check, which finds one pin at 0.318 ns against 0.3 ns at the slow corner. Three
-of the release's targets are missed and listed under Open: that slew, the clk skew and the mean insertion delay.
+**Release 2.1** is the commit that carries this README, whose layout is that of commit 315b540 (the commits after
+it change records, documents and pictures only). It is a metal-only ECO on release 2.0's routed database (plan, section Release
+2.1): release 2.0's base layers stay exactly as they are, and 48 of its spare cells are wired on the metal and via
+layers into two functional fixes. An ARM is now refused for a stream error presented up to cycle 8 after its key
+word, with `ilk_active` held (release 2.0 replied OK to an error in cycle 7 or 8), and the block resets its `clk`
+domain for 34 cycles by itself when the IR leaves SCAN_MODE, so the chip no longer holds `rst_n` through the exit
+(design review, F3 and the eighth round). The clock slew fix was tried and not kept (Open). The RTL and bench
+changes are `eco/rtl.patch` and `eco/bench.patch`, which make
+applies to a copy, and the edits are `flow/eco_edits.tcl` (runs record of the metal-only ECO of release 2.1).
 
-| target | limit | release 2.0 | run |
+`make signoff` (run signoff-11, runs record of the closing sign-off of release 2.1) gave **SIGNOFF OPEN** at
+commit 315b540: every check passed in every mode (func, bist, jtag, shift, capture) at the slow, typical and
+fast corners, the frozen table against release 2.0's final layout included (no cell added, removed, resized or
+moved), but the parasitics check, which stands on its `tool:` row in `signoff/pending` with its stand-in `make
+spef-connectivity` passing. So release 2.1 is not signed off. The closing checkout linked release 2.0's synthesis
+and layout stages from a clean checkout of the first closing attempt, whose stamps carry the same content
+hashes, and built the patched sources, their synthesis, the ECO and everything after it anew. The first attempt
+failed sign-off's clocks check on three buf_1 leaves that had taken spare flops, and the second its hold slack
+after the log subtree's rerouted net moved; both led to the ECO of 315b540 (runs record of the metal-only ECO).
+The project's checks ran on the same layout in a second linked checkout while sign-off ran: all passed but the
+clock slew check, which finds the same pin as release 2.0 at 0.318 ns against 0.3 ns. `make signoff`'s own run of
+them in the closing checkout started after sign-off and is not reported here. Three targets are missed and
+listed under Open: that slew, the clk skew and the mean insertion delay.
+
+| target | limit | release 2.1 | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants over all modules 25/30 and parasitics (one net) on tool rows, stand-ins pass | signoff-10 |
-| setup at the slow corner, func, bist, jtag | +0.5 ns or more | +0.677 ns | signoff-10 |
-| setup at the slow corner, shift, capture | slack >= 0 | +16.67 ns | signoff-10 |
-| hold at the fast corner, every mode | +0.05 ns or more | +0.089 ns | signoff-10 |
-| clk skew over the flops, slow corner, routed | 0.15 ns | 0.384 ns (free 0.284, gated 0.359), missed; 0.154 ns fast | signoff-10, clock report |
-| mean clk insertion delay, slow | 1.75 ns | 2.023 ns (worst 2.231), missed | signoff-10, clock report |
-| single-fanout buffer chains above the gates | only those the plan derives | 460 cells in 323 chains of 1 to 5, of the plan's five causes | signoff-10, clock report |
-| clock-tree pin slew, every mode, slow and fast | 0.3 ns (constraints) | 0.318 ns at the slow corner, 0.157 ns at the fast one, at the input of the first buffer behind one tracker gate; missed at the slow corner | signoff-10, clock slew |
-| cell area without the spares | no more than 1.0's 1.9676 mm2 | 1.9503 mm2 (spares 0.0764 mm2 more) | signoff-10 |
-| utilization with the spares | at most 67% of the frozen core | 66.09% by the plan's count (68.53% on the final layout) | signoff-10, utilization |
-| spare groups | the plan's count, a group within 100 um of every tracker and packet register | 295 groups (169 base, 126 dense), 6,951 cells; worst register 93.1 um from a group | signoff-10, spare cells |
-| workload power, load script | 101.1 mW or less | 100.3 mW | signoff-10, load power |
-| BIST load power, load script | recorded | 126.3 mW, the heavier load | signoff-10, load power |
-| static IR drop at the heavier load | 1.6% of 1.2 V at its power | 0.44% VDD, 0.45% VSS (5.4 mV) at 108.5 mW (BIST) | signoff-10 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, the parasitics check (one spare tie net) on its tool row, stand-in passes | signoff-11 |
+| setup at the slow corner, func, bist, jtag | +0.5 ns or more | +0.577 ns (the hold's release from `done` through the reset tree) | signoff-11 |
+| setup at the slow corner, shift, capture | slack >= 0 | +16.67 ns | signoff-11 |
+| hold at the fast corner, every mode | +0.05 ns or more | +0.089 ns | signoff-11 |
+| base layers against release 2.0's final layout | no cell added, removed, moved or resized | none of any; 117 nets routed again; frozen passes (base layers, ports, pins, pin order, outline) | signoff-11 |
+| stream error in cycles 7 and 8 after an ARM's key word | refused, `ilk_active` held, as in cycles 5 and 6 | refused with NOT_READY for an error in cycles 1 to 8, `ilk_active` 1 throughout; not_armed falls in cycle 11 | bench `arming` (signoff-11) |
+| exit from SCAN_MODE | the `clk` domain held in reset for the reset length, interlock asserted, whatever `rst_n` does | 34 edges of reset after `test_mode` falls (35 near an edge), ports closed from the second edge under SCAN_MODE; exits by IDCODE, by `trst_n` and with `rst_n` pass on the RTL and on the routed netlist, and fail on release 2.0's | bench `jtag`, reset-sim |
+| clock-tree pin slew, every mode, slow and fast | 0.3 ns (constraints) | 0.318 ns at the slow corner at `clkbuf_1_0_0_u_tracker__00192_/A`, missed after three kinds of trial (plan, Clock slew); 0.157 ns at the fast corner | clock slew check |
+| clk skew over the flops, slow corner, routed | 0.15 ns | 0.386 ns (free 0.332, gated 0.361), missed; 0.155 ns fast | clock report |
+| mean clk insertion delay, slow | 1.75 ns | 2.023 ns (worst 2.233), missed | clock report |
+| single-fanout buffer chains above the gates | only those the plan derives | 459 cells in 322 chains of 1 to 5 | clock report |
+| equivalence of the routed netlists with the RTL | decided | the flow's and the ECO's each proved in two steps (RTL to synthesized, synthesized to routed), a planted inverted D fails | CI dry run, make eco-equivalence |
+| cell area without the unused spares | no more than 1.0's 1.9676 mm2 | 1.9512 mm2 (the cells of release 2.0; the 48 used spares, 945 um2, now count as logic) | signoff-11 |
+| utilization with the spares | at most 67% of the frozen core | 66.16% by the plan's count (68.53% on the final layout) | utilization |
+| spares | used and left listed | 48 used (`runs/eco_spares_used.tsv`), 6,904 left in 295 groups (the hand-off's spare list) | ECO |
+| workload power, load script | 101.1 mW or less | 92.6 mW (release 2.0: 100.3 mW by the same script; see Open) | load power |
+| BIST load power, load script | recorded | 126.3 mW, the heavier load by 33.8 mW | load power |
+| static IR drop at the heavier load | 1.6% of 1.2 V at its power | 0.46% (5.5 mV) at 108.6 mW (BIST) | signoff-11 |
 | frame interval, sustained workload | 512 cycles | 512 | bench, workload |
 | overdose to `ilk_active` | 12 cycles | 9 | bench |
 | position or width to `ilk_active` | 400 cycles | 368 | bench |
-| scan chain lengths | within one flop | 873 to 874 flops, 16 chains | signoff-10, chain balance |
-| lockup latches | at clk to tck and between distant branches | 4 (3 between quadrants, 1 into tck) | signoff-10 |
-| scan wiring | under 4% of routed signal wire | 3.72% (241.7 mm) | signoff-10, scan wirelength |
-| hold buffers | under 2% of cell area | 1.35% | signoff-10, hold buffers |
-| cells that drive nothing | none but the spares | 0 (5,055 open spare cells) | signoff-10, unloaded cells |
-| scan_en pulsed outside SCAN_MODE, routed netlist | no register or port changes | 6 runs equal; the planted copy without the AND fails at the first pulse | signoff-10, pulse-sim |
-| netlist BIST simulation | all 17 macros pass | done, 17 fail bits 0 | signoff-10, bist-sim |
-| mutants, coverage | 85% and 70%; 90% | 25/30 (pending, tool), 17/20; 97.6% lines, 93.5% branches | signoff-10 |
-| DRC, LVS | clean | DRC clean (862 rules, main and extra), LVS clean | signoff-10 |
-| synthesized cells | reported | 109,534 | signoff-10 |
+| scan chain lengths | within one flop | 873 to 874 flops, 16 chains; the ECO's ten flops stay off the chains (Open) | chain balance |
+| lockup latches | at clk to tck and between distant branches | 4 (3 between quadrants, 1 into tck), as in release 2.0 | chain description |
+| scan wiring | under 4% of routed signal wire | 3.71% (241.7 mm) | scan wirelength |
+| hold buffers | under 2% of cell area | 1.35% | hold buffers |
+| cells that drive nothing | none but the unused spares | 0 (5,007 open spare cells, 48 used ones listed) | unloaded cells |
+| scan_en pulsed outside SCAN_MODE, routed netlist | no register or port changes | 6 runs equal; the planted copy without the AND fails | pulse-sim |
+| netlist BIST simulation | all 17 macros pass | done, 17 fail bits 0 | bist-sim |
+| mutants, coverage | 85% and 70%; 90% | 26/30 with the gating bench (mutant 9 caught), 15/20; 97.6% lines, 93.8% branches | signoff-11 |
+| DRC, LVS | clean | DRC clean (main and extra decks), LVS clean | signoff-11 |
+| synthesized cells | reported | 109,534 in release 2.0's netlist, which the ECO keeps; 109,705 in the patched RTL's synthesis | signoff-11 |
 
 Open:
 
-- One clock-tree pin is over the constraints' clock-path slew of 0.3 ns at the slow corner: 0.318 ns at the input
-  of the first buffer behind one gate of the tracker (`clkbuf_1_0_0_u_tracker__00192_/A`, every mode; 0.157 ns
-  at the fast corner). The project's clock slew check fails on it, so `make signoff` ended with an error after
-  that check, and the checks after it were run in the same checkout with `make -k` (runs record of the closing
-  sign-off). The tree builder aims at 0.2 ns at the registers, but a gate (sg13g2_slgcp_1, the kit's only size)
-  drives its subtree's first buffer over a long wire. Sign-off's own slew checks passed. A buffer beside such a
-  gate, as a scripted stage after the tree, is the fix; it was not made.
-- The clk skew over the flops is 0.384 ns at the slow corner against 0.15 ns (0.154 ns at the fast corner), and
-  the mean insertion delay 2.023 ns against 1.75 ns. The builder's trees with larger buffers met the insertion
-  (1.72 ns) but put the workload at 111.1 mW and the cell area at 2.061 mm2, and with buf_2 and buf_4 aiming at
-  0.5 ns of slew they broke sign-off's clock slew at the typical corner. The top of the tree is balanced on
-  placement estimates, and the routed roots came up to 0.1 ns apart either way in every one of the 20 runs of the record (best skew 0.197 ns on release 1.1's
-  placement, 0.209 ns on release 2.0's without spares). A balance of the roots on the extracted tree, after
-  routing, is the next step and was not built.
-- Two sign-off items stand on `tool:` rows in `signoff/pending`: the mutant draw over all modules (mutant 9, as in
-  release 1.2; `make mutants-unqualified` passes, 26 of 30 and 17 of 20), and the parasitics check, whose
-  extraction leaves the spare tie net `spare_1357_1106_low_1` in two pieces although it is routed whole, LVS is
-  clean and the flow's own extraction joins it (`make spef-connectivity` passes).
-- The flow's own equivalence check of the routed netlist with the RTL (`make equivalence`) ends undecided: 70
-  compare points of one fit lane's charge register are open after 2,400 s, with or without the spare cells and
-  with copies of clock gates allowed. It passed in 58 s on release 1.1's layout. It is left out of the test
-  command, so CI does not run it. Sign-off's equiv (final against synthesized netlist) and rtl (final netlist
-  against the RTL) passed in signoff-10.
-- Two functional fixes wait for a metal-only ECO on the spares: an error in cycles 7 and 8 after an ARM's key
-  word meets an ARM already decided and gives OK, then the fault interlock within its usual latency; and the
-  exit from SCAN_MODE relies on the chip holding `rst_n` asserted. No metal-only ECO was tried on the spares in
-  this release, so the procedure in the plan is unexercised (design review, V1 and V2).
-- 45 of the 258 cells that release 1.2's ECO needed find no spare of their kind within 100 um (all under the dose
-  history macro, where the spot-dose sum sits), and the tracker box comes to 84% of its free sites once routed
-  (runs record of the spare cells).
-- The block is 109,534 synthesized cells against about 105,000 in the requirements.
+- One clock-tree pin, and two beside it on the same net, stay over the constraints' clock-path slew of 0.3 ns at
+  the slow corner: 0.318 ns at `clkbuf_1_0_0_u_tracker__00192_/A` in every mode (0.157 ns at the fast corner), so
+  the project's clock slew check fails and `make signoff` ends with an error after the layout checks. The first
+  buffer of the log gate's subtree drives a 510 um wire over the history SRAMs, and the wire's capacitance sets
+  the slew. Three kinds of metal-only trial were made (runs record of the metal-only ECO): a spare buffer on
+  each branch (0.314 ns), the net at wider spacing (0.304 ns once metal fill took the freed tracks, and in a later
+  attempt the moved route took hold into the subtree to -0.088 ns), and a spare buffer with wider spacing (0.279
+  ns, but hold +0.017 ns and setup +0.515 ns or less, under the targets). The ECO leaves the subtree as release
+  2.0 built it. Fill kept off the net's neighbour tracks or a buffer in the base layers is the fix, for the next
+  base-layer revision. Sign-off's own slew checks pass.
+- The clk skew over the flops is 0.386 ns at the slow corner against 0.15 ns (0.155 ns fast), and the mean
+  insertion delay 2.023 ns against 1.75 ns. A balance of the roots on the extracted tree needs cells in the base
+  layers and belongs to the next base-layer revision (runs record of the clk tree of release 2.0).
+- One sign-off item stands on a `tool:` row of `signoff/pending`: the parasitics check, whose extraction leaves
+  the spare tie net `spare_1357_1106_low_1` in two pieces on release 2.1's layout as on release 2.0's. The joint
+  at (1356.000, 1105.860) on Metal2 is a proper connection, and the extractor joins the net's paths in the DEF's
+  order and leaves one wire end unjoined in that order alone (runs record of the parasitics of release 2.0);
+  `make spef-connectivity` stands in and passes.
+- The ECO's ten flops are on no scan chain: the scan-exit hold's synchroniser and counter, which a shift must not
+  clear, and the load tail's two flops, since the only chains with room run in another quadrant. The requirements
+  ask for full scan, so no scan pattern tests these flops and their gates, and the integration notes add two
+  functional patterns for the chip's test program (design review, W4).
+- The scan exit was simulated at `clk` edges only, not with extracted delays, and neither test mode nor a BIST
+  start in cycles 9 and 10 of an ARM, nor the fall of `test_mode` at every phase of `clk`, was run (design review,
+  W3, W5 to W7).
+- The control draw of the patched RTL leaves mutants 95, 100, 101, 105 and 110 alive (15 of 20, at the bar's 70%
+  with one to spare), and the draw over all modules mutants 1, 4, 12 and 14; the new survivors of the control
+  draw were not traced one by one in this release.
+- Release 2.0's mutant draw over all modules keeps its `tool:` row for `make signoff RELEASE=2.0`, with
+  `make mutants-unqualified` standing in; release 2.1's draw catches mutant 9 with the gating bench, which sign-off
+  counts outside a release run only.
+- 45 of the 258 cells that release 1.2's ECO needed find no spare of their kind within 100 um (runs record of the
+  spare cells), and the block is 109,534 synthesized cells against about 105,000 in the requirements.
 - The hand-off's timing models leave out exceptions given with `-through` or `-to` (the tck to `scan_out`
   bounds of the functional modes), which the chip's constraints must cover (`doc/integration.rst`).
-- Four survivors of the draw over all modules and three of the control draw are shown invisible at the ports in
-  `doc/design_review.rst`.
+- The load script gives the workload 92.6 mW on release 2.1's layout against 100.3 mW on release 2.0's, at the
+  same window, register activity and clock gate openings, with the sequential and combinational groups lower; the
+  cause was not traced (runs record of the closing sign-off of release 2.1), so the figure is not claimed as a
+  saving.
 
 ## Earlier releases
 
-Each release builds and signs off from its own commit, in a checkout of that commit with `make signoff`, or
-from this checkout with `make release-signoff RELEASE_COMMIT=<commit>`, which clones the commit into
-`build/release-<commit>/` and runs its own `make signoff` there from an empty build folder.
+Release 2.0 builds and signs off from this checkout with `make signoff RELEASE=2.0`, since its RTL, bench and
+flow are the mainline. Each earlier release builds and signs off from its own commit, in a checkout of that
+commit with `make signoff`, or from this checkout with `make release-signoff RELEASE_COMMIT=<commit>`, which
+clones the commit into `build/release-<commit>/` and runs its own `make signoff` there from an empty build folder.
 
 | release | commit | layout of | verdict | what it was |
 |---|---|---|---|---|
+| 2.0 | dda8f34 | 0551073 | SIGNOFF OPEN (mutants and parasitics, tool rows), signoff-10 | base-layer revision: spare cells, a clk tree top of the project's own |
 | 1.2 | f77e0ea | 1a6c787 | SIGNOFF OPEN (mutants, tool row), signoff-9 | functional ECO on 1.1's routed database for the interface review's findings |
 | 1.1 | 8ce6e72 | 75f7904 | SIGNOFF PASS, signoff-7 | clock gating, 100.1 mW |
 | 1.0 | 1c47c27 | 731b1a8 | SIGNOFF PASS, signoff-4 and signoff-5 | first release |
 
-In this release `make release-signoff` was checked for the three commits as far as the checkout and a dry run
-(`make -n signoff` in each checkout); none of the three was signed off again.
+None of them was signed off again in this release. `make signoff RELEASE=2.0` was checked as a dry run (`make -n`)
+only, and `make release-signoff` was last checked for 1.2, 1.1 and 1.0 as far as the checkout and a dry run.
 
-`make handoff` then wrote every view in the same checkout, the spare-cell list among them; `make handoff-check`
-was started after it and had not ended when this status was written, so the hand-off's read-back is not
-claimed for release 2.0.
+`make handoff` wrote every view of release 2.1's layout in a checkout at commit 315b540 linked to the closing
+run's layout, the chain description and the spare-cell list of the 6,904 spares left among them. `make
+handoff-check` was started there after it; its read-back had checked 11 timing models and their flat timing but
+not yet the constraints of every mode when this status was written, so the read-back of release 2.1's views is
+not claimed as passed. On the layout of the first closing attempt the same two targets ran too, and that
+read-back was stopped unfinished as well.
 
-CI runs `.ci/run`, whose test command is given below. A dry run of it on a clean clone of commit 05acc95 with an
-empty HOME gave 10 passed, 0 failed, in about 11 minutes.
+CI runs `.ci/run`, whose test command is given below. A dry run of it on a clean clone of commit 559e8b3 with an
+empty HOME gave 16 passed, 0 failed, in about 20 minutes; the later commits change the ECO's edits, the sign-off
+configuration's crossing entry, the pictures, records and documents, and no target of the test command but
+`eco-route`, whose stage hash follows the edits.
 
 ## Documents
 
@@ -143,15 +169,19 @@ The test command, which CI runs, is
 
     make test
 
-It runs the reference model's tests, the unit benches, the sign-off command's lock, design and bench checks,
-coverage and the mutant draws, the flow at full size through detailed routing, the early constraint check on
-the placed design, the floorplan and scan rule check with its planted fault, and equivalence of the routed
-netlist with the RTL. `make signoff` builds the layout to GDS, runs the whole sign-off (`signoff/bsm.toml`) and
-then the project's own checks: scan, reset, BIST and scan-enable pulse simulations of the routed netlist with
-their fault runs, the layout checks (the spare cells and the clock slew among them) with their bad inputs,
-region density, the clock report, the power of both loads, and the mutant draw that stands in for the pending
-row. `make handoff` writes the views for chip integration into `build/handoff/` and `make handoff-check` reads
-each of them back. `make pictures` draws the four pictures of `runs/`.
+It runs the reference model's tests, the unit benches on both releases' RTL, the sign-off command's lock,
+design and bench checks on release 2.1 and on release 2.0, coverage and the mutant draws of release 2.1, the flow
+at full size through detailed routing, the early constraint check on the placed design, the floorplan and scan
+rule check with its planted fault, the equivalence of the routed netlist with the RTL in two proofs through the
+synthesized netlist with a planted fault, and the ECO's edit stage with the same proofs of its routed netlist
+against the patched RTL. `make signoff` builds release 2.0's layout to GDS, runs the ECO and its finish, the
+whole sign-off of release 2.1 (`signoff/bsm_eco.toml`), and then the project's own checks on the ECO'd layout:
+scan, reset (with the two scan exits of release 2.1), BIST and scan-enable pulse simulations of the routed
+netlist with their fault runs, the layout checks (the spare cells, with the list of the spares used, and the
+clock slew among them) with their bad inputs, region density, the clock report and the power of both loads.
+`make signoff RELEASE=2.0` does the same for release 2.0. `make handoff` writes the views for chip integration
+into `build/handoff/` and `make handoff-check` reads each of them back. `make pictures` draws the five pictures
+of `runs/`.
 
 The project needs the installed sign-off command `signoff`, whose verdict SIGNOFF PASS is the only
 sign-off, OpenROAD-flow-scripts with the IHP SG13G2 platform in `$FLOW_HOME`, the IHP SG13G2 kit in
