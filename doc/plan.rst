@@ -1127,7 +1127,8 @@ Spare flops
 ~~~~~~~~~~~
 
 The ten new flops take their clock from the nearest leaf net of the free ``clk`` tree (no clock gate between
-the port and the leaf) that drives fewer than 8 pins, and they stay on no chain. The synchroniser and the
+the port and the leaf) that drives fewer than 8 pins, clocks flops alone and is driven by a buf_2 or stronger
+(section Timing and tests without new cells), and they stay on no chain. The synchroniser and the
 counter must, since a shift would clear them. The load tail stays off as well: the only chains with room are
 the three of 873 flops, which run through plane 1's fit engine in another quadrant, so stitching a tracker flop
 into them would cross distant branches with no latch in the groups and add about 1 mm of scan wire, and a chain
