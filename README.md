@@ -145,10 +145,8 @@ not yet the constraints of every mode when this status was written, so the read-
 not claimed as passed. On the layout of the first closing attempt the same two targets ran too, and that
 read-back was stopped unfinished as well.
 
-CI runs `.ci/run`, whose test command is given below. A dry run of it on a clean clone of commit 559e8b3 with an
-empty HOME gave 16 passed, 0 failed, in about 20 minutes; the later commits change the ECO's edits, the sign-off
-configuration's crossing entry, the pictures, records and documents, and no target of the test command but
-`eco-route`, whose stage hash follows the edits.
+CI runs `.ci/run`, whose test command is given below. A dry run of it on a clean clone of commit 7be3a72 with an
+empty HOME gave 16 passed, 0 failed, in about 18 minutes; the commits after it change documents only.
 
 ## Documents
 
