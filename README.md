@@ -42,7 +42,8 @@ failed sign-off's clocks check on three buf_1 leaves that had taken spare flops,
 after the log subtree's rerouted net moved; both led to the ECO of 315b540 (runs record of the metal-only ECO).
 The project's checks ran on the same layout in a second linked checkout while sign-off ran: all passed but the
 clock slew check, which finds the same pin as release 2.0 at 0.318 ns against 0.3 ns. `make signoff`'s own run of
-them in the closing checkout started after sign-off and is not reported here. Three targets are missed and
+them in the closing checkout, which started after sign-off, gave the same results for the netlist simulations and
+the layout checks; its fault runs and the load power were still running when this status was written. Three targets are missed and
 listed under Open: that slew, the clk skew and the mean insertion delay.
 
 | target | limit | release 2.1 | run |
