@@ -1,7 +1,7 @@
 # NETLIST SIMULATION CHECKS
 # Included by the top Makefile after tools.mk, whose stage stamps and hand-off names these use.
-# Each check runs tests/netlist/run.sh with the netlist benches of the release under check (the
-# patched copy's for an ECO) on the routed netlist and its chain description, and each
+# Each check runs tests/netlist/run.sh with the netlist benches of the release under check on the
+# routed netlist and its chain description, and each
 # -fault target passes only when its check fails on a copy with a known fault.
 
 SIM_THREADS ?= 4
