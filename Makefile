@@ -7,15 +7,13 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 EARLY_DEF ?= build/flow/placed.def
 
-.PHONY: all test model unit bench bench-2.0 mutants coverage early signoff check-layout check-layout-fault pictures clean
+.PHONY: all test model unit bench mutants coverage early signoff check-layout check-layout-fault pictures clean
 
 all: place
 
 # LAYOUT UNDER CHECK
-# Sign-off, the project's checks and the hand-off read release 2.1's ECO'd layout. RELEASE=2.0 points
-# them at release 2.0's layout, which make still builds from the mainline sources.
-RELEASE ?= 2.1
-ifeq ($(RELEASE),2.0)
+# Sign-off, the project's checks and the hand-off read the mainline's layout (release 3.0). Earlier
+# releases are built from their own commits (make release-signoff, README).
 CONFIG = signoff/bsm.toml
 CHECK_RESULTS = $(FLOW_RESULTS)
 CHECK_REPORTS = $(FLOW_REPORTS)
@@ -25,34 +23,14 @@ CHECK_FINAL = $(STAMPS)/gds-$(FINAL_HASH)
 CHECK_HASH = $(FINAL_HASH)
 CHECK_SYNTH = $(SYNTH_OUT)
 CHECK_SYNTH_STAMP = $(SYNTH_OUT)/stamp-$(SYNTH_HASH)
-CHECK_SOURCES = $(BSM_SOURCES) tb/bsm_tb_pkg.sv tb/bsm_tb.sv
+CHECK_SOURCES = $(BSM_SOURCES) tb/bsm_tb_pkg.sv tb/bsm_tb.sv tests/gating/bsm_gate_probe.sv
 CHECK_SRC = .
 CHECK_RTL = $(BSM_SOURCES)
 CHECK_BENCH = tb/bsm_tb_pkg.sv tb/bsm_tb.sv
 CHECK_SPARES_USED =
-HANDOFF = $(BUILD)/handoff-2.0
-else ifeq ($(RELEASE),2.1)
-CONFIG = signoff/bsm_eco.toml
-CHECK_RESULTS = $(ECO_RESULTS)
-CHECK_REPORTS = $(ECO_REPORTS)
-CHECK_WORK = $(ECO_WORK)
-CHECK_ROUTED = $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH)
-CHECK_FINAL = $(ECO_STAMPS)/final-$(ECO_FINAL_HASH)
-CHECK_HASH = $(ECO_FINAL_HASH)
-CHECK_SYNTH = $(ECO_SYNTH)
-CHECK_SYNTH_STAMP = $(ECO_SYNTH)/stamp-$(ECO_SYNTH_HASH)
-CHECK_SOURCES = $(ECO_SRC)/stamp-$(ECO_SRC_HASH)
-CHECK_SRC = $(ECO_SRC)
-CHECK_RTL = $$(ls $(ECO_SRC)/rtl/*.sv | sort)
-CHECK_BENCH = $(ECO_SRC)/tb/bsm_tb_pkg.sv $(ECO_SRC)/tb/bsm_tb.sv
-CHECK_SPARES_USED = $(ECO_REPORTS)/spares_used.tsv
 HANDOFF = $(BUILD)/handoff
-else
-$(error RELEASE is 2.0 or 2.1)
-endif
 
 include tools/tools.mk
-include tools/eco.mk
 include tools/handoff.mk
 include tools/checks.mk
 include tools/layout_checks.mk
@@ -62,9 +40,8 @@ model:
 	$(PYTHON) -m unittest discover -s model -v
 
 # UNIT BENCHES
-# The unit benches run on release 2.0's RTL and, from the patched copy, on release 2.1's.
 unit: $(CHECK_SOURCES)
-	for bench in tests/unit/*.sh $(if $(filter 2.1,$(RELEASE)),$(ECO_SRC)/tests/unit/*.sh); do \
+	for bench in tests/unit/*.sh; do \
 	  BUILD_DIR=$(abspath build/unit)/$$(dirname $$bench | tr / _) bash $$bench > /dev/null \
 	    || { echo "$$bench FAIL"; exit 1; }; echo "$$bench PASS"; \
 	done
@@ -73,10 +50,6 @@ unit: $(CHECK_SOURCES)
 # SIGN-OFF GROUPS
 bench: $(CHECK_SOURCES)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff_bench
-
-# Release 2.0's bench on its RTL, which the mainline keeps.
-bench-2.0:
-	$(SIGNOFF) run signoff/bsm.toml --only lock,design,bench --out build/signoff_bench-2.0
 
 mutants: $(CHECK_SOURCES)
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff_mutants
@@ -89,17 +62,14 @@ early: $(EARLY_DEF)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
-# Release 2.0's mutant draw stands on a pending row, with the draw below in its place (signoff/pending).
-RELEASE_CHECKS = $(if $(filter 2.0,$(RELEASE)),mutants-unqualified)
 signoff: $(CHECK_FINAL) $(CHECK_SOURCES) $(CHECK_SYNTH_STAMP) chains
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) netlist-checks layout-checks layout-checks-fault region-density clock-report load-power $(RELEASE_CHECKS)
+	$(MAKE) netlist-checks layout-checks layout-checks-fault region-density clock-report load-power
 
 # MUTANTS WITHOUT THE QUALIFIED SCAN ENABLE
-# Sign-off sets aside a mutant that shows only when a clock gate's test pin is high, where the test pin
-# comes from a held input. It does not follow the AND with test_mode, so one such mutant survives release
-# 2.0's draw over all modules (signoff/pending). The same draw on a copy with the AND taken out stands in
-# and must pass. Release 2.1's gating bench catches that mutant, so its draw needs no stand-in.
+# Release 2.0 stood this draw, on a copy with the AND of scan_en and test_mode taken out, in for sign-off's
+# draw over all modules. The gating bench, an extra bench of the sign-off configuration since release 2.1,
+# catches the mutant that it was for, so make signoff no longer runs it; the target stays for comparison.
 UNQUALIFIED = $(BUILD)/unqualified
 .PHONY: mutants-unqualified
 
@@ -142,8 +112,8 @@ pictures: $(CHECK_FINAL)
 	$(PYTHON) scripts/clock_image.py --def $(CHECK_WORK)/final.def --out runs/bsm_clock_top.png
 
 # CI ENTRY
-test: model unit bench bench-2.0 coverage mutants place early check-layout check-layout-fault route \
-  equivalence equivalence-fault eco-route eco-equivalence eco-equivalence-fault
+test: model unit bench coverage mutants place early check-layout check-layout-fault route \
+  equivalence equivalence-fault
 
 clean:
 	rm -rf build/*

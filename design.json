@@ -16,6 +16,7 @@
     "rtl/bsm_frame_buffer.sv",
     "rtl/bsm_packet.sv",
     "rtl/bsm_reset_sync.sv",
+    "rtl/bsm_scan_exit.sv",
     "rtl/bsm_result.sv",
     "rtl/bsm_sram_256x32.sv",
     "rtl/bsm_sram_256x48.sv",

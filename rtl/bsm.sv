@@ -68,11 +68,16 @@ module bsm #(
 
   // RESET
   logic rst;
+  logic sync_rst;
+  logic port_sync_rst;
+  logic scan_exit_pending;
+  logic scan_exit_hold;
+  logic test_mode;
 
   bsm_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .rst(rst)
+    .rst(sync_rst)
   );
 
   // A second synchroniser drives only the port gates, so that they do not hang on the
@@ -83,11 +88,24 @@ module bsm #(
   bsm_reset_sync u_port_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .rst(port_rst)
+    .rst(port_sync_rst)
   );
 
+  // Leaving SCAN_MODE resets the clk domain by itself, whatever rst_n does.
+  bsm_scan_exit u_scan_exit (
+    .clk(clk),
+    .reset(sync_rst),
+    .test_mode(test_mode),
+    .pending(scan_exit_pending),
+    .hold(scan_exit_hold)
+  );
+
+  // The port gates take the hold before test_mode masks it, so that no port
+  // shows chain data while test_mode falls.
+  assign rst = sync_rst || scan_exit_hold;
+  assign port_rst = port_sync_rst || scan_exit_pending;
+
   // TEST ACCESS
-  logic               test_mode;
   logic               bist_start_tck;
   logic               bist_start;
   logic               bist_busy;

@@ -105,6 +105,8 @@ module bsm_tracker (
   // ARMING STATE
   logic       loading;
   logic [1:0] load_step;
+  logic [1:0] load_tail;           // limit update of the load, one and two cycles on
+  logic       load_end;
   logic       arm_accept;
   logic       arm_abort;
   logic       arm_ready;
@@ -325,9 +327,9 @@ module bsm_tracker (
   end
 
   // ARMING
-  // The load ends with the remainder update after the entries, two cycles after
-  // the next entry is in. stream_ok lags the ports by two cycles, so the abort
-  // still sees every error that reached a port up to the end of the plan read.
+  // The load ends two cycles after the remainder update that follows the entries.
+  // stream_ok lags the ports by two cycles, so the abort sees every error that
+  // reached a port up to cycle 8 after the key word.
   // Charges and acks need armed, and an ARM header is refused while armed, so
   // no other update runs during a load.
   assign arm_ready = (&cal_valid) && plan_valid && (&stream_ok) && (sticky == 4'b0) && !bist_running && !test_active && ({1'b0, start_spot} < spot_count);
@@ -343,21 +345,31 @@ module bsm_tracker (
       arm_ok <= 1'b0;
       arm_refused <= 1'b0;
     end else begin
-      arm_ok <= loading && !arm_abort && limit_update;
+      arm_ok <= load_end && !arm_abort;
       arm_refused <= (arm_request && !arm_accept) || arm_abort;
       load_step <= {load_step[0], arm_accept};
       if (arm_abort) begin
         loading <= 1'b0;
       end else if (arm_accept) begin
         loading <= 1'b1;
-      end else if (limit_update) begin
+      end else if (load_tail[1]) begin
         loading <= 1'b0;
       end
       armed <= armed_next;
     end
   end
 
-  assign armed_next = (armed && !disarm) || (loading && !arm_abort && limit_update);
+  // LOAD TAIL
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_tail <= '0;
+    end else begin
+      load_tail <= {load_tail[0], loading && limit_update};
+    end
+  end
+
+  assign load_end = loading && load_tail[1];
+  assign armed_next = (armed && !disarm) || (load_end && !arm_abort);
 
   always_ff @(posedge clk) begin
     if (rst) begin

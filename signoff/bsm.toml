@@ -1,10 +1,17 @@
 include = ["signoff/bsm.limits.toml", "signoff/bsm_common.toml"]
 design = "$src/design.json"
 
-# The sources' folder. make mutants-unqualified points it at a copy without the qualified scan enable
-# (signoff/pending).
+# The sources' folder. make mutants-unqualified points it at a copy without the qualified scan enable.
 [vars]
 src = "."
+
+# The clock-gating rules of the plan, checked inside the design: a fit-lane stage's gate is open in reset and
+# follows the stage before it, and every lane gate is shut once the streams stop. It reaches into the design's
+# hierarchy, so it is a bench of its own.
+[[extra_bench]]
+top = "bsm_tb"
+files = ["$src/tb/bsm_tb_pkg.sv", "$src/tb/bsm_tb.sv", "$src/tests/gating/bsm_gate_probe.sv"]
+plusargs = ["+test=workload +seed=1", "+test=resets +seed=8", "+test=jtag +seed=11"]
 
 [files]
 synth = "build/synth/L2/bsm.v"
@@ -14,7 +21,7 @@ gds = "build/flow/L2/final.gds"
 [[crossing]]
 scheme = "static"
 from = ["u_tap*instruction[*"]
-reason = "test_mode is decoded from the unscanned instruction register and changes only while the chip holds rst_n asserted"
+reason = "test_mode is decoded from the unscanned instruction register. The tracker and the scan-exit hold take it through two-flop synchronisers; at its fall it asserts the block's reset at once through the reset roots, and the hold keeps that reset for 34 synchronised cycles before it releases on a clk edge; at the clock gates and the outputs it acts only while the IR holds SCAN_MODE"
 
 [power]
 # BIST on all 17 macros at once is the heavier load (125.7 mW against the workload's 100.1 mW by the

@@ -404,6 +404,12 @@ module bsm_tb;
   int        rst_rise_cycle;          // falling edge at which rst_n went high
   bit        bench_started;
   bit        random_inputs;           // the random start drives the inputs itself
+  bit [3:0]  ir_held;                 // instruction in the IR, which takes it on the falling edge of tck
+  int        scan_mode_cycle;         // cycle in which the IR took SCAN_MODE
+  int        hold_fall_cycle;         // cycle in which test_mode fell and the last scan-exit hold began
+  int        hold_last_cycle;         // last cycle whose edge the hold itself resets
+  bit        hold_ended_by_rst;       // a reset by rst_n ended the hold's count
+  bit        chain_data;              // scan_en has shifted under SCAN_MODE, so the scanned tck flops carry chain data
 
   // FIT CHECK HELPERS
   function automatic real plane_target(bit [63:0] entry, int plane);
@@ -644,7 +650,7 @@ module bsm_tb;
           note_error(0);
         end
         if (stream_channel == 0) begin
-          if (rst_n === 1'b1 && cycle + 1 >= rst_rise_cycle + 4) begin
+          if (rst_n === 1'b1 && cycle + 1 >= reset_rise_cycle() + 3) begin
             stream_frame = stream_frames_counted;
             stream_frames_counted++;
             // The checkers start on this channel 0 and call the streams ok at the next one
@@ -817,8 +823,10 @@ module bsm_tb;
 
   // RESET WINDOW
   // The reset takes hold at the second rising edge after rst_n falls, and the ports stay closed
-  // until three cycles after it rises.
-  function automatic bit reset_window(int at_cycle);
+  // until three cycles after it rises. SCAN_MODE closes them from its second clk edge, and the
+  // scan-exit hold keeps them closed and resets the clk domain from the fall of test_mode through
+  // the 34th rising edge of clk after it.
+  function automatic bit rst_n_window(int at_cycle);
     if (rst_fall_cycle == NO_CYCLE || at_cycle < rst_fall_cycle + 2)
       return 1'b0;
     if (rst_n !== 1'b1)
@@ -826,14 +834,50 @@ module bsm_tb;
     return at_cycle <= rst_rise_cycle + 2;
   endfunction
 
+  function automatic bit scan_mode_window(int at_cycle);
+    return ir_held == IR_SCAN_MODE && scan_mode_cycle != NO_CYCLE && at_cycle >= scan_mode_cycle + 2;
+  endfunction
+
+  function automatic bit hold_window(int at_cycle);
+    return hold_fall_cycle != NO_CYCLE && at_cycle >= hold_fall_cycle && at_cycle <= hold_last_cycle;
+  endfunction
+
+  function automatic bit reset_window(int at_cycle);
+    return rst_n_window(at_cycle) || scan_mode_window(at_cycle) || hold_window(at_cycle);
+  endfunction
+
   // Words that move on the edge at which the reset takes hold are lost to the design, so the
   // collectors drop them as well.
   function automatic bit transfer_blocked(int at_cycle);
+    if (scan_mode_window(at_cycle) || hold_window(at_cycle))
+      return 1'b1;
     if (rst_fall_cycle == NO_CYCLE || at_cycle < rst_fall_cycle + 1)
       return 1'b0;
     if (rst_n !== 1'b1)
       return 1'b1;
     return at_cycle <= rst_rise_cycle + 2;
+  endfunction
+
+  // The block leaves a scan-exit hold as it leaves a reset whose rst_n rose two cycles before the
+  // hold's last edge, and the later of the two counts. A reset by rst_n that meets a counting edge
+  // of the hold ends the count, and then rst_n's own reset decides.
+  function automatic int reset_rise_cycle();
+    if (hold_fall_cycle != NO_CYCLE && !hold_ended_by_rst && hold_last_cycle - 1 > rst_rise_cycle)
+      return hold_last_cycle - 1;
+    return rst_rise_cycle;
+  endfunction
+
+  // rst_n resets the edges from first_edge to last_edge
+  function automatic void rst_n_meets_hold(int first_edge, int last_edge);
+    int ending;
+    if (hold_fall_cycle == NO_CYCLE || hold_ended_by_rst)
+      return;
+    ending = (first_edge > hold_fall_cycle + 3) ? first_edge : hold_fall_cycle + 3;
+    if (ending <= last_edge && ending <= hold_fall_cycle + SCAN_EXIT_HOLD_EDGES) begin
+      hold_ended_by_rst = 1'b1;
+      if (ending - 1 < hold_last_cycle)
+        hold_last_cycle = ending - 1;
+    end
   endfunction
 
   // PREVIOUS SAMPLE
@@ -1335,8 +1379,9 @@ module bsm_tb;
 
   // CYCLE MONITOR
   function automatic void monitor_cycle();
-    bit in_reset;
-    int actual;
+    bit    in_reset;
+    int    actual;
+    string reset_time;
 
     if (!bench_started)
       return;
@@ -1347,15 +1392,21 @@ module bsm_tb;
                      pkt_in_tready, pkt_out_tvalid, res_tvalid, ilk_active, ilk_cause, spot_done, spot_index));
 
     if (in_reset) begin
+      if (hold_window(cycle))
+        reset_time = $sformatf("%0d edges after test_mode fell", cycle - hold_fall_cycle);
+      else if (scan_mode_window(cycle))
+        reset_time = $sformatf("%0d cycles into SCAN_MODE", cycle - scan_mode_cycle);
+      else
+        reset_time = $sformatf("%0d cycles after rst_n fell", cycle - rst_fall_cycle);
       if (pkt_in_tready !== 1'b0 || pkt_out_tvalid !== 1'b0 || res_tvalid !== 1'b0)
         fail_repeated("port open during reset",
-                      $sformatf("a port is open %0d cycles after rst_n fell: pkt_in_tready %b pkt_out_tvalid %b res_tvalid %b",
-                                cycle - rst_fall_cycle, pkt_in_tready, pkt_out_tvalid, res_tvalid));
-      if (spot_done !== 1'b0 || spot_index !== 9'd0 || ilk_active !== 1'b1 || ilk_cause[3] !== 1'b1 ||
-          ilk_cause[2:0] !== 3'b000 || ilk_cause[5] !== 1'b0)
+                      $sformatf("a port is open %s: pkt_in_tready %b pkt_out_tvalid %b res_tvalid %b",
+                                reset_time, pkt_in_tready, pkt_out_tvalid, res_tvalid));
+      if (spot_done !== 1'b0 || spot_index !== 9'd0 || ilk_active !== 1'b1 ||
+          ilk_cause !== {1'b0, ir_held == IR_SCAN_MODE, 4'b1000})
         fail_repeated("reset state",
-                      $sformatf("reset state wrong %0d cycles after rst_n fell: spot_done %b spot_index %0d ilk_active %b ilk_cause %b",
-                                cycle - rst_fall_cycle, spot_done, spot_index, ilk_active, ilk_cause));
+                      $sformatf("reset state wrong %s: spot_done %b spot_index %0d ilk_active %b ilk_cause %b",
+                                reset_time, spot_done, spot_index, ilk_active, ilk_cause));
     end else begin
       if (ilk_active !== |ilk_cause)
         fail($sformatf("ilk_active %b with ilk_cause %b", ilk_active, ilk_cause));
@@ -2053,6 +2104,7 @@ module bsm_tb;
       ir_model = IR_IDCODE;
       tap_known = 1'b1;
       set_test_mode(1'b0);
+      take_instruction(IR_IDCODE);
     end
 
   always @(posedge tck) begin
@@ -2060,9 +2112,11 @@ module bsm_tb;
       tap_state_model = TAP_RESET;
       ir_model = IR_IDCODE;
     end else if (tap_known) begin
-      if (bench_started && tap_state_model != TAP_SHIFT_DR && tap_state_model != TAP_SHIFT_IR && tdo !== 1'b0)
+      // The scanned tck flops carry chain data in shift, tdo's register among them
+      if (bench_started && !chain_data && tap_state_model != TAP_SHIFT_DR && tap_state_model != TAP_SHIFT_IR &&
+          tdo !== 1'b0)
         fail($sformatf("tdo %b in TAP state %0d", tdo, tap_state_model));
-      if (bench_started && $isunknown(tdo))
+      if (bench_started && !chain_data && $isunknown(tdo))
         fail("tdo unknown in a shift state");
       if (tap_state_model == TAP_CAPTURE_IR)
         ir_shift_model = 4'b0001;
@@ -2076,6 +2130,35 @@ module bsm_tb;
       set_test_mode(ir_model == IR_SCAN_MODE);
     end
   end
+
+  // INSTRUCTION IN THE IR
+  // The IR takes an instruction on the falling edge of tck in Update-IR or Test-Logic-Reset, and at
+  // once on trst_n. When it leaves SCAN_MODE after two clk edges there, the clk domain is held in
+  // reset from that moment through the next 34 rising edges of clk, whatever rst_n does.
+  function automatic void take_instruction(bit [3:0] instruction);
+    if (ir_held == IR_SCAN_MODE && instruction != IR_SCAN_MODE) begin
+      if (cycle < scan_mode_cycle + 2)
+        fail("bench left SCAN_MODE within two clk edges of entering it");
+      if ($test$plusargs("debug"))
+        $display("debug: test_mode fell at cycle %0d", cycle);
+      hold_fall_cycle = cycle;
+      hold_last_cycle = cycle + SCAN_EXIT_HOLD_EDGES - 1;
+      hold_ended_by_rst = 1'b0;
+      if (rst_n !== 1'b1)
+        rst_n_meets_hold(rst_fall_cycle + 3, 2000000000);
+      chain_data = 1'b0;
+      model_reset();
+    end
+    if (instruction == IR_SCAN_MODE && ir_held != IR_SCAN_MODE)
+      scan_mode_cycle = cycle;
+    ir_held = instruction;
+  endfunction
+
+  always @(negedge tck)
+    if (tap_known && trst_n === 1'b1 && tap_state_model == TAP_UPDATE_IR)
+      take_instruction(ir_model);
+    else if (tap_known && trst_n === 1'b1 && tap_state_model == TAP_RESET)
+      take_instruction(IR_IDCODE);
 
   // TAP ACCESS
   // Scans are built as a list of TMS and TDI values, and one process clocks them out.
@@ -2379,6 +2462,7 @@ module bsm_tb;
     rst_n = 1'b0;
     rst_fall_cycle = cycle;
     rst_rise_cycle = 2000000000;
+    rst_n_meets_hold(cycle + 3, 2000000000);
     model_reset();
   endfunction
 
@@ -2387,10 +2471,11 @@ module bsm_tb;
       $display("debug: rst_n high at cycle %0d", cycle);
     rst_n = 1'b1;
     rst_rise_cycle = cycle;
+    rst_n_meets_hold(rst_fall_cycle + 3, cycle + 2);
   endfunction
 
   task automatic wait_reset_over();
-    while (reset_window(cycle) || cycle <= rst_rise_cycle + 3)
+    while (reset_window(cycle) || cycle <= reset_rise_cycle() + 3)
       @(sample_point);
   endtask
 
@@ -2578,6 +2663,12 @@ module bsm_tb;
     ir_shift_model = 4'b0001;
     rst_fall_cycle = NO_CYCLE;
     rst_rise_cycle = NO_CYCLE;
+    ir_held = IR_IDCODE;
+    scan_mode_cycle = NO_CYCLE;
+    hold_fall_cycle = NO_CYCLE;
+    hold_last_cycle = NO_CYCLE;
+    hold_ended_by_rst = 1'b0;
+    chain_data = 1'b0;
     stream_channel = 0;
     stream_frame = -1;
     stream_start_cycle = 0;
@@ -3019,13 +3110,13 @@ module bsm_tb;
 
     group("spots.ack_at_arm");
     // Each spot is done on its first frame and trips on its third, and after the CLEAR spot_done is
-    // still high when the next ARM starts. That ARM's key word moves from eight cycles before a frame
+    // still high when the next ARM starts. That ARM's key word moves from ten cycles before a frame
     // end to two after it, and an ack comes from the cycle before the key word to three after it,
     // never in the frame end's own cycle or the one before. No ack is held while disarmed, so the ARM
     // starts on START_SPOT with D at 0 in every order, and an ack from the cycle in which spot_done
     // shows the ARM's clear is counted. The first frame charged is one that ends in the cycle before
     // not_armed falls.
-    key_offsets = '{-8, -7, -1, 0, 1, 2};
+    key_offsets = '{1 - ARM_CYCLES, 2 - ARM_CYCLES, -1, 0, 1, 2};
     write_register(REG_START_SPOT, 32'd3, ST_OK);
     arm_monitor(ST_OK, ARM_KEY);
     wait_frames(3);
@@ -3894,9 +3985,9 @@ module bsm_tb;
     transact(ST_OK, 2, 1'b1);
     if (last_status != ST_OK)
       return;
-    check(header_accept_cycle <= rst_rise_cycle + 4,
-          $sformatf("first packet after reset taken %0d cycles after rst_n rose %s", header_accept_cycle - rst_rise_cycle,
-                    where));
+    check(header_accept_cycle <= reset_rise_cycle() + 4,
+          $sformatf("first packet after reset taken %0d cycles after the reset was released %s",
+                    header_accept_cycle - reset_rise_cycle(), where));
     check(reply_data[0] == ID_VALUE, $sformatf("ID %08h after reset %s", reply_data[0], where));
     check_status_word(reply_data[1]);
   endtask
@@ -4418,10 +4509,14 @@ module bsm_tb;
     end else begin
       check(armed_cycle != NO_CYCLE && armed_cycle - key_cycle + 1 == ARM_CYCLES,
             $sformatf("not_armed fell %0d cycles after the key", armed_cycle - key_cycle + 1));
-      if (with_error)
+      if (with_error) begin
         check(fault_cycle != NO_CYCLE && fault_cycle - injected_error_cycle <= FAULT_LATENCY_LIMIT,
               $sformatf("fault %0d cycles after a stream error that met the armed monitor",
                         fault_cycle - injected_error_cycle));
+        check(low_cycles == fault_cycle - armed_cycle,
+              $sformatf("ilk_active low in %0d cycles, not from cycle %0d to the fault in cycle %0d", low_cycles,
+                        armed_cycle - key_cycle + 1, fault_cycle - key_cycle + 1));
+      end
       model_armed = !with_error;
       model_spot = int'(reg_start_spot);
       model_dose = 0;
@@ -4743,11 +4838,84 @@ module bsm_tb;
     check_registers();
   endtask
 
+  // SCAN SHIFT
+  // scan_en in runs of random length with random scan_in, one capture cycle between runs, and low at
+  // both ends. In the RTL this only opens every clock gate.
+  task automatic scan_shift(input int cycles);
+    int run;
+    check(test_mode_model, "bench shifted without SCAN_MODE");
+    run = 0;
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge clk);
+      if (run == 0 || i == cycles - 1) begin
+        scan_en = 1'b0;
+        run = random_range(5, 40);
+      end else begin
+        scan_en = 1'b1;
+        chain_data = 1'b1;
+        run--;
+      end
+      scan_in = 16'(random_word());
+    end
+    @(negedge clk);
+    scan_in = 16'h0;
+  endtask
+
+  // SCAN-EXIT HOLD
+  // From the fall of test_mode through the 34th rising edge of clk after it, or to the end of a
+  // reset by rst_n that meets the hold, the ports are as in reset. A packet is presented in the
+  // first cycle after that.
+  task automatic watch_scan_exit_hold(input string how, input int fall_before);
+    int    samples;
+    int    wrong;
+    string first_wrong;
+
+    while (hold_fall_cycle == fall_before)
+      @(sample_point);
+    samples = 0;
+    wrong = 0;
+    forever begin
+      samples++;
+      if (ilk_active !== 1'b1 || ilk_cause !== 6'b001000 || spot_done !== 1'b0 || spot_index !== 9'd0 ||
+          pkt_in_tready !== 1'b0 || pkt_out_tvalid !== 1'b0 || res_tvalid !== 1'b0) begin
+        if (wrong == 0)
+          first_wrong = $sformatf("%0d edges after the fall: ilk_active %b ilk_cause %b spot_done %b spot_index %0d %s",
+                                  cycle - hold_fall_cycle, ilk_active, ilk_cause, spot_done, spot_index,
+                                  $sformatf("pkt_in_tready %b pkt_out_tvalid %b res_tvalid %b", pkt_in_tready,
+                                            pkt_out_tvalid, res_tvalid));
+        wrong++;
+      end
+      if (!reset_window(cycle + 1))
+        break;
+      @(sample_point);
+    end
+    $display("note: scan exit by %s: test_mode fell in cycle %0d, ports held as in reset in %0d of %0d cycles",
+             how, hold_fall_cycle, samples - wrong, samples);
+    check(wrong == 0, $sformatf("scan exit by %s: ports not as in reset in %0d of %0d cycles after the fall, first %s",
+                                how, wrong, samples, first_wrong));
+    check(samples >= SCAN_EXIT_HOLD_EDGES - 1, $sformatf("scan exit by %s: %0d cycles of the hold seen", how, samples));
+    @(negedge clk);
+    access_after_reset($sformatf("(after the scan exit by %s)", how));
+  endtask
+
+  // An ARM on reloaded tables after a scan exit
+  task automatic arm_after_scan_exit(input string how);
+    load_all_calibration();
+    load_plan(4, ST_OK);
+    wait_frames(2);
+    arm_monitor(ST_OK, ARM_KEY);
+    wait_frames(1);
+    check(ilk_active === 1'b0 && ilk_cause === 6'b000000,
+          $sformatf("ARM after the scan exit by %s left ilk_active %b ilk_cause %b", how, ilk_active, ilk_cause));
+    check_registers();
+  endtask
+
   // JTAG
   task automatic test_jtag();
     bit [3:0] captured;
     bit [3:0] codes [12];
     int       frames_armed;
+    int       fall_before;
 
     group("jtag.idcode");
     tap_check_idcode("after trst_n");
@@ -4784,15 +4952,17 @@ module bsm_tb;
     tap_load_ir(IR_SCAN_MODE, captured);
     repeat (30)
       @(sample_point);
-    check(ilk_active === 1'b1 && ilk_cause[CAUSE_TEST] === 1'b1,
-          $sformatf("SCAN_MODE gave ilk_active %b ilk_cause %b", ilk_active, ilk_cause));
-    arm_monitor(ST_NOT_READY, ARM_KEY);
+    // From its second clk edge SCAN_MODE closes the ports as in reset
+    check(ilk_active === 1'b1 && ilk_cause === 6'b011000 && pkt_in_tready === 1'b0 && spot_done === 1'b0 &&
+          spot_index === 9'd0,
+          $sformatf("SCAN_MODE gave ilk_active %b ilk_cause %b pkt_in_tready %b spot_done %b spot_index %0d",
+                    ilk_active, ilk_cause, pkt_in_tready, spot_done, spot_index));
     for (int b = 0; b < 16; b++)
       shift_in[b] = b % 2;
     tap_shift_dr(16);
     check(shift_out[0] == 1'b0 && shift_out[1] == shift_in[0] && shift_out[15] == shift_in[14],
           "SCAN_MODE does not select the bypass register");
-    // The chip holds rst_n while the IR leaves SCAN_MODE
+    // rst_n held from before the IR leaves SCAN_MODE to beyond the hold
     @(negedge clk);
     assert_rst_n();
     tap_load_ir(IR_BYPASS, captured);
@@ -4875,6 +5045,62 @@ module bsm_tb;
     check(ilk_cause === 6'b001001 && model_sticky[CAUSE_OVERDOSE],
           $sformatf("after the scan_en pulses the overdose gave ilk_cause %b", ilk_cause));
     check_registers();
+
+    group("jtag.scan_exit_by_instruction");
+    // The overdose is left set, and SCAN_MODE with clk running and the chains shifting is left by an
+    // instruction load while rst_n stays high. The hold alone resets the clk domain.
+    tap_load_ir(IR_SCAN_MODE, captured);
+    scan_shift(random_range(100, 400));
+    fall_before = hold_fall_cycle;
+    fork
+      tap_load_ir(IR_BYPASS, captured);
+      watch_scan_exit_hold("an instruction load", fall_before);
+    join
+    check_registers();
+    arm_after_scan_exit("an instruction load");
+
+    group("jtag.scan_exit_by_trst_n");
+    // The same from the armed monitor, with trst_n pulsed under SCAN_MODE at a random point of a clk
+    // cycle
+    check(ilk_active === 1'b0, "armed monitor holds the interlock");
+    tap_load_ir(IR_SCAN_MODE, captured);
+    scan_shift(random_range(100, 400));
+    fall_before = hold_fall_cycle;
+    fork
+      begin
+        repeat (random_range(2, 12))
+          @(negedge clk);
+        #(real'(random_range(1, 35)) / 10.0);
+        pulse_trst_n(10.0);
+      end
+      watch_scan_exit_hold("trst_n", fall_before);
+    join
+    tap_check_idcode("after trst_n out of SCAN_MODE with rst_n high");
+    check_registers();
+    arm_after_scan_exit("trst_n");
+
+    group("jtag.scan_exit_with_rst_n");
+    // rst_n for its minimum length from an edge inside the hold. It ends the count, and the block
+    // leaves reset with rst_n's own reset.
+    tap_load_ir(IR_SCAN_MODE, captured);
+    scan_shift(random_range(100, 400));
+    fall_before = hold_fall_cycle;
+    fork
+      tap_load_ir(IR_BYPASS, captured);
+      begin
+        while (hold_fall_cycle == fall_before)
+          @(negedge clk);
+        repeat (random_range(1, SCAN_EXIT_HOLD_EDGES - 4))
+          @(negedge clk);
+        assert_rst_n();
+        repeat (32)
+          @(negedge clk);
+        release_rst_n();
+      end
+      watch_scan_exit_hold("an instruction load with rst_n", fall_before);
+    join
+    check_registers();
+    arm_after_scan_exit("an instruction load with rst_n");
   endtask
 
   // MAIN

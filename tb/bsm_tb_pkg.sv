@@ -66,8 +66,11 @@ package bsm_tb_pkg;
 
   // ARMING, IN CYCLES AFTER THE ONE IN WHICH THE KEY WORD IS TAKEN
   localparam int ARM_TAKE_CYCLE   = 2;   // the ARM is taken, and its clear of spot_done shows a cycle later
-  localparam int ARM_ERROR_CYCLES = 6;   // a stream error up to this cycle refuses the ARM
-  localparam int ARM_CYCLES       = 9;   // not_armed falls in this cycle
+  localparam int ARM_ERROR_CYCLES = 8;   // a stream error up to this cycle refuses the ARM
+  localparam int ARM_CYCLES       = 11;  // not_armed falls in this cycle
+
+  // RESET HOLD AFTER SCAN_MODE, IN RISING EDGES OF CLK AFTER TEST_MODE FALLS
+  localparam int SCAN_EXIT_HOLD_EDGES = 34;
 
   // TAP STATES
   localparam int TAP_RESET      = 0;

@@ -30,6 +30,7 @@ module reset_tb;
 
   localparam int RESET_CYCLES = 32;
   localparam int QUIET_CYCLES = 3000;
+  localparam int HOLD_EDGES = 34;                      // scan-exit hold, in rising edges of clk
   localparam logic [5:0] NOT_ARMED = 6'b001000;
   localparam logic [5:0] NOT_ARMED_TEST = 6'b011000;  // reset in scan mode
   localparam realtime SHIFT_HALF = 20.0;
@@ -48,6 +49,12 @@ module reset_tb;
   int         unknown_count = 0;
   int         value_count = 0;
   string      outputs;
+  bit         hold_watch = 1'b0;
+  int         hold_edges = -1;        // rising edges of clk since test_mode fell, -1 outside a hold
+  int         hold_count = 0;
+  int         hold_wrong = 0;
+  int         closed_count = 0;
+  int         closed_errors = 0;
 
   // While the IR leaves SCAN_MODE the test cause follows the instruction flops.
   always @(negedge clk) begin
@@ -69,11 +76,138 @@ module reset_tb;
                    || pkt_out_tvalid !== 1'b0 || res_tvalid !== 1'b0
                    || (in_reset && (pkt_in_tready !== 1'b0 || spot_index !== 9'd0))) begin
         value_count++;
+        if (hold_edges >= 0) begin
+          hold_wrong++;
+        end
         fail($sformatf("%s, %t%s: %s, expected ilk_cause %b", run_name, $realtime, in_reset ? " in reset" : "",
                        outputs, expected_cause), value_count <= 5);
       end
     end
   end
+
+  // SCAN-EXIT HOLD
+  // Without rst_n, the ports are closed from the second clk edge under SCAN_MODE, and the hold
+  // keeps them closed from the fall of test_mode through the 34th rising edge of clk after it.
+  always @(instruction_flops) begin
+    if (hold_watch && hold_edges < 0 && instruction_flops !== instruction_scan) begin
+      hold_edges = 0;
+      hold_count++;
+      $display("%s: test_mode fell at %0.3f ns", run_name, $realtime);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (hold_edges >= 0) begin
+      hold_edges++;
+      if (hold_edges == HOLD_EDGES) begin
+        in_reset = 1'b0;
+        hold_edges = -1;
+        hold_watch = 1'b0;
+      end
+    end
+  end
+
+  task automatic check_closed(input int cycle);
+    closed_count++;
+    if (ilk_active !== 1'b1 || ilk_cause !== NOT_ARMED_TEST || spot_done !== 1'b0 || spot_index !== 9'd0
+        || pkt_in_tready !== 1'b0 || pkt_out_tvalid !== 1'b0 || res_tvalid !== 1'b0) begin
+      closed_errors++;
+      fail($sformatf("%s, shift cycle %0d: ports not closed under SCAN_MODE, ilk_active %b ilk_cause %b %s", run_name,
+                     cycle, ilk_active, ilk_cause,
+                     $sformatf("spot_done %b spot_index %b pkt_in_tready %b pkt_out_tvalid %b res_tvalid %b", spot_done,
+                               spot_index, pkt_in_tready, pkt_out_tvalid, res_tvalid)), closed_errors <= 5);
+    end
+  endtask
+
+  // SCAN_MODE is taken with clk stopped, and the chains are filled with random data through
+  // scan_in, with clk and tck in phase. A few capture pulses then run the logic on it. Chain data
+  // need not keep the macros' access rule, so the access probes rest until the next reset.
+  task automatic fill_chains(input bit closed);
+    access_check = 1'b0;
+    stop_free_clock();
+    in_phase = 1'b1;
+    tck_half = SHIFT_HALF;
+    tap_move(1'b0);
+    load_instruction(SCAN_MODE);
+    instruction_scan = instruction_flops;
+    tms = 1'b0;
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < LONGEST_CHAIN + 8; cycle++) begin
+      #(SHIFT_HALF / 2);
+      scan_in = 16'($urandom);
+      if (closed && cycle > 0) begin
+        check_closed(cycle);
+      end
+      #(SHIFT_HALF / 2);
+      tck = 1'b1;
+      clk = 1'b1;
+      #(SHIFT_HALF);
+      tck = 1'b0;
+      clk = 1'b0;
+    end
+    #(SHIFT_HALF / 2);
+    scan_en = 1'b0;
+    scan_in = '0;
+    repeat (4) begin
+      #(SHIFT_HALF / 2);
+      tck = 1'b1;
+      clk = 1'b1;
+      #(SHIFT_HALF);
+      tck = 1'b0;
+      clk = 1'b0;
+    end
+    if (closed) begin
+      check_closed(LONGEST_CHAIN + 12);
+    end
+    in_phase = 1'b0;
+    tck_half = 25.0;
+    clk_free = 1'b1;
+    samples = 0;
+    unknown_count = 0;
+    value_count = 0;
+  endtask
+
+  // Leave SCAN_MODE with rst_n high, by IDCODE or by trst_n, and watch the ports through the hold
+  // and a quiet stretch after it. The first edge of the hold clears the collars, and the macro pins
+  // are watched from the edge after it.
+  task automatic leave_scan_mode(input bit by_trst_n);
+    hold_count = 0;
+    hold_wrong = 0;
+    in_reset = 1'b1;
+    leaving_scan = 1'b1;
+    watch = 1'b1;
+    hold_watch = 1'b1;
+    fork
+      if (by_trst_n) begin
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        #(1.5);
+        trst_n = 1'b0;
+        #(10.0);
+        trst_n = 1'b1;
+      end else begin
+        load_instruction(IDCODE);
+      end
+      begin
+        wait (hold_edges >= 0);
+        repeat (2) @(posedge clk);
+        #(1.0);
+        access_check = 1'b1;
+      end
+    join
+    if ($isunknown(instruction_flops) || instruction_flops === instruction_scan) begin
+      fail($sformatf("%s: instruction flops %b after leaving SCAN_MODE", run_name, instruction_flops));
+    end
+    repeat (HOLD_EDGES + QUIET_CYCLES) @(posedge clk);
+    watch = 1'b0;
+    leaving_scan = 1'b0;
+    if (hold_count != 1) begin
+      fail($sformatf("%s: %0d falls of test_mode seen", run_name, hold_count));
+    end
+    $display("%s: %0d samples, %0d unknown, %0d wrong (%0d in the hold), %0d shift cycles checked closed", run_name,
+             samples, unknown_count, value_count, hold_wrong, closed_count);
+    closed_count = 0;
+  endtask
 
   // rst_n falls and rises just after a falling edge of clk, so it is stable for
   // the synchroniser. The port watch starts at the second rising edge, and the
@@ -121,49 +255,11 @@ module reset_tb;
     watch = 1'b0;
     $display("power-up: %0d samples, %0d unknown, %0d wrong", samples, unknown_count, value_count);
 
-    // SCAN MODE
-    // The TAP takes SCAN_MODE and the chains are filled with random data, then
-    // a few capture pulses run the logic on it.
+    // SCAN MODE WITH RST_N
+    // rst_n is asserted first and held while the IR goes back to IDCODE, then held
+    // for its minimum length after that.
     run_name = "scan exit";
-    stop_free_clock();
-    in_phase = 1'b1;
-    tck_half = SHIFT_HALF;
-    tap_move(1'b0);
-    load_instruction(SCAN_MODE);
-    instruction_scan = instruction_flops;
-    tms = 1'b0;
-    scan_en = 1'b1;
-    for (int cycle = 0; cycle < LONGEST_CHAIN + 8; cycle++) begin
-      #(SHIFT_HALF / 2);
-      scan_in = 16'($urandom);
-      #(SHIFT_HALF / 2);
-      tck = 1'b1;
-      clk = 1'b1;
-      #(SHIFT_HALF);
-      tck = 1'b0;
-      clk = 1'b0;
-    end
-    #(SHIFT_HALF / 2);
-    scan_en = 1'b0;
-    scan_in = '0;
-    repeat (4) begin
-      #(SHIFT_HALF / 2);
-      tck = 1'b1;
-      clk = 1'b1;
-      #(SHIFT_HALF);
-      tck = 1'b0;
-      clk = 1'b0;
-    end
-
-    // LEAVING SCAN MODE
-    // As on the chip, rst_n is asserted first and held while the IR goes back to
-    // IDCODE, then held for its minimum length after that.
-    in_phase = 1'b0;
-    tck_half = 25.0;
-    clk_free = 1'b1;
-    samples = 0;
-    unknown_count = 0;
-    value_count = 0;
+    fill_chains(1'b0);
     leaving_scan = 1'b1;
     assert_reset();
     load_instruction(IDCODE);
@@ -174,7 +270,18 @@ module reset_tb;
     release_reset();
     repeat (QUIET_CYCLES) @(posedge clk);
     watch = 1'b0;
+    leaving_scan = 1'b0;
     $display("scan exit: %0d samples, %0d unknown, %0d wrong", samples, unknown_count, value_count);
+
+    // SCAN MODE WITHOUT RST_N
+    // The same fill, and rst_n stays high while the IR leaves SCAN_MODE, by an
+    // instruction load and then by trst_n.
+    run_name = "scan exit by IDCODE";
+    fill_chains(1'b1);
+    leave_scan_mode(1'b0);
+    run_name = "scan exit by trst_n";
+    fill_chains(1'b1);
+    leave_scan_mode(1'b1);
 
     // RESULT
     errors += access_errors + unknown_errors;
@@ -183,8 +290,9 @@ module reset_tb;
       fail($sformatf("%0d access probes for %0d macros", macros, MACRO_COUNT));
     end
     if (errors == 0) begin
-      $display("PASS reset: control outputs known, ilk_active 1 with not_armed, spot_done 0 for %0d cycles %s",
-               QUIET_CYCLES, "after reset from power-up and from scan mode");
+      $display("PASS reset: control outputs known, ilk_active 1 with not_armed, spot_done 0 for %0d cycles %s %s",
+               QUIET_CYCLES, "after reset from power-up, from scan mode with rst_n, and from the scan-exit hold",
+               "after IDCODE and after trst_n");
     end else begin
       $display("FAIL reset: %0d errors", errors);
     end
