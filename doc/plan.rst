@@ -1234,6 +1234,157 @@ Other items of release 2.1
 - The parasitics row of release 2.0 is traced to the shapes where the spare tie net's two pieces meet, and the
   ECO routes that net again if the joint is a shape that an extractor need not join.
 
+Release 3.0
+-----------
+
+Release 3.0 is the next base-layer revision. Release 2.1's RTL and bench are the mainline, and the layout is
+built again from synthesis on the frozen outline. The function does not change: the load tail and the scan-exit
+hold of release 2.1 are now plain RTL, synthesized and scanned with the rest. Four things change in the layout,
+all of them left open by release 2.1: every register that can sit on a chain does, the ``clk`` tree keeps its
+pins within the slew limit by a rule, a stage on the routed database balances the tree's leaves, and the spares
+are sized from both ECOs. The ninth review round read this section before the layout work.
+
+What stays
+~~~~~~~~~~
+
+- The outline (die 2574.0 x 1930.5 um, core from (10.08, 11.34)), the 17 macros and their halos, the pins and
+  their order, and the power grid with its ten taps. No pin moves, so the integration notes' pin table stands.
+- The constraints of every mode, with the one change that their comments now describe the mainline, and the
+  clock gating: 239 gates in the RTL, ``scan_en && test_mode`` at every test enable and every SE pin.
+- The top of the ``clk`` tree (section Clock tree of release 2.0), the gate copies by region, the macro branch
+  and its advance of 0.8 ns, and the builder's cell list (buf_1 to buf_4 below the taps).
+
+Scan
+~~~~
+
+The block has 14,005 registers. 13,989 sit on the 16 chains, 874 or 875 to a chain, with four lockup latches,
+the counter and done flag of the scan-exit hold and the two load-tail flops among them. Sixteen stay off:
+
+=======================================  =====  ==============================================================
+registers                                count  reason, and the test that covers them instead
+=======================================  =====  ==============================================================
+TAP controller state, both instruction   14     ``trst_n`` clears them asynchronously, and shifting through
+stages, BIST start bit, ``tdo`` flop            them would walk the TAP out of SCAN_MODE and drop
+                                                ``test_mode`` in the middle of a pattern (IEEE 1149.1 keeps the
+                                                TAP out of the scan path). The bench's JTAG runs (IDCODE,
+                                                BYPASS, every instruction, ``trst_n`` at random phases) and the
+                                                netlist reset simulation's TAP exits cover them.
+``test_mode`` synchroniser of the        2      they must read 1 after any shift, so that the hold restarts
+scan-exit hold (``meta``, ``q``)                from the synchronised fall whatever the last unload left in
+                                                the counter (below). The netlist reset simulation's three scan
+                                                exits, run after random chain contents, cover them: either
+                                                stage stuck at 0 lets the block out of the exit without its
+                                                reset, and the exits fail.
+=======================================  =====  ==============================================================
+
+How the exit comes out the same whatever a shift leaves. The counter and ``done`` are cleared in every cycle in
+which the synchroniser's output ``test_seen`` is 1. Its two flops sample ``test_mode``, which is 1 through every
+shift and capture, so they hold 1 when SCAN_MODE ends, whatever the chains carried; the hold (``!test_mode &&
+pending``, with ``pending = test_seen || !done``) starts at the fall itself, and for the two ``clk`` edges until
+the synchroniser lets go the counter and ``done`` are cleared again. The count then runs 32 edges from 0, and the
+hold ends on the edge after ``done`` rises, 34 edges after the fall as in release 2.1. The counter's own state
+at the fall, which the last unload decides, never reaches the exit. The price is test coverage: in capture,
+``test_seen`` is 1, so the counter's increment and ``done``'s set terms capture constants and their faults are
+untestable by scan. The exits of the netlist reset simulation exercise those terms, and the scan simulation
+shifts through the counter and ``done`` like every other chain flop.
+
+Scan exit in the mainline RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` reaches the reset roots directly, not only through the synchroniser: ``rst = sync_rst ||
+(!test_mode && pending)``. The hold must start at the fall. Through the synchroniser alone, the two ``clk``
+edges after the fall would run the function from the last unload's state, with SRAM writes, the BIST collar's
+handshake and the TAP's start synchroniser live, before the reset took over. So every register behind the reset
+roots is an endpoint of the ``test_mode`` crossing: release 2.1's sign-off counted 26,176 excepted endpoints
+against release 2.0's 322, which reached only the interlock outputs, the arming check and the gate enables. The
+count is the reset tree's fan-out, since synthesis folds the synchronous reset into each register's D logic.
+The constraint stays one ``clk`` period with no hold check (section Clocks, resets and modes): ``test_mode``
+changes only at the entry to and exit from SCAN_MODE, and at the exit the hold keeps the reset for 34 cycles,
+so the value that a register takes at the edge nearest the fall does not matter. The release reports the
+count from its own sign-off run.
+
+Clock slew
+~~~~~~~~~~
+
+Release 2.1 left one pin at 0.318 ns at the slow corner (limit 0.3 ns): the first buffer of the log gate's
+subtree drove 510 um of wire over the history SRAMs. The builder aims at 0.2 ns with placement estimates, and
+those miss the wire that the router lays. Release 3.0 puts a rule on every clock net: its wire may not be longer
+than its driver can take within 0.25 ns of slew at its loads at the slow corner, which leaves 0.05 ns for the
+input slew that a stage passes on and for coupling beside metal fill. The lengths come from the first routed,
+filled and extracted layout of this release (run record of the clock slew rule): for each driver size, the
+longest routed wire whose loads stayed under 0.25 ns.
+
+==============  ===============  ====================================================
+driver          longest wire um  first layout, worst slew at the loads by wire length
+==============  ===============  ====================================================
+buf_1           100              0.209 ns to 100 um, 0.279 to 200, 0.302 at 239
+buf_2           300              0.193 ns to 300 um, 0.208 to 400, 0.252 at 504
+buf_4           700              0.180 ns to 700 um, 0.236 to 900, 0.287 at 1,250
+buf_8           1,400            0.133 ns at 963 um
+buf_16          1,900            0.203 ns at 1,852 um
+clock gate      150              0.215 ns to 100 um, 0.270 to 200, 0.286 at 299
+==============  ===============  ====================================================
+
+- Pricing. A net's wire is priced by a rectilinear spanning tree over its pins. Over a macro only Metal5 is free
+  for signals, and it runs east to west, so an edge that must pass a macro from below to above runs round its
+  nearer side and is priced with twice that distance added. On the first layout the worst pin (0.449 ns) was on
+  a two-load net of the slot-0 entry gate's region copy whose pins lay 596 um apart across the history SRAMs: the
+  router laid 1,826 um round them.
+- Action. A buffer over its length is replaced by the smallest buffer that takes the wire. A clock gate's output
+  net over 150 um gets a buffer of that size beside the gate. The rule runs after the builder has built the gated
+  subtrees, so that their depth is known when the early roots are chosen and the taps' trees are balanced, again
+  after the taps' trees, before the roots are split and balanced, and once more over every clock net after the
+  macro branch and the ``tck`` tree are built.
+- The top obeys it already: its legs are buf_16 on double-width Metal4 and Metal5 and run up to 1,100 um.
+- Worked case. The log gate (``u_tracker/u_log_gate``) drives its subtree's first buffer over 299 um, which
+  takes a buffer beside the gate, and that buffer drives 1,103 um across the history SRAMs, which takes a buf_8
+  in place of a buf_4.
+- The project's clock slew check reads every clock pin of both trees in every mode at the slow and fast corners
+  on the final filled layout, and sign-off's clocks check reads the register clock pins at the typical corner.
+
+Skew and insertion
+~~~~~~~~~~~~~~~~~~
+
+Release 2.0's closing layout read 0.384 ns of skew over the ``clk`` flops and 2.023 ns of mean insertion at the
+slow corner, routed and extracted, against 0.15 ns and 1.75 ns. The tree step balances the roots by their
+latencies on placement estimates, and extraction then moves the roots apart by up to 0.1 ns (clk tree record of
+release 2.0). Release 3.0 adds a stage on the routed database: it extracts the tree, measures each leaf's
+registers, and brings early leaves to the window round the tree's middle with delay cells ahead of them and late
+ones with larger drivers, then places the new cells with all others locked, routes only the touched nets and
+measures again. This is the third kind of attempt, after the builder's own limits and the balance of roots on
+estimates. What it can reach follows from the spread inside the leaves and under each root, which no cell ahead
+of a leaf changes: the run record of the balance gives that floor, and the release lists the best figure if it
+misses. Mean insertion can only rise by delay cells; it falls only with a shallower tree, which the builder's
+fanout limit of 8 and buf_4 below the taps set at about ten cells from the port, so 1.75 ns is out of this
+stage's reach and stays listed unless the tree's depth changes.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups of release 2.0 are sized again from both ECOs: release 1.2's 258 cone cells, 45 of which found
+no spare of their kind within 100 um, and release 2.1's 48 spares. Each cell of either ECO must find a like
+spare within 100 um of the place it wanted, each spare serving one cell, and the utilization with the spares
+must stay within 67% of the frozen core by the plan's count (section Release 2.0, Spare cells). The run record of
+the spares gives the matching and the new group table; names, ties, ``dont_touch`` and the spare checks stay as in
+release 2.0, and the hand-off's spare list is written again from the final layout.
+
+Power figure
+~~~~~~~~~~~~
+
+The load script gave 92.6 mW on release 2.1's layout against 100.3 mW on release 2.0's at the same activity. The
+release traces that difference to the cells and nets that lost power and to the script's inputs before it quotes
+a workload figure, and the figure's bar is 101.1 mW by the script as it then stands.
+
+Tests
+~~~~~
+
+- The netlist tests (scan, reset with release 2.1's three exits, BIST, scan-enable pulse) run on the new routed
+  netlist with their fault runs; the scan simulation shifts through every chain flop, the exit logic included.
+- The eighth round's cases that were not run become tests: the scan exit on the routed netlist with extracted
+  delays, test mode or a BIST start in cycles 9 and 10 of an ARM, and the fall of ``test_mode`` at ten phases
+  or more across one ``clk`` period.
+- Every survivor of both mutant draws is traced one by one (run record of the mutants of release 3.0).
+
 Power
 -----
 
