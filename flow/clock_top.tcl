@@ -146,6 +146,8 @@ foreach net $gated_nets {
 }
 set_dont_use $::env(BSM_CLOCK_DONT_USE)
 clock_tree_synthesis -clk_nets $names {*}$tree_args
+source $::env(BSM_FLOW)/clock_rule.tcl
+clock_rule_apply "gated subtrees" [concat $taps $early]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -224,6 +226,7 @@ detailed_placement
 set roots [concat $taps $early]
 clock_tree_synthesis -clk_nets $roots {*}$tree_args
 unset_dont_use $::env(BSM_CLOCK_DONT_USE)
+clock_rule_apply "trees below the taps"
 detailed_placement
 estimate_parasitics -placement
 

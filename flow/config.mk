@@ -46,10 +46,11 @@ export LAYER_PARASITICS_FILE = $(BSM_FLOW)/parasitics.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # SCAN
-# Flops of the TAP unit that its reset port clears asynchronously stay off the chains
-# (flow/unscanned.tcl).
+# Flops of the TAP unit that its reset port clears asynchronously, and the scan-exit hold's test_mode
+# synchroniser, stay off the chains (flow/unscanned.tcl).
 export BSM_UNSCANNED_UNIT = u_tap
 export BSM_UNSCANNED_RESET = trst_n
+export BSM_UNSCANNED_SYNC = u_scan_exit/u_test_sync/*
 export BSM_SCAN_CHAINS = 16
 export BSM_SDC_SOURCE = $(SDC_FILE)
 export BSM_SYNC_FIRST_STAGE = */meta* */first_stage*
@@ -85,6 +86,10 @@ export BSM_CLOCK_DONT_USE = sg13g2_buf_8 sg13g2_buf_16
 # With those cells the builder aims at 0.2 ns of slew at the slow corner. Aiming at 0.5 ns it left 56
 # register clock pins over sign-off's 150 ps at the typical corner, and buf_8 allowed left 159.
 export BSM_CLOCK_BUILDER_SLEW = 0.2
+# The clock wire rule: the longest wire in um that each driver takes within 0.25 ns of slew at the
+# slow corner on the filled layout (flow/clock_rule.tcl; plan, Release 3.0, Clock slew).
+export BSM_CLOCK_WIRE_LIMITS = sg13g2_buf_1 100 sg13g2_buf_2 300 sg13g2_buf_4 700 sg13g2_buf_8 1400 \
+  sg13g2_buf_16 1900 sg13g2_slgcp_1 150
 export CTS_ARGS = -clk_nets tck -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(BSM_CLOCK_SKEW) -no_inverters
 

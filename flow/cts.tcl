@@ -96,6 +96,11 @@ while {abs($advance - $target) > $tolerance && ($advance > $target) == $early &&
   incr step
 }
 
+# CLOCK WIRE RULE
+# Once more over every clock net, the tck tree and the macro branch included.
+source $::env(BSM_FLOW)/clock_rule.tcl
+clock_rule_apply "all trees"
+
 # SCAN CHAINS
 # Stitched now that the tree's branches are known.
 source $::env(BSM_FLOW)/scan_chains.tcl

@@ -214,17 +214,24 @@ def main():
         misses.append(f"signal wires on {', '.join(sorted(stray))}")
 
     # SCAN
-    # Plain flops are allowed only in the TAP unit and only where its reset port clears them.
+    # Plain flops are allowed only in the TAP unit where its reset port clears them, and in the
+    # scan-exit hold's test_mode synchroniser.
     unit = settings.get("BSM_UNSCANNED_UNIT", "u_tap")
     unscanned = {name for name in reset_flops(layout, settings.get("BSM_UNSCANNED_RESET", "trst_n"))
                  if name.startswith(unit + "/")}
+    sync_patterns = settings.get("BSM_UNSCANNED_SYNC", "").split()
+    held_sync = {component["name"] for component in layout["components"]
+                 if any(fnmatch.fnmatchcase(component["name"].replace("\\", ""), pattern) for pattern in sync_patterns)}
+    if len(held_sync) != 2:
+        misses.append(f"{len(held_sync)} flops match the unscanned synchroniser {' '.join(sync_patterns)}, not 2")
+    unscanned |= held_sync
     scan_flops = 0
     for component in layout["components"]:
         master = component["master"]
         if master.startswith("sg13g2_sdf"):
             scan_flops += 1
             if component["name"] in unscanned:
-                misses.append(f"flop {component['name']} is reset from the TAP's port but scanned")
+                misses.append(f"flop {component['name']} is to stay off the chains but scanned")
         elif master.startswith("sg13g2_df") and component["name"] not in unscanned:
             misses.append(f"flop {component['name']} is not a scan flop")
     if scan_flops == 0:
