@@ -25,7 +25,7 @@ SYNTH_HASH := $(call content_hash,$(BSM_SOURCES) $(BSM_SDC) tools/synth.tcl,$(FI
 FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan.tcl flow/unscanned.tcl flow/pdn.tcl flow/taps.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl,$(SYNTH_HASH))
 PLACE_HASH := $(call content_hash,flow/spares.tcl,$(FLOORPLAN_HASH))
-CTS_HASH := $(call content_hash,flow/cts_split.tcl flow/clock_top.tcl flow/cts.tcl flow/scan_chains.tcl flow/chain_order.py,$(PLACE_HASH))
+CTS_HASH := $(call content_hash,flow/cts_split.tcl flow/clock_top.tcl flow/clock_rule.tcl flow/cts.tcl flow/scan_chains.tcl flow/chain_order.py,$(PLACE_HASH))
 ROUTE_HASH := $(call content_hash,flow/unloaded.tcl,$(CTS_HASH))
 FINAL_HASH := $(call content_hash,,$(ROUTE_HASH))
 
