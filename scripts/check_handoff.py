@@ -134,7 +134,7 @@ def main():
         return read_report(path)
 
     # VIEWS
-    views = ["bsm.gds", "bsm.lef", "bsm.v", "bsm_scan_chains.txt"]
+    views = ["bsm.gds", "bsm.lef", "bsm.v", "bsm_scan_chains.txt", "bsm_spares.tsv"]
     views += [f"bsm_{corner}.spef" for corner in SPEF_FACTORS]
     views += [f"bsm_{model}.lib" for model in models]
     views += [f"constraints/bsm_{mode}.sdc" for mode in modes]
@@ -408,6 +408,20 @@ def main():
         lines.append(f"CHAINS: {len(chains)}, {min(lengths)} to {max(lengths)} flops, lockup latches "
                      + (", ".join(f"{count} on {key}" for key, count in sorted(latches.items())) or "none")
                      + ", every element found in bsm.v" if not any("not in bsm.v" in miss for miss in misses) else "")
+
+    # SPARES
+    path = os.path.join(handoff, "bsm_spares.tsv")
+    if os.path.exists(path):
+        with open(path) as table:
+            header = table.readline().rstrip("\n").split("\t")
+            spares = [line.split("\t")[0] for line in table if line.strip()]
+        absent = [name for name in spares if name not in instances]
+        if header[:2] != ["instance", "cell"] or not spares:
+            misses.append("bsm_spares.tsv has no table of spare cells")
+        elif absent:
+            misses.append(f"bsm_spares.tsv: {len(absent)} spares are not in bsm.v ({', '.join(absent[:3])})")
+        else:
+            lines.append(f"SPARES: {len(spares)} cells, every one found in bsm.v")
 
     verdict = "FAIL" if misses else "PASS"
     lines.append(f"handoff check {verdict}: {len(models)} models, {len(modes)} modes at {' and '.join(corners)}, "

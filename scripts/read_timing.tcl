@@ -41,9 +41,15 @@ foreach line [split $annotation \n] {
     continue
   }
   set pin [get_pins -quiet $name]
-  set loads {}
+  set net NULL
   if {[llength $pin]} {
     set net [get_nets -quiet -of_objects $pin]
+  }
+
+  # A pin without a net gets the net NULL, and asking for the objects of that name searches the
+  # whole netlist, a tenth of a second each. Such a pin has no load, so the query is skipped.
+  set loads {}
+  if {$net ne "NULL"} {
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
       [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }
