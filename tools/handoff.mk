@@ -78,38 +78,68 @@ $(HANDOFF_WORK)/stamp-$(HANDOFF_HASH): $(CHECK_FINAL)
 # Each model with the abstract in a small session of its own, the netlist in the simulator with
 # the kit's cell models, and the flat timing of the final netlist with its parasitics: with each
 # model's constraints and two of its ports at an input delay of 0, and with the hand-off and with
-# the project's constraints of every mode. scripts/check_handoff.py compares them. The sessions are
-# independent, so make -j runs them side by side.
+# the project's constraints of every mode. scripts/check_handoff.py compares them.
+# The sessions are independent and each runs on one thread. A sub-make runs them side by side
+# on HANDOFF_JOBS slots, whatever -j the caller gave. A flat timing session takes one to two
+# minutes and peaks at 1.3 GB, a model session takes a second, so 8 slots stay under 11 GB. A
+# session that fails or passes HANDOFF_TIMEOUT (seconds) stops the read-back and fails the target.
+HANDOFF_JOBS ?= 8
+HANDOFF_TIMEOUT ?= 1200
 HANDOFF_CHECK = $(HANDOFF_WORK)/check
 HANDOFF_STAMP = $(HANDOFF_WORK)/stamp-$(HANDOFF_HASH)
-HANDOFF_REPORTS = $(HANDOFF_CHECK)/netlist_simulator.log \
-  $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_CHECK)/model_$(model).txt $(HANDOFF_CHECK)/flat_$(model).txt) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
-    $(HANDOFF_CHECK)/handoff_$(mode)_$(corner).txt $(HANDOFF_CHECK)/project_$(mode)_$(corner).txt))
+HANDOFF_READBACK = $(HANDOFF)/readback.txt
+HANDOFF_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+    $(HANDOFF_CHECK)/project_$(mode)_$(corner).txt $(HANDOFF_CHECK)/handoff_$(mode)_$(corner).txt)) \
+  $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_CHECK)/flat_$(model).txt $(HANDOFF_CHECK)/model_$(model).txt) \
+  $(HANDOFF_CHECK)/netlist_simulator.log
 mode_of = $(firstword $(subst _, ,$(1)))
 corner_of = $(lastword $(subst _, ,$(1)))
 model_ports = $(if $(filter shift capture,$(call mode_of,$(1))),scan_in[0] cs0_first,cs0_first pkt_in_tvalid)
-flat_timing = CORNER=$(call corner_of,$*) NETLIST=$(HANDOFF)/bsm.v SPEF=$(HANDOFF)/bsm_$(call corner_of,$*).spef \
-  REPORT=$@ $(1) $(OPENROAD) -no_splash -threads 1 -exit scripts/read_timing.tcl > $(@:.txt=.log) 2>&1 \
-  || { tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
 
-handoff-check: $(HANDOFF_REPORTS)
-	$(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --reports $(HANDOFF_CHECK) \
-	  --flow-gds $(CHECK_RESULTS)/6_final.gds --config $(CONFIG) \
-	  --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  --models "$(HANDOFF_MODELS)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CHECK_CORNERS)" \
-	  --out $(HANDOFF)/readback.txt
+# Wall time and peak memory of each session go to a .time file beside its report.
+session = /usr/bin/time -f "%e %M" -o $(basename $@).time timeout -k 30 $(HANDOFF_TIMEOUT)
+session_failed = { status=$$?; test $$status -eq 124 && echo "$(notdir $@): timed out after $(HANDOFF_TIMEOUT) s"; \
+  tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
+flat_timing = CORNER=$(call corner_of,$*) NETLIST=$(HANDOFF)/bsm.v SPEF=$(HANDOFF)/bsm_$(call corner_of,$*).spef \
+  REPORT=$@ $(1) $(session) $(OPENROAD) -no_splash -threads 1 -exit scripts/read_timing.tcl > $(@:.txt=.log) 2>&1 \
+  || $(session_failed)
+
+# Sessions side by side, then their times: the slowest and the largest.
+define readback
+	mkdir -p $(HANDOFF_CHECK) && date +%s > $(HANDOFF_CHECK)/start
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-sessions; status=$$?; \
+	  echo "handoff read-back: $$(( $$(date +%s) - $$(cat $(HANDOFF_CHECK)/start) )) s on $(HANDOFF_JOBS) slots"; exit $$status
+	for file in $(HANDOFF_CHECK)/*.time; do \
+	  test -e $$file || continue; \
+	  printf '%s\t%s\n' "$$(basename $$file .time)" "$$(tail -1 $$file | tr ' ' '\t')"; \
+	done | sort -t$$'\t' -k2,2nr > $(HANDOFF_CHECK)/sessions.tsv
+	awk -F'\t' 'NR == 1 { slowest = $$1; first = $$2 } { total += $$2; if ($$3 > peak) { peak = $$3; large = $$1 } } \
+	  END { printf "handoff sessions: %d, %.0f s in all, slowest %s %.0f s, largest %s %.2f GB\n", \
+	    NR, total, slowest, first, large, peak / 1048576 }' $(HANDOFF_CHECK)/sessions.tsv
+endef
+check_views = $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --reports $(1) \
+  --flow-gds $(CHECK_RESULTS)/6_final.gds --config $(CONFIG) \
+  --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  --models "$(HANDOFF_MODELS)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CHECK_CORNERS)" --out $(2)
+
+.PHONY: handoff-sessions
+handoff-sessions: $(HANDOFF_REPORTS)
+
+handoff-check: $(HANDOFF_STAMP)
+	$(readback)
+	$(call check_views,$(HANDOFF_CHECK),$(HANDOFF_READBACK)); status=$$?; \
+	  echo "handoff-check: $$(( $$(date +%s) - $$(cat $(HANDOFF_CHECK)/start) )) s"; exit $$status
 
 $(HANDOFF_CHECK)/netlist_simulator.log: $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_CHECK)
-	poppy elab --top bsm -nospecify +define+FUNCTIONAL --build-threads 1 $(HANDOFF)/bsm.v $(HANDOFF_SIM_MODELS) > $@ 2>&1; \
-	  echo "exit $$?" >> $@
+	$(session) poppy elab --top bsm -nospecify +define+FUNCTIONAL --build-threads 1 $(HANDOFF)/bsm.v $(HANDOFF_SIM_MODELS) \
+	  > $@ 2>&1; echo "exit $$?" >> $@
 
 $(HANDOFF_CHECK)/model_%.txt: $(HANDOFF_STAMP) scripts/read_views.tcl
 	mkdir -p $(HANDOFF_CHECK)
 	LEF=$(HANDOFF)/bsm.lef LIBERTY=$(HANDOFF)/bsm_$*.lib NETLIST=$(HANDOFF)/bsm.v REPORT=$@ PORTS="$(call model_ports,$*)" \
-	  $(OPENROAD) -no_splash -threads 1 -exit scripts/read_views.tcl > $(@:.txt=.log) 2>&1 \
-	  || { tail -5 $(@:.txt=.log); rm -f $@; exit 1; }
+	  $(session) $(OPENROAD) -no_splash -threads 1 -exit scripts/read_views.tcl > $(@:.txt=.log) 2>&1 \
+	  || $(session_failed)
 
 $(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF_STAMP) scripts/read_timing.tcl
 	mkdir -p $(HANDOFF_CHECK)
@@ -128,7 +158,8 @@ $(HANDOFF_CHECK)/project_%.txt: $(HANDOFF_STAMP) scripts/read_timing.tcl
 # and on the fast functional model handed over as the slow one.
 HANDOFF_FAULT = $(HANDOFF_WORK)/fault
 
-handoff-check-fault: $(HANDOFF_REPORTS)
+handoff-check-fault: $(HANDOFF_STAMP)
+	$(readback)
 	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)
 	cp $(HANDOFF_CHECK)/*.txt $(HANDOFF_CHECK)/netlist_simulator.log $(HANDOFF_FAULT)/
 	sed -e '/^    LAYER TopMetal2 ;$$/,/^  END$$/{/^  END$$/!d}' $(HANDOFF)/bsm.lef \
@@ -137,10 +168,7 @@ handoff-check-fault: $(HANDOFF_REPORTS)
 	LEF=$(HANDOFF_FAULT)/bsm.lef LIBERTY=$(HANDOFF)/bsm_func_fast.lib NETLIST=$(HANDOFF)/bsm.v \
 	  REPORT=$(HANDOFF_FAULT)/model_func_slow.txt PORTS="$(call model_ports,func_slow)" \
 	  $(OPENROAD) -no_splash -threads 1 -exit scripts/read_views.tcl > $(HANDOFF_FAULT)/model_func_slow.log 2>&1 || true
-	$(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --reports $(HANDOFF_FAULT) \
-	  --flow-gds $(CHECK_RESULTS)/6_final.gds --config $(CONFIG) \
-	  --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  --models "$(HANDOFF_MODELS)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CHECK_CORNERS)" \
-	  --out $(HANDOFF_FAULT)/readback.txt > $(HANDOFF_FAULT)/check.log 2>&1; status=$$?; tail -1 $(HANDOFF_FAULT)/check.log; \
+	$(call check_views,$(HANDOFF_FAULT),$(HANDOFF_FAULT)/readback.txt) > $(HANDOFF_FAULT)/check.log 2>&1; status=$$?; \
+	  tail -1 $(HANDOFF_FAULT)/check.log; \
 	  test $$status -eq 1 && grep -q "^MISS .*TopMetal2" $(HANDOFF_FAULT)/check.log && grep -q "^MISS .*VDD" $(HANDOFF_FAULT)/check.log \
 	  && grep -q "^MISS .*bsm_func_fast" $(HANDOFF_FAULT)/check.log
