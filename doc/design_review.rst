@@ -9,7 +9,9 @@ test or run in its row. The fourth round is of release 1.1. The fifth round read
 five faults that release 1.2 corrects, and the sixth read that change with the requirements, the plan and the
 interface specification only. The seventh read the plan's section Release 2.0 with the requirements and the
 interface specification only, before the layout work of release 2.0. The eighth read the plan's section Release
-2.1 with the requirements, the interface specification and the release's RTL patch, before the ECO work.
+2.1 with the requirements, the interface specification and the release's RTL patch, before the ECO work. The ninth
+read the plan's section Release 3.0 with the requirements and the interface specification only, before the layout
+work of release 3.0.
 
 First round
 -----------
@@ -799,3 +801,126 @@ frame ending in cycle 10, a hold of 34 edges or 35), and the rows below are the 
      - minor
      - Section TAP of the interface specification asks for ``trst_n`` at power-up.
      - None needed.
+
+Ninth round
+-----------
+
+The ninth round read the plan's section Release 3.0 with the requirements and the interface specification only,
+before the layout work of release 3.0, and worked the scan exit cycle by cycle and the clock rule, the balance and
+the spares by their numbers, with the kit's Liberty for cell delays and slews. It found the normal exit sound (34
+edges, or 35 with the fall in the synchroniser's setup window, whatever a shift leaves), ``rst_n`` during the hold
+as specified and the chain arithmetic right (14,005 less 16 is 13,989, or 11 chains of 874 and 5 of 875). The
+rows below are its findings, with what release 3.0 did about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - X1
+     - The rule aims at 0.25 ns at the slow corner, but sign-off holds register clock pins to 150 ps at the
+       typical corner, and the cells' slow to typical ratio is about 1.54: 0.25 ns slow reads about 0.162 ns
+       typical. A clock gate at its 150 um length reads about 0.243 ns slow, 0.157 ns typical.
+     - serious
+     - The aim is now 0.22 ns, derived bin by bin (plan, Clock slew). Register clock pins sit on the builder's
+       leaves, which stayed at 0.190 ns or less at the slow corner on the first layout; the rule only makes
+       drivers stronger. Sign-off's clocks check reads the typical corner.
+     - Sign-off's clocks check on every layout of the release (40 of 40 on the first layout with the rule); the
+       project's clock slew check at the slow and fast corners.
+   * - X2
+     - One ``clk`` edge under SCAN_MODE: ``meta`` takes 1, ``test_seen`` stays 0 and ``done`` 1, so at the fall
+       there is no hold and the ports show that edge's state; at the first edge after the fall ``test_seen``
+       takes 1, and the hold runs from the second edge to the 34th. The interface specification said such a visit
+       arms no hold.
+     - moderate
+     - The interface specification (Resets) now gives this trace; the RTL is release 2.1's and unchanged.
+     - The exit tests of release 3.0 run a visit with a single ``clk`` edge (run record of the exit tests).
+   * - X3
+     - The interface specification listed ten ``clk`` flops off the chains, among them the counter, ``done``
+       and the load tail, which the plan puts on them; a scan test written from it would expect other chains.
+     - moderate
+     - The interface specification (Resets, Changes in release 3.0) lists the two synchroniser stages, the TAP's
+       14 flops and the unused spares as the only flops off the chains.
+     - Chain description of the hand-off; the scan simulation shifts every chain flop.
+   * - X4
+     - The ``test_mode`` crossing is bounded by one ``clk`` period with no hold check. If the port closure let go
+       at the second edge after the fall, a port register that missed the reset at the first edge could show a
+       functional value for a cycle. A fall by ``trst_n`` passes the IR's asynchronous clear, which a constraint
+       from the IR's flops does not cover.
+     - moderate
+     - No change: the ports are closed by ``pending``, a flop output that stays 1 until ``done`` rises 34 edges
+       after the fall, and ``rst`` stays 1 for the same edges, so a register that misses the first reset edge
+       takes the next. The plan (Scan exit in the mainline RTL) now gives this reason, and says that a fall by
+       ``trst_n`` is absorbed the same way.
+     - Exit tests at phases across a ``clk`` period and with ``trst_n``; the netlist reset simulation's exits.
+   * - X5
+     - Ten phases 0.78 ns apart hit the synchroniser's window about one time in five, and a four-state simulator
+       gives X or the new value there, never the 35-edge outcome. ``clk`` stopped across the fall is not run.
+     - moderate
+     - The phase test accepts 34 or 35 edges with the ports closed throughout, and the exits also run with ``clk``
+       stopped across the fall, with a single edge under SCAN_MODE and straight after a shift (plan, Tests).
+     - Run record of the exit tests of release 3.0.
+   * - X6
+     - The smallest delay cell adds about 0.234 ns at the slow corner, more than most early leaves lack, and a
+       leaf made later loses about 0.108 ns of hold at the fast corner on every path it captures, over the 0.05 ns
+       margin, with no repair after the stage. Larger drivers change their siblings' latencies.
+     - serious
+     - The balance keeps a change only where the paths through the changed leaf keep hold +0.05 ns and setup
+       +0.5 ns with the touched nets extracted, takes a buffer where a smaller step fits, and the layout's
+       sign-off slack, clocks and clock slew checks judge the result (plan, Skew and insertion).
+     - Run record of the post-route balance; sign-off's slack and the clock report on the closing layout.
+   * - X7
+     - The balance can only raise the mean insertion, so it is no attempt at 1.75 ns; a tree of fanout 16 would be
+       one level shallower.
+     - moderate
+     - The kit's Liberty limits fanout to 8 and sign-off's electrical check holds it, so a fanout of 16 is barred.
+       The balance also speeds late leaves by their drivers. The plan states the depth that sets insertion, and
+       the miss stays listed with its figures before and after.
+     - Clock report on the closing layout.
+   * - X8
+     - The table's lengths did not follow its own definition (buf_2 read 0.208 ns to 400 um, buf_4 0.236 ns to
+       900 um, against limits of 300 and 700), buf_8 and buf_16 rested on one point each, the worked case put a
+       buf_8 below the taps against section What stays, and no action was given over 1,900 um.
+     - minor
+     - One method now gives every row: 50 um bins, the last bin at or under 0.22 ns, and a straight-line fit for
+       buf_8 and buf_16. The builder's cell list stays, and the rule may place larger buffers. The nets priced
+       over 1,900 um are the top's and two taps', named in the log and read by the check.
+     - Clock net table of the first layout (run record of the clock slew rule).
+   * - X9
+     - A synchroniser stage stuck at 0 is seen by scan (the counter captures its count plus one), while stuck at 1
+       is not; with ``done`` left at 0 by the chains, stuck at 0 only shortens the hold, so three random exits
+       miss it one time in eight unless the length is checked; ``done``'s set terms stuck at 1 end the hold at
+       the third edge and escape scan and every functional test.
+     - moderate
+     - The plan (Scan) now says which faults each test sees. The exit tests and the netlist reset simulation check
+       the hold's length in every exit, and the integration notes give an exit pattern for the tester that reads
+       the ports for 36 cycles.
+     - Netlist reset simulation and the exit tests; the tester pattern is for the chip's test program.
+   * - X10
+     - 26,176 excepted endpoints exceed the 14,005 registers, so they are not the reset tree's fan-out of
+       registers; the macros' enables come from registers, so an access set up by the last unload still happens at
+       the first edge after the fall.
+     - minor
+     - The plan says what sign-off counts and drops the claim about macro writes: SCAN_MODE leaves the memories
+       undefined, and the tables are loaded again after it.
+     - Sign-off's exceptions report of the closing run gives the count.
+   * - X11
+     - With four lockup latches among 13,989 elements, chain lengths within one flop hold only if the latches sit on
+       the longer chains.
+     - minor
+     - Lengths are counted in flops, 874 or 875, and the chain balance check counts flops; a chain's shift length
+       is its flops and latches.
+     - Chain balance check.
+   * - X12
+     - For a new placement "the place a cell wanted" is undefined; spare flops stay off the chains, so an ECO that
+       uses one breaks full scan again; the 67% ceiling is not in the requirements, and post-route cells are not
+       counted.
+     - minor
+     - The wanted place is where the cone's registers stand in release 3.0's placement. A used spare flop goes on a
+       chain or is listed. The ceiling is the plan's since release 2.0 (66% at freeze, the spares within one
+       point more); the utilization check reads the final layout, every cell included.
+     - Run record of the spares; the utilization and spare checks on the closing layout.

@@ -492,10 +492,13 @@ sees done fall.
 ``trst_n`` acts at once, without ``tck``, and leaves the ``clk`` domain running, apart from ``test_mode``
 falling. The done and fail bits seen by the TAP follow the ``clk`` domain within three ``tck`` cycles.
 
-Every ``clk`` flop of the design is on a scan chain, the reset synchroniser's included, and a flop that shifts
-does not see its reset. Ten flops are not on the chains: the eight of the scan-exit hold below (its
-synchroniser and counter) and the two of the ARM's load tail, which the metal-only ECO of release 2.1 took from
-spare flops. Nor are the unused spare flops of the layout, which hold 0 and drive nothing.
+Every ``clk`` flop of the design is on a scan chain, the reset synchroniser's, the scan-exit hold's counter and
+done flag and the ARM's load tail included, and a flop that shifts does not see its reset. Two ``clk`` flops are
+not on the chains: the two stages of the scan-exit hold's ``test_mode`` synchroniser below, which read 1 after
+any shift. Of the ``tck`` flops, the TAP controller's state, both instruction register stages, the BIST start bit
+and the ``tdo`` flop, which ``trst_n`` clears, stay off as well (14 flops); the TAP's other flops are on a chain.
+Nor are the unused spare flops of the layout on the chains, which hold 0 and drive nothing. Chains hold 874 or
+875 flops each, in the order that the hand-off's chain description gives.
 
 Leaving SCAN_MODE resets the ``clk`` domain by itself, whatever ``rst_n`` does. The block takes ``test_mode``
 into the ``clk`` domain through a two-flop synchroniser that no reset clears. From the second ``clk`` edge under
@@ -504,9 +507,11 @@ SCAN_MODE the ports are closed as in reset: ``pkt_in_tready``, ``pkt_out_tvalid`
 When ``test_mode`` falls, by an instruction load, by ``trst_n`` or by five ``tck`` cycles with ``tms`` high, every
 ``clk`` register is held in reset as well, and the ports stay closed without a gap, through the next 34 rising
 edges of ``clk`` (two for the synchroniser and 32 counted, or 35 where the fall comes within a setup time of an
-edge). The hold needs two ``clk`` edges under SCAN_MODE to arm itself, which any shift gives. A visit to
-SCAN_MODE with fewer ``clk`` edges arms no hold, so one with a single capture edge leaves its result in the
-registers unless ``rst_n`` resets them. The chip leaves scan mode in this order:
+edge). The hold needs two ``clk`` edges under SCAN_MODE to arm itself at the fall, which any shift gives, and
+what the chains hold at the fall does not change it. A visit with a single ``clk`` edge under SCAN_MODE arms
+it one edge late: the ports show that edge's result across the fall and the first edge after it, and from the
+second edge to the 34th every ``clk`` register is held in reset and the ports are closed. A visit with no
+``clk`` edge under SCAN_MODE changes nothing. The chip leaves scan mode in this order:
 
 1. ``scan_en`` falls after the last shift.
 2. The IR leaves SCAN_MODE, with ``clk`` stopped or running.
@@ -554,6 +559,14 @@ BIST start and a frame end                       FRAME_COUNT reads 0 after the s
 CLEAR while a trip arrives                       the trip wins and stays set
 a record and a full FIFO                         the record is dropped and counted
 ==============================================  =====================================================
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 is a new layout with release 2.1's function. Every ``clk`` register but the two stages of the
+scan-exit hold's synchroniser is on a scan chain, the hold's counter and done flag and the ARM's load tail among
+them (section Resets); release 2.1 had ten flops off the chains. This document now also gives what a visit
+with a single ``clk`` edge under SCAN_MODE does, which release 2.1 described as arming no hold.
 
 Changes in release 2.1
 ----------------------

@@ -1257,8 +1257,10 @@ What stays
 Scan
 ~~~~
 
-The block has 14,005 registers. 13,989 sit on the 16 chains, 874 or 875 to a chain, with four lockup latches,
-the counter and done flag of the scan-exit hold and the two load-tail flops among them. Sixteen stay off:
+The block has 14,005 registers. 13,989 sit on the 16 chains, 874 or 875 flops to a chain (lockup latches not
+counted, so a chain's shift length is its flops plus its latches), the counter and done flag of the scan-exit
+hold and the two load-tail flops among them. The four lockup latches sit where the stitch puts them (section
+Test), and the chain balance check counts flops. Sixteen registers stay off:
 
 =======================================  =====  ==============================================================
 registers                                count  reason, and the test that covers them instead
@@ -1272,9 +1274,9 @@ stages, BIST start bit, ``tdo`` flop            them would walk the TAP out of S
 ``test_mode`` synchroniser of the        2      they must read 1 after any shift, so that the hold restarts
 scan-exit hold (``meta``, ``q``)                from the synchronised fall whatever the last unload left in
                                                 the counter (below). The netlist reset simulation's three scan
-                                                exits, run after random chain contents, cover them: either
-                                                stage stuck at 0 lets the block out of the exit without its
-                                                reset, and the exits fail.
+                                                exits, run after random chain contents, cover them in
+                                                simulation, and the exit pattern of the integration notes on
+                                                the tester (below).
 =======================================  =====  ==============================================================
 
 How the exit comes out the same whatever a shift leaves. The counter and ``done`` are cleared in every cycle in
@@ -1288,20 +1290,45 @@ at the fall, which the last unload decides, never reaches the exit. The price is
 untestable by scan. The exits of the netlist reset simulation exercise those terms, and the scan simulation
 shifts through the counter and ``done`` like every other chain flop.
 
+What scan and the tester see of the exit logic:
+
+- A synchroniser stage stuck at 0 is seen by scan: in capture the counter then takes its count plus one where
+  the good die takes 0.
+- A stage stuck at 1 keeps the block in reset after the exit. Scan cannot see it, since the good die also reads
+  1 in every capture, and the exit pattern does.
+- ``done``'s set terms stuck at 1 end the hold after two or three edges and open the ports some 31 edges early.
+  Neither scan nor BIST sees it. The exit pattern of the integration notes (leave SCAN_MODE with ``rst_n`` high
+  and read the ports for 36 cycles: closed through the 34th or 35th edge, open from the 36th) is the only
+  production test of the count, and the netlist reset simulation checks the same length in every exit.
+- The unused spare flops are not registers of the design: they hold 0 and drive nothing, and stay off the
+  chains (section Release 2.0, Spare cells). A later ECO that uses one puts it on a chain or lists it.
+
 Scan exit in the mainline RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``test_mode`` reaches the reset roots directly, not only through the synchroniser: ``rst = sync_rst ||
 (!test_mode && pending)``. The hold must start at the fall. Through the synchroniser alone, the two ``clk``
-edges after the fall would run the function from the last unload's state, with SRAM writes, the BIST collar's
-handshake and the TAP's start synchroniser live, before the reset took over. So every register behind the reset
-roots is an endpoint of the ``test_mode`` crossing: release 2.1's sign-off counted 26,176 excepted endpoints
-against release 2.0's 322, which reached only the interlock outputs, the arming check and the gate enables. The
-count is the reset tree's fan-out, since synthesis folds the synchronous reset into each register's D logic.
-The constraint stays one ``clk`` period with no hold check (section Clocks, resets and modes): ``test_mode``
-changes only at the entry to and exit from SCAN_MODE, and at the exit the hold keeps the reset for 34 cycles,
-so the value that a register takes at the edge nearest the fall does not matter. The release reports the
-count from its own sign-off run.
+edges after the fall would run the registers from the last unload's state, the BIST collars' handshake and the
+TAP's start synchroniser included, before the reset took over. The direct path makes the first edge after the
+fall a reset edge for every register. It does not hold back the macros at that edge: their enables come from
+registers, so an access that the last unload set up can still happen at the first edge. That is harmless,
+since SCAN_MODE leaves the memories' contents undefined and the tables must be loaded again after it
+(integration notes, exit procedure).
+
+Every register behind the reset roots is therefore an endpoint of the ``test_mode`` crossing. Release 2.1's
+sign-off counted 26,176 excepted endpoints against release 2.0's 322, which reached only the interlock outputs,
+the arming check and the gate enables; sign-off counts timing endpoints (register data pins and macro inputs),
+and the reset tree reaches the data pins of all 13,989 scanned registers through synthesis's folded resets,
+besides the macros' enables. The release reports its own count from its sign-off run.
+
+The constraint stays one ``clk`` period with no hold check (section Clocks, resets and modes). It is safe
+because nothing at a port or in a register depends on the edge at which a register first sees the reset: the
+ports are closed by ``pending``, a flop output that is 1 from the second edge under SCAN_MODE to the end of the
+count (``test_seen`` until it lets go, then ``!done``), and ``rst`` stays 1 for the same 34 edges, so a register
+that misses the reset at the first edge takes it at the second. A fall by ``trst_n`` passes the IR's
+asynchronous clear first and is asynchronous anyway; the hold absorbs it the same way. A visit with a single
+``clk`` edge under SCAN_MODE arms the hold one edge late: the ports are open across the fall and its first edge,
+and the hold runs from the second to the 34th edge (interface specification, Resets).
 
 Clock slew
 ~~~~~~~~~~
@@ -1309,21 +1336,30 @@ Clock slew
 Release 2.1 left one pin at 0.318 ns at the slow corner (limit 0.3 ns): the first buffer of the log gate's
 subtree drove 510 um of wire over the history SRAMs. The builder aims at 0.2 ns with placement estimates, and
 those miss the wire that the router lays. Release 3.0 puts a rule on every clock net: its wire may not be longer
-than its driver can take within 0.25 ns of slew at its loads at the slow corner, which leaves 0.05 ns for the
-input slew that a stage passes on and for coupling beside metal fill. The lengths come from the first routed,
-filled and extracted layout of this release (run record of the clock slew rule): for each driver size, the
-longest routed wire whose loads stayed under 0.25 ns.
+than its driver can take within 0.22 ns of slew at its loads at the slow corner. That leaves 0.08 ns under the
+limit for coupling beside metal fill and for the spread between layouts; a buffer passes on almost none of its
+input slew, so the margin is not spent along a chain of them. The lengths come from the first routed, filled
+and extracted layout of this release (run record of the clock slew rule): the wires are sorted into 50 um bins
+by routed length, and a driver's length is the upper end of the last bin whose worst load stayed at or under
+0.22 ns before the first bin over it. buf_8 and buf_16 drove few long nets there, so their lengths come from a
+straight-line fit of the worst slew on length, plus the fit's largest miss.
 
 ==============  ===============  ====================================================
 driver          longest wire um  first layout, worst slew at the loads by wire length
 ==============  ===============  ====================================================
-buf_1           100              0.209 ns to 100 um, 0.279 to 200, 0.302 at 239
-buf_2           300              0.193 ns to 300 um, 0.208 to 400, 0.252 at 504
-buf_4           700              0.180 ns to 700 um, 0.236 to 900, 0.287 at 1,250
-buf_8           1,400            0.133 ns at 963 um
-buf_16          1,900            0.203 ns at 1,852 um
-clock gate      150              0.215 ns to 100 um, 0.270 to 200, 0.286 at 299
+buf_1           100              0.209 ns in 50 to 100 um, 0.255 in 100 to 150, 0.302 at 239
+buf_2           400              0.208 ns in 350 to 400 um, 0.252 in 500 to 550
+buf_4           800              0.216 ns in 750 to 800 um, 0.229 in 800 to 850, 0.287 at 1,250
+buf_8           1,400            0.133 ns at 963 um; fit 0.20 ns at 1,400
+buf_16          1,900            0.203 ns in 1,850 to 1,900 um
+clock gate      150              0.208 ns in 100 to 150 um, 0.270 in 150 to 200, 0.286 at 299
 ==============  ===============  ====================================================
+
+Register clock pins are also held to sign-off's 150 ps at the typical corner, about 0.23 ns at the slow corner
+by the cells' ratio of 1.54. Their nets are the builder's leaves, within its cluster diameter of 60 um and its
+aim of 0.2 ns, and on the first layout no leaf passed 0.190 ns at the slow corner; the rule only ever makes a
+driver stronger, so it cannot raise them. The project's check reads the slow and fast corners and sign-off's
+clocks check the typical one.
 
 - Pricing. A net's wire is priced by a rectilinear spanning tree over its pins. Over a macro only Metal5 is free
   for signals, and it runs east to west, so an edge that must pass a macro from below to above runs round its
@@ -1335,7 +1371,11 @@ clock gate      150              0.215 ns to 100 um, 0.270 to 200, 0.286 at 299
   subtrees, so that their depth is known when the early roots are chosen and the taps' trees are balanced, again
   after the taps' trees, before the roots are split and balanced, and once more over every clock net after the
   macro branch and the ``tck`` tree are built.
-- The top obeys it already: its legs are buf_16 on double-width Metal4 and Metal5 and run up to 1,100 um.
+- The top obeys it: its legs are buf_16 on double-width Metal4 and Metal5. One quadrant leg and two tap nets
+  are priced just over 1,900 um with their detours; the rule names them in the tree stage's log, and the check
+  on the final layout reads them (0.213 ns at worst on the first layout with the rule).
+- Cells. The builder still works with buf_1 to buf_4 below the taps; the rule may put buf_8 or buf_16 on a net
+  that it prices long, which section What stays does not bar.
 - Worked case. The log gate (``u_tracker/u_log_gate``) drives its subtree's first buffer over 299 um, which
   takes a buffer beside the gate, and that buffer drives 1,103 um across the history SRAMs, which takes a buf_8
   in place of a buf_4.
@@ -1349,21 +1389,36 @@ Release 2.0's closing layout read 0.384 ns of skew over the ``clk`` flops and 2.
 slow corner, routed and extracted, against 0.15 ns and 1.75 ns. The tree step balances the roots by their
 latencies on placement estimates, and extraction then moves the roots apart by up to 0.1 ns (clk tree record of
 release 2.0). Release 3.0 adds a stage on the routed database: it extracts the tree, measures each leaf's
-registers, and brings early leaves to the window round the tree's middle with delay cells ahead of them and late
-ones with larger drivers, then places the new cells with all others locked, routes only the touched nets and
-measures again. This is the third kind of attempt, after the builder's own limits and the balance of roots on
-estimates. What it can reach follows from the spread inside the leaves and under each root, which no cell ahead
-of a leaf changes: the run record of the balance gives that floor, and the release lists the best figure if it
-misses. Mean insertion can only rise by delay cells; it falls only with a shallower tree, which the builder's
-fanout limit of 8 and buf_4 below the taps set at about ten cells from the port, so 1.75 ns is out of this
-stage's reach and stays listed unless the tree's depth changes.
+registers, and brings early leaves towards the window round the tree's middle with delay cells ahead of them
+and late ones with larger drivers, then places the new cells with all others locked, routes only the touched
+nets and measures again. This is the third kind of attempt, after the builder's own limits and the balance of
+roots on estimates. What it can reach follows from the spread inside the leaves and under each root, which no
+cell ahead of a leaf changes: the run record of the balance gives that floor, and the release lists the best
+figure if it misses.
+
+- Steps. The smallest delay cell ahead of a leaf adds about 0.2 ns at the slow corner, more than most early
+  leaves lack, so the stage takes a buffer where a smaller step fits and leaves a leaf alone that no step brings
+  nearer the window.
+- Timing. A leaf made later loses hold on every path it captures and setup on every path it launches, by about
+  0.1 ns at the fast corner and 0.2 ns at the slow one for a delay cell, and the stage runs after the last
+  repair. It therefore keeps a change only where the paths through that leaf keep the release's margins (hold
+  +0.05 ns at the fast corner, setup +0.5 ns at the slow corner, both with the touched nets extracted), and the
+  layout's sign-off slack, clocks and clock slew checks judge the result. Lockup latches sit by the chain's
+  crossings between the top's branches, which the stage does not move.
+- Insertion. Delay cells can only raise the mean; larger drivers on the late leaves lower it a little. The tree
+  is about ten cells deep from the port, which the kit's fanout limit of 8, which sign-off's electrical check
+  holds, sets with buf_4 below the taps: 14,005 sinks take five levels of eight below the taps' four top levels.
+  So 1.75 ns is out of this stage's reach, the figure before and after is reported, and the miss stays listed
+  unless the tree's depth changes.
 
 Spare cells
 ~~~~~~~~~~~
 
 The spare groups of release 2.0 are sized again from both ECOs: release 1.2's 258 cone cells, 45 of which found
 no spare of their kind within 100 um, and release 2.1's 48 spares. Each cell of either ECO must find a like
-spare within 100 um of the place it wanted, each spare serving one cell, and the utilization with the spares
+spare within 100 um of the place it wanted, each spare serving one cell. The place a cell wanted is where the
+cells of its cone stand in release 3.0's own placement, found by the registers of the cone, which keep their
+names from layout to layout, and the utilization with the spares
 must stay within 67% of the frozen core by the plan's count (section Release 2.0, Spare cells). The run record of
 the spares gives the matching and the new group table; names, ties, ``dont_touch`` and the spare checks stay as in
 release 2.0, and the hand-off's spare list is written again from the final layout.
@@ -1382,7 +1437,12 @@ Tests
   netlist with their fault runs; the scan simulation shifts through every chain flop, the exit logic included.
 - The eighth round's cases that were not run become tests: the scan exit on the routed netlist with extracted
   delays, test mode or a BIST start in cycles 9 and 10 of an ARM, and the fall of ``test_mode`` at ten phases
-  or more across one ``clk`` period.
+  or more across one ``clk`` period, each exit checked for a hold of 34 edges or 35 with the ports closed
+  throughout. A phase within the synchroniser's setup window may come out as either length; the test accepts
+  both there and no other.
+- The exits also run with ``clk`` stopped across the fall, with a single ``clk`` edge under SCAN_MODE (the hold
+  one edge late, interface specification, Resets), and straight after a shift with no capture edge, so that the
+  counter's state at the fall is whatever the last unload left.
 - Every survivor of both mutant draws is traced one by one (run record of the mutants of release 3.0).
 
 Power
