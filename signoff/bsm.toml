@@ -6,8 +6,10 @@ design = "$src/design.json"
 src = "."
 
 # The clock-gating rules of the plan, checked inside the design: a fit-lane stage's gate is open in reset and
-# follows the stage before it, and every lane gate is shut once the streams stop. It reaches into the design's
-# hierarchy, so it is a bench of its own.
+# follows the stage before it, and every lane gate is shut once the streams stop. At the SRAM macros' pins it
+# also checks that every macro takes March C- over its own depth in each finished BIST run, that a frame buffer
+# never writes in two consecutive cycles and that a calibration table is written from word 0 up. It reaches
+# into the design's hierarchy, so it is a bench of its own.
 [[extra_bench]]
 top = "bsm_tb"
 files = ["$src/tb/bsm_tb_pkg.sv", "$src/tb/bsm_tb.sv", "$src/tests/gating/bsm_gate_probe.sv"]
