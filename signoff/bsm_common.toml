@@ -29,10 +29,13 @@ sdc = ["constraints/bsm_capture.sdc"]
 [timing]
 max_delay_ns = 50.0
 
+# The block's reset also takes the scan-exit hold, whose synchroniser's second stage and done flag
+# therefore clear the BIST start synchroniser too.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap*start*"]
-reason = "the BIST start bit, loaded only under the BIST instruction, enters the clk domain through a two-flop synchroniser whose flops reset to 1"
+gated_by = ["u_scan_exit.done", "u_scan_exit.u_test_sync.q"]
+reason = "the BIST start bit, loaded only under the BIST instruction, enters the clk domain through a two-flop synchroniser whose flops reset to 1, and the block's reset that clears it joins the scan-exit hold"
 
 [[crossing]]
 scheme = "synchroniser"
