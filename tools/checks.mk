@@ -52,3 +52,37 @@ pulse-sim: $(CHECK_ROUTED)
 
 pulse-sim-fault: $(CHECK_ROUTED)
 	$(PULSE_CHECK) fault
+
+# EXIT FROM SCAN MODE
+# tools/exit_tests.sh runs the ARM against test mode and BIST starts in the load's last cycles on
+# the RTL (arm-entry-sim), and the exit from SCAN_MODE on the final layout's netlist with its
+# slow-corner SDF, after a random fill of the chains (exit-sdf-sim) and with the fall of test_mode
+# at 40 phases of one clk period (exit-phase-sim). Each -fault target passes only when its check
+# fails on its planted fault. The two netlist checks share the SDF under the build folder.
+EXIT_PHASES ?= 40
+EXIT_CHECK = DATABASE=$(abspath $(CHECK_RESULTS)/6_final.odb) CHAINS=$(abspath $(CHAIN_DESCRIPTION)) \
+  EXIT_SOURCE=$(abspath $(CHECK_SRC)) EXIT_BUILD=$(abspath $(BUILD)/exit_tests) EXIT_PHASES=$(EXIT_PHASES) \
+  LAYOUT_TOOL=$(LAYOUT_TOOL) SIM_THREADS=$(SIM_THREADS) SIM_SECONDS=$(SIM_SECONDS) bash tools/exit_tests.sh
+
+.PHONY: arm-entry-sim arm-entry-sim-fault exit-sdf-sim exit-sdf-sim-fault exit-phase-sim exit-phase-sim-fault
+.PHONY: exit-checks
+
+arm-entry-sim: $(CHECK_SOURCES)
+	$(EXIT_CHECK) arm-entry
+
+arm-entry-sim-fault: $(CHECK_SOURCES)
+	$(EXIT_CHECK) arm-entry fault
+
+exit-sdf-sim exit-phase-sim: %-sim: $(CHECK_FINAL) $(CHAIN_DESCRIPTION)
+	$(EXIT_CHECK) $*
+
+exit-sdf-sim-fault exit-phase-sim-fault: %-sim-fault: $(CHECK_FINAL) $(CHAIN_DESCRIPTION)
+	$(EXIT_CHECK) $* fault
+
+# All six, each run even when one before it failed.
+exit-checks: $(CHECK_SOURCES) $(CHECK_FINAL) $(CHAIN_DESCRIPTION)
+	status=0; \
+	for run in arm-entry "arm-entry fault" exit-sdf "exit-sdf fault" exit-phase "exit-phase fault"; do \
+	  $(EXIT_CHECK) $$run || status=1; \
+	done; \
+	exit $$status
