@@ -64,7 +64,7 @@ early: $(EARLY_DEF)
 SIGNOFF_ARGS ?=
 signoff: $(CHECK_FINAL) $(CHECK_SOURCES) $(CHECK_SYNTH_STAMP) chains
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) netlist-checks layout-checks layout-checks-fault region-density clock-report load-power
+	$(MAKE) netlist-checks exit-checks layout-checks layout-checks-fault region-density clock-report load-power
 
 # MUTANTS WITHOUT THE QUALIFIED SCAN ENABLE
 # Release 2.0 stood this draw, on a copy with the AND of scan_en and test_mode taken out, in for sign-off's
@@ -112,8 +112,8 @@ pictures: $(CHECK_FINAL)
 	$(PYTHON) scripts/clock_image.py --def $(CHECK_WORK)/final.def --out runs/bsm_clock_top.png
 
 # CI ENTRY
-test: model unit bench coverage mutants place early check-layout check-layout-fault route \
-  equivalence equivalence-fault
+test: model unit arm-entry-sim arm-entry-sim-fault bench coverage mutants place early check-layout \
+  check-layout-fault route equivalence equivalence-fault
 
 clean:
 	rm -rf build/*

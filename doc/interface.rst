@@ -263,7 +263,10 @@ changes nothing, so ``spot_done`` and ``spot_index`` keep their values. An ARM t
 During the load the streams stay under watch:
 
 - A stream error presented at a stream port in cycles 1 to 8 refuses the ARM with NOT_READY. Test mode or a BIST
-  start that takes effect during the load does the same. The values set at the start of the load stay.
+  start that takes effect during the load does the same. The values set at the start of the load stay. Test
+  mode takes effect two ``clk`` cycles after the TAP's Update-IR that loads SCAN_MODE, and a BIST start four
+  cycles after the Update-DR that writes the start bit, through their synchronisers; one that takes effect in
+  cycle 9 or later finds the monitor armed and disarms it, as at any other time.
 - Otherwise the monitor arms: ``ilk_cause[3]`` (not_armed) falls in cycle 11, and the OK reply follows.
 - A stream error presented in cycle 9 or later finds the monitor armed. The ARM replies OK, and the error raises
   the fault interlock within the latency of section Latency, as any error while armed.
@@ -507,7 +510,8 @@ SCAN_MODE the ports are closed as in reset: ``pkt_in_tready``, ``pkt_out_tvalid`
 When ``test_mode`` falls, by an instruction load, by ``trst_n`` or by five ``tck`` cycles with ``tms`` high, every
 ``clk`` register is held in reset as well, and the ports stay closed without a gap, through the next 34 rising
 edges of ``clk`` (two for the synchroniser and 32 counted, or 35 where the fall comes within a setup time of an
-edge). The hold needs two ``clk`` edges under SCAN_MODE to arm itself at the fall, which any shift gives, and
+edge). The edges are counted where the clock reaches the block's registers, about 2 ns after the ``clk`` pin's
+edge at the slow corner, so counted at the pin a fall up to that long after an edge takes 35. The hold needs two ``clk`` edges under SCAN_MODE to arm itself at the fall, which any shift gives, and
 what the chains hold at the fall does not change it. A visit with a single ``clk`` edge under SCAN_MODE arms
 it one edge late: the ports show that edge's result across the fall and the first edge after it, and from the
 second edge to the 34th every ``clk`` register is held in reset and the ports are closed. A visit with no
