@@ -4,7 +4,7 @@ import re
 import sys
 from collections import defaultdict
 
-from def_reader import Def, LayoutError
+from def_reader import Def, LayoutError, kit_lefs, read_lef
 
 REGISTER_MASTERS = ("sg13g2_sdf", "sg13g2_df", "sg13g2_dllrq", "sg13g2_dlhq", "sg13g2_dlhr")
 CLOCK_GATE_MASTERS = ("sg13g2_slgcp", "sg13g2_lgcp")
@@ -14,6 +14,8 @@ MACRO_PREFIX = "RM_IHPSG13"
 CLOCK_PINS = ("A_CLK", "A_BIST_CLK")
 SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
 INDEX = re.compile(r"^(.*)\[(\d+)\]$")
+SCAN_INPUTS = ("SCD",)
+SHOWN = 10
 
 
 # LIBERTY
@@ -231,6 +233,20 @@ class Macro:
                 return
 
 
+def read_register_map(path):
+    """Layout register and the RTL signal that holds its value, one pair a line."""
+    mapping = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                raise ValueError(f"{path} line {number} is not 'instance signal'")
+            mapping[words[0]] = words[1]
+    return mapping
+
+
 def main():
     parser = argparse.ArgumentParser(description="Register and macro activity of a simulation, for the power script")
     parser.add_argument("--vcd", required=True)
@@ -244,28 +260,40 @@ def main():
     parser.add_argument("--clock", default="clk", help="clock of the design in the VCD")
     parser.add_argument("--period", type=float, default=7.8125, help="clock period in ns")
     parser.add_argument("--coverage", type=float, default=95.0, help="least share of registers found, percent")
+    parser.add_argument("--register-map",
+                        help="layout registers whose RTL signal their name does not give, such as the spare flops "
+                             "that an ECO used, one 'instance signal' a line")
     parser.add_argument("--out", required=True, help="Tcl file of activities to write")
     args = parser.parse_args()
 
     try:
+        register_map = read_register_map(args.register_map) if args.register_map else {}
+        masters = read_lef(kit_lefs())
         layout = Def(args.def_file)
         registers = []
         macros = []
         gates = []
+        master_of = {}
         for name, master, _, _ in layout.components():
+            if master not in masters:
+                raise LayoutError(f"{master} is in no LEF")
+            master_of[name] = master
             if master.startswith(REGISTER_MASTERS):
                 registers.append((name, master))
             elif master.startswith(MACRO_PREFIX):
                 macros.append((name, master))
             elif master.startswith(CLOCK_GATE_MASTERS):
                 gates.append(name)
+        gate_names = set(gates)
         enable_nets = {}
-        if gates:
-            gate_names = set(gates)
-            for net, terminals, _, _ in layout.nets():
-                for component, pin in terminals:
-                    if pin == "GATE" and component in gate_names:
-                        enable_nets[component] = net
+        net_of = {}
+        terminals_of = {}
+        for net, terminals, _ in layout.connections(lambda name, terminals: False):
+            terminals_of[net] = terminals
+            for component, pin in terminals:
+                net_of[(component, pin)] = net
+                if pin == "GATE" and component in gate_names:
+                    enable_nets[component] = net
         inputs = [name for name, _, direction, _, _ in layout.pins() if direction == "INPUT"]
         energies = {}
         for path in args.liberty:
@@ -293,14 +321,72 @@ def main():
         return None
 
     # SIGNALS OF THE LAYOUT
+    register_names = {name for name, _ in registers}
+    strangers = sorted(name for name in register_map if name not in register_names)
+    if strangers:
+        print(f"activity FAIL: the register map names {len(strangers)} instances that are no registers of the "
+              f"layout ({', '.join(strangers[:SHOWN])})")
+        return 1
     register_bits = {}
     missing = []
+    unmapped = []
     for name, _ in registers:
-        bit = lookup(SUFFIX.sub("", name).replace("/", "."))
+        bit = lookup(register_map.get(name, SUFFIX.sub("", name).replace("/", ".")))
         if bit:
             register_bits[name] = bit
+        elif name in register_map:
+            unmapped.append(f"{name} ({register_map[name]})")
         else:
             missing.append(name)
+    if unmapped:
+        print(f"activity FAIL: {len(unmapped)} signals of the register map are not in the VCD "
+              f"({', '.join(unmapped[:SHOWN])})")
+        return 1
+
+    # LOADS OF THE REGISTERS WITHOUT A SIGNAL
+    # The power script gives these the mean rate and a duty of 0.5. That serves an open spare flop or
+    # a lockup latch, whose loads are scan inputs, but a reset or an enable with that duty cuts the
+    # activity of its whole cone, so a register that reaches any other load must be mapped. The walk
+    # goes on through buffers, inverters and delay cells. An antenna diode has no output and is no load.
+    def directions(component):
+        return masters[master_of[component]]["directions"]
+
+    def single_stage(component):
+        if component in register_names or component in gate_names:
+            return False
+        kinds = list(directions(component).values())
+        return kinds.count("INPUT") == 1 and kinds.count("OUTPUT") == 1
+
+    def logic_load(name):
+        queue = [net_of[(name, pin)] for pin, kind in directions(name).items()
+                 if kind == "OUTPUT" and (name, pin) in net_of]
+        seen = set()
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for component, pin in terminals_of[net]:
+                if component == "PIN":
+                    return f"port {pin}"
+                if component not in master_of:
+                    return f"{component}/{pin}"
+                kind = directions(component).get(pin)
+                if kind != "INPUT" or pin in SCAN_INPUTS or "OUTPUT" not in directions(component).values():
+                    continue
+                if not single_stage(component):
+                    return f"{component}/{pin}"
+                queue += [net_of[(component, output)] for output, other in directions(component).items()
+                          if other == "OUTPUT" and (component, output) in net_of]
+        return None
+
+    reaching = [(name, load) for name in missing for load in [logic_load(name)] if load]
+    if reaching:
+        for name, load in reaching[:SHOWN]:
+            print(f"register {name} has no signal in the VCD and reaches {load}")
+        print(f"activity FAIL: {len(reaching)} registers without a signal in the VCD reach logic; give their RTL "
+              f"signals with --register-map")
+        return 1
     port_bits = {port: lookup(port) for port in inputs if lookup(port)}
     macro_units = []
     for name, master in macros:
@@ -496,8 +582,9 @@ def main():
 
     print(f"window {begin * timescale:.0f} to {end * timescale:.0f} ns ({cycles:.0f} cycles), the longest "
           f"stretch of {args.window}")
-    print(f"registers: {len(register_bits)} of {len(registers)} found ({found:.1f}%), mean activity "
-          f"{mean_rate:.4f} transitions a cycle")
+    print(f"registers: {len(register_bits)} of {len(registers)} found ({found:.1f}%), {len(register_map)} of them "
+          f"by the register map, mean activity {mean_rate:.4f} transitions a cycle")
+    print(f"registers without a signal: {len(missing)}, none reaching logic")
     print(f"inputs: {len(port_bits)} of {len(inputs)} found")
     if macro_units:
         shares = sorted(macro.accesses / cycles for macro in macro_units)

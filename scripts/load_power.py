@@ -52,19 +52,21 @@ def main():
     parser.add_argument("--workload-vcd", required=True, help="simulation of the sustained workload")
     parser.add_argument("--bist-vcd", required=True, help="simulation of a BIST run")
     parser.add_argument("--out", required=True, help="folder for the activities, reports and logs")
+    parser.add_argument("--register-map", help="layout registers and their RTL signals, where the names differ")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "bsm.toml"),
                         help="sign-off configuration whose [power] window must match the BIST load's")
     args = parser.parse_args()
 
-    for name in ("def_file", "spef", "workload_vcd", "bist_vcd", "out"):
+    for name in ("def_file", "spef", "workload_vcd", "bist_vcd", "register_map", "out"):
         if getattr(args, name):
             setattr(args, name, os.path.abspath(getattr(args, name)))
     os.makedirs(args.out, exist_ok=True)
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib")
     liberty = [os.path.join(kit, f"{macro}_typ_1p20V_25C.lib") for macro in MACROS]
     vcds = {"workload": args.workload_vcd, "bist": args.bist_vcd}
-    for path in [args.def_file] + ([args.spef] if args.spef else []) + list(vcds.values()) + liberty:
+    optional = [path for path in (args.spef, args.register_map) if path]
+    for path in [args.def_file] + optional + list(vcds.values()) + liberty:
         if not os.path.exists(path):
             print(f"load power FAIL: cannot read {path}")
             return 1
@@ -73,8 +75,10 @@ def main():
     for load, (window, _) in LOADS.items():
         activity = os.path.join(args.out, f"{load}_activity.tcl")
         log = os.path.join(args.out, f"{load}_activity.log")
+        mapping = ["--register-map", args.register_map] if args.register_map else []
         status = run([sys.executable, os.path.join(HERE, "activity_from_vcd.py"), "--vcd", vcds[load],
-                      "--def", args.def_file, "--window", window, "--out", activity, "--liberty"] + liberty, log)
+                      "--def", args.def_file, "--window", window, "--out", activity] + mapping +
+                     ["--liberty"] + liberty, log)
         with open(log) as summary:
             for line in summary.read().strip().splitlines():
                 print(f"{load}: {line}")

@@ -30,7 +30,10 @@ read_sdc $::env(SDC)
 
 # ACTIVITY
 # Registers get the toggle rate and duty of their RTL signal in the simulation window, inputs those
-# of their ports. Registers that the simulation does not name get the mean rate of those it does.
+# of their ports. Registers that the simulation does not name get the mean rate of those it does and
+# a duty of 0.5. The activity script lets that pass only for registers whose outputs reach scan
+# inputs alone (open spare flops, lockup latches), since on a reset or an enable that duty would
+# cut the activity of the whole cone behind it.
 source $::env(ACTIVITY)
 set clock [get_clocks clk]
 set annotated 0
