@@ -1419,9 +1419,27 @@ no spare of their kind within 100 um, and release 2.1's 48 spares. Each cell of 
 spare within 100 um of the place it wanted, each spare serving one cell. The place a cell wanted is where the
 cells of its cone stand in release 3.0's own placement, found by the registers of the cone, which keep their
 names from layout to layout, and the utilization with the spares
-must stay within 67% of the frozen core by the plan's count (section Release 2.0, Spare cells). The run record of
-the spares gives the matching and the new group table; names, ties, ``dont_touch`` and the spare checks stay as in
-release 2.0, and the hand-off's spare list is written again from the final layout.
+must stay within 67% of the frozen core by the plan's count (section Release 2.0, Spare cells). Names, ties,
+``dont_touch`` and the spare checks stay as in release 2.0, and the hand-off's spare list is written again from
+the final layout.
+
+On release 3.0's placement release 2.0's groups served 257 of release 1.2's 258 cells and 46 of release 2.1's 48
+spares: the spot-dose logic lies at the east and south edges of the tracker's box, beyond the last dense row
+and column, the scan-exit hold wants eight flops at one reset root where about six dense groups of one flop
+each lie within 100 um, and nine packet registers at the north pins stood up to 123 um from a group, since the
+base lattice's top row sat 114 um inside the core (run record of the spares of release 3.0). So:
+
+- Base groups stand on a lattice that spans the core less half a pitch, at a step of at most 140 um (134.1 by
+  136.1 um on this core), so that every free point lies within 99 um of one.
+- Dense groups stand on a 70 um lattice over the boxes of the middle 90% of the tracker's and the packet unit's
+  cells, each box widened by 35 um on every side.
+- A dense group holds two flops, three NAND2, two NOR2, three A21OI, two A22OI, three O21AI, two XOR2, a MUX2,
+  six inverters, a buf_1 and a buf_4, tied through eight tie-low cells and one tie-high; a base group stays as
+  in release 2.0.
+- Each ECO, replayed alone, then finds a distinct spare of each needed kind within 100 um of every cell it
+  needs (258 of 258 within 69.2 um, 48 of 48 within 69.6 um), which a project check measures on the final
+  layout (``scripts/spare_reach.py``). The 307 groups take 99,066 um2, and the plan's count of the frozen core
+  comes to 66.62% with them and 64.59% without, under the ceiling of 67%.
 
 Power figure
 ~~~~~~~~~~~~

@@ -12,9 +12,11 @@ set base_group {
   sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 2
   sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 2 sg13g2_buf_1 1 sg13g2_buf_4 1
 }
+# A dense group holds two flops, since release 2.1's scan-exit counter wanted eight beside one
+# reset root, and the inverters, AOI, OAI and XOR that release 1.2's spot-dose cone missed.
 set dense_group {
-  sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 3 sg13g2_nor2_1 2 sg13g2_a21oi_1 2 sg13g2_a22oi_1 2 sg13g2_o21ai_1 2
-  sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 4 sg13g2_buf_1 1 sg13g2_buf_4 1
+  sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 3 sg13g2_nor2_1 2 sg13g2_a21oi_1 3 sg13g2_a22oi_1 2 sg13g2_o21ai_1 3
+  sg13g2_xor2_1 2 sg13g2_mux2_1 1 sg13g2_inv_1 6 sg13g2_buf_1 1 sg13g2_buf_4 1
 }
 
 proc um {value} {
@@ -93,7 +95,9 @@ proc free_point {x y reach} {
 
 # DENSE REGIONS
 # Each region is the box of the middle 90% of its cells' centres in x and in y, so that a few
-# cells placed far from their unit do not stretch it.
+# cells placed far from their unit do not stretch it. The box is then widened by half the dense
+# pitch on each side, within the core, because the tracker's dose logic lies at its east and south
+# edges and needs a row of dense groups beyond them.
 proc quantile {values fraction} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
@@ -115,7 +119,11 @@ dict for {region pattern} $region_patterns {
   if {[llength $xs] < 10} {
     utl::error FLW 911 "spares: only [llength $xs] cells match the $region region's pattern $pattern"
   }
-  dict set regions $region [list [quantile $xs 0.05] [quantile $ys 0.05] [quantile $xs 0.95] [quantile $ys 0.95]]
+  set margin [expr {$dense_pitch / 2.0}]
+  dict set regions $region [list [expr {max([lindex $core_box 0], [quantile $xs 0.05] - $margin)}] \
+    [expr {max([lindex $core_box 1], [quantile $ys 0.05] - $margin)}] \
+    [expr {min([lindex $core_box 2], [quantile $xs 0.95] + $margin)}] \
+    [expr {min([lindex $core_box 3], [quantile $ys 0.95] + $margin)}]]
   puts [format "spares: %s region %.0f %.0f %.0f %.0f um, %d cells" $region {*}[dict get $regions $region] [llength $xs]]
 }
 
@@ -132,16 +140,26 @@ proc in_region {x y regions} {
 # GRID
 # Lattices are centred on their box. A dense point may go up to one and a half pitches to reach
 # a free site, so that the dense groups line the macros' halos where the units' nets cross them.
-proc lattice {box step} {
+# The base lattice spans its box exactly, at a step a little under the pitch. At the full pitch its
+# top row stood 114 um inside the core and left packet registers at the north pins up to 123 um
+# from a group.
+proc lattice {box step {fit 0}} {
   lassign $box x0 y0 x1 y1
-  set columns [expr {int(($x1 - $x0) / $step) + 1}]
-  set rows [expr {int(($y1 - $y0) / $step) + 1}]
-  set left [expr {$x0 + ($x1 - $x0 - ($columns - 1) * $step) / 2.0}]
-  set bottom [expr {$y0 + ($y1 - $y0 - ($rows - 1) * $step) / 2.0}]
+  if {$fit} {
+    set columns [expr {int(ceil(($x1 - $x0) / $step)) + 1}]
+    set rows [expr {int(ceil(($y1 - $y0) / $step)) + 1}]
+  } else {
+    set columns [expr {int(($x1 - $x0) / $step) + 1}]
+    set rows [expr {int(($y1 - $y0) / $step) + 1}]
+  }
+  set step_x [expr {$fit ? ($x1 - $x0) / ($columns - 1) : $step}]
+  set step_y [expr {$fit ? ($y1 - $y0) / ($rows - 1) : $step}]
+  set left [expr {$x0 + ($x1 - $x0 - ($columns - 1) * $step_x) / 2.0}]
+  set bottom [expr {$y0 + ($y1 - $y0 - ($rows - 1) * $step_y) / 2.0}]
   set points {}
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
-      lappend points [list [expr {$left + $i * $step}] [expr {$bottom + $j * $step}]]
+      lappend points [list [expr {$left + $i * $step_x}] [expr {$bottom + $j * $step_y}]]
     }
   }
   return $points
@@ -150,7 +168,7 @@ proc lattice {box step} {
 set points {}
 lassign $core_box core_left core_bottom core_right core_top
 foreach point [lattice [list [expr {$core_left + $pitch / 2.0}] [expr {$core_bottom + $pitch / 2.0}] \
-    [expr {$core_right - $pitch / 2.0}] [expr {$core_top - $pitch / 2.0}]] $pitch] {
+    [expr {$core_right - $pitch / 2.0}] [expr {$core_top - $pitch / 2.0}]] $pitch 1] {
   lassign $point x y
   if {[in_region $x $y $regions]} {
     continue

@@ -23,9 +23,9 @@ BASE = {
     "sg13g2_sdfrbpq_1": 1, "sg13g2_tielo": 5, "sg13g2_tiehi": 1,
 }
 DENSE = {
-    "sg13g2_nand2_1": 3, "sg13g2_nor2_1": 2, "sg13g2_a21oi_1": 2, "sg13g2_a22oi_1": 2, "sg13g2_o21ai_1": 2,
-    "sg13g2_xor2_1": 1, "sg13g2_mux2_1": 1, "sg13g2_inv_1": 4, "sg13g2_buf_1": 1, "sg13g2_buf_4": 1,
-    "sg13g2_sdfrbpq_1": 1, "sg13g2_tielo": 6, "sg13g2_tiehi": 1,
+    "sg13g2_nand2_1": 3, "sg13g2_nor2_1": 2, "sg13g2_a21oi_1": 3, "sg13g2_a22oi_1": 2, "sg13g2_o21ai_1": 3,
+    "sg13g2_xor2_1": 2, "sg13g2_mux2_1": 1, "sg13g2_inv_1": 6, "sg13g2_buf_1": 1, "sg13g2_buf_4": 1,
+    "sg13g2_sdfrbpq_1": 2, "sg13g2_tielo": 8, "sg13g2_tiehi": 1,
 }
 COMPOSITIONS = {"base": BASE, "dense": DENSE}
 
