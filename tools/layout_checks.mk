@@ -19,7 +19,7 @@ USED_SPARES = $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
   topmetal2-spacing power-sources unloaded-cells load-power clock-slew spare-cells spef-connectivity
 
 layout-checks: chain-balance scan-wirelength hold-buffers utilization topmetal2-spacing power-sources \
-  unloaded-cells clock-slew spare-cells spef-connectivity
+  unloaded-cells clock-slew spare-cells spare-reach spef-connectivity
 
 chain-balance:
 	$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FINAL_DEF) $(USED_SPARES)
@@ -47,7 +47,11 @@ spare-cells:
 	mkdir -p $(LAYOUT_CHECKS)
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --report $(LAYOUT_CHECKS)/spare_cells.tsv $(USED_SPARES)
 
-# Stands in for sign-off's parasitics check, whose extraction leaves one net in pieces (signoff/pending).
+# Release 1.2's cone and release 2.1's spares, each replayed alone on the layout's spares.
+spare-reach:
+	$(PYTHON) scripts/spare_reach.py --def $(FINAL_DEF) --eco-2-1 runs/eco_spares_used.tsv $(USED_SPARES)
+
+# Every net of two pins or more joined in the flow's extraction; it stood in for sign-off's parasitics check on releases 2.0 and 2.1.
 spef-connectivity:
 	$(PYTHON) scripts/check_spef_connectivity.py $(FINAL_SPEF)
 
@@ -91,7 +95,8 @@ $(LAYOUT_CHECKS)/bist.vcd: $(CHECK_SOURCES)
 load-power: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	$(PYTHON) scripts/load_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) \
 	  --workload-vcd $(LAYOUT_CHECKS)/workload.vcd --bist-vcd $(LAYOUT_CHECKS)/bist.vcd \
-	  --out $(LAYOUT_CHECKS)/power --threads $(LAYOUT_CHECK_THREADS) --config $(CONFIG)
+	  --out $(LAYOUT_CHECKS)/power --threads $(LAYOUT_CHECK_THREADS) --config $(CONFIG) \
+	  $(if $(CHECK_REGISTER_MAP),--register-map $(CHECK_REGISTER_MAP))
 
 # FAULTS
 # Every check runs once on a bad input and must report a miss, not crash: an unbalanced chain
@@ -99,9 +104,10 @@ load-power: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 # missing supply tap and cells that drive nothing, a spare with an input taken from logic, an ECO's
 # list of used spares without one of its flops (where the layout has a list), a copy of the TopMetal2
 # with one line too close, a workload that never arms, a sign-off power window that the BIST load no
-# longer has, a clock-path slew limit below the tree's worst pin, a used spare flop left off its chain,
-# no spare groups near the tracker, a group that lacks a cell, and an extraction with one resistor
-# taken out.
+# longer has, a reset root behind a register that the simulation does not name, a clock-path slew
+# limit below the tree's worst pin, a used spare flop left off its chain, no spare groups near the
+# tracker, a group that lacks a cell, spares without their flops for the ECOs' replay, and an
+# extraction with one resistor taken out.
 FAULTS = $(LAYOUT_CHECKS)/fault
 BAD_DEF = tests/cases/layout_checks_bad.def
 BAD_NETLIST = tests/cases/layout_checks_bad.v
@@ -111,6 +117,8 @@ BAD_POWER = scripts/load_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --work
   --bist-vcd $(LAYOUT_CHECKS)/bist.vcd --out $(FAULTS)/power --config $(CONFIG)
 BAD_WINDOW = scripts/load_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --workload-vcd $(LAYOUT_CHECKS)/workload.vcd \
   --bist-vcd $(LAYOUT_CHECKS)/bist.vcd --out $(FAULTS)/window --config tests/cases/power_window_moved.toml
+BAD_RESET = scripts/load_power.py --def $(FAULTS)/reset_unnamed.def --spef $(FINAL_SPEF) \
+  --workload-vcd $(LAYOUT_CHECKS)/workload.vcd --bist-vcd $(LAYOUT_CHECKS)/bist.vcd --out $(FAULTS)/reset --config $(CONFIG)
 
 layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	mkdir -p $(FAULTS)
@@ -131,6 +139,9 @@ layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	awk -f tests/cases/vcd_never_armed.awk $(LAYOUT_CHECKS)/workload.vcd > $(FAULTS)/workload.vcd
 	$(call expect_miss,load power,$(PYTHON) $(BAD_POWER),power)
 	$(call expect_miss,load power,$(PYTHON) $(BAD_WINDOW),window)
+	awk -f tests/cases/power_reset_unnamed.awk $(FINAL_DEF) > $(FAULTS)/reset_unnamed.def
+	$(call expect_miss,load power,$(PYTHON) $(BAD_RESET),reset) && \
+	  grep -q "^workload: activity FAIL: .* reach logic" $(FAULTS)/reset.log
 	$(call expect_miss,clock slew,MODE=func CORNER=slow SDC=tests/cases/clock_slew_tight.sdc $(CLOCK_SLEW),clock_slew)
 	awk -f tests/cases/spare_flop_used.awk $(FINAL_DEF) > $(FAULTS)/spare_flop_used.def
 	$(call expect_miss,chain balance,$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FAULTS)/spare_flop_used.def $(USED_SPARES),spare_flop)
@@ -140,5 +151,8 @@ layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	awk -f tests/cases/spares_group_short.awk $(FINAL_DEF) > $(FAULTS)/spares_short.def
 	$(call expect_miss,spare cells,$(PYTHON) scripts/check_spares.py --def $(FAULTS)/spares_short.def,spares_short) && \
 	  grep -q "^MISS .* differ from the base and dense groups" $(FAULTS)/spares_short.log
+	awk -f tests/cases/spares_without_flops.awk $(FINAL_DEF) > $(FAULTS)/spares_without_flops.def
+	$(call expect_miss,spare reach,$(PYTHON) scripts/spare_reach.py --def $(FAULTS)/spares_without_flops.def \
+	  --eco-2-1 runs/eco_spares_used.tsv,spare_reach)
 	awk -f tests/cases/spef_cut_resistor.awk $(FINAL_SPEF) > $(FAULTS)/cut.spef
 	$(call expect_miss,spef connectivity,$(PYTHON) scripts/check_spef_connectivity.py $(FAULTS)/cut.spef,spef)
