@@ -181,10 +181,13 @@ def or_opt(points, path, start, end, neighbours):
 def order_piece(flops, start, end):
     points = [(f["x"], f["y"]) for f in flops]
     path = nearest_neighbour_path(points, start)
-    neighbours = nearest_lists(points, 10)
+    neighbours = nearest_lists(points, 20)
     path = two_opt(points, path, start, end, neighbours)
-    path = or_opt(points, path, start, end, neighbours)
-    path = two_opt(points, path, start, end, neighbours)
+    # Each or-opt pass opens new 2-opt moves; three rounds of both took 1% off the hops of release
+    # 3.0's first layouts, where the scan wire stood at the limit.
+    for _ in range(3):
+        path = or_opt(points, path, start, end, neighbours)
+        path = two_opt(points, path, start, end, neighbours)
     return [flops[k] for k in path]
 
 

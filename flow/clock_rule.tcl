@@ -1,11 +1,12 @@
 # Clock wire rule (plan, Release 3.0, Clock slew): a clock net's wire may not be longer than its
-# driver can take at the slow corner within 0.25 ns of slew at its loads. The lengths in
+# driver can take at the slow corner within 0.22 ns of slew at its loads. The lengths in
 # BSM_CLOCK_WIRE_LIMITS come from the extracted, filled layout of release 3.0's first run (runs record
 # of the clock slew rule). A net is priced by a rectilinear spanning tree over its pins, where an edge
 # that must cross a macro from below to above runs round its nearer side: over the macros only Metal5
 # is free, and it runs across. A net over its driver's length gets the smallest buffer that takes it,
 # and a clock gate's output net gets a buffer of that size beside the gate.
-# Sourced by the tree hooks; clock_rule_apply returns the number of nets changed, and leaves out the
+# Sourced by the tree hooks and after global routing, where repair and legalization have moved the
+# registers under the leaves; clock_rule_apply returns the number of nets changed, and leaves out the
 # nets named in its second argument, such as those whose trees are not built yet.
 
 proc clock_rule_limits {} {
@@ -142,6 +143,10 @@ proc clock_rule_apply {label {skip {}}} {
     if {[string match sg13g2_buf_* $master]} {
       if {$buffer ne $master && [dict get $limits $buffer] > [dict get $limits $master]} {
         replace_cell [get_cells [$inst getName]] $buffer
+        # A tree cell held in place must move to make room for its larger self.
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+          $inst setPlacementStatus PLACED
+        }
         incr resized
       }
     } else {

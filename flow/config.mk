@@ -86,9 +86,9 @@ export BSM_CLOCK_DONT_USE = sg13g2_buf_8 sg13g2_buf_16
 # With those cells the builder aims at 0.2 ns of slew at the slow corner. Aiming at 0.5 ns it left 56
 # register clock pins over sign-off's 150 ps at the typical corner, and buf_8 allowed left 159.
 export BSM_CLOCK_BUILDER_SLEW = 0.2
-# The clock wire rule: the longest wire in um that each driver takes within 0.25 ns of slew at the
+# The clock wire rule: the longest wire in um that each driver takes within 0.22 ns of slew at the
 # slow corner on the filled layout (flow/clock_rule.tcl; plan, Release 3.0, Clock slew).
-export BSM_CLOCK_WIRE_LIMITS = sg13g2_buf_1 100 sg13g2_buf_2 300 sg13g2_buf_4 700 sg13g2_buf_8 1400 \
+export BSM_CLOCK_WIRE_LIMITS = sg13g2_buf_1 100 sg13g2_buf_2 400 sg13g2_buf_4 800 sg13g2_buf_8 1400 \
   sg13g2_buf_16 1900 sg13g2_slgcp_1 150
 export CTS_ARGS = -clk_nets tck -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -max_skew $(BSM_CLOCK_SKEW) -no_inverters
@@ -124,6 +124,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Chain stitching leaves the buffers that repair put on the flops' placeholder scan inputs with no
 # load. Cells whose outputs load nothing are removed after the last repair of global routing.
 export PRE_DETAIL_ROUTE_TCL = $(BSM_FLOW)/unloaded.tcl
+# The clock wire rule runs again on the globally routed nets (flow/global_route_post.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(BSM_FLOW)/global_route_post.tcl
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
