@@ -26,7 +26,7 @@ FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/floorplan.tcl flow/mac
   flow/scan.tcl flow/unscanned.tcl flow/pdn.tcl flow/taps.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl,$(SYNTH_HASH))
 PLACE_HASH := $(call content_hash,flow/spares.tcl,$(FLOORPLAN_HASH))
 CTS_HASH := $(call content_hash,flow/cts_split.tcl flow/clock_top.tcl flow/clock_rule.tcl flow/cts.tcl flow/scan_chains.tcl flow/chain_order.py,$(PLACE_HASH))
-ROUTE_HASH := $(call content_hash,flow/unloaded.tcl,$(CTS_HASH))
+ROUTE_HASH := $(call content_hash,flow/unloaded.tcl flow/global_route_post.tcl flow/clock_rule.tcl,$(CTS_HASH))
 FINAL_HASH := $(call content_hash,,$(ROUTE_HASH))
 
 # The stock flow runs with the layout tool in place of OpenROAD. Its own dependency checks are
