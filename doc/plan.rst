@@ -1405,11 +1405,19 @@ figure if it misses.
   +0.05 ns at the fast corner, setup +0.5 ns at the slow corner, both with the touched nets extracted), and the
   layout's sign-off slack, clocks and clock slew checks judge the result. Lockup latches sit by the chain's
   crossings between the top's branches, which the stage does not move.
-- Insertion. Delay cells can only raise the mean; larger drivers on the late leaves lower it a little. The tree
-  is about ten cells deep from the port, which the kit's fanout limit of 8, which sign-off's electrical check
-  holds, sets with buf_4 below the taps: 14,005 sinks take five levels of eight below the taps' four top levels.
-  So 1.75 ns is out of this stage's reach, the figure before and after is reported, and the miss stays listed
-  unless the tree's depth changes.
+- Insertion. Delay cells can only raise the mean; larger drivers on the late leaves lower it a little, and so
+  does taking out the tree step's own delay cells ahead of roots that the extraction shows late (the root
+  balance set them on placement estimates). The tree is about ten cells deep from the port, which the kit's
+  fanout limit of 8, which sign-off's electrical check holds, sets with buf_4 below the taps: 14,005 sinks take
+  five levels of eight below the taps' four top levels. So 1.75 ns is out of this stage's reach unless the
+  gated subtrees get shallower; the figure before and after is reported, and a miss stays listed.
+- Method as built (run record of the post-route balance): six rounds, each extracting at the slow corner, with a
+  window of 0.12 ns below an aim of 1.84 ns (or below the latest sink that cannot be made earlier), buffers above
+  late sinks one size up where that helps, the tree step's delay cells out within the fanout limit, and buf_1,
+  buf_4 or delay cells of 0.13 to 0.62 ns ahead of early subtrees, each cell's measured effect fed to the next
+  round. New cells are ``clk_balance_<n>``, legalized with every other cell locked, fill placed again and only the
+  changed nets routed; the stage stops on a router violation or a changed net left without wire. The timing
+  guard takes a balance cell out above any register whose paths fall under the margins, in func mode.
 
 Spare cells
 ~~~~~~~~~~~

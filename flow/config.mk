@@ -127,6 +127,20 @@ export PRE_DETAIL_ROUTE_TCL = $(BSM_FLOW)/unloaded.tcl
 # The clock wire rule runs again on the globally routed nets (flow/global_route_post.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(BSM_FLOW)/global_route_post.tcl
 
+# CLOCK BALANCE
+# A stage on the routed database brings every clk register into a window of 0.12 ns below the aim,
+# with delay cells ahead of early subtrees, larger buffers above late ones and the tree step's own
+# delay cells taken out where they made a root late; a change whose paths fall under the margins is
+# taken back (flow/clock_balance.tcl; plan, Release 3.0, Skew and insertion). The cells' steps are
+# their measured delays at the slow corner in ns.
+export BSM_CLOCK_BALANCE_WINDOW = 0.12
+export BSM_CLOCK_BALANCE_LATEST = 1.84
+export BSM_CLOCK_BALANCE_ROUNDS = 6
+export BSM_CLOCK_BALANCE_CELLS = sg13g2_buf_1 0.13 sg13g2_buf_4 0.16 sg13g2_dlygate4sd1_1 0.25 \
+  sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd3_1 0.62
+export BSM_CLOCK_BALANCE_HOLD_MARGIN = 0.05
+export BSM_CLOCK_BALANCE_SETUP_MARGIN = 0.5
+
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL = 1
