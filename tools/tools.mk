@@ -26,7 +26,8 @@ FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/floorplan.tcl flow/mac
   flow/scan.tcl flow/unscanned.tcl flow/pdn.tcl flow/taps.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl,$(SYNTH_HASH))
 PLACE_HASH := $(call content_hash,flow/spares.tcl,$(FLOORPLAN_HASH))
 CTS_HASH := $(call content_hash,flow/cts_split.tcl flow/clock_top.tcl flow/clock_rule.tcl flow/cts.tcl flow/scan_chains.tcl flow/chain_order.py,$(PLACE_HASH))
-ROUTE_HASH := $(call content_hash,flow/unloaded.tcl flow/global_route_post.tcl flow/clock_rule.tcl,$(CTS_HASH))
+ROUTE_HASH := $(call content_hash,flow/unloaded.tcl flow/global_route_post.tcl flow/clock_rule.tcl \
+  flow/clock_balance.tcl,$(CTS_HASH))
 FINAL_HASH := $(call content_hash,,$(ROUTE_HASH))
 
 # The stock flow runs with the layout tool in place of OpenROAD. Its own dependency checks are
@@ -83,6 +84,9 @@ $(STAMPS)/cts-$(CTS_HASH): $(STAMPS)/place-$(PLACE_HASH)
 $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/cts-$(CTS_HASH)
 	rm -f $(STAMPS)/route-* $(STAMPS)/final-*
 	$(ORFS) do-route
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_balance.tcl) RUN_LOG_NAME_STEM=5_4_clock_balance \
+	  DATABASE=$(abspath $(FLOW_RESULTS)/5_route.odb) DATABASE_OUT=$(abspath $(FLOW_RESULTS)/5_route.odb) \
+	  REPORT=$(abspath $(FLOW_REPORTS)/clock_balance.txt) THREADS=$(THREADS)
 	$(call write_def,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/5_route.def,NETLIST=$(FLOW_RESULTS)/5_route.v)
 	touch $@
 
