@@ -253,15 +253,20 @@ passes every scan pattern, so the chip's test program must add one functional pa
 ``scan_en`` for a few cycles with the IR at IDCODE, and check that ``ilk_active`` and the result records are
 unchanged.
 
-Release 2.1 adds ten flops that no chain reaches: the scan-exit hold's synchroniser and counter (eight), which a
-shift must not clear, and the two flops of the ARM's load tail, taken from spare flops where no chain of its
-quadrant had room. Scan patterns test none of them, so the chip's test program adds two functional patterns:
+Since release 3.0 every ``clk`` flop is on a chain, the scan-exit hold's counter and done flag and the ARM's
+load tail included, but the two stages of the hold's ``test_mode`` synchroniser, which must read 1 after any
+shift so that the exit comes out the same whatever the last unload left (plan, Release 3.0, Scan). Scan sees a
+synchroniser stage stuck at 0 (the counter then captures its count plus one), but neither a stage stuck at 1 nor
+the hold's count itself, since ``test_mode`` is 1 in every capture. The chip's test program therefore keeps one
+functional pattern for the exit:
 
 1. Load the tables and arm the monitor, load SCAN_MODE, shift a few cycles, then load IDCODE with ``rst_n``
-   high. ``ilk_active`` must stay 1 and ``pkt_in_tready`` 0 for 34 ``clk`` cycles after Update-IR, and a
-   STATUS read after 35 cycles must show the valid bits cleared.
-2. Load the tables and send ARM with a stream error presented in cycle 8 after the key word. The reply must be
-   NOT_READY and ``ilk_active`` must stay 1.
+   high. ``ilk_active`` must stay 1 and ``pkt_in_tready`` 0 through the 34th ``clk`` edge after Update-IR (35
+   where Update-IR falls within about 2 ns after an edge at the pin), and open from the 36th, and a STATUS read
+   after 36 cycles must show the valid bits cleared.
+
+Release 2.1's second pattern, an ARM with a stream error in cycle 8, is now covered by scan, since the load tail's
+flops are on the chains.
 
 Each chain stays within one of the four quadrant branches below the ``clk`` tree's first split where the chain
 lengths allow,
@@ -301,9 +306,9 @@ at each port (section Pins and budgets). All 16 chains were flushed bit by bit o
 signoff-11's layout with the kit's cell models (14,243 bits compared), and the four-state reset simulation of
 the same netlist ran both exits from SCAN_MODE with ``rst_n`` high. Capture through the chains was not simulated.
 
-The spare flops of the layout are not on the chains. The 285 unused ones have their clock, data, scan input and
-scan enable tied low and their reset high, so they hold no function and take no clock power. Release 2.1 uses
-ten, each clocked from the nearest leaf of the free ``clk`` tree and kept off the chains as above.
+The spare flops of the layout are not on the chains. The 460 of release 3.0 have their clock, data, scan input and
+scan enable tied low and their reset high, so they hold no function and take no clock power. An ECO that uses one
+clocks it from the nearest free leaf of the ``clk`` tree and puts it on a chain or lists it.
 
 Power
 -----

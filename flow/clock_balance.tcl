@@ -786,6 +786,41 @@ for {set round 1} {$round <= $rounds + 2} {incr round} {
   }
 }
 
+# HOLD REPAIR
+# The guard reads both corners in one session, where sign-off's fast corner alone read hold up to
+# 0.03 ns worse on the first balanced layout: a register left early by the guard keeps the skew, so
+# the few paths that the balance took under the margin get hold buffers on their data instead. The
+# new and resized cells are legalized and their nets routed as the balance cells were.
+set hold_repair $::env(BSM_CLOCK_BALANCE_HOLD_REPAIR)
+set before_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
+set resized {}
+set placed {}
+set touched {}
+remove_fillers
+global_route -start_incremental
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_timing -hold -hold_margin $hold_repair -skip_pin_swap
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_masters $name]} {
+    lappend placed $name
+  } elseif {[dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  }
+}
+puts $report [format "hold repair to %.3f ns: %d cells placed, %d resized" $hold_repair [llength $placed] \
+  [llength $resized]]
+place_and_route
+extract
+walk_tree
+spread "hold repair"
+timing_line [timing_misses]
+
 # SUMMARY
 array unset count
 foreach inst [$block getInsts] {
