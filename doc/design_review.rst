@@ -829,8 +829,8 @@ rows below are its findings, with what release 3.0 did about each.
      - The aim is now 0.22 ns, derived bin by bin (plan, Clock slew). Register clock pins sit on the builder's
        leaves, which stayed at 0.190 ns or less at the slow corner on the first layout; the rule only makes
        drivers stronger. Sign-off's clocks check reads the typical corner.
-     - Sign-off's clocks check on every layout of the release (40 of 40 on the first layout with the rule); the
-       project's clock slew check at the slow and fast corners.
+     - Sign-off's clocks check on every layout of the release (40 of 40 on the first layout with the rule and on
+       the balanced trial layout); the project's clock slew check at the slow and fast corners.
    * - X2
      - One ``clk`` edge under SCAN_MODE: ``meta`` takes 1, ``test_seen`` stays 0 and ``done`` 1, so at the fall
        there is no hold and the ports show that edge's state; at the first edge after the fall ``test_seen``
@@ -838,7 +838,8 @@ rows below are its findings, with what release 3.0 did about each.
        arms no hold.
      - moderate
      - The interface specification (Resets) now gives this trace; the RTL is release 2.1's and unchanged.
-     - The exit tests of release 3.0 run a visit with a single ``clk`` edge (run record of the exit tests).
+     - ``exit-sdf-sim`` runs a visit with a single ``clk`` edge on the routed netlist with extracted delays (run
+       record of the exit tests of release 3.0).
    * - X3
      - The interface specification listed ten ``clk`` flops off the chains, among them the counter, ``done``
        and the load tail, which the plan puts on them; a scan test written from it would expect other chains.
@@ -863,16 +864,20 @@ rows below are its findings, with what release 3.0 did about each.
      - moderate
      - The phase test accepts 34 or 35 edges with the ports closed throughout, and the exits also run with ``clk``
        stopped across the fall, with a single edge under SCAN_MODE and straight after a shift (plan, Tests).
-     - Run record of the exit tests of release 3.0.
+     - ``exit-phase-sim`` (40 phases, 0.195 ns apart, 34 or 35 edges accepted at the port) and ``exit-sdf-sim``
+       (clk stopped across the fall, a single edge, no capture after the fill), run record of the exit tests.
    * - X6
      - The smallest delay cell adds about 0.234 ns at the slow corner, more than most early leaves lack, and a
        leaf made later loses about 0.108 ns of hold at the fast corner on every path it captures, over the 0.05 ns
        margin, with no repair after the stage. Larger drivers change their siblings' latencies.
      - serious
-     - The balance keeps a change only where the paths through the changed leaf keep hold +0.05 ns and setup
-       +0.5 ns with the touched nets extracted, takes a buffer where a smaller step fits, and the layout's
-       sign-off slack, clocks and clock slew checks judge the result (plan, Skew and insertion).
-     - Run record of the post-route balance; sign-off's slack and the clock report on the closing layout.
+     - The balance takes a buffer where a smaller step fits, takes a change back where the paths through the
+       changed register fall under its guard's margins with the touched nets extracted, and ends with hold
+       buffers on the data paths under 0.07 ns; the layout's sign-off slack, clocks and clock slew checks judge
+       the result (plan, Skew and insertion). The first balanced layout, without the hold buffers, read hold at
+       +0.022 ns in sign-off, which the finding foresaw.
+     - Run record of the post-route balance (trials bal30-1 to bal30-4); sign-off's slack and the clock report
+       on the closing layout.
    * - X7
      - The balance can only raise the mean insertion, so it is no attempt at 1.75 ns; a tree of fanout 16 would be
        one level shallower.

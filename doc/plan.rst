@@ -1417,7 +1417,11 @@ figure if it misses.
   buf_4 or delay cells of 0.13 to 0.62 ns ahead of early subtrees, each cell's measured effect fed to the next
   round. New cells are ``clk_balance_<n>``, legalized with every other cell locked, fill placed again and only the
   changed nets routed; the stage stops on a router violation or a changed net left without wire. The timing
-  guard takes a balance cell out above any register whose paths fall under the margins, in func mode.
+  guard takes a balance cell out above any register whose paths fall under its margins, in func mode. Its
+  session holds both corners, and on the first balanced layout sign-off's fast corner alone read hold up to
+  0.03 ns worse than the guard, so a guard margin of 0.1 ns would have left registers early (skew 0.258 ns).
+  The guard therefore keeps 0.05 ns, and the stage ends with hold buffers on the data paths under 0.07 ns in
+  its reading, placed and routed like the balance cells.
 
 Spare cells
 ~~~~~~~~~~~

@@ -178,3 +178,35 @@ What was not run
   corners, which read the worst port hold about 0.01 to 0.02 ns higher than a session of the fast corner
   alone (+0.102 against +0.096 ns on the balanced layout).
 - Hold at the fast corner rests on the one set of extraction rules, as in the clock report.
+
+In the flow
+-----------
+
+The stage runs in the route stage on the mainline's layout with the spares of release 3.0 (``flow/config.mk``,
+section Clock balance). Sign-off's slack group read each trial layout; the figures are the clock report's lines
+of the stage's own report (``clock_balance.txt``) and sign-off's worst slack over all modes.
+
+==========  ===============================================  =========  =======  ========  =========  ==========
+trial       guard margins, hold repair                       skew ns    mean ns  hold ns   setup ns   cells
+==========  ===============================================  =========  =======  ========  =========  ==========
+bal30-1     hold 0.05, setup 0.5, none                       0.135      1.889    +0.022    +0.496     1,170
+bal30-2     hold 0.1, setup 0.55, none                       0.258      1.889
+bal30-3     hold 0.05, setup 0.55, to 0.1 ns (1,005 cells)   0.135      1.889    +0.064    +0.496     2,175
+bal30-4     hold 0.05, setup 0.75, to 0.07 ns (264 cells)    0.135      1.889    +0.061    +0.495     1,434
+==========  ===============================================  =========  =======  ========  =========  ==========
+
+- bal30-1. Before the stage the layout read 0.428 ns of skew and a mean of 1.941 ns. Sign-off then found hold at
+  +0.022 ns into ``u_packet/word[2]`` from ``pkt_in_tdata[2]`` and +0.029 ns inside a divider, paths that the
+  guard had read over +0.05 ns: its session holds both corners, and the port budgets and the fast corner read
+  differently there than in sign-off's session of the fast corner alone.
+- bal30-2. A larger hold margin took the balance cells out above the registers of those paths and left them
+  early, so the skew came back to 0.258 ns. Dropped.
+- bal30-3 and bal30-4. Hold buffers on the data paths at the end of the stage mend hold and keep the skew. At
+  0.1 ns the repair placed 1,005 cells and the scan wire rose to 4.00% of the signal wire (259.8 mm), at its
+  limit; at 0.07 ns it placed 264 and the scan wire stayed at 3.92%, with hold buffers at 1.31% of the cell
+  area.
+- Setup stays at +0.495 ns on one path, ``u_result/word_index[2]`` to ``u_result/res_tdata[49]``, 6.5 ns of weak
+  cells (a nor2_1 into 103 fF at 1.3 ns of slew) between a launch that the stage delayed by one buf_4 (0.227 ns)
+  and a capture that it delayed by two cells (0.266 ns). The guard read that path over +0.75 ns, so a larger
+  setup margin did not reach it; the gap is sign-off's extraction on the long weak-cell wires. It is 5 ps under
+  the release's +0.5 ns target and is listed.
