@@ -89,3 +89,14 @@ eco21-4c,1241f9d+spare buf_4 on the north branch and spacing,sign-off slack (clo
 signoff-11a,9d861e9,whole sign-off from a clean checkout (first closing attempt): SIGNOFF FAIL on clocks (16 clock pins of buf_1 leaves at 171 ps typical),0.6291,0.0,0.0636,0 edges short,0,2026649
 signoff-11b,b5a82bc,whole sign-off (second closing attempt) stopped after slack: hold -0.088 ns into u_tracker/log_slot at the fast corner,,,-0.0877,,,
 signoff-11,315b540 (release 2.0 stages linked from signoff-11a's checkout),whole sign-off and project checks (make signoff --record): SIGNOFF OPEN on the parasitics tool row; the clock slew check failed at the slow corner,0.5771,0.0,0.0889,0 edges short,0,2026649
+clk30-1,04dc891 (release 2.0's flow on the mainline),final (clock slew 0.449 ns slow),,,,,0,
+clk30-3,4bc82bd,sign-off slack/electrical/clocks (clock slew 0.213 ns slow),0.6404,0.0,0.0862,,0,
+clk30-4,4bc82bd+rule at 0.22 ns,final (clock slew 0.298 ns slow),,,,,0,
+clk30-5,4bc82bd+rule after global routing on guides,route (fill placement check failed),,,,,,
+clk30-6,9fed145 (rule after global routing),final (clock slew 0.264 ns slow),,,,,0,
+spares30,873a537,final with the new spare groups (scan wire 4.01% with the old stitch),0.805,0.0,0.113,,0,
+stitch30,9fed145+Q-net pricing,final (scan wire 4.02%; dropped),0.76,,,,0,
+bal30-1,4e4ae44,sign-off slack (skew 0.135 ns),0.4961,0.0,0.0217,,0,
+bal30-2,4e4ae44+guard hold 0.1 ns,route (skew 0.258 ns),,,,,0,
+bal30-3,4e4ae44+hold repair 0.1 ns,sign-off slack (scan wire 4.00%),0.4957,0.0,0.0644,,0,
+bal30-4,a19b8a5,sign-off slack/electrical/clocks (skew 0.135 ns; scan wire 3.92%),0.4952,0.0,0.0613,,0,
