@@ -113,6 +113,9 @@ def main():
     parser.add_argument("--modes", required=True)
     parser.add_argument("--corners", required=True, help="corners at which the constraints are compared")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--split-nets", default="",
+                        help="nets that the extraction is known to leave in pieces (sign-off's tool row); drivers "
+                             "without parasitics pass only on these")
     args = parser.parse_args()
 
     handoff = args.handoff
@@ -121,6 +124,21 @@ def main():
     modes = args.modes.split()
     corners = args.corners.split()
     misses = []
+
+    # A driver without parasitics fails, but where its net is one that the extraction is known to split
+    # (the sign-off configuration's tool row): that one is named in a note.
+    split_nets = set(args.split_nets.split())
+    notes = []
+
+    def unannotated_miss(table, label):
+        count = table.get("unannotated", ["?"])[0]
+        if count == "0":
+            return
+        nets = set(table.get("unannotated_nets", []))
+        if count != "?" and nets and nets <= split_nets:
+            notes.append(f"{label}: {count} drivers without parasitics, on {' '.join(sorted(nets))}, split by the extraction")
+            return
+        misses.append(f"{label}: unannotated drivers {table.get('unannotated')} on {' '.join(sorted(nets)) or 'nets not named'}")
     lines = []
 
     def report_path(name):
@@ -273,8 +291,7 @@ def main():
             misses.append(f"model_{model}: {model_pins} pins against {len(bits)} port bits")
         if arcs == 0:
             misses.append(f"model_{model}: no timing arcs")
-        if flat.get("unannotated", ["?"])[0] != "0":
-            misses.append(f"flat_{model}: unannotated drivers {flat.get('unannotated')}")
+        unannotated_miss(flat, f"flat_{model}")
         figures = [(words[0], float(words[1])) for key, words in rows if key == "port"]
         flat_figures = dict((words[0], float(words[1])) for key, words in read_report(report_path(f"flat_{model}.txt"))
                             if key == "port") if os.path.exists(report_path(f"flat_{model}.txt")) else {}
@@ -334,8 +351,7 @@ def main():
                               f"the project's {own_setup:.4f}/{own_hold:.4f} ns, more apart than their budget "
                               f"references ({allowed * 1000:.1f} ps)")
             for table, name in ((ours, "hand-off"), (own, "project")):
-                if table.get("unannotated", ["?"])[0] != "0":
-                    misses.append(f"{mode} {corner} ({name}): unannotated drivers {table.get('unannotated')}")
+                unannotated_miss(table, f"{mode} {corner} ({name})")
             log = report_path(f"handoff_{mode}_{corner}.log")
             if os.path.exists(log):
                 with open(log) as text:
@@ -423,6 +439,9 @@ def main():
         else:
             lines.append(f"SPARES: {len(spares)} cells, every one found in bsm.v")
 
+    if notes:
+        lines.append(f"NOTE {len(notes)} sessions read drivers without parasitics on the nets that the extraction "
+                     f"splits only ({' '.join(sorted(split_nets))}), e.g. {notes[0]}")
     verdict = "FAIL" if misses else "PASS"
     lines.append(f"handoff check {verdict}: {len(models)} models, {len(modes)} modes at {' and '.join(corners)}, "
                  f"{len(misses)} misses")

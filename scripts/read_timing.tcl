@@ -34,6 +34,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   error "no annotation report"
 }
 set unannotated 0
+set unannotated_nets {}
 set unloaded 0
 foreach line [split $annotation \n] {
   set name [string trim $line]
@@ -57,9 +58,11 @@ foreach line [split $annotation \n] {
     incr unloaded
   } else {
     incr unannotated
+    lappend unannotated_nets [expr {$net eq "NULL" ? $name : [get_full_name $net]}]
   }
 }
 puts $report "unannotated $unannotated"
+puts $report "unannotated_nets [lsort -unique $unannotated_nets]"
 puts $report "unloaded $unloaded"
 
 # CONSTRAINTS
