@@ -6,15 +6,13 @@ It runs on ``clk`` at 128 MHz and is tested through full scan, memory BIST and a
 the chip's TAP chain. The block is built at FIT_LANES = 2. The interface specification says what the block does
 at its ports and registers. Here we give what the chip must provide around it and what it can expect back.
 
-Figures name the run that made them. Most come from signoff-11, the closing sign-off run of release 2.1 (commit
-315b540), which open as a fault of the sign-off command on one item (section Open items), and the project's
-checks on the same layout. Release 2.1 is a metal-only ECO on release 2.0's layout: the pins, outline, grid,
-modes, cells and their places are release 2.0's, 48 spare cells are wired into two functional fixes, and the
-chip's procedure for leaving scan mode is shorter (sections Resets and Scan). Figures of the layout that the ECO
-did not touch (the grid, the pins, the macros' timing, the power loads' split) are release 2.0's (signoff-10,
-commit 0551073) unless a figure of signoff-11 is given. Releases 2.0 (commit dda8f34, signoff-10), 1.2 (commit
-f77e0ea, signoff-9), 1.1 (commit 8ce6e72, signoff-7) and 1.0 (commit 1c47c27, signoff-4) build from their own
-commits, and release 2.0 also from this one (``make signoff RELEASE=2.0``).
+Figures name the run that made them. Most come from signoff-12, the closing sign-off run of release 3.0 (commit
+f4513c2), and the project's checks on the same layout. Release 3.0 is a base-layer revision with release 2.1's
+function: the pins, outline, grid, macros, modes and constraints are those of releases 2.0 and 2.1, and the
+layout is built again (every register but 16 on the chains, a clock wire rule, a post-route balance of the
+``clk`` tree, spares sized from both ECOs). Releases 2.1 (commit 4d0a216, signoff-11), 2.0 (commit dda8f34,
+signoff-10), 1.2 (commit f77e0ea, signoff-9), 1.1 (commit 8ce6e72, signoff-7) and 1.0 (commit 1c47c27,
+signoff-4) build from their own commits.
 
 Pins and budgets
 ----------------
@@ -91,20 +89,20 @@ shift      40          40, in phase with clk   1          SCAN_MODE (1000)      
 capture    40          40, in phase with clk   0          SCAN_MODE (1000)                         ``tms`` 0
 =========  ==========  ======================  =========  ======================================  ================
 
-A_BIST_EN is held at the collar flops that drive the macros' BIST enables. In signoff-11 the worst setup slack at
-the slow corner was +0.577 ns in func, bist and jtag, on the release of the scan-exit hold into the reset tree,
-and +16.67 ns in shift and capture. The worst hold slack was +0.089 ns, at the fast corner.
+A_BIST_EN is held at the collar flops that drive the macros' BIST enables. On release 3.0's layout the worst setup
+slack at the slow corner is +0.495 ns in func, bist and jtag, from ``u_result/word_index[2]`` to
+``u_result/res_tdata[49]``, and +9.25 ns in shift and capture. The worst hold slack is +0.061 ns, at the fast
+corner (sign-off's slack group on the layout of signoff-12, run before it).
 
-Inside the block ``clk`` reaches the flops after 1.85 to 2.23 ns at the slow corner (2.02 ns on average) and
-0.84 to 1.00 ns at the fast corner, with 386 ps of skew at the slow corner, and ``tck`` after 0.83 to 0.87 ns
-(clock report of signoff-11's layout, routed and extracted). The SRAMs are clocked about 0.8 ns ahead of the flops
+Inside the block ``clk`` reaches the flops after 1.84 to 1.97 ns at the slow corner (1.89 ns on average) and
+0.83 to 0.91 ns at the fast corner, with 135 ps of skew at the slow corner and 77 ps at the fast one, and ``tck``
+after 0.83 to 0.86 ns (clock report of release 3.0's layout, routed and extracted). The SRAMs are clocked about 0.8 ns ahead of the flops
 that drive them, which matters only inside the block. The timing models carry this latency, and the chip's tree
 sees the block as clock pins with a known insertion delay. Every pin of both trees stays under 0.3 ns of slew in
-every mode at the slow and fast corners but one pin at the slow corner, 0.318 ns (section Open items); the worst
-at the fast corner is 0.157 ns.
+every mode at the slow and fast corners: 0.241 ns at worst at the slow corner and 0.136 ns at the fast one.
 
 Since release 1.1, 239 clock gates (sg13g2_slgcp_1, one for each enable of the RTL) stand ahead of 10,610 of the
-13,995 flops. In release 2.0 a gate whose registers lie in several of the tree's 16 regions has a copy in each
+14,005 registers. In release 2.0 a gate whose registers lie in several of the tree's 16 regions has a copy in each
 region that holds 8 of them or more (81 copies), each beside its registers and ahead of a clock subtree of its
 own, and every copy shares its gate's enable and test enable. The tree balances the gated
 subtrees against the free flops, so the insertion delay above holds for both. Since release 1.2 every gate's test
@@ -275,15 +273,15 @@ latch is an sg13g2_dllrq_1 with RESET_B tied high, open while its launching cloc
 the hand-off lists each latch with its clock and open level.
 
 ===================================================  ==========================================
-figure                                               signoff-11
+figure                                               release 3.0 (layout of signoff-12)
 ===================================================  ==========================================
 chains                                               16
-scan flops                                           13,981 (the ECO's ten flops are on no chain)
-chain lengths                                        873 and 874 flops
-lockup latches between distant ``clk`` branches      3, in chains 3, 6 and 10
+scan flops                                           13,989 (16 registers off, as above)
+chain lengths                                        874 and 875 flops
+lockup latches between distant ``clk`` branches      3, in chains 3, 6 and 11
 lockup latches into the TAP's ``tck`` flops          1, in chain 15
 TAP flops on a chain                                 34, at the end of chain 15
-shift cycles to load all chains                      874, 34.96 us
+shift cycles to load all chains                      875, 35.00 us
 ===================================================  ==========================================
 
 Entering scan mode:
@@ -302,9 +300,11 @@ afterwards. Release 2.0 and earlier need ``rst_n`` asserted before the IR leaves
 cycles after.
 
 Shift and capture are timed in their own modes at the slow and fast corners, with the tester's share of the period
-at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of
-signoff-11's layout with the kit's cell models (14,243 bits compared), and the four-state reset simulation of
-the same netlist ran both exits from SCAN_MODE with ``rst_n`` high. Capture through the chains was not simulated.
+at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of release
+3.0's layout with the kit's cell models (14,267 bits compared), the four-state reset simulation of the same
+netlist ran release 2.1's three exits from SCAN_MODE, and the exit tests ran the exit with the slow corner's
+extracted delays and at 40 phases of ``test_mode``'s fall (runs record of the exit tests of release 3.0).
+Capture through the chains was not simulated.
 
 The spare flops of the layout are not on the chains. The 460 of release 3.0 have their clock, data, scan input and
 scan enable tied low and their reset high, so they hold no function and take no clock power. An ECO that uses one
