@@ -336,18 +336,17 @@ The block has two loads. The sustained treatment runs all six streams at the ful
 17 macros at once. BIST is the heavier one. Both figures are at the typical corner.
 
 =============================  ==========================================  ============================
-load                           project's load script (signoff-11 layout)   sign-off
+load                           project's load script (release 3.0)         sign-off
 =============================  ==========================================  ============================
-sustained treatment            92.6 mW (release 2.0: 100.3 mW)             not run
-BIST on all 17 macros          126.3 mW (release 2.0: 126.3 mW)            108.6 mW (signoff-11)
+sustained treatment            102.7 mW (release 2.1: 100.4, 2.0: 100.3)   not run
+BIST on all 17 macros          128.8 mW (release 2.1: 126.4, 2.0: 126.3)   ⟨SOPOWER⟩ (signoff-12)
 =============================  ==========================================  ============================
 
-The workload's figure on release 2.1's layout is 7.7 mW under release 2.0's at the same window, register activity
-and clock gate openings, and the cause was not traced, so the chip should budget release 2.0's 100.3 mW.
-
-The load script counts the macros' power access by access, while sign-off takes their enables as independent
-signals. The BIST figures are taken over the 768 cycles in which each macro is accessed in each cycle. Over a whole
-run the average is lower.
+Release 3.0's clock network draws 19.5 mW in the workload against 17.3 mW in release 2.0, for the post-route
+balance's 1,170 delay cells and the clock wire rule's larger drivers; the chip should budget 102.7 mW. Release
+2.1's figure is by the load script as corrected in release 3.0, which had given 92.6 mW before (runs record of the
+workload power of release 2.1). Both figures are at the typical corner with the SRAMs' typical views, so they are
+estimates.
 
 Sign-off measures the static drop from the taps inward at 1.2 V. Static drop is linear in the load, and we scaled
 the measured figures to 1.25 times the heavier load.
@@ -382,8 +381,8 @@ Liberty                  one model per mode and corner: func at slow, typical an
                          assumed port drivers, with the extraction of its corner (``bsm_MODE_CORNER.lib``)
 netlist                  the routed, scan-inserted netlist without fill, tap, antenna and decap cells
 spare-cell list          every unused spare cell of the final layout with its cell, place (x and y of its
-                         centre in um) and group, for the next metal-only ECO (``bsm_spares.tsv``); release
-                         2.1 used 48 of the 6,951
+                         centre in um) and group, for the next metal-only ECO (``bsm_spares.tsv``); 8,589
+                         spares in 307 groups in release 3.0
 chain description        each chain's ports, length and elements in shift order with clock and edge, each
                          lockup latch with its clock and open level, and the test protocol in its header
 SPEF                     one per extraction corner: slow, typical and fast
@@ -402,7 +401,9 @@ fast     1.32 V, -40 C    1.32 V, -55 C
 
 The kit has no fast SRAM model at -40 C, and the fast corner pairs the cells at -40 C with the SRAMs at -55 C.
 
-``make handoff-check`` reads every view back once in fresh sessions. Each model's setup at two ports lies within
+``make handoff-check`` reads every view back once in fresh sessions, 43 of them side by side (305 s on 6 slots for
+release 3.0's views, which passed). The extraction of the hand-off SPEF leaves the same spare tie net in two pieces
+as sign-off's does (section Open items), and the read-back names its two drivers in a note. Each model's setup at two ports lies within
 1 ps of the flat netlist's own timing with its SPEF, each hand-off SDC gives the project's worst setup and hold
 slack in every mode at the slow and fast corners within 0.2 ps (the port budgets' reference register is fixed in
 the file), the abstract has the 327 signal pins and ten taps, and the netlist compiles in the
@@ -443,20 +444,21 @@ Known behaviours
 Open items
 ----------
 
-One sign-off item is open at signoff-11, a fault of the sign-off command with a check of the project's that
+One sign-off item is open at signoff-12, a fault of the sign-off command with a check of the project's that
 stands in (the row of the pending list gives the figures): the parasitics check, whose extraction leaves one
-spare tie net in two pieces although it is routed whole, LVS is clean and the joint is a proper connection. It
-does not concern the chip. These remain for the chip team to know:
+spare tie net in two pieces although it is routed whole and the flow's extraction joins it. It does not concern
+the chip, but the hand-off's SPEF, written by the same extractor, has that tie net in two pieces too. These
+remain for the chip team to know:
 
-- The block has 109,534 synthesized cells against the requirements' estimate of about 105,000, at the smallest
+- The block has 109,705 synthesized cells against the requirements' estimate of about 105,000, at the smallest
   legal L. The locked cell count (210,000) is a ceiling, which the block meets.
 - The timing models leave out exceptions given with ``-through`` or ``-to``, such as the ``tck`` to ``scan_out``
   bounds of the functional modes. The chip's constraints must cover those ports. The models must be read with
   propagated clocks, since with ideal clocks the timer takes the model's internal clock delay off every check.
-- The routed ``clk`` skew over the flops is 0.386 ns at the slow corner and 0.155 ns at the fast one, against the
-  release's target of 0.15 ns, and the mean insertion delay is 2.02 ns against 1.75 ns. The timing checks hold
-  with it.
-- One pin of the ``clk`` tree, behind the tracker's log gate, has 0.318 ns of slew at the slow corner against the
-  constraints' 0.3 ns; sign-off's own slew checks pass. Release 2.1 tried three metal-only changes and kept none.
-- Ten flops of release 2.1 are on no chain (section Scan), and the chip's test program covers them with two
-  functional patterns.
+- The mean ``clk`` insertion delay is 1.89 ns at the slow corner against the release's target of 1.75 ns; the
+  skew (0.135 ns) meets its target. The timing checks hold with both.
+- The worst setup slack in func, bist and jtag is +0.495 ns, 5 ps under the release's target of +0.5 ns, on one
+  path inside the result unit; sign-off's slack passes.
+- The workload draws 102.7 mW by the project's load script, over the release's bar of 101.1 mW (section Power).
+- Two ``clk`` flops, the scan-exit hold's synchroniser, and the TAP's 14 flops are on no chain (section Scan);
+  the chip's test program keeps one functional exit pattern.
