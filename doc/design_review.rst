@@ -912,7 +912,8 @@ rows below are its findings, with what release 3.0 did about each.
      - minor
      - The plan says what sign-off counts and drops the claim about macro writes: SCAN_MODE leaves the memories
        undefined, and the tables are loaded again after it.
-     - Sign-off's exceptions report of the closing run gives the count.
+     - The closing run (signoff-12) counts 26,198 excepted endpoints (release 2.1: 26,176); what the count holds
+       besides the registers' data pins was not broken down.
    * - X11
      - With four lockup latches among 13,989 elements, chain lengths within one flop hold only if the latches sit on
        the longer chains.

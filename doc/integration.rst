@@ -339,7 +339,7 @@ The block has two loads. The sustained treatment runs all six streams at the ful
 load                           project's load script (release 3.0)         sign-off
 =============================  ==========================================  ============================
 sustained treatment            102.7 mW (release 2.1: 100.4, 2.0: 100.3)   not run
-BIST on all 17 macros          128.8 mW (release 2.1: 126.4, 2.0: 126.3)   ⟨SOPOWER⟩ (signoff-12)
+BIST on all 17 macros          128.8 mW (release 2.1: 126.4, 2.0: 126.3)   110.6 mW (signoff-12)
 =============================  ==========================================  ============================
 
 Release 3.0's clock network draws 19.5 mW in the workload against 17.3 mW in release 2.0, for the post-route
@@ -356,13 +356,14 @@ load                                     VDD               VSS
 =======================================  ================  ================
 BIST, 108.5 mW, measured in signoff-10   0.44%, 5.3 mV     0.45%, 5.4 mV
 BIST, 108.6 mW, measured in signoff-11   0.46%, 5.5 mV     (the worse rail)
-BIST, 135.6 mW (1.25 times), scaled      0.55%, 6.6 mV     0.56%, 6.8 mV
+BIST, 110.6 mW, measured in signoff-12   0.47%, 5.7 mV     (the worse rail)
+BIST, 138.3 mW (1.25 times), scaled      0.59%, 7.1 mV     (the worse rail)
 workload, 68.7 mW, measured (1.1)        0.29%, 3.5 mV     0.31%, 3.7 mV
 =======================================  ================  ================
 
-At 1.25 times the heavier load each rail carries 113 mA. The chip's grid adds its drop up to the taps, and the two
-share the chip's IR budget. Scaled from the load script's 126.3 mW instead, the block's drop at 1.25 times would be
-0.64% on VDD and 0.66% on VSS. The workload's drop was measured by a sign-off run of power and ir with the
+At 1.25 times the heavier load each rail carries 115 mA. The chip's grid adds its drop up to the taps, and the two
+share the chip's IR budget. Scaled from the load script's 128.8 mW instead, the block's drop at 1.25 times would be
+about 0.69% on the worse rail. The workload's drop was measured by a sign-off run of power and ir with the
 workload as the load (run ir-workload-2).
 
 Hand-off views

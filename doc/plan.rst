@@ -1317,9 +1317,9 @@ since SCAN_MODE leaves the memories' contents undefined and the tables must be l
 
 Every register behind the reset roots is therefore an endpoint of the ``test_mode`` crossing. Release 2.1's
 sign-off counted 26,176 excepted endpoints against release 2.0's 322, which reached only the interlock outputs,
-the arming check and the gate enables; sign-off counts timing endpoints (register data pins and macro inputs),
-and the reset tree reaches the data pins of all 13,989 scanned registers through synthesis's folded resets,
-besides the macros' enables. The release reports its own count from its sign-off run.
+the arming check and the gate enables. The reset tree reaches the data pins of the scanned registers through
+synthesis's folded resets, and sign-off's count, which is larger than the register count, holds more than those
+pins. Release 3.0's closing run counts 26,198.
 
 The constraint stays one ``clk`` period with no hold check (section Clocks, resets and modes). It is safe
 because nothing at a port or in a register depends on the edge at which a register first sees the reset: the
