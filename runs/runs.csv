@@ -100,3 +100,4 @@ bal30-1,4e4ae44,sign-off slack (skew 0.135 ns),0.4961,0.0,0.0217,,0,
 bal30-2,4e4ae44+guard hold 0.1 ns,route (skew 0.258 ns),,,,,0,
 bal30-3,4e4ae44+hold repair 0.1 ns,sign-off slack (scan wire 4.00%),0.4957,0.0,0.0644,,0,
 bal30-4,a19b8a5,sign-off slack/electrical/clocks (skew 0.135 ns; scan wire 3.92%),0.4952,0.0,0.0613,,0,
+signoff-12,f4513c2,whole sign-off and project checks from a clean checkout (make signoff --record): SIGNOFF OPEN on the parasitics tool row,0.4952,0.0,0.0613,0 edges short,0,2072148
