@@ -73,4 +73,6 @@ clock report, func, slow                   skew 0.135 ns (free 0.121, gated 0.13
 load power                                 workload 102.7 mW, BIST 128.8 mW
 =========================================  ==================================================
 
-⟨CLOSING CHECKS⟩
+The closing run's own ``make signoff`` then ran the same project checks in its clean checkout after sign-off and
+exited 0, with the same figures (workload 102.7 mW, BIST 128.8 mW, clock slew 0.241 ns slow). The whole command
+took 145 min 53 s on 8 threads.

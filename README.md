@@ -32,7 +32,7 @@ One `make signoff` from a clean checkout of f4513c2 with an empty build folder, 
 (run signoff-12), gave **SIGNOFF OPEN**: 28 checks passed in every mode (func, bist, jtag, shift, capture) at
 the slow, typical and fast corners, and the parasitics check is open on its `tool:` row in `signoff/pending`,
 where sign-off's extraction leaves one spare tie net in two pieces that the route and the flow's own extraction
-join (`make spef-connectivity` stands in and passes). So release 3.0 is not signed off. ⟨CHECKS SENTENCE⟩ Four
+join (`make spef-connectivity` stands in and passes). So release 3.0 is not signed off. The same `make signoff` then ran every project check on that layout and exited 0 after 145 min 53 s in all: the netlist simulations and exit tests with their fault runs, the layout checks (clock slew among them) with their bad inputs, region density, the clock report and the load power. Four
 targets are missed and listed under Open: setup by 5 ps on one path, the mean insertion delay, the workload power
 and the cell area without the spares; the last two are the price of the post-route balance, which met the skew.
 The layout of the closing run is byte for byte that of a trial checkout at a19b8a5 (SHA-256 of the final DEF),
