@@ -12,6 +12,8 @@ LAYOUT_TOOL ?= /usr/local/bin/laypnr
 
 BSM_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 BSM_SDC ?= $(firstword $(wildcard constraints/bsm_flow.sdc) $(BUILD)/standin/bsm_flow.sdc)
+# Every stage reads the constraints, so the files that the flow's SDC sources join synthesis's hash.
+BSM_SDC_SOURCED ?= $(addprefix $(dir $(BSM_SDC)),$(shell sed -n 's/^source .* \([a-z_]*\.sdc\)\]$$/\1/p' $(BSM_SDC)))
 SYNTH_KEEP ?= bsm_*
 SYNTH_OUT = $(BUILD)/synth/L$(FIT_LANES)
 FLOW_WORK = $(BUILD)/flow/L$(FIT_LANES)
@@ -21,7 +23,7 @@ STAMPS = $(FLOW_WORK)/stamps
 
 content_hash = $(shell (echo $(2); cat $(1)) | sha256sum | cut -c1-16)
 
-SYNTH_HASH := $(call content_hash,$(BSM_SOURCES) $(BSM_SDC) tools/synth.tcl,$(FIT_LANES) $(SYNTH_EFFORT) $(SYNTH_KEEP))
+SYNTH_HASH := $(call content_hash,$(BSM_SOURCES) $(BSM_SDC) $(BSM_SDC_SOURCED) tools/synth.tcl,$(FIT_LANES) $(SYNTH_EFFORT) $(SYNTH_KEEP))
 FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan.tcl flow/unscanned.tcl flow/pdn.tcl flow/taps.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl,$(SYNTH_HASH))
 PLACE_HASH := $(call content_hash,flow/spares.tcl,$(FLOORPLAN_HASH))
