@@ -168,7 +168,8 @@ and they stay closed through the fall of ``test_mode`` and the 34 or 35 edges af
 register is cleared. A reset by ``rst_n`` during the hold ends the count, and the block then leaves reset with
 ``rst_n``'s own release. The counter takes no reset of its own, so it is ``rst_n``'s power-up reset that ends
 its unknown state, and ``rst_n`` and ``trst_n`` stay asserted together at power-up as above. A visit to SCAN_MODE
-with fewer than two ``clk`` edges arms no hold.
+with a single ``clk`` edge arms the hold one edge late, as the interface specification gives (section Resets), and
+one with no ``clk`` edge changes nothing.
 
 Test access
 -----------
@@ -260,8 +261,9 @@ functional pattern for the exit:
 
 1. Load the tables and arm the monitor, load SCAN_MODE, shift a few cycles, then load IDCODE with ``rst_n``
    high. ``ilk_active`` must stay 1 and ``pkt_in_tready`` 0 through the 34th ``clk`` edge after Update-IR (35
-   where Update-IR falls within about 2 ns after an edge at the pin), and open from the 36th, and a STATUS read
-   after 36 cycles must show the valid bits cleared.
+   where Update-IR falls within about 2 ns after an edge at the pin). ``pkt_in_tready`` rises at the 35th edge
+   after the fall (the 36th after a hold of 35), so the first word moves at the 36th (37th). A STATUS read sent
+   then must show the valid bits cleared.
 
 Release 2.1's second pattern, an ARM with a stream error in cycle 8, is now covered by scan, since the load tail's
 flops are on the chains.

@@ -137,7 +137,9 @@ Dose
 ----
 
 The frame sum of a pad plane is the 32-bit signed sum of its 256 corrected samples. The frame dose is the 33-bit
-signed sum of the two pad planes' frame sums of the same frame. Dose is in counts of corrected samples.
+signed sum of the two pad planes' frame sums of the same frame. Dose is in counts of corrected samples. A frame
+that the two pad planes do not start and end together gets no frame dose and no dose history entry, and its
+result record carries frame dose 0, D 0 and ``spot_done`` 0.
 
 Treatment plan and tracking
 ---------------------------
@@ -162,17 +164,22 @@ is charged. When the frame dose F of that frame is known, D becomes D + F and, i
 - ``spot_done`` rises when Dh >= dose
 - the overdose interlock rises when Dh > dose + ``OVERDOSE_MARGIN`` (computed without overflow)
 
-The spot then stays current, and keeps adding its frames and checking overdose, until the beam sequencer acks
-it. ``spot_ack`` is taken on its rising edge, and each edge is judged by ``spot_done`` as it is at the port in
-the cycle in which the edge arrives. A rising edge while ``spot_done`` is high is an ack. The spot index then
-advances by one, D returns to 0, ``spot_done`` falls, and the next entry's targets, limits and dose take effect
-together. A rising edge while ``spot_done`` is low (early, or a second ack) is ignored and counted in
-``ACK_ERROR_COUNT``, also when ``spot_done`` rises in the very next cycle. An ack that arrives before the cycle
-in which a frame ends moves that frame to the next spot. One that arrives in that cycle or later, but before the
-frame's dose has been added, is held and takes effect right after the add, so that the frame is charged to the
-spot in which it ended. A rising edge while an ack is held is a second ack, although ``spot_done`` is still high.
-An ack of the last spot of the plan completes the plan and disarms the monitor, and ``spot_index`` keeps the last
-spot.
+A trip that shows at the ports by cycle 8 after a charged frame's end drops that frame's add, so D, ``spot_done``
+and the overdose check stay as they were and the frame's record carries D 0. A later trip leaves the add to run.
+
+The spot then stays current, and keeps adding its frames and checking overdose, until the beam sequencer acks it.
+``spot_ack`` is taken on its rising edge, and each edge is judged by ``spot_done`` as it is at the port in the
+cycle in which the edge arrives. A rising edge while ``spot_done`` is high is an ack. The spot index then advances
+by one, D returns to 0, ``spot_done`` falls, and the next entry's targets, limits and dose take effect together.
+``spot_index`` and ``spot_done`` change at the ports two cycles after the edge arrives. A rising edge while
+``spot_done`` is low (early, or a second ack) is ignored and counted in ``ACK_ERROR_COUNT``, also when
+``spot_done`` rises in the very next cycle. An ack that arrives before the cycle in which a frame ends moves that
+frame to the next spot. One that arrives in that cycle or later, but before the frame's dose has been added, is
+held and takes effect right after the add, so that the frame is charged to the spot in which it ended. The ports
+show a held ack's ``spot_index`` and ``spot_done`` at the latest in cycle 12 after its frame's end. A rising edge
+while an ack is held is a second ack, although ``spot_done`` is still high. An ack of the last spot of the plan
+completes the plan and disarms the monitor, and ``spot_index`` keeps the last spot. not_armed then rises with the
+fall of ``spot_done``, two cycles after the edge for an ack that is not held.
 
 Whether an ack finds the monitor armed is decided in the cycle after the edge arrives, by the armed state that
 ``ilk_cause[3]`` shows in that cycle, as for a frame end. While the monitor is disarmed, ``spot_done`` can still be
@@ -193,7 +200,7 @@ Around a trip this gives one outcome for each cycle. Let the trip show at the po
   raises ``spot_done`` in cycle p, an ack before cycle p is counted.
 
 After a disarmed ack the ports show the spot at which the monitor stopped, with ``spot_done`` low, as they do after
-a trip in mid-spot. The result record of each frame carries ``spot_done`` after the frame's dose.
+a trip in mid-spot.
 
 Each fit is checked against the entry of its own frame's spot, even if the spot has been acked since. Every
 frame that ended while armed is checked, even if the monitor has disarmed since (after the ack of the last spot
@@ -220,7 +227,9 @@ position or width, from the last strip sample of the frame   400 cycles
 fault, from the first cycle of the stream error              12 cycles
 ===========================================================  ==================
 
-``spot_done`` follows the same 12 cycles as the overdose interlock.
+A latency counts from the cycle in which that sample, or the stream error, is presented at the port to the first
+cycle in which ``ilk_active`` shows the cause. ``spot_done`` rises within the same 12 cycles as the overdose
+interlock, counted in the same way.
 
 Interlock
 ---------
@@ -238,9 +247,9 @@ bit    cause       set by
 5      fault       a stream leaving ``ok`` while armed
 =====  ==========  =========================================================================
 
-Bits 0, 1, 2 and 5 are sticky. Each also disarms the monitor, so dose stops accumulating. They are cleared only
-by a CLEAR packet. Bit 3 follows the armed state and bit 4 follows the test state. While bit 4 is set the other
-outputs are not monitoring.
+Bits 0, 1, 2 and 5 are sticky. Each also disarms the monitor, so later frames are not charged (section Treatment
+plan and tracking). They are cleared only by a CLEAR packet. Bit 3 follows the armed state and bit 4 follows the
+test state. While bit 4 is set the other outputs are not monitoring.
 
 ``test_mode`` is applied to ``ilk_active`` and ``ilk_cause[4]`` after their output registers. Both are therefore 1
 in every cycle in which the IR holds SCAN_MODE, shift and capture included, whatever the chains load into the
@@ -266,7 +275,7 @@ During the load the streams stay under watch:
   start that takes effect during the load does the same. The values set at the start of the load stay. Test
   mode takes effect two ``clk`` cycles after the TAP's Update-IR that loads SCAN_MODE, and a BIST start four
   cycles after the Update-DR that writes the start bit, through their synchronisers; one that takes effect in
-  cycle 9 or later finds the monitor armed and disarms it, as at any other time.
+  cycle 11 or later finds the monitor armed and disarms it, as at any other time.
 - Otherwise the monitor arms: ``ilk_cause[3]`` (not_armed) falls in cycle 11, and the OK reply follows.
 - A stream error presented in cycle 9 or later finds the monitor armed. The ARM replies OK, and the error raises
   the fault interlock within the latency of section Latency, as any error while armed.
@@ -322,10 +331,12 @@ clearing also need their key.
 Reply
 ~~~~~
 
-Every packet gets one reply, sent after the packet's tlast has been taken. The next packet's header is not taken
-until the reply has left. The reply header is ``{4'h5, opcode, target, address, count, status}`` with the fields
-as received (for a bad header, the received bits). Replies of reads with status OK carry the data words after
-their header: one word a register, two words a history entry (low word first). tlast is on the last word.
+Every packet gets one reply, sent after the packet's tlast has been taken. Its header is offered in the third cycle
+after the packet's tlast moves, and an ARM's once the ARM is decided, at the latest in cycle 13 after its key word
+(section Arming). The next packet's header is not taken until the reply has left. The reply header is
+``{4'h5, opcode, target, address, count, status}`` with the fields as received (for a bad header, the received
+bits). Replies of reads with status OK carry the data words after their header: one word a register, two words a
+history entry (low word first). tlast is on the last word.
 
 ======  ==============  ===============================================================================
 value   status          meaning
@@ -388,12 +399,12 @@ only allowed while disarmed.
 History
 ~~~~~~~
 
-Two ring buffers of 512 entries of 64 bits log every frame from reset on, armed or not. The dose history gets
-entry ``n mod 512`` for frame n when its frame dose is added: [32:0] frame dose, [41:33] spot index, [47:42]
-``ilk_cause`` after the check, [63:48] frame number [15:0]. The fit history gets two entries for frame n when its
-record is formed: entry ``2n mod 512`` holds {width1, mean1, width0, mean0} and ``2n+1 mod 512`` holds
-{width3, mean3, width2, mean2}, each 16 bits with mean0 in [15:0]. Entries never written since power-up read
-undefined data.
+Two ring buffers of 512 entries of 64 bits log the frames from reset on, armed or not. The dose history gets entry
+``n mod 512`` for frame n when its frame dose is added (none for a frame without frame dose, section Dose): [32:0]
+frame dose, [41:33] spot index, [47:42] ``ilk_cause`` after the check, [63:48] frame number [15:0]. The fit history
+gets two entries for frame n when its record is formed: entry ``2n mod 512`` holds {width1, mean1, width0, mean0}
+and ``2n+1 mod 512`` holds {width3, mean3, width2, mean2}, each 16 bits with mean0 in [15:0]. Entries never written
+since power-up read undefined data.
 
 Result stream
 -------------
@@ -407,7 +418,8 @@ word   bits         content
 0      [31:0]       frame number
        [40:32]      spot index of the frame
        [46:41]      ``ilk_cause`` after the frame's checks
-       [47]         ``spot_done`` after the frame's dose
+       [47]         ``spot_done`` as it stands when the frame's dose is logged, whether the frame is
+                    charged or not
        [59:48]      fit flags, plane p at [48+3p+2:48+3p] = {bad, sat, beam_on}
        [63:60]      0
 1      [63:0]       {width1, mean1, width0, mean0}, 16 bits each
@@ -416,9 +428,9 @@ word   bits         content
 4      [63:0]       spot dose D after the frame, sign-extended (0 while disarmed)
 =====  ===========  ===================================================================================
 
-A FIFO holds four records. A record that finds the FIFO full is dropped whole and counted in ``DROP_COUNT``. A
-record that has started to leave is always completed. Back-pressure on ``res`` never delays the fits, the
-checks or the interlock.
+A FIFO holds four records, the one that is leaving included. A record that finds the FIFO full is dropped whole and
+counted in ``DROP_COUNT``. A record that has started to leave is always completed. Back-pressure on ``res`` never
+delays the fits, the checks or the interlock.
 
 Test access
 -----------
@@ -438,8 +450,9 @@ BIST         1001    BIST register, see below
 other        any     act as BYPASS
 ===========  ======  =======================================================================
 
-IDCODE is selected after reset. ``tdo`` is driven in every state: with the register's output in Shift-IR and
-Shift-DR and 0 elsewhere. ``test_mode`` is high while the IR holds SCAN_MODE. It holds the interlock asserted
+IDCODE is selected after reset. Test-Logic-Reset clears the BIST start bit however it is reached, by ``trst_n`` or
+by five ``tck`` cycles with ``tms`` high. ``tdo`` is driven in every state: with the register's output in Shift-IR
+and Shift-DR and 0 elsewhere. ``test_mode`` is high while the IR holds SCAN_MODE. It holds the interlock asserted
 with cause test (section Interlock), and it qualifies ``scan_en``: the chains shift and the clock gates open only
 while both are high, and ``test_mode`` alone opens no gate. The chip's test procedure therefore loads SCAN_MODE,
 with ``scan_en`` low, before any shift, and keeps ``scan_en`` low while the IR enters or leaves SCAN_MODE. It
@@ -465,12 +478,15 @@ holds BIST, as seen in the ``clk`` domain. A start bit that stays at 1 never sta
 after either reset. To run again, write 0 and then 1. The run tests every macro with March C- at the ``clk``
 rate, all macros together, each over its own depth, in about 5,200 cycles. Its start clears every valid bit,
 disarms the monitor and clears done and the fail bits. While it runs, the streams are ignored, packets that
-touch a memory are refused and the interlock is held with cause test. The memories' contents are lost.
+touch a memory are refused and the interlock is held with cause test. A packet that touches a memory and has not
+replied when a run starts replies BIST, and a table write then leaves its valid bit clear. The memories'
+contents are lost.
 
 The start also sets FRAME_COUNT to 0. A frame whose last sample comes before the start is counted and then
 cleared, and the run ignores every later sample, so FRAME_COUNT reads 0 from the start until the first frame whose
-channel 0 follows the run has ended, wherever the start falls against a frame end. An ack that is held when a
-run starts ends as a disarmed ack, since the start disarms the monitor.
+channel 0 follows the run has ended, wherever the start falls against a frame end. Records that are in the result
+FIFO when a run starts are delivered after it, and a frame whose record is not yet formed gets none. An ack that
+is held when a run starts ends as a disarmed ack, since the start disarms the monitor.
 
 Resets
 ------
@@ -488,7 +504,8 @@ accepts a transfer: ``pkt_in_tready`` is 0, stream samples and ``spot_ack`` are 
 ``res_tvalid`` are 0, ``spot_done`` and ``spot_index`` are 0 and ``ilk_active`` is 1 with cause not_armed. Reset
 disarms, clears the valid bits, the counters, the FIFO and the stream checkers, returns the packet engine to
 waiting for a header, stops a BIST run and clears done, and sets all fail bits. A packet cut by the reset gets no
-reply, and its remaining words are discarded as section Header gives. The memories keep their contents. 32
+reply, and its remaining words are discarded up to their tlast with one BAD_HEADER reply, counted in
+``ERROR_COUNT``, unless the first of them is a well-formed header. The memories keep their contents. 32
 cycles cover the synchroniser, one frame of every pipeline stage and the three ``tck`` cycles in which the TAP
 sees done fall.
 
@@ -510,11 +527,13 @@ SCAN_MODE the ports are closed as in reset: ``pkt_in_tready``, ``pkt_out_tvalid`
 When ``test_mode`` falls, by an instruction load, by ``trst_n`` or by five ``tck`` cycles with ``tms`` high, every
 ``clk`` register is held in reset as well, and the ports stay closed without a gap, through the next 34 rising
 edges of ``clk`` (two for the synchroniser and 32 counted, or 35 where the fall comes within a setup time of an
-edge). The edges are counted where the clock reaches the block's registers, about 2 ns after the ``clk`` pin's
-edge at the slow corner, so counted at the pin a fall up to that long after an edge takes 35. The hold needs two ``clk`` edges under SCAN_MODE to arm itself at the fall, which any shift gives, and
+edge). ``pkt_in_tready`` rises at the 35th edge after the fall (the 36th after a hold of 35), so the first word
+moves at the 36th (37th). The edges are counted where the clock reaches the block's registers, about 2 ns after
+the ``clk`` pin's edge at the slow corner, so counted at the pin a fall up to that long after an edge takes 35.
+The hold needs two ``clk`` edges under SCAN_MODE to arm itself at the fall, which any shift gives, and
 what the chains hold at the fall does not change it. A visit with a single ``clk`` edge under SCAN_MODE arms
-it one edge late: the ports show that edge's result across the fall and the first edge after it, and from the
-second edge to the 34th every ``clk`` register is held in reset and the ports are closed. A visit with no
+it one edge late: the ports show that edge's result until the first edge after the fall, which closes them
+through the 34th, and every ``clk`` register is held in reset from the second edge to the 34th. A visit with no
 ``clk`` edge under SCAN_MODE changes nothing. The chip leaves scan mode in this order:
 
 1. ``scan_en`` falls after the last shift.
@@ -560,7 +579,10 @@ ARM while a stream error arrives                 the error wins up to cycle 8 af
 BIST start and a frame end                       FRAME_COUNT reads 0 after the start in either order,
                                                  and a held ack ends as a disarmed ack (section BIST
                                                  register)
-CLEAR while a trip arrives                       the trip wins and stays set
+CLEAR while a trip arrives                       a CLEAR acts in cycle 2 after its key word, as an ARM
+                                                 is taken, so the sticky bits read 0 at the ports from
+                                                 cycle 3, and a trip that shows in cycle 3 or later
+                                                 stays set
 a record and a full FIFO                         the record is dropped and counted
 ==============================================  =====================================================
 

@@ -55,17 +55,21 @@ Latency and throughput
 ----------------------
 
 A fit must end within 512 cycles of its frame's last sample, so that the ping-pong buffer is free when the next
-frame but one begins, and the interlock must follow within 400 cycles. The overdose path has 12 cycles.
+frame but one begins, and the interlock must follow within 400 cycles. The overdose and fault paths have 12
+cycles. Each path is counted as the interface specification gives (section Latency).
 
-========================================  =======================================================  ======  =====
-path                                      stages (cycles)                                          total   limit
-========================================  =======================================================  ======  =====
-last pad sample to ``ilk_active``         port 1, transport 2, subtract 1, multiply 2, frame sum   10      12
-                                          1, pad add 1, spot dose and compare 1, output 1
-last strip sample to ``ilk_active``       see section Fit engine                                   376     400
-========================================  =======================================================  ======  =====
+===================================================  ================================================  =====  =====
+path                                                 stages (cycles)                                   total  limit
+===================================================  ================================================  =====  =====
+last pad sample to ``ilk_active`` and ``spot_done``  port 1, transport 2, subtract 1, multiply 2,      10     12
+                                                     frame sum 1, pad add 1, spot dose and compare 1,
+                                                     output 1
+last strip sample to ``ilk_active``, L = 2           see section Fit engine                            369    400
+stream error to ``ilk_active``                       port 1, checker 1, output 1                       3      12
+===================================================  ================================================  =====  =====
 
-The bench measures both and the frame interval of the sustained workload.
+The bench measures these and the frame interval of the sustained workload. Its FIGURE lines count the first two
+paths from the edge that takes the last sample, one cycle later than the count above, and so read 9 and 368.
 
 Fit engine
 ----------
@@ -116,8 +120,9 @@ Result rules, in the order the engine meets them:
 
 - pass 1 S0 below the threshold: beam_on 0, mean and width 0, no weighted pass
 - pass 1 S0 not positive: bad
-- weighted S0 not positive or below a quarter of the threshold times 2^12 (a weighted pass keeps
-  about 0.7 of a narrow beam's charge, and a split beam leaves its window nearly empty): bad
+- weighted S0 not positive or below a quarter of the threshold times 2^12 (``BEAM_ON_THRESHOLD`` x 2^10,
+  exactly): bad, since a weighted pass keeps about 0.7 of a narrow beam's charge and a split beam leaves its
+  window nearly empty
 - weighted measured variance not positive: bad
 - measured variance 152 strips^2 or more, g^2 - sw^2 not positive, or k of 64 or more: sat
 - otherwise mean and width of pass 3
@@ -334,8 +339,8 @@ result, packet, dose, TAP, BIST, top               6,932     6,976     6,879
 total                                            118,371   133,172   138,627
 ==============================================  ========  ========  ========
 
-L = 2 comes nearest the requirements' 105,000 cells, so the block is built at L = 2, with the latency
-budget of about 376 cycles that the plan allowed for. The planned size of the block is corrected to about
+L = 2 comes nearest the requirements' 105,000 cells, so the block is built at L = 2, whose strip path takes
+369 cycles (section Latency and throughput). The planned size of the block is corrected to about
 118,000 synthesized cells. The first fit needed 29,600 cells a plane at L = 2. Moving the moment arithmetic from
 the lanes into the engine (summation by parts) and narrowing the sums brought it to about 20,000 without any
 loss of function.
@@ -350,9 +355,9 @@ are forced on while reset is asserted, or gated flops would miss it. The memorie
 reset and BIST clear a valid bit for each table. ``ilk_active`` comes out of reset asserted with the cause
 not_armed, and no dose accumulates until an ARM packet finds every valid bit set and every stream ok.
 
-The TAP controller, its IR and the BIST start bit are reset asynchronously by ``trst_n``, and the controller
-also by five TMS-high cycles. They are kept off the scan chains, so that shifting cannot change ``test_mode``.
-The other ``tck`` flops are scanned.
+The TAP controller, its IR and the BIST start bit are reset asynchronously by ``trst_n``. Five TMS-high cycles
+take the controller to Test-Logic-Reset, which selects IDCODE and clears the start bit as well. The three are
+kept off the scan chains, so that shifting cannot change ``test_mode``. The other ``tck`` flops are scanned.
 
 Crossings
 ~~~~~~~~~
@@ -1298,8 +1303,9 @@ What scan and the tester see of the exit logic:
   1 in every capture, and the exit pattern does.
 - ``done``'s set terms stuck at 1 end the hold after two or three edges and open the ports some 31 edges early.
   Neither scan nor BIST sees it. The exit pattern of the integration notes (leave SCAN_MODE with ``rst_n`` high
-  and read the ports for 36 cycles: closed through the 34th or 35th edge, open from the 36th) is the only
-  production test of the count, and the netlist reset simulation checks the same length in every exit.
+  and read the ports for 37 cycles: closed through the 34th or 35th edge, ``pkt_in_tready`` up from the 35th or
+  36th) is the only production test of the count, and the netlist reset simulation checks the same length in
+  every exit.
 - The unused spare flops are not registers of the design: they hold 0 and drive nothing, and stay off the
   chains (section Release 2.0, Spare cells). A later ECO that uses one puts it on a chain or lists it.
 
@@ -1327,8 +1333,9 @@ ports are closed by ``pending``, a flop output that is 1 from the second edge un
 count (``test_seen`` until it lets go, then ``!done``), and ``rst`` stays 1 for the same 34 edges, so a register
 that misses the reset at the first edge takes it at the second. A fall by ``trst_n`` passes the IR's
 asynchronous clear first and is asynchronous anyway; the hold absorbs it the same way. A visit with a single
-``clk`` edge under SCAN_MODE arms the hold one edge late: the ports are open across the fall and its first edge,
-and the hold runs from the second to the 34th edge (interface specification, Resets).
+``clk`` edge under SCAN_MODE arms the hold one edge late: the ports show that edge's result until the first edge
+after the fall, which closes them through the 34th, and the hold runs from the second to the 34th edge (interface
+specification, Resets).
 
 Clock slew
 ~~~~~~~~~~

@@ -58,7 +58,7 @@ in which the project's checks, the hand-off and the pictures ran while sign-off 
 | lockup latches | at clk to tck and between distant branches | 4 | chain description |
 | scan wiring | under 4% of routed signal wire | 3.92% (254.6 mm) | scan wirelength |
 | hold buffers | under 2% of cell area | 1.31% | hold buffers |
-| overdose to `ilk_active`, position or width to `ilk_active` | 12 and 400 cycles | 9 and 368 | bench |
+| overdose (and `spot_done`), position or width, fault to `ilk_active` | 12, 400 and 12 cycles | 10, 369 and 3 | bench for the first two (its FIGURE lines count from the edge after the sample and print 9 and 368); the fault path's 3 is read from the RTL's stages, not measured |
 | frame interval, sustained workload | 512 cycles | 512 | bench, workload |
 | netlist BIST simulation | all 17 macros pass | done, 17 fail bits 0 | bist-sim |
 | scan_en pulsed outside SCAN_MODE, routed netlist | no register or port changes | 6 runs equal; the planted copy without the AND fails | pulse-sim |
