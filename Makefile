@@ -45,7 +45,7 @@ unit: $(CHECK_SOURCES)
 	  BUILD_DIR=$(abspath build/unit)/$$(dirname $$bench | tr / _) bash $$bench > /dev/null \
 	    || { echo "$$bench FAIL"; exit 1; }; echo "$$bench PASS"; \
 	done
-	FIT_BUILD=build/fit bash tests/fit/run.sh 2
+	FIT_BUILD=build/fit bash tests/fit/run.sh 2 3 4 5 6
 
 # SIGN-OFF GROUPS
 bench: $(CHECK_SOURCES)

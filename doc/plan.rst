@@ -143,14 +143,15 @@ group updates them with its lane sums P = sum(p), Q = sum(j p) and R = sum(j^2 p
 - C = C + 2L B + L^2 A + R
 
 using the values of A and B before the update. With two lanes Q and R are the same sum. When the pass ends, the
-reference is moved from lane 0 of the lowest group onto the centre, a shift by d = -128 strips in pass 1 and d = -24
-in the window: B = B + d A and C = C + 2d B + d^2 A. We do this through the same adders in steps of a power of two,
+reference is moved up from lane 0 of the lowest group, by d = -128 strips in pass 1 onto the centre and by d = -24
+in the window onto c - u (section Number formats): B = B + d A and C = C + 2d B + d^2 A. We do this through the same adders in steps of a power of two,
 one step of -128 in pass 1 and steps of -16 and -8 in the window. This replaces the r and r^2 multipliers of every
 lane by three adders in the engine.
 
 The accumulators are 42, 46 and 50 bits wide and wrap modulo 2^42, 2^46 and 2^50. Wrapping is exact for sums,
 differences and constant factors, so the centred sums come out exact whenever they fit. They do: with abs(q) <= 2^23
-and w <= 4095, abs(p) < 2^35, and a window has 48 strips with sum(abs(r)) = 576 and sum(r^2) = 9224. That bounds
+and w <= 4095, abs(p) < 2^35, and the 48 strips of a window, taken about c - u, have sum(abs(r)) <= 588 and
+sum(r^2) <= 9800. That bounds
 abs(S0) < 2^41, abs(S1) < 2^45 and abs(S2) < 2^49, and pass 1 stays far below (abs(S2) < 2^44). The model checks these bounds
 in every pass.
 
@@ -239,7 +240,7 @@ measured variance v  b - (a^2 >> 16)                                           Q
 cut gain             G[i] + ((G[i+1] - G[i]) ((v >> 2) mod 2^16) >> 16),       Q2.14
                      i = v >> 18
 sw^2                 (v gain) >> 14                                            Q.16
-window offset        a + 2^15, limited to +-(2^26 - 1)                         Q.16
+window offset        a + 2^15 - 2^16 u, limited to +-(2^26 - 1)                Q.16
 mw                   (c << 16) + ((offset gain) >> 14)                         Q8.16
 k                    sw^2/(g^2 - sw^2), f = 16                                 Q6.16    11
 s^2                  (sw^2 (k + 2^16)) >> 16                                   Q16.16
@@ -250,9 +251,10 @@ fit_width            (sqrt((s^2 - 5461) << 8) + 8) >> 4, 0 if s^2 <= 5461,     Q
                      limited to 0xFFFF
 ===================  ========================================================  =======  ======
 
-The window starts at strip L q with q = floor((mg + 128 L - 6144)/(256 L)), limited to 0..floor(208/L), so it is
-aligned to L, lies inside the plane and its centre c = L q + 24 is within L/2 strip of the mean. With L = 5 the
-window reads 10 groups and the lanes drop the two strips beyond it.
+The window starts at the even strip s = 2q with q = floor((mg - 5888)/512), limited to 0..104, so it lies inside
+the plane and its centre c = s + 24 is within one strip of the mean at every L. The engine reads the groups
+floor(s/L) to floor((s + 47)/L), and the lanes drop the strips outside the window. The sums are taken about strip
+L floor(s/L) + 24, which lies u = s mod L strips below c (u is 0 with L = 2 and at most 4).
 
 Cycle counts
 ~~~~~~~~~~~~
@@ -273,13 +275,13 @@ step                                        L = 2     L = 4
 hand-over to the engine                     1         1
 pass 1 (reads, stalls, pipeline)            136       93
 between passes 1 and 2                      36        36
-pass 2                                      33        24
+pass 2                                      33        25
 between passes 2 and 3                      65        65
-pass 3                                      33        25
+pass 3                                      33        27
 between pass 3 and fit_valid                56        56
-last strip at the buffer to fit_valid       360       300
-last strip at the port to fit_valid         366       306
-last strip at the port to ``ilk_active``    369       309
+last strip at the buffer to fit_valid       360       303
+last strip at the port to fit_valid         366       309
+last strip at the port to ``ilk_active``    369       312
 ==========================================  ========  ========
 
 With L = 2 the lanes never stall, and a fit ends about 150 cycles before the frame after next starts to overwrite
@@ -289,9 +291,10 @@ Accuracy
 ~~~~~~~~
 
 For Gaussian beams of width 1 to 8 strips at least four widths inside the plane, the model gives mean and width within
-0.045 strip of the true values (widths 1, 4 and 8 at five fractional means and 300 random beams, at every L). Most of
-the error comes from the 1/32 step of the weight table. Beams of 10 to 25 strips come within 1% in width and 0.1
-strip in mean, and from about 26 strips the fit gives sat.
+0.045 strip of the true values (widths 1, 4 and 8 at five fractional means, 300 random beams and beams of 1 to 1.5
+strips four widths from either edge, at every L). Most of the error comes from the 1/32 step of the weight table.
+Beams of 10 to 25 strips come within 1% in width and 0.1 strip in mean at every L, and from about 26 strips the fit
+gives sat.
 
 Size
 ~~~~

@@ -96,9 +96,10 @@ def groups(lanes):
     return (STRIPS + lanes - 1) // lanes
 
 
-def window_group(mean_q8, lanes):
-    start = mean_q8 + lanes * 128 - (HALF_WINDOW << 8)
-    return clamp(start // (lanes << 8), 0, WINDOW_START_MAX // lanes)
+def window_start(mean_q8):
+    """First strip of the window, even and inside the plane, so the centre is within a strip of the mean."""
+    start = (mean_q8 + 256 - (HALF_WINDOW << 8)) >> 9
+    return 2 * clamp(start, 0, WINDOW_START_MAX // 2)
 
 
 def strip_weight(x, mean_q8, reciprocal):
@@ -108,23 +109,30 @@ def strip_weight(x, mean_q8, reciprocal):
     return WEIGHT[index] if index < WEIGHT_ENTRIES else 0
 
 
-def moment_pass(strips, lanes, weighted, first_group=0, mean_q8=0, reciprocal=0):
-    """Sums S0, S1, S2 as the lanes and the adder tree form them."""
+def moment_pass(strips, lanes, weighted, start=0, mean_q8=0, reciprocal=0):
+    """Sums S0, S1, S2 as the lanes and the adder tree form them, and the pass centre.
+
+    The sums of a weighted pass are taken about lane 0 of its lowest group plus 24, which
+    lies shift = start mod L strips below the window centre.
+    """
     if weighted:
-        count = (WINDOW + lanes - 1) // lanes
-        centre = lanes * first_group + HALF_WINDOW
+        first_group = start // lanes
+        count = (start + WINDOW - 1) // lanes - first_group + 1
+        centre = start + HALF_WINDOW
+        reference = lanes * first_group + HALF_WINDOW
     else:
+        first_group = 0
         count = groups(lanes)
-        centre = STRIPS // 2
+        centre = reference = STRIPS // 2
     s0 = s1 = s2 = 0
     for group in range(first_group, first_group + count):
         for lane in range(lanes):
             x = lanes * group + lane
             if x >= STRIPS:
                 continue
-            r = x - centre
+            r = x - reference
             if weighted:
-                if not -HALF_WINDOW <= r < HALF_WINDOW:
+                if not -HALF_WINDOW <= x - centre < HALF_WINDOW:
                     continue
                 w = strip_weight(x, mean_q8, reciprocal)
             else:
@@ -134,7 +142,7 @@ def moment_pass(strips, lanes, weighted, first_group=0, mean_q8=0, reciprocal=0)
             s1 += term * r
             s2 += term * r * r
     assert all(abs(value) < limit for value, limit in zip((s0, s1, s2), SUM_LIMITS))
-    return s0, s1, s2, centre
+    return s0, s1, s2, centre, centre - reference
 
 
 class Fit:
@@ -160,7 +168,7 @@ def fit_frame(strips, lanes, threshold, start_width):
     trace = {}
 
     # pass 1
-    s0, s1, s2, centre = moment_pass(strips, lanes, False)
+    s0, s1, s2, centre, _ = moment_pass(strips, lanes, False)
     trace["pass1"] = (s0, s1, s2)
     if s0 < threshold:
         return Fit(0, 0, 0, trace)
@@ -179,15 +187,15 @@ def fit_frame(strips, lanes, threshold, start_width):
 
     # passes 2 and 3
     for number in (2, 3):
-        first_group = window_group(mean_q8, lanes)
-        s0, s1, s2, centre = moment_pass(strips, lanes, True, first_group, mean_q8, reciprocal)
-        trace["pass%d" % number] = (first_group, s0, s1, s2)
+        start = window_start(mean_q8)
+        s0, s1, s2, centre, shift = moment_pass(strips, lanes, True, start, mean_q8, reciprocal)
+        trace["pass%d" % number] = (start, s0, s1, s2)
         if s0 <= 0 or s0 < (threshold << (WEIGHT_BITS - 2)):
             return Fit(0, 0, FLAG_BEAM_ON | FLAG_BAD, trace)
         mean_w, _ = divide(s1, 16, s0, 13)
         second_w, _ = divide(s2, 16, s0, 13)
         measured = second_w - (multiply(mean_w, mean_w) >> 16)
-        offset_w = mean_w + (1 << 15)
+        offset_w = mean_w + (1 << 15) - (shift << 16)
         rounded_mean = clamp(((centre << 16) + offset_w + 128) >> 8, 0, 65535)
         if measured <= 0:
             return Fit(0, 0, FLAG_BEAM_ON | FLAG_BAD, trace)

@@ -27,12 +27,24 @@ class Accuracy(unittest.TestCase):
                         self.assertLessEqual(abs(result.mean / 256.0 - mean), TOLERANCE)
                         self.assertLessEqual(abs(result.width / 256.0 - width), TOLERANCE)
 
+    def test_narrow_beams_four_widths_from_either_edge(self):
+        for lanes in (2, 3, 4, 5, 6):
+            for width in (1.0, 1.25, 1.5):
+                for step in range(13):
+                    inside = 4 * width + 0.25 * step
+                    for mean in (inside, fit.STRIPS - inside):
+                        result = run(fit.gaussian_frame(1_800_000, mean, width), lanes)
+                        with self.subTest(lanes=lanes, width=width, mean=mean):
+                            self.assertEqual(result.flags, fit.FLAG_BEAM_ON)
+                            self.assertLessEqual(abs(result.mean / 256.0 - mean), TOLERANCE)
+                            self.assertLessEqual(abs(result.width / 256.0 - width), TOLERANCE)
+
     def test_random_beams_four_widths_inside(self):
         rng = random.Random(3)
         for _ in range(300):
             width = rng.uniform(1.0, 8.0)
             mean = rng.uniform(4 * width, 256 - 4 * width)
-            lanes = rng.choice((2, 4))
+            lanes = rng.choice((2, 3, 4, 5, 6))
             result = run(fit.gaussian_frame(rng.uniform(2e5, 5e6), mean, width), lanes)
             with self.subTest(lanes=lanes, width=width, mean=mean):
                 self.assertEqual(result.flags, fit.FLAG_BEAM_ON)
@@ -43,7 +55,7 @@ class Accuracy(unittest.TestCase):
 class WindowCut(unittest.TestCase):
 
     def test_wide_beams_measured_until_sat(self):
-        for lanes in (2, 4):
+        for lanes in (2, 3, 4, 5, 6):
             for width in (10.0, 12.0, 16.0, 20.0, 24.0, 25.0):
                 for mean in (110.6, 127.3, 140.2):
                     result = run(fit.gaussian_frame(10_000_000, mean, width), lanes)
@@ -51,6 +63,17 @@ class WindowCut(unittest.TestCase):
                         self.assertEqual(result.flags, fit.FLAG_BEAM_ON)
                         self.assertLessEqual(abs(result.width / 256.0 - width), 0.01 * width)
                         self.assertLessEqual(abs(result.mean / 256.0 - mean), 0.1)
+
+    def test_random_wide_beams_60_strips_inside(self):
+        rng = random.Random(6)
+        beams = [(18.759, 123.007)] + [(rng.uniform(10, 25), rng.uniform(60, 196)) for _ in range(40)]
+        for lanes in (2, 3, 4, 5, 6):
+            for width, mean in beams:
+                result = run(fit.gaussian_frame(1_800_000, mean, width), lanes)
+                with self.subTest(lanes=lanes, width=width, mean=mean):
+                    self.assertEqual(result.flags, fit.FLAG_BEAM_ON)
+                    self.assertLessEqual(abs(result.width / 256.0 - width), 0.01 * width)
+                    self.assertLessEqual(abs(result.mean / 256.0 - mean), 0.1)
 
     def test_beam_of_30_strips_gives_sat(self):
         for lanes in (2, 3, 4, 5, 6):
@@ -127,31 +150,34 @@ class Units(unittest.TestCase):
         self.assertEqual(fit.divide(1 << 40, 0, 3, 4), (255, True))
 
     def test_sums_stay_within_their_bounds(self):
-        # Full-scale strips of opposite signs on either side of the centre, and with a
-        # reciprocal of 0 every strip of the window takes the largest weight.
+        # Full-scale strips of opposite signs on either side of the reference, and with a
+        # reciprocal of 0 every strip of the window takes the largest weight. The reference
+        # lies start mod L strips below the window centre.
         for lanes in (2, 3, 4, 5, 6):
-            for sign in (1, -1):
-                uniform = [sign * (1 << 23)] * fit.STRIPS
-                first_group = fit.window_group(128 << 8, lanes)
-                centre = lanes * first_group + fit.HALF_WINDOW
-                split = [sign * ((1 << 23) if x >= centre else -(1 << 23)) for x in range(fit.STRIPS)]
-                for strips in (uniform, split):
-                    fit.moment_pass(strips, lanes, False)
-                    s0, s1, s2, _ = fit.moment_pass(strips, lanes, True, first_group, 128 << 8, 0)
-                    if strips is uniform:
-                        self.assertEqual(abs(s0), 48 * fit.WEIGHT[0] << 23)
-                        self.assertEqual(abs(s2), 9224 * fit.WEIGHT[0] << 23)
-                    else:
-                        self.assertEqual(abs(s1), 576 * fit.WEIGHT[0] << 23)
+            for start in range(0, fit.WINDOW_START_MAX + 1, 2):
+                mean_q8 = (start + fit.HALF_WINDOW) << 8
+                reference = lanes * (start // lanes) + fit.HALF_WINDOW
+                offsets = [x - reference for x in range(start, start + fit.WINDOW)]
+                for sign in (1, -1):
+                    uniform = [sign * (1 << 23)] * fit.STRIPS
+                    split = [sign * ((1 << 23) if x >= reference else -(1 << 23)) for x in range(fit.STRIPS)]
+                    for strips in (uniform, split):
+                        fit.moment_pass(strips, lanes, False)
+                        s0, s1, s2, centre, shift = fit.moment_pass(strips, lanes, True, start, mean_q8, 0)
+                        with self.subTest(lanes=lanes, start=start):
+                            self.assertEqual((centre, shift), (start + fit.HALF_WINDOW, start % lanes))
+                            if strips is uniform:
+                                self.assertEqual(abs(s0), fit.WINDOW * fit.WEIGHT[0] << 23)
+                                self.assertEqual(abs(s2), sum(r * r for r in offsets) * fit.WEIGHT[0] << 23)
+                            else:
+                                self.assertEqual(abs(s1), sum(abs(r) for r in offsets) * fit.WEIGHT[0] << 23)
 
-    def test_window_is_aligned_and_inside_the_plane(self):
-        for lanes in (2, 3, 4, 5, 6):
-            for mean in range(0, 65536, 97):
-                group = fit.window_group(mean, lanes)
-                start = group * lanes
-                self.assertTrue(0 <= start <= fit.WINDOW_START_MAX)
-                if 24.5 * 256 + lanes * 128 <= mean <= (fit.WINDOW_START_MAX + 24) * 256 - lanes * 128:
-                    self.assertLessEqual(abs(start + 24 - mean / 256.0), lanes / 2.0 + 0.01)
+    def test_window_is_even_inside_the_plane_and_near_the_mean(self):
+        for mean in range(0, 65536, 97):
+            start = fit.window_start(mean)
+            self.assertTrue(0 <= start <= fit.WINDOW_START_MAX and start % 2 == 0)
+            if 23 * 256 <= mean < (fit.WINDOW_START_MAX + 25) * 256:
+                self.assertLessEqual(abs(start + fit.HALF_WINDOW - mean / 256.0), 1.0)
 
     def test_tables_match_the_rtl(self):
         with open(os.path.join(RTL, "bsm_fit_weight_rom.sv")) as handle:

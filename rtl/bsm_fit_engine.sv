@@ -28,7 +28,7 @@ module bsm_fit_engine #(
 
   localparam int FRAME_GROUPS = (256 + FIT_LANES - 1) / FIT_LANES;
   localparam int WINDOW_GROUPS = (48 + FIT_LANES - 1) / FIT_LANES;
-  localparam int LAST_GROUP = 208 / FIT_LANES;
+  localparam int WINDOW_SPARE = WINDOW_GROUPS * FIT_LANES - 48;   // strips read beyond an aligned window
   localparam logic signed [33:0] SHEPPARD = 34'sd5461;      // 1/12 in Q16.16
   localparam logic [5:0] CUT_LAST = 6'd38;                   // cut table ends at 152 strips^2
   localparam logic signed [26:0] OPERAND_MAX = 27'sh3FFFFFF;
@@ -116,24 +116,44 @@ module bsm_fit_engine #(
   logic [7:0]  start_count;
 
   // WINDOW POSITION
-  // The window follows the weight centre through a register, which settles while the
-  // root runs.
+  // The window starts at an even strip from 0 to 208, so its centre is within a strip of
+  // the weight centre at every L. It follows the weight centre through registers, which
+  // settle while the root runs.
   logic signed [17:0] window_start;
   logic [8:0]         window_strip;
-  logic [8:0]         window_group;
+  logic [7:0]         start_strip;
   logic [6:0]         first_group;
+  logic [2:0]         window_shift;     // window start less lane 0 of the first group
+  logic               extra_group;      // the window reaches one group further
+  logic [6:0]         top_group;
 
-  assign window_start = $signed({2'b00, mean_q8}) + 18'sd128 * 18'(FIT_LANES) - 18'sd6144;
+  assign window_start = $signed({2'b00, mean_q8}) - 18'sd5888;
   assign window_strip = window_start[17] ? 9'd0 : window_start[16:8];
-  assign window_group = window_strip / 9'(FIT_LANES);
+  assign start_strip = (window_strip > 9'd208) ? 8'd208 : {window_strip[7:1], 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       first_group <= '0;
     end else begin
-      first_group <= (window_group > 9'(LAST_GROUP)) ? 7'(LAST_GROUP) : window_group[6:0];
+      first_group <= 7'(start_strip / 8'(FIT_LANES));
     end
   end
+
+  // With two lanes every even start is lane 0 of a group.
+  if (FIT_LANES > 2) begin : g_window_shift
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        window_shift <= '0;
+      end else begin
+        window_shift <= 3'(start_strip % 8'(FIT_LANES));
+      end
+    end
+  end else begin : g_no_window_shift
+    assign window_shift = 3'd0;
+  end
+
+  assign extra_group = window_shift > 3'(WINDOW_SPARE);
+  assign top_group = first_group + 7'(WINDOW_GROUPS - 1) + 7'(extra_group);
 
   // READ SEQUENCE
   // Groups are read from the top of the pass down, so that the moment reference of the
@@ -218,7 +238,7 @@ module bsm_fit_engine #(
   logic signed [31:0] argument_step;
   logic signed [31:0] argument_digit;
 
-  assign top_strip = 9'(first_group) * 9'(FIT_LANES) + 9'((WINDOW_GROUPS - 1) * FIT_LANES);
+  assign top_strip = 9'(top_group) * 9'(FIT_LANES);
   assign top_distance = $signed({1'b0, top_strip, 8'h80}) - $signed({2'b00, mean_q8});
   assign argument_step = $signed(32'(FIT_LANES) * {8'h00, reciprocal, 8'h00});
   always_comb begin
@@ -354,10 +374,10 @@ module bsm_fit_engine #(
   // MOMENT ACCUMULATORS
   // moment0 to moment2 hold the sums of w q, w q o and w q o^2, with o the offset of
   // each strip from lane 0 of the group read last. Each new group moves the earlier
-  // strips L further away. At the end of a pass the reference is moved onto the
-  // centre in one step of -128 strips (pass 1) or two of -16 and -8 (window). The
-  // sums are kept modulo 2^42, 2^46 and 2^50, and the centred sums are below 2^41,
-  // 2^45 and 2^49 in magnitude, so they come out exact.
+  // strips L further away. At the end of a pass the reference is moved up in one step
+  // of -128 strips (pass 1, onto the centre) or two of -16 and -8 (window, onto the
+  // centre less window_shift). The sums are kept modulo 2^42, 2^46 and 2^50, and the
+  // final sums are below 2^41, 2^45 and 2^49 in magnitude, so they come out exact.
   logic       group_valid;
   logic       group_final;
   logic       shift_seven;    // the reference moves by -128 strips in this cycle
@@ -632,6 +652,12 @@ module bsm_fit_engine #(
   logic signed [29:0] window_sum;      // rounded window mean before the limit, Q8.16
   logic [15:0]        cut_mean_q8;     // rounded window mean, Q8.8
 
+  // The window mean is taken about window_shift strips below the centre, so the offset
+  // adds half a strip less that shift.
+  logic signed [27:0] window_offset;
+
+  assign window_offset = $signed({12'd0 - 12'(window_shift), 16'h8000});
+
   // The weighted mean from the window centre and the rounded window mean follow the
   // quotient through registers, which settle while the square of the mean is formed.
   assign window_sum = $signed({6'h00, centre, 16'h0000}) + 30'(offset_w) + 30'sd128;
@@ -642,7 +668,7 @@ module bsm_fit_engine #(
       cut_mean_q8 <= '0;
       variance_less <= '0;
     end else begin
-      offset_w <= 28'(mean_w) + 28'sd32768;
+      offset_w <= 28'(mean_w) + window_offset;
       cut_mean_q8 <= window_sum[29] ? 16'h0000 : ((window_sum[29:8] > 22'd65535) ? 16'hFFFF : window_sum[23:8]);
       variance_less <= variance[31:26] - 6'd1;
     end
@@ -703,8 +729,8 @@ module bsm_fit_engine #(
     multiply_a = quotient_a;
     multiply_b = 19'(quotient_a);
     start_read = 1'b0;
-    start_group = first_group + 7'(WINDOW_GROUPS - 1);
-    start_count = 8'(WINDOW_GROUPS);
+    start_group = top_group;
+    start_count = 8'(WINDOW_GROUPS) + 8'(extra_group);
     argument_clear = 1'b0;
     argument_build = 1'b0;
     case (state)
@@ -1105,7 +1131,7 @@ module bsm_fit_engine #(
     end else if (begin_frame) begin
       centre <= 8'd128;
     end else begin
-      centre <= 8'(first_group) * 8'(FIT_LANES) + 8'd24;
+      centre <= 8'(first_group) * 8'(FIT_LANES) + 8'(window_shift) + 8'd24;
     end
   end
 

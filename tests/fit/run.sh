@@ -1,12 +1,12 @@
 #!/bin/bash
-# Usage: tests/fit/run.sh [LANES ...]   (default 2 4)
+# Usage: tests/fit/run.sh [LANES ...]   (default 2 3 4 5 6)
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${FIT_BUILD:-${ROOT}/build/fit}
 KIT_SRAM=${PDK_ROOT:?PDK_ROOT must point to the process kits}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELLS=${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-LANES=${*:-2 4}
+LANES=${*:-2 3 4 5 6}
 
 SOURCES=(
   "${ROOT}/tests/fit/tb_fit.sv"

@@ -57,6 +57,7 @@ module tb_fit;
   logic [23:0] strips [MAX_FRAMES*256];
   logic [8:0]  resets [MAX_FRAMES];
   logic [35:0] expected [MAX_FRAMES];
+  logic [83:0] beams [MAX_FRAMES];     // {check, mean, width in Q8.16, their bounds in Q.16}
   int          frame_count;
 
   initial begin
@@ -69,6 +70,7 @@ module tb_fit;
     $readmemh({VECTORS, "/frames.hex"}, strips);
     $readmemh({VECTORS, "/control.hex"}, resets);
     $readmemh({VECTORS, "/expected.hex"}, expected);
+    $readmemh({VECTORS, "/beams.hex"}, beams);
   end
 
   // SCOREBOARD
@@ -77,6 +79,7 @@ module tb_fit;
   int cycle = 0;
   int checked = 0;
   int errors = 0;
+  int off_beam = 0;
   int latency_max = 0;
   int stalls = 0;
   bit done = 1'b0;
@@ -103,10 +106,28 @@ module tb_fit;
                  frame, fit_flags, fit_width, fit_mean, expected[frame][34:32], expected[frame][31:16], expected[frame][15:0]);
           errors <= errors + 1;
         end
+        if (beams[frame][80] && !on_beam(beams[frame], fit_flags, fit_mean, fit_width)) begin
+          $error("frame %0d: fit mean %0.4f width %0.4f flags %0d, beam mean %0.4f width %0.4f",
+                 frame, real'(fit_mean) / 256.0, real'(fit_width) / 256.0, fit_flags,
+                 real'(beams[frame][79:56]) / 65536.0, real'(beams[frame][55:32]) / 65536.0);
+          errors <= errors + 1;
+          off_beam <= off_beam + 1;
+        end
         checked <= checked + 1;
       end
     end
   end
+
+  // BEAM CHECK
+  function automatic bit on_beam(logic [83:0] beam, logic [2:0] flags, logic [15:0] mean, logic [15:0] width);
+    longint mean_error;
+    longint width_error;
+    mean_error = (longint'(mean) <<< 8) - longint'(beam[79:56]);
+    width_error = (longint'(width) <<< 8) - longint'(beam[55:32]);
+    mean_error = mean_error < 0 ? -mean_error : mean_error;
+    width_error = width_error < 0 ? -width_error : width_error;
+    return flags == 3'b001 && mean_error <= longint'(beam[31:16]) && width_error <= longint'(beam[15:0]);
+  endfunction
 
   // STIMULUS
   task automatic idle(input int cycles);
@@ -170,8 +191,8 @@ module tb_fit;
       $error("latency %0d cycles over %0d", latency_max, LATENCY_LIMIT);
       errors = errors + 1;
     end
-    $display("fit bench lanes %0d: %0d frames, %0d fits checked, %0d errors, latency %0d cycles, %0d stalls",
-             FIT_LANES, frame_count, checked, errors, latency_max, stalls);
+    $display("fit bench lanes %0d: %0d frames, %0d fits checked, %0d errors, %0d off the beam, latency %0d cycles, %0d stalls",
+             FIT_LANES, frame_count, checked, errors, off_beam, latency_max, stalls);
     if (errors != 0) begin
       $fatal(1, "FAIL");
     end
