@@ -172,3 +172,31 @@ equivalence-fault: $(STAMPS)/route-$(ROUTE_HASH)
 	awk -f tests/cases/equivalence_inverted_d.awk $(FLOW_RESULTS)/5_route.v > $(EQCHECK_WORK)/inverted_d.v
 	status=0; bash tools/eqcheck_netlists.sh $(EQCHECK_WORK)/fault $(SYNTH_OUT)/bsm.v $(EQCHECK_WORK)/inverted_d.v \
 	  $(THREADS) $(EQCHECK_BUDGET) || status=$$?; test $$status -eq 1
+
+# ROUTED SLACK
+# Setup at the slow corner and hold at both, in every sign-off mode, on parasitics extracted from the
+# routed database after the clock balance. A negative slack fails unless signoff/pending lists it.
+# OpenROAD extracts, as for the hand-off, since laypnr has no adjust_rc (LPN-0002).
+OPENROAD ?= openroad
+ROUTE_SLACK = $(FLOW_WORK)/route_slack
+ROUTE_SLACK_MODES ?= func bist jtag shift capture
+.PHONY: route-slack route-slack-fault
+
+route-slack: $(STAMPS)/route-$(ROUTE_HASH)
+	rm -rf $(ROUTE_SLACK) && mkdir -p $(ROUTE_SLACK)
+	DEF=$(FLOW_RESULTS)/5_route.def SPEF_DIR=$(ROUTE_SLACK) $(OPENROAD) -no_splash -threads $(THREADS) -exit \
+	  scripts/extract_parasitics.tcl > $(ROUTE_SLACK)/extract.log 2>&1 || (tail -5 $(ROUTE_SLACK)/extract.log; false)
+	for mode in $(ROUTE_SLACK_MODES); do for corner in slow fast; do echo $$mode $$corner; done; done | \
+	  xargs -P $(THREADS) -L 1 sh -c 'DATABASE=$(FLOW_RESULTS)/5_route.odb SPEF=$(ROUTE_SLACK)/bsm_$$1.spef \
+	    MODE=$$0 CORNER=$$1 REPORT=$(ROUTE_SLACK)/$$0_$$1.txt $(LAYOUT_TOOL) -threads 1 -exit scripts/route_slack.tcl \
+	    > $(ROUTE_SLACK)/$$0_$$1.log 2>&1 || { tail -5 $(ROUTE_SLACK)/$$0_$$1.log; exit 255; }'
+	$(PYTHON) scripts/check_route_slack.py --pending signoff/pending --modes "$(ROUTE_SLACK_MODES)" $(ROUTE_SLACK)/*_*.txt \
+	  | tee $(ROUTE_SLACK)/check.txt; test $${PIPESTATUS[0]} -eq 0
+
+# The same reports with the worst setup slack of func made negative must fail on that item.
+route-slack-fault: route-slack
+	sed -E 's#^(setup/func/slow) [0-9.]+#\1 -0.0010#' $(ROUTE_SLACK)/func_slow.txt > $(ROUTE_SLACK)/func_slow.bad
+	status=0; $(PYTHON) scripts/check_route_slack.py --pending signoff/pending --modes "$(ROUTE_SLACK_MODES)" \
+	  $(ROUTE_SLACK)/func_slow.bad $(filter-out $(ROUTE_SLACK)/func_slow.txt,$(wildcard $(ROUTE_SLACK)/*_*.txt)) \
+	  > $(ROUTE_SLACK)/fault.log || status=$$?; tail -1 $(ROUTE_SLACK)/fault.log; test $$status -eq 1 \
+	  && grep -q "^MISS setup/func/slow -0.001 ns" $(ROUTE_SLACK)/fault.log
