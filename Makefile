@@ -113,7 +113,7 @@ pictures: $(CHECK_FINAL)
 
 # CI ENTRY
 test: model unit arm-entry-sim arm-entry-sim-fault bench coverage mutants place early check-layout \
-  check-layout-fault route equivalence equivalence-fault
+  check-layout-fault route route-slack route-slack-fault equivalence equivalence-fault
 
 clean:
 	rm -rf build/*

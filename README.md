@@ -163,7 +163,9 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, the unit benches, the ARM entry test on the RTL with its planted fault, the
 sign-off command's lock, design and bench checks, coverage and the mutant draws (the gating bench among the
-benches), the flow at full size through detailed routing and the clock balance, the early constraint check on
+benches), the flow at full size through detailed routing and the clock balance, the routed slack check (setup at
+the slow corner and hold at both in every mode, on the routed layout's own extraction, failing on a negative slack
+that `signoff/pending` does not list) with its planted fault, the early constraint check on
 the placed design, the floorplan and scan rule check with its planted fault, and the equivalence of the routed
 netlist with the RTL in two proofs through the synthesized netlist, with a planted fault. `make signoff` builds
 the layout to GDS, runs the whole sign-off (`signoff/bsm.toml`) and then the project's own checks on the final
