@@ -499,7 +499,9 @@ reset        minimum assertion                          clears
 ===========  =========================================  ==============================================
 
 ``rst_n`` is synchronised inside, so the reset takes hold at the second rising edge of ``clk`` after ``rst_n``
-falls and lets go at the second edge after it rises. From then until up to 3 cycles after ``rst_n`` rises, no port
+falls and lets go at the second edge after it rises, or one edge later where ``rst_n`` moves within a setup time
+of an edge. The ports close at the edge at which the reset takes hold, whatever the timing of ``rst_n``. From then
+until up to 3 cycles after ``rst_n`` rises, no port
 accepts a transfer: ``pkt_in_tready`` is 0, stream samples and ``spot_ack`` are ignored, ``pkt_out_tvalid`` and
 ``res_tvalid`` are 0, ``spot_done`` and ``spot_index`` are 0 and ``ilk_active`` is 1 with cause not_armed. Reset
 disarms, clears the valid bits, the counters, the FIFO and the stream checkers, returns the packet engine to

@@ -353,7 +353,9 @@ Clocks, resets and modes
 
 ``clk`` (7.8125 ns) runs everything but the TAP. ``tck`` (50 ns) is asynchronous to it. Every flop of the
 ``clk`` domain has a synchronous reset from ``bsm_reset_sync``, which samples ``rst_n`` in two flops, so the
-reset is applied within two edges of ``rst_n`` falling and released two edges after it rises. Clock gate enables
+reset is applied within two edges of ``rst_n`` falling and released two edges after it rises. The port gates take
+the same second stage through a root of their own, off the reset tree, so that they close at the edge at which the
+logic's reset takes hold however ``rst_n`` meets the first stage. Clock gate enables
 are forced on while reset is asserted, or gated flops would miss it. The memories are not cleared by reset, so
 reset and BIST clear a valid bit for each table. ``ilk_active`` comes out of reset asserted with the cause
 not_armed, and no dose accumulates until an ARM packet finds every valid bit set and every stream ok.

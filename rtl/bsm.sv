@@ -68,27 +68,18 @@ module bsm #(
 
   // RESET
   logic rst;
+  logic port_rst;
   logic sync_rst;
-  logic port_sync_rst;
   logic scan_exit_pending;
   logic scan_exit_hold;
   logic test_mode;
 
+  // One synchroniser serves the logic and the port gates, so that both enter and leave
+  // reset at the same edge whenever rst_n moves.
   bsm_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
     .rst(sync_rst)
-  );
-
-  // A second synchroniser drives only the port gates, so that they do not hang on the
-  // reset tree of every flop. Its release can differ from rst's by a cycle, which is safe,
-  // since the port registers behind the gates stay cleared until rst has let go.
-  logic port_rst;
-
-  bsm_reset_sync u_port_reset_sync (
-    .clk(clk),
-    .rst_n(rst_n),
-    .rst(port_sync_rst)
   );
 
   // Leaving SCAN_MODE resets the clk domain by itself, whatever rst_n does.
@@ -103,7 +94,7 @@ module bsm #(
   // The port gates take the hold before test_mode masks it, so that no port
   // shows chain data while test_mode falls.
   assign rst = sync_rst || scan_exit_hold;
-  assign port_rst = port_sync_rst || scan_exit_pending;
+  assign port_rst = sync_rst || scan_exit_pending;
 
   // TEST ACCESS
   logic               bist_start_tck;

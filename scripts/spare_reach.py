@@ -59,7 +59,6 @@ SCAN_ENABLE = ("nand", "inv")
 ANCHORS_2_1 = [
     (re.compile(r"^(tail|load_)"), r"^u_tracker/loading\$"),
     (re.compile(r"^test_mode$"), r"^u_tap/instruction\[\d\]"),
-    (re.compile(r"^port_reset_"), r"^u_port_reset_sync/second_stage\$"),
     (re.compile(r"."), r"^u_reset_sync/second_stage\$"),
 ]
 

@@ -51,7 +51,7 @@ reason = "the fail bits are stable once done is set, and the TAP captures them a
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist", "jtag"]
-reason = "rst_n passes the two flops of the reset synchroniser, and every clk flop takes the synchronised reset"
+reason = "rst_n passes the two flops of the reset synchroniser, whose second stage gives both the block's reset and the port gates' reset, and every clk flop takes the synchronised reset"
 
 [[crossing]]
 scheme = "other"

@@ -36,17 +36,43 @@ def output_net(netlist, name):
     sys.exit(f"{name} has no output")
 
 
-def first_gate(netlist, net):
-    """The first cell behind a net that is no buffer or inverter, with the pin that it reads. Scan
-    inputs do not count."""
-    while True:
-        targets = [(name, pin) for name, pin in loads(netlist, net) if pin not in ("SCD", "SCE")]
-        if len(targets) != 1:
-            sys.exit(f"{net} has {len(targets)} loads on its way to a gate")
-        name, pin = targets[0]
-        if not netlist.cells[name][0].startswith(REPEATERS):
-            return name, pin
-        net = output_net(netlist, name)
+def load_index(netlist):
+    """The loads of every net, read once before any edit."""
+    index = {}
+    for name, (cell, pins) in netlist.cells.items():
+        for pin, (connected, _, _) in pins.items():
+            if pin not in OUTPUTS:
+                index.setdefault(connected, []).append((name, pin))
+    return index
+
+
+def gates_behind(netlist, index, net):
+    """Every cell behind a net, through buffers and inverters, that is no buffer or inverter, with
+    the pin that it reads. Scan inputs do not count."""
+    gates = []
+    nets = [net]
+    while nets:
+        for name, pin in index.get(nets.pop(), []):
+            if pin in ("SCD", "SCE"):
+                continue
+            if netlist.cells[name][0].startswith(REPEATERS):
+                nets.append(output_net(netlist, name))
+            else:
+                gates.append((name, pin))
+    return gates
+
+
+def reach(netlist, index, net):
+    """The number of cell inputs that a net reaches through buffers and inverters."""
+    count = 0
+    nets = [net]
+    while nets:
+        for name, _ in index.get(nets.pop(), []):
+            if netlist.cells[name][0].startswith(REPEATERS):
+                nets.append(output_net(netlist, name))
+            else:
+                count += 1
+    return count
 
 
 def block_reset_leaf(netlist):
@@ -81,10 +107,15 @@ def main():
     added = []
 
     if args.port_root:
-        # The port root is the gate behind the port reset synchroniser's second stage, an OR2
-        # whose other input is the pending term of the hold.
-        stage = one_instance(netlist, "u_port_reset_sync/second_stage")
-        root, synchronised_pin = first_gate(netlist, netlist.pin(stage, "Q")[0])
+        # The reset synchroniser's second stage feeds two roots: the block's, whose reset tree reaches
+        # every register, and the port gates', an OR2 whose other input is the pending term of the
+        # hold. The port root is the one of the two that reaches fewer inputs.
+        stage = one_instance(netlist, "u_reset_sync/second_stage")
+        index = load_index(netlist)
+        roots = gates_behind(netlist, index, netlist.pin(stage, "Q")[0])
+        if len(roots) != 2:
+            sys.exit(f"the reset synchroniser's second stage feeds {len(roots)} gates, not the two roots")
+        root, synchronised_pin = min(roots, key=lambda gate: reach(netlist, index, output_net(netlist, gate[0])))
         cell, pins = netlist.cells[root]
         if not cell.startswith("sg13g2_or2_"):
             sys.exit(f"port root {root} is {cell}, not an OR2")
