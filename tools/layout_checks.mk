@@ -25,7 +25,7 @@ chain-balance:
 	$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FINAL_DEF) $(USED_SPARES)
 
 scan-wirelength:
-	$(PYTHON) scripts/check_scan_wirelength.py --def $(FINAL_DEF)
+	$(PYTHON) scripts/check_scan_wirelength.py --def $(FINAL_DEF) --pending signoff/pending
 
 hold-buffers:
 	$(PYTHON) scripts/check_hold_buffers.py --def $(FINAL_DEF)
@@ -106,11 +106,12 @@ load-power: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 # with one line too close, a workload that never arms, a sign-off power window that the BIST load no
 # longer has, a reset root behind a register that the simulation does not name, a clock-path slew
 # limit below the tree's worst pin, a used spare flop left off its chain, no spare groups near the
-# tracker, a group that lacks a cell, spares without their flops for the ECOs' replay, and an
-# extraction with one resistor taken out.
+# tracker, a group that lacks a cell, spares without their flops for the ECOs' replay, an extraction
+# with one resistor taken out, and a short chain beside a long scan-enable net.
 FAULTS = $(LAYOUT_CHECKS)/fault
 BAD_DEF = tests/cases/layout_checks_bad.def
 BAD_NETLIST = tests/cases/layout_checks_bad.v
+BAD_SCAN_ENABLE = tests/cases/scan_enable_long.def
 expect_miss = $(2) > $(FAULTS)/$(3).log 2>&1; status=$$?; tail -1 $(FAULTS)/$(3).log; \
   test $$status -eq 1 && grep -q "^$(1) FAIL" $(FAULTS)/$(3).log
 BAD_POWER = scripts/load_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --workload-vcd $(FAULTS)/workload.vcd \
@@ -123,7 +124,11 @@ BAD_RESET = scripts/load_power.py --def $(FAULTS)/reset_unnamed.def --spef $(FIN
 layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	mkdir -p $(FAULTS)
 	$(call expect_miss,chain balance,$(PYTHON) scripts/check_chain_balance.py --chains tests/cases/chains_unbalanced.txt,chains)
-	$(call expect_miss,scan wirelength,$(PYTHON) scripts/check_scan_wirelength.py --def $(BAD_DEF),scan)
+	$(call expect_miss,scan wirelength,$(PYTHON) scripts/check_scan_wirelength.py --def $(BAD_DEF),scan) && \
+	  awk '/^chain wire / && $$NF + 0 >= 4 {over = 1} END {exit !over}' $(FAULTS)/scan.log
+	$(call expect_miss,scan wirelength,$(PYTHON) scripts/check_scan_wirelength.py --def $(BAD_SCAN_ENABLE),scan_enable) && \
+	  grep -q "^chain wire 0.7 mm, 2.52%$$" $(FAULTS)/scan_enable.log && \
+	  grep -q "^scan enable wire 1.1 mm, 3.56%$$" $(FAULTS)/scan_enable.log
 	$(call expect_miss,hold buffers,$(PYTHON) scripts/check_hold_buffers.py --def $(BAD_DEF),hold)
 	$(call expect_miss,utilization,$(PYTHON) scripts/check_utilization.py --netlist $(BAD_NETLIST) --def $(BAD_DEF),utilization)
 	$(call expect_miss,power sources,$(PYTHON) scripts/power_sources.py --def $(BAD_DEF) --out $(FAULTS)/sources.toml,sources)
