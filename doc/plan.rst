@@ -632,9 +632,10 @@ Test
   first stage.
 - Scan wiring is the routed length of every net that serves scan alone (scan ports, port buffers, lockup
   latches, the SCD pins of flops whose output drives nothing else) plus, for a flop output that also drives
-  logic, the branch of its route that reaches only the next SCD pin. The scan-enable tree is reported beside it
-  and not counted, as it is a control net and not a chain connection. The sum is taken against all routed
-  signal wire, clock nets included.
+  logic, the branch of its route that reaches only the next SCD pin. The scan-enable tree counts in the same way:
+  a net of the tree that reaches SE pins alone counts whole, and of a net that also reaches a clock gate's test
+  enable or other logic only the branch that reaches SE pins alone counts. The spare flops' SE pins, tied low,
+  are not part of the tree. The sum is taken against all routed signal wire, clock nets included.
 - Memory BIST runs March C- at 128 MHz through each macro's BIST port. The sequencer broadcasts operation,
   address and data polarity, and each collar registers them onto its own macro's pins, compares A_DOUT and keeps
   a sticky fail bit that resets to fail (R8). The datasheet allows no access in the cycle before or after a

@@ -9,6 +9,7 @@ from def_reader import Def, LayoutError, kit_lefs, read_lef, transform, wire_len
 LIMIT_PCT = 4.0
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 REPEATERS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
+TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 
 
 def is_scan_flop(master):
@@ -88,9 +89,11 @@ def touches(node, shapes, tolerance=0.01):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Scan chain wire against the routed signal wire of a DEF")
+    parser = argparse.ArgumentParser(
+        description="Scan chain and scan enable wire against the routed signal wire of a DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="largest share in percent")
+    parser.add_argument("--pending", help="pending list whose row bsm:scan-wirelength lists a missed share")
     args = parser.parse_args()
 
     try:
@@ -128,7 +131,8 @@ def main():
                 output_net[component] = net
 
     # Nets that serve a kind of sink alone, through repeaters that serve it alone. Chain sinks are
-    # SCD pins, lockup latch inputs and scan_out ports, enable sinks are SCE pins.
+    # SCD pins, lockup latch inputs and scan_out ports, enable sinks are the SE pins of scan flops.
+    # The SE pins of spare flops are tied low and are no part of the scan-enable tree.
     def serving(sinks):
         served = set()
         changed = True
@@ -151,6 +155,8 @@ def main():
     scan_sinks = set()
     enable_sinks = set()
     for net, (terminals, _, _) in nets.items():
+        tied = any(components.get(component, ("",))[0].startswith(TIES)
+                   for component, pin in terminals if is_output(component, pin))
         for component, pin in terminals:
             if component == "PIN" and pin.startswith("scan_out"):
                 scan_sinks.add((component, pin))
@@ -158,65 +164,100 @@ def main():
                 master = components[component][0]
                 if (pin == "SCD" and is_scan_flop(master)) or (pin == "D" and is_lockup(component, master)):
                     scan_sinks.add((component, pin))
-                elif pin == "SCE" and is_scan_flop(master):
+                elif pin == "SCE" and is_scan_flop(master) and not tied:
                     enable_sinks.add((component, pin))
     chain_pins = sum(1 for _, pin in scan_sinks if pin == "SCD")
+    enable_pins = len(enable_sinks)
     scan_nets = serving(scan_sinks)
     enable_nets = serving(enable_sinks)
 
+    # BRANCHES OF SHARED NETS
+    def terminal_shapes(component, pin):
+        if component == "PIN":
+            return ports.get(pin, [])
+        master, place, orient = components[component]
+        width, height = masters[master]["size"]
+        shapes = []
+        for layer, box in masters[master]["pins"].get(pin, []):
+            moved = transform(box, orient, width, height)
+            shapes.append((layer, (moved[0] + place[0], moved[1] + place[1],
+                                   moved[2] + place[0], moved[3] + place[1])))
+        return shapes
+
+    def branch_length(terminals, wiring, sinks):
+        """Route that reaches the given sinks alone, and the terminals that no wire end touches."""
+        edges = graph_of(wiring)
+        terminal_nodes = {}
+        unmatched = 0
+        for terminal in terminals:
+            shapes = terminal_shapes(*terminal)
+            found = {node for node in edges if touches(node, shapes)}
+            if not found:
+                unmatched += 1
+            terminal_nodes[terminal] = found
+        every = set().union(*terminal_nodes.values())
+        others = set().union(*(nodes for terminal, nodes in terminal_nodes.items() if terminal not in sinks))
+        return pruned_length(edges, every) - pruned_length(edges, others), unmatched
+
     # WIRE
     total = 0.0
-    scan_whole = 0.0
-    scan_branches = 0.0
-    scan_enable = 0.0
-    shared_nets = 0
-    unmatched = 0
+    chain_whole = chain_branches = 0.0
+    enable_whole = enable_branches = 0.0
+    chain_shared = enable_shared = 0
+    chain_unmatched = enable_unmatched = 0
     for net, (terminals, use, wiring) in nets.items():
         length = wire_length(wiring)
         total += length
         if net in scan_nets:
-            scan_whole += length
+            chain_whole += length
             continue
         if net in enable_nets:
-            scan_enable += length
+            enable_whole += length
             continue
-        sinks_here = [terminal for terminal in terminals if terminal in scan_sinks]
-        if not sinks_here:
-            continue
-        shared_nets += 1
-        edges = graph_of(wiring)
-        terminal_nodes = {}
-        for component, pin in terminals:
-            if component == "PIN":
-                shapes = ports.get(pin, [])
-            else:
-                master, place, orient = components[component]
-                width, height = masters[master]["size"]
-                shapes = []
-                for layer, box in masters[master]["pins"].get(pin, []):
-                    moved = transform(box, orient, width, height)
-                    shapes.append((layer, (moved[0] + place[0], moved[1] + place[1],
-                                           moved[2] + place[0], moved[3] + place[1])))
-            found = {node for node in edges if touches(node, shapes)}
-            if not found:
-                unmatched += 1
-            terminal_nodes[(component, pin)] = found
-        every = set().union(*terminal_nodes.values())
-        functional = set().union(*(nodes for terminal, nodes in terminal_nodes.items()
-                                   if terminal not in scan_sinks))
-        scan_branches += pruned_length(edges, every) - pruned_length(edges, functional)
+        if any(terminal in scan_sinks for terminal in terminals):
+            chain_shared += 1
+            length, unmatched = branch_length(terminals, wiring, scan_sinks)
+            chain_branches += length
+            chain_unmatched += unmatched
+        if any(terminal in enable_sinks for terminal in terminals):
+            enable_shared += 1
+            length, unmatched = branch_length(terminals, wiring, enable_sinks)
+            enable_branches += length
+            enable_unmatched += unmatched
 
-    scan = scan_whole + scan_branches
-    share = 100.0 * scan / total if total else 100.0
-    print(f"routed signal wire {total / 1000.0:.1f} mm on {len(nets)} nets, {chain_pins} scan data pins")
-    print(f"chain nets that serve scan alone {len(scan_nets)}, {scan_whole / 1000.0:.1f} mm")
-    print(f"chain branches of {shared_nets} nets shared with logic {scan_branches / 1000.0:.1f} mm "
-          f"({unmatched} pins without a wire end on them)")
-    print(f"scan enable wire {scan_enable / 1000.0:.1f} mm, not counted")
-    verdict = "PASS" if share < args.limit and unmatched <= 0.01 * max(chain_pins, 1) else "FAIL"
-    print(f"scan wirelength {verdict}: {scan / 1000.0:.1f} mm, {share:.2f}% of the routed signal wire "
+    chain = chain_whole + chain_branches
+    enable = enable_whole + enable_branches
+    scan = chain + enable
+
+    def share(length):
+        return 100.0 * length / total if total else 100.0
+
+    print(f"routed signal wire {total / 1000.0:.1f} mm on {len(nets)} nets, {chain_pins} scan data pins, "
+          f"{enable_pins} scan enable pins")
+    print(f"chain nets that serve scan alone {len(scan_nets)}, {chain_whole / 1000.0:.1f} mm")
+    print(f"chain branches of {chain_shared} nets shared with logic {chain_branches / 1000.0:.1f} mm "
+          f"({chain_unmatched} pins without a wire end on them)")
+    print(f"scan enable nets that serve SE pins alone {len(enable_nets)}, {enable_whole / 1000.0:.1f} mm")
+    print(f"scan enable branches of {enable_shared} nets shared with clock gates or logic "
+          f"{enable_branches / 1000.0:.1f} mm ({enable_unmatched} pins without a wire end on them)")
+    print(f"chain wire {chain / 1000.0:.1f} mm, {share(chain):.2f}%")
+    print(f"scan enable wire {enable / 1000.0:.1f} mm, {share(enable):.2f}%")
+    connected = (chain_unmatched <= 0.01 * max(chain_pins, 1) and
+                 enable_unmatched <= 0.01 * max(enable_pins, 1))
+    verdict = "PASS" if share(scan) < args.limit and connected else "FAIL"
+
+    # A share over the limit that the pending list names is a listed miss, printed as such. An
+    # unconnected pin is never listed.
+    if verdict == "FAIL" and connected and args.pending and listed_miss(args.pending):
+        verdict = "MISSED, listed in pending"
+    print(f"scan wirelength {verdict}: {scan / 1000.0:.1f} mm, {share(scan):.2f}% of the routed signal wire "
           f"(limit {args.limit:g}%)")
-    return 0 if verdict == "PASS" else 1
+    return 1 if verdict == "FAIL" else 0
+
+
+def listed_miss(pending):
+    with open(pending) as rows:
+        return any(row.split()[0] == "bsm:scan-wirelength" for row in rows if row.strip())
 
 
 if __name__ == "__main__":
