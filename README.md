@@ -118,6 +118,9 @@ or from this checkout with `make release-signoff RELEASE_COMMIT=<commit>`, which
 default of its commit's `make signoff`, and release 2.0 builds from the same commit with `make signoff
 RELEASE=2.0` as well as from its own.
 
+The scripts and patches of the two ECOs (releases 1.2 and 2.1) stay in `eco/`, outside the build and CI, and
+run at the commits that the table gives (`eco/README.rst`).
+
 | release | commit | layout of | verdict | what it was |
 |---|---|---|---|---|
 | 2.1 | 4d0a216 | 315b540 | SIGNOFF OPEN (parasitics, tool row), signoff-11 | metal-only ECO on 2.0's spares: ARM load tail, scan-exit hold |
