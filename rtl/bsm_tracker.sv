@@ -330,11 +330,14 @@ module bsm_tracker (
   // The load ends two cycles after the remainder update that follows the entries.
   // stream_ok lags the ports by two cycles, so the abort sees every error that
   // reached a port up to cycle 8 after the key word.
+  // A fit check of a frame that ended while armed can still trip during the
+  // load. sticky_next aborts it up to the last load cycle, so the monitor never
+  // arms with a sticky cause set.
   // Charges and acks need armed, and an ARM header is refused while armed, so
   // no other update runs during a load.
   assign arm_ready = (&cal_valid) && plan_valid && (&stream_ok) && (sticky == 4'b0) && !bist_running && !test_active && ({1'b0, start_spot} < spot_count);
   assign arm_accept = arm_request && arm_ready && !armed && !loading;
-  assign arm_abort = loading && !(&stream_ok && !bist_running && !bist_start_seen && !test_active);
+  assign arm_abort = loading && !(&stream_ok && !bist_running && !bist_start_seen && !test_active && (sticky_next == 4'b0));
   assign disarm = bist_start_seen || test_active || plan_complete || (sticky_next != 4'b0);
 
   always_ff @(posedge clk) begin
