@@ -184,8 +184,9 @@ module bsm_tracker (
 
   // FRAME SLOTS
   logic        newest;
-  logic [5:0]  slot_age;
-  logic        fit_slot;           // slot that takes the next fit
+  logic [9:0]  slot_age [2];       // cycles since the slot's frame end, held at 513
+  logic        older_waits;        // the older slot still takes fits
+  logic [3:0]  fit_slot;           // slot that takes each plane's fit
   logic        slot_used [2];
   logic        slot_armed [2];
   logic [31:0] slot_frame [2];
@@ -203,6 +204,8 @@ module bsm_tracker (
 
   // FIT CHECK
   logic [3:0]         fit_accept;
+  logic [3:0]         slot_accept [2];   // fits accepted into each slot
+  logic [1:0]         slot_complete;
   logic [3:0]         check_valid;
   logic [3:0]         check_bad;
   logic [3:0]         check_sat;
@@ -505,25 +508,36 @@ module bsm_tracker (
 
   // FRAME END
   // Each frame takes the older slot and latches the spot that is current now.
-  // Fits go to the newest slot once it is 63 cycles old, and to the older one
-  // before that, so a late fit of the previous frame still finds its own entry.
+  // A fit ends within 512 cycles of its own frame's end, however early, and
+  // each plane's fits come in frame order. A fit therefore goes to the older
+  // slot while that slot lacks the plane and its frame ended at most 512
+  // cycles ago, and to the newest slot otherwise. No fit goes to the older
+  // slot in a frame end, which takes that slot over.
+  localparam logic [9:0] FIT_WINDOW = 10'd512;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       newest <= 1'b0;
-      slot_age <= '0;
-      fit_slot <= 1'b1;
+      slot_age[0] <= FIT_WINDOW + 10'd1;
+      slot_age[1] <= FIT_WINDOW + 10'd1;
     end else begin
       if (frame_end) begin
         newest <= !newest;
-        slot_age <= '0;
-        fit_slot <= newest;
-      end else if (slot_age != 6'd63) begin
-        slot_age <= slot_age + 6'd1;
       end
-      if (!frame_end && slot_age == 6'd62) begin
-        fit_slot <= newest;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (frame_end && newest != 1'(slot)) begin
+          slot_age[slot] <= 10'd1;
+        end else if (slot_age[slot] <= FIT_WINDOW) begin
+          slot_age[slot] <= slot_age[slot] + 10'd1;
+        end
       end
     end
+  end
+
+  assign older_waits = slot_used[!newest] && (slot_age[!newest] <= FIT_WINDOW) && !frame_end;
+
+  for (genvar plane = 0; plane < 4; plane++) begin : g_fit_slot
+    assign fit_slot[plane] = (older_waits && !slot_fits[!newest][plane]) ? !newest : newest;
   end
 
   // FRAME COUNTER
@@ -764,7 +778,17 @@ module bsm_tracker (
   end
 
   // FIT CHECK, STAGE 1
-  assign record_complete = slot_used[fit_slot] && ((slot_fits[fit_slot] | fit_accept) == 4'b1111) && (fit_accept != 4'b0);
+  // The fits of one cycle can go to both slots. The two never complete
+  // together, since each plane that the newest slot holds came when the older
+  // slot no longer waited for it.
+  assign slot_accept[0] = fit_accept & ~fit_slot;
+  assign slot_accept[1] = fit_accept & fit_slot;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_complete
+    assign slot_complete[slot] = slot_used[slot] && ((slot_fits[slot] | slot_accept[slot]) == 4'b1111) && (slot_accept[slot] != 4'b0);
+  end
+
+  assign record_complete = |slot_complete;
 
   for (genvar plane = 0; plane < 4; plane++) begin : g_plane
     logic [15:0] mean;
@@ -773,8 +797,8 @@ module bsm_tracker (
 
     assign mean = fit_mean[16*plane +: 16];
     assign width = fit_width[16*plane +: 16];
-    assign target = (plane % 2 == 0) ? slot_target_x[fit_slot] : slot_target_y[fit_slot];
-    assign fit_accept[plane] = fit_valid[plane] && slot_used[fit_slot] && !slot_fits[fit_slot][plane];
+    assign target = (plane % 2 == 0) ? slot_target_x[fit_slot[plane]] : slot_target_y[fit_slot[plane]];
+    assign fit_accept[plane] = fit_valid[plane] && slot_used[fit_slot[plane]] && !slot_fits[fit_slot[plane]][plane];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -784,10 +808,10 @@ module bsm_tracker (
         check_wide[plane] <= 1'b0;
         check_offset[plane] <= '0;
       end else begin
-        check_valid[plane] <= fit_accept[plane] && slot_armed[fit_slot] && fit_flags[3*plane];
+        check_valid[plane] <= fit_accept[plane] && slot_armed[fit_slot[plane]] && fit_flags[3*plane];
         check_bad[plane] <= fit_flags[3*plane+2];
         check_sat[plane] <= fit_flags[3*plane+1];
-        check_wide[plane] <= width > {3'b0, slot_width_limit[fit_slot], 5'b0};
+        check_wide[plane] <= width > {3'b0, slot_width_limit[fit_slot[plane]], 5'b0};
         check_offset[plane] <= $signed({1'b0, mean}) - $signed({1'b0, target, 4'b0});
       end
     end
@@ -818,7 +842,7 @@ module bsm_tracker (
       // fits
       for (int plane = 0; plane < 4; plane++) begin
         if (fit_accept[plane]) begin
-          slot_fits[fit_slot][plane] <= 1'b1;
+          slot_fits[fit_slot[plane]][plane] <= 1'b1;
         end
       end
 
@@ -932,7 +956,7 @@ module bsm_tracker (
       logic [15:0] stored_width;
       logic [2:0]  stored_flags;
 
-      assign fit_enable = (fit_accept[plane] && fit_slot == 1'(slot)) || rst;
+      assign fit_enable = (fit_accept[plane] && fit_slot[plane] == 1'(slot)) || rst;
 
       bsm_clock_gate u_fit_gate (
         .clk(clk),
@@ -993,7 +1017,9 @@ module bsm_tracker (
 
   // RECORD
   // The record leaves three cycles after the last fit, when ilk_cause holds
-  // that fit's check.
+  // that fit's check. A frame's last fit comes 58 or more cycles after its end
+  // (pass 1 alone at L = 6), when the frame before has all its fits, so two
+  // records never form within the five cycles of the record and its log.
   always_ff @(posedge clk) begin
     if (rst) begin
       record_pipe <= '0;
@@ -1001,7 +1027,7 @@ module bsm_tracker (
     end else begin
       record_pipe <= {record_pipe[1:0], record_complete};
       if (record_complete) begin
-        record_slot <= fit_slot;
+        record_slot <= slot_complete[1];
       end
     end
   end

@@ -1,4 +1,4 @@
-// Unit bench of the tracker where events meet: a trip during an ARM's load.
+// Unit bench of the tracker where events meet: a trip during an ARM's load and fits across their frame's window.
 `timescale 1ns / 1ps
 
 module bsm_tracker_meet_tb;
@@ -201,6 +201,34 @@ module bsm_tracker_meet_tb;
     clear_request <= 1'b0;
   endtask
 
+  // RECORD SINK
+  typedef struct {
+    logic [31:0] frame;
+    logic [63:0] word1;
+    logic [63:0] word2;
+  } record_t;
+
+  record_t records [$];
+
+  always @(posedge clk) begin
+    if (!rst && rec_valid) begin
+      record_t record;
+      record.frame = rec_word0[31:0];
+      record.word1 = rec_word1;
+      record.word2 = rec_word2;
+      records.push_back(record);
+    end
+  end
+
+  // A fit's mean carries its frame and plane, so a record shows where each fit went.
+  function automatic logic [15:0] tagged_mean(input int frame, input int plane);
+    return 16'(frame * 64 + plane * 8 + 3);
+  endfunction
+
+  function automatic logic [15:0] tagged_width(input int frame, input int plane);
+    return 16'(200 + frame * 4 + plane);
+  endfunction
+
   // TRIP DURING THE ARM'S LOAD
   // Frame A ends while armed. Its sat fit on plane Y1 trips the width
   // interlock and a CLEAR lowers it again, so a position fit of A on plane X2
@@ -267,6 +295,83 @@ module bsm_tracker_meet_tb;
     wait_until(frame_a + FRAME + 20);
   endtask
 
+  // FITS ACROSS THE FRAME WINDOW
+  // Frames end every 512 cycles, disarmed, and each fit comes 1 to 512 cycles
+  // after its own frame's end. An offset of 512 puts it in the cycle of the
+  // next frame end, and an offset of 0 leaves it out, as when a plane loses
+  // its frame. A record must come for every frame with four fits, with those
+  // fits and no other. Pass 1 alone takes 58 cycles at L = 6, so no frame has
+  // all four fits sooner than that.
+  localparam int WINDOW_FRAMES = 16;
+
+  int offsets [WINDOW_FRAMES][4] = '{
+    '{370, 370, 370, 370},
+    '{ 58, 370, 370, 370},          // a plane below the beam-on threshold, no writes to stall it
+    '{370,  58, 300, 300},
+    '{512, 512,   1,   2},          // late fits in the next frame's end cycle, early ones at once
+    '{  1,  63,  64,  72},
+    '{200, 512, 511,  58},
+    '{370, 370,   0, 370},          // plane X2 loses this frame
+    '{370, 370,   1, 370},
+    '{100, 100,  58, 100},
+    '{  1,   1,   1,  58},
+    '{512, 512, 512, 512},
+    '{ 58,   1,   1,   1},
+    '{370,   0, 370, 370},          // plane Y1 loses this frame
+    '{ 40,  58, 370, 370},
+    '{370, 370, 370,  58},
+    '{370, 370, 370, 370}
+  };
+
+  task automatic fits_across_window();
+    int first_end;
+    int first_frame;
+    int expected;
+
+    records.delete();
+    first_frame = int'(frame_count);
+    first_end = cycle + 4;
+    for (int frame = 0; frame < WINDOW_FRAMES; frame++) begin
+      queue_frame(first_end + frame * FRAME);
+      for (int plane = 0; plane < 4; plane++) begin
+        if (offsets[frame][plane] > 0) begin
+          queue_fit(first_end + frame * FRAME + offsets[frame][plane], plane,
+                    tagged_mean(first_frame + frame, plane), tagged_width(first_frame + frame, plane), 3'b001);
+        end
+      end
+    end
+    wait_until(first_end + WINDOW_FRAMES * FRAME + 20);
+
+    expected = 0;
+    for (int frame = 0; frame < WINDOW_FRAMES; frame++) begin
+      int number;
+      bit found;
+      number = first_frame + frame;
+      found = 1'b0;
+      foreach (records[index]) begin
+        if (records[index].frame == 32'(number)) begin
+          found = 1'b1;
+          check(records[index].word1 == {tagged_width(number, 1), tagged_mean(number, 1), tagged_width(number, 0), tagged_mean(number, 0)}
+                && records[index].word2 == {tagged_width(number, 3), tagged_mean(number, 3), tagged_width(number, 2), tagged_mean(number, 2)},
+                $sformatf("window: record of frame %0d holds fits of other frames, %h %h", number, records[index].word1, records[index].word2));
+        end
+      end
+      if (offsets[frame][0] > 0 && offsets[frame][1] > 0 && offsets[frame][2] > 0 && offsets[frame][3] > 0) begin
+        check(found, $sformatf("window: no record of frame %0d, fits at %0d %0d %0d %0d", number,
+                               offsets[frame][0], offsets[frame][1], offsets[frame][2], offsets[frame][3]));
+        expected++;
+      end else begin
+        check(!found, $sformatf("window: record of frame %0d, which lacks a fit", number));
+      end
+    end
+    check(records.size() == expected, $sformatf("window: %0d records, expected %0d", records.size(), expected));
+    for (int index = 1; index < records.size(); index++) begin
+      check(records[index].frame > records[index - 1].frame, "window: records in frame order");
+    end
+    check(fit_history_pointer == 9'((2 * (first_frame + WINDOW_FRAMES)) % 512),
+          $sformatf("window: fit history pointer %0d after the last frame", fit_history_pointer));
+  endtask
+
   // SCENARIO
   initial begin
     wait_cycles(10);
@@ -286,6 +391,10 @@ module bsm_tracker_meet_tb;
     for (int trip = 1; trip <= 12; trip++) begin
       trip_during_load(trip);
     end
+    clear();
+    wait_cycles(FRAME);
+
+    fits_across_window();
 
     if (errors == 0) begin
       $display("PASS bsm_tracker_meet_tb");

@@ -215,8 +215,8 @@ module bsm_tracker_slots_tb;
   // SCENARIO
   // Spot 0 is done by one frame of 5 units, so the ack between the two frames
   // moves frame 1 to spot 1, 20 strips away. Frame 0's fits come after frame 1
-  // has ended, the last of them in the last cycle that still takes the older
-  // slot, and frame 1's first fit in the cycle after it.
+  // has ended, the last of them on plane 3 in the cycle before frame 1's
+  // first fit, which is on plane 0.
   localparam logic [15:0] X0 = 16'(100 * 256);
   localparam logic [15:0] X1 = 16'(120 * 256);
   localparam logic [15:0] Y = 16'(80 * 256);
