@@ -712,7 +712,9 @@ module bsm_tracker (
       dose_slot <= 1'b0;
       dose_frame_armed <= 1'b0;
     end else begin
-      if (frame_end) begin
+      if (bist_start_seen) begin
+        dose_wait <= 1'b0;
+      end else if (frame_end) begin
         dose_wait <= 1'b1;
         dose_timer <= '0;
         dose_slot <= !newest;
@@ -742,14 +744,17 @@ module bsm_tracker (
   end
 
   // DOSE LOG
+  // A BIST start drops the logs still on their way, as it clears the pointers
+  // and the run overwrites the history. bist_running rises with the start and
+  // holds far longer than the log pipelines.
   always_ff @(posedge clk) begin
     if (rst) begin
       log_stage1 <= 1'b0;
       log_stage2 <= 1'b0;
       log_armed <= 1'b0;
     end else begin
-      log_stage1 <= dose_valid && dose_wait;
-      log_stage2 <= log_stage1;
+      log_stage1 <= dose_valid && dose_wait && !bist_running;
+      log_stage2 <= log_stage1 && !bist_running;
       log_armed <= charged;
     end
   end
@@ -1045,8 +1050,8 @@ module bsm_tracker (
       fit_log_first <= 1'b0;
       fit_log_second <= 1'b0;
     end else begin
-      fit_log_first <= record_pipe[2];
-      fit_log_second <= fit_log_first;
+      fit_log_first <= record_pipe[2] && !bist_running;
+      fit_log_second <= fit_log_first && !bist_running;
     end
   end
 

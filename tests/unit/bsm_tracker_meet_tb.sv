@@ -1,4 +1,4 @@
-// Unit bench of the tracker where events meet: a trip during an ARM's load and fits across their frame's window.
+// Unit bench of the tracker where events meet: a trip during an ARM's load, fits across their frame's window and a BIST start before the logs.
 `timescale 1ns / 1ps
 
 module bsm_tracker_meet_tb;
@@ -372,6 +372,71 @@ module bsm_tracker_meet_tb;
           $sformatf("window: fit history pointer %0d after the last frame", fit_history_pointer));
   endtask
 
+  // BIST START BEFORE THE LOGS
+  // Frame 0 is logged whole. Frame 1 ends in cycle E and the start takes
+  // effect in cycle E + delay, before frame 1's dose log (delay 0 to
+  // DOSE_DELAY + 1), or 'delay' cycles after the cycle in which frame 1's
+  // record is formed. The history pointers must read 0 after the start and
+  // through the run, and count from frame 0 after it.
+  task automatic start_bist(input int at);
+    wait_until(at - 1);
+    bist_started <= 1'b1;
+    bist_busy <= 1'b1;
+    @(negedge clk);
+    bist_started <= 1'b0;
+  endtask
+
+  task automatic bist_before_log(input bit fit_log, input int delay);
+    int    end0;
+    int    end1;
+    int    formed;
+    bit    stale;
+    string what;
+
+    what = fit_log ? $sformatf("BIST start %0d cycles after the record of frame 1 forms", delay)
+                   : $sformatf("BIST start %0d cycles after the end of frame 1", delay);
+    end0 = cycle + 4;
+    end1 = end0 + FRAME;
+    formed = end1 + 100;
+    queue_frame(end0);
+    queue_frame(end1);
+    for (int plane = 0; plane < 4; plane++) begin
+      queue_fit(end0 + 100, plane, tagged_mean(0, plane), tagged_width(0, plane), 3'b001);
+      queue_fit(formed, plane, tagged_mean(1, plane), tagged_width(1, plane), 3'b001);
+    end
+    wait_until(end1 - 1);
+    check(frame_count == 32'd1 && fit_history_pointer == 9'd2 && dose_history_pointer == 9'd1, $sformatf("%s: frame 0 logged", what));
+
+    start_bist(fit_log ? formed + delay : end1 + delay);
+    stale = 1'b0;
+    repeat (40) begin
+      @(negedge clk);
+      if (!stale && (frame_count != 32'd0 || fit_history_pointer != 9'd0 || dose_history_pointer != 9'd0)) begin
+        check(1'b0, $sformatf("%s: FRAME_COUNT %0d, HISTORY_POINTER fit %0d dose %0d after the start", what,
+                              frame_count, fit_history_pointer, dose_history_pointer));
+        stale = 1'b1;
+      end
+    end
+    bist_busy <= 1'b0;
+    wait_cycles(10);
+    check(frame_count == 32'd0 && fit_history_pointer == 9'd0 && dose_history_pointer == 9'd0,
+          $sformatf("%s: pointers after the run", what));
+
+    end0 = cycle + 4;
+    queue_frame(end0);
+    for (int plane = 0; plane < 4; plane++) begin
+      queue_fit(end0 + 100, plane, tagged_mean(0, plane), tagged_width(0, plane), 3'b001);
+    end
+    wait_until(end0 + 120);
+    check(frame_count == 32'd1 && fit_history_pointer == 9'd2 && dose_history_pointer == 9'd1, $sformatf("%s: frame 0 after the run logged", what));
+
+    // frame numbers start again from 0 for the next try
+    start_bist(cycle + 2);
+    wait_cycles(4);
+    bist_busy <= 1'b0;
+    wait_cycles(FRAME);
+  endtask
+
   // SCENARIO
   initial begin
     wait_cycles(10);
@@ -395,6 +460,17 @@ module bsm_tracker_meet_tb;
     wait_cycles(FRAME);
 
     fits_across_window();
+
+    start_bist(cycle + 2);
+    wait_cycles(4);
+    bist_busy <= 1'b0;
+    wait_cycles(FRAME);
+    for (int delay = 0; delay <= DOSE_DELAY + 3; delay++) begin
+      bist_before_log(1'b0, delay);
+    end
+    for (int delay = 0; delay <= 7; delay++) begin
+      bist_before_log(1'b1, delay);
+    end
 
     if (errors == 0) begin
       $display("PASS bsm_tracker_meet_tb");
