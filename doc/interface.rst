@@ -276,6 +276,9 @@ During the load the streams stay under watch:
   mode takes effect two ``clk`` cycles after the TAP's Update-IR that loads SCAN_MODE, and a BIST start four
   cycles after the Update-DR that writes the start bit, through their synchronisers; one that takes effect in
   cycle 11 or later finds the monitor armed and disarms it, as at any other time.
+- A position or width trip of an earlier frame that shows at the ports up to cycle 11 refuses the ARM with
+  NOT_READY as well, and not_armed stays 1. One that shows in cycle 12 or later finds the monitor armed and
+  disarms it.
 - Otherwise the monitor arms: ``ilk_cause[3]`` (not_armed) falls in cycle 11, and the OK reply follows.
 - A stream error presented in cycle 9 or later finds the monitor armed. The ARM replies OK, and the error raises
   the fault interlock within the latency of section Latency, as any error while armed.
@@ -484,7 +487,9 @@ contents are lost.
 
 The start also sets FRAME_COUNT to 0. A frame whose last sample comes before the start is counted and then
 cleared, and the run ignores every later sample, so FRAME_COUNT reads 0 from the start until the first frame whose
-channel 0 follows the run has ended, wherever the start falls against a frame end. Records that are in the result
+channel 0 follows the run has ended, wherever the start falls against a frame end. The start also sets both
+fields of HISTORY_POINTER to 0 and drops the dose and fit history logs still pending, so HISTORY_POINTER reads 0
+until the first frame after the run is logged. Records that are in the result
 FIFO when a run starts are delivered after it, and a frame whose record is not yet formed gets none. An ack that
 is held when a run starts ends as a disarmed ack, since the start disarms the monitor.
 
@@ -578,9 +583,13 @@ ARM and a frame end                              a frame that ends in cycle 10 a
 ARM while a stream error arrives                 the error wins up to cycle 8 after the key word and
                                                  the ARM gets NOT_READY; a later error finds the
                                                  monitor armed and trips it (section Arming)
-BIST start and a frame end                       FRAME_COUNT reads 0 after the start in either order,
-                                                 and a held ack ends as a disarmed ack (section BIST
-                                                 register)
+ARM while a trip arrives                         a position or width trip that shows up to cycle 11
+                                                 after the key word wins and the ARM gets NOT_READY;
+                                                 a later one finds the monitor armed and disarms it
+                                                 (section Arming)
+BIST start and a frame end                       FRAME_COUNT and HISTORY_POINTER read 0 after the start
+                                                 in either order, and a held ack ends as a disarmed ack
+                                                 (section BIST register)
 CLEAR while a trip arrives                       a CLEAR acts in cycle 2 after its key word, as an ARM
                                                  is taken, so the sticky bits read 0 at the ports from
                                                  cycle 3, and a trip that shows in cycle 3 or later
