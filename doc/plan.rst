@@ -1488,6 +1488,38 @@ Tests
   counter's state at the fall is whatever the last unload left.
 - Every survivor of both mutant draws is traced one by one (run record of the mutants of release 3.0).
 
+Release 3.1
+-----------
+
+Release 3.1 mends five RTL faults of release 3.0 and two faults of the flow that CI runs. We build its layout
+again from synthesis on the frozen outline, with the flow and settings of release 3.0, rather than as a functional
+ECO on release 3.0's routed database. The mends reach the tracker's slot logic, the fit engine's window and the
+reset roots, which an ECO would have to cut into the placed cones of three units, while a run from synthesis
+takes about six minutes on this flow and keeps one script for every release. The outline, macros, pins, grid,
+clock tree top, clock rule, balance stage and spare plan stay as in section Release 3.0.
+
+- The tracker refuses an ARM with NOT_READY when a position or width trip shows during the plan load, up to
+  cycle 11 (interface specification, Arming).
+- Each plane's fit goes to its own frame's slot however early or late it ends within the 512 cycles of section
+  Latency and throughput. A slot takes a plane's fit while it lacks that plane and its frame ended at most 512
+  cycles ago, and the newest slot takes it otherwise.
+- A BIST start stops the dose and fit history logs still pending, so HISTORY_POINTER reads 0 after the run until
+  the first frame is logged (interface specification, BIST register).
+- The fit window starts at an even strip at every L (section Number formats), so the accuracy of section
+  Accuracy holds at L = 5 and 6. The fits at L = 2 are unchanged.
+- The port gates take their root from the logic synchroniser's second stage, so they close at the edge at which
+  the reset takes hold, whatever the timing of ``rst_n`` (interface specification, Resets). The block has 14,004
+  registers.
+- The test command times the routed layout after the clock balance, setup at the slow corner and hold at both in
+  every mode, and fails on negative slack that ``signoff/pending`` does not list. The synthesis stage's hash reads
+  every constraint file, so a changed budget or exception builds the layout again.
+
+Scan wiring now counts the scan-only part of the scan-enable tree (section Test). That tree is about 200 mm of
+routed wire against some 250 mm of chain wire, so the share is near 7% and the requirement's 4% is missed. We
+see no layout change that brings the tree to the 50 mm or so that 4% would leave it, since each of the 13,988
+SE pins needs the net and the registers cover the whole core. The miss is listed in ``signoff/pending`` under the
+check's key and in the README.
+
 Power
 -----
 
