@@ -29,7 +29,7 @@ FLOORPLAN_HASH := $(call content_hash,flow/config.mk flow/floorplan.tcl flow/mac
 PLACE_HASH := $(call content_hash,flow/spares.tcl,$(FLOORPLAN_HASH))
 CTS_HASH := $(call content_hash,flow/cts_split.tcl flow/clock_top.tcl flow/clock_rule.tcl flow/cts.tcl flow/scan_chains.tcl flow/chain_order.py,$(PLACE_HASH))
 ROUTE_HASH := $(call content_hash,flow/unloaded.tcl flow/global_route_post.tcl flow/clock_rule.tcl \
-  flow/clock_balance.tcl,$(CTS_HASH))
+  flow/clock_balance.tcl scripts/extract_parasitics.tcl,$(CTS_HASH))
 FINAL_HASH := $(call content_hash,,$(ROUTE_HASH))
 
 # The stock flow runs with the layout tool in place of OpenROAD. Its own dependency checks are
