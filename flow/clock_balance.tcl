@@ -78,6 +78,26 @@ proc extract {} {
   file delete $spef_path
 }
 
+# The final repairs read sign-off's view: OpenROAD's extraction with the kit's rules, 12% more
+# capacitance at the slow corner and 12% less at the fast one (scripts/extract_parasitics.tcl). On the
+# first layout of release 3.1 a path of long data wires read 0.32 ns more setup slack on the flow's own
+# extraction than in that view, and 0.18 ns more on the layout tool's extraction with the kit's rules
+# and the same factors.
+proc extract_signoff {} {
+  global flow_dir
+  set folder [file join [file dirname $::env(REPORT)] clock_balance_signoff]
+  file mkdir $folder
+  write_def $folder/bsm.def
+  set ::env(DEF) $folder/bsm.def
+  set ::env(SPEF_DIR) $folder
+  exec openroad -no_splash -threads $::env(THREADS) -exit $flow_dir/../scripts/extract_parasitics.tcl \
+    > $folder/extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $folder/bsm_$corner.spef
+  }
+  file delete -force $folder
+}
+
 proc cell_kind {master} {
   global kinds
   if {![info exists kinds($master)]} {
@@ -786,40 +806,67 @@ for {set round 1} {$round <= $rounds + 2} {incr round} {
   }
 }
 
-# HOLD REPAIR
-# The guard reads both corners in one session, where sign-off's fast corner alone read hold up to
-# 0.03 ns worse on the first balanced layout: a register left early by the guard keeps the skew, so
-# the few paths that the balance took under the margin get hold buffers on their data instead. The
-# new and resized cells are legalized and their nets routed as the balance cells were.
-set hold_repair $::env(BSM_CLOCK_BALANCE_HOLD_REPAIR)
-set before_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set before_masters [$inst getName] [[$inst getMaster] getName]
-}
-set resized {}
-set placed {}
-set touched {}
-remove_fillers
-global_route -start_incremental
+# FINAL REPAIRS
+# Setup and then hold are repaired on the data paths in sign-off's view, and the clock tree stays. The
+# new, resized and moved cells are legalized and their nets routed as the balance cells were. The guard
+# reads both corners in one session on the flow's extraction, so the few paths that the balance took
+# under the margins get their repair here rather than a register left early. Setup takes no buffers:
+# on the first trial the repair's buffers, timed on estimates, read 0.1 ns worse once routed.
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_timing -hold -hold_margin $hold_repair -skip_pin_swap
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_masters $name]} {
-    lappend placed $name
-  } elseif {[dict get $before_masters $name] ne [[$inst getMaster] getName]} {
-    lappend resized $name
+
+proc repair_step {label command} {
+  global block placed resized touched report
+  remove_fillers
+  set before_masters [dict create]
+  set before_places [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+    dict set before_places [$inst getName] [$inst getLocation]
   }
+  set resized {}
+  set placed {}
+  set touched {}
+  global_route -start_incremental
+  {*}$command
+
+  # A moved cell is legalized and its nets routed again as a resized one is.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_masters $name]} {
+      lappend placed $name
+    } elseif {[dict get $before_masters $name] ne [[$inst getMaster] getName] ||
+              [dict get $before_places $name] ne [$inst getLocation]} {
+      lappend resized $name
+    }
+  }
+  foreach name [dict keys $before_masters] {
+    if {[$block findInst $name] eq "NULL"} {
+      utl::error FLW 909 "clock balance: $label took out $name"
+    }
+  }
+  puts $report [format "%s: %d cells placed, %d resized" $label [llength $placed] [llength $resized]]
+  place_and_route
+  extract_signoff
+  walk_tree
+  spread $label
+  set ::misses [timing_misses]
+  timing_line $::misses
 }
-puts $report [format "hold repair to %.3f ns: %d cells placed, %d resized" $hold_repair [llength $placed] \
-  [llength $resized]]
-place_and_route
-extract
+
+set setup_repair $::env(BSM_CLOCK_BALANCE_SETUP_REPAIR)
+set hold_repair $::env(BSM_CLOCK_BALANCE_HOLD_REPAIR)
+extract_signoff
 walk_tree
-spread "hold repair"
-timing_line [timing_misses]
+spread "sign-off view"
+set misses [timing_misses]
+timing_line $misses
+repair_step [format "setup repair to %.3f ns" $setup_repair] [list repair_timing -setup -setup_margin \
+  $setup_repair -skip_buffering -skip_size_down -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -skip_last_gasp -skip_vt_swap -skip_placing_again]
+repair_step [format "hold repair to %.3f ns" $hold_repair] [list repair_timing -hold -hold_margin \
+  $hold_repair -skip_pin_swap]
 
 # SUMMARY
 array unset count

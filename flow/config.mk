@@ -132,20 +132,21 @@ export POST_GLOBAL_ROUTE_TCL = $(BSM_FLOW)/global_route_post.tcl
 # with delay cells ahead of early subtrees, larger buffers above late ones and the tree step's own
 # delay cells taken out where they made a root late; a change whose paths fall under the margins is
 # taken back (flow/clock_balance.tcl; plan, Release 3.0, Skew and insertion). The cells' steps are
-# their measured delays at the slow corner in ns. The guard reads both corners in one session, where
-# sign-off's fast corner alone read hold up to 0.03 ns worse on the first balanced layout (+0.022 ns
-# at an input port against the guard's +0.05), and setup 0.2 ns worse on a path of weak cells into
-# u_result/res_tdata. A guard margin of 0.1 ns for hold left registers early and the skew at 0.258 ns,
-# so the guard keeps 0.05 ns for hold and 0.75 ns for setup, and the data paths under 0.07 ns of
-# hold get hold buffers at the end of the stage (1,005 at 0.1 ns put the scan wire at 4.00%).
+# their measured delays at the slow corner in ns. The guard reads both corners in one session on the
+# flow's extraction, which read setup up to 0.32 ns and hold up to 0.03 ns better than sign-off on
+# paths of long data wires. A guard margin of 0.1 ns for hold left registers early and the skew at
+# 0.258 ns, so the guard keeps 0.05 ns for hold and 0.75 ns for setup. At the end of the stage the
+# data paths are repaired in sign-off's view (OpenROAD's extraction at the kit's RC corners), setup to
+# 0.55 ns by sizing and buffers and then hold to 0.06 ns, for the 0.5 and 0.05 ns of the targets.
 export BSM_CLOCK_BALANCE_WINDOW = 0.12
 export BSM_CLOCK_BALANCE_LATEST = 1.84
 export BSM_CLOCK_BALANCE_ROUNDS = 6
 export BSM_CLOCK_BALANCE_CELLS = sg13g2_buf_1 0.13 sg13g2_buf_4 0.16 sg13g2_dlygate4sd1_1 0.25 \
   sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd3_1 0.62
 export BSM_CLOCK_BALANCE_HOLD_MARGIN = 0.05
-export BSM_CLOCK_BALANCE_HOLD_REPAIR = 0.07
 export BSM_CLOCK_BALANCE_SETUP_MARGIN = 0.75
+export BSM_CLOCK_BALANCE_SETUP_REPAIR = 0.55
+export BSM_CLOCK_BALANCE_HOLD_REPAIR = 0.06
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
