@@ -105,9 +105,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Buffer removal would also take away port buffers, which every signal port must keep.
 export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN = 0.15
-# Setup is repaired to 0.6 ns, since release 1.1 must keep 0.5 ns at the slow corner and the gated
-# layout without it left the spot-dose add at +0.456 ns.
-export SETUP_SLACK_MARGIN = 0.6
+# Setup is repaired to 0.9 ns for the 0.5 ns that the release keeps at the slow corner. The flow's
+# estimates read paths of long data wires up to 0.3 ns better than sign-off's extraction at its slow RC
+# corner, and at 0.6 ns the spot-dose add of release 3.1 came out at +0.21 ns after routing.
+export SETUP_SLACK_MARGIN = 0.9
 
 # Repair aims 20% inside the capacitance limits. The first whole sign-off found a buffer 1% over its
 # 300 fF after extraction, and the first gated layout an inverter 2.5% over with 10%.
