@@ -117,10 +117,10 @@ define readback
 	  END { printf "handoff sessions: %d, %.0f s in all, slowest %s %.0f s, largest %s %.2f GB\n", \
 	    NR, total, slowest, first, large, peak / 1048576 }' $(HANDOFF_CHECK)/sessions.tsv
 endef
-# The extraction leaves one spare tie net of release 3.0's layout in pieces, as sign-off's does
-# (signoff/pending); the read-back names its drivers in a note, and any other driver without
-# parasitics fails.
-HANDOFF_SPLIT_NETS ?= spare_1559_601_low_3
+# A net that the extraction is known to leave in pieces, as sign-off's did on a spare tie net of
+# release 3.0's layout, can be named here; the read-back then names its drivers in a note. Any other
+# driver without parasitics fails. Release 3.1's layout has none.
+HANDOFF_SPLIT_NETS ?=
 check_views = $(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --reports $(1) \
   --flow-gds $(CHECK_RESULTS)/6_final.gds --config $(CONFIG) \
   --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
