@@ -1516,7 +1516,7 @@ clock tree top, clock rule, balance stage and spare plan stay as in section Rele
 
 Scan wiring now counts the scan-only part of the scan-enable tree (section Test). That tree is about 200 mm of
 routed wire against some 250 mm of chain wire, so the share is near 7% and the requirement's 4% is missed. We
-see no layout change that brings the tree to the 50 mm or so that 4% would leave it, since each of the 13,988
+see no layout change that brings the tree to the 50 mm or so that 4% would leave it, since each of the 14,000
 SE pins needs the net and the registers cover the whole core. The miss is listed in ``signoff/pending`` under the
 check's key and in the README.
 

@@ -107,14 +107,15 @@ def main():
     added = []
 
     if args.port_root:
-        # The reset synchroniser's second stage feeds two roots: the block's, whose reset tree reaches
-        # every register, and the port gates', an OR2 whose other input is the pending term of the
-        # hold. The port root is the one of the two that reaches fewer inputs.
+        # The reset synchroniser's second stage feeds two OR2 roots, the block's, whose reset tree
+        # reaches every register, and the port gates', whose other input is the pending term of the
+        # hold, besides the scan-exit hold's done flag. The port root is the OR2 that reaches fewer inputs.
         stage = one_instance(netlist, "u_reset_sync/second_stage")
         index = load_index(netlist)
-        roots = gates_behind(netlist, index, netlist.pin(stage, "Q")[0])
+        roots = [(name, pin) for name, pin in gates_behind(netlist, index, netlist.pin(stage, "Q")[0])
+                 if netlist.cells[name][0].startswith("sg13g2_or2_")]
         if len(roots) != 2:
-            sys.exit(f"the reset synchroniser's second stage feeds {len(roots)} gates, not the two roots")
+            sys.exit(f"the reset synchroniser's second stage feeds {len(roots)} OR2 gates, not the two roots")
         root, synchronised_pin = min(roots, key=lambda gate: reach(netlist, index, output_net(netlist, gate[0])))
         cell, pins = netlist.cells[root]
         if not cell.startswith("sg13g2_or2_"):
