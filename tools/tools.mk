@@ -200,3 +200,20 @@ route-slack-fault: route-slack
 	  $(ROUTE_SLACK)/func_slow.bad $(filter-out $(ROUTE_SLACK)/func_slow.txt,$(wildcard $(ROUTE_SLACK)/*_*.txt)) \
 	  > $(ROUTE_SLACK)/fault.log || status=$$?; tail -1 $(ROUTE_SLACK)/fault.log; test $$status -eq 1 \
 	  && grep -q "^MISS setup/func/slow -0.001 ns" $(ROUTE_SLACK)/fault.log
+
+# STAGE HASH
+# A copy of the constraints with a comment added to each file that the flow's SDC sources must give
+# synthesis another hash, so that no stage is reused for changed constraints.
+.PHONY: synth-hash stage-hash-check
+synth-hash:
+	@echo $(SYNTH_HASH)
+
+stage-hash-check:
+	rm -rf $(BUILD)/stage_hash && mkdir -p $(BUILD)/stage_hash
+	test -n "$(BSM_SDC_SOURCED)"
+	base=$$($(MAKE) -s --no-print-directory -f tools/tools.mk synth-hash); test -n "$$base"; \
+	for sourced in $(notdir $(BSM_SDC_SOURCED)); do \
+	  cp -r $(dir $(BSM_SDC)) $(BUILD)/stage_hash/$$sourced && echo "# changed" >> $(BUILD)/stage_hash/$$sourced/$$sourced; \
+	  changed=$$($(MAKE) -s --no-print-directory -f tools/tools.mk synth-hash BSM_SDC=$(BUILD)/stage_hash/$$sourced/$(notdir $(BSM_SDC))); \
+	  echo "$$sourced: $$base -> $$changed"; test -n "$$changed" && test "$$changed" != "$$base" || exit 1; \
+	done
