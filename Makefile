@@ -112,8 +112,8 @@ pictures: $(CHECK_FINAL)
 	$(PYTHON) scripts/clock_image.py --def $(CHECK_WORK)/final.def --out runs/bsm_clock_top.png
 
 # CI ENTRY
-test: model unit arm-entry-sim arm-entry-sim-fault bench coverage mutants place early check-layout \
-  check-layout-fault route route-slack route-slack-fault equivalence equivalence-fault
+test: model unit arm-entry-sim arm-entry-sim-fault bench coverage mutants stage-hash-check place early \
+  check-layout check-layout-fault route route-slack route-slack-fault equivalence equivalence-fault
 
 clean:
 	rm -rf build/*

@@ -166,7 +166,7 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, the unit benches, the ARM entry test on the RTL with its planted fault, the
 sign-off command's lock, design and bench checks, coverage and the mutant draws (the gating bench among the
-benches), the flow at full size through detailed routing and the clock balance, the routed slack check (setup at
+benches), the check that a changed constraint file changes the synthesis stage's hash, the flow at full size through detailed routing and the clock balance, the routed slack check (setup at
 the slow corner and hold at both in every mode, on the routed layout's own extraction, failing on a negative slack
 that `signoff/pending` does not list) with its planted fault, the early constraint check on
 the placed design, the floorplan and scan rule check with its planted fault, and the equivalence of the routed
