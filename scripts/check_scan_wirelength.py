@@ -93,7 +93,7 @@ def main():
         description="Scan chain and scan enable wire against the routed signal wire of a DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="largest share in percent")
-    parser.add_argument("--pending", help="pending list whose row bsm:scan-wirelength lists a missed share")
+    parser.add_argument("--pending", help="pending list whose row layout:scan-wirelength lists a missed share")
     args = parser.parse_args()
 
     try:
@@ -257,7 +257,7 @@ def main():
 
 def listed_miss(pending):
     with open(pending) as rows:
-        return any(row.split()[0] == "bsm:scan-wirelength" for row in rows if row.strip())
+        return any(row.split()[0] == "layout:scan-wirelength" for row in rows if row.strip())
 
 
 if __name__ == "__main__":
