@@ -1508,11 +1508,13 @@ clock tree top, clock rule, balance stage and spare plan stay as in section Rele
 - The fit window starts at an even strip at every L (section Number formats), so the accuracy of section
   Accuracy holds at L = 5 and 6. The fits at L = 2 are unchanged.
 - The port gates take their root from the logic synchroniser's second stage, so they close at the edge at which
-  the reset takes hold, whatever the timing of ``rst_n`` (interface specification, Resets). The block has 14,004
-  registers.
+  the reset takes hold, whatever the timing of ``rst_n`` (interface specification, Resets).
 - The test command times the routed layout after the clock balance, setup at the slow corner and hold at both in
   every mode, and fails on negative slack that ``signoff/pending`` does not list. The synthesis stage's hash reads
   every constraint file, so a changed budget or exception builds the layout again.
+
+The block has 14,016 registers: the port gates' synchroniser gives up two and the tracker's slot ages take 13
+more. 14,000 sit on the 16 chains, 875 to a chain, and the same 16 stay off as in release 3.0.
 
 Scan wiring now counts the scan-only part of the scan-enable tree (section Test). That tree is about 200 mm of
 routed wire against some 250 mm of chain wire, so the share is near 7% and the requirement's 4% is missed. We
