@@ -221,7 +221,8 @@ def main():
                  if name.startswith(unit + "/")}
     sync_patterns = settings.get("BSM_UNSCANNED_SYNC", "").split()
     held_sync = {component["name"] for component in layout["components"]
-                 if any(fnmatch.fnmatchcase(component["name"].replace("\\", ""), pattern) for pattern in sync_patterns)}
+                 if component["master"].startswith(("sg13g2_df", "sg13g2_sdf"))
+                 and any(fnmatch.fnmatchcase(component["name"].replace("\\", ""), pattern) for pattern in sync_patterns)}
     if len(held_sync) != 2:
         misses.append(f"{len(held_sync)} flops match the unscanned synchroniser {' '.join(sync_patterns)}, not 2")
     unscanned |= held_sync
