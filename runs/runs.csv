@@ -101,3 +101,8 @@ bal30-2,4e4ae44+guard hold 0.1 ns,route (skew 0.258 ns),,,,,0,
 bal30-3,4e4ae44+hold repair 0.1 ns,sign-off slack (scan wire 4.00%),0.4957,0.0,0.0644,,0,
 bal30-4,a19b8a5,sign-off slack/electrical/clocks (skew 0.135 ns; scan wire 3.92%),0.4952,0.0,0.0613,,0,
 signoff-12,f4513c2,whole sign-off and project checks from a clean checkout (make signoff --record): SIGNOFF OPEN on the parasitics tool row,0.4952,0.0,0.0613,0 edges short,0,2072148
+lay31-1,126b089,route slack after the balance (skew 0.346 ns),0.2134,,0.0197,,0,
+lay31-2,126b089+final repairs with buffers,route slack (setup repair lost 0.1 ns once routed),0.1121,,0.1125,,0,
+lay31-3,126b089+final repairs by sizing,route slack,0.3171,,0.1125,,0,
+lay31-4,126b089+sizing and cell moves,route slack (no cell moved),0.3171,,0.1125,,0,
+lay31-5,f2bcec2+setup margin 0.9 ns,route slack (skew 0.130 ns),0.7202,,0.1129,,0,
