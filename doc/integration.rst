@@ -6,13 +6,13 @@ It runs on ``clk`` at 128 MHz and is tested through full scan, memory BIST and a
 the chip's TAP chain. The block is built at FIT_LANES = 2. The interface specification says what the block does
 at its ports and registers. Here we give what the chip must provide around it and what it can expect back.
 
-Figures name the run that made them. Most come from signoff-12, the closing sign-off run of release 3.0 (commit
-f4513c2), and the project's checks on the same layout. Release 3.0 is a base-layer revision with release 2.1's
-function: the pins, outline, grid, macros, modes and constraints are those of releases 2.0 and 2.1, and the
-layout is built again (every register but 16 on the chains, a clock wire rule, a post-route balance of the
-``clk`` tree, spares sized from both ECOs). Releases 2.1 (commit 4d0a216, signoff-11), 2.0 (commit dda8f34,
-signoff-10), 1.2 (commit f77e0ea, signoff-9), 1.1 (commit 8ce6e72, signoff-7) and 1.0 (commit 1c47c27,
-signoff-4) build from their own commits.
+Figures name the run that made them. Most come from signoff-13, the closing sign-off run of release 3.1 (commit
+7c3a1c5), and the project's checks on the same layout. Release 3.1 mends five faults of release 3.0's RTL (plan,
+section Release 3.1): the pins, outline, grid, macros, modes and constraints are those of release 3.0, and the
+layout is built again from synthesis with the same clock top, clock wire rule, post-route balance and spare plan.
+Releases 3.0 (commit 159aeef, signoff-12), 2.1 (commit 4d0a216, signoff-11), 2.0 (commit dda8f34, signoff-10),
+1.2 (commit f77e0ea, signoff-9), 1.1 (commit 8ce6e72, signoff-7) and 1.0 (commit 1c47c27, signoff-4) build from
+their own commits.
 
 Pins and budgets
 ----------------
@@ -89,20 +89,23 @@ shift      40          40, in phase with clk   1          SCAN_MODE (1000)      
 capture    40          40, in phase with clk   0          SCAN_MODE (1000)                         ``tms`` 0
 =========  ==========  ======================  =========  ======================================  ================
 
-A_BIST_EN is held at the collar flops that drive the macros' BIST enables. On release 3.0's layout the worst setup
-slack at the slow corner is +0.495 ns in func, bist and jtag, from ``u_result/word_index[2]`` to
-``u_result/res_tdata[49]``, and +9.25 ns in shift and capture. The worst hold slack is +0.061 ns, at the fast
-corner (sign-off's slack group on the layout of signoff-12, run before it).
+A_BIST_EN is held at the collar flops that drive the macros' BIST enables. On release 3.1's layout the worst setup
+slack at the slow corner is +0.723 ns in func, bist and jtag, on the plan SRAM's read into
+``u_tracker/plan_word[27]``, and +17.44 ns in shift and capture. The worst hold slack is +0.113 ns, at the fast
+corner in every mode (sign-off's slack check, signoff-13).
 
-Inside the block ``clk`` reaches the flops after 1.84 to 1.97 ns at the slow corner (1.89 ns on average) and
-0.83 to 0.91 ns at the fast corner, with 135 ps of skew at the slow corner and 77 ps at the fast one, and ``tck``
-after 0.83 to 0.86 ns (clock report of release 3.0's layout, routed and extracted). The SRAMs are clocked about 0.8 ns ahead of the flops
-that drive them, which matters only inside the block. The timing models carry this latency, and the chip's tree
-sees the block as clock pins with a known insertion delay. Every pin of both trees stays under 0.3 ns of slew in
-every mode at the slow and fast corners: 0.241 ns at worst at the slow corner and 0.136 ns at the fast one.
+Inside the block ``clk`` reaches the flops after 1.83 to 1.96 ns at the slow corner (1.90 ns on average) and
+0.83 to 0.92 ns at the fast corner, with 130 ps of skew at the slow corner and 88 ps at the fast one, and ``tck``
+after 0.85 to 0.89 ns (clock report of release 3.1's layout, routed and extracted by the flow). On sign-off's
+extraction the ``clk`` arrivals at the slow corner lie later and wider, 2.03 to 2.47 ns, with the latest in the
+tracker (section Open items); sign-off's clock check finds every port register within 0.10 ns of the mean
+arrival of 2.05 ns. The SRAMs are clocked about 0.8 ns ahead of the flops that drive them, which matters only
+inside the block. The timing models carry this latency, and the chip's tree sees the block as clock pins with a
+known insertion delay. Every pin of both trees stays under 0.3 ns of slew in every mode at the slow and fast
+corners: 0.256 ns at worst at the slow corner and 0.123 ns at the fast one.
 
 Since release 1.1, 239 clock gates (sg13g2_slgcp_1, one for each enable of the RTL) stand ahead of 10,610 of the
-14,005 registers. In release 2.0 a gate whose registers lie in several of the tree's 16 regions has a copy in each
+14,016 registers. In release 2.0 a gate whose registers lie in several of the tree's 16 regions has a copy in each
 region that holds 8 of them or more (81 copies), each beside its registers and ahead of a clock subtree of its
 own, and every copy shares its gate's enable and test enable. The tree balances the gated
 subtrees against the free flops, so the insertion delay above holds for both. Since release 1.2 every gate's test
@@ -144,7 +147,8 @@ The reset synchroniser has no reset of its own, and ``clk`` must run while ``rst
 the second rising edge of ``clk`` after ``rst_n`` falls. Before that edge the outputs are unknown after power-up,
 and the chip must treat ``ilk_active`` as asserted. The reset lets go at the second edge after ``rst_n`` rises. From
 the edge that takes hold until up to 3 cycles after ``rst_n`` rises, no port accepts a transfer (interface
-specification, section Resets).
+specification, section Resets). ``rst_n`` is asynchronous: a fall or rise within a setup time of an edge may take
+one edge more, and the ports and the logic behind them then move at the same edge.
 
 At power-up we expect this sequence:
 
@@ -275,12 +279,12 @@ latch is an sg13g2_dllrq_1 with RESET_B tied high, open while its launching cloc
 the hand-off lists each latch with its clock and open level.
 
 ===================================================  ==========================================
-figure                                               release 3.0 (layout of signoff-12)
+figure                                               release 3.1 (layout of signoff-13)
 ===================================================  ==========================================
 chains                                               16
-scan flops                                           13,989 (16 registers off, as above)
-chain lengths                                        874 and 875 flops
-lockup latches between distant ``clk`` branches      3, in chains 3, 6 and 11
+scan flops                                           14,000 (16 registers off, as above)
+chain lengths                                        875 flops
+lockup latches between distant ``clk`` branches      3, in chains 3, 6 and 10
 lockup latches into the TAP's ``tck`` flops          1, in chain 15
 TAP flops on a chain                                 34, at the end of chain 15
 shift cycles to load all chains                      875, 35.00 us
@@ -303,12 +307,13 @@ cycles after.
 
 Shift and capture are timed in their own modes at the slow and fast corners, with the tester's share of the period
 at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of release
-3.0's layout with the kit's cell models (14,267 bits compared), the four-state reset simulation of the same
+3.1's layout with the kit's cell models (14,256 bits compared), the four-state reset simulation of the same
 netlist ran release 2.1's three exits from SCAN_MODE, and the exit tests ran the exit with the slow corner's
-extracted delays and at 40 phases of ``test_mode``'s fall (runs record of the exit tests of release 3.0).
+extracted delays and at 40 phases of ``test_mode``'s fall, with holds of 34 and 35 edges (the project's checks of
+signoff-13; method in the runs record of the exit tests of release 3.0).
 Capture through the chains was not simulated.
 
-The spare flops of the layout are not on the chains. The 460 of release 3.0 have their clock, data, scan input and
+The spare flops of the layout are not on the chains. The 476 of release 3.1 have their clock, data, scan input and
 scan enable tied low and their reset high, so they hold no function and take no clock power. An ECO that uses one
 clocks it from the nearest free leaf of the ``clk`` tree and puts it on a chain or lists it.
 
@@ -338,17 +343,15 @@ The block has two loads. The sustained treatment runs all six streams at the ful
 17 macros at once. BIST is the heavier one. Both figures are at the typical corner.
 
 =============================  ==========================================  ============================
-load                           project's load script (release 3.0)         sign-off
+load                           project's load script (release 3.1)         sign-off
 =============================  ==========================================  ============================
-sustained treatment            102.7 mW (release 2.1: 100.4, 2.0: 100.3)   not run
-BIST on all 17 macros          128.8 mW (release 2.1: 126.4, 2.0: 126.3)   110.6 mW (signoff-12)
+sustained treatment            102.4 mW (release 3.0: 102.7, 2.0: 100.3)   not run
+BIST on all 17 macros          128.7 mW (release 3.0: 128.8, 2.0: 126.3)   110.5 mW (signoff-13)
 =============================  ==========================================  ============================
 
-Release 3.0's clock network draws 19.5 mW in the workload against 17.3 mW in release 2.0, for the post-route
-balance's 1,170 delay cells and the clock wire rule's larger drivers; the chip should budget 102.7 mW. Release
-2.1's figure is by the load script as corrected in release 3.0, which had given 92.6 mW before (runs record of the
-workload power of release 2.1). Both figures are at the typical corner with the SRAMs' typical views, so they are
-estimates.
+Release 3.1's clock network draws 19.3 mW in the workload against 17.3 mW in release 2.0, for the post-route
+balance's delay cells and the clock wire rule's larger drivers; the chip should budget 102.4 mW. Both figures are
+at the typical corner with the SRAMs' typical views, so they are estimates.
 
 Sign-off measures the static drop from the taps inward at 1.2 V. Static drop is linear in the load, and we scaled
 the measured figures to 1.25 times the heavier load.
@@ -359,13 +362,14 @@ load                                     VDD               VSS
 BIST, 108.5 mW, measured in signoff-10   0.44%, 5.3 mV     0.45%, 5.4 mV
 BIST, 108.6 mW, measured in signoff-11   0.46%, 5.5 mV     (the worse rail)
 BIST, 110.6 mW, measured in signoff-12   0.47%, 5.7 mV     (the worse rail)
-BIST, 138.3 mW (1.25 times), scaled      0.59%, 7.1 mV     (the worse rail)
+BIST, 110.5 mW, measured in signoff-13   0.46%, 5.5 mV     0.47%, 5.6 mV
+BIST, 138.1 mW (1.25 times), scaled      0.58%, 7.0 mV     (the worse rail)
 workload, 68.7 mW, measured (1.1)        0.29%, 3.5 mV     0.31%, 3.7 mV
 =======================================  ================  ================
 
 At 1.25 times the heavier load each rail carries 115 mA. The chip's grid adds its drop up to the taps, and the two
-share the chip's IR budget. Scaled from the load script's 128.8 mW instead, the block's drop at 1.25 times would be
-about 0.69% on the worse rail. The workload's drop was measured by a sign-off run of power and ir with the
+share the chip's IR budget. Scaled from the load script's 128.7 mW instead, the block's drop at 1.25 times would be
+about 0.68% on the worse rail. The workload's drop was measured by a sign-off run of power and ir with the
 workload as the load (run ir-workload-2).
 
 Hand-off views
@@ -384,8 +388,8 @@ Liberty                  one model per mode and corner: func at slow, typical an
                          assumed port drivers, with the extraction of its corner (``bsm_MODE_CORNER.lib``)
 netlist                  the routed, scan-inserted netlist without fill, tap, antenna and decap cells
 spare-cell list          every unused spare cell of the final layout with its cell, place (x and y of its
-                         centre in um) and group, for the next metal-only ECO (``bsm_spares.tsv``); 8,589
-                         spares in 307 groups in release 3.0
+                         centre in um) and group, for the next metal-only ECO (``bsm_spares.tsv``); 8,883
+                         spares in 317 groups in release 3.1
 chain description        each chain's ports, length and elements in shift order with clock and edge, each
                          lockup latch with its clock and open level, and the test protocol in its header
 SPEF                     one per extraction corner: slow, typical and fast
@@ -404,9 +408,8 @@ fast     1.32 V, -40 C    1.32 V, -55 C
 
 The kit has no fast SRAM model at -40 C, and the fast corner pairs the cells at -40 C with the SRAMs at -55 C.
 
-``make handoff-check`` reads every view back once in fresh sessions, 43 of them side by side (305 s on 6 slots for
-release 3.0's views, which passed). The extraction of the hand-off SPEF leaves the same spare tie net in two pieces
-as sign-off's does (section Open items), and the read-back names its two drivers in a note. Each model's setup at two ports lies within
+``make handoff-check`` reads every view back once in fresh sessions, 43 of them side by side (405 s on 5 slots for
+release 3.1's views, which passed with no net split by the extraction). Each model's setup at two ports lies within
 1 ps of the flat netlist's own timing with its SPEF, each hand-off SDC gives the project's worst setup and hold
 slack in every mode at the slow and fast corners within 0.2 ps (the port budgets' reference register is fixed in
 the file), the abstract has the 327 signal pins and ten taps, and the netlist compiles in the
@@ -447,21 +450,19 @@ Known behaviours
 Open items
 ----------
 
-One sign-off item is open at signoff-12, a fault of the sign-off command with a check of the project's that
-stands in (the row of the pending list gives the figures): the parasitics check, whose extraction leaves one
-spare tie net in two pieces although it is routed whole and the flow's extraction joins it. It does not concern
-the chip, but the hand-off's SPEF, written by the same extractor, has that tie net in two pieces too. These
-remain for the chip team to know:
+Sign-off passes at signoff-13 with nothing open. These remain for the chip team to know:
 
-- The block has 109,705 synthesized cells against the requirements' estimate of about 105,000, at the smallest
+- The block has 109,994 synthesized cells against the requirements' estimate of about 105,000, at the smallest
   legal L. The locked cell count (210,000) is a ceiling, which the block meets.
 - The timing models leave out exceptions given with ``-through`` or ``-to``, such as the ``tck`` to ``scan_out``
   bounds of the functional modes. The chip's constraints must cover those ports. The models must be read with
   propagated clocks, since with ideal clocks the timer takes the model's internal clock delay off every check.
-- The mean ``clk`` insertion delay is 1.89 ns at the slow corner against the release's target of 1.75 ns; the
-  skew (0.135 ns) meets its target. The timing checks hold with both.
-- The worst setup slack in func, bist and jtag is +0.495 ns, 5 ps under the release's target of +0.5 ns, on one
-  path inside the result unit; sign-off's slack passes.
-- The workload draws 102.7 mW by the project's load script, over the release's bar of 101.1 mW (section Power).
+- The mean ``clk`` insertion delay is 1.90 ns at the slow corner by the flow's extraction, against the release's
+  target of 1.75 ns. Its skew (0.130 ns) meets the target there, but on sign-off's extraction the registers of
+  the tracker's slot 0 arrive up to 0.3 ns later than the flow's extraction puts them, and the spread at the slow
+  corner is 0.44 ns. The timing checks, which use sign-off's extraction, hold with it.
+- The workload draws 102.4 mW by the project's load script, over the release's bar of 101.1 mW (section Power).
+- Scan connections, counted with the scan-enable tree, are 7.36% of the routed signal wire against the
+  requirements' 4% (plan, section Test).
 - Two ``clk`` flops, the scan-exit hold's synchroniser, and the TAP's 14 flops are on no chain (section Scan);
   the chip's test program keeps one functional exit pattern.

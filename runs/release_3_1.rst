@@ -10,24 +10,24 @@ dose interlock 9 by its FIGURE lines), and the mutant draws keep 28 of 30 and 17
 fault                                             test                             on release 3.0's RTL
 ================================================  ===============================  ==================================
 a trip during an ARM's plan load arms the         ``bsm_tracker_meet``, trips in   27 errors, trips in cycles 3 to 11
-monitor for a cycle with the sticky cause set     cycles 1 to 12                   (``cycle K + 11 shows armed with a
-                                                                                   sticky cause, 000010``)
+monitor for a cycle with the sticky cause set     cycles 1 to 12                   ("cycle K + 11 shows armed with a
+                                                                                   sticky cause, 000010")
 the fit window at L = 5 and 6 misses the top      fit unit bench at L = 2 to 6,    L = 4, 5 and 6 fail with 3, 9 and
-strips and sits up to L/2 strips off the beam     each fit against the true beam;  27 fits off the beam (``frame 62:
-                                                  model tests at every L           fit mean 251.5469 width 0.1133``);
+strips and sits up to L/2 strips off the beam     each fit against the true beam;  27 fits off the beam ("frame 62:
+                                                  model tests at every L           fit mean 251.5469 width 0.1133");
                                                                                    55 model failures
-at L = 6 a fit that ends within 63 cycles of      ``bsm_tracker_planes`` at L = 2  ``L = 6: 0 records of a frame
-its frame's end is dropped with the record        to 6; ``bsm_tracker_meet``,      with the beam off on plane 0``;
+at L = 6 a fit that ends within 63 cycles of      ``bsm_tracker_planes`` at L = 2  "L = 6: 0 records of a frame
+its frame's end is dropped with the record        to 6; ``bsm_tracker_meet``,      with the beam off on plane 0";
                                                   fits 1 to 512 cycles after the   7 of 14 records in the window
                                                   frame's end                      test
 a BIST start between a frame's end and its        ``bsm_tracker_meet``, starts 0   starts 0 to 11 after the end and
 dose log leaves HISTORY_POINTER stale             to 13 cycles after a frame end   0 to 4 after the record fail
-                                                  and 0 to 7 after a record        (``HISTORY_POINTER fit 0 dose 2``)
+                                                  and 0 to 7 after a record        ("HISTORY_POINTER fit 0 dose 2")
 the port gates take rst_n through a first stage   ``bsm_reset``, every flop that   67 errors with the port
 of their own                                      samples rst_n seen one edge      synchroniser's first stage late
-                                                  late in turn                     (``pkt_in_tready 1 with a word at
+                                                  late in turn                     ("pkt_in_tready 1 with a word at
                                                                                    the port while the logic is in
-                                                                                   reset``)
+                                                                                   reset")
 the route stage writes the balanced layout        ``route-slack`` with its fault   no target read the routed slack
 whatever its slack                                in the test command
 a changed budget or exception reuses synthesis    ``stage-hash-check`` in the      the hash stayed 87ece04e023e5f08
