@@ -78,7 +78,8 @@ Open:
   seen and not traced, and the balance still plans on the flow's extraction (runs record of the layout of release
   3.1).
 - The mean insertion delay of `clk` is 1.904 ns (worst 1.959) against 1.75 ns at the slow corner, as in earlier
-  releases; the latest registers sit below a clock gate and three buffers.
+  releases. No attempt was made in this release; release 3.0's record of the post-route balance gives the cause
+  found then, which was not traced again.
 - The cell area without the spares is 1.9791 mm2 against release 1.0's 1.9676 mm2: the balance's delay cells,
   the hold buffers and the setup repair to 0.9 ns before routing put it over. No attempt was made in this release.
 - The workload draws 102.4 mW by the load script against the bar of 101.1 mW: sequential 39.2, combinational
