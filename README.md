@@ -138,7 +138,8 @@ as split.
 CI runs `.ci/run`, whose test command is given below. A dry run of it on a clean clone of commit 417f740 with an
 empty HOME gave 17 passed, 0 failed, in 19 min 35 s. A dry run of 824d6bc before it stopped at the floorplan and
 scan rule check, whose count of the unscanned synchroniser's flops took in a repair buffer placed under that
-synchroniser's name; 417f740 counts flops only. The commits after 417f740 change records and documents.
+synchroniser's name; 417f740 counts flops only. A second dry run, on a clean clone of e74c8d2 after the records
+and documents, gave 17 passed, 0 failed, in 19 min 0 s; the commits after it change the README only.
 
 ## Documents
 
