@@ -705,6 +705,172 @@ proc place_and_route {} {
   check_placement
 }
 
+# REPAIR STEPS
+# A step's edits are legalized and routed as the rounds' are, and then read in sign-off's view.
+proc repair_step {label command} {
+  global block placed resized touched report
+  remove_fillers
+  set before_masters [dict create]
+  set before_places [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+    dict set before_places [$inst getName] [$inst getLocation]
+  }
+  set resized {}
+  set placed {}
+  set touched {}
+  global_route -start_incremental
+  {*}$command
+
+  # A moved cell is legalized and its nets routed again as a resized one is.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_masters $name]} {
+      lappend placed $name
+    } elseif {[dict get $before_masters $name] ne [[$inst getMaster] getName] ||
+              [dict get $before_places $name] ne [$inst getLocation]} {
+      lappend resized $name
+    }
+  }
+  foreach name [dict keys $before_masters] {
+    if {[$block findInst $name] eq "NULL"} {
+      utl::error FLW 909 "clock balance: $label took out $name"
+    }
+  }
+  puts $report [format "%s: %d cells placed, %d resized" $label [llength $placed] [llength $resized]]
+  place_and_route
+  extract_signoff
+  walk_tree
+  spread $label
+  set ::misses [timing_misses]
+  timing_line $::misses
+}
+
+# CLOCK SLEW
+# A tree buffer whose loads' middle falls on an SRAM column is legalized beside the column, off
+# centre along it as well, and its wires to loads at both ends of the column grow long; the rounds'
+# new routes of the nets that they touch can lengthen them further. Sign-off's view loads such wires
+# more than the flow's own extraction. After the rounds, the driver of each clock pin over
+# BSM_CLOCK_BALANCE_SLEW at the slow corner in sign-off's view is moved to the middle of its loads
+# along the side where it stands: the coordinate nearer the middle is set to it, where that point is
+# clear of the macros and their halos, and the other is kept. The rounds then run again on the moved
+# buffers.
+proc macro_boxes {} {
+  global block
+  set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set grow [list $margin $margin $margin $margin]
+    if {$halo ne "NULL"} {
+      set grow [list [expr {[$halo xMin] + $margin}] [expr {[$halo yMin] + $margin}] \
+        [expr {[$halo xMax] + $margin}] [expr {[$halo yMax] + $margin}]]
+    }
+    lappend boxes [list [expr {[$box xMin] - [lindex $grow 0]}] [expr {[$box yMin] - [lindex $grow 1]}] \
+      [expr {[$box xMax] + [lindex $grow 2]}] [expr {[$box yMax] + [lindex $grow 3]}]]
+  }
+  return $boxes
+}
+
+proc point_is_free {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clock_slews {aim} {
+  set over {}
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_virtual]} {
+      continue
+    }
+    foreach pin [get_fanout -from [get_property $clock sources] -flat] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $aim} {
+        lappend over [list $slew [get_full_name $pin] [get_property $pin direction]]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 0 [lsort -unique $over]]
+}
+
+proc repair_clock_slew {aim} {
+  global block report slew_moves
+  set boxes [macro_boxes]
+  set moved {}
+  foreach item [clock_slews $aim] {
+    lassign $item slew name direction
+    if {$direction ne "input"} {
+      puts $report [format "  %s %.3f ns: a driver's own pin, left" $name $slew]
+      continue
+    }
+    set net [[$block findITerm $name] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts $report [format "  %s %.3f ns: no driver, left" $name $slew]
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] in $moved} {
+      puts $report [format "  %s %.3f ns: its driver %s is moved" $name $slew [$inst getName]]
+      continue
+    }
+    if {[cell_kind [[$inst getMaster] getName]] ne "buffer"} {
+      puts $report [format "  %s %.3f ns: its driver %s is no buffer, left" $name $slew [$inst getName]]
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set shifts [list [list [expr {$middle_x - $centre_x}] 0] [list 0 [expr {$middle_y - $centre_y}]]]
+    if {abs($middle_y - $centre_y) < abs($middle_x - $centre_x)} {
+      set shifts [lreverse $shifts]
+    }
+    set shift {}
+    foreach candidate $shifts {
+      lassign $candidate dx dy
+      if {[point_is_free [expr {$centre_x + $dx}] [expr {$centre_y + $dy}] $boxes]} {
+        set shift $candidate
+        break
+      }
+    }
+    if {$shift eq ""} {
+      puts $report [format "  %s %.3f ns: no free middle for its driver %s, left" $name $slew [$inst getName]]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign $shift dx dy
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $inst setPlacementStatus $status
+    lappend moved [$inst getName]
+    lappend slew_moves [$inst getName]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    puts $report [format "  %s %.3f ns: its driver %s moved from (%.1f, %.1f) to (%.1f, %.1f)" $name $slew \
+      [$inst getName] [expr {$x / $unit}] [expr {$y / $unit}] [expr {($x + $dx) / $unit}] [expr {($y + $dy) / $unit}]]
+  }
+}
+
 # ROUNDS
 # Each round plans on the extracted tree, routes its edits and extracts again. The timer's own
 # estimates of the changed nets were tried in place of the route and missed the extraction by up to
@@ -720,6 +886,7 @@ set reverts [timing_reverts $misses]
 set first_master [dict create]
 set root_cells_removed {}
 set rounds $::env(BSM_CLOCK_BALANCE_ROUNDS)
+set rounds_script {
 for {set round 1} {$round <= $rounds + 2} {incr round} {
   if {$round > $rounds && ![llength $reverts]} {
     break
@@ -805,6 +972,26 @@ for {set round 1} {$round <= $rounds + 2} {incr round} {
     break
   }
 }
+}
+eval $rounds_script
+
+# CLOCK SLEW AFTER THE ROUNDS
+# Where a driver moved, the rounds run again on the moved buffer from a fresh extraction.
+set slew_aim $::env(BSM_CLOCK_BALANCE_SLEW)
+set slew_moves {}
+extract_signoff
+puts $report [format "clock pins over %.3f ns at the slow corner in sign-off's view after the rounds:" $slew_aim]
+repair_step [format "clock slew repair to %.3f ns" $slew_aim] [list repair_clock_slew $slew_aim]
+if {[llength $slew_moves]} {
+  puts $report "rounds again on the moved drivers"
+  extract
+  walk_tree
+  spread "moved"
+  set misses [timing_misses]
+  timing_line $misses
+  set reverts [timing_reverts $misses]
+  eval $rounds_script
+}
 
 # FINAL REPAIRS
 # Setup and then hold are repaired on the data paths in sign-off's view, and the clock tree stays. The
@@ -816,44 +1003,6 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc repair_step {label command} {
-  global block placed resized touched report
-  remove_fillers
-  set before_masters [dict create]
-  set before_places [dict create]
-  foreach inst [$block getInsts] {
-    dict set before_masters [$inst getName] [[$inst getMaster] getName]
-    dict set before_places [$inst getName] [$inst getLocation]
-  }
-  set resized {}
-  set placed {}
-  set touched {}
-  global_route -start_incremental
-  {*}$command
-
-  # A moved cell is legalized and its nets routed again as a resized one is.
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_masters $name]} {
-      lappend placed $name
-    } elseif {[dict get $before_masters $name] ne [[$inst getMaster] getName] ||
-              [dict get $before_places $name] ne [$inst getLocation]} {
-      lappend resized $name
-    }
-  }
-  foreach name [dict keys $before_masters] {
-    if {[$block findInst $name] eq "NULL"} {
-      utl::error FLW 909 "clock balance: $label took out $name"
-    }
-  }
-  puts $report [format "%s: %d cells placed, %d resized" $label [llength $placed] [llength $resized]]
-  place_and_route
-  extract_signoff
-  walk_tree
-  spread $label
-  set ::misses [timing_misses]
-  timing_line $::misses
-}
 
 set setup_repair $::env(BSM_CLOCK_BALANCE_SETUP_REPAIR)
 set hold_repair $::env(BSM_CLOCK_BALANCE_HOLD_REPAIR)
@@ -867,6 +1016,12 @@ repair_step [format "setup repair to %.3f ns" $setup_repair] [list repair_timing
   -skip_last_gasp -skip_vt_swap -skip_placing_again]
 repair_step [format "hold repair to %.3f ns" $hold_repair] [list repair_timing -hold -hold_margin \
   $hold_repair -skip_pin_swap]
+set slews_left [clock_slews $slew_aim]
+puts $report [format "clock pins over %.3f ns at the slow corner in sign-off's view at the end: %d" $slew_aim \
+  [llength $slews_left]]
+foreach item $slews_left {
+  puts $report [format "  %s %.3f ns" [lindex $item 1] [lindex $item 0]]
+}
 
 # SUMMARY
 array unset count

@@ -138,7 +138,11 @@ export POST_GLOBAL_ROUTE_TCL = $(BSM_FLOW)/global_route_post.tcl
 # paths of long data wires. A guard margin of 0.1 ns for hold left registers early and the skew at
 # 0.258 ns, so the guard keeps 0.05 ns for hold and 0.75 ns for setup. At the end of the stage the
 # data paths are repaired in sign-off's view (OpenROAD's extraction at the kit's RC corners), setup to
-# 0.55 ns by sizing and buffers and then hold to 0.06 ns, for the 0.5 and 0.05 ns of the targets.
+# 0.55 ns by sizing and then hold to 0.06 ns, for the 0.5 and 0.05 ns of the targets. Between the
+# rounds and those repairs, the driver of each clock pin over 0.285 ns at the slow corner in that view
+# moves to the middle of its loads along the side where it stands, and the rounds run again: 0.015 ns
+# under the constraints' clock-path limit of 0.3 ns, which the flow's own extraction reads lighter, and
+# above the 0.282 ns of the designed top's port net, which stays as built.
 export BSM_CLOCK_BALANCE_WINDOW = 0.12
 export BSM_CLOCK_BALANCE_LATEST = 1.84
 export BSM_CLOCK_BALANCE_ROUNDS = 6
@@ -148,6 +152,7 @@ export BSM_CLOCK_BALANCE_HOLD_MARGIN = 0.05
 export BSM_CLOCK_BALANCE_SETUP_MARGIN = 0.75
 export BSM_CLOCK_BALANCE_SETUP_REPAIR = 0.55
 export BSM_CLOCK_BALANCE_HOLD_REPAIR = 0.06
+export BSM_CLOCK_BALANCE_SLEW = 0.285
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
