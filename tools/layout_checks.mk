@@ -57,17 +57,23 @@ spef-connectivity:
 
 # CLOCK SLEW
 # Every pin of both clock trees against the constraints' clock-path limit, in every mode at both
-# corners on the final layout. One corner a run, since a session that reads two mixes them.
+# corners on the final layout, on sign-off's extraction: OpenROAD's, at sign-off's RC corners
+# (scripts/extract_parasitics.tcl), which loads long clock wires more than the flow's own. One
+# corner a run, since a session that reads two mixes them.
 FINAL_DATABASE = $(CHECK_RESULTS)/6_final.odb
-CLOCK_SLEW = DATABASE=$(FINAL_DATABASE) SPEF=$(FINAL_SPEF) $(LAYOUT_TOOL) -threads $(LAYOUT_CHECK_THREADS) \
-  -exit scripts/clock_slew.tcl
+SIGNOFF_RC = $(LAYOUT_CHECKS)/signoff_rc
+CLOCK_SLEW = DATABASE=$(FINAL_DATABASE) $(LAYOUT_TOOL) -threads $(LAYOUT_CHECK_THREADS) -exit scripts/clock_slew.tcl
 
-clock-slew:
-	mkdir -p $(LAYOUT_CHECKS)
+$(SIGNOFF_RC)/bsm_slow.spef: $(FINAL_DEF)
+	rm -rf $(SIGNOFF_RC) && mkdir -p $(SIGNOFF_RC)
+	DEF=$(FINAL_DEF) SPEF_DIR=$(SIGNOFF_RC) $(OPENROAD) -no_splash -threads $(LAYOUT_CHECK_THREADS) -exit \
+	  scripts/extract_parasitics.tcl > $(SIGNOFF_RC)/extract.log 2>&1 || (tail -5 $(SIGNOFF_RC)/extract.log; false)
+
+clock-slew: $(SIGNOFF_RC)/bsm_slow.spef
 	status=0; \
 	for mode in $(CLOCK_MODES); do for corner in slow fast; do \
 	  log=$(LAYOUT_CHECKS)/clock_slew_$${mode}_$$corner.log; \
-	  MODE=$$mode CORNER=$$corner $(CLOCK_SLEW) > $$log 2>&1 || status=1; \
+	  MODE=$$mode CORNER=$$corner SPEF=$(SIGNOFF_RC)/bsm_$$corner.spef $(CLOCK_SLEW) > $$log 2>&1 || status=1; \
 	  tail -1 $$log; grep -q "^clock slew PASS" $$log || status=1; \
 	done; done; \
 	exit $$status
@@ -121,7 +127,7 @@ BAD_WINDOW = scripts/load_power.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --wor
 BAD_RESET = scripts/load_power.py --def $(FAULTS)/reset_unnamed.def --spef $(FINAL_SPEF) \
   --workload-vcd $(LAYOUT_CHECKS)/workload.vcd --bist-vcd $(LAYOUT_CHECKS)/bist.vcd --out $(FAULTS)/reset --config $(CONFIG)
 
-layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
+layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd $(SIGNOFF_RC)/bsm_slow.spef
 	mkdir -p $(FAULTS)
 	$(call expect_miss,chain balance,$(PYTHON) scripts/check_chain_balance.py --chains tests/cases/chains_unbalanced.txt,chains)
 	$(call expect_miss,scan wirelength,$(PYTHON) scripts/check_scan_wirelength.py --def $(BAD_DEF),scan) && \
@@ -147,7 +153,8 @@ layout-checks-fault: $(LAYOUT_CHECKS)/workload.vcd $(LAYOUT_CHECKS)/bist.vcd
 	awk -f tests/cases/power_reset_unnamed.awk $(FINAL_DEF) > $(FAULTS)/reset_unnamed.def
 	$(call expect_miss,load power,$(PYTHON) $(BAD_RESET),reset) && \
 	  grep -q "^workload: activity FAIL: .* reach logic" $(FAULTS)/reset.log
-	$(call expect_miss,clock slew,MODE=func CORNER=slow SDC=tests/cases/clock_slew_tight.sdc $(CLOCK_SLEW),clock_slew)
+	$(call expect_miss,clock slew,MODE=func CORNER=slow SDC=tests/cases/clock_slew_tight.sdc \
+	  SPEF=$(SIGNOFF_RC)/bsm_slow.spef $(CLOCK_SLEW),clock_slew)
 	awk -f tests/cases/spare_flop_used.awk $(FINAL_DEF) > $(FAULTS)/spare_flop_used.def
 	$(call expect_miss,chain balance,$(PYTHON) scripts/check_chain_balance.py --chains $(CHAIN_DESCRIPTION) --def $(FAULTS)/spare_flop_used.def $(USED_SPARES),spare_flop)
 	awk -f tests/cases/spares_away_from_tracker.awk $(FINAL_DEF) > $(FAULTS)/spares_away.def

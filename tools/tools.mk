@@ -201,6 +201,23 @@ route-slack-fault: route-slack
 	  > $(ROUTE_SLACK)/fault.log || status=$$?; tail -1 $(ROUTE_SLACK)/fault.log; test $$status -eq 1 \
 	  && grep -q "^MISS setup/func/slow -0.001 ns" $(ROUTE_SLACK)/fault.log
 
+# CLOCK SLEW AT ROUTE
+# The layout checks' clock slew check (scripts/clock_slew.tcl) on the routed database, read with
+# route-slack's extraction in sign-off's view: every mode at both corners, one a session. Then once
+# with a clock-path limit that no tree meets, which must fail.
+.PHONY: route-clock-slew
+
+route-clock-slew: route-slack
+	for mode in $(ROUTE_SLACK_MODES); do for corner in slow fast; do echo $$mode $$corner; done; done | \
+	  xargs -P $(THREADS) -L 1 sh -c 'log=$(ROUTE_SLACK)/clock_slew_$$0_$$1.log; \
+	    DATABASE=$(FLOW_RESULTS)/5_route.odb SPEF=$(ROUTE_SLACK)/bsm_$$1.spef MODE=$$0 CORNER=$$1 \
+	    $(LAYOUT_TOOL) -threads 1 -exit scripts/clock_slew.tcl > $$log 2>&1; tail -1 $$log; \
+	    grep -q "^clock slew PASS" $$log'
+	status=0; DATABASE=$(FLOW_RESULTS)/5_route.odb SPEF=$(ROUTE_SLACK)/bsm_slow.spef MODE=func CORNER=slow \
+	  SDC=tests/cases/clock_slew_tight.sdc $(LAYOUT_TOOL) -threads 1 -exit scripts/clock_slew.tcl \
+	  > $(ROUTE_SLACK)/clock_slew_fault.log 2>&1 || status=$$?; tail -1 $(ROUTE_SLACK)/clock_slew_fault.log; \
+	  test $$status -eq 1 && grep -q "^clock slew FAIL" $(ROUTE_SLACK)/clock_slew_fault.log
+
 # STAGE HASH
 # A copy of the constraints with a comment added to each file that the flow's SDC sources must give
 # synthesis another hash, so that no stage is reused for changed constraints.
