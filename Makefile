@@ -113,7 +113,8 @@ pictures: $(CHECK_FINAL)
 
 # CI ENTRY
 test: model unit arm-entry-sim arm-entry-sim-fault bench coverage mutants stage-hash-check place early \
-  check-layout check-layout-fault route route-slack route-slack-fault equivalence equivalence-fault
+  check-layout check-layout-fault route route-slack route-slack-fault route-clock-slew equivalence \
+  equivalence-fault
 
 clean:
 	rm -rf build/*
