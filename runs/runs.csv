@@ -106,3 +106,8 @@ lay31-2,126b089+final repairs with buffers,route slack (setup repair lost 0.1 ns
 lay31-3,126b089+final repairs by sizing,route slack,0.3171,,0.1125,,0,
 lay31-4,126b089+sizing and cell moves,route slack (no cell moved),0.3171,,0.1125,,0,
 lay31-5,f2bcec2+setup margin 0.9 ns,route slack (skew 0.130 ns),0.7202,,0.1129,,0,
+lay32-0,fd489ea,release 3.1 rebuilt: clock slew check on sign-off's extraction (0.313 ns at one pin; slow),,,,,,
+lay32-1,fd489ea+buf_8 repeater after the balance rounds,balance stage's sign-off view (clock report skew 0.245 ns),0.721,,0.113,,,
+lay32-2,fd489ea+driver move before the rounds,balance stage's sign-off view (nothing moved; 0.313 ns stays),0.720,,0.113,,,
+lay32-3,fd489ea+driver move after the rounds,stopped in the balance stage (ODB-0359: FIRM buffer),,,,,,
+lay32-4,42a8d0e,route slack (worst clock pin 0.282 ns; skew 0.130 ns),0.720,,0.113,,0,

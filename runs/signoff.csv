@@ -4,7 +4,7 @@ bsm,bench_bist_to_ns,80052
 bsm,bench_dose_interlock_cycles,9
 bsm,bench_fit_interlock_cycles,368
 bsm,bench_frame_cycles,512
-bsm,cell_area_um2,2.08158e+06
+bsm,cell_area_um2,2.08145e+06
 bsm,core_area_um2,4.87457e+06
 bsm,die_area_um2,4.96911e+06
 bsm,excepted_endpoints,26198
@@ -12,11 +12,11 @@ bsm,exceptions,29
 bsm,hold_slack_ns,0.11277
 bsm,max_delays_ns,97.8125
 bsm,period_ns,7.8125
-bsm,power_mw,110.491
-bsm,setup_slack_ns,0.722861
+bsm,power_mw,110.487
+bsm,setup_slack_ns,0.722628
 bsm,synth_cells,109994
 bsm,timed_endpoints,149935
-bsm,wire_length_um,6.54444e+06
+bsm,wire_length_um,6.54426e+06
 bsm-eco,bench_bist_from_ns,40007
 bsm-eco,bench_bist_to_ns,80052
 bsm-eco,bench_dose_interlock_cycles,9
