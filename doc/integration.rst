@@ -6,11 +6,12 @@ It runs on ``clk`` at 128 MHz and is tested through full scan, memory BIST and a
 the chip's TAP chain. The block is built at FIT_LANES = 2. The interface specification says what the block does
 at its ports and registers. Here we give what the chip must provide around it and what it can expect back.
 
-Figures name the run that made them. Most come from signoff-13, the closing sign-off run of release 3.1 (commit
-7c3a1c5), and the project's checks on the same layout. Release 3.1 mends five faults of release 3.0's RTL (plan,
-section Release 3.1): the pins, outline, grid, macros, modes and constraints are those of release 3.0, and the
-layout is built again from synthesis with the same clock top, clock wire rule, post-route balance and spare plan.
-Releases 3.0 (commit 159aeef, signoff-12), 2.1 (commit 4d0a216, signoff-11), 2.0 (commit dda8f34, signoff-10),
+Figures name the run that made them. Most come from signoff-14, the closing sign-off run of release 3.2 (commit
+9b8df2b), and the project's checks on the same layout. Release 3.2 keeps release 3.1's RTL, pins, outline, grid,
+macros, modes, constraints, placement and clock tree top; its clock balance stage moves a tree buffer whose wire
+passed the clock-path slew limit in sign-off's view and balances the tree again (plan, section Release 3.2).
+Release 3.1 mended five faults of release 3.0's RTL (plan, section Release 3.1). Releases 3.1 (commit fd489ea,
+signoff-13), 3.0 (commit 159aeef, signoff-12), 2.1 (commit 4d0a216, signoff-11), 2.0 (commit dda8f34, signoff-10),
 1.2 (commit f77e0ea, signoff-9), 1.1 (commit 8ce6e72, signoff-7) and 1.0 (commit 1c47c27, signoff-4) build from
 their own commits.
 
@@ -89,20 +90,22 @@ shift      40          40, in phase with clk   1          SCAN_MODE (1000)      
 capture    40          40, in phase with clk   0          SCAN_MODE (1000)                         ``tms`` 0
 =========  ==========  ======================  =========  ======================================  ================
 
-A_BIST_EN is held at the collar flops that drive the macros' BIST enables. On release 3.1's layout the worst setup
+A_BIST_EN is held at the collar flops that drive the macros' BIST enables. On release 3.2's layout the worst setup
 slack at the slow corner is +0.723 ns in func, bist and jtag, on the plan SRAM's read into
-``u_tracker/plan_word[27]``, and +17.44 ns in shift and capture. The worst hold slack is +0.113 ns, at the fast
-corner in every mode (sign-off's slack check, signoff-13).
+``u_tracker/plan_word[27]``, and +9.217 ns in shift and capture, from ``u_tap/tdo`` to the ``tdo`` port on the
+falling edge of ``tck``. The worst hold slack is +0.113 ns, at the fast corner in every mode (sign-off's slack
+check, signoff-14).
 
 Inside the block ``clk`` reaches the flops after 1.83 to 1.96 ns at the slow corner (1.90 ns on average) and
-0.83 to 0.92 ns at the fast corner, with 130 ps of skew at the slow corner and 88 ps at the fast one, and ``tck``
-after 0.85 to 0.89 ns (clock report of release 3.1's layout, routed and extracted by the flow). On sign-off's
-extraction the ``clk`` arrivals at the slow corner lie later and wider, 2.03 to 2.47 ns, with the latest in the
+0.83 to 0.90 ns at the fast corner, with 130 ps of skew at the slow corner and 70 ps at the fast one, and ``tck``
+after 0.85 to 0.89 ns (clock report of release 3.2's layout, routed and extracted by the flow). On sign-off's
+extraction the ``clk`` arrivals at the slow corner lie later and wider, 2.03 to 2.36 ns, with the latest in the
 tracker (section Open items); sign-off's clock check finds every port register within 0.10 ns of the mean
 arrival of 2.05 ns. The SRAMs are clocked about 0.8 ns ahead of the flops that drive them, which matters only
 inside the block. The timing models carry this latency, and the chip's tree sees the block as clock pins with a
 known insertion delay. Every pin of both trees stays under 0.3 ns of slew in every mode at the slow and fast
-corners: 0.256 ns at worst at the slow corner and 0.123 ns at the fast one.
+corners on sign-off's extraction: 0.282 ns at worst at the slow corner and 0.230 ns at the fast one, on the top's
+first net from the ``clk`` port buffer (the project's clock slew check of signoff-14).
 
 Since release 1.1, 239 clock gates (sg13g2_slgcp_1, one for each enable of the RTL) stand ahead of 10,610 of the
 14,016 registers. In release 2.0 a gate whose registers lie in several of the tree's 16 regions has a copy in each
@@ -279,7 +282,7 @@ latch is an sg13g2_dllrq_1 with RESET_B tied high, open while its launching cloc
 the hand-off lists each latch with its clock and open level.
 
 ===================================================  ==========================================
-figure                                               release 3.1 (layout of signoff-13)
+figure                                               release 3.2 (layout of signoff-14)
 ===================================================  ==========================================
 chains                                               16
 scan flops                                           14,000 (16 registers off, as above)
@@ -307,13 +310,13 @@ cycles after.
 
 Shift and capture are timed in their own modes at the slow and fast corners, with the tester's share of the period
 at each port (section Pins and budgets). All 16 chains were flushed bit by bit on the routed netlist of release
-3.1's layout with the kit's cell models (14,256 bits compared), the four-state reset simulation of the same
+3.2's layout with the kit's cell models (14,256 bits compared), the four-state reset simulation of the same
 netlist ran release 2.1's three exits from SCAN_MODE, and the exit tests ran the exit with the slow corner's
 extracted delays and at 40 phases of ``test_mode``'s fall, with holds of 34 and 35 edges (the project's checks of
-signoff-13; method in the runs record of the exit tests of release 3.0).
+signoff-14; method in the runs record of the exit tests of release 3.0).
 Capture through the chains was not simulated.
 
-The spare flops of the layout are not on the chains. The 476 of release 3.1 have their clock, data, scan input and
+The spare flops of the layout are not on the chains. The 476 of release 3.2 have their clock, data, scan input and
 scan enable tied low and their reset high, so they hold no function and take no clock power. An ECO that uses one
 clocks it from the nearest free leaf of the ``clk`` tree and puts it on a chain or lists it.
 
@@ -343,13 +346,13 @@ The block has two loads. The sustained treatment runs all six streams at the ful
 17 macros at once. BIST is the heavier one. Both figures are at the typical corner.
 
 =============================  ==========================================  ============================
-load                           project's load script (release 3.1)         sign-off
+load                           project's load script (release 3.2)         sign-off
 =============================  ==========================================  ============================
-sustained treatment            102.4 mW (release 3.0: 102.7, 2.0: 100.3)   not run
-BIST on all 17 macros          128.7 mW (release 3.0: 128.8, 2.0: 126.3)   110.5 mW (signoff-13)
+sustained treatment            102.4 mW (release 3.1: 102.4, 2.0: 100.3)   not run
+BIST on all 17 macros          128.7 mW (release 3.1: 128.7, 2.0: 126.3)   110.5 mW (signoff-14)
 =============================  ==========================================  ============================
 
-Release 3.1's clock network draws 19.3 mW in the workload against 17.3 mW in release 2.0, for the post-route
+Release 3.2's clock network draws 19.3 mW in the workload against 17.3 mW in release 2.0, for the post-route
 balance's delay cells and the clock wire rule's larger drivers; the chip should budget 102.4 mW. Both figures are
 at the typical corner with the SRAMs' typical views, so they are estimates.
 
@@ -363,6 +366,7 @@ BIST, 108.5 mW, measured in signoff-10   0.44%, 5.3 mV     0.45%, 5.4 mV
 BIST, 108.6 mW, measured in signoff-11   0.46%, 5.5 mV     (the worse rail)
 BIST, 110.6 mW, measured in signoff-12   0.47%, 5.7 mV     (the worse rail)
 BIST, 110.5 mW, measured in signoff-13   0.46%, 5.5 mV     0.47%, 5.6 mV
+BIST, 110.5 mW, measured in signoff-14   0.46%, 5.5 mV     0.47%, 5.6 mV
 BIST, 138.1 mW (1.25 times), scaled      0.58%, 7.0 mV     (the worse rail)
 workload, 68.7 mW, measured (1.1)        0.29%, 3.5 mV     0.31%, 3.7 mV
 =======================================  ================  ================
@@ -389,7 +393,7 @@ Liberty                  one model per mode and corner: func at slow, typical an
 netlist                  the routed, scan-inserted netlist without fill, tap, antenna and decap cells
 spare-cell list          every unused spare cell of the final layout with its cell, place (x and y of its
                          centre in um) and group, for the next metal-only ECO (``bsm_spares.tsv``); 8,883
-                         spares in 317 groups in release 3.1
+                         spares in 317 groups in release 3.2
 chain description        each chain's ports, length and elements in shift order with clock and edge, each
                          lockup latch with its clock and open level, and the test protocol in its header
 SPEF                     one per extraction corner: slow, typical and fast
@@ -408,11 +412,11 @@ fast     1.32 V, -40 C    1.32 V, -55 C
 
 The kit has no fast SRAM model at -40 C, and the fast corner pairs the cells at -40 C with the SRAMs at -55 C.
 
-``make handoff-check`` reads every view back once in fresh sessions, 43 of them side by side (405 s on 5 slots for
-release 3.1's views, which passed with no net split by the extraction). Each model's setup at two ports lies within
-1 ps of the flat netlist's own timing with its SPEF, each hand-off SDC gives the project's worst setup and hold
-slack in every mode at the slow and fast corners within 0.2 ps (the port budgets' reference register is fixed in
-the file), the abstract has the 327 signal pins and ten taps, and the netlist compiles in the
+``make handoff-check`` reads every view back once in fresh sessions, 43 of them side by side (772 s on 4 slots for
+release 3.2's views, beside a sign-off run, which passed with no net split by the extraction). Each model's setup
+at two ports lies within 1 ps of the flat netlist's own timing with its SPEF, each hand-off SDC gives the project's
+worst setup and hold slack in every mode at the slow and fast corners within 0.2 ps (the port budgets' reference
+register is fixed in the file), the abstract has the 327 signal pins and ten taps, and the netlist compiles in the
 simulator with the kit's models (runs record of release 1.1).
 
 The flat names of instances and nets contain '/' (for example ``u_tap/_001_``), and they are escaped identifiers
@@ -450,7 +454,7 @@ Known behaviours
 Open items
 ----------
 
-Sign-off passes at signoff-13 with nothing open. These remain for the chip team to know:
+Sign-off passes at signoff-14 with nothing open. These remain for the chip team to know:
 
 - The block has 109,994 synthesized cells against the requirements' estimate of about 105,000, at the smallest
   legal L. The locked cell count (210,000) is a ceiling, which the block meets.
@@ -459,8 +463,8 @@ Sign-off passes at signoff-13 with nothing open. These remain for the chip team 
   propagated clocks, since with ideal clocks the timer takes the model's internal clock delay off every check.
 - The mean ``clk`` insertion delay is 1.90 ns at the slow corner by the flow's extraction, against the release's
   target of 1.75 ns. Its skew (0.130 ns) meets the target there, but on sign-off's extraction the registers of
-  the tracker's slot 0 arrive up to 0.3 ns later than the flow's extraction puts them, and the spread at the slow
-  corner is 0.44 ns. The timing checks, which use sign-off's extraction, hold with it.
+  the tracker's slot 0 arrive up to 0.4 ns later than the flow's extraction puts them, and the spread at the slow
+  corner is 0.34 ns. The timing checks, which use sign-off's extraction, hold with it.
 - The workload draws 102.4 mW by the project's load script, over the release's bar of 101.1 mW (section Power).
 - Scan connections, counted with the scan-enable tree, are 7.36% of the routed signal wire against the
   requirements' 4% (plan, section Test).

@@ -1393,7 +1393,8 @@ clocks check the typical one.
   takes a buffer beside the gate, and that buffer drives 1,103 um across the history SRAMs, which takes a buf_8
   in place of a buf_4.
 - The project's clock slew check reads every clock pin of both trees in every mode at the slow and fast corners
-  on the final filled layout, and sign-off's clocks check reads the register clock pins at the typical corner.
+  on the final filled layout, extracted as sign-off extracts it (section Release 3.2), and sign-off's clocks check
+  reads the register clock pins at the typical corner.
 
 Skew and insertion
 ~~~~~~~~~~~~~~~~~~
@@ -1521,6 +1522,30 @@ routed wire against some 250 mm of chain wire, so the share is near 7% and the r
 see no layout change that brings the tree to the 50 mm or so that 4% would leave it, since each of the 14,000
 SE pins needs the net and the registers cover the whole core. The miss is listed in ``signoff/pending`` under the
 check's key and in the README.
+
+
+Release 3.2
+-----------
+
+Release 3.2 keeps release 3.1's RTL, constraints, outline, floorplan, placement and the tree stage's clock tree,
+and changes the clock balance stage so that no clock pin passes the constraints' clock-path slew limit of 0.3 ns
+in sign-off's view. Release 3.1 had one pin at 0.313 ns at the slow corner there, in every mode: the input of a
+buffer in a tracker gate's region subtree, whose driver stands beside the history SRAM column with about 700 um of
+routed wire to it (runs record of the clock slew of release 3.2). The project's clock slew check read the flow's
+own extraction, which gave 0.256 ns on that layout, and the lengths of the clock rule (section Release 3.0, Clock
+slew) were measured on that extraction too.
+
+- After its rounds, the balance stage reads sign-off's view (OpenROAD's extraction at sign-off's RC corners, as
+  its final repairs do) and moves the driver of each clock pin over 0.285 ns at the slow corner to the middle of
+  its loads along the side where it stands, where that point is clear of the macros, and then runs its rounds
+  again. The aim leaves 0.015 ns under the limit and lies above the designed top's port net (0.282 ns), which is
+  not to move. A repeater ahead of the pin also met the slew, but made the subtree 0.12 ns later and the skew
+  0.245 ns by the clock report.
+- The project's clock slew check reads sign-off's view of the final layout, and the test command runs the same
+  check on the routed layout with the routed slack check's extraction.
+- The moved buffer brings its registers earlier in sign-off's view: the latest register there arrives at
+  2.362 ns against 2.465 ns, and the registers spread over 0.335 ns against 0.438 ns. The flow's view, on which
+  the balance plans, keeps its skew of 0.130 ns.
 
 Power
 -----
